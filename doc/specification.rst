@@ -1,0 +1,461 @@
+==========================================
+Biratnagar-SYNC sync refiner specification
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+The sync refiner sharpens the fractional timing and residual frequency of up
+to three tracked satellite cells after PSS and SSS lock. It keeps the PBCH
+DMRS elements of the eight most recent SSB bursts in nine single-port SRAM
+banks and correlates them coherently under the phase ramp predicted from the
+cell's ephemeris Doppler and Doppler rate. A search step evaluates sixteen
+timing and frequency candidates against eight SSB-index hypotheses, picks the
+winner, re-centres the grid on it and halves its spacing. A converged cell is
+tracked with a saturating vote filter. Every step produces one 64-bit result
+record.
+
+The block is the flat level ``sync_refiner`` on IHP SG13G2. Its ports,
+register map, ring frames and result record are given in the interface
+specification. This document gives the behaviour that the reference model and
+the testbench check, bit for bit.
+
+The sizes used throughout are listed in the table below.
+
+========================  =====  ==========================================
+Name                      Value  Meaning
+========================  =====  ==========================================
+``LANES``                 4      correlator lanes, 3, 4 or 6 allowed
+``PASSES``                4      ceil(16 / LANES) passes a step
+``CELLS``                 3      tracked cells
+``HYPOTHESES``            8      SSB-index hypotheses
+``BANKS``                 9      SRAM banks of 512 x 32 bits
+``WINDOW``                8      bursts correlated in one pass
+``ELEMENTS``              144    DMRS elements of one block
+``PASS_CYCLES``           1152   cycles of one pass (WINDOW x ELEMENTS)
+========================  =====  ==========================================
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has two clock domains, asynchronous to each other.
+
+===========  ==========  =================  ============  ==================================
+Clock        Port        Functional period  Shift period  Logic
+===========  ==========  =================  ============  ==================================
+clk          clk         8.695 ns           40 ns         capture, banks, search, results
+ring_clk     ring_clk    50 ns              40 ns         ring node and register file
+===========  ==========  =================  ============  ==================================
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Both
+are active low, asserted asynchronously and released through a two-flop
+reset synchronizer in their own domain. Each reset must be held low for at
+least 250 ns, which is 5 ring_clk periods and 29 clk periods at the
+functional rates. This length lets the reset reach the other domain through
+its two-flop synchronizer and clears an open handshake on both sides.
+
+While clk is in reset, ``fft_tready`` and ``res_tvalid`` are low. While
+ring_clk is in reset, ``ring_out_valid`` is low and ring input is ignored.
+``fft_tready`` rises in the third clk cycle after ``rst_n`` rises, and the
+ring node forwards frames from the third ring_clk cycle after ``ring_rst_n``
+rises.
+
+A reset of one domain alone leaves the other running. Its effect on the
+configuration transfer is given in section 6.5.
+
+Modes
+-----
+
+In the functional mode ``func`` both ``scan_en`` and ``scan_mode`` are 0. In
+the scan shift mode ``shift`` both are 1 and both clocks run at 25 MHz.
+``scan_mode`` forces every clock gate open and takes each domain's reset
+straight from its port, past the synchronizer. Full scan replaces every
+flip-flop. There are eight chains. Chains 0 to 6 hold clk-domain registers
+only and chain 7 holds ring_clk-domain registers only. No chain ends on the
+first stage of a synchronizer.
+
+Capture
+=======
+
+FFT stream
+----------
+
+The capture writer takes the FFT output on the ``fft_`` AXI4-Stream. A beat
+transfers when ``fft_tvalid`` and ``fft_tready`` are both high. Each beat
+carries one subcarrier, I in ``fft_tdata[31:16]`` and Q in
+``fft_tdata[15:0]``, both signed. ``fft_tuser`` names the cell slot, the PBCH
+symbol and the burst number, as the interface specification gives.
+``fft_tlast`` marks the last beat of a symbol. A symbol has 240 beats, for
+subcarriers k = 0 to 239 of the PBCH span in increasing order.
+
+``fft_tready`` is high whenever the clk domain is out of reset. Capture never
+waits for the search.
+
+Beats whose symbol field is 3 or whose cell field is 3 are not PBCH beats.
+They are accepted and ignored, and they do not count as subcarriers.
+
+Bursts and the bank ring
+------------------------
+
+One bank holds one burst for all three cells. Cell c uses words 144c to
+144c + 143 for its elements and word 432 + c for its metadata. The other
+words are unused.
+
+The write bank takes the burst being captured. The other eight banks form
+the window, ordered by age. With the write bank number w, window slot p
+(p = 0 oldest to 7 newest) is bank (w + 1 + p) mod 9. After reset w is 8, so
+slots 0 to 7 are banks 0 to 7.
+
+The first PBCH beat after reset sets the write bank's burst number. A later
+PBCH beat whose burst number differs from it starts a new burst: the write
+bank becomes the newest window bank, bank (w + 1) mod 9, which is the oldest
+window bank, becomes the write bank, its three valid flags are cleared and it
+takes the new burst number. A block in progress is abandoned.
+
+Blocks and elements
+-------------------
+
+A block is one cell's three PBCH symbols of one burst, symbol fields 0, 1 and
+2 in that order. Each symbol is 240 beats ending with ``fft_tlast`` on the
+240th. A block starts at the first beat of a symbol-0 symbol of an enabled
+cell. At that beat the capture writer takes the cell's DMRS offset
+v = N_ID mod 4 and its identity generation (section 3.5), and keeps them for
+the whole block.
+
+The elements are the beats at subcarriers k = 4m' + v, as in the table below.
+
+======  ========================================  ========  ===============
+Symbol  Subcarriers                               Elements  Element index n
+======  ========================================  ========  ===============
+0       k = v, v + 4, ... v + 236                 60        0 to 59
+1       as symbol 0, but only k < 48 or k >= 192  24        60 to 83
+2       k = v, v + 4, ... v + 236                 60        84 to 143
+======  ========================================  ========  ===============
+
+Element n is written as received, I in bits 31:16 and Q in bits 15:0, at
+word 144c + n of the write bank.
+
+The block is abandoned, and never becomes valid, when any of these occurs
+before its last beat: a PBCH beat of another cell, another burst or an
+unexpected symbol field; ``fft_tlast`` on a beat other than the 240th of a
+symbol; a 240th beat without ``fft_tlast``; a reset. The words it wrote stay
+in the bank.
+
+Block exponent and rewrite
+--------------------------
+
+The block exponent depends on all 144 elements, so each block is rewritten
+in place after its last beat.
+
+For every I and Q value x of the block, let u = x when x >= 0 and u = -x - 1
+when x < 0 (the bitwise inverse). With P the largest u of the block, the
+exponent e is the smallest value in 0 to 4 for which P < 2^(11 + e). Each
+value becomes the 12-bit mantissa x >>> e (arithmetic shift right). The word
+is rewritten as I mantissa in bits 23:12, Q mantissa in bits 11:0 and zeros
+in bits 31:24. After the last element, the metadata word 432 + c is written
+with the burst number in bits 14:3, e in bits 2:0 and zeros elsewhere.
+
+The rewrite reads and writes each of the 144 words once. Element writes of
+the write bank take priority over it, so no beat waits. It finishes within
+432 cycles of the block's last beat. A bank whose rewrite is in progress is
+busy.
+
+Valid flags and identity generations
+------------------------------------
+
+27 flags record which bank holds a valid block for which cell. They are
+cleared by ``rst_n``. A bank's three flags are cleared when it becomes the
+write bank. A cell's flags are cleared in every bank when its identity
+changes, which is when a set is applied whose N_ID differs from the cell's
+current N_ID or whose enable bit differs from the cell's current one.
+
+Each cell has a 2-bit identity generation, incremented at every identity
+change. A block's flag is set when its rewrite ends, and only when the cell
+is still enabled and its generation still equals the one taken at the
+block's first beat. A block of an identity that changed during its capture or
+rewrite therefore never becomes valid.
+
+A bank enters the window for reading when it is no longer the write bank and
+no rewrite in it is in progress. A busy bank is read as invalid for every
+cell. When a bank enters the window and holds a valid block for cell c, cell
+c is marked fresh.
+
+Search
+======
+
+Steps and passes
+----------------
+
+A step evaluates 16 candidates for one cell in ``PASSES`` passes. In pass q
+lane l evaluates candidate index n = q x LANES + l. A lane whose n is 16 or
+more is idle in that pass. Candidate n lies on the four by four grid at
+timing column i = n mod 4 and frequency column j = n div 4.
+
+At the start of a step the window is snapshot and kept for all of its
+passes. Slot p of the snapshot is valid when the bank holds a valid block for
+the cell and is not busy. The metadata words of all eight slots are read
+together, giving each slot's burst number b(p) and exponent e(p). E is the
+largest e(p) of the valid slots, or 0 when none is valid.
+
+A pass reads slot p = 0 to 7 in turn and, within each slot, elements n = 0 to
+143 in turn, 1,152 cycles in all. An invalid slot is not read and gives
+zeros for I and Q. A valid slot's mantissas are shifted right arithmetically
+by E - e(p), so every lane sees one scale.
+
+Gold sequences
+--------------
+
+Hypothesis h (0 to 7) uses the PBCH DMRS Gold sequence c of the cell's N_ID
+with the initial value
+
+    c_init = 2^11 (h + 1) (floor(N_ID / 4) + 1) + 2^6 (h + 1) + (N_ID mod 4)
+
+and the usual length-31 generators x1 and x2 with Nc = 1600: x1(0) = 1,
+x1(1..30) = 0, the bits of c_init give x2(0..30), and
+c(n) = x1(n + 1600) xor x2(n + 1600). Element n of every slot uses the bits
+s0 = 1 - 2 c(2n) and s1 = 1 - 2 c(2n + 1). The sequence restarts at the
+first element of every slot.
+
+The start states x2(1600..1630) of the 24 hypotheses of the three cells are
+computed when a set with a new identity is applied. A cell has no step until
+its start states are ready, at most 1,700 cycles after the set is applied.
+
+Predicted phase ramp
+--------------------
+
+Phases are unsigned 16-bit numbers in which 2^16 is one turn, and every
+phase sum and product below is taken modulo 2^16. For slot p let
+D = b(p) - NREF taken as a signed 12-bit number (-2048 to 2047), and
+T = D (D - 1) / 2, an exact integer. The ramp of symbol s (0, 1, 2) of slot p
+is
+
+    A(p) = DA x D + DR x T
+    B(p) = SA + SR x D
+    R(p, s) = A(p) + s x B(p)
+
+where DA, DR, SA, SR and NREF come from the cell's applied set (DA, DR, SA
+and SR read as signed 16-bit values). DA is the phase advance from one burst
+to the next at burst NREF and DR its change per burst. SA is the phase
+advance from one symbol to the next at burst NREF and SR its change per
+burst.
+
+Candidates
+----------
+
+A cell at search level L has the half spacings Th = TH0 >> L and
+Fh = FH0 >> L (logical shifts of the 16-bit values) around its centre Tc, Fc.
+Candidate n has the timing and frequency
+
+    tau(n) = Tc + (2i - 3) x Th
+    f(n)   = Fc + (2j - 3) x Fh
+
+The phase of element n at subcarrier k of symbol s in slot p is
+
+    phi = R(p, s) + (p - 7) x f(n) - k x tau(n)
+
+Timing is thus a phase slope across subcarriers in turns per subcarrier, and
+frequency a phase step from burst to burst in turns per burst period.
+
+Rotation and despreading
+------------------------
+
+The quarter-wave table holds Q(r) = round(511 sin(2 pi (r + 0.5) / 1024))
+for r = 0 to 255. With the table index t = phi[15:6], the quadrant
+t[9:8] and r = t[7:0], the sine S and cosine C are given below.
+
+========  =============  =============
+Quadrant  S              C
+========  =============  =============
+0         Q(r)           Q(255 - r)
+1         Q(255 - r)     -Q(r)
+2         -Q(r)          -Q(255 - r)
+3         -Q(255 - r)    Q(r)
+========  =============  =============
+
+The element (I, Q) is rotated back by the phase, and the 13-bit results are
+
+    yI = (I C + Q S) >>> 9
+    yQ = (Q C - I S) >>> 9
+
+For each hypothesis the element is despread into
+
+    zI = s0 yI + s1 yQ
+    zQ = s0 yQ - s1 yI
+
+and zI and zQ are added into that hypothesis's two 25-bit accumulators,
+which start from zero at the first element of the pass. No value overflows
+its width.
+
+Metric
+------
+
+After the pass, hypothesis h of the lane has the magnitude
+M(h) = max(a, b) + (min(a, b) >> 1), with a and b the absolute values of its
+two accumulators. The lane's metric is the largest M(h), and its hypothesis
+the lowest h that reaches it.
+
+The step's winner is the candidate with the largest metric. A tie goes to the
+lower candidate index. The winner's metric M, its hypothesis H and its
+columns i* and j* decide the step. The reported metric is M[23:8].
+
+Decision
+========
+
+Search
+------
+
+A searching cell at level L with a reported metric at or above THRESH moves
+its centre to the winner, Tc = tau(winner) and Fc = f(winner), and goes to
+level L + 1. When L + 1 equals the finest level LF, the cell has converged.
+It then tracks at level LF with its vote counter at 16.
+
+LF is the field ``LEVELS[2:0]``. A value of 0 is taken as 1.
+
+Tracking
+--------
+
+A tracking cell runs one step for each burst that makes it fresh, at level
+LF, so that every vote comes from a new window.
+
+The timing vote counter has five bits. It counts up when i* is 2 or 3 (the
+winner is later than the centre) and down when i* is 0 or 1. When it reaches
+31, Tc steps by +2 Th and the counter returns to 16. When it reaches 0, Tc
+steps by -2 Th and the counter returns to 16.
+
+The grid has no centre column, so the frequency centre moves only when the
+winner lies in an outer column. Fc steps by -2 Fh when j* is 0 and by +2 Fh
+when j* is 3.
+
+Loss of lock
+------------
+
+A step whose reported metric is below THRESH counts as loss of lock, in
+search and in tracking. The cell returns to search at level 0 from its
+configured centre TC0, FC0 with its vote counter at 16.
+
+Scheduling
+----------
+
+Steps run one at a time. A cell has work when it is enabled, its start states
+are ready, no set is waiting for it, and one of these holds:
+
+* it searches at level 0 and all eight window slots are valid for it;
+* it searches at a level above 0;
+* it tracks and is fresh.
+
+The cells with work are served round-robin, starting after the cell of the
+last step. Fresh is cleared when the cell's step starts. A search at level 0
+needs all eight bursts, so a cell never converges on a partly filled window.
+A slot lost later, by an abandoned block or a missed burst, is read as zeros.
+
+A step starts only when the records in the result FIFO and the steps started
+but not yet reported number fewer than eight. A full FIFO therefore holds the
+next step at its start, loses no record and never stops capture.
+
+Overrun
+-------
+
+A step holds the eight banks of its snapshot until its last read. When a new
+burst makes one of them the write bank, capture goes ahead, and the step is
+abandoned and reported with the overrun flag. Its record carries the metric
+0, the hypothesis 0 and the cell's unchanged state. A searching cell repeats
+the same level at its next step. A tracking cell waits until it is fresh
+again.
+
+Throughput
+----------
+
+With steps running back to back, consecutive result records are at most
+PASSES x 1,152 + 24 cycles apart. The time from a step's last accumulate to
+the next step's first rotated element is at most 24 cycles.
+
+Register ring
+=============
+
+Frames
+------
+
+Configuration and ephemeris arrive on a daisy-chained ring in ring_clk. A
+frame is three bytes on consecutive valid cycles: a header, an address and a
+data byte. The header holds the operation in bits 7:6 and a hop count in
+bits 5:0. The node forwards every byte two ring_clk cycles after it arrives,
+with the changes below.
+
+==============  ============  ==========================================
+Operation       Hop count     Action of this node
+==============  ============  ==========================================
+01 (write)      0             writes data at address, forwards op 11
+10 (read)       0             forwards op 11 with the register's value
+01 or 10        above 0       forwards the frame with the hop count less 1
+00 or 11        any           forwards the frame unchanged
+==============  ============  ==========================================
+
+A byte that arrives with ``ring_in_valid`` low, or after a gap, starts no
+frame. A frame cut short by a gap has no effect and is forwarded as it came,
+with its header changed as above.
+
+Configuration sets
+------------------
+
+Each cell has a set of registers in the ring domain. A write to any register
+of cell c's set clears its committed mark. Writing 1 to bit c of COMMIT sets
+the mark and queues the set for transfer. Only a committed set is ever
+transferred, so a set is applied either whole or not at all.
+
+Transfer
+--------
+
+The ring side transfers one set at a time, in cell order among those queued.
+It copies the set into a holding register, which stays constant until the
+transfer ends, and toggles a request. The clk side synchronizes the toggle in
+two flops, copies the held set and returns an acknowledge toggle through two
+flops. The request passes a third flop on the clk side, so that a clear from
+the other domain's reset is never later than the copy.
+
+The clk side applies a received set at once when the cell has no step
+started or prepared, and otherwise when that step ends. It acknowledges after
+applying. Applying a set returns the cell to search at level 0 from TC0, FC0
+with its vote counter at 16 and clears its fresh mark. An identity change
+(section 3.5) also clears the cell's flags, increments its generation and
+recomputes its start states.
+
+Status
+------
+
+The clk side sends each cell's status to the ring domain by the same
+handshake, continuously, one snapshot of all three cells per transfer. The
+status registers are read-only.
+
+Reset behaviour
+---------------
+
+Both resets clear the handshake on both sides. Each side's request,
+acknowledge and synchronizer flops are cleared by its own reset, and
+synchronously, with priority over any copy, by the other domain's reset
+brought in through a two-flop synchronizer. The held data is not reset.
+
+After ``ring_rst_n`` alone, the register file returns to its reset values,
+every committed mark and queued transfer is cleared, and the clk side keeps
+its applied sets and goes on. Nothing is sent until the next commit.
+
+After ``rst_n`` alone, the clk side starts with every cell disabled, every
+valid flag clear, the write bank at 8 and the result FIFO empty. Once the
+ring side sees the clk domain out of reset, it queues every cell whose set is
+still committed, and sends them in cell order. A cell whose set was written
+after its last commit stays disabled until it is committed again.
+
+Test
+====
+
+In shift mode the chains load through ``scan_in[7:0]`` and unload through
+``scan_out[7:0]``, with ``scan_en`` high. Chain lengths follow the layout and
+are listed in the integration notes. In functional mode ``scan_out`` follows
+the last register of its chain.

@@ -1,0 +1,114 @@
+# ============================================================================
+# synth.mk - synthesis and equivalence targets for sync_refiner
+# ============================================================================
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACRO   := RM_IHPSG13_1P_512x32_c2_bm_bist
+
+SLOW_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(SRAM_DIR)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+RTL_PACKAGE := rtl/sync_refiner_pkg.sv
+RTL_FILES   ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+SYNTH_DIR     ?= build/synth
+SYNTH_SDC     ?= constraints/sync_refiner_func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/sync_refiner.v
+SYNTH_UNITS   := $(SYNTH_DIR)/cells_by_unit.txt
+SYNTH_STAGES  := $(SYNTH_DIR)/stages
+SYNTH_LOG     := $(SYNTH_DIR)/synth.log
+
+# LANES override: empty keeps the package's value
+SYNTH_LANES ?=
+
+# More words for the script, such as: effort high
+SYNTH_OPTIONS ?=
+
+# The package with LANES replaced, in the build folder; the RTL stays as it is
+define lanes_package
+mkdir -p $(1)
+sed -E 's/(localparam[[:space:]]+int[[:space:]]+LANES[[:space:]]*=[[:space:]]*)[0-9]+/\1$(2)/' $(RTL_PACKAGE) > $(1)/sync_refiner_pkg.sv
+grep -Eq 'LANES[[:space:]]*=[[:space:]]*$(2);' $(1)/sync_refiner_pkg.sv
+endef
+
+# $(1): output folder, $(2): LANES or empty
+define run_synthesis
+rm -rf $(1)/stages
+mkdir -p $(1)
+$(if $(2),$(call lanes_package,$(1)/package,$(2)))
+gatesyn tools/synth.tcl out $(1) sdc $(SYNTH_SDC) $(SYNTH_OPTIONS) \
+  rtl "$(if $(2),$(1)/package/sync_refiner_pkg.sv $(filter-out $(RTL_PACKAGE),$(RTL_FILES)),$(RTL_FILES))" \
+  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+grep -E 'FLOW-04[0-2]|ERROR' $(1)/synth.log || true
+endef
+
+.PHONY: synth lanes-sweep
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+	$(call run_synthesis,$(SYNTH_DIR),$(SYNTH_LANES))
+	cat $(SYNTH_UNITS)
+	cat $(SYNTH_DIR)/wns.txt
+
+# Sizes at LANES = 3, 4 and 6, for the choice of LANES
+LANES_SWEEP ?= 3 4 6
+
+lanes-sweep:
+	$(foreach lanes,$(LANES_SWEEP),$(call run_synthesis,$(SYNTH_DIR)/lanes_$(lanes),$(lanes))$(newline))
+	@for lanes in $(LANES_SWEEP); do \
+	  echo "LANES = $$lanes"; \
+	  cat $(SYNTH_DIR)/lanes_$$lanes/cells_by_unit.txt; \
+	  cat $(SYNTH_DIR)/lanes_$$lanes/wns.txt; \
+	  echo; \
+	done
+
+define newline
+
+
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses links and inputs in its own folder: it runs in the real
+# build folder, with its inputs one folder below
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_NAME    ?= $(basename $(notdir $(EQ_NETLIST)))
+EQ_DIR      = $(abspath $(realpath build))/eq/$(EQ_NAME)
+EQ_SCAN    ?= 0
+EQ_BUDGET  ?= 3600
+EQ_HINTS   ?= $(SYNTH_STAGES)
+
+# Scan outputs carry the chains, which the RTL lacks, so they are compared in
+# neither design; scan_en is held 0 for the functional comparison
+EQ_REMOVE    = $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
+EQ_CONSTANTS = $(if $(filter 1,$(EQ_SCAN)),constants: {scan_en: 0})
+
+.PHONY: eqcheck eqcheck-synth eqcheck-placed
+eqcheck-synth:
+	$(MAKE) eqcheck EQ_NETLIST=$(SYNTH_NETLIST) EQ_SCAN=0
+
+eqcheck-placed:
+	$(MAKE) eqcheck EQ_NETLIST=build/place/sync_refiner_placed.v EQ_SCAN=1
+
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top sync_refiner $(addprefix --lib ,$(SLOW_LIBERTY)) $(EQ_REMOVE) \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
+	$(if $(filter 1,$(EQ_SCAN)), \
+	  perl -0pe 's/(\bmodule\s+sync_refiner\s*\()(.*?)(\)\s*;)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/se; s/\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
+	    $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v, \
+	  cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v)
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|" -e "s|,\]|]|" \
+	    -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" \
+	    tools/eqcheck_job.yaml.in | grep -v '^$$' > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' $(EQ_DIR)/eqcheck.out; exit $$status

@@ -1,0 +1,484 @@
+// ============================================================================
+// bank_array.sv - burst banks, valid flags and window reads
+// ============================================================================
+
+module bank_array #(
+  parameter int LANES = sync_refiner_pkg::LANES
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             elem_write,
+  input  logic [3:0]       elem_bank,
+  input  logic [8:0]       elem_address,
+  input  logic [31:0]      elem_data,
+  input  logic             rewrite_enable,
+  input  logic             rewrite_write,
+  input  logic [3:0]       rewrite_bank,
+  input  logic [8:0]       rewrite_address,
+  input  logic [31:0]      rewrite_data,
+  output logic [31:0]      rewrite_read_data,
+  input  logic [3:0]       write_bank,
+  input  logic             burst_switch,
+  input  logic             rewrite_busy,
+  input  logic [3:0]       rewrite_busy_bank,
+  input  logic             block_valid,
+  input  logic [1:0]       block_cell,
+  input  logic [3:0]       block_bank,
+  input  logic [2:0]       identity_change,
+  input  logic             prepare,
+  input  logic [1:0]       prepare_cell,
+  output logic             prepared,
+  output logic [7:0]       slot_valid,
+  output logic [7:0][11:0] slot_burst,
+  input  logic             read_start,
+  output logic             issue_valid,
+  output logic [2:0]       issue_slot,
+  output logic [7:0]       issue_element,
+  output logic             issue_pass_first,
+  output logic             issue_pass_last,
+  output logic             issue_step_last,
+  output logic             stream_valid,
+  output logic [11:0]      stream_i,
+  output logic [11:0]      stream_q,
+  output logic             overrun,
+  output logic [2:0]       window_full,
+  output logic [2:0]       fresh_pulse
+);
+
+  import sync_refiner_pkg::*;
+
+  localparam int STEP_PASSES = (CANDIDATES + LANES - 1) / LANES;
+  localparam int PASS_BITS   = (STEP_PASSES > 1) ? $clog2(STEP_PASSES) : 1;
+
+  localparam logic [7:0]           LAST_ELEMENT = 8'(ELEMENTS - 1);
+  localparam logic [PASS_BITS-1:0] LAST_PASS    = PASS_BITS'(STEP_PASSES - 1);
+
+  // Window slot p of write bank w is bank (w + 1 + p) mod 9
+  function automatic logic [3:0] slot_bank(input logic [3:0] write, input logic [2:0] slot);
+    logic [4:0] sum;
+    sum = 5'(write) + 5'(slot) + 5'd1;
+    if (sum >= 5'(BANKS)) begin
+      sum = sum - 5'(BANKS);
+    end
+    return sum[3:0];
+  endfunction
+
+  // ==========================================================================
+  // Valid flags, busy bank and window entry
+  // ==========================================================================
+
+  logic [BANKS-1:0][2:0] valid_flag;
+  logic [BANKS-1:0][2:0] readable;
+  logic [BANKS-1:0][2:0] readable_last;
+  logic [BANKS-1:0]      busy;
+  logic [3:0]            incoming_bank;
+
+  assign incoming_bank = (write_bank == 4'(BANKS - 1)) ? 4'd0 : write_bank + 4'd1;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      busy[b] = rewrite_busy & (rewrite_busy_bank == 4'(b));
+      for (int c = 0; c < 3; c++) begin
+        readable[b][c] = valid_flag[b][c] & ~busy[b] & (write_bank != 4'(b));
+      end
+    end
+  end
+
+  // Clears win over a set in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_flag <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int c = 0; c < 3; c++) begin
+          if (identity_change[c]) begin
+            valid_flag[b][c] <= 1'b0;
+          end else if (burst_switch && (incoming_bank == 4'(b))) begin
+            valid_flag[b][c] <= 1'b0;
+          end else if (block_valid && (block_bank == 4'(b)) && (block_cell == 2'(c))) begin
+            valid_flag[b][c] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  logic [2:0] entered;
+  logic [2:0] all_readable;
+
+  always_comb begin
+    entered      = '0;
+    all_readable = '1;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < 3; c++) begin
+        entered[c] = entered[c] | (readable[b][c] & ~readable_last[b][c]);
+        if (write_bank != 4'(b)) begin
+          all_readable[c] = all_readable[c] & readable[b][c];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readable_last <= '0;
+      fresh_pulse   <= '0;
+      window_full   <= '0;
+    end else begin
+      readable_last <= readable;
+      fresh_pulse   <= entered;
+      window_full   <= all_readable;
+    end
+  end
+
+  // ==========================================================================
+  // Snapshot and hold
+  // ==========================================================================
+
+  logic             held;
+  logic             lost;
+  logic [3:0]       snap_write_bank;
+  logic [1:0]       snap_cell;
+  logic [BANKS-1:0] snap_valid;
+  logic [BANKS-1:0] meta_hit;
+  logic [8:0]       meta_address;
+  logic             meta_issue;
+  logic             meta_read;
+  logic [2:0]       meta_delay;
+
+  logic             reading;
+  logic             last_read;
+
+  // A new burst takes window slot 0, so any switch while held costs the step
+  assign lost = burst_switch & (held | prepare);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held            <= 1'b0;
+      overrun         <= 1'b0;
+      snap_write_bank <= 4'(BANKS - 1);
+      snap_cell       <= '0;
+      snap_valid      <= '0;
+      meta_issue      <= 1'b0;
+      meta_read       <= 1'b0;
+      meta_delay      <= '0;
+    end else begin
+      overrun    <= lost;
+      meta_issue <= prepare;
+      meta_read  <= prepare & ~lost;
+      meta_delay <= {meta_delay[1:0], meta_issue};
+
+      if (lost) begin
+        held <= 1'b0;
+      end else if (prepare) begin
+        held <= 1'b1;
+      end else if (reading && last_read) begin
+        held <= 1'b0;
+      end
+
+      if (prepare) begin
+        snap_write_bank <= write_bank;
+        snap_cell       <= prepare_cell;
+        for (int b = 0; b < BANKS; b++) begin
+          snap_valid[b] <= valid_flag[b][prepare_cell] & ~busy[b] & (write_bank != 4'(b));
+        end
+      end
+    end
+  end
+
+  assign meta_address = 9'(META_BASE) + 9'(snap_cell);
+  // Skipped when the new write bank is already slot 0, so prepared still follows
+  assign meta_hit     = meta_read ? snap_valid : '0;
+
+  // ==========================================================================
+  // Metadata, exponents and alignment
+  // ==========================================================================
+
+  logic [31:0]           read_data [BANKS];
+  logic [7:0][2:0]       slot_exponent;
+  logic [7:0][2:0]       slot_shift;
+  logic [2:0]            max_exponent;
+  logic [2:0]            largest;
+  logic                  meta_arrived;
+  logic                  exponent_ready;
+  logic                  shift_ready;
+
+  assign meta_arrived = meta_delay[2];
+
+  always_comb begin
+    largest = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (slot_valid[p] && (slot_exponent[p] > largest)) begin
+        largest = slot_exponent[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid     <= '0;
+      slot_burst     <= '0;
+      slot_exponent  <= '0;
+      slot_shift     <= '0;
+      max_exponent   <= '0;
+      exponent_ready <= 1'b0;
+      shift_ready    <= 1'b0;
+      prepared       <= 1'b0;
+    end else begin
+      exponent_ready <= meta_arrived;
+      shift_ready    <= exponent_ready;
+      prepared       <= shift_ready;
+
+      if (meta_arrived) begin
+        for (int p = 0; p < 8; p++) begin
+          slot_valid[p] <= snap_valid[slot_bank(snap_write_bank, 3'(p))];
+          if (snap_valid[slot_bank(snap_write_bank, 3'(p))]) begin
+            slot_burst[p]    <= read_data[slot_bank(snap_write_bank, 3'(p))][14:3];
+            slot_exponent[p] <= read_data[slot_bank(snap_write_bank, 3'(p))][2:0];
+          end else begin
+            slot_burst[p]    <= '0;
+            slot_exponent[p] <= '0;
+          end
+        end
+      end
+
+      if (exponent_ready) begin
+        max_exponent <= largest;
+      end
+
+      if (shift_ready) begin
+        for (int p = 0; p < 8; p++) begin
+          slot_shift[p] <= max_exponent - slot_exponent[p];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read sequencer
+  // ==========================================================================
+
+  logic [PASS_BITS-1:0] pass;
+  logic [2:0]           slot;
+  logic [7:0]           element;
+  logic [3:0]           read_bank;
+  logic                 read_slot_valid;
+  logic [BANKS-1:0]     read_hit;
+  logic [8:0]           read_address;
+  logic [8:0]           cell_base;
+
+  assign last_read       = (pass == LAST_PASS) & (slot == 3'd7) & (element == LAST_ELEMENT);
+  assign read_bank       = slot_bank(snap_write_bank, slot);
+  assign read_slot_valid = snap_valid[read_bank];
+
+  always_comb begin
+    case (snap_cell)
+      2'd1:    cell_base = 9'(ELEMENTS);
+      2'd2:    cell_base = 9'(2 * ELEMENTS);
+      default: cell_base = 9'd0;
+    endcase
+  end
+
+  assign read_address = cell_base + 9'(element);
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_hit[b] = reading & read_slot_valid & (read_bank == 4'(b));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      pass    <= '0;
+      slot    <= '0;
+      element <= '0;
+    end else if (lost) begin
+      reading <= 1'b0;
+    end else if (read_start && held && !reading) begin
+      reading <= 1'b1;
+      pass    <= '0;
+      slot    <= '0;
+      element <= '0;
+    end else if (reading) begin
+      if (element != LAST_ELEMENT) begin
+        element <= element + 8'd1;
+      end else begin
+        element <= '0;
+        slot    <= slot + 3'd1;
+        if (slot == 3'd7) begin
+          pass <= pass + PASS_BITS'(1);
+        end
+        if (last_read) begin
+          reading <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bank input registers
+  // ==========================================================================
+
+  logic [BANKS-1:0]       bank_enable;
+  logic [BANKS-1:0]       bank_write;
+  logic [8:0]             bank_address [BANKS];
+  logic [31:0]            bank_data [BANKS];
+  logic [BANKS-1:0]       elem_hit;
+  logic [BANKS-1:0]       rewrite_hit;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      elem_hit[b]    = elem_write & (elem_bank == 4'(b));
+      rewrite_hit[b] = rewrite_enable & (rewrite_bank == 4'(b));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable <= '0;
+      bank_write  <= '0;
+    end else begin
+      bank_enable <= elem_hit | rewrite_hit | meta_hit | read_hit;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_write[b] <= elem_hit[b] | (rewrite_hit[b] & rewrite_write);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (elem_hit[b]) begin
+        bank_address[b] <= elem_address;
+        bank_data[b]    <= elem_data;
+      end else if (rewrite_hit[b]) begin
+        bank_address[b] <= rewrite_address;
+        bank_data[b]    <= rewrite_data;
+      end else if (meta_hit[b]) begin
+        bank_address[b] <= meta_address;
+      end else if (read_hit[b]) begin
+        bank_address[b] <= read_address;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Banks
+  // ==========================================================================
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    sram_bank u_bank (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .enable     (bank_enable[b]),
+      .write      (bank_write[b]),
+      .address    (bank_address[b]),
+      .write_data (bank_data[b]),
+      .read_data  (read_data[b])
+    );
+  end
+
+  // ==========================================================================
+  // Rewrite read path
+  // ==========================================================================
+
+  // The rewrite bank stays fixed for the whole rewrite
+  always_ff @(posedge clk) begin
+    rewrite_read_data <= read_data[rewrite_bank];
+  end
+
+  // ==========================================================================
+  // Issue and stream
+  // ==========================================================================
+
+  logic [1:0]             stage_valid;
+  logic [2:0]             stage_live;
+  logic [2:0][BANKS-1:0]  stage_select;
+  logic [2:0][2:0]        stage_shift;
+  logic [11:0]            mux_i;
+  logic [11:0]            mux_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid      <= 1'b0;
+      issue_slot       <= '0;
+      issue_element    <= '0;
+      issue_pass_first <= 1'b0;
+      issue_pass_last  <= 1'b0;
+      issue_step_last  <= 1'b0;
+      stage_valid      <= '0;
+      stream_valid     <= 1'b0;
+    end else begin
+      issue_valid      <= reading & ~lost;
+      issue_slot       <= slot;
+      issue_element    <= element;
+      issue_pass_first <= reading & (slot == 3'd0) & (element == 8'd0);
+      issue_pass_last  <= reading & (slot == 3'd7) & (element == LAST_ELEMENT);
+      issue_step_last  <= reading & last_read;
+      if (lost) begin
+        stage_valid  <= '0;
+        stream_valid <= 1'b0;
+      end else begin
+        stage_valid  <= {stage_valid[0], issue_valid};
+        stream_valid <= stage_valid[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_live[0]   <= read_slot_valid;
+    stage_live[1]   <= stage_live[0];
+    stage_live[2]   <= stage_live[1];
+    stage_shift[0]  <= slot_shift[slot];
+    stage_shift[1]  <= stage_shift[0];
+    stage_shift[2]  <= stage_shift[1];
+    stage_select[0] <= read_hit;
+    stage_select[1] <= stage_select[0];
+    stage_select[2] <= stage_select[1];
+  end
+
+  // Nine-way mux, one-hot, placed between the two bank strips
+  always_comb begin
+    mux_i = '0;
+    mux_q = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (stage_select[2][b]) begin
+        mux_i = mux_i | read_data[b][23:12];
+        mux_q = mux_q | read_data[b][11:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_live[2]) begin
+      stream_i <= $signed(mux_i) >>> stage_shift[2];
+      stream_q <= $signed(mux_q) >>> stage_shift[2];
+    end else begin
+      stream_i <= '0;
+      stream_q <= '0;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      assert (!rst_n || ($countones({elem_hit[b], rewrite_hit[b], meta_hit[b], read_hit[b]}) <= 1))
+        else $error("bank_array: two requests on bank %0d", b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      assert (!reading)
+        else $error("bank_array: read_start during a step");
+    end
+    if (prepare) begin
+      assert (!reading || last_read)
+        else $error("bank_array: prepare during a step");
+    end
+  end
+
+endmodule

@@ -135,75 +135,111 @@ module bank_array #(
   // Snapshot and hold
   // ==========================================================================
 
-  logic             held;
+  // The next step is prepared while the running one reads its last pass, so
+  // the snapshot is kept apart from the running step's copy.
+  logic             prepare_held;
   logic             lost;
-  logic [3:0]       snap_write_bank;
-  logic [1:0]       snap_cell;
-  logic [BANKS-1:0] snap_valid;
-  logic [BANKS-1:0] meta_hit;
-  logic [8:0]       meta_address;
-  logic             meta_issue;
-  logic             meta_read;
-  logic [2:0]       meta_delay;
+  logic [3:0]       prep_write_bank;
+  logic [1:0]       prep_cell;
+  logic [BANKS-1:0] prep_valid;
 
   logic             reading;
   logic             last_read;
 
   // A new burst takes window slot 0, so any switch while held costs the step
-  assign lost = burst_switch & (held | prepare);
+  assign lost = burst_switch & (reading | prepare_held | prepare);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held            <= 1'b0;
+      prepare_held    <= 1'b0;
       overrun         <= 1'b0;
-      snap_write_bank <= 4'(BANKS - 1);
-      snap_cell       <= '0;
-      snap_valid      <= '0;
-      meta_issue      <= 1'b0;
-      meta_read       <= 1'b0;
-      meta_delay      <= '0;
+      prep_write_bank <= 4'(BANKS - 1);
+      prep_cell       <= '0;
+      prep_valid      <= '0;
     end else begin
-      overrun    <= lost;
-      meta_issue <= prepare;
-      meta_read  <= prepare & ~lost;
-      meta_delay <= {meta_delay[1:0], meta_issue};
+      overrun <= lost;
 
       if (lost) begin
-        held <= 1'b0;
+        prepare_held <= 1'b0;
       end else if (prepare) begin
-        held <= 1'b1;
-      end else if (reading && last_read) begin
-        held <= 1'b0;
+        prepare_held <= 1'b1;
+      end else if (read_start) begin
+        prepare_held <= 1'b0;
       end
 
       if (prepare) begin
-        snap_write_bank <= write_bank;
-        snap_cell       <= prepare_cell;
+        prep_write_bank <= write_bank;
+        prep_cell       <= prepare_cell;
         for (int b = 0; b < BANKS; b++) begin
-          snap_valid[b] <= valid_flag[b][prepare_cell] & ~busy[b] & (write_bank != 4'(b));
+          prep_valid[b] <= valid_flag[b][prepare_cell] & ~busy[b] & (write_bank != 4'(b));
         end
       end
     end
   end
 
-  assign meta_address = 9'(META_BASE) + 9'(snap_cell);
-  // Skipped when the new write bank is already slot 0, so prepared still follows
-  assign meta_hit     = meta_read ? snap_valid : '0;
-
   // ==========================================================================
-  // Metadata, exponents and alignment
+  // Metadata reads
   // ==========================================================================
 
+  // A bank that the running step is reading gets its metadata read later
   logic [31:0]           read_data [BANKS];
-  logic [7:0][2:0]       slot_exponent;
-  logic [7:0][2:0]       slot_shift;
-  logic [2:0]            max_exponent;
-  logic [2:0]            largest;
-  logic                  meta_arrived;
-  logic                  exponent_ready;
-  logic                  shift_ready;
+  logic [BANKS-1:0]      read_hit;
+  logic [BANKS-1:0]      meta_pending;
+  logic [BANKS-1:0]      meta_hit;
+  logic [2:0][BANKS-1:0] meta_delay;
+  logic [14:0]           bank_meta [BANKS];
+  logic [8:0]            meta_address;
+  logic                  collecting;
+  logic                  collect_done;
 
-  assign meta_arrived = meta_delay[2];
+  assign meta_address = 9'(META_BASE) + 9'(prep_cell);
+  assign meta_hit     = meta_pending & ~read_hit;
+  assign collect_done = collecting & ~(|meta_pending) & ~(|meta_delay);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_pending <= '0;
+      meta_delay   <= '0;
+      collecting   <= 1'b0;
+    end else begin
+      meta_delay <= {meta_delay[1:0], meta_hit};
+
+      if (prepare && !lost) begin
+        for (int b = 0; b < BANKS; b++) begin
+          meta_pending[b] <= valid_flag[b][prepare_cell] & ~busy[b] & (write_bank != 4'(b));
+        end
+      end else if (lost) begin
+        meta_pending <= '0;
+      end else begin
+        meta_pending <= meta_pending & ~meta_hit;
+      end
+
+      if (prepare) begin
+        collecting <= 1'b1;
+      end else if (collect_done) begin
+        collecting <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (meta_delay[2][b]) begin
+        bank_meta[b] <= read_data[b][14:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Exponents and alignment
+  // ==========================================================================
+
+  logic [7:0][2:0] slot_exponent;
+  logic [7:0][2:0] prep_shift;
+  logic [2:0]      max_exponent;
+  logic [2:0]      largest;
+  logic            exponent_ready;
+  logic            shift_ready;
 
   always_comb begin
     largest = '0;
@@ -219,22 +255,22 @@ module bank_array #(
       slot_valid     <= '0;
       slot_burst     <= '0;
       slot_exponent  <= '0;
-      slot_shift     <= '0;
+      prep_shift     <= '0;
       max_exponent   <= '0;
       exponent_ready <= 1'b0;
       shift_ready    <= 1'b0;
       prepared       <= 1'b0;
     end else begin
-      exponent_ready <= meta_arrived;
+      exponent_ready <= collect_done;
       shift_ready    <= exponent_ready;
       prepared       <= shift_ready;
 
-      if (meta_arrived) begin
+      if (collect_done) begin
         for (int p = 0; p < 8; p++) begin
-          slot_valid[p] <= snap_valid[slot_bank(snap_write_bank, 3'(p))];
-          if (snap_valid[slot_bank(snap_write_bank, 3'(p))]) begin
-            slot_burst[p]    <= read_data[slot_bank(snap_write_bank, 3'(p))][14:3];
-            slot_exponent[p] <= read_data[slot_bank(snap_write_bank, 3'(p))][2:0];
+          slot_valid[p] <= prep_valid[slot_bank(prep_write_bank, 3'(p))];
+          if (prep_valid[slot_bank(prep_write_bank, 3'(p))]) begin
+            slot_burst[p]    <= bank_meta[slot_bank(prep_write_bank, 3'(p))][14:3];
+            slot_exponent[p] <= bank_meta[slot_bank(prep_write_bank, 3'(p))][2:0];
           end else begin
             slot_burst[p]    <= '0;
             slot_exponent[p] <= '0;
@@ -248,7 +284,7 @@ module bank_array #(
 
       if (shift_ready) begin
         for (int p = 0; p < 8; p++) begin
-          slot_shift[p] <= max_exponent - slot_exponent[p];
+          prep_shift[p] <= max_exponent - slot_exponent[p];
         end
       end
     end
@@ -258,21 +294,24 @@ module bank_array #(
   // Read sequencer
   // ==========================================================================
 
+  logic [3:0]           run_write_bank;
+  logic [1:0]           run_cell;
+  logic [BANKS-1:0]     run_valid;
+  logic [7:0][2:0]      run_shift;
   logic [PASS_BITS-1:0] pass;
   logic [2:0]           slot;
   logic [7:0]           element;
   logic [3:0]           read_bank;
   logic                 read_slot_valid;
-  logic [BANKS-1:0]     read_hit;
   logic [8:0]           read_address;
   logic [8:0]           cell_base;
 
   assign last_read       = (pass == LAST_PASS) & (slot == 3'd7) & (element == LAST_ELEMENT);
-  assign read_bank       = slot_bank(snap_write_bank, slot);
-  assign read_slot_valid = snap_valid[read_bank];
+  assign read_bank       = slot_bank(run_write_bank, slot);
+  assign read_slot_valid = run_valid[read_bank];
 
   always_comb begin
-    case (snap_cell)
+    case (run_cell)
       2'd1:    cell_base = 9'(ELEMENTS);
       2'd2:    cell_base = 9'(2 * ELEMENTS);
       default: cell_base = 9'd0;
@@ -289,17 +328,25 @@ module bank_array #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reading <= 1'b0;
-      pass    <= '0;
-      slot    <= '0;
-      element <= '0;
+      reading        <= 1'b0;
+      pass           <= '0;
+      slot           <= '0;
+      element        <= '0;
+      run_write_bank <= 4'(BANKS - 1);
+      run_cell       <= '0;
+      run_valid      <= '0;
+      run_shift      <= '0;
     end else if (lost) begin
       reading <= 1'b0;
-    end else if (read_start && held && !reading) begin
-      reading <= 1'b1;
-      pass    <= '0;
-      slot    <= '0;
-      element <= '0;
+    end else if (read_start && prepare_held && !reading) begin
+      reading        <= 1'b1;
+      pass           <= '0;
+      slot           <= '0;
+      element        <= '0;
+      run_write_bank <= prep_write_bank;
+      run_cell       <= prep_cell;
+      run_valid      <= prep_valid;
+      run_shift      <= prep_shift;
     end else if (reading) begin
       if (element != LAST_ELEMENT) begin
         element <= element + 8'd1;
@@ -429,7 +476,7 @@ module bank_array #(
     stage_live[0]   <= read_slot_valid;
     stage_live[1]   <= stage_live[0];
     stage_live[2]   <= stage_live[1];
-    stage_shift[0]  <= slot_shift[slot];
+    stage_shift[0]  <= run_shift[slot];
     stage_shift[1]  <= stage_shift[0];
     stage_shift[2]  <= stage_shift[1];
     stage_select[0] <= read_hit;
@@ -476,8 +523,8 @@ module bank_array #(
         else $error("bank_array: read_start during a step");
     end
     if (prepare) begin
-      assert (!reading || last_read)
-        else $error("bank_array: prepare during a step");
+      assert (!collecting && !exponent_ready && !shift_ready)
+        else $error("bank_array: prepare before the last one was answered");
     end
   end
 

@@ -241,13 +241,17 @@ module bank_array #(
   logic            exponent_ready;
   logic            shift_ready;
 
+  // Largest exponent as the OR of thermometer codes, to keep it shallow
+  logic [6:0] exponent_above;
+
   always_comb begin
-    largest = '0;
+    exponent_above = '0;
     for (int p = 0; p < 8; p++) begin
-      if (slot_valid[p] && (slot_exponent[p] > largest)) begin
-        largest = slot_exponent[p];
+      for (int k = 0; k < 7; k++) begin
+        exponent_above[k] = exponent_above[k] | (slot_valid[p] & (slot_exponent[p] > 3'(k)));
       end
     end
+    largest = 3'($countones(exponent_above));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -306,9 +310,7 @@ module bank_array #(
   logic [8:0]           read_address;
   logic [8:0]           cell_base;
 
-  assign last_read       = (pass == LAST_PASS) & (slot == 3'd7) & (element == LAST_ELEMENT);
-  assign read_bank       = slot_bank(run_write_bank, slot);
-  assign read_slot_valid = run_valid[read_bank];
+  assign last_read = (pass == LAST_PASS) & (slot == 3'd7) & (element == LAST_ELEMENT);
 
   always_comb begin
     case (run_cell)
@@ -326,33 +328,40 @@ module bank_array #(
     end
   end
 
+  // The bank of the slot is registered ahead, off the bank enable path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reading        <= 1'b0;
-      pass           <= '0;
-      slot           <= '0;
-      element        <= '0;
-      run_write_bank <= 4'(BANKS - 1);
-      run_cell       <= '0;
-      run_valid      <= '0;
-      run_shift      <= '0;
+      reading         <= 1'b0;
+      pass            <= '0;
+      slot            <= '0;
+      element         <= '0;
+      read_bank       <= '0;
+      read_slot_valid <= 1'b0;
+      run_write_bank  <= 4'(BANKS - 1);
+      run_cell        <= '0;
+      run_valid       <= '0;
+      run_shift       <= '0;
     end else if (lost) begin
       reading <= 1'b0;
     end else if (read_start && prepare_held && !reading) begin
-      reading        <= 1'b1;
-      pass           <= '0;
-      slot           <= '0;
-      element        <= '0;
-      run_write_bank <= prep_write_bank;
-      run_cell       <= prep_cell;
-      run_valid      <= prep_valid;
-      run_shift      <= prep_shift;
+      reading         <= 1'b1;
+      pass            <= '0;
+      slot            <= '0;
+      element         <= '0;
+      read_bank       <= slot_bank(prep_write_bank, 3'd0);
+      read_slot_valid <= prep_valid[slot_bank(prep_write_bank, 3'd0)];
+      run_write_bank  <= prep_write_bank;
+      run_cell        <= prep_cell;
+      run_valid       <= prep_valid;
+      run_shift       <= prep_shift;
     end else if (reading) begin
       if (element != LAST_ELEMENT) begin
         element <= element + 8'd1;
       end else begin
-        element <= '0;
-        slot    <= slot + 3'd1;
+        element         <= '0;
+        slot            <= slot + 3'd1;
+        read_bank       <= slot_bank(run_write_bank, slot + 3'd1);
+        read_slot_valid <= run_valid[slot_bank(run_write_bank, slot + 3'd1)];
         if (slot == 3'd7) begin
           pass <= pass + PASS_BITS'(1);
         end

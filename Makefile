@@ -1,0 +1,129 @@
+# ============================================================================
+# Makefile - sync_refiner from netlist to placed layout
+# ============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci-flow
+
+include tools/tools.mk
+
+DESIGN      := sync_refiner
+PLACE_DIR   := build/place
+NETLIST     := build/synth/$(DESIGN).v
+FUNC_SDC    := constraints/$(DESIGN)_func.sdc
+FLOW_DIR    := flow/$(DESIGN)
+
+FLOORPLAN_DEF := $(PLACE_DIR)/$(DESIGN)_floorplan.def
+PLACED_DEF    := $(PLACE_DIR)/$(DESIGN)_placed.def
+PLACED_IMAGE  := $(PLACE_DIR)/$(DESIGN)_placed.png
+RULE_REPORT   := $(PLACE_DIR)/rule_report.rpt
+CHECK_REPORT  := $(PLACE_DIR)/check_floorplan.rpt
+
+export FLOW_BUILD_DIR := $(abspath $(PLACE_DIR))
+export FLOW_NETLIST   := $(abspath $(NETLIST))
+export FLOW_SDC       := $(abspath $(FUNC_SDC))
+export FLOW_THREADS   := $(PNR_THREADS)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates: the
+# stamp is rewritten only when the inputs' checksum differs from the last one.
+FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/lib.tcl flow/kit_rules.tcl \
+                    $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl \
+                    $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl
+PLACE_INPUTS     := $(FLOORPLAN_DEF) $(FUNC_SDC) flow/lib.tcl flow/kit_rules.tcl \
+                    $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl \
+                    $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_enable.tcl
+
+define stamp
+@mkdir -p $(dir $@)
+@sha256sum $(1) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(PLACE_DIR)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(PLACE_DIR)/place.stamp: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+.PHONY: floorplan place
+floorplan: $(FLOORPLAN_DEF)
+place: $(PLACED_DEF)
+
+$(FLOORPLAN_DEF): $(PLACE_DIR)/floorplan.stamp
+	mkdir -p $(PLACE_DIR)
+	$(call run_pnr,$(FLOW_DIR)/floorplan.tcl,$(PLACE_DIR)/floorplan.log)
+	cat $(PLACE_DIR)/floorplan.rpt
+
+$(PLACED_DEF): $(PLACE_DIR)/place.stamp
+	$(call run_pnr,$(FLOW_DIR)/place.tcl,$(PLACE_DIR)/place.log)
+	head -2 $(PLACE_DIR)/place_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+.PHONY: check-floorplan check-floorplan-bad rule-report picture signoff-early
+
+check-floorplan: $(PLACED_DEF)
+	CHECK_STAGE=floorplan CHECK_DEF=$(abspath $(FLOORPLAN_DEF)) CHECK_REPORT=$(abspath $(PLACE_DIR)/check_start.rpt) \
+	  $(call run_pnr,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_start.log)
+	CHECK_STAGE=placed CHECK_DEF=$(abspath $(PLACED_DEF)) CHECK_REPORT=$(abspath $(CHECK_REPORT)) \
+	  $(call run_pnr,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log)
+	grep -h "start utilization\|FAIL" $(PLACE_DIR)/check_start.rpt || true
+	grep -c PASS $(CHECK_REPORT)
+
+# The bad case must fail: a check that passes it is broken
+check-floorplan-bad:
+	mkdir -p build/tests
+	if CHECK_STAGE=placed CHECK_DEF=$(abspath tests/cases/bad_floorplan/bad_floorplan.def) \
+	   CHECK_REPORT=$(abspath build/tests/bad_floorplan.rpt) FLOW_BUILD_DIR=$(abspath build/tests) \
+	   $(PNR) -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl > build/tests/bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed the bad case"; exit 1; \
+	fi
+	grep -c FAIL build/tests/bad_floorplan.rpt
+
+rule-report: $(PLACED_DEF)
+	RULE_DEF=$(abspath $(PLACED_DEF)) RULE_REPORT=$(abspath $(RULE_REPORT)) \
+	  $(call run_pnr,scripts/rule_report.tcl,$(PLACE_DIR)/rule_report.log)
+	tail -3 $(RULE_REPORT)
+
+picture: $(PLACED_IMAGE)
+
+$(PLACED_IMAGE): $(PLACED_DEF) scripts/picture.tcl
+	PICTURE_DEF=$(abspath $(PLACED_DEF)) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads 4 -exit scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+signoff-early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci ci-flow signoff-ci
+ci-flow: synth place check-floorplan check-floorplan-bad rule-report signoff-early
+
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+ci: signoff-ci ci-flow eqcheck-placed
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+.PHONY: cts route final signoff
+cts route final signoff:
+	@echo "make $@: this stage is not in the flow yet; the flow ends at placement"
+	@exit 1
+
+.PHONY: clean-place
+clean-place:
+	rm -rf $(PLACE_DIR)

@@ -1,0 +1,286 @@
+# ==========================================================================
+# lib.tcl - procedures shared by the layout stages
+# ==========================================================================
+
+proc flow_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc flow_fail {message} {
+  puts "FLOW FAIL: $message"
+  error $message
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [expr {int(round($microns * $units))}]
+}
+
+# --------------------------------------------------------------------------
+# Reading the design
+# --------------------------------------------------------------------------
+proc read_libraries {} {
+  foreach liberty $::slow_libs {
+    read_liberty $liberty
+  }
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+}
+
+# An SDC query that finds nothing only warns in the timer, so each query is
+# wrapped while the file is read and an empty answer stops the flow.
+proc read_constraints {sdc} {
+  set ::constraint_misses {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::flow_query_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_query_QUERY {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend ::constraint_misses "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $sdc} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_query_$query ::$query
+  }
+  if {$status} {
+    flow_fail "constraints $sdc: $message"
+  }
+  if {[llength $::constraint_misses] > 0} {
+    foreach miss $::constraint_misses {
+      puts "matches nothing: $miss"
+    }
+    flow_fail "[llength $::constraint_misses] constraint queries match nothing in $sdc"
+  }
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db [file join $::build_dir ${::design}_$stage.odb]
+  read_constraints $::sdc_file
+  source $::rc_script
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {stage} {
+  set base [file join $::build_dir ${::design}_$stage]
+  write_db $base.odb
+  write_def $base.def
+}
+
+# --------------------------------------------------------------------------
+# Checks that stop the flow
+# --------------------------------------------------------------------------
+proc require_constrained {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+    flow_fail "unconstrained endpoints, unclocked registers or loops"
+  }
+}
+
+proc require_power_grid {} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      flow_fail "supply $net: $message"
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        flow_fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}
+
+proc require_legal_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [dbu 0.005]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      flow_fail "macro [$inst getName] is not placed"
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign $corners x1 y1 x2 y2
+    if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax]} {
+      flow_fail "macro [$inst getName] lies outside the die"
+    }
+    if {$x1 % $grid != 0 || $y1 % $grid != 0} {
+      flow_fail "macro [$inst getName] is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      lassign $other_box ox1 oy1 ox2 oy2
+      if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+        flow_fail "macros [$inst getName] and $other overlap"
+      }
+    }
+    lappend boxes [$inst getName] $corners
+  }
+}
+
+proc require_legal_placement {} {
+  require_legal_macros
+  if {[catch {check_placement -verbose} message]} {
+    flow_fail "illegal placement: $message"
+  }
+}
+
+# --------------------------------------------------------------------------
+# Queries
+# --------------------------------------------------------------------------
+proc scan_twin {master_name} {
+  if {[regexp {^sg13g2_dfrbp(q?)_(\d)$} $master_name -> q drive]} {
+    return sg13g2_sdfrbp${q}_$drive
+  }
+  return ""
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Banks are found by master and by the generate index in the instance name
+proc bank_macros {} {
+  set banks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    if {![regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+      flow_fail "macro [$inst getName] carries no bank index"
+    }
+    dict set banks $bank $inst
+  }
+  if {[dict size $banks] != 9} {
+    flow_fail "found [dict size $banks] banks, expected 9"
+  }
+  return $banks
+}
+
+# Domain of a register, by walking its clock pin back through buffers and gates
+proc clock_source {iterm} {
+  set seen 0
+  while {$seen < 64} {
+    incr seen
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach name {CLK A} {
+      set pin [$inst findITerm $name]
+      if {$pin ne "NULL"} {
+        set next $pin
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+proc lib_cell_is_sequential {name} {
+  set cells [get_lib_cells -quiet */$name]
+  if {[llength $cells] == 0} {
+    return 0
+  }
+  return [get_property [lindex $cells 0] is_sequential]
+}
+
+# --------------------------------------------------------------------------
+# Manufacturability rules
+# --------------------------------------------------------------------------
+# Combinational cells with many signal pins, sequential ones from Liberty and
+# pins from LEF
+proc padded_master_names {min_pins} {
+  set names {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set name [$master getName]
+      if {[llength [get_lib_cells -quiet */$name]] == 0 || [lib_cell_is_sequential $name]} {
+        continue
+      }
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+          incr signal_pins
+        }
+      }
+      if {$signal_pins >= $min_pins} {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort $names]
+}
+
+# One track in reserved_period over the die, as {low high} in DBU; a track
+# is the layer's minimum wire centred on the track line.
+proc reserved_tracks {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $::reserved_layer]
+  set pitch [$layer getPitch]
+  set half [expr {[$layer getWidth] / 2}]
+  set die [$block getDieArea]
+
+  # The block's own tracks must fall on the same pitch, or the reserved lines
+  # would sit between them
+  set track_grid [$block findTrackGrid $layer]
+  if {$track_grid eq "NULL"} {
+    flow_fail "no tracks on $::reserved_layer"
+  }
+  foreach y [$track_grid getGridY] {
+    if {($y - [$die yMin]) % $pitch != 0} {
+      flow_fail "$::reserved_layer track at [um $y] is off the [um $pitch] um pitch"
+    }
+  }
+  set tracks {}
+  set step [expr {$pitch * $::reserved_period}]
+  for {set y [expr {[$die yMin] + $::reserved_phase * $pitch}]} {$y <= [$die yMax]} {incr y $step} {
+    lappend tracks [list [expr {max($y - $half, [$die yMin])}] [expr {min($y + $half, [$die yMax])}]]
+  }
+  return $tracks
+}

@@ -1,0 +1,112 @@
+# ==========================================================================
+# setup.tcl - kit, design and stage settings for sync_refiner
+# ==========================================================================
+
+set design sync_refiner
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+source [file join $flow_root flow lib.tcl]
+
+# --------------------------------------------------------------------------
+# Run folders and inputs
+# --------------------------------------------------------------------------
+set build_dir   [flow_env FLOW_BUILD_DIR [file join $flow_root build place]]
+set netlist     [flow_env FLOW_NETLIST [file join $flow_root build synth $design.v]]
+set sdc_file    [flow_env FLOW_SDC [file join $flow_root constraints ${design}_func.sdc]]
+set threads     [flow_env FLOW_THREADS 4]
+file mkdir $build_dir
+set_thread_count $threads
+
+# --------------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------------
+set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set sram_dir     [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
+set sram_master  RM_IHPSG13_1P_512x32_c2_bm_bist
+
+set tech_lef  [file join $platform_dir lef sg13g2_tech.lef]
+set cell_lef  [file join $platform_dir lef sg13g2_stdcell.lef]
+set sram_lef  [file join $sram_dir lef $sram_master.lef]
+set slow_libs [list \
+  [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
+  [file join $sram_dir lib ${sram_master}_slow_1p08V_125C.lib]]
+set rc_script [file join $platform_dir setRC.tcl]
+
+set site       CoreSite
+set tie_cells  {sg13g2_tiehi sg13g2_tielo}
+set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+set start_utilization  0.52
+set aspect_ratio       1.4
+set aspect_tolerance   0.005
+set core_margin_y      7.56
+set macro_channel_min  60.0
+set macro_halo         15.0
+
+# Bank number to strip and orientation
+set bank_strip {
+  0 north 1 north 2 north 3 north
+  4 south 5 south 6 south 7 south
+  8 west
+}
+set strip_orient {north R0 south MX west R0}
+
+# Pin groups by edge
+set pin_groups {
+  west_fft  {left  band_above_west_bank {fft_tdata* fft_tvalid fft_tlast fft_tuser* fft_tready rst_n scan_in* scan_en scan_mode}}
+  east_res  {right band                 {res_tdata* res_tvalid res_tready scan_out*}}
+  north_mid {top   centre_channel       {ring_in_data* ring_in_valid ring_out_data* ring_out_valid ring_clk ring_rst_n clk}}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal4
+
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+set signal_layers  Metal2-TopMetal1
+set clock_layers   Metal4-Metal5
+set track_pitch_x  0.48
+set track_pitch_y  0.42
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+set rail_width       0.44
+set m4_strap_width   1.8
+set m4_strap_pitch   40.32
+set m5_strap_width   1.0
+set m5_strap_pitch   20.16
+set tm1_strap_width  5.0
+set tm1_strap_pitch  75.6
+
+# --------------------------------------------------------------------------
+# Manufacturability rules
+# --------------------------------------------------------------------------
+set pad_min_signal_pins  5
+set pad_sites            1
+set reserved_layer       Metal5
+set reserved_period      4
+set reserved_phase       0
+set chip_layer           TopMetal2
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+set scan_chains_main   7
+set scan_chain_ring    7
+set scan_clock_main    clk
+set scan_clock_ring    ring_clk
+set scan_enable_port   scan_en
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+set scan_column_width  40.0
+set sync_first_stage   {*stage_first*}
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+set place_density      0.62
+set place_seed         1
+set wns_target         -0.43

@@ -1,0 +1,344 @@
+# ==========================================================================
+# rule_report.tcl - compliance with the three manufacturability rules
+# ==========================================================================
+
+# A shape on Metal1 to Metal3 of a clock trunk net counts as pin access when
+# it lies wholly inside the box of one of the net's own pins (an instance pin
+# or a port) grown by pin_access_reach on every side. Any other trunk shape
+# below Metal4 breaks rule 1.
+set pin_access_reach 2.0
+
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $flow_root flow sync_refiner setup.tcl]
+
+read_physical_libraries
+read_libraries
+read_def $::env(RULE_DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures {}
+
+proc box_of {object} {
+  return [list [$object xMin] [$object yMin] [$object xMax] [$object yMax]]
+}
+
+proc inside {box outer} {
+  lassign $box x1 y1 x2 y2
+  lassign $outer ox1 oy1 ox2 oy2
+  return [expr {$x1 >= $ox1 && $y1 >= $oy1 && $x2 <= $ox2 && $y2 <= $oy2}]
+}
+
+proc grow {box margin} {
+  lassign $box x1 y1 x2 y2
+  return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+# Every shape of a signal wire as {layer box}, vias split into their layers
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach via_box [$via getBoxes] {
+        set layer [$via_box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} {
+          lappend shapes [list $layer [list [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
+                                            [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]]
+        }
+      }
+    } else {
+      lappend shapes [list [$shape getTechLayer] [box_of $shape]]
+    }
+  }
+  return $shapes
+}
+
+# --------------------------------------------------------------------------
+# Rule 2: padded cells keep a free site on each side
+# --------------------------------------------------------------------------
+set padded [padded_master_names $pad_min_signal_pins]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$master getName]]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set padded_total 0
+set padded_clear 0
+set crowded {}
+dict for {row_y cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells $index] x1 x2 name
+    if {[lsearch -exact -sorted $padded $name] < 0} {
+      continue
+    }
+    incr padded_total
+    set clear 1
+    if {$index > 0 && $x1 - [lindex $cells [expr {$index - 1}] 1] < $site_width * $pad_sites} {
+      set clear 0
+    }
+    if {$index < $count - 1 && [lindex $cells [expr {$index + 1}] 0] - $x2 < $site_width * $pad_sites} {
+      set clear 0
+    }
+    if {$clear} {
+      incr padded_clear
+    } elseif {[llength $crowded] < 10} {
+      lappend crowded "$name at ([um $x1], [um $row_y])"
+    }
+  }
+}
+set coverage [expr {$padded_total == 0 ? 100.0 : 100.0 * $padded_clear / $padded_total}]
+if {$padded_clear != $padded_total} {
+  lappend failures "[expr {$padded_total - $padded_clear}] padded cells have a neighbour within $pad_sites site"
+}
+
+# --------------------------------------------------------------------------
+# Rule 1: clock trunk wire by layer
+# --------------------------------------------------------------------------
+# Clock nets are traced from the clock ports through buffers, inverters and
+# clock gates; a trunk net is one that drives any of these.
+proc passes_clock {inst} {
+  set name [[$inst getMaster] getName]
+  set cells [get_lib_cells -quiet */$name]
+  if {[llength $cells] == 0} {
+    return ""
+  }
+  set cell [lindex $cells 0]
+  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { return $iterm }
+    }
+  }
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL"} {
+    return $gated
+  }
+  return ""
+}
+
+set trunk_nets {}
+set pending {}
+foreach port [list $scan_clock_main $scan_clock_ring] {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+set visited [dict create]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && ![string match -nocase *CLK* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [passes_clock [$iterm getInst]]
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      set trunk 1
+      lappend pending [$output getNet]
+    }
+  }
+  if {$trunk} {
+    lappend trunk_nets $net
+  }
+}
+
+set metal4_level [[$tech findLayer Metal4] getRoutingLevel]
+set lengths [dict create]
+set access_lengths [dict create]
+set routed_trunks 0
+foreach net $trunk_nets {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [grow [box_of [$iterm getBBox]] [dbu $pin_access_reach]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [grow [box_of [$bterm getBBox]] [dbu $pin_access_reach]]
+  }
+  set shapes [wire_shapes $net]
+  if {[llength $shapes] > 0} {
+    incr routed_trunks
+  }
+  foreach entry $shapes {
+    lassign $entry layer box
+    lassign $box x1 y1 x2 y2
+    set length [um [expr {max($x2 - $x1, $y2 - $y1)}]]
+    set name [$layer getName]
+    set access 0
+    if {[$layer getRoutingLevel] < $metal4_level} {
+      foreach pin $pins {
+        if {[inside $box $pin]} { set access 1 ; break }
+      }
+    }
+    if {$access} {
+      dict incr access_lengths $name 0
+      dict set access_lengths $name [expr {[dict get $access_lengths $name] + $length}]
+    } else {
+      dict incr lengths $name 0
+      dict set lengths $name [expr {[dict get $lengths $name] + $length}]
+    }
+  }
+}
+set low_trunk 0.0
+dict for {name length} $lengths {
+  if {[[$tech findLayer $name] getRoutingLevel] < $metal4_level} {
+    set low_trunk [expr {$low_trunk + $length}]
+  }
+}
+if {$low_trunk > 0} {
+  lappend failures "clock trunks carry [format %.2f $low_trunk] um below Metal4 beyond pin access"
+}
+
+# --------------------------------------------------------------------------
+# Rule 3: shapes on reserved tracks
+# --------------------------------------------------------------------------
+set reserved [reserved_tracks]
+set layer_name $reserved_layer
+
+proc on_reserved {box} {
+  lassign $box x1 y1 x2 y2
+  foreach track $::reserved {
+    lassign $track low high
+    if {$low < $y2 && $high > $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set m5_shapes {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        lassign [$sbox getViaXY] x y
+        foreach via_box [$via getBoxes] {
+          if {[[$via_box getTechLayer] getName] eq $layer_name} {
+            lappend m5_shapes [list "via of [$net getName]" \
+              [list [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]]
+          }
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq $layer_name} {
+        lappend m5_shapes [list "strap of [$net getName]" [box_of $sbox]]
+      }
+    }
+  }
+  foreach entry [wire_shapes $net] {
+    lassign $entry layer box
+    if {[$layer getName] eq $layer_name} {
+      lappend m5_shapes [list "wire of [$net getName]" $box]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      if {[[$pin_box getTechLayer] getName] eq $layer_name} {
+        lappend m5_shapes [list "port [$bterm getName]" [box_of $pin_box]]
+      }
+    }
+  }
+}
+set masters_on_layer [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $masters_on_layer [$master getName]]} {
+    set found 0
+    foreach obstruction [$master getObstructions] {
+      if {[$obstruction getTechLayer] ne "NULL" && [[$obstruction getTechLayer] getName] eq $layer_name} { set found 1 }
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+          if {[$pin_box getTechLayer] ne "NULL" && [[$pin_box getTechLayer] getName] eq $layer_name} { set found 1 }
+        }
+      }
+    }
+    dict set masters_on_layer [$master getName] $found
+  }
+  if {[dict get $masters_on_layer [$master getName]]} {
+    lappend m5_shapes [list "cell [$inst getName]" [box_of [$inst getBBox]]]
+  }
+}
+
+set on_tracks 0
+set offenders {}
+foreach entry $m5_shapes {
+  lassign $entry what box
+  if {[on_reserved $box]} {
+    incr on_tracks
+    if {[llength $offenders] < 10} {
+      lassign $box x1 y1 x2 y2
+      lappend offenders "$what at ([um $x1] [um $y1]) ([um $x2] [um $y2])"
+    }
+  }
+}
+if {$on_tracks > 0} {
+  lappend failures "$on_tracks shapes lie on reserved $layer_name tracks"
+}
+
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+set report [open $::env(RULE_REPORT) w]
+puts $report "Rule compliance of [file tail $::env(RULE_DEF)]"
+puts $report ""
+puts $report "Rule 2, padding of [llength $padded] masters by $pad_sites site"
+puts $report [format "  %-32s %10d" "padded instances" $padded_total]
+puts $report [format "  %-32s %10d" "kept clear on both sides" $padded_clear]
+puts $report [format "  %-32s %9.2f %%" "coverage" $coverage]
+foreach entry $crowded { puts $report "  crowded: $entry" }
+puts $report ""
+puts $report "Rule 1, clock trunk wire by layer (pin access within $pin_access_reach um of a pin)"
+puts $report [format "  %-32s %10d" "trunk nets" [llength $trunk_nets]]
+puts $report [format "  %-32s %10d" "trunk nets with wires" $routed_trunks]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} { continue }
+  set name [$layer getName]
+  set length [expr {[dict exists $lengths $name] ? [dict get $lengths $name] : 0.0}]
+  set access [expr {[dict exists $access_lengths $name] ? [dict get $access_lengths $name] : 0.0}]
+  puts $report [format "  %-20s trunk %12.2f um   pin access %10.2f um" $name $length $access]
+}
+puts $report [format "  %-32s %10.2f um" "trunk below Metal4, not access" $low_trunk]
+puts $report ""
+puts $report "Rule 3, one $layer_name track in $reserved_period reserved"
+puts $report [format "  %-32s %10d" "reserved tracks" [llength $reserved]]
+puts $report [format "  %-32s %10d" "$layer_name shapes checked" [llength $m5_shapes]]
+puts $report [format "  %-32s %10d" "shapes on reserved tracks" $on_tracks]
+foreach entry $offenders { puts $report "  on a reserved track: $entry" }
+puts $report ""
+puts $report [expr {[llength $failures] == 0 ? "RESULT clean" : "RESULT [llength $failures] rules broken"}]
+foreach failure $failures { puts $report "  $failure" }
+close $report
+puts [exec cat $::env(RULE_REPORT)]
+
+if {[llength $failures] > 0} {
+  error "rule report: [join $failures {; }]"
+}

@@ -1,0 +1,247 @@
+============================================
+Biratnagar-SYNC sync refiner design review
+============================================
+
+.. sectnum::
+
+Result
+======
+
+The plan of the sync refiner was reviewed before any design work, against
+the requirements alone. The review worked concrete cases through the plan,
+recomputed its budgets and reported only faults that it could show. The
+plan was fixed for every finding. A second review of the fixed plan found
+five further faults, which are fixed in the specification.
+
+No test or run has been made yet. The last column of each table names the
+testbench run or flow run that covers the case, and a finding is closed when
+that run passes.
+
+The severities are defined in the table below.
+
+=========  =================================================================
+Severity   Meaning
+=========  =================================================================
+serious    the block computes a wrong result, loses data or misses a target
+minor      a figure, a budget or a margin is wrong, or a result is less exact
+=========  =================================================================
+
+Findings of the review
+======================
+
+The findings of the review and their fixes are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-1
+     - A ring reset alone, just after a transfer, clears the ring side's
+       request toggle. About three clk cycles later the clk side sees the
+       synchronized request differ from its acknowledge and copies a held
+       set that is being cleared or already holds reset values.
+     - serious
+     - Both resets clear the handshake flops on both sides, the other
+       domain's reset through a synchronizer. After a ring reset the clk
+       side keeps its applied sets, and nothing is sent until the next
+       commit.
+     - each reset alone in mid-traffic, and resets at minimum length
+   * - DR-2
+     - A clk reset alone with three cells tracking brings back only the set
+       that was transferred last, so two cells stay disabled. A set for a
+       disabled cell waited for its next step start, which never comes, so
+       a cell could not be enabled at run time.
+     - serious
+     - After a clk reset the ring side sends every committed set again, in
+       cell order. A set applies at once to a cell with no step started or
+       prepared, and otherwise when its step ends.
+     - each reset alone in mid-traffic, and ring writes during steps
+   * - DR-3
+     - Valid flags and exponents kept in SRAM words are unknown in
+       simulation and random on silicon after reset. A stale exponent of 7
+       beside real exponents of 1 shifts the real data right by 6 bits for
+       eight bursts.
+     - serious
+     - 27 valid flags (nine banks by three cells) are flip-flops cleared by
+       ``rst_n``. An invalid slot reads as zeros and its exponent takes no
+       part in the alignment.
+     - each reset alone in mid-traffic, and the four-state reset
+       simulation
+   * - DR-4
+     - A tracked cell ran about 165 steps on one window at a 20 ms burst
+       period. With the true offset at +0.3 spacing, 15 identical votes
+       drove the counter to 31, and the timing advance toggled about ten
+       times per burst.
+     - serious
+     - A tracked cell runs one step for each new complete burst, so every
+       vote comes from a new window. Search steps stay back to back.
+     - tracking over 20 bursts
+   * - DR-5
+     - The block exponent depends on all 144 elements of three symbols, but
+       each element was to be scaled as it arrived. Early elements then clip
+       later large ones, or come out eight times too large.
+     - serious
+     - Elements are written raw as 16-bit I and Q. After the block's last
+       beat it is rewritten in place as 12-bit mantissas on the write bank,
+       and element writes take priority, so no beat waits.
+     - tracking over 20 bursts
+   * - DR-6
+     - Metal1 rails and Metal5 both run horizontally. A row is nine Metal5
+       tracks high, so one rail in four lies under a reserved track, and
+       Metal5 alone leaves those rails unconnected or puts shapes on
+       reserved tracks.
+     - serious
+     - Vertical Metal4 straps in the band cross every rail. Metal5 straps of
+       at most 1.0 um lie in the 1.68 um gaps between reserved tracks.
+     - power grid and rule report, judged in the full layout pass
+   * - DR-7
+     - With a lane of about 3,800 cells, the lane count nearest to 31,000
+       cells is 5. Five lanes need as many passes as four and add about
+       3,800 cells with no function.
+     - serious
+     - ``LANES`` is chosen among 3, 4 and 6, the values that change the
+       rate.
+     - first synthesis record, cells for each candidate and the choice
+   * - DR-8
+     - The result FIFO's eight 64-bit entries need 512 flip-flops and a
+       64-bit eight-way read mux, about 750 to 1,250 cells against 600
+       planned.
+     - minor
+     - The FIFO is budgeted at 800 cells, taken from the bank array.
+     - first synthesis record, cells by unit
+   * - DR-9
+     - A step figure taken from one cell's records fails whenever cells
+       take turns, and it counted the rotator-to-accumulator latency into
+       the turnaround.
+     - minor
+     - The figure is the mean interval between consecutive records of any
+       cell while steps run back to back. The rotator's output register
+       feeds the accumulators directly, and an assertion in the lane checks
+       the turnaround.
+     - sustained workload (``FIGURE step_cycles`` and ``FIGURE passes``),
+       and the lane's turnaround assertion
+   * - DR-10
+     - The four-column grid has no centre column, so a frequency centre
+       that follows the winner alternates between two values every step,
+       even without noise.
+     - minor
+     - The frequency centre moves by one finest spacing only when the
+       winner lies in an outer column.
+     - tracking over 20 bursts
+   * - DR-11
+     - A cell identity changed in mid-capture leaves a block written half
+       under each DMRS offset, and the next eight bursts are correlated
+       against the old cell's data.
+     - minor
+     - The capture writer takes the DMRS offset at a block's first beat,
+       and an identity change clears the cell's flags in every bank.
+     - identity change in mid-burst
+   * - DR-12
+     - Four banks and three 60 um channels need 1,846.6 um of width. At 52%
+       and 1.4:1 the core is that wide only while the cells after scan take
+       at least 0.549 mm2.
+     - minor
+     - With less cell area the macro arrangement is redesigned, and the
+       outline keeps its ratio and utilization.
+     - floorplan check of the first synthesis (``scripts/check_floorplan``)
+
+Findings of the second review
+=============================
+
+Each of the five cases below held for the fixed plan. The fixes are in the
+specification, and the findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R2-1
+     - A searching cell had work at once after reset or an identity change.
+       With only the newest burst valid, the frequency term (p - 7) f(n) is
+       zero, all four frequency columns give one metric and the tie goes to
+       column 0. A strong cell then halves its grid around Fc - 3 Fh, and a
+       true frequency near Fc lies outside every later grid.
+     - serious
+     - A search at level 0 starts only when all eight window slots are
+       valid for the cell.
+     - tracking over 20 bursts
+   * - R2-2
+     - The ramp's Doppler and Doppler rate referred to no burst, and the
+       plan gave no source of burst numbers, so bursts were counted by
+       window slot. A missed burst shifts the count of every older slot by
+       one, and each is then rotated with the predicted phase of its
+       neighbour, which is off by the burst phase advance DA.
+     - serious
+     - The set carries NREF, the burst at which DA and SA hold. Burst
+       numbers come from ``fft_tuser`` and are stored in each block's
+       metadata word, and the ramp uses D = b(p) - NREF.
+     - tracking over 20 bursts
+   * - R2-3
+     - The other domain's reset arrived through a reset synchronizer, which
+       clears asynchronously, and the ring reset also cleared the held set.
+       After a ring reset alone the clk side sees the changed request in
+       about the cycle in which the clear arrives, so whether it copies
+       depends on which synchronizer resolves first, and a copy can take a
+       half-reset set.
+     - serious
+     - The other domain's reset passes two flops and clears the handshake
+       synchronously, with priority over any copy. The request passes a
+       third flop on the clk side, so the clear is never later than the
+       copy. The held data is not reset.
+     - each reset alone in mid-traffic, and resets at minimum length
+   * - R2-4
+     - An identity change cleared the cell's flags, and a flag was set when
+       a block's rewrite ended. A new N_ID applied during the rewrite after
+       a block's last beat clears the flags first, then the old cell's block
+       is marked valid and stays in the new cell's window for eight bursts.
+     - serious
+     - Each cell has a 2-bit identity generation, incremented at every
+       identity change and taken with a block at its first beat. The flag is
+       set only if the cell is still enabled and the generation still
+       matches.
+     - identity change in mid-burst
+   * - R2-5
+     - A commit marked a set complete, and nothing cleared the mark. The
+       host commits cell 0 and then writes the low byte of a new N_ID. A clk
+       reset alone at that moment resends cell 0's set with the new low
+       byte and the old high byte, an identity never committed.
+     - serious
+     - A write to any register of a cell's set clears its committed mark,
+       and only committed sets are transferred or sent again.
+     - ring writes during steps
+
+Covering runs
+=============
+
+Each covering run and the findings that it closes are listed in the table
+below. Testbench runs check the specification on the RTL and on the
+netlists, and flow runs are judged from their reports.
+
+==========================================  ==========  ==============================
+Run                                         Kind        Findings
+==========================================  ==========  ==============================
+tracking over 20 bursts                     testbench   DR-4, DR-5, DR-10, R2-1, R2-2
+each reset alone in mid-traffic             testbench   DR-1, DR-2, DR-3, R2-3
+resets at minimum length                    testbench   DR-1, R2-3
+ring writes during steps                    testbench   DR-2, R2-5
+identity change in mid-burst                testbench   DR-11, R2-4
+sustained workload                          testbench   DR-9
+four-state reset simulation                 simulation  DR-3
+first synthesis record                      flow        DR-7, DR-8
+floorplan check of the first synthesis      flow        DR-12
+power grid and rule report                  flow        DR-6
+==========================================  ==========  ==============================
+
+The runs "search and tracking with three cells", "overrun", "loss of lock"
+and "stalls on both streams" cover normal operation and the specification's
+other special cases, and close no finding of their own.

@@ -1,0 +1,454 @@
+// ============================================================================
+// correlator_lane.sv - one candidate's rotator, despreader and metric
+// ============================================================================
+
+module correlator_lane #(
+  parameter int LANES = sync_refiner_pkg::LANES,
+  parameter int LANE  = 0
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_mode,
+
+  input  logic                  lanes_active,
+  input  logic                  step_abort,
+  input  logic                  step_queued,
+  input  logic [15:0]           centre_tc,
+  input  logic [15:0]           centre_fc,
+  input  logic [15:0]           half_th,
+  input  logic [15:0]           half_fh,
+  input  logic [15:0]           half_th3,
+  input  logic [15:0]           half_fh3,
+  input  logic [1:0]            dmrs_offset,
+
+  input  logic                  mark_valid,
+  input  logic                  mark_pass_first,
+  input  logic                  mark_pass_last,
+  input  logic                  mark_step_last,
+  input  logic                  mark_slot_first,
+  input  logic                  mark_symbol_first,
+  input  logic                  mark_jump,
+  input  logic [15:0]           ramp_phase,
+  input  logic [11:0]           element_i,
+  input  logic [11:0]           element_q,
+
+  input  logic                  acc_valid,
+  input  logic                  acc_pass_first,
+  input  logic                  acc_pass_last,
+  input  logic                  acc_step_last,
+  input  logic [7:0][1:0]       gold_bits,
+
+  output logic [24:0]           lane_metric,
+  output logic [2:0]            lane_hypothesis
+);
+
+  import sync_refiner_pkg::*;
+
+  localparam int LANE_PASSES = (CANDIDATES + LANES - 1) / LANES;
+  localparam int PASS_BITS   = $clog2(LANE_PASSES);
+  localparam int IDLE_DELAY  = 14;
+
+  // --------------------------------------------------------------------------
+  // Pass tracking and clock gate
+  // --------------------------------------------------------------------------
+
+  logic [PASS_BITS-1:0] pass_index;
+  logic [5:0]           candidate;
+  logic                 pass_idle;
+  logic [3:0]           idle_wait;
+  logic                 idle_gate;
+  logic                 gated_clk;
+
+  // The count follows the marker port, one cycle ahead of the phase stage,
+  // so the next pass's candidate is registered before its first element.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_index <= '0;
+    end else if (step_abort) begin
+      pass_index <= '0;
+    end else if (mark_valid && mark_pass_last) begin
+      if (mark_step_last) begin
+        pass_index <= '0;
+      end else begin
+        pass_index <= pass_index + 1'b1;
+      end
+    end
+  end
+
+  assign candidate = 6'(pass_index) * 6'(LANES) + 6'(LANE);
+  assign pass_idle = candidate >= 6'(CANDIDATES);
+
+  // An idle pass keeps the clock until the previous pass has left the
+  // metric pipeline.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_wait <= 4'(IDLE_DELAY);
+      idle_gate <= 1'b0;
+    end else begin
+      if (!pass_idle) begin
+        idle_wait <= 4'(IDLE_DELAY);
+      end else if (idle_wait != 4'd0) begin
+        idle_wait <= idle_wait - 1'b1;
+      end
+      idle_gate <= pass_idle && (idle_wait == 4'd0);
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (lanes_active & ~idle_gate),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Candidate
+  // --------------------------------------------------------------------------
+
+  logic [1:0]  column_t;
+  logic [1:0]  column_f;
+  logic [15:0] step_t;
+  logic [15:0] step_f;
+  logic [15:0] cand_tau;
+  logic [15:0] cand_f;
+  logic [15:0] cand_jump;
+
+  assign column_t = candidate[1:0];
+  assign column_f = candidate[3:2];
+  assign step_t   = (column_t == 2'd0 || column_t == 2'd3) ? half_th3 : half_th;
+  assign step_f   = (column_f == 2'd0 || column_f == 2'd3) ? half_fh3 : half_fh;
+
+  always_ff @(posedge gated_clk) begin
+    if (column_t[1]) begin
+      cand_tau <= centre_tc + step_t;
+    end else begin
+      cand_tau <= centre_tc - step_t;
+    end
+    if (column_f[1]) begin
+      cand_f <= centre_fc + step_f;
+    end else begin
+      cand_f <= centre_fc - step_f;
+    end
+    cand_jump <= (cand_tau << 7) + (cand_tau << 4) + (cand_tau << 2);
+  end
+
+  // --------------------------------------------------------------------------
+  // Phase
+  // --------------------------------------------------------------------------
+
+  logic        phase_valid;
+  logic        phase_pass_first;
+  logic        phase_slot_first;
+  logic        phase_symbol_first;
+  logic        phase_jump;
+  logic [15:0] ramp_hold;
+  logic [15:0] slope_left;
+  logic [15:0] slope_right;
+  logic [15:0] slope;
+  logic [15:0] slot_left;
+  logic [15:0] slot_right;
+  logic        slot_carry;
+  logic [15:0] slot_term;
+  logic [9:0]  phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_valid        <= 1'b0;
+      phase_pass_first   <= 1'b0;
+      phase_slot_first   <= 1'b0;
+      phase_symbol_first <= 1'b0;
+      phase_jump         <= 1'b0;
+    end else begin
+      phase_valid        <= mark_valid;
+      phase_pass_first   <= mark_pass_first;
+      phase_slot_first   <= mark_slot_first;
+      phase_symbol_first <= mark_symbol_first;
+      phase_jump         <= mark_jump;
+    end
+  end
+
+  // k x tau by steps of four subcarriers
+  always_comb begin
+    slope_left  = slope;
+    slope_right = cand_tau << 2;
+    if (phase_symbol_first) begin
+      slope_left  = dmrs_offset[0] ? cand_tau : 16'd0;
+      slope_right = dmrs_offset[1] ? (cand_tau << 1) : 16'd0;
+    end else if (phase_jump) begin
+      slope_right = cand_jump;
+    end
+  end
+
+  // (p - 7) x f, starting from -7 f
+  always_comb begin
+    slot_left  = slot_term;
+    slot_right = cand_f;
+    slot_carry = 1'b0;
+    if (phase_pass_first) begin
+      slot_left  = cand_f;
+      slot_right = ~(cand_f << 3);
+      slot_carry = 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    ramp_hold <= ramp_phase;
+    if (phase_valid) begin
+      slope <= slope_left + slope_right;
+    end
+    if (phase_valid && phase_slot_first) begin
+      slot_term <= slot_left + slot_right + 16'(slot_carry);
+    end
+    phase <= 10'((ramp_hold + slot_term - slope) >> 6);
+  end
+
+  // --------------------------------------------------------------------------
+  // Sine and cosine
+  // --------------------------------------------------------------------------
+
+  logic [8:0]        table_direct;
+  logic [8:0]        table_mirror;
+  logic [8:0]        direct_hold;
+  logic [8:0]        mirror_hold;
+  logic [1:0]        quadrant;
+  logic signed [9:0] sine;
+  logic signed [9:0] cosine;
+
+  sincos_table u_table_direct (
+    .index (phase[7:0]),
+    .value (table_direct)
+  );
+
+  sincos_table u_table_mirror (
+    .index (~phase[7:0]),
+    .value (table_mirror)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    direct_hold <= table_direct;
+    mirror_hold <= table_mirror;
+    quadrant    <= phase[9:8];
+    unique case (quadrant)
+      2'd0 : begin
+        sine   <= $signed({1'b0, direct_hold});
+        cosine <= $signed({1'b0, mirror_hold});
+      end
+      2'd1 : begin
+        sine   <= $signed({1'b0, mirror_hold});
+        cosine <= -$signed({1'b0, direct_hold});
+      end
+      2'd2 : begin
+        sine   <= -$signed({1'b0, direct_hold});
+        cosine <= -$signed({1'b0, mirror_hold});
+      end
+      default : begin
+        sine   <= -$signed({1'b0, mirror_hold});
+        cosine <= $signed({1'b0, direct_hold});
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Rotation
+  // --------------------------------------------------------------------------
+
+  // Each 12 x 10 product is split at bit 5 of the sine or cosine and
+  // summed in the next stage.
+  logic signed [11:0] in_i;
+  logic signed [11:0] in_q;
+  logic signed [16:0] ic_high;
+  logic signed [16:0] ic_low;
+  logic signed [16:0] qs_high;
+  logic signed [16:0] qs_low;
+  logic signed [16:0] qc_high;
+  logic signed [16:0] qc_low;
+  logic signed [16:0] is_high;
+  logic signed [16:0] is_low;
+  logic signed [21:0] product_ic;
+  logic signed [21:0] product_qs;
+  logic signed [21:0] product_qc;
+  logic signed [21:0] product_is;
+  logic signed [22:0] sum_i;
+  logic signed [22:0] sum_q;
+  logic signed [12:0] rotated_i;
+  logic signed [12:0] rotated_q;
+
+  always_ff @(posedge gated_clk) begin
+    in_i <= $signed(element_i);
+    in_q <= $signed(element_q);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    ic_high <= 17'(in_i * $signed(cosine[9:5]));
+    ic_low  <= 17'(in_i * $signed({1'b0, cosine[4:0]}));
+    qs_high <= 17'(in_q * $signed(sine[9:5]));
+    qs_low  <= 17'(in_q * $signed({1'b0, sine[4:0]}));
+    qc_high <= 17'(in_q * $signed(cosine[9:5]));
+    qc_low  <= 17'(in_q * $signed({1'b0, cosine[4:0]}));
+    is_high <= 17'(in_i * $signed(sine[9:5]));
+    is_low  <= 17'(in_i * $signed({1'b0, sine[4:0]}));
+  end
+
+  always_ff @(posedge gated_clk) begin
+    product_ic <= (22'(ic_high) <<< 5) + 22'(ic_low);
+    product_qs <= (22'(qs_high) <<< 5) + 22'(qs_low);
+    product_qc <= (22'(qc_high) <<< 5) + 22'(qc_low);
+    product_is <= (22'(is_high) <<< 5) + 22'(is_low);
+  end
+
+  assign sum_i = 23'(product_ic) + 23'(product_qs);
+  assign sum_q = 23'(product_qc) - 23'(product_is);
+
+  always_ff @(posedge gated_clk) begin
+    rotated_i <= 13'(sum_i >>> 9);
+    rotated_q <= 13'(sum_q >>> 9);
+  end
+
+  // --------------------------------------------------------------------------
+  // Despreading and accumulation
+  // --------------------------------------------------------------------------
+
+  logic                     sum_valid;
+  logic                     sum_pass_first;
+  logic                     sum_pass_last;
+  logic                     sum_step_last;
+  logic                     snapshot_load;
+  logic [7:0][1:0]          gold_hold;
+  logic signed [24:0]       accum_i [HYPOTHESES];
+  logic signed [24:0]       accum_q [HYPOTHESES];
+  logic signed [13:0]       plus_i;
+  logic signed [13:0]       plus_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid      <= 1'b0;
+      sum_pass_first <= 1'b0;
+      sum_pass_last  <= 1'b0;
+      sum_step_last  <= 1'b0;
+      snapshot_load  <= 1'b0;
+    end else begin
+      sum_valid      <= acc_valid;
+      sum_pass_first <= acc_pass_first;
+      sum_pass_last  <= acc_pass_last;
+      sum_step_last  <= acc_step_last;
+      snapshot_load  <= sum_valid && sum_pass_last;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    gold_hold <= gold_bits;
+  end
+
+  assign plus_i = 14'(rotated_i);
+  assign plus_q = 14'(rotated_q);
+
+  // A set Gold bit means the chip value -1
+  for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_accum
+    logic signed [13:0] term_ii;
+    logic signed [13:0] term_iq;
+    logic signed [13:0] term_qq;
+    logic signed [13:0] term_qi;
+    logic signed [24:0] base_i;
+    logic signed [24:0] base_q;
+
+    assign term_ii = gold_hold[h][0] ? -plus_i : plus_i;
+    assign term_iq = gold_hold[h][1] ? -plus_q : plus_q;
+    assign term_qq = gold_hold[h][0] ? -plus_q : plus_q;
+    assign term_qi = gold_hold[h][1] ? plus_i : -plus_i;
+    assign base_i  = sum_pass_first ? 25'sd0 : accum_i[h];
+    assign base_q  = sum_pass_first ? 25'sd0 : accum_q[h];
+
+    always_ff @(posedge gated_clk) begin
+      if (sum_valid) begin
+        accum_i[h] <= base_i + 25'(term_ii) + 25'(term_iq);
+        accum_q[h] <= base_q + 25'(term_qq) + 25'(term_qi);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Magnitudes and lane maximum
+  // --------------------------------------------------------------------------
+
+  logic [24:0] magnitude_i [HYPOTHESES];
+  logic [24:0] magnitude_q [HYPOTHESES];
+  logic [24:0] metric      [HYPOTHESES];
+  logic [24:0] metric_four [4];
+  logic [2:0]  index_four  [4];
+  logic [24:0] metric_two  [2];
+  logic [2:0]  index_two   [2];
+
+  // The snapshot frees the accumulators for the next pass at once
+  for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_metric
+    always_ff @(posedge gated_clk) begin
+      if (snapshot_load) begin
+        magnitude_i[h] <= accum_i[h][24] ? 25'(-accum_i[h]) : 25'(accum_i[h]);
+        magnitude_q[h] <= accum_q[h][24] ? 25'(-accum_q[h]) : 25'(accum_q[h]);
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (magnitude_i[h] >= magnitude_q[h]) begin
+        metric[h] <= magnitude_i[h] + (magnitude_q[h] >> 1);
+      end else begin
+        metric[h] <= magnitude_q[h] + (magnitude_i[h] >> 1);
+      end
+    end
+  end
+
+  // Lower hypothesis wins a tie
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (metric[2*k+1] > metric[2*k]) begin
+        metric_four[k] <= metric[2*k+1];
+        index_four[k]  <= 3'(2*k+1);
+      end else begin
+        metric_four[k] <= metric[2*k];
+        index_four[k]  <= 3'(2*k);
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (metric_four[2*k+1] > metric_four[2*k]) begin
+        metric_two[k] <= metric_four[2*k+1];
+        index_two[k]  <= index_four[2*k+1];
+      end else begin
+        metric_two[k] <= metric_four[2*k];
+        index_two[k]  <= index_four[2*k];
+      end
+    end
+    if (metric_two[1] > metric_two[0]) begin
+      lane_metric     <= metric_two[1];
+      lane_hypothesis <= index_two[1];
+    end else begin
+      lane_metric     <= metric_two[0];
+      lane_hypothesis <= index_two[0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Turnaround check
+  // --------------------------------------------------------------------------
+
+  // From the step's last accumulate to the next step's first rotated
+  // element, while the next step stands ready. Written with fixed delays,
+  // so that it needs no counter in the logic.
+  logic step_end;
+
+  /* verilator lint_off TICKCOUNT */
+
+  assign step_end = sum_valid && sum_pass_last && sum_step_last && step_queued;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(step_end, 25) && step_queued) begin
+      assert (sum_valid || $past(sum_valid, 1) || $past(sum_valid, 2) || $past(sum_valid, 3) || $past(sum_valid, 4)
+              || $past(sum_valid, 5) || $past(sum_valid, 6) || $past(sum_valid, 7) || $past(sum_valid, 8) || $past(sum_valid, 9)
+              || $past(sum_valid, 10) || $past(sum_valid, 11) || $past(sum_valid, 12) || $past(sum_valid, 13) || $past(sum_valid, 14)
+              || $past(sum_valid, 15) || $past(sum_valid, 16) || $past(sum_valid, 17) || $past(sum_valid, 18) || $past(sum_valid, 19)
+              || $past(sum_valid, 20) || $past(sum_valid, 21) || $past(sum_valid, 22) || $past(sum_valid, 23) || $past(sum_valid, 24))
+        else $error("step turnaround above 24 cycles");
+    end
+  end
+
+  /* verilator lint_on TICKCOUNT */
+
+endmodule

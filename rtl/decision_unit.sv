@@ -1,0 +1,719 @@
+// ============================================================================
+// decision_unit.sv - cell state, step scheduling and winner decisions
+// ============================================================================
+
+module decision_unit #(
+  parameter int LANES = sync_refiner_pkg::LANES
+) (
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_mode,
+
+  input  logic                                    cfg_valid,
+  input  logic [1:0]                              cfg_cell,
+  input  sync_refiner_pkg::cell_set_t             cfg_set,
+  output logic                                    cfg_apply,
+  output sync_refiner_pkg::cell_status_t [2:0]    status,
+
+  output logic [2:0]                              cell_enable,
+  output logic [2:0][1:0]                         cell_offset,
+  output logic [2:0][1:0]                         cell_generation,
+
+  output logic [2:0]                              identity_change,
+  output logic                                    prepare,
+  output logic [1:0]                              prepare_cell,
+  input  logic                                    prepared,
+  output logic                                    read_start,
+  input  logic                                    issue_valid,
+  input  logic                                    issue_step_last,
+  input  logic                                    overrun,
+  input  logic [2:0]                              window_full,
+  input  logic [2:0]                              fresh_pulse,
+
+  output logic [2:0]                              state_load,
+  output logic [9:0]                              load_nid,
+  output logic [2:0]                              state_advance,
+  output logic [1:0]                              run_cell,
+
+  output logic                                    ramp_clear,
+  output logic                                    ramp_start,
+  output logic [15:0]                             ramp_da,
+  output logic [15:0]                             ramp_dr,
+  output logic [15:0]                             ramp_sa,
+  output logic [15:0]                             ramp_sr,
+  output logic [11:0]                             ramp_nref,
+  input  logic                                    ramp_ready,
+
+  output logic                                    lanes_active,
+  output logic                                    step_abort,
+  output logic                                    step_queued,
+  output logic [15:0]                             centre_tc,
+  output logic [15:0]                             centre_fc,
+  output logic [15:0]                             half_th,
+  output logic [15:0]                             half_fh,
+  output logic [15:0]                             half_th3,
+  output logic [15:0]                             half_fh3,
+  output logic [1:0]                              dmrs_offset,
+  input  logic                                    acc_valid,
+  input  logic                                    acc_pass_last,
+  input  logic                                    acc_step_last,
+  input  logic [LANES-1:0][24:0]                  lane_metric,
+  input  logic [LANES-1:0][2:0]                   lane_hypothesis,
+
+  output logic                                    record_push,
+  output logic [63:0]                             record_data,
+  input  logic [3:0]                              record_count
+);
+
+  import sync_refiner_pkg::*;
+
+  localparam int          STEP_PASSES = (CANDIDATES + LANES - 1) / LANES;
+  localparam int          PASS_BITS   = $clog2(STEP_PASSES);
+  localparam int          PAIRS       = (LANES + 1) / 2;
+  localparam int          TAKE_DELAY  = 7;
+  localparam logic [9:0]  GOLD_STEPS  = 10'd800;
+  localparam logic [4:0]  VOTE_CENTRE = 5'd16;
+
+  typedef struct packed {
+    logic        valid;
+    logic [24:0] metric;
+    logic [2:0]  hypothesis;
+    logic [4:0]  candidate;
+  } entry_t;
+
+  // Later entries carry higher candidate indices, so a tie keeps the earlier
+  function automatic entry_t pick(input entry_t early, input entry_t late);
+    if (late.valid && (!early.valid || late.metric > early.metric)) begin
+      return late;
+    end
+    return early;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Applied sets
+  // --------------------------------------------------------------------------
+
+  cell_set_t   applied [3];
+  logic        apply_now;
+  logic        apply_guard;
+  logic [2:0]  apply_cell;
+  logic        identity_new;
+  logic [2:0]  busy;
+
+  always_comb begin
+    unique case (cfg_cell)
+      2'd0    : identity_new = (cfg_set.nid != applied[0].nid) || (cfg_set.enable != applied[0].enable);
+      2'd1    : identity_new = (cfg_set.nid != applied[1].nid) || (cfg_set.enable != applied[1].enable);
+      default : identity_new = (cfg_set.nid != applied[2].nid) || (cfg_set.enable != applied[2].enable);
+    endcase
+  end
+
+  assign apply_now = cfg_valid
+                  && (cfg_cell != 2'd3)
+                  && !busy[cfg_cell]
+                  && !cfg_apply
+                  && !apply_guard;
+
+  for (genvar c = 0; c < 3; c++) begin : gen_set
+    logic      set_clk;
+    cell_set_t held;
+
+    assign apply_cell[c] = apply_now && (cfg_cell == 2'(c));
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (apply_cell[c]),
+      .test_enable (scan_mode),
+      .gated_clk   (set_clk)
+    );
+
+    always_ff @(posedge set_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= cfg_set;
+      end
+    end
+
+    assign applied[c] = held;
+  end
+
+  // Config handshake returns cfg_valid low before the guard ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_apply       <= 1'b0;
+      apply_guard     <= 1'b0;
+      identity_change <= 3'b000;
+      state_load      <= 3'b000;
+      load_nid        <= 10'd0;
+    end else begin
+      cfg_apply       <= apply_now;
+      apply_guard     <= cfg_apply;
+      identity_change <= apply_cell & {3{identity_new}};
+      state_load      <= apply_cell & {3{identity_new}};
+      if (apply_now) begin
+        load_nid <= cfg_set.nid;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Start states
+  // --------------------------------------------------------------------------
+
+  logic [9:0] gold_count [3];
+  logic [2:0] ready;
+
+  for (genvar c = 0; c < 3; c++) begin : gen_gold_state
+    assign state_advance[c] = (gold_count[c] != 10'd0) && !state_load[c];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gold_count[c] <= 10'd0;
+        ready[c]      <= 1'b0;
+      end else if (apply_cell[c] && identity_new) begin
+        gold_count[c] <= GOLD_STEPS;
+        ready[c]      <= 1'b0;
+      end else if (state_advance[c]) begin
+        gold_count[c] <= gold_count[c] - 1'b1;
+        ready[c]      <= gold_count[c] == 10'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cell state
+  // --------------------------------------------------------------------------
+
+  logic [15:0] cell_tc       [3];
+  logic [15:0] cell_fc       [3];
+  logic [15:0] cell_th       [3];
+  logic [15:0] cell_fh       [3];
+  logic [2:0]  cell_level    [3];
+  logic [2:0]  cell_tracking;
+  logic [4:0]  cell_vote     [3];
+  logic [2:0]  cell_lock;
+  logic [2:0]  cell_overrun;
+  logic [2:0]  fresh;
+  logic [1:0]  generation    [3];
+
+  for (genvar c = 0; c < 3; c++) begin : gen_outputs
+    assign cell_enable[c]     = applied[c].enable;
+    assign cell_offset[c]     = applied[c].nid[1:0];
+    assign cell_generation[c] = generation[c];
+
+    assign status[c].enabled  = applied[c].enable;
+    assign status[c].tracking = cell_tracking[c];
+    assign status[c].lock     = cell_lock[c];
+    assign status[c].level    = cell_level[c];
+    assign status[c].overrun  = cell_overrun[c];
+    assign status[c].tc       = cell_tc[c];
+    assign status[c].fc       = cell_fc[c];
+    assign status[c].vote     = cell_vote[c];
+  end
+
+  // --------------------------------------------------------------------------
+  // Scheduler
+  // --------------------------------------------------------------------------
+
+  logic [2:0]           has_work;
+  logic                 choice_valid;
+  logic [1:0]           choice_cell;
+  logic [1:0]           last_cell;
+  logic                 prep_live;
+  logic                 prep_waiting;
+  logic                 prep_answered;
+  logic [1:0]           prep_cell;
+  logic                 run_live;
+  logic                 run_finishing;
+  logic                 recheck;
+  logic                 start_step;
+  logic                 cancel_prepared;
+  logic                 begin_prepare;
+  logic [4:0]           pending;
+
+  for (genvar c = 0; c < 3; c++) begin : gen_work
+    assign busy[c] = ((prep_live || prep_waiting) && prep_cell == 2'(c))
+                  || ((run_live || run_finishing) && run_cell == 2'(c));
+
+    assign has_work[c] = applied[c].enable
+                      && ready[c]
+                      && !(cfg_valid && cfg_cell == 2'(c))
+                      && (cell_tracking[c] ? fresh[c]
+                                           : (cell_level[c] != 3'd0 || window_full[c]));
+  end
+
+  // Round robin, starting after the cell of the last step
+  always_comb begin
+    choice_valid = 1'b0;
+    choice_cell  = last_cell;
+    for (int k = 3; k >= 1; k--) begin
+      logic [1:0] next_cell;
+      next_cell = 2'((32'(last_cell) + k) % 3);
+      if (has_work[next_cell]) begin
+        choice_valid = 1'b1;
+        choice_cell  = next_cell;
+      end
+    end
+  end
+
+  assign pending = 5'(record_count)
+                 + 5'(run_live || run_finishing)
+                 + 5'(record_push);
+
+  // The next step is prepared with the running step's last read, so that
+  // its snapshot is as late as the turnaround allows. The running step's
+  // decision is then still in the pipeline and can take the cell's work
+  // away, so the choice is checked again after it.
+  assign begin_prepare = !prep_live
+                      && !prep_waiting
+                      && !prepare
+                      && !recheck
+                      && !overrun
+                      && choice_valid
+                      && (pending < 5'd8)
+                      && (!run_live || (issue_valid && issue_step_last));
+
+  assign cancel_prepared = recheck
+                        && prep_live
+                        && !(choice_valid && choice_cell == prep_cell);
+
+  assign start_step = prep_live
+                   && prep_answered
+                   && ramp_ready
+                   && !ramp_start
+                   && !run_live
+                   && !run_finishing
+                   && !overrun
+                   && !cancel_prepared;
+
+  assign step_queued = prep_live || run_live;
+
+  assign ramp_da   = applied[prep_cell].da;
+  assign ramp_dr   = applied[prep_cell].dr;
+  assign ramp_sa   = applied[prep_cell].sa;
+  assign ramp_sr   = applied[prep_cell].sr;
+  assign ramp_nref = applied[prep_cell].nref;
+
+  // --------------------------------------------------------------------------
+  // Step broadcast
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  step_level;
+  logic        step_tracking;
+  logic [4:0]  step_vote;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_tc     <= 16'd0;
+      centre_fc     <= 16'd0;
+      half_th       <= 16'd0;
+      half_fh       <= 16'd0;
+      half_th3      <= 16'd0;
+      half_fh3      <= 16'd0;
+      dmrs_offset   <= 2'd0;
+      step_level    <= 3'd0;
+      step_tracking <= 1'b0;
+      step_vote     <= VOTE_CENTRE;
+    end else if (start_step) begin
+      centre_tc     <= cell_tc[prep_cell];
+      centre_fc     <= cell_fc[prep_cell];
+      half_th       <= cell_th[prep_cell];
+      half_fh       <= cell_fh[prep_cell];
+      half_th3      <= cell_th[prep_cell] + (cell_th[prep_cell] << 1);
+      half_fh3      <= cell_fh[prep_cell] + (cell_fh[prep_cell] << 1);
+      dmrs_offset   <= applied[prep_cell].nid[1:0];
+      step_level    <= cell_level[prep_cell];
+      step_tracking <= cell_tracking[prep_cell];
+      step_vote     <= cell_vote[prep_cell];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane results
+  // --------------------------------------------------------------------------
+
+  logic [1:0]           take_delay [TAKE_DELAY];
+  logic                 take;
+  logic                 take_last;
+  logic [PASS_BITS-1:0] result_pass;
+  entry_t               lane_entry [LANES];
+  entry_t               pair       [PAIRS];
+  entry_t               pair_hold  [PAIRS];
+  logic                 pair_valid;
+  logic                 pair_first;
+  logic                 pair_last;
+  entry_t               merge_entry [4];
+  entry_t               best;
+  logic                 best_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < TAKE_DELAY; d++) begin
+        take_delay[d] <= 2'b00;
+      end
+    end else begin
+      take_delay[0] <= {acc_valid && acc_pass_last, acc_valid && acc_step_last};
+      for (int d = 1; d < TAKE_DELAY; d++) begin
+        take_delay[d] <= take_delay[d-1];
+      end
+    end
+  end
+
+  // Lane results are steady from this cycle until the next pass ends
+  assign take      = take_delay[TAKE_DELAY-1][1] && (run_live || run_finishing);
+  assign take_last = take_delay[TAKE_DELAY-1][0];
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_lane_entry
+    logic [5:0] index;
+    assign index                 = 6'(result_pass) * 6'(LANES) + 6'(l);
+    assign lane_entry[l].valid      = index < 6'(CANDIDATES);
+    assign lane_entry[l].metric     = lane_metric[l];
+    assign lane_entry[l].hypothesis = lane_hypothesis[l];
+    assign lane_entry[l].candidate  = index[4:0];
+  end
+
+  for (genvar k = 0; k < PAIRS; k++) begin : gen_pair
+    if (2 * k + 1 < LANES) begin : gen_two
+      assign pair[k] = pick(lane_entry[2*k], lane_entry[2*k+1]);
+    end else begin : gen_one
+      assign pair[k] = lane_entry[2*k];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      merge_entry[k] = '0;
+    end
+    merge_entry[0]       = best;
+    merge_entry[0].valid = best.valid && !pair_first;
+    for (int k = 0; k < PAIRS; k++) begin
+      merge_entry[k+1] = pair_hold[k];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_pass <= '0;
+      pair_valid  <= 1'b0;
+      pair_first  <= 1'b0;
+      pair_last   <= 1'b0;
+      best_last   <= 1'b0;
+      best        <= '0;
+      for (int k = 0; k < PAIRS; k++) begin
+        pair_hold[k] <= '0;
+      end
+    end else begin
+      pair_valid <= take && !overrun;
+      pair_first <= result_pass == '0;
+      pair_last  <= take_last;
+      if (start_step || (overrun && run_live)) begin
+        result_pass <= '0;
+      end else if (take) begin
+        result_pass <= take_last ? '0 : result_pass + 1'b1;
+      end
+      if (take) begin
+        for (int k = 0; k < PAIRS; k++) begin
+          pair_hold[k] <= pair[k];
+        end
+      end
+      best_last <= pair_valid && pair_last;
+      if (pair_valid) begin
+        best <= pick(pick(merge_entry[0], merge_entry[1]),
+                     pick(merge_entry[2], merge_entry[3]));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decision
+  // --------------------------------------------------------------------------
+
+  logic        judge_valid;
+  logic        judge_lock;
+  logic        judge_converge;
+  logic [15:0] judge_tau;
+  logic [15:0] judge_f;
+  logic [15:0] judge_tc_up;
+  logic [15:0] judge_tc_down;
+  logic [15:0] judge_fc_up;
+  logic [15:0] judge_fc_down;
+  logic [4:0]  judge_vote;
+  logic [1:0]  judge_column_f;
+  logic [2:0]  judge_hypothesis;
+  logic [15:0] judge_metric;
+  logic [2:0]  finest;
+  logic [1:0]  best_column_t;
+  logic [1:0]  best_column_f;
+  logic [15:0] best_step_t;
+  logic [15:0] best_step_f;
+
+  assign finest        = (applied[run_cell].levels == 3'd0) ? 3'd1 : applied[run_cell].levels;
+  assign best_column_t = best.candidate[1:0];
+  assign best_column_f = best.candidate[3:2];
+  assign best_step_t   = (best_column_t == 2'd0 || best_column_t == 2'd3) ? half_th3 : half_th;
+  assign best_step_f   = (best_column_f == 2'd0 || best_column_f == 2'd3) ? half_fh3 : half_fh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judge_valid <= 1'b0;
+    end else begin
+      judge_valid <= best_last && !overrun;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    judge_lock       <= best.metric[23:8] >= applied[run_cell].thresh;
+    judge_converge   <= (step_level + 3'd1) == finest;
+    judge_tau        <= best_column_t[1] ? centre_tc + best_step_t : centre_tc - best_step_t;
+    judge_f          <= best_column_f[1] ? centre_fc + best_step_f : centre_fc - best_step_f;
+    judge_tc_up      <= centre_tc + (half_th << 1);
+    judge_tc_down    <= centre_tc - (half_th << 1);
+    judge_fc_up      <= centre_fc + (half_fh << 1);
+    judge_fc_down    <= centre_fc - (half_fh << 1);
+    judge_vote       <= best_column_t[1] ? step_vote + 5'd1 : step_vote - 5'd1;
+    judge_column_f   <= best_column_f;
+    judge_hypothesis <= best.hypothesis;
+    judge_metric     <= best.metric[23:8];
+  end
+
+  logic [15:0] next_tc;
+  logic [15:0] next_fc;
+  logic [15:0] next_th;
+  logic [15:0] next_fh;
+  logic [2:0]  next_level;
+  logic        next_tracking;
+  logic [4:0]  next_vote;
+
+  always_comb begin
+    next_tc       = centre_tc;
+    next_fc       = centre_fc;
+    next_th       = half_th;
+    next_fh       = half_fh;
+    next_level    = step_level;
+    next_tracking = step_tracking;
+    next_vote     = step_vote;
+    if (!judge_lock) begin
+      next_tc       = applied[run_cell].tc0;
+      next_fc       = applied[run_cell].fc0;
+      next_th       = applied[run_cell].th0;
+      next_fh       = applied[run_cell].fh0;
+      next_level    = 3'd0;
+      next_tracking = 1'b0;
+      next_vote     = VOTE_CENTRE;
+    end else if (!step_tracking) begin
+      next_tc    = judge_tau;
+      next_fc    = judge_f;
+      next_th    = half_th >> 1;
+      next_fh    = half_fh >> 1;
+      next_level = step_level + 3'd1;
+      if (judge_converge) begin
+        next_tracking = 1'b1;
+        next_vote     = VOTE_CENTRE;
+      end
+    end else begin
+      next_vote = judge_vote;
+      if (judge_vote == 5'd31) begin
+        next_tc   = judge_tc_up;
+        next_vote = VOTE_CENTRE;
+      end else if (judge_vote == 5'd0) begin
+        next_tc   = judge_tc_down;
+        next_vote = VOTE_CENTRE;
+      end
+      if (judge_column_f == 2'd0) begin
+        next_fc = judge_fc_down;
+      end else if (judge_column_f == 2'd3) begin
+        next_fc = judge_fc_up;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Overrun
+  // --------------------------------------------------------------------------
+
+  // A running step is abandoned and the prepared one is dropped unreported,
+  // because it has not started yet. A prepared step with nothing running
+  // counts as started and is reported.
+  logic       abandon;
+  logic [1:0] abandon_cell;
+  logic       abandon_lock;
+
+  assign abandon      = overrun && (run_live || (!run_finishing && prep_live));
+  assign abandon_cell = run_live ? run_cell : prep_cell;
+  assign abandon_lock = (abandon_cell == 2'd0) ? (applied[0].thresh == 16'd0)
+                      : (abandon_cell == 2'd1) ? (applied[1].thresh == 16'd0)
+                      : (applied[2].thresh == 16'd0);
+
+  // --------------------------------------------------------------------------
+  // Step control
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare       <= 1'b0;
+      prepare_cell  <= 2'd0;
+      ramp_clear    <= 1'b0;
+      ramp_start    <= 1'b0;
+      read_start    <= 1'b0;
+      prep_live     <= 1'b0;
+      prep_waiting  <= 1'b0;
+      prep_answered <= 1'b0;
+      prep_cell     <= 2'd0;
+      run_live      <= 1'b0;
+      run_finishing <= 1'b0;
+      run_cell      <= 2'd0;
+      last_cell     <= 2'd2;
+      recheck       <= 1'b0;
+      lanes_active  <= 1'b0;
+      step_abort    <= 1'b0;
+    end else begin
+      prepare    <= begin_prepare;
+      ramp_clear <= begin_prepare;
+      ramp_start <= prepared && prep_waiting && prep_live;
+      read_start <= start_step;
+      step_abort <= overrun && run_live;
+      recheck    <= judge_valid;
+
+      if (begin_prepare) begin
+        prepare_cell  <= choice_cell;
+        prep_cell     <= choice_cell;
+        prep_live     <= 1'b1;
+        prep_waiting  <= 1'b1;
+        prep_answered <= 1'b0;
+      end else begin
+        if (prepared) begin
+          prep_waiting <= 1'b0;
+          if (prep_waiting) begin
+            prep_answered <= 1'b1;
+          end
+        end
+        if (start_step || cancel_prepared || (overrun && prep_live)) begin
+          prep_live <= 1'b0;
+        end
+      end
+
+      if (start_step) begin
+        run_live     <= 1'b1;
+        run_cell     <= prep_cell;
+        last_cell    <= prep_cell;
+        lanes_active <= 1'b1;
+      end else if (overrun && run_live) begin
+        run_live     <= 1'b0;
+        lanes_active <= 1'b0;
+      end else begin
+        if (run_live && issue_valid && issue_step_last) begin
+          run_live      <= 1'b0;
+          run_finishing <= 1'b1;
+        end
+        if (take && take_last) begin
+          lanes_active <= 1'b0;
+        end
+        if (judge_valid) begin
+          run_finishing <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cell state and records
+  // --------------------------------------------------------------------------
+
+  for (genvar c = 0; c < 3; c++) begin : gen_cell
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cell_tc[c]       <= 16'd0;
+        cell_fc[c]       <= 16'd0;
+        cell_th[c]       <= 16'd0;
+        cell_fh[c]       <= 16'd0;
+        cell_level[c]    <= 3'd0;
+        cell_tracking[c] <= 1'b0;
+        cell_vote[c]     <= VOTE_CENTRE;
+        cell_lock[c]     <= 1'b0;
+        cell_overrun[c]  <= 1'b0;
+        fresh[c]         <= 1'b0;
+        generation[c]    <= 2'd0;
+      end else begin
+        if (apply_cell[c]) begin
+          cell_tc[c]       <= cfg_set.tc0;
+          cell_fc[c]       <= cfg_set.fc0;
+          cell_th[c]       <= cfg_set.th0;
+          cell_fh[c]       <= cfg_set.fh0;
+          cell_level[c]    <= 3'd0;
+          cell_tracking[c] <= 1'b0;
+          cell_vote[c]     <= VOTE_CENTRE;
+          if (identity_new) begin
+            generation[c] <= generation[c] + 1'b1;
+          end
+        end else if (judge_valid && run_cell == 2'(c)) begin
+          cell_tc[c]       <= next_tc;
+          cell_fc[c]       <= next_fc;
+          cell_th[c]       <= next_th;
+          cell_fh[c]       <= next_fh;
+          cell_level[c]    <= next_level;
+          cell_tracking[c] <= next_tracking;
+          cell_vote[c]     <= next_vote;
+          cell_lock[c]     <= judge_lock;
+          cell_overrun[c]  <= 1'b0;
+        end else if (abandon && abandon_cell == 2'(c)) begin
+          cell_lock[c]    <= abandon_lock;
+          cell_overrun[c] <= 1'b1;
+        end
+
+        // A new burst marks the cell even in the cycle its step starts
+        if (fresh_pulse[c]) begin
+          fresh[c] <= 1'b1;
+        end else if (apply_cell[c]
+                  || (start_step && prep_cell == 2'(c))
+                  || (abandon && !run_live && abandon_cell == 2'(c))) begin
+          fresh[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_push <= 1'b0;
+      record_data <= 64'd0;
+    end else begin
+      record_push <= judge_valid || abandon;
+      if (judge_valid) begin
+        record_data <= {next_tc,
+                        next_fc,
+                        judge_metric,
+                        run_cell,
+                        1'b0,
+                        judge_lock,
+                        next_tracking,
+                        step_level,
+                        judge_hypothesis,
+                        next_vote};
+      end else if (abandon) begin
+        record_data <= {cell_tc[abandon_cell],
+                        cell_fc[abandon_cell],
+                        16'd0,
+                        abandon_cell,
+                        1'b1,
+                        abandon_lock,
+                        cell_tracking[abandon_cell],
+                        cell_level[abandon_cell],
+                        3'd0,
+                        cell_vote[abandon_cell]};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(judge_valid && abandon))
+        else $error("decision and overrun record in one cycle");
+    end
+  end
+
+endmodule

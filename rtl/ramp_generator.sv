@@ -1,0 +1,278 @@
+// ============================================================================
+// ramp_generator.sv - predicted phase ramp and lane marker timing
+// ============================================================================
+
+module ramp_generator (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             ramp_clear,
+  input  logic             ramp_start,
+  input  logic [7:0][11:0] slot_burst,
+  input  logic [15:0]      set_da,
+  input  logic [15:0]      set_dr,
+  input  logic [15:0]      set_sa,
+  input  logic [15:0]      set_sr,
+  input  logic [11:0]      set_nref,
+  output logic             ramp_ready,
+
+  input  logic             issue_valid,
+  input  logic [2:0]       issue_slot,
+  input  logic [7:0]       issue_element,
+  input  logic             issue_pass_first,
+  input  logic             issue_pass_last,
+  input  logic             issue_step_last,
+  input  logic [11:0]      stream_i,
+  input  logic [11:0]      stream_q,
+
+  output logic             mark_valid,
+  output logic             mark_pass_first,
+  output logic             mark_pass_last,
+  output logic             mark_step_last,
+  output logic             mark_slot_first,
+  output logic             mark_symbol_first,
+  output logic             mark_jump,
+  output logic [15:0]      ramp_phase,
+  output logic [11:0]      element_i,
+  output logic [11:0]      element_q,
+  output logic             acc_valid,
+  output logic             acc_pass_first,
+  output logic             acc_pass_last,
+  output logic             acc_step_last
+);
+
+  // --------------------------------------------------------------------------
+  // Slot ramps A(p) and B(p)
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    PRODUCT_TRIANGLE,
+    PRODUCT_FIRST,
+    PRODUCT_SYMBOL,
+    PRODUCT_BURST
+  } product_t;
+
+  logic        engine_busy;
+  logic [2:0]  engine_slot;
+  logic [2:0]  engine_step;
+  logic [16:0] diff;
+  logic [15:0] triangle;
+  logic [15:0] first_term;
+  logic [11:0] burst_diff;
+  logic        load_valid;
+  product_t    load_kind;
+  logic [2:0]  load_slot;
+  logic [16:0] multiplicand;
+  logic [16:0] multiplier;
+  logic        product_valid;
+  product_t    product_kind;
+  logic [2:0]  product_slot;
+  logic [16:0] product;
+  logic [7:0]  slot_done;
+  logic [15:0] ramp_a [8];
+  logic [15:0] ramp_b [8];
+
+  assign burst_diff = slot_burst[engine_slot] - set_nref;
+  assign ramp_ready = slot_done[0];
+
+  // One slot every five cycles: D, then D (D - 1), DA D, SR D and DR T.
+  // The table is rewritten in place behind the stream, which reads slot p
+  // no earlier than 144 p cycles after slot 0 is ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_busy   <= 1'b0;
+      engine_slot   <= 3'd0;
+      engine_step   <= 3'd0;
+      load_valid    <= 1'b0;
+      product_valid <= 1'b0;
+      slot_done     <= 8'd0;
+    end else if (ramp_clear) begin
+      engine_busy   <= 1'b0;
+      load_valid    <= 1'b0;
+      product_valid <= 1'b0;
+      slot_done     <= 8'd0;
+    end else begin
+      load_valid    <= engine_busy && (engine_step != 3'd0);
+      product_valid <= load_valid;
+      if (ramp_start) begin
+        engine_busy <= 1'b1;
+        engine_slot <= 3'd0;
+        engine_step <= 3'd0;
+        slot_done   <= 8'd0;
+      end else if (engine_busy) begin
+        if (engine_step != 3'd4) begin
+          engine_step <= engine_step + 1'b1;
+        end else begin
+          engine_step <= 3'd0;
+          engine_slot <= engine_slot + 1'b1;
+          if (engine_slot == 3'd7) begin
+            engine_busy <= 1'b0;
+          end
+        end
+      end
+      if (product_valid && product_kind == PRODUCT_BURST) begin
+        slot_done[product_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_step == 3'd0) begin
+      diff <= {{5{burst_diff[11]}}, burst_diff};
+    end
+    load_slot <= engine_slot;
+    unique case (engine_step)
+      3'd1 : begin
+        load_kind    <= PRODUCT_TRIANGLE;
+        multiplicand <= diff;
+        multiplier   <= diff - 17'd1;
+      end
+      3'd2 : begin
+        load_kind    <= PRODUCT_FIRST;
+        multiplicand <= {1'b0, set_da};
+        multiplier   <= diff;
+      end
+      3'd3 : begin
+        load_kind    <= PRODUCT_SYMBOL;
+        multiplicand <= {1'b0, set_sr};
+        multiplier   <= diff;
+      end
+      default : begin
+        load_kind    <= PRODUCT_BURST;
+        multiplicand <= {1'b0, set_dr};
+        multiplier   <= {1'b0, triangle};
+      end
+    endcase
+  end
+
+  // Every product is taken modulo 2^16, apart from D (D - 1), which keeps
+  // 17 bits so that halving it leaves 16 exact bits.
+  always_ff @(posedge clk) begin
+    product_kind <= load_kind;
+    product_slot <= load_slot;
+    product      <= 17'(multiplicand * multiplier);
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      unique case (product_kind)
+        PRODUCT_TRIANGLE : triangle             <= product[16:1];
+        PRODUCT_FIRST    : first_term           <= product[15:0];
+        PRODUCT_SYMBOL   : ramp_b[product_slot] <= set_sa + product[15:0];
+        default          : ramp_a[product_slot] <= first_term + product[15:0];
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Element phase R(p, s) and markers
+  // --------------------------------------------------------------------------
+
+  localparam int ACC_DELAY = 7;
+
+  logic        decode_valid;
+  logic        decode_pass_first;
+  logic        decode_pass_last;
+  logic        decode_step_last;
+  logic        decode_slot_first;
+  logic        decode_symbol_first;
+  logic        decode_jump;
+  logic [2:0]  decode_slot;
+  logic [1:0]  decode_symbol;
+  logic [15:0] phase_base;
+  logic [15:0] phase_offset;
+  logic [3:0]  acc_delay [ACC_DELAY];
+  logic [11:0] delay_i [3];
+  logic [11:0] delay_q [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_valid        <= 1'b0;
+      decode_pass_first   <= 1'b0;
+      decode_pass_last    <= 1'b0;
+      decode_step_last    <= 1'b0;
+      decode_slot_first   <= 1'b0;
+      decode_symbol_first <= 1'b0;
+      decode_jump         <= 1'b0;
+      mark_valid          <= 1'b0;
+      mark_pass_first     <= 1'b0;
+      mark_pass_last      <= 1'b0;
+      mark_step_last      <= 1'b0;
+      mark_slot_first     <= 1'b0;
+      mark_symbol_first   <= 1'b0;
+      mark_jump           <= 1'b0;
+      for (int d = 0; d < ACC_DELAY; d++) begin
+        acc_delay[d] <= 4'd0;
+      end
+    end else begin
+      decode_valid        <= issue_valid;
+      decode_pass_first   <= issue_valid && issue_pass_first;
+      decode_pass_last    <= issue_valid && issue_pass_last;
+      decode_step_last    <= issue_valid && issue_step_last;
+      decode_slot_first   <= issue_valid && (issue_element == 8'd0);
+      decode_symbol_first <= issue_valid && (issue_element == 8'd0
+                                          || issue_element == 8'd60
+                                          || issue_element == 8'd84);
+      decode_jump         <= issue_valid && (issue_element == 8'd72);
+      mark_valid          <= decode_valid;
+      mark_pass_first     <= decode_pass_first;
+      mark_pass_last      <= decode_pass_last;
+      mark_step_last      <= decode_step_last;
+      mark_slot_first     <= decode_slot_first;
+      mark_symbol_first   <= decode_symbol_first;
+      mark_jump           <= decode_jump;
+      acc_delay[0]        <= {mark_valid, mark_pass_first, mark_pass_last, mark_step_last};
+      for (int d = 1; d < ACC_DELAY; d++) begin
+        acc_delay[d] <= acc_delay[d-1];
+      end
+    end
+  end
+
+  assign acc_valid      = acc_delay[ACC_DELAY-1][3];
+  assign acc_pass_first = acc_delay[ACC_DELAY-1][2];
+  assign acc_pass_last  = acc_delay[ACC_DELAY-1][1];
+  assign acc_step_last  = acc_delay[ACC_DELAY-1][0];
+
+  always_ff @(posedge clk) begin
+    decode_slot <= issue_slot;
+    if (issue_element >= 8'd84) begin
+      decode_symbol <= 2'd2;
+    end else if (issue_element >= 8'd60) begin
+      decode_symbol <= 2'd1;
+    end else begin
+      decode_symbol <= 2'd0;
+    end
+    phase_base <= ramp_a[decode_slot];
+    unique case (decode_symbol)
+      2'd1    : phase_offset <= ramp_b[decode_slot];
+      2'd2    : phase_offset <= ramp_b[decode_slot] << 1;
+      default : phase_offset <= 16'd0;
+    endcase
+    ramp_phase <= phase_base + phase_offset;
+  end
+
+  // Elements wait for the lanes' phase and table stages
+  always_ff @(posedge clk) begin
+    delay_i[0] <= stream_i;
+    delay_q[0] <= stream_q;
+    for (int d = 1; d < 3; d++) begin
+      delay_i[d] <= delay_i[d-1];
+      delay_q[d] <= delay_q[d-1];
+    end
+  end
+
+  assign element_i = delay_i[2];
+  assign element_q = delay_q[2];
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n && issue_valid) begin
+      assert (slot_done[issue_slot])
+        else $error("slot ramp read before it was computed");
+    end
+  end
+
+endmodule

@@ -1,0 +1,77 @@
+// ============================================================================
+// result_stream.sv - eight-record FIFO on the result port
+// ============================================================================
+
+module result_stream (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        record_push,
+  input  logic [63:0] record_data,
+  output logic [3:0]  record_count,
+
+  output logic [63:0] res_tdata,
+  output logic        res_tvalid,
+  input  logic        res_tready
+);
+
+  // The output register is the eighth entry
+  localparam int DEPTH = 7;
+
+  logic [63:0] store [DEPTH];
+  logic [2:0]  head;
+  logic [2:0]  tail;
+  logic [2:0]  fill;
+  logic        load_output;
+  logic        from_store;
+  logic        into_store;
+
+  assign load_output  = !res_tvalid || res_tready;
+  assign from_store   = load_output && (fill != 3'd0);
+  assign into_store   = record_push && !(load_output && fill == 3'd0);
+  assign record_count = 4'(fill) + 4'(res_tvalid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_tvalid <= 1'b0;
+      res_tdata  <= 64'd0;
+      head       <= 3'd0;
+      tail       <= 3'd0;
+      fill       <= 3'd0;
+    end else begin
+      if (load_output) begin
+        if (fill != 3'd0) begin
+          res_tdata  <= store[head];
+          res_tvalid <= 1'b1;
+        end else if (record_push) begin
+          res_tdata  <= record_data;
+          res_tvalid <= 1'b1;
+        end else begin
+          res_tvalid <= 1'b0;
+        end
+      end
+      if (from_store) begin
+        head <= (head == 3'(DEPTH - 1)) ? 3'd0 : head + 1'b1;
+      end
+      if (into_store) begin
+        tail <= (tail == 3'(DEPTH - 1)) ? 3'd0 : tail + 1'b1;
+      end
+      fill <= fill + 3'(into_store) - 3'(from_store);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (into_store) begin
+      store[tail] <= record_data;
+    end
+  end
+
+  // The decision unit never starts a step that could overfill the queue
+  always_ff @(posedge clk) begin
+    if (rst_n && record_push) begin
+      assert (record_count < 4'd8 || res_tready)
+        else $error("result FIFO overflow");
+    end
+  end
+
+endmodule

@@ -109,7 +109,7 @@ signoff-early: $(PLACED_DEF)
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci ci-flow signoff-ci
-ci-flow: synth place check-floorplan check-floorplan-bad rule-report signoff-early
+ci-flow: synth place check-floorplan check-floorplan-bad rule-report picture signoff-early
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench

@@ -9,11 +9,9 @@ read_lef [file join $platform_dir lef sg13g2_stdcell.lef]
 read_lef [file join $sram_dir lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/Names" visible false
-save_image -width 1600 $::env(PICTURE_PNG)
+# Cells and banks show through once the grid's wide straps are hidden
+set hidden {}
+foreach layer {Metal1 Metal4 Metal5 TopMetal1 TopMetal2} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 1600 {*}$hidden $::env(PICTURE_PNG)

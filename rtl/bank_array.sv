@@ -53,6 +53,10 @@ module bank_array #(
   localparam logic [7:0]           LAST_ELEMENT = 8'(ELEMENTS - 1);
   localparam logic [PASS_BITS-1:0] LAST_PASS    = PASS_BITS'(STEP_PASSES - 1);
 
+  function automatic logic [3:0] incoming_bank_of(input logic [3:0] write);
+    return (write == 4'(BANKS - 1)) ? 4'd0 : write + 4'd1;
+  endfunction
+
   // Window slot p of write bank w is bank (w + 1 + p) mod 9
   function automatic logic [3:0] slot_bank(input logic [3:0] write, input logic [2:0] slot);
     logic [4:0] sum;
@@ -73,7 +77,7 @@ module bank_array #(
   logic [BANKS-1:0]      busy;
   logic [3:0]            incoming_bank;
 
-  assign incoming_bank = (write_bank == 4'(BANKS - 1)) ? 4'd0 : write_bank + 4'd1;
+  assign incoming_bank = incoming_bank_of(write_bank);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -187,7 +191,6 @@ module bank_array #(
   logic [BANKS-1:0]      meta_pending;
   logic [BANKS-1:0]      meta_hit;
   logic [2:0][BANKS-1:0] meta_delay;
-  logic [14:0]           bank_meta [BANKS];
   logic [8:0]            meta_address;
   logic                  collecting;
   logic                  collect_done;
@@ -222,11 +225,59 @@ module bank_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (meta_delay[2][b]) begin
-        bank_meta[b] <= read_data[b][14:0];
+  // ==========================================================================
+  // Metadata ring
+  // ==========================================================================
+
+  // Each bank's word lands in its own entry. The ring then turns left by
+  // (w + 1) mod 9 places, one a cycle, so that entry p holds slot p. This
+  // costs up to eight cycles but replaces eight nine-way muxes.
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] burst;
+    logic [2:0]  exponent;
+  } meta_t;
+
+  meta_t [BANKS-1:0] meta_ring;
+  logic  [3:0]       turns_left;
+  logic              turning;
+  logic              turned;
+
+  assign turned = turning & (turns_left == 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_ring  <= '0;
+      turns_left <= '0;
+      turning    <= 1'b0;
+    end else begin
+      if (prepare) begin
+        meta_ring <= '0;
+      end else if (turning && !turned) begin
+        meta_ring <= {meta_ring[0], meta_ring[BANKS-1:1]};
+      end else begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (meta_delay[2][b]) begin
+            meta_ring[b] <= {1'b1, read_data[b][14:0]};
+          end
+        end
       end
+
+      if (collect_done) begin
+        turning    <= 1'b1;
+        turns_left <= incoming_bank_of(prep_write_bank);
+      end else if (turned) begin
+        turning <= 1'b0;
+      end else if (turning) begin
+        turns_left <= turns_left - 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      slot_valid[p] = meta_ring[p].valid;
+      slot_burst[p] = meta_ring[p].burst;
     end
   end
 
@@ -234,11 +285,9 @@ module bank_array #(
   // Exponents and alignment
   // ==========================================================================
 
-  logic [7:0][2:0] slot_exponent;
   logic [7:0][2:0] prep_shift;
   logic [2:0]      max_exponent;
   logic [2:0]      largest;
-  logic            exponent_ready;
   logic            shift_ready;
 
   // Largest exponent as the OR of thermometer codes, to keep it shallow
@@ -248,7 +297,7 @@ module bank_array #(
     exponent_above = '0;
     for (int p = 0; p < 8; p++) begin
       for (int k = 0; k < 7; k++) begin
-        exponent_above[k] = exponent_above[k] | (slot_valid[p] & (slot_exponent[p] > 3'(k)));
+        exponent_above[k] = exponent_above[k] | (meta_ring[p].valid & (meta_ring[p].exponent > 3'(k)));
       end
     end
     largest = 3'($countones(exponent_above));
@@ -256,39 +305,21 @@ module bank_array #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid     <= '0;
-      slot_burst     <= '0;
-      slot_exponent  <= '0;
-      prep_shift     <= '0;
-      max_exponent   <= '0;
-      exponent_ready <= 1'b0;
-      shift_ready    <= 1'b0;
-      prepared       <= 1'b0;
+      prep_shift   <= '0;
+      max_exponent <= '0;
+      shift_ready  <= 1'b0;
+      prepared     <= 1'b0;
     end else begin
-      exponent_ready <= collect_done;
-      shift_ready    <= exponent_ready;
-      prepared       <= shift_ready;
+      shift_ready <= turned;
+      prepared    <= shift_ready;
 
-      if (collect_done) begin
-        for (int p = 0; p < 8; p++) begin
-          slot_valid[p] <= prep_valid[slot_bank(prep_write_bank, 3'(p))];
-          if (prep_valid[slot_bank(prep_write_bank, 3'(p))]) begin
-            slot_burst[p]    <= bank_meta[slot_bank(prep_write_bank, 3'(p))][14:3];
-            slot_exponent[p] <= bank_meta[slot_bank(prep_write_bank, 3'(p))][2:0];
-          end else begin
-            slot_burst[p]    <= '0;
-            slot_exponent[p] <= '0;
-          end
-        end
-      end
-
-      if (exponent_ready) begin
+      if (turned) begin
         max_exponent <= largest;
       end
 
       if (shift_ready) begin
         for (int p = 0; p < 8; p++) begin
-          prep_shift[p] <= max_exponent - slot_exponent[p];
+          prep_shift[p] <= max_exponent - meta_ring[p].exponent;
         end
       end
     end
@@ -402,19 +433,19 @@ module bank_array #(
     end
   end
 
+  // Write data matters only with a write, so it is loaded without a hold
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (elem_hit[b]) begin
         bank_address[b] <= elem_address;
-        bank_data[b]    <= elem_data;
       end else if (rewrite_hit[b]) begin
         bank_address[b] <= rewrite_address;
-        bank_data[b]    <= rewrite_data;
       end else if (meta_hit[b]) begin
         bank_address[b] <= meta_address;
       end else if (read_hit[b]) begin
         bank_address[b] <= read_address;
       end
+      bank_data[b] <= elem_hit[b] ? elem_data : rewrite_data;
     end
   end
 
@@ -532,7 +563,7 @@ module bank_array #(
         else $error("bank_array: read_start during a step");
     end
     if (prepare) begin
-      assert (!collecting && !exponent_ready && !shift_ready)
+      assert (!collecting && !turning && !shift_ready)
         else $error("bank_array: prepare before the last one was answered");
     end
   end

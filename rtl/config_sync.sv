@@ -118,7 +118,8 @@ module config_sync (
     end
   end
 
-  // Held set, loaded only at a transfer start
+  // Held set, loaded only at a transfer start. The gate is the only enable
+  // of the gated registers below.
   logic                        hold_clk;
   sync_refiner_pkg::cell_set_t hold_set;
   logic [1:0]                  hold_cell;
@@ -131,10 +132,8 @@ module config_sync (
   );
 
   always_ff @(posedge hold_clk) begin
-    if (start) begin
-      hold_set  <= ring_sets[start_cell];
-      hold_cell <= start_cell;
-    end
+    hold_set  <= ring_sets[start_cell];
+    hold_cell <= start_cell;
   end
 
   // ==========================================================================
@@ -198,10 +197,8 @@ module config_sync (
   );
 
   always_ff @(posedge cfg_clk) begin
-    if (copy) begin
-      cfg_set  <= hold_set;
-      cfg_cell <= hold_cell;
-    end
+    cfg_set  <= hold_set;
+    cfg_cell <= hold_cell;
   end
 
   sync_2ff u_acknowledge_sync (
@@ -241,9 +238,7 @@ module config_sync (
   );
 
   always_ff @(posedge status_clk) begin
-    if (snapshot) begin
-      status_hold <= status;
-    end
+    status_hold <= status;
   end
 
   // ==========================================================================
@@ -293,10 +288,8 @@ module config_sync (
   always_ff @(posedge ring_status_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_status <= '0;
-    end else if (!clk_ready_ring) begin
-      ring_status <= '0;
-    end else if (status_copy) begin
-      ring_status <= status_hold;
+    end else begin
+      ring_status <= clk_ready_ring ? status_hold : '0;
     end
   end
 

@@ -15,6 +15,8 @@ FLOW_DIR    := flow/$(DESIGN)
 
 FLOORPLAN_DEF := $(PLACE_DIR)/$(DESIGN)_floorplan.def
 PLACED_DEF    := $(PLACE_DIR)/$(DESIGN)_placed.def
+CTS_DEF       := $(PLACE_DIR)/$(DESIGN)_cts.def
+ROUTED_DEF    := $(PLACE_DIR)/$(DESIGN)_routed.def
 PLACED_IMAGE  := $(PLACE_DIR)/$(DESIGN)_placed.png
 RULE_REPORT   := $(PLACE_DIR)/rule_report.rpt
 CHECK_REPORT  := $(PLACE_DIR)/check_floorplan.rpt
@@ -48,15 +50,28 @@ $(PLACE_DIR)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
 $(PLACE_DIR)/place.stamp: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
+CTS_INPUTS   := $(PLACED_DEF) $(FUNC_SDC) flow/lib.tcl flow/kit_rules.tcl \
+                $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/clock.tcl tools/pnr_hooks.tcl
+ROUTE_INPUTS := $(CTS_DEF) $(FUNC_SDC) flow/lib.tcl flow/kit_rules.tcl \
+                $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl tools/pnr_hooks.tcl
+
+$(PLACE_DIR)/cts.stamp: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(PLACE_DIR)/route.stamp: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
 .PHONY: FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-.PHONY: floorplan place
+.PHONY: floorplan place cts route
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF)
+cts: $(CTS_DEF)
+route: $(ROUTED_DEF)
 
 $(FLOORPLAN_DEF): $(PLACE_DIR)/floorplan.stamp
 	mkdir -p $(PLACE_DIR)
@@ -67,10 +82,18 @@ $(PLACED_DEF): $(PLACE_DIR)/place.stamp
 	$(call run_pnr,$(FLOW_DIR)/place.tcl,$(PLACE_DIR)/place.log)
 	head -2 $(PLACE_DIR)/place_timing.rpt
 
+$(CTS_DEF): $(PLACE_DIR)/cts.stamp
+	$(call run_pnr,$(FLOW_DIR)/clock.tcl,$(PLACE_DIR)/cts.log)
+	head -3 $(PLACE_DIR)/cts_timing.rpt
+
+$(ROUTED_DEF): $(PLACE_DIR)/route.stamp
+	$(call run_pnr,$(FLOW_DIR)/route.tcl,$(PLACE_DIR)/route.log)
+	head -3 $(PLACE_DIR)/route_timing.rpt
+
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan check-floorplan-bad rule-report picture signoff-early
+.PHONY: check-floorplan check-floorplan-bad rule-report rule-report-routed picture signoff-early
 
 check-floorplan: $(PLACED_DEF)
 	CHECK_STAGE=floorplan CHECK_DEF=$(abspath $(FLOORPLAN_DEF)) CHECK_REPORT=$(abspath $(PLACE_DIR)/check_start.rpt) \
@@ -94,6 +117,11 @@ rule-report: $(PLACED_DEF)
 	RULE_DEF=$(abspath $(PLACED_DEF)) RULE_REPORT=$(abspath $(RULE_REPORT)) \
 	  $(call run_pnr,scripts/rule_report.tcl,$(PLACE_DIR)/rule_report.log)
 	tail -3 $(RULE_REPORT)
+
+rule-report-routed: $(ROUTED_DEF)
+	RULE_DEF=$(abspath $(ROUTED_DEF)) RULE_REPORT=$(abspath $(PLACE_DIR)/rule_report_routed.rpt) \
+	  $(call run_pnr,scripts/rule_report.tcl,$(PLACE_DIR)/rule_report_routed.log)
+	tail -3 $(PLACE_DIR)/rule_report_routed.rpt
 
 picture: $(PLACED_IMAGE)
 
@@ -119,9 +147,9 @@ ci: signoff-ci ci-flow eqcheck-placed
 # ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
-.PHONY: cts route final signoff
-cts route final signoff:
-	@echo "make $@: this stage is not in the flow yet; the flow ends at placement"
+.PHONY: final signoff
+final signoff:
+	@echo "make $@: this stage is not in the flow yet; it ends at the routed database"
 	@exit 1
 
 .PHONY: clean-place

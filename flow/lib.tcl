@@ -284,3 +284,64 @@ proc reserved_tracks {} {
   }
   return $tracks
 }
+
+# Clock nets are traced from the clock ports through buffers, inverters and
+# clock gates; a trunk net is one that drives any of these.
+proc clock_stage_output {inst} {
+  set cells [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  if {[llength $cells] == 0} {
+    return ""
+  }
+  set cell [lindex $cells 0]
+  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+  }
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL"} {
+    return $gated
+  }
+  return ""
+}
+
+proc clock_trunk_nets {ports} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  set visited [dict create]
+  set trunks {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![string match -nocase *CLK* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set output [clock_stage_output [$iterm getInst]]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        set trunk 1
+        lappend pending [$output getNet]
+      }
+    }
+    if {$trunk} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}

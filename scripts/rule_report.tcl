@@ -67,11 +67,12 @@ proc wire_shapes {net} {
 # --------------------------------------------------------------------------
 # Rule 2: padded cells keep a free site on each side
 # --------------------------------------------------------------------------
+# Filler cells may take the padding sites once the layout is routed
 set padded [padded_master_names $pad_min_signal_pins]
 set rows [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
+  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} {
     continue
   }
   set box [$inst getBBox]
@@ -112,66 +113,13 @@ if {$padded_clear != $padded_total} {
 # --------------------------------------------------------------------------
 # Rule 1: clock trunk wire by layer
 # --------------------------------------------------------------------------
-# Clock nets are traced from the clock ports through buffers, inverters and
-# clock gates; a trunk net is one that drives any of these.
-proc passes_clock {inst} {
-  set name [[$inst getMaster] getName]
-  set cells [get_lib_cells -quiet */$name]
-  if {[llength $cells] == 0} {
-    return ""
-  }
-  set cell [lindex $cells 0]
-  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} { return $iterm }
-    }
-  }
-  set gated [$inst findITerm GCLK]
-  if {$gated ne "NULL"} {
-    return $gated
-  }
-  return ""
-}
-
-set trunk_nets {}
-set pending {}
-foreach port [list $scan_clock_main $scan_clock_ring] {
-  set bterm [$block findBTerm $port]
-  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-    lappend pending [$bterm getNet]
-  }
-}
-set visited [dict create]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $visited [$net getName]]} {
-    continue
-  }
-  dict set visited [$net getName] 1
-  set trunk 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] && ![string match -nocase *CLK* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set output [passes_clock [$iterm getInst]]
-    if {$output ne "" && [$output getNet] ne "NULL"} {
-      set trunk 1
-      lappend pending [$output getNet]
-    }
-  }
-  if {$trunk} {
-    lappend trunk_nets $net
-  }
-}
+set trunk_nets [clock_trunk_nets [list $scan_clock_main $scan_clock_ring]]
 
 set metal4_level [[$tech findLayer Metal4] getRoutingLevel]
 set lengths [dict create]
 set access_lengths [dict create]
 set routed_trunks 0
+set low_nets [dict create]
 foreach net $trunk_nets {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -195,12 +143,15 @@ foreach net $trunk_nets {
         if {[inside $box $pin]} { set access 1 ; break }
       }
     }
+    if {!$access && [$layer getRoutingLevel] < $metal4_level} {
+      dict set low_nets [$net getName] [expr {([dict exists $low_nets [$net getName]] ? [dict get $low_nets [$net getName]] : 0.0) + $length}]
+    }
     if {$access} {
-      dict incr access_lengths $name 0
-      dict set access_lengths $name [expr {[dict get $access_lengths $name] + $length}]
+      set total [expr {[dict exists $access_lengths $name] ? [dict get $access_lengths $name] : 0.0}]
+      dict set access_lengths $name [expr {$total + $length}]
     } else {
-      dict incr lengths $name 0
-      dict set lengths $name [expr {[dict get $lengths $name] + $length}]
+      set total [expr {[dict exists $lengths $name] ? [dict get $lengths $name] : 0.0}]
+      dict set lengths $name [expr {$total + $length}]
     }
   }
 }
@@ -327,6 +278,9 @@ foreach layer [$tech getLayers] {
   puts $report [format "  %-20s trunk %12.2f um   pin access %10.2f um" $name $length $access]
 }
 puts $report [format "  %-32s %10.2f um" "trunk below Metal4, not access" $low_trunk]
+foreach {name length} [lrange [lsort -stride 2 -index 1 -real -decreasing $low_nets] 0 19] {
+  puts $report [format "  below Metal4: %-40s %8.2f um" $name $length]
+}
 puts $report ""
 puts $report "Rule 3, one $layer_name track in $reserved_period reserved"
 puts $report [format "  %-32s %10d" "reserved tracks" [llength $reserved]]

@@ -108,5 +108,30 @@ set sync_first_stage   {*stage_first*}
 # Placement
 # --------------------------------------------------------------------------
 set place_density      0.62
-set place_seed         1
 set wns_target         -0.43
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the tree's leaves too
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_options          {}
+set hold_margin          0.1
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+# No decap cells: placed after routing they break Metal1 spacing
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# --------------------------------------------------------------------------
+# Tool hooks
+# --------------------------------------------------------------------------
+# Options of the team's own tools come from tools/, and only there
+set hooks [flow_env FLOW_HOOKS ""]
+if {$hooks ne ""} {
+  source $hooks
+}

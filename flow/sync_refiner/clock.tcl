@@ -1,0 +1,53 @@
+# ==========================================================================
+# clock.tcl - clock trees, then setup and hold repair
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage placed
+source [file join $flow_root flow kit_rules.tcl]
+set_dont_use $dont_use
+
+# --------------------------------------------------------------------------
+# Trees
+# --------------------------------------------------------------------------
+# The clk tree starts at its north pin, so its trunk comes down the channel
+# between banks 1 and 2; ring_clk gets its own small tree there too.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
+  {*}$cts_options
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the tree, so the constraints are read again with it
+set ::clock_tree_built 1
+read_constraints $sdc_file
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+require_legal_placement
+require_power_grid
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+set report [file join $build_dir cts_timing.rpt]
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_clock_latency >> $report
+report_clock_skew >> $report
+report_checks -path_delay max -group_path_count 5 -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_design_area >> $report
+puts [exec head -3 $report]
+
+save_stage cts

@@ -1,0 +1,81 @@
+# ==========================================================================
+# route.tcl - global and detailed routing with the clock layer rule
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage cts
+source [file join $flow_root flow kit_rules.tcl]
+set_dont_use $dont_use
+
+# --------------------------------------------------------------------------
+# Clock trunks on Metal4 and Metal5
+# --------------------------------------------------------------------------
+# The -clock range covers only trunks that reach no register, and the router
+# was seen to leave some of those on Metal2 and Metal3 too. Where the tool's
+# hook can hold single nets to a range, every trunk gets it; without the hook
+# a trunk that also reaches registers cannot hold the rule, so the flow stops.
+set trunks [clock_trunk_nets [list $scan_clock_main $scan_clock_ring]]
+set mixed_trunks {}
+foreach net $trunks {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match -nocase *CLK* [[$iterm getMTerm] getName]]
+        && [clock_stage_output [$iterm getInst]] eq ""} {
+      lappend mixed_trunks $net
+      break
+    }
+  }
+}
+if {[info procs route_net_layers] ne ""} {
+  route_net_layers $trunks $clock_layers
+} elseif {[llength $mixed_trunks] > 0} {
+  flow_fail "[llength $mixed_trunks] clock trunks reach registers too, and no hook limits their layers"
+}
+puts "rule 1: [llength $trunks] trunks, [llength $mixed_trunks] of them reaching registers too, on $clock_layers"
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+# Crowding on Metal2 slows the detailed router most
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_iterations 50 -congestion_report_file [file join $build_dir congestion.rpt]
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental
+
+repair_antennas
+detailed_placement
+global_connect
+
+# --------------------------------------------------------------------------
+# Detailed route and fill
+# --------------------------------------------------------------------------
+detailed_route -output_drc [file join $build_dir route_drc.rpt]
+filler_placement $fill_cells
+global_connect
+require_legal_placement
+require_power_grid
+check_antennas
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set report [file join $build_dir route_timing.rpt]
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_clock_skew >> $report
+report_checks -path_delay max -group_path_count 5 -digits 3 >> $report
+report_design_area >> $report
+puts [exec head -3 $report]
+
+save_stage routed
+write_verilog [file join $build_dir ${design}_routed.v]

@@ -41,5 +41,36 @@ report_checks -path_delay max -through [get_pins -of_objects [get_cells -hierarc
 report_design_area >> $report
 puts [exec head -4 $report]
 
+# Where each unit landed, for the data-flow order across the band
+set units [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set parts [split [string map {\\ {}} [$inst getName]] .]
+  set unit other
+  if {[llength $parts] > 2 && [string match gen_* [lindex $parts 0]]} {
+    set unit [join [lrange $parts 0 1] .]
+  } elseif {[llength $parts] > 1 && [string match u_* [lindex $parts 0]]} {
+    set unit [lindex $parts 0]
+  }
+  lassign [$inst getLocation] x y
+  dict lappend units $unit [list $x $y]
+}
+set listing [open [file join $build_dir unit_centres.rpt] w]
+puts $listing [format "%-36s %8s %10s %10s" unit cells x_um y_um]
+foreach unit [lsort [dict keys $units]] {
+  set points [dict get $units $unit]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  puts $listing [format "%-36s %8d %10.1f %10.1f" $unit $count [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
+}
+close $listing
+
 save_stage placed
 write_verilog [file join $build_dir ${design}_placed.v]

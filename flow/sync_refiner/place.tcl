@@ -36,7 +36,7 @@ estimate_parasitics -placement
 set report [file join $build_dir place_timing.rpt]
 report_worst_slack -max > $report
 report_tns >> $report
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3 >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew capacitance fanout} -digits 3 >> $report
 report_checks -path_delay max -through [get_pins -of_objects [get_cells -hierarchical *u_macro*]] -group_path_count 3 -digits 3 >> $report
 report_design_area >> $report
 puts [exec head -4 $report]

@@ -80,7 +80,7 @@ $(FLOORPLAN_DEF): $(PLACE_DIR)/floorplan.stamp
 
 $(PLACED_DEF): $(PLACE_DIR)/place.stamp
 	$(call run_pnr,$(FLOW_DIR)/place.tcl,$(PLACE_DIR)/place.log)
-	head -2 $(PLACE_DIR)/place_timing.rpt
+	head -3 $(PLACE_DIR)/place_timing.rpt
 
 $(CTS_DEF): $(PLACE_DIR)/cts.stamp
 	$(call run_pnr,$(FLOW_DIR)/clock.tcl,$(PLACE_DIR)/cts.log)

@@ -34,12 +34,17 @@ require_power_grid
 # --------------------------------------------------------------------------
 estimate_parasitics -placement
 set report [file join $build_dir place_timing.rpt]
-report_worst_slack -max > $report
+set wns [sta::worst_slack -max]
+set verdict [expr {$wns >= $wns_target ? "met" : "missed"}]
+set summary [open $report w]
+puts $summary [format "placement WNS %.3f ns against a target of %.2f ns: %s" $wns $wns_target $verdict]
+close $summary
+report_worst_slack -max >> $report
 report_tns >> $report
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew capacitance fanout} -digits 3 >> $report
 report_checks -path_delay max -through [get_pins -of_objects [get_cells -hierarchical *u_macro*]] -group_path_count 3 -digits 3 >> $report
 report_design_area >> $report
-puts [exec head -4 $report]
+puts [exec head -3 $report]
 
 # Where each unit landed, for the data-flow order across the band
 set units [dict create]

@@ -32,8 +32,7 @@ set slow_libs [list \
 set rc_script [file join $platform_dir setRC.tcl]
 
 set site       CoreSite
-set tie_cells  {sg13g2_tiehi sg13g2_tielo}
-set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # --------------------------------------------------------------------------
 # Floorplan

@@ -25,6 +25,8 @@ module decision_unit #(
   input  logic                                    prepared,
   output logic                                    read_start,
   input  logic                                    issue_valid,
+  input  logic [2:0]                              issue_slot,
+  input  logic                                    issue_pass_last,
   input  logic                                    issue_step_last,
   input  logic                                    overrun,
   input  logic [2:0]                              window_full,
@@ -226,6 +228,7 @@ module decision_unit #(
   logic [1:0]           prep_cell;
   logic                 run_live;
   logic                 run_finishing;
+  logic [PASS_BITS-1:0] issue_pass;
   logic                 recheck;
   logic                 start_step;
   logic                 cancel_prepared;
@@ -261,9 +264,10 @@ module decision_unit #(
                  + 5'(run_live || run_finishing)
                  + 5'(record_push);
 
-  // The next step is prepared with the running step's last read, so that
-  // its snapshot is as late as the turnaround allows. The running step's
-  // decision is then still in the pipeline and can take the cell's work
+  // The next step is prepared when the running step's last pass reaches
+  // slot 6. The bank array answers once the sequencer has left the bank
+  // that it reads, and the ramp follows the pass, so the next step is ready
+  // by the running step's end. Its decision can still take the cell's work
   // away, so the choice is checked again after it.
   assign begin_prepare = !prep_live
                       && !prep_waiting
@@ -272,7 +276,10 @@ module decision_unit #(
                       && !overrun
                       && choice_valid
                       && (pending < 5'd8)
-                      && (!run_live || (issue_valid && issue_step_last));
+                      && (!run_live
+                          || (issue_valid
+                              && issue_pass == PASS_BITS'(STEP_PASSES - 1)
+                              && issue_slot >= 3'd6));
 
   assign cancel_prepared = recheck
                         && prep_live
@@ -287,7 +294,6 @@ module decision_unit #(
                    && !overrun
                    && !cancel_prepared;
 
-  assign step_queued = prep_live || run_live;
 
   assign ramp_da   = applied[prep_cell].da;
   assign ramp_dr   = applied[prep_cell].dr;
@@ -564,6 +570,7 @@ module decision_unit #(
       run_finishing <= 1'b0;
       run_cell      <= 2'd0;
       last_cell     <= 2'd2;
+      issue_pass    <= '0;
       recheck       <= 1'b0;
       lanes_active  <= 1'b0;
       step_abort    <= 1'b0;
@@ -597,14 +604,19 @@ module decision_unit #(
         run_live     <= 1'b1;
         run_cell     <= prep_cell;
         last_cell    <= prep_cell;
+        issue_pass   <= '0;
         lanes_active <= 1'b1;
       end else if (overrun && run_live) begin
         run_live     <= 1'b0;
         lanes_active <= 1'b0;
       end else begin
-        if (run_live && issue_valid && issue_step_last) begin
-          run_live      <= 1'b0;
-          run_finishing <= 1'b1;
+        if (run_live && issue_valid && issue_pass_last) begin
+          if (issue_step_last) begin
+            run_live      <= 1'b0;
+            run_finishing <= 1'b1;
+          end else begin
+            issue_pass <= issue_pass + 1'b1;
+          end
         end
         if (take && take_last) begin
           lanes_active <= 1'b0;
@@ -613,6 +625,18 @@ module decision_unit #(
           run_finishing <= 1'b0;
         end
       end
+    end
+  end
+
+  // Marks a next step that was prepared before the running one ended and
+  // was neither dropped nor cancelled, for the lanes' turnaround check
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_queued <= 1'b0;
+    end else if (run_live && issue_valid && issue_step_last) begin
+      step_queued <= prep_live;
+    end else if (cancel_prepared || (overrun && prep_live)) begin
+      step_queued <= 1'b0;
     end
   end
 

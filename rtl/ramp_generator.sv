@@ -15,6 +15,7 @@ module ramp_generator (
   input  logic [15:0]      set_sr,
   input  logic [11:0]      set_nref,
   output logic             ramp_ready,
+  input  logic             read_start,
 
   input  logic             issue_valid,
   input  logic [2:0]       issue_slot,
@@ -76,8 +77,23 @@ module ramp_generator (
   assign ramp_ready = slot_done[0];
 
   // One slot every five cycles: D, then D (D - 1), DA D, SR D and DR T.
-  // The table is rewritten in place behind the stream, which reads slot p
-  // no earlier than 144 p cycles after slot 0 is ready.
+  // The table is rewritten in place behind the running step's last pass,
+  // so a slot waits while that pass has still to read it. The next step
+  // reads slot p no earlier than 144 p cycles after slot 0 is ready.
+  logic engine_hold;
+  logic table_live;
+
+  assign engine_hold = issue_valid && !table_live && (issue_slot <= engine_slot);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_live <= 1'b0;
+    end else if (ramp_clear) begin
+      table_live <= 1'b0;
+    end else if (read_start) begin
+      table_live <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_busy   <= 1'b0;
@@ -99,7 +115,7 @@ module ramp_generator (
         engine_slot <= 3'd0;
         engine_step <= 3'd0;
         slot_done   <= 8'd0;
-      end else if (engine_busy) begin
+      end else if (engine_busy && !(engine_step == 3'd0 && engine_hold)) begin
         if (engine_step != 3'd4) begin
           engine_step <= engine_step + 1'b1;
         end else begin
@@ -269,7 +285,7 @@ module ramp_generator (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst_n && issue_valid) begin
+    if (rst_n && issue_valid && table_live) begin
       assert (slot_done[issue_slot])
         else $error("slot ramp read before it was computed");
     end

@@ -8,7 +8,7 @@ module sincos_table (
 );
 
   always_comb begin
-    unique case (index)
+    case (index)
       8'd0   : value = 9'd2;
       8'd1   : value = 9'd5;
       8'd2   : value = 9'd8;

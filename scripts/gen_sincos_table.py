@@ -30,7 +30,7 @@ def render():
         ");",
         "",
         "  always_comb begin",
-        "    unique case (index)",
+        "    case (index)",
     ]
     for index in range(ENTRIES):
         lines.append(f"      8'd{index:<3d} : value = 9'd{quarter_sine(index)};")

@@ -23,26 +23,17 @@ SYNTH_UNITS   := $(SYNTH_DIR)/cells_by_unit.txt
 SYNTH_STAGES  := $(SYNTH_DIR)/stages
 SYNTH_LOG     := $(SYNTH_DIR)/synth.log
 
-# LANES override: empty keeps the package's value
+# LANES override of the top's parameter: empty keeps the package's value
 SYNTH_LANES ?=
 
 # More words for the script, such as: effort high
 SYNTH_OPTIONS ?=
 
-# The package with LANES replaced, in the build folder; the RTL stays as it is
-define lanes_package
-mkdir -p $(1)
-sed -E 's/(localparam[[:space:]]+int[[:space:]]+LANES[[:space:]]*=[[:space:]]*)[0-9]+/\1$(2)/' $(RTL_PACKAGE) > $(1)/sync_refiner_pkg.sv
-grep -Eq 'LANES[[:space:]]*=[[:space:]]*$(2);' $(1)/sync_refiner_pkg.sv
-endef
-
 # $(1): output folder, $(2): LANES or empty
 define run_synthesis
 rm -rf $(1)/stages
 mkdir -p $(1)
-$(if $(2),$(call lanes_package,$(1)/package,$(2)))
-gatesyn tools/synth.tcl out $(1) sdc $(SYNTH_SDC) $(SYNTH_OPTIONS) \
-  rtl "$(if $(2),$(1)/package/sync_refiner_pkg.sv $(filter-out $(RTL_PACKAGE),$(RTL_FILES)),$(RTL_FILES))" \
+gatesyn tools/synth.tcl out $(1) sdc $(SYNTH_SDC) $(if $(2),lanes $(2)) $(SYNTH_OPTIONS) rtl "$(RTL_FILES)" \
   > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 grep -E 'FLOW-04[0-2]|ERROR' $(1)/synth.log || true
 endef
@@ -84,7 +75,10 @@ EQ_DIR      = $(abspath $(realpath build))/eq/$(EQ_NAME)
 EQ_SCAN    ?= 0
 EQ_BUDGET  ?= 3600
 EQ_HINTS   ?= $(SYNTH_STAGES)
+EQ_LANES   ?= $(SYNTH_LANES)
 
+# Values that the RTL leaves open (x, reads past an end) may take any value
+# in the netlist, so the job then takes them as don't care.
 # Scan outputs carry the chains, which the RTL lacks, so they are compared in
 # neither design; scan_en is held 0 for the functional comparison
 EQ_REMOVE    = $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
@@ -100,14 +94,15 @@ eqcheck-placed:
 eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top sync_refiner $(addprefix --lib ,$(SLOW_LIBERTY)) $(EQ_REMOVE) \
+	gatesyn ref --top sync_refiner $(addprefix --lib ,$(SLOW_LIBERTY)) $(EQ_REMOVE) $(if $(EQ_LANES),-G LANES=$(EQ_LANES)) \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
 	$(if $(filter 1,$(EQ_SCAN)), \
 	  perl -0pe 's/(\bmodule\s+sync_refiner\s*\()(.*?)(\)\s*;)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/se; s/\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v, \
 	  cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v)
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|" -e "s|,\]|]|" \
+	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt && echo dont_care || echo free); \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|" -e "s|,\]|]|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" \
 	    tools/eqcheck_job.yaml.in | grep -v '^$$' > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \

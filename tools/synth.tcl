@@ -2,15 +2,16 @@
 # synth.tcl - gatesyn synthesis of sync_refiner, slow corner
 # ============================================================================
 #
-# gatesyn tools/synth.tcl out DIR sdc FILE rtl {FILES} [units {MODULES}]
+# gatesyn tools/synth.tcl out DIR sdc FILE rtl {FILES} [lanes N] [effort E] [units {MODULES}]
 
 array set option {
   out    build/synth
   sdc    constraints/sync_refiner_func.sdc
   rtl    {}
-  units  {capture_writer bank_array gold_generator ramp_generator correlator_lane
-          decision_unit result_stream ring_node config_sync}
+  units  {capture_writer bank_array gold_common gold_generator ramp_generator
+          correlator_lane decision_unit result_stream ring_node config_sync}
   effort medium
+  lanes  {}
 }
 array set option $argv
 set out $option(out)
@@ -59,6 +60,10 @@ set_keep_hierarchy $option(units)
 # Design and constraints
 # ----------------------------------------------------------------------------
 
+# LANES of the top overrides the package's value
+if {$option(lanes) ne ""} {
+  read_rtl -parameter LANES=$option(lanes)
+}
 read_rtl -top sync_refiner {*}$option(rtl)
 read_sdc -read_dir /opt/signoff $option(sdc)
 

@@ -2,19 +2,18 @@
 # synth.mk - synthesis and equivalence targets for sync_refiner
 # ============================================================================
 
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MACRO   := RM_IHPSG13_1P_512x32_c2_bm_bist
-
-SLOW_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                $(SRAM_DIR)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+SYNTH_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SYNTH_SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SYNTH_MACRO    := RM_IHPSG13_1P_512x32_c2_bm_bist
+SYNTH_LIBERTY  := $(SYNTH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(SYNTH_SRAM_DIR)/lib/$(SYNTH_MACRO)_slow_1p08V_125C.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-RTL_PACKAGE := rtl/sync_refiner_pkg.sv
-RTL_FILES   ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SYNTH_PACKAGE := rtl/sync_refiner_pkg.sv
+SYNTH_RTL     ?= $(SYNTH_PACKAGE) $(filter-out $(SYNTH_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 
 SYNTH_DIR     ?= build/synth
 SYNTH_SDC     ?= constraints/sync_refiner_func.sdc
@@ -23,8 +22,8 @@ SYNTH_UNITS   := $(SYNTH_DIR)/cells_by_unit.txt
 SYNTH_STAGES  := $(SYNTH_DIR)/stages
 SYNTH_LOG     := $(SYNTH_DIR)/synth.log
 
-# LANES override of the top's parameter: empty keeps the package's value
-SYNTH_LANES ?=
+# LANES of the top: empty keeps the package's value
+SYNTH_LANES   ?=
 
 # More words for the script, such as: effort high
 SYNTH_OPTIONS ?=
@@ -33,56 +32,57 @@ SYNTH_OPTIONS ?=
 define run_synthesis
 rm -rf $(1)/stages
 mkdir -p $(1)
-gatesyn tools/synth.tcl out $(1) sdc $(SYNTH_SDC) $(if $(2),lanes $(2)) $(SYNTH_OPTIONS) rtl "$(RTL_FILES)" \
-  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+gatesyn tools/synth.tcl out $(1) sdc $(SYNTH_SDC) platform $(SYNTH_PLATFORM) memory $(SYNTH_SRAM_DIR) \
+  $(if $(2),lanes $(2)) $(SYNTH_OPTIONS) rtl "$(SYNTH_RTL)" > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 grep -E 'FLOW-04[0-2]|ERROR' $(1)/synth.log || true
 endef
 
 .PHONY: synth lanes-sweep
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(SYNTH_RTL)
 	$(call run_synthesis,$(SYNTH_DIR),$(SYNTH_LANES))
-	cat $(SYNTH_UNITS)
-	cat $(SYNTH_DIR)/wns.txt
+	cat $(SYNTH_UNITS) $(SYNTH_DIR)/wns.txt
 
-# Sizes at LANES = 3, 4 and 6, for the choice of LANES
+# Sizes at LANES = 3, 4 and 6, from which LANES is chosen
 LANES_SWEEP ?= 3 4 6
 
-lanes-sweep:
-	$(foreach lanes,$(LANES_SWEEP),$(call run_synthesis,$(SYNTH_DIR)/lanes_$(lanes),$(lanes))$(newline))
-	@for lanes in $(LANES_SWEEP); do \
-	  echo "LANES = $$lanes"; \
-	  cat $(SYNTH_DIR)/lanes_$$lanes/cells_by_unit.txt; \
-	  cat $(SYNTH_DIR)/lanes_$$lanes/wns.txt; \
-	  echo; \
-	done
-
-define newline
+define synth_newline
 
 
 endef
+
+lanes-sweep:
+	$(foreach lanes,$(LANES_SWEEP),$(call run_synthesis,$(SYNTH_DIR)/lanes_$(lanes),$(lanes))$(synth_newline))
+	@for lanes in $(LANES_SWEEP); do \
+	  echo "LANES = $$lanes"; \
+	  cat $(SYNTH_DIR)/lanes_$$lanes/cells_by_unit.txt $(SYNTH_DIR)/lanes_$$lanes/wns.txt; \
+	  echo; \
+	done
 
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# The checker refuses links and inputs in its own folder: it runs in the real
-# build folder, with its inputs one folder below
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one folder below
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME    ?= $(basename $(notdir $(EQ_NETLIST)))
 EQ_DIR      = $(abspath $(realpath build))/eq/$(EQ_NAME)
 EQ_SCAN    ?= 0
-EQ_BUDGET  ?= 3600
-EQ_HINTS   ?= $(SYNTH_STAGES)
 EQ_LANES   ?= $(SYNTH_LANES)
+EQ_HINTS   ?= $(SYNTH_STAGES)
+EQ_BUDGET  ?= 3600
 
-# Values that the RTL leaves open (x, reads past an end) may take any value
-# in the netlist, so the job then takes them as don't care.
-# Scan outputs carry the chains, which the RTL lacks, so they are compared in
-# neither design; scan_en is held 0 for the functional comparison
+# Scan outputs carry the chains, which the RTL lacks, so neither design keeps
+# them; scan_en is held 0 for the functional comparison
 EQ_REMOVE    = $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
 EQ_CONSTANTS = $(if $(filter 1,$(EQ_SCAN)),constants: {scan_en: 0})
+
+# Reads past an array's end and other x of the RTL may take any value in the
+# netlist, so where the reference's findings name them the job takes x of
+# the reference as don't care
+EQ_OPEN_KINDS := x|undriven|full_case|parallel_case
 
 .PHONY: eqcheck eqcheck-synth eqcheck-placed
 eqcheck-synth:
@@ -94,15 +94,15 @@ eqcheck-placed:
 eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top sync_refiner $(addprefix --lib ,$(SLOW_LIBERTY)) $(EQ_REMOVE) $(if $(EQ_LANES),-G LANES=$(EQ_LANES)) \
-	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
+	gatesyn ref --top sync_refiner $(addprefix --lib ,$(SYNTH_LIBERTY)) $(EQ_REMOVE) $(if $(EQ_LANES),-G LANES=$(EQ_LANES)) \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(SYNTH_RTL) > $(EQ_DIR)/reference.log 2>&1
 	$(if $(filter 1,$(EQ_SCAN)), \
 	  perl -0pe 's/(\bmodule\s+sync_refiner\s*\()(.*?)(\)\s*;)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/se; s/\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v, \
 	  cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v)
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
-	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt && echo dont_care || echo free); \
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|" -e "s|,\]|]|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	golden_x=$$(grep -qE '^($(EQ_OPEN_KINDS)) ' $(EQ_DIR)/in/findings.txt && echo dont_care || echo free); \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBERTY),'$(lib)',)|" -e "s|,\]|]|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" \
 	    tools/eqcheck_job.yaml.in | grep -v '^$$' > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \

@@ -1,9 +1,12 @@
 # ============================================================================
 # synth.tcl - gatesyn synthesis of sync_refiner, slow corner
 # ============================================================================
-#
-# gatesyn tools/synth.tcl out DIR sdc FILE rtl {FILES} [lanes N] [effort E] [units {MODULES}]
 
+# Words from make, as name and value
+
+array set option [list \
+  platform $env(FLOW_HOME)/platforms/ihp-sg13g2 \
+  memory   $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
 array set option {
   out    build/synth
   sdc    constraints/sync_refiner_func.sdc
@@ -21,15 +24,16 @@ file mkdir $out
 # Libraries
 # ----------------------------------------------------------------------------
 
-set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
-set memory   $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set platform $option(platform)
+set memory   $option(memory)
 set macro    RM_IHPSG13_1P_512x32_c2_bm_bist
 
 # The memory's Liberty comes last, so the cells set the units
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $memory/lib/${macro}_slow_1p08V_125C.lib
 
-# Wires from the technology, not the wire-load model
+# Wires from the technology; without it the wire-load model more than doubles
+# the wire load of a block this size
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $memory/lef/$macro.lef
@@ -88,6 +92,7 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == true" *] {
 synthesize -effort $option(effort) -stages $out/stages
 
 report_results > $out/results.txt
+report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/timing.txt
 report_wns > $out/wns.txt
 report_tns > $out/tns.txt

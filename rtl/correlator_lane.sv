@@ -208,9 +208,8 @@ module correlator_lane #(
 
   logic [8:0]        table_direct;
   logic [8:0]        table_mirror;
-  logic [8:0]        direct_hold;
-  logic [8:0]        mirror_hold;
-  logic [1:0]        quadrant;
+  logic [8:0]        sine_size;
+  logic [8:0]        cosine_size;
   logic signed [9:0] sine;
   logic signed [9:0] cosine;
 
@@ -224,28 +223,12 @@ module correlator_lane #(
     .value (table_mirror)
   );
 
+  assign sine_size   = phase[8] ? table_mirror : table_direct;
+  assign cosine_size = phase[8] ? table_direct : table_mirror;
+
   always_ff @(posedge gated_clk) begin
-    direct_hold <= table_direct;
-    mirror_hold <= table_mirror;
-    quadrant    <= phase[9:8];
-    unique case (quadrant)
-      2'd0 : begin
-        sine   <= $signed({1'b0, direct_hold});
-        cosine <= $signed({1'b0, mirror_hold});
-      end
-      2'd1 : begin
-        sine   <= $signed({1'b0, mirror_hold});
-        cosine <= -$signed({1'b0, direct_hold});
-      end
-      2'd2 : begin
-        sine   <= -$signed({1'b0, direct_hold});
-        cosine <= -$signed({1'b0, mirror_hold});
-      end
-      default : begin
-        sine   <= -$signed({1'b0, mirror_hold});
-        cosine <= $signed({1'b0, direct_hold});
-      end
-    endcase
+    sine   <= phase[9] ? -$signed({1'b0, sine_size}) : $signed({1'b0, sine_size});
+    cosine <= (phase[9] ^ phase[8]) ? -$signed({1'b0, cosine_size}) : $signed({1'b0, cosine_size});
   end
 
   // --------------------------------------------------------------------------
@@ -312,10 +295,11 @@ module correlator_lane #(
   logic                     sum_pass_first;
   logic                     sum_pass_last;
   logic                     sum_step_last;
-  logic                     snapshot_load;
+  logic                     upper_valid;
+  logic                     upper_first;
+  logic                     snapshot_lower;
+  logic                     snapshot_upper;
   logic [7:0][1:0]          gold_hold;
-  logic signed [24:0]       accum_i [HYPOTHESES];
-  logic signed [24:0]       accum_q [HYPOTHESES];
   logic signed [13:0]       plus_i;
   logic signed [13:0]       plus_q;
 
@@ -325,13 +309,19 @@ module correlator_lane #(
       sum_pass_first <= 1'b0;
       sum_pass_last  <= 1'b0;
       sum_step_last  <= 1'b0;
-      snapshot_load  <= 1'b0;
+      upper_valid    <= 1'b0;
+      upper_first    <= 1'b0;
+      snapshot_lower <= 1'b0;
+      snapshot_upper <= 1'b0;
     end else begin
       sum_valid      <= acc_valid;
       sum_pass_first <= acc_pass_first;
       sum_pass_last  <= acc_pass_last;
       sum_step_last  <= acc_step_last;
-      snapshot_load  <= sum_valid && sum_pass_last;
+      upper_valid    <= sum_valid;
+      upper_first    <= sum_pass_first;
+      snapshot_lower <= sum_valid && sum_pass_last;
+      snapshot_upper <= snapshot_lower;
     end
   end
 
@@ -342,26 +332,56 @@ module correlator_lane #(
   assign plus_i = 14'(rotated_i);
   assign plus_q = 14'(rotated_q);
 
-  // A set Gold bit means the chip value -1
-  for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_accum
-    logic signed [13:0] term_ii;
-    logic signed [13:0] term_iq;
-    logic signed [13:0] term_qq;
-    logic signed [13:0] term_qi;
-    logic signed [24:0] base_i;
-    logic signed [24:0] base_q;
+  // Each accumulator is 14 lower bits and 11 upper bits. The upper part
+  // takes the lower part's carries and the terms' signs one cycle later, so
+  // that no stage holds a 25-bit carry chain. A set Gold bit means the chip
+  // value -1, each negation an inversion plus one.
+  logic [13:0] lower_i [HYPOTHESES];
+  logic [13:0] lower_q [HYPOTHESES];
+  logic [10:0] upper_i [HYPOTHESES];
+  logic [10:0] upper_q [HYPOTHESES];
 
-    assign term_ii = gold_hold[h][0] ? -plus_i : plus_i;
-    assign term_iq = gold_hold[h][1] ? -plus_q : plus_q;
-    assign term_qq = gold_hold[h][0] ? -plus_q : plus_q;
-    assign term_qi = gold_hold[h][1] ? plus_i : -plus_i;
-    assign base_i  = sum_pass_first ? 25'sd0 : accum_i[h];
-    assign base_q  = sum_pass_first ? 25'sd0 : accum_q[h];
+  for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_accum
+    logic        flip_first;
+    logic        flip_second;
+    logic        keep_second;
+    logic [13:0] term_ii;
+    logic [13:0] term_iq;
+    logic [13:0] term_qq;
+    logic [13:0] term_qi;
+    logic [1:0]  carry_i;
+    logic [1:0]  carry_q;
+    logic [13:0] base_i;
+    logic [13:0] base_q;
+    logic [15:0] total_i;
+    logic [15:0] total_q;
+    logic [2:0]  delta_i;
+    logic [2:0]  delta_q;
+
+    assign flip_first  = gold_hold[h][0];
+    assign flip_second = gold_hold[h][1];
+    assign keep_second = !gold_hold[h][1];
+    assign term_ii     = plus_i ^ {14{flip_first}};
+    assign term_iq     = plus_q ^ {14{flip_second}};
+    assign term_qq     = plus_q ^ {14{flip_first}};
+    assign term_qi     = plus_i ^ {14{keep_second}};
+    assign carry_i     = 2'(flip_first) + 2'(flip_second);
+    assign carry_q     = 2'(flip_first) + 2'(keep_second);
+    assign base_i      = sum_pass_first ? 14'd0 : lower_i[h];
+    assign base_q      = sum_pass_first ? 14'd0 : lower_q[h];
+    assign total_i     = 16'(base_i) + 16'(term_ii) + 16'(term_iq) + 16'(carry_i);
+    assign total_q     = 16'(base_q) + 16'(term_qq) + 16'(term_qi) + 16'(carry_q);
 
     always_ff @(posedge gated_clk) begin
       if (sum_valid) begin
-        accum_i[h] <= base_i + 25'(term_ii) + 25'(term_iq);
-        accum_q[h] <= base_q + 25'(term_qq) + 25'(term_qi);
+        lower_i[h] <= total_i[13:0];
+        lower_q[h] <= total_q[13:0];
+        delta_i    <= 3'(total_i[15:14]) - 3'(term_ii[13]) - 3'(term_iq[13]);
+        delta_q    <= 3'(total_q[15:14]) - 3'(term_qq[13]) - 3'(term_qi[13]);
+      end
+      if (upper_valid) begin
+        upper_i[h] <= (upper_first ? 11'd0 : upper_i[h]) + {{8{delta_i[2]}}, delta_i};
+        upper_q[h] <= (upper_first ? 11'd0 : upper_q[h]) + {{8{delta_q[2]}}, delta_q};
       end
     end
   end
@@ -372,27 +392,44 @@ module correlator_lane #(
 
   logic [24:0] magnitude_i [HYPOTHESES];
   logic [24:0] magnitude_q [HYPOTHESES];
+  logic [7:0]  larger_i;
   logic [24:0] metric      [HYPOTHESES];
   logic [24:0] metric_four [4];
   logic [2:0]  index_four  [4];
   logic [24:0] metric_two  [2];
   logic [2:0]  index_two   [2];
 
-  // The snapshot frees the accumulators for the next pass at once
+  // The magnitude registers first keep the lower bits, because the next
+  // pass overwrites them one cycle before the upper bits are complete.
   for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_metric
+    logic [24:0] whole_i;
+    logic [24:0] whole_q;
+    logic [24:0] greater;
+    logic [23:0] lesser_half;
+
+    assign whole_i = {upper_i[h], magnitude_i[h][13:0]};
+    assign whole_q = {upper_q[h], magnitude_q[h][13:0]};
+
     always_ff @(posedge gated_clk) begin
-      if (snapshot_load) begin
-        magnitude_i[h] <= accum_i[h][24] ? 25'(-accum_i[h]) : 25'(accum_i[h]);
-        magnitude_q[h] <= accum_q[h][24] ? 25'(-accum_q[h]) : 25'(accum_q[h]);
+      if (snapshot_lower) begin
+        magnitude_i[h][13:0] <= lower_i[h];
+        magnitude_q[h][13:0] <= lower_q[h];
+      end else if (snapshot_upper) begin
+        magnitude_i[h] <= whole_i[24] ? 25'(-whole_i) : whole_i;
+        magnitude_q[h] <= whole_q[24] ? 25'(-whole_q) : whole_q;
       end
     end
 
     always_ff @(posedge gated_clk) begin
-      if (magnitude_i[h] >= magnitude_q[h]) begin
-        metric[h] <= magnitude_i[h] + (magnitude_q[h] >> 1);
-      end else begin
-        metric[h] <= magnitude_q[h] + (magnitude_i[h] >> 1);
-      end
+      larger_i[h] <= magnitude_i[h] >= magnitude_q[h];
+    end
+
+    // max + min / 2
+    assign greater     = larger_i[h] ? magnitude_i[h] : magnitude_q[h];
+    assign lesser_half = larger_i[h] ? magnitude_q[h][24:1] : magnitude_i[h][24:1];
+
+    always_ff @(posedge gated_clk) begin
+      metric[h] <= greater + 25'(lesser_half);
     end
   end
 

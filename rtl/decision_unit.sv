@@ -71,8 +71,7 @@ module decision_unit #(
 
   localparam int          STEP_PASSES = (CANDIDATES + LANES - 1) / LANES;
   localparam int          PASS_BITS   = $clog2(STEP_PASSES);
-  localparam int          PAIRS       = (LANES + 1) / 2;
-  localparam int          TAKE_DELAY  = 7;
+  localparam int          TAKE_DELAY  = 9;
   localparam logic [9:0]  GOLD_STEPS  = 10'd800;
   localparam logic [4:0]  VOTE_CENTRE = 5'd16;
 
@@ -344,12 +343,12 @@ module decision_unit #(
   logic                 take_last;
   logic [PASS_BITS-1:0] result_pass;
   entry_t               lane_entry [LANES];
-  entry_t               pair       [PAIRS];
-  entry_t               pair_hold  [PAIRS];
-  logic                 pair_valid;
-  logic                 pair_first;
-  logic                 pair_last;
-  entry_t               merge_entry [4];
+  logic [LANES-1:0]     lane_wins;
+  entry_t               lane_best;
+  entry_t               pass_best;
+  logic                 pass_valid;
+  logic                 pass_first;
+  logic                 pass_last;
   entry_t               best;
   logic                 best_last;
 
@@ -372,61 +371,61 @@ module decision_unit #(
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane_entry
     logic [5:0] index;
-    assign index                 = 6'(result_pass) * 6'(LANES) + 6'(l);
+    assign index                    = 6'(result_pass) * 6'(LANES) + 6'(l);
     assign lane_entry[l].valid      = index < 6'(CANDIDATES);
     assign lane_entry[l].metric     = lane_metric[l];
     assign lane_entry[l].hypothesis = lane_hypothesis[l];
     assign lane_entry[l].candidate  = index[4:0];
   end
 
-  for (genvar k = 0; k < PAIRS; k++) begin : gen_pair
-    if (2 * k + 1 < LANES) begin : gen_two
-      assign pair[k] = pick(lane_entry[2*k], lane_entry[2*k+1]);
-    end else begin : gen_one
-      assign pair[k] = lane_entry[2*k];
-    end
-  end
-
+  // All lanes are compared at once, so the stage holds one comparator
+  // depth. A lane wins over lower lanes only with a larger metric.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      merge_entry[k] = '0;
+    for (int k = 0; k < LANES; k++) begin
+      lane_wins[k] = lane_entry[k].valid;
+      for (int j = 0; j < LANES; j++) begin
+        if (j < k && lane_entry[j].valid && lane_entry[k].metric <= lane_entry[j].metric) begin
+          lane_wins[k] = 1'b0;
+        end
+        if (j > k && lane_entry[j].valid && lane_entry[k].metric < lane_entry[j].metric) begin
+          lane_wins[k] = 1'b0;
+        end
+      end
     end
-    merge_entry[0]       = best;
-    merge_entry[0].valid = best.valid && !pair_first;
-    for (int k = 0; k < PAIRS; k++) begin
-      merge_entry[k+1] = pair_hold[k];
+    lane_best = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_wins[k]) begin
+        lane_best = lane_best | lane_entry[k];
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_pass <= '0;
-      pair_valid  <= 1'b0;
-      pair_first  <= 1'b0;
-      pair_last   <= 1'b0;
+      pass_valid  <= 1'b0;
+      pass_first  <= 1'b0;
+      pass_last   <= 1'b0;
+      pass_best   <= '0;
       best_last   <= 1'b0;
       best        <= '0;
-      for (int k = 0; k < PAIRS; k++) begin
-        pair_hold[k] <= '0;
-      end
     end else begin
-      pair_valid <= take && !overrun;
-      pair_first <= result_pass == '0;
-      pair_last  <= take_last;
+      pass_valid <= take && !overrun;
+      pass_first <= result_pass == '0;
+      pass_last  <= take_last;
       if (start_step || (overrun && run_live)) begin
         result_pass <= '0;
       end else if (take) begin
         result_pass <= take_last ? '0 : result_pass + 1'b1;
       end
       if (take) begin
-        for (int k = 0; k < PAIRS; k++) begin
-          pair_hold[k] <= pair[k];
-        end
+        pass_best <= lane_best;
       end
-      best_last <= pair_valid && pair_last;
-      if (pair_valid) begin
-        best <= pick(pick(merge_entry[0], merge_entry[1]),
-                     pick(merge_entry[2], merge_entry[3]));
+      best_last <= pass_valid && pass_last;
+      if (pass_valid) begin
+        if (pass_first || !best.valid || pass_best.metric > best.metric) begin
+          best <= pass_best;
+        end
       end
     end
   end

@@ -19,7 +19,7 @@ module gold_generator #(
   output logic [1:0] gold_bits
 );
 
-  localparam int          DELAY = 7;
+  localparam int          DELAY = 5;
   localparam logic [11:0] SCALE = 12'(HYPOTHESIS + 1);
 
   function automatic logic [30:0] advance_two(input logic [30:0] x2);

@@ -184,60 +184,48 @@ module ramp_generator (
   // Element phase R(p, s) and markers
   // --------------------------------------------------------------------------
 
-  localparam int ACC_DELAY = 7;
+  localparam int ACC_DELAY = 6;
 
-  logic        decode_valid;
-  logic        decode_pass_first;
-  logic        decode_pass_last;
-  logic        decode_step_last;
-  logic        decode_slot_first;
-  logic        decode_symbol_first;
-  logic        decode_jump;
-  logic [2:0]  decode_slot;
-  logic [1:0]  decode_symbol;
+  logic [1:0]  issue_symbol;
   logic [15:0] phase_base;
   logic [15:0] phase_offset;
   logic [3:0]  acc_delay [ACC_DELAY];
-  logic [11:0] delay_i [3];
-  logic [11:0] delay_q [3];
+  logic [11:0] delay_i;
+  logic [11:0] delay_q;
+
+  always_comb begin
+    if (issue_element >= 8'd84) begin
+      issue_symbol = 2'd2;
+    end else if (issue_element >= 8'd60) begin
+      issue_symbol = 2'd1;
+    end else begin
+      issue_symbol = 2'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decode_valid        <= 1'b0;
-      decode_pass_first   <= 1'b0;
-      decode_pass_last    <= 1'b0;
-      decode_step_last    <= 1'b0;
-      decode_slot_first   <= 1'b0;
-      decode_symbol_first <= 1'b0;
-      decode_jump         <= 1'b0;
-      mark_valid          <= 1'b0;
-      mark_pass_first     <= 1'b0;
-      mark_pass_last      <= 1'b0;
-      mark_step_last      <= 1'b0;
-      mark_slot_first     <= 1'b0;
-      mark_symbol_first   <= 1'b0;
-      mark_jump           <= 1'b0;
+      mark_valid        <= 1'b0;
+      mark_pass_first   <= 1'b0;
+      mark_pass_last    <= 1'b0;
+      mark_step_last    <= 1'b0;
+      mark_slot_first   <= 1'b0;
+      mark_symbol_first <= 1'b0;
+      mark_jump         <= 1'b0;
       for (int d = 0; d < ACC_DELAY; d++) begin
         acc_delay[d] <= 4'd0;
       end
     end else begin
-      decode_valid        <= issue_valid;
-      decode_pass_first   <= issue_valid && issue_pass_first;
-      decode_pass_last    <= issue_valid && issue_pass_last;
-      decode_step_last    <= issue_valid && issue_step_last;
-      decode_slot_first   <= issue_valid && (issue_element == 8'd0);
-      decode_symbol_first <= issue_valid && (issue_element == 8'd0
-                                          || issue_element == 8'd60
-                                          || issue_element == 8'd84);
-      decode_jump         <= issue_valid && (issue_element == 8'd72);
-      mark_valid          <= decode_valid;
-      mark_pass_first     <= decode_pass_first;
-      mark_pass_last      <= decode_pass_last;
-      mark_step_last      <= decode_step_last;
-      mark_slot_first     <= decode_slot_first;
-      mark_symbol_first   <= decode_symbol_first;
-      mark_jump           <= decode_jump;
-      acc_delay[0]        <= {mark_valid, mark_pass_first, mark_pass_last, mark_step_last};
+      mark_valid        <= issue_valid;
+      mark_pass_first   <= issue_valid && issue_pass_first;
+      mark_pass_last    <= issue_valid && issue_pass_last;
+      mark_step_last    <= issue_valid && issue_step_last;
+      mark_slot_first   <= issue_valid && (issue_element == 8'd0);
+      mark_symbol_first <= issue_valid && (issue_element == 8'd0
+                                        || issue_element == 8'd60
+                                        || issue_element == 8'd84);
+      mark_jump         <= issue_valid && (issue_element == 8'd72);
+      acc_delay[0]      <= {mark_valid, mark_pass_first, mark_pass_last, mark_step_last};
       for (int d = 1; d < ACC_DELAY; d++) begin
         acc_delay[d] <= acc_delay[d-1];
       end
@@ -250,35 +238,23 @@ module ramp_generator (
   assign acc_step_last  = acc_delay[ACC_DELAY-1][0];
 
   always_ff @(posedge clk) begin
-    decode_slot <= issue_slot;
-    if (issue_element >= 8'd84) begin
-      decode_symbol <= 2'd2;
-    end else if (issue_element >= 8'd60) begin
-      decode_symbol <= 2'd1;
-    end else begin
-      decode_symbol <= 2'd0;
-    end
-    phase_base <= ramp_a[decode_slot];
-    unique case (decode_symbol)
-      2'd1    : phase_offset <= ramp_b[decode_slot];
-      2'd2    : phase_offset <= ramp_b[decode_slot] << 1;
+    phase_base <= ramp_a[issue_slot];
+    unique case (issue_symbol)
+      2'd1    : phase_offset <= ramp_b[issue_slot];
+      2'd2    : phase_offset <= ramp_b[issue_slot] << 1;
       default : phase_offset <= 16'd0;
     endcase
     ramp_phase <= phase_base + phase_offset;
   end
 
-  // Elements wait for the lanes' phase and table stages
+  // Elements wait one cycle for the lanes' phase stages
   always_ff @(posedge clk) begin
-    delay_i[0] <= stream_i;
-    delay_q[0] <= stream_q;
-    for (int d = 1; d < 3; d++) begin
-      delay_i[d] <= delay_i[d-1];
-      delay_q[d] <= delay_q[d-1];
-    end
+    delay_i <= stream_i;
+    delay_q <= stream_q;
   end
 
-  assign element_i = delay_i[2];
-  assign element_q = delay_q[2];
+  assign element_i = delay_i;
+  assign element_q = delay_q;
 
   // --------------------------------------------------------------------------
   // Checks

@@ -1,0 +1,80 @@
+# ==========================================================================
+# sim.mk - testbench runs in Poppy and Verilator
+# ==========================================================================
+
+# Inputs
+SIM_BUILD     ?= build/sim
+PDK_ROOT      ?= /opt/pdk
+SIM_SEED      ?= 1
+SIM_PERIOD_NS ?= 8.695
+SIM_THREADS   ?= 4
+
+KIT_VERILOG   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS    := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+
+RTL_FILES     := rtl/sync_refiner_pkg.sv \
+                 $(filter-out rtl/sync_refiner_pkg.sv rtl/sync_refiner.sv,$(sort $(wildcard rtl/*.sv))) \
+                 rtl/sync_refiner.sv
+BENCH_FILES   := model/sync_refiner_model_pkg.sv \
+                 tb/sync_refiner_scoreboard_pkg.sv \
+                 tb/sync_refiner_tb.sv
+BENCH_TOP     := sync_refiner_tb
+
+# Runs, one plusarg set each, spaces as commas
+BENCH_RUNS    := test=search,seed=1 test=overrun,seed=2 test=identity,seed=3 \
+                 test=stalls,seed=4 test=ring,seed=5 test=resets,seed=6 \
+                 test=min_reset,seed=7 test=workload,seed=8 test=tracking,seed=9
+
+.PHONY: sim-bench sim-verilator sim-reset-x
+
+# ==========================================================================
+# Poppy, four-state
+# ==========================================================================
+
+$(SIM_BUILD)/bench.f: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(BENCH_FILES) > $@
+
+# The memory model's hold checks fire on zero-delay RTL, so timing checks are off
+sim-bench: $(SIM_BUILD)/bench.f
+	@for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	  echo "== $$run"; \
+	  poppy sim -f $(SIM_BUILD)/bench.f --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    -notimingchecks $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy_$$run.log 2>&1; \
+	  tail -n 1 $(SIM_BUILD)/poppy_$$run.log | grep -qx 'BENCH PASS' || { tail -n 20 $(SIM_BUILD)/poppy_$$run.log; exit 1; }; \
+	  grep -E '^(FIGURE|BENCH)' $(SIM_BUILD)/poppy_$$run.log; \
+	done
+
+# No control output of the top may be unknown once reset has acted
+sim-reset-x: $(SIM_BUILD)/bench.f
+	poppy sim -f $(SIM_BUILD)/bench.f --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	  -notimingchecks +test=xcheck +xcheck +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy_reset_x.log 2>&1; \
+	  status=$$?; tail -n 3 $(SIM_BUILD)/poppy_reset_x.log; \
+	  test $$status -eq 0 && tail -n 1 $(SIM_BUILD)/poppy_reset_x.log | grep -qx 'BENCH PASS'
+
+# ==========================================================================
+# Verilator, as the sign-off runs the bench
+# ==========================================================================
+
+$(SIM_BUILD)/verilator/bench: $(RTL_FILES) $(BENCH_FILES)
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Mdir $(SIM_BUILD)/verilator --top-module $(BENCH_TOP) -o bench \
+	  $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(BENCH_FILES)
+
+# Lines that start with a dash are the simulator's own closing report
+sim-verilator: $(SIM_BUILD)/verilator/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	  start=$$(date +%s.%N); \
+	  $(SIM_BUILD)/verilator/bench +verilator+quiet $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/verilator_$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(SIM_BUILD)/verilator_$$run.log | tail -n 1); \
+	  printf '%-24s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
+	  test "$$last" = "BENCH PASS" || failed=1; \
+	done; \
+	test $$failed -eq 0

@@ -27,8 +27,8 @@ The sizes used throughout are listed in the table below.
 ========================  =====  ==========================================
 Name                      Value  Meaning
 ========================  =====  ==========================================
-``LANES``                 4      correlator lanes, 3, 4 or 6 allowed
-``PASSES``                4      ceil(16 / LANES) passes a step
+``LANES``                 3      correlator lanes, 3, 4 or 6 allowed
+``PASSES``                6      ceil(16 / LANES) passes a step
 ``CELLS``                 3      tracked cells
 ``HYPOTHESES``            8      SSB-index hypotheses
 ``BANKS``                 9      SRAM banks of 512 x 32 bits

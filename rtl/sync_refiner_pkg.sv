@@ -5,7 +5,7 @@
 package sync_refiner_pkg;
 
   // Search geometry
-  localparam int LANES      = 4;
+  localparam int LANES      = 3;
   localparam int CANDIDATES = 16;
   localparam int PASSES     = (CANDIDATES + LANES - 1) / LANES;
   localparam int HYPOTHESES = 8;

@@ -2,8 +2,8 @@
 # synth.mk - synthesis and equivalence targets for sync_refiner
 # ============================================================================
 
-SYNTH_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-SYNTH_SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SYNTH_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+SYNTH_SRAM_DIR ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram
 SYNTH_MACRO    := RM_IHPSG13_1P_512x32_c2_bm_bist
 SYNTH_LIBERTY  := $(SYNTH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(SYNTH_SRAM_DIR)/lib/$(SYNTH_MACRO)_slow_1p08V_125C.lib

@@ -3,18 +3,16 @@
 # ============================================================================
 
 # Words from make, as name and value
-
-array set option [list \
-  platform $env(FLOW_HOME)/platforms/ihp-sg13g2 \
-  memory   $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
 array set option {
-  out    build/synth
-  sdc    constraints/sync_refiner_func.sdc
-  rtl    {}
-  units  {capture_writer bank_array gold_common gold_generator ramp_generator
-          correlator_lane decision_unit result_stream ring_node config_sync}
-  effort medium
-  lanes  {}
+  platform /opt/orfs/flow/platforms/ihp-sg13g2
+  memory   /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
+  out      build/synth
+  sdc      constraints/sync_refiner_func.sdc
+  rtl      {}
+  units    {capture_writer bank_array gold_common gold_generator ramp_generator
+            correlator_lane decision_unit result_stream ring_node config_sync}
+  effort   medium
+  lanes    {}
 }
 array set option $argv
 set out $option(out)

@@ -82,14 +82,6 @@ module decision_unit #(
     logic [4:0]  candidate;
   } entry_t;
 
-  // Later entries carry higher candidate indices, so a tie keeps the earlier
-  function automatic entry_t pick(input entry_t early, input entry_t late);
-    if (late.valid && (!early.valid || late.metric > early.metric)) begin
-      return late;
-    end
-    return early;
-  endfunction
-
   // --------------------------------------------------------------------------
   // Applied sets
   // --------------------------------------------------------------------------
@@ -139,7 +131,8 @@ module decision_unit #(
     assign applied[c] = held;
   end
 
-  // Config handshake returns cfg_valid low before the guard ends
+  // cfg_valid falls only after cfg_apply has been seen, so one guard cycle
+  // keeps the same set from being applied twice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_apply       <= 1'b0;
@@ -292,7 +285,6 @@ module decision_unit #(
                    && !run_finishing
                    && !overrun
                    && !cancel_prepared;
-
 
   assign ramp_da   = applied[prep_cell].da;
   assign ramp_dr   = applied[prep_cell].dr;

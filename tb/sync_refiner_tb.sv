@@ -112,6 +112,7 @@ module sync_refiner_tb;
   bit          status_check = 1;
   longint      status_blind_until = 0;
   bit          stream_abort = 0;
+  int          clk_low_time = 0;
   bit [7:0]    value_sink   = '0;
 
   localparam int PASS_CYCLES = WINDOW * ELEMENTS;
@@ -141,6 +142,7 @@ module sync_refiner_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_low_time = rst_n ? 0 : clk_low_time + 1;
     if (!rst_n) begin
       if (clk_seen_reset && fft_tready !== 1'b0) error("fft_tready high in reset");
       if (clk_seen_reset && res_tvalid !== 1'b0) error("res_tvalid high in reset");
@@ -209,7 +211,7 @@ module sync_refiner_tb;
     end
     if (address == 8'h62) return 8'hB5;
     if (address == 8'h63) begin
-      if (clk_edges < 20) mask = 8'hFE;
+      if (clk_edges < 20 && clk_low_time < 60) mask = 8'hFE;
       return {7'd0, rst_n && clk_edges >= 20};
     end
     if (address >= 8'h70 && address < 8'h88 && (address & 8'h07) < 6) begin
@@ -262,7 +264,8 @@ module sync_refiner_tb;
       if (ring_out_valid !== ring_next.valid) begin
         error($sformatf("ring_out_valid %b, expected %b", ring_out_valid, ring_next.valid));
       end else if (ring_next.valid && ((ring_out_data ^ ring_next.data) & ring_next.mask) != 0) begin
-        error($sformatf("ring_out_data %02h, expected %02h under mask %02h", ring_out_data, ring_next.data, ring_next.mask));
+        error($sformatf("ring_out_data %02h, expected %02h under mask %02h%s", ring_out_data, ring_next.data, ring_next.mask,
+                        ring_next.read ? $sformatf(" for a read of %02h", ring_next.address) : ""));
       end
       if (ring_next.read) read_value[ring_next.address] = ring_out_data;
       ring_next = ring_after;
@@ -968,6 +971,20 @@ module sync_refiner_tb;
     wait_quiet(3 * STEP_READS);
     if (sb.records[2] != 4) error("cell with an uncommitted set ran a step");
 
+    // Clock state over the ring while clk is held in reset
+    ring_read(8'h63, value_sink);
+    fork
+      reset_clk(3000.0);
+      begin
+        ring_wait(20);
+        ring_read(8'h63, value_sink);
+      end
+    join
+    stream_abort = 0;
+    settle_sets();
+    ring_wait(20);
+    ring_read(8'h63, value_sink);
+
     // Enabled at run time
     commit_cells(3'b100);
     settle_sets();
@@ -1109,6 +1126,12 @@ module sync_refiner_tb;
       send_burst(burst, 3'b010);
       burst++;
       burst_gap();
+
+      // Eight complete blocks are not yet a full window
+      if (k == WINDOW - 1) begin
+        clk_wait(STEP_READS + 500);
+        if (sb.total_records != 0) error("search started before the eighth block entered the window");
+      end
     end
     wait_records(1, 2, 3 * STEP_READS);
     wait_quiet(1000);
@@ -1171,7 +1194,11 @@ module sync_refiner_tb;
       "resets":   cycle_limit = 700000;
       default:    cycle_limit = 400000;
     endcase
-    reset_both(300.0);
+    // Reset twice: a synchronized reset that starts low from a random state has no
+    // falling edge for the asynchronous resets behind it until the second one
+    reset_both(test_name == "min_reset" ? 250.0 : 300.0);
+    ring_wait(6);
+    reset_both(test_name == "min_reset" ? 250.0 : 300.0);
     ring_wait(4);
     case (test_name)
       "search":    test_search();

@@ -49,7 +49,8 @@ Cell area without macros        1.133 mm2     1.337 mm2     1.773 mm2
 Cell area with the macros       1.850 mm2     2.055 mm2     2.491 mm2
 ==============================  ============  ============  ============
 
-The latest paths end in the lanes: the complex accumulators
+Keeping the units as modules costs 0.4% of the cells: a flat synthesis at
+LANES = 4 gave 87,856 cells against 88,180. The latest paths end in the lanes: the complex accumulators
 (``accum_i``, ``accum_q``) behind the rotator's output register, and the
 metric of the magnitudes.
 
@@ -72,7 +73,29 @@ Equivalence
 The netlists at LANES = 3 and 4 were proved equal to the RTL in mode
 ``replace``, with both clocks listed, glitches on clocks and resets not looked
 for, and the RTL's reads past an array's end taken as don't care. Each proof
-took under a minute.
+took under a minute. The first placed netlist of the LANES = 4 synthesis,
+with its scan chains stitched, was proved equal to the RTL as well, with
+``scan_en`` held at 0 and ``scan_out`` left out of both designs.
+
+After the decision
+==================
+
+The package now sets LANES = 3, and the lanes' wide sums were split into one
+carry chain a stage. Synthesis of that RTL gives the figures below, and its
+netlist is equal to the RTL. The ranking of the lane counts is unchanged.
+
+==============================  ============  ============  ============
+Figure                          LANES = 3     LANES = 4     LANES = 6
+==============================  ============  ============  ============
+Cells without macros            73,349        88,479        120,939
+Slack by the layout estimate    +0.02 ns      +0.004 ns     +0.009 ns
+WNS, ideal clocks               -1.56 ns      -1.69 ns      -2.25 ns
+==============================  ============  ============  ============
+
+The estimate now leaves almost no slack, and the latest path is the lanes'
+metric sum (``larger_i`` to ``metric``). A placement of the earlier LANES = 4
+netlist met the clock with 0.001 ns to spare, so the estimate agrees with the
+layout so far.
 
 Not checked
 ===========

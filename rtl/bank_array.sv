@@ -524,7 +524,7 @@ module bank_array #(
     stage_select[2] <= stage_select[1];
   end
 
-  // Nine-way mux, one-hot, placed between the two bank strips
+  // Nine-way mux on one-hot selects
   always_comb begin
     mux_i = '0;
     mux_q = '0;

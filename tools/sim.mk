@@ -28,7 +28,7 @@ BENCH_RUNS    := test=search,seed=1 test=overrun,seed=2 test=identity,seed=3 \
                  test=stalls,seed=4 test=ring,seed=5 test=resets,seed=6 \
                  test=min_reset,seed=7 test=workload,seed=8 test=tracking,seed=9
 
-.PHONY: sim-bench sim-verilator sim-reset-x
+.PHONY: sim-bench sim-verilator sim-reset-x sim-random-start
 
 # ==========================================================================
 # Poppy, four-state
@@ -76,5 +76,28 @@ sim-verilator: $(SIM_BUILD)/verilator/bench
 	  last=$$(grep -v '^- ' $(SIM_BUILD)/verilator_$$run.log | tail -n 1); \
 	  printf '%-24s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
 	  test "$$last" = "BENCH PASS" || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Every register and memory from random values, as the netlist runs start
+RANDOM_SEEDS  ?= 1 2 3
+
+$(SIM_BUILD)/verilator_random/bench: $(RTL_FILES) $(BENCH_FILES)
+	verilator --binary --timing -j $(SIM_THREADS) --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+	  -Mdir $(SIM_BUILD)/verilator_random --top-module $(BENCH_TOP) -o bench \
+	  $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(BENCH_FILES)
+
+sim-random-start: $(SIM_BUILD)/verilator_random/bench
+	@failed=0; \
+	for start in $(RANDOM_SEEDS); do \
+	  for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	    log=$(SIM_BUILD)/verilator_random_$${start}_$$run.log; \
+	    $(SIM_BUILD)/verilator_random/bench +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$$start \
+	      $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    printf 'start %-3s %-24s %s\n' $$start $$run "$$last"; \
+	    test "$$last" = "BENCH PASS" || failed=1; \
+	  done; \
 	done; \
 	test $$failed -eq 0

@@ -295,7 +295,6 @@ module correlator_lane #(
   logic                     sum_pass_first;
   logic                     sum_pass_last;
   logic                     sum_step_last;
-  logic                     upper_valid;
   logic                     upper_first;
   logic                     snapshot_lower;
   logic                     snapshot_upper;
@@ -309,7 +308,6 @@ module correlator_lane #(
       sum_pass_first <= 1'b0;
       sum_pass_last  <= 1'b0;
       sum_step_last  <= 1'b0;
-      upper_valid    <= 1'b0;
       upper_first    <= 1'b0;
       snapshot_lower <= 1'b0;
       snapshot_upper <= 1'b0;
@@ -318,7 +316,6 @@ module correlator_lane #(
       sum_pass_first <= acc_pass_first;
       sum_pass_last  <= acc_pass_last;
       sum_step_last  <= acc_step_last;
-      upper_valid    <= sum_valid;
       upper_first    <= sum_pass_first;
       snapshot_lower <= sum_valid && sum_pass_last;
       snapshot_upper <= snapshot_lower;
@@ -372,17 +369,15 @@ module correlator_lane #(
     assign total_i     = 16'(base_i) + 16'(term_ii) + 16'(term_iq) + 16'(carry_i);
     assign total_q     = 16'(base_q) + 16'(term_qq) + 16'(term_qi) + 16'(carry_q);
 
+    // Elements run back to back through a step and every pass starts from
+    // zero, so the sums need no enable.
     always_ff @(posedge gated_clk) begin
-      if (sum_valid) begin
-        lower_i[h] <= total_i[13:0];
-        lower_q[h] <= total_q[13:0];
-        delta_i    <= 3'(total_i[15:14]) - 3'(term_ii[13]) - 3'(term_iq[13]);
-        delta_q    <= 3'(total_q[15:14]) - 3'(term_qq[13]) - 3'(term_qi[13]);
-      end
-      if (upper_valid) begin
-        upper_i[h] <= (upper_first ? 11'd0 : upper_i[h]) + {{8{delta_i[2]}}, delta_i};
-        upper_q[h] <= (upper_first ? 11'd0 : upper_q[h]) + {{8{delta_q[2]}}, delta_q};
-      end
+      lower_i[h] <= total_i[13:0];
+      lower_q[h] <= total_q[13:0];
+      delta_i    <= 3'(total_i[15:14]) - 3'(term_ii[13]) - 3'(term_iq[13]);
+      delta_q    <= 3'(total_q[15:14]) - 3'(term_qq[13]) - 3'(term_qi[13]);
+      upper_i[h] <= (upper_first ? 11'd0 : upper_i[h]) + {{8{delta_i[2]}}, delta_i};
+      upper_q[h] <= (upper_first ? 11'd0 : upper_q[h]) + {{8{delta_q[2]}}, delta_q};
     end
   end
 
@@ -399,8 +394,19 @@ module correlator_lane #(
   logic [24:0] metric_two  [2];
   logic [2:0]  index_two   [2];
 
-  // The magnitude registers first keep the lower bits, because the next
-  // pass overwrites them one cycle before the upper bits are complete.
+  // The magnitude registers load twice a pass, on a clock of their own
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (lanes_active & ~idle_gate & (snapshot_lower | snapshot_upper)),
+    .test_enable (scan_mode),
+    .gated_clk   (snapshot_clk)
+  );
+
+  // The magnitude registers first take the lower bits, because the next
+  // pass overwrites them one cycle before the upper bits are complete. The
+  // upper bits taken with them are overwritten in the next cycle.
   for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_metric
     logic [24:0] whole_i;
     logic [24:0] whole_q;
@@ -410,11 +416,11 @@ module correlator_lane #(
     assign whole_i = {upper_i[h], magnitude_i[h][13:0]};
     assign whole_q = {upper_q[h], magnitude_q[h][13:0]};
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge snapshot_clk) begin
       if (snapshot_lower) begin
-        magnitude_i[h][13:0] <= lower_i[h];
-        magnitude_q[h][13:0] <= lower_q[h];
-      end else if (snapshot_upper) begin
+        magnitude_i[h] <= {upper_i[h], lower_i[h]};
+        magnitude_q[h] <= {upper_q[h], lower_q[h]};
+      end else begin
         magnitude_i[h] <= whole_i[24] ? 25'(-whole_i) : whole_i;
         magnitude_q[h] <= whole_q[24] ? 25'(-whole_q) : whole_q;
       end

@@ -199,8 +199,9 @@ lane l evaluates candidate index n = q x LANES + l. A lane whose n is 16 or
 more is idle in that pass. Candidate n lies on the four by four grid at
 timing column i = n mod 4 and frequency column j = n div 4.
 
-At the start of a step the window is snapshot and kept for all of its
-passes. Slot p of the snapshot is valid when the bank holds a valid block for
+A step is prepared while the last pass of the step before it reads, or at
+once when no step runs. Its window is snapshot when it is prepared and kept
+for all of its passes. Slot p of the snapshot is valid when the bank holds a valid block for
 the cell and is not busy. The metadata words of all eight slots are read
 together, giving each slot's burst number b(p) and exponent e(p). E is the
 largest e(p) of the valid slots, or 0 when none is valid.
@@ -352,7 +353,7 @@ are ready, no set is waiting for it, and one of these holds:
 * it tracks and is fresh.
 
 The cells with work are served round-robin, starting after the cell of the
-last step. Fresh is cleared when the cell's step starts. A search at level 0
+last step. Fresh is cleared when the cell's step begins to read. A search at level 0
 needs all eight bursts, so a cell never converges on a partly filled window.
 A slot lost later, by an abandoned block or a missed burst, is read as zeros.
 
@@ -366,7 +367,9 @@ Overrun
 A step holds the eight banks of its snapshot until its last read. When a new
 burst makes one of them the write bank, capture goes ahead, and the step is
 abandoned and reported with the overrun flag. Its record carries the metric
-0, the hypothesis 0 and the cell's unchanged state. A searching cell repeats
+0, the hypothesis 0, the lock flag that a metric of 0 gives, and the cell's
+unchanged state. A step that is prepared but has not begun to read when this
+happens gives no record and is prepared again. A searching cell repeats
 the same level at its next step. A tracking cell waits until it is fresh
 again.
 
@@ -446,7 +449,8 @@ After ``ring_rst_n`` alone, the register file returns to its reset values,
 every committed mark and queued transfer is cleared, and the clk side keeps
 its applied sets and goes on. Nothing is sent until the next commit.
 
-After ``rst_n`` alone, the clk side starts with every cell disabled, every
+After ``rst_n`` alone, the clk side starts with every cell disabled at level
+0 with its centre at 0 and its vote counter at 16, every
 valid flag clear, the write bank at 8 and the result FIFO empty. Once the
 ring side sees the clk domain out of reset, it queues every cell whose set is
 still committed, and sends them in cell order. A cell whose set was written

@@ -833,14 +833,24 @@ module sync_refiner_tb;
     int         burst = 1000;
     bit [7:0]   value;
     cell_config moved;
+    bit [7:0]   read_only [] = '{8'h61, 8'h62, 8'h63, 8'h1F, 8'h3A, 8'h5F, 8'h64, 8'h6F, 8'h70, 8'h73, 8'h75,
+                                 8'h76, 8'h7B, 8'h85, 8'h88, 8'hC0, 8'hFF};
     configure(3'b001, 7);
     settle_sets();
 
-    // Identity, marks and clock state
+    // Identity, marks, clock state and every register of every set
     ring_read(8'h62, value);
     ring_read(8'h61, value);
     ring_read(8'h63, value);
-    for (int offset = 0; offset < 8'h18; offset++) ring_read(8'(offset), value);
+    ring_read(8'h60, value);
+    ring_read(8'h1F, value);
+    ring_read(8'h7E, value);
+    ring_read(8'hFF, value);
+    write_set(2, default_set(2, 3));
+    for (int c = 0; c < CELLS; c++) begin
+      for (int offset = 0; offset < 8'h18; offset++) ring_read(8'(8'h20 * c + offset), value);
+    end
+    for (int c = 0; c < CELLS; c++) read_status(c);
 
     // Frames for other nodes, and operations that only pass
     ring_frame(2'b01, 6'd2, 8'h23, 8'h5A);
@@ -867,6 +877,17 @@ module sync_refiner_tb;
     ring_write(8'h62, 8'h00);
     ring_read(8'h18, value);
     ring_read(8'h62, value);
+
+    // Writes that act on nothing: read-only and unlisted addresses, unused commit bits
+    foreach (read_only[i]) ring_write(read_only[i], 8'hA5, 0);
+    ring_write(8'h60, 8'hF8);
+    for (int c = 0; c < CELLS; c++) begin
+      ring_read(8'(8'h70 + 8 * c), value);
+      ring_read(8'(8'h75 + 8 * c), value);
+    end
+    ring_read(8'h61, value);
+    ring_read(8'h62, value);
+    ring_read(8'h63, value);
 
     // Searches run while the set is rewritten
     fill_window(3'b001, burst);
@@ -928,6 +949,13 @@ module sync_refiner_tb;
     ring_read(8'h01, value_sink);
     ring_read(8'h61, value_sink);
     for (int c = 0; c < CELLS; c++) read_status(c);
+
+    // Ring reset between the address and the data of a write
+    ring_byte({2'b01, 6'd0});
+    ring_byte(8'h03);
+    reset_ring(250.0, 0);
+    ring_wait(4);
+    ring_read(8'h03, value_sink);
 
     // Sets again, which restart the search on the full window
     configure(3'b111, 1);

@@ -557,12 +557,13 @@ module bank_array #(
     end
   end
 
+  // Inputs from other units hold random values until the reset's first edge
   always_ff @(posedge clk) begin
-    if (read_start) begin
+    if (rst_n && read_start) begin
       assert (!reading)
         else $error("bank_array: read_start during a step");
     end
-    if (prepare) begin
+    if (rst_n && prepare) begin
       assert (!collecting && !turning && !shift_ready)
         else $error("bank_array: prepare before the last one was answered");
     end

@@ -401,9 +401,9 @@ Operation       Hop count     Action of this node
 00 or 11        any           forwards the frame unchanged
 ==============  ============  ==========================================
 
-A byte that arrives with ``ring_in_valid`` low, or after a gap, starts no
-frame. A frame cut short by a gap has no effect and is forwarded as it came,
-with its header changed as above.
+A cycle with ``ring_in_valid`` low ends any frame in progress, and the next
+valid byte is a header. A frame cut short by such a gap has no effect and is
+forwarded as it came, with its header changed as above.
 
 Configuration sets
 ------------------
@@ -440,10 +440,12 @@ status registers are read-only.
 Reset behaviour
 ---------------
 
-Both resets clear the handshake on both sides. Each side's request,
-acknowledge and synchronizer flops are cleared by its own reset, and
-synchronously, with priority over any copy, by the other domain's reset
-brought in through a two-flop synchronizer. The held data is not reset.
+Both resets clear the handshake on both sides. Each side's request and
+acknowledge flops, and the third flop of the request, are cleared by its own
+reset, and synchronously, with priority over any copy, by the other domain's
+reset brought in through a two-flop synchronizer. The two synchronizer flops
+of a toggle follow the other side's flop, which that side's reset has already
+cleared. The held data is not reset.
 
 After ``ring_rst_n`` alone, the register file returns to its reset values,
 every committed mark and queued transfer is cleared, and the clk side keeps

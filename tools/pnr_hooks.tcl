@@ -10,3 +10,8 @@ set cts_options {-max_skew 0.5}
 proc route_net_layers {nets layers} {
   set_net_routing -layers $layers {*}[lmap net $nets {$net getName}]
 }
+
+# Options of the detailed router that route these nets first and move them last
+proc route_keep_nets {nets} {
+  return [list -first_nets [lmap net $nets {$net getName}]]
+}

@@ -345,3 +345,126 @@ proc clock_trunk_nets {ports} {
   }
   return $trunks
 }
+
+# --------------------------------------------------------------------------
+# Wire geometry
+# --------------------------------------------------------------------------
+proc box_of {object} {
+  return [list [$object xMin] [$object yMin] [$object xMax] [$object yMax]]
+}
+
+proc inside {box outer} {
+  lassign $box x1 y1 x2 y2
+  lassign $outer ox1 oy1 ox2 oy2
+  return [expr {$x1 >= $ox1 && $y1 >= $oy1 && $x2 <= $ox2 && $y2 <= $oy2}]
+}
+
+proc grow {box margin} {
+  lassign $box x1 y1 x2 y2
+  return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+# Every shape of a signal wire as {layer box}, vias split into their layers
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach via_box [$via getBoxes] {
+        set layer [$via_box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} {
+          lappend shapes [list $layer [list [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
+                                            [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]] via]
+        }
+      }
+    } else {
+      lappend shapes [list [$shape getTechLayer] [box_of $shape] segment]
+    }
+  }
+  return $shapes
+}
+
+# A wire segment on Metal1 to Metal3 of a clock trunk net counts as pin
+# access when it reaches into the box of one of the net's own pins (an
+# instance pin or a port) grown by the reach on every side, and is no longer
+# than the access length. A via's metal counts as pin access when it touches
+# a pin's grown box or a pin-access segment. Returns {layer length access}
+# for every shape; any other trunk shape below Metal4 breaks rule 1.
+proc touches {box outer} {
+  lassign $box x1 y1 x2 y2
+  lassign $outer ox1 oy1 ox2 oy2
+  return [expr {$x1 <= $ox2 && $ox1 <= $x2 && $y1 <= $oy2 && $oy1 <= $y2}]
+}
+
+proc classify_trunk_shapes {net shapes reach access_length} {
+  set metal4_level [[[[ord::get_db] getTech] findLayer Metal4] getRoutingLevel]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [grow [box_of [$iterm getBBox]] [dbu $reach]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [grow [box_of [$bterm getBBox]] [dbu $reach]]
+  }
+
+  # Segments first, then the vias that join them
+  set access_boxes {}
+  set flags {}
+  foreach entry $shapes {
+    lassign $entry layer box kind
+    set access 0
+    if {$kind eq "segment" && [$layer getRoutingLevel] < $metal4_level
+        && [um [expr {max([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1])}]] <= $access_length} {
+      foreach pin $pins {
+        if {[touches $box $pin]} {
+          set access 1
+          lappend access_boxes [list [$layer getName] $box]
+          break
+        }
+      }
+    }
+    lappend flags $access
+  }
+
+  set result {}
+  foreach entry $shapes access $flags {
+    lassign $entry layer box kind
+    lassign $box x1 y1 x2 y2
+    if {$kind eq "via" && [$layer getRoutingLevel] < $metal4_level} {
+      foreach pin $pins {
+        if {[touches $box $pin]} { set access 1 ; break }
+      }
+      foreach access_box $access_boxes {
+        if {[lindex $access_box 0] eq [$layer getName] && [touches $box [lindex $access_box 1]]} { set access 1 ; break }
+      }
+    }
+    lappend result [list [$layer getName] [um [expr {max($x2 - $x1, $y2 - $y1)}]] $access]
+  }
+  return $result
+}
+
+# Trunk wire off Metal4 and Metal5, pin access aside
+proc trunk_wire_off_layers {net reach access_length} {
+  set tech [[ord::get_db] getTech]
+  set metal4_level [[$tech findLayer Metal4] getRoutingLevel]
+  set metal5_level [[$tech findLayer Metal5] getRoutingLevel]
+  set length 0.0
+  foreach entry [classify_trunk_shapes $net [wire_shapes $net] $reach $access_length] {
+    lassign $entry name shape_length access
+    set level [[$tech findLayer $name] getRoutingLevel]
+    if {($level < $metal4_level && !$access) || $level > $metal5_level} {
+      set length [expr {$length + $shape_length}]
+    }
+  }
+  return $length
+}

@@ -2,12 +2,6 @@
 # rule_report.tcl - compliance with the three manufacturability rules
 # ==========================================================================
 
-# A shape on Metal1 to Metal3 of a clock trunk net counts as pin access when
-# it lies wholly inside the box of one of the net's own pins (an instance pin
-# or a port) grown by pin_access_reach on every side. Any other trunk shape
-# below Metal4 breaks rule 1.
-set pin_access_reach 2.0
-
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_root flow sync_refiner setup.tcl]
 
@@ -17,52 +11,6 @@ read_def $::env(RULE_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures {}
-
-proc box_of {object} {
-  return [list [$object xMin] [$object yMin] [$object xMax] [$object yMax]]
-}
-
-proc inside {box outer} {
-  lassign $box x1 y1 x2 y2
-  lassign $outer ox1 oy1 ox2 oy2
-  return [expr {$x1 >= $ox1 && $y1 >= $oy1 && $x2 <= $ox2 && $y2 <= $oy2}]
-}
-
-proc grow {box margin} {
-  lassign $box x1 y1 x2 y2
-  return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-}
-
-# Every shape of a signal wire as {layer box}, vias split into their layers
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set shapes {}
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      lassign [$shape getViaXY] x y
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      foreach via_box [$via getBoxes] {
-        set layer [$via_box getTechLayer]
-        if {[$layer getType] eq "ROUTING"} {
-          lappend shapes [list $layer [list [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
-                                            [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]]
-        }
-      }
-    } else {
-      lappend shapes [list [$shape getTechLayer] [box_of $shape]]
-    }
-  }
-  return $shapes
-}
 
 # --------------------------------------------------------------------------
 # Rule 2: padded cells keep a free site on each side
@@ -113,6 +61,9 @@ if {$padded_clear != $padded_total} {
 # --------------------------------------------------------------------------
 # Rule 1: clock trunk wire by layer
 # --------------------------------------------------------------------------
+# Pin access is a wire below Metal4 of at most pin_access_length that reaches
+# within pin_access_reach of one of the net's own pins, with the vias that
+# join it, as classify_trunk_shapes in flow/lib.tcl measures it
 set trunk_nets [clock_trunk_nets [list $scan_clock_main $scan_clock_ring]]
 
 set metal4_level [[$tech findLayer Metal4] getRoutingLevel]
@@ -121,48 +72,41 @@ set access_lengths [dict create]
 set routed_trunks 0
 set low_nets [dict create]
 foreach net $trunk_nets {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [grow [box_of [$iterm getBBox]] [dbu $pin_access_reach]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [grow [box_of [$bterm getBBox]] [dbu $pin_access_reach]]
-  }
   set shapes [wire_shapes $net]
   if {[llength $shapes] > 0} {
     incr routed_trunks
   }
-  foreach entry $shapes {
-    lassign $entry layer box
-    lassign $box x1 y1 x2 y2
-    set length [um [expr {max($x2 - $x1, $y2 - $y1)}]]
-    set name [$layer getName]
-    set access 0
-    if {[$layer getRoutingLevel] < $metal4_level} {
-      foreach pin $pins {
-        if {[inside $box $pin]} { set access 1 ; break }
-      }
-    }
-    if {!$access && [$layer getRoutingLevel] < $metal4_level} {
-      dict set low_nets [$net getName] [expr {([dict exists $low_nets [$net getName]] ? [dict get $low_nets [$net getName]] : 0.0) + $length}]
-    }
+  foreach entry [classify_trunk_shapes $net $shapes $pin_access_reach $pin_access_length] {
+    lassign $entry name length access
     if {$access} {
       set total [expr {[dict exists $access_lengths $name] ? [dict get $access_lengths $name] : 0.0}]
       dict set access_lengths $name [expr {$total + $length}]
     } else {
       set total [expr {[dict exists $lengths $name] ? [dict get $lengths $name] : 0.0}]
       dict set lengths $name [expr {$total + $length}]
+      if {[[$tech findLayer $name] getRoutingLevel] < $metal4_level} {
+        set total [expr {[dict exists $low_nets [$net getName]] ? [dict get $low_nets [$net getName]] : 0.0}]
+        dict set low_nets [$net getName] [expr {$total + $length}]
+      }
     }
   }
 }
+set metal5_level [[$tech findLayer Metal5] getRoutingLevel]
 set low_trunk 0.0
+set high_trunk 0.0
 dict for {name length} $lengths {
-  if {[[$tech findLayer $name] getRoutingLevel] < $metal4_level} {
+  set level [[$tech findLayer $name] getRoutingLevel]
+  if {$level < $metal4_level} {
     set low_trunk [expr {$low_trunk + $length}]
+  } elseif {$level > $metal5_level} {
+    set high_trunk [expr {$high_trunk + $length}]
   }
 }
 if {$low_trunk > 0} {
   lappend failures "clock trunks carry [format %.2f $low_trunk] um below Metal4 beyond pin access"
+}
+if {$high_trunk > 0} {
+  lappend failures "clock trunks carry [format %.2f $high_trunk] um above Metal5"
 }
 
 # --------------------------------------------------------------------------
@@ -202,7 +146,7 @@ foreach net [$block getNets] {
     }
   }
   foreach entry [wire_shapes $net] {
-    lassign $entry layer box
+    lassign $entry layer box kind
     if {[$layer getName] eq $layer_name} {
       lappend m5_shapes [list "wire of [$net getName]" $box]
     }
@@ -267,7 +211,7 @@ puts $report [format "  %-32s %10d" "kept clear on both sides" $padded_clear]
 puts $report [format "  %-32s %9.2f %%" "coverage" $coverage]
 foreach entry $crowded { puts $report "  crowded: $entry" }
 puts $report ""
-puts $report "Rule 1, clock trunk wire by layer (pin access within $pin_access_reach um of a pin)"
+puts $report "Rule 1, clock trunk wire by layer (pin access: shapes of at most $pin_access_length um within $pin_access_reach um of a pin)"
 puts $report [format "  %-32s %10d" "trunk nets" [llength $trunk_nets]]
 puts $report [format "  %-32s %10d" "trunk nets with wires" $routed_trunks]
 foreach layer [$tech getLayers] {
@@ -278,6 +222,7 @@ foreach layer [$tech getLayers] {
   puts $report [format "  %-20s trunk %12.2f um   pin access %10.2f um" $name $length $access]
 }
 puts $report [format "  %-32s %10.2f um" "trunk below Metal4, not access" $low_trunk]
+puts $report [format "  %-32s %10.2f um" "trunk above Metal5" $high_trunk]
 foreach {name length} [lrange [lsort -stride 2 -index 1 -real -decreasing $low_nets] 0 19] {
   puts $report [format "  below Metal4: %-40s %8.2f um" $name $length]
 }

@@ -51,13 +51,83 @@ global_connect
 global_route -end_incremental
 
 repair_antennas
+
+# A diode on a trunk is reached by low metal from wherever it was placed, so
+# trunks get none; their long wire lies on the top layers anyway
+foreach net $trunks {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 detailed_placement
 global_connect
 
 # --------------------------------------------------------------------------
 # Detailed route and fill
 # --------------------------------------------------------------------------
-detailed_route -output_drc [file join $build_dir route_drc.rpt]
+# Trunks are routed alone between Metal4 and Metal5, while every other net
+# is held as special so that the router leaves it; wire into pins may still
+# go below Metal4. All nets are then routed on the signal layers, and the
+# trunks stay unless they must make way. Lowering the top layer while other
+# nets are free would route anew every net with wire above it.
+set signal_bottom [lindex [split $signal_layers -] 0]
+set signal_top    [lindex [split $signal_layers -] 1]
+set clock_bottom  [lindex [split $clock_layers -] 0]
+set clock_top     [lindex [split $clock_layers -] 1]
+
+proc route_trunks_alone {trunks bottom top} {
+  set trunk_names [dict create]
+  foreach net $trunks {
+    dict set trunk_names [$net getName] 1
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set type [$net getSigType]
+    if {[$net isSpecial] || $type eq "POWER" || $type eq "GROUND" || [dict exists $trunk_names [$net getName]]} {
+      continue
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top
+  foreach net $held {
+    $net clearSpecial
+  }
+}
+
+# Where the tool's hook names them, trunks give way last in the full route
+set trunk_route_options {}
+if {[info procs route_keep_nets] ne ""} {
+  set trunk_route_options [route_keep_nets $trunks]
+}
+
+route_trunks_alone $trunks $clock_bottom $clock_top
+detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
+  -output_drc [file join $build_dir route_drc.rpt] {*}$trunk_route_options
+
+# Trunks that had to make way are routed again in their own layers
+for {set round 1} {$round <= $trunk_rounds} {incr round} {
+  set offenders {}
+  foreach net $trunks {
+    if {[trunk_wire_off_layers $net $pin_access_reach $pin_access_length] > 0} {
+      lappend offenders $net
+    }
+  }
+  puts "rule 1, round $round: [llength $offenders] trunks with wire off $clock_layers"
+  if {[llength $offenders] == 0} {
+    break
+  }
+  foreach net $offenders {
+    odb::dbWire_destroy [$net getWire]
+  }
+  route_trunks_alone $trunks $clock_bottom $clock_top
+  detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
+    -output_drc [file join $build_dir route_drc.rpt] {*}$trunk_route_options
+}
+
 filler_placement $fill_cells
 global_connect
 require_legal_placement

@@ -89,6 +89,8 @@ set reserved_layer       Metal5
 set reserved_period      4
 set reserved_phase       0
 set chip_layer           TopMetal2
+set pin_access_reach     2.0
+set pin_access_length    6.0
 
 # --------------------------------------------------------------------------
 # Scan
@@ -124,7 +126,8 @@ set hold_margin          0.1
 # Routing
 # --------------------------------------------------------------------------
 # No decap cells: placed after routing they break Metal1 spacing
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set fill_cells   {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set trunk_rounds 3
 
 # --------------------------------------------------------------------------
 # Tool hooks

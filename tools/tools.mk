@@ -4,3 +4,7 @@
 
 include tools/synth.mk
 include tools/pnr.mk
+
+# Tool-neutral names for the top-level Makefile
+.PHONY: equivalence-placed
+equivalence-placed: eqcheck-placed

@@ -142,7 +142,7 @@ ci-flow: synth place check-floorplan check-floorplan-bad rule-report picture sig
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
-ci: signoff-ci ci-flow eqcheck-placed
+ci: signoff-ci ci-flow equivalence-placed
 
 # ----------------------------------------------------------------------------
 # Later stages

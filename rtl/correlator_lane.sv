@@ -235,8 +235,8 @@ module correlator_lane #(
   // Rotation
   // --------------------------------------------------------------------------
 
-  // Each 12 x 10 product is split at bit 5 of the sine or cosine and
-  // summed in the next stage.
+  // Each 12 x 10 product is split at bit 5 of the sine or cosine. The
+  // next stage adds the four parts of I C + Q S and of Q C - I S at once.
   logic signed [11:0] in_i;
   logic signed [11:0] in_q;
   logic signed [16:0] ic_high;
@@ -247,14 +247,12 @@ module correlator_lane #(
   logic signed [16:0] qc_low;
   logic signed [16:0] is_high;
   logic signed [16:0] is_low;
-  logic signed [21:0] product_ic;
-  logic signed [21:0] product_qs;
-  logic signed [21:0] product_qc;
-  logic signed [21:0] product_is;
   logic signed [22:0] sum_i;
   logic signed [22:0] sum_q;
-  logic signed [12:0] rotated_i;
-  logic signed [12:0] rotated_q;
+  logic signed [13:0] rotated_i;
+  logic signed [13:0] rotated_q;
+  logic signed [13:0] rotated_sum;
+  logic signed [13:0] rotated_difference;
 
   always_ff @(posedge gated_clk) begin
     in_i <= $signed(element_i);
@@ -273,34 +271,31 @@ module correlator_lane #(
   end
 
   always_ff @(posedge gated_clk) begin
-    product_ic <= (22'(ic_high) <<< 5) + 22'(ic_low);
-    product_qs <= (22'(qs_high) <<< 5) + 22'(qs_low);
-    product_qc <= (22'(qc_high) <<< 5) + 22'(qc_low);
-    product_is <= (22'(is_high) <<< 5) + 22'(is_low);
+    sum_i <= (23'(ic_high) <<< 5) + 23'(ic_low) + (23'(qs_high) <<< 5) + 23'(qs_low);
+    sum_q <= (23'(qc_high) <<< 5) + 23'(qc_low) - (23'(is_high) <<< 5) - 23'(is_low);
   end
 
-  assign sum_i = 23'(product_ic) + 23'(product_qs);
-  assign sum_q = 23'(product_qc) - 23'(product_is);
+  // Every despread term is the sum or the difference of yI and yQ, or its
+  // negation, so both are formed once here for all hypotheses.
+  assign rotated_i = 14'(sum_i >>> 9);
+  assign rotated_q = 14'(sum_q >>> 9);
 
   always_ff @(posedge gated_clk) begin
-    rotated_i <= 13'(sum_i >>> 9);
-    rotated_q <= 13'(sum_q >>> 9);
+    rotated_sum        <= rotated_i + rotated_q;
+    rotated_difference <= rotated_i - rotated_q;
   end
 
   // --------------------------------------------------------------------------
   // Despreading and accumulation
   // --------------------------------------------------------------------------
 
-  logic                     sum_valid;
-  logic                     sum_pass_first;
-  logic                     sum_pass_last;
-  logic                     sum_step_last;
-  logic                     upper_first;
-  logic                     snapshot_lower;
-  logic                     snapshot_upper;
-  logic [7:0][1:0]          gold_hold;
-  logic signed [13:0]       plus_i;
-  logic signed [13:0]       plus_q;
+  logic               sum_valid;
+  logic               sum_pass_first;
+  logic               sum_pass_last;
+  logic               sum_step_last;
+  logic               upper_first;
+  logic               snapshot;
+  logic [7:0][1:0]    gold_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,16 +304,14 @@ module correlator_lane #(
       sum_pass_last  <= 1'b0;
       sum_step_last  <= 1'b0;
       upper_first    <= 1'b0;
-      snapshot_lower <= 1'b0;
-      snapshot_upper <= 1'b0;
+      snapshot       <= 1'b0;
     end else begin
       sum_valid      <= acc_valid;
       sum_pass_first <= acc_pass_first;
       sum_pass_last  <= acc_pass_last;
       sum_step_last  <= acc_step_last;
       upper_first    <= sum_pass_first;
-      snapshot_lower <= sum_valid && sum_pass_last;
-      snapshot_upper <= snapshot_lower;
+      snapshot       <= sum_valid && sum_pass_last;
     end
   end
 
@@ -326,58 +319,54 @@ module correlator_lane #(
     gold_hold <= gold_bits;
   end
 
-  assign plus_i = 14'(rotated_i);
-  assign plus_q = 14'(rotated_q);
-
   // Each accumulator is 14 lower bits and 11 upper bits. The upper part
-  // takes the lower part's carries and the terms' signs one cycle later, so
-  // that no stage holds a 25-bit carry chain. A set Gold bit means the chip
-  // value -1, each negation an inversion plus one.
-  logic [13:0] lower_i [HYPOTHESES];
-  logic [13:0] lower_q [HYPOTHESES];
-  logic [10:0] upper_i [HYPOTHESES];
-  logic [10:0] upper_q [HYPOTHESES];
+  // takes the lower part's carry and the term's sign one cycle later, so
+  // that no stage holds a 25-bit carry chain. With the chips s0 and s1
+  // (a set Gold bit means -1), zI is yI + yQ or yI - yQ as s0 s1 is +1 or
+  // -1, negated when s0 is -1, and zQ is the other one, negated when s1
+  // is +1. A negation is an inversion plus a carry in.
+  logic [13:0] lower_i    [HYPOTHESES];
+  logic [13:0] lower_q    [HYPOTHESES];
+  logic [10:0] upper_i    [HYPOTHESES];
+  logic [10:0] upper_q    [HYPOTHESES];
+  logic [10:0] upper_next_i [HYPOTHESES];
+  logic [10:0] upper_next_q [HYPOTHESES];
 
   for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_accum
-    logic        flip_first;
-    logic        flip_second;
-    logic        keep_second;
-    logic [13:0] term_ii;
-    logic [13:0] term_iq;
-    logic [13:0] term_qq;
-    logic [13:0] term_qi;
-    logic [1:0]  carry_i;
-    logic [1:0]  carry_q;
+    logic        swapped;
+    logic        negate_i;
+    logic        negate_q;
+    logic [13:0] term_i;
+    logic [13:0] term_q;
     logic [13:0] base_i;
     logic [13:0] base_q;
-    logic [15:0] total_i;
-    logic [15:0] total_q;
-    logic [2:0]  delta_i;
-    logic [2:0]  delta_q;
+    logic [14:0] total_i;
+    logic [14:0] total_q;
+    logic [1:0]  delta_i;
+    logic [1:0]  delta_q;
 
-    assign flip_first  = gold_hold[h][0];
-    assign flip_second = gold_hold[h][1];
-    assign keep_second = !gold_hold[h][1];
-    assign term_ii     = plus_i ^ {14{flip_first}};
-    assign term_iq     = plus_q ^ {14{flip_second}};
-    assign term_qq     = plus_q ^ {14{flip_first}};
-    assign term_qi     = plus_i ^ {14{keep_second}};
-    assign carry_i     = 2'(flip_first) + 2'(flip_second);
-    assign carry_q     = 2'(flip_first) + 2'(keep_second);
-    assign base_i      = sum_pass_first ? 14'd0 : lower_i[h];
-    assign base_q      = sum_pass_first ? 14'd0 : lower_q[h];
-    assign total_i     = 16'(base_i) + 16'(term_ii) + 16'(term_iq) + 16'(carry_i);
-    assign total_q     = 16'(base_q) + 16'(term_qq) + 16'(term_qi) + 16'(carry_q);
+    assign swapped    = gold_hold[h][0] ^ gold_hold[h][1];
+    assign negate_i = gold_hold[h][0];
+    assign negate_q = !gold_hold[h][1];
+    assign term_i   = (swapped ? rotated_difference : rotated_sum) ^ {14{negate_i}};
+    assign term_q   = (swapped ? rotated_sum : rotated_difference) ^ {14{negate_q}};
+    assign base_i   = sum_pass_first ? 14'd0 : lower_i[h];
+    assign base_q   = sum_pass_first ? 14'd0 : lower_q[h];
+    assign total_i  = 15'(base_i) + 15'(term_i) + 15'(negate_i);
+    assign total_q  = 15'(base_q) + 15'(term_q) + 15'(negate_q);
+
+    assign upper_next_i[h] = (upper_first ? 11'd0 : upper_i[h]) + {{9{delta_i[1]}}, delta_i};
+    assign upper_next_q[h] = (upper_first ? 11'd0 : upper_q[h]) + {{9{delta_q[1]}}, delta_q};
 
     // Elements run back to back through a step and every pass starts from
     // zero, so the sums need no enable.
     always_ff @(posedge gated_clk) begin
       lower_i[h] <= total_i[13:0];
       lower_q[h] <= total_q[13:0];
-      delta_i    <= 3'(total_i[15:14]) - 3'(term_ii[13]) - 3'(term_iq[13]);
-      delta_q    <= 3'(total_q[15:14]) - 3'(term_qq[13]) - 3'(term_qi[13]);
-      upper_i[h] <= (upper_first ? 11'd0 : upper_i[h]) + {{8{delta_i[2]}}, delta_i};
-      upper_q[h] <= (upper_first ? 11'd0 : upper_q[h]) + {{8{delta_q[2]}}, delta_q};
+      delta_i    <= 2'(total_i[14]) - 2'(term_i[13]);
+      delta_q    <= 2'(total_q[14]) - 2'(term_q[13]);
+      upper_i[h] <= upper_next_i[h];
+      upper_q[h] <= upper_next_q[h];
     end
   end
 
@@ -394,36 +383,31 @@ module correlator_lane #(
   logic [24:0] metric_two  [2];
   logic [2:0]  index_two   [2];
 
-  // The magnitude registers load twice a pass, on a clock of their own
+  // The magnitude registers load once a pass, on a clock of their own
   logic snapshot_clk;
 
   clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (lanes_active & ~idle_gate & (snapshot_lower | snapshot_upper)),
+    .enable      (lanes_active & ~idle_gate & snapshot),
     .test_enable (scan_mode),
     .gated_clk   (snapshot_clk)
   );
 
-  // The magnitude registers first take the lower bits, because the next
-  // pass overwrites them one cycle before the upper bits are complete. The
-  // upper bits taken with them are overwritten in the next cycle.
+  // The next pass overwrites the lower bits in this cycle, while the upper
+  // bits take the last carry only now, so the sum is completed from the
+  // upper bits' next value.
   for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_metric
     logic [24:0] whole_i;
     logic [24:0] whole_q;
     logic [24:0] greater;
     logic [23:0] lesser_half;
 
-    assign whole_i = {upper_i[h], magnitude_i[h][13:0]};
-    assign whole_q = {upper_q[h], magnitude_q[h][13:0]};
+    assign whole_i = {upper_next_i[h], lower_i[h]};
+    assign whole_q = {upper_next_q[h], lower_q[h]};
 
     always_ff @(posedge snapshot_clk) begin
-      if (snapshot_lower) begin
-        magnitude_i[h] <= {upper_i[h], lower_i[h]};
-        magnitude_q[h] <= {upper_q[h], lower_q[h]};
-      end else begin
-        magnitude_i[h] <= whole_i[24] ? 25'(-whole_i) : whole_i;
-        magnitude_q[h] <= whole_q[24] ? 25'(-whole_q) : whole_q;
-      end
+      magnitude_i[h] <= whole_i[24] ? 25'(-whole_i) : whole_i;
+      magnitude_q[h] <= whole_q[24] ? 25'(-whole_q) : whole_q;
     end
 
     always_ff @(posedge gated_clk) begin

@@ -376,12 +376,6 @@ module correlator_lane #(
 
   logic [24:0] magnitude_i [HYPOTHESES];
   logic [24:0] magnitude_q [HYPOTHESES];
-  logic [7:0]  larger_i;
-  logic [24:0] metric      [HYPOTHESES];
-  logic [24:0] metric_four [4];
-  logic [2:0]  index_four  [4];
-  logic [24:0] metric_two  [2];
-  logic [2:0]  index_two   [2];
 
   // The magnitude registers load once a pass, on a clock of their own
   logic snapshot_clk;
@@ -396,11 +390,9 @@ module correlator_lane #(
   // The next pass overwrites the lower bits in this cycle, while the upper
   // bits take the last carry only now, so the sum is completed from the
   // upper bits' next value.
-  for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_metric
+  for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_magnitude
     logic [24:0] whole_i;
     logic [24:0] whole_q;
-    logic [24:0] greater;
-    logic [23:0] lesser_half;
 
     assign whole_i = {upper_next_i[h], lower_i[h]};
     assign whole_q = {upper_next_q[h], lower_q[h]};
@@ -409,46 +401,70 @@ module correlator_lane #(
       magnitude_i[h] <= whole_i[24] ? 25'(-whole_i) : whole_i;
       magnitude_q[h] <= whole_q[24] ? 25'(-whole_q) : whole_q;
     end
+  end
 
-    always_ff @(posedge gated_clk) begin
-      larger_i[h] <= magnitude_i[h] >= magnitude_q[h];
-    end
+  // Sweep timing
+  logic [1:0] pick;
+  logic [1:0] pick_metric;
+  logic [1:0] pick_rank;
+  logic [5:0] sweep;
 
-    // max + min / 2
-    assign greater     = larger_i[h] ? magnitude_i[h] : magnitude_q[h];
-    assign lesser_half = larger_i[h] ? magnitude_q[h][24:1] : magnitude_i[h][24:1];
-
-    always_ff @(posedge gated_clk) begin
-      metric[h] <= greater + 25'(lesser_half);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick  <= 2'd0;
+      sweep <= 6'd0;
+    end else begin
+      pick  <= snapshot ? 2'd0 : pick + 2'd1;
+      sweep <= {sweep[4:0], snapshot};
     end
   end
 
-  // Lower hypothesis wins a tie
+  // Two metric units take the even and the odd hypothesis of a pair, one
+  // pair a cycle, so the eight metrics take four cycles.
+  logic [24:0] greater     [2];
+  logic [23:0] lesser_half [2];
+  logic [24:0] metric      [2];
+
+  for (genvar u = 0; u < 2; u++) begin : gen_metric
+    logic [24:0] picked_i;
+    logic [24:0] picked_q;
+    logic        larger_i;
+
+    assign picked_i = magnitude_i[{pick, 1'(u)}];
+    assign picked_q = magnitude_q[{pick, 1'(u)}];
+    assign larger_i = picked_i >= picked_q;
+
+    // max + min / 2
+    always_ff @(posedge gated_clk) begin
+      greater[u]     <= larger_i ? picked_i : picked_q;
+      lesser_half[u] <= larger_i ? picked_q[24:1] : picked_i[24:1];
+      metric[u]      <= greater[u] + 25'(lesser_half[u]);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (metric[2*k+1] > metric[2*k]) begin
-        metric_four[k] <= metric[2*k+1];
-        index_four[k]  <= 3'(2*k+1);
-      end else begin
-        metric_four[k] <= metric[2*k];
-        index_four[k]  <= 3'(2*k);
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      if (metric_four[2*k+1] > metric_four[2*k]) begin
-        metric_two[k] <= metric_four[2*k+1];
-        index_two[k]  <= index_four[2*k+1];
-      end else begin
-        metric_two[k] <= metric_four[2*k];
-        index_two[k]  <= index_four[2*k];
-      end
-    end
-    if (metric_two[1] > metric_two[0]) begin
-      lane_metric     <= metric_two[1];
-      lane_hypothesis <= index_two[1];
-    end else begin
-      lane_metric     <= metric_two[0];
-      lane_hypothesis <= index_two[0];
+    pick_metric <= pick;
+    pick_rank   <= pick_metric;
+  end
+
+  // Running maximum over the pairs. Earlier pairs and the even hypothesis
+  // win a tie, so the lowest hypothesis keeps the maximum.
+  logic rank_first;
+  logic rank_live;
+  logic odd_wins;
+  logic even_beats;
+  logic odd_beats;
+
+  assign rank_first = sweep[2];
+  assign rank_live  = |sweep[5:3];
+  assign odd_wins   = metric[1] > metric[0];
+  assign even_beats = metric[0] > lane_metric;
+  assign odd_beats  = metric[1] > lane_metric;
+
+  always_ff @(posedge gated_clk) begin
+    if (rank_first || (rank_live && (even_beats || odd_beats))) begin
+      lane_metric     <= odd_wins ? metric[1] : metric[0];
+      lane_hypothesis <= {pick_rank, odd_wins};
     end
   end
 

@@ -5,6 +5,7 @@
 module result_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        record_push,
   input  logic [63:0] record_data,
@@ -19,6 +20,7 @@ module result_stream (
   localparam int DEPTH = 7;
 
   logic [63:0] store [DEPTH];
+  logic [63:0] store_head;
   logic [2:0]  head;
   logic [2:0]  tail;
   logic [2:0]  fill;
@@ -41,7 +43,7 @@ module result_stream (
     end else begin
       if (load_output) begin
         if (fill != 3'd0) begin
-          res_tdata  <= store[head];
+          res_tdata  <= store_head;
           res_tvalid <= 1'b1;
         end else if (record_push) begin
           res_tdata  <= record_data;
@@ -60,10 +62,35 @@ module result_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (into_store) begin
-      store[tail] <= record_data;
+  // Head entry, selected without an index past the last entry
+  always_comb begin
+    store_head = store[0];
+    for (int k = 1; k < DEPTH; k++) begin
+      if (head == 3'(k)) begin
+        store_head = store[k];
+      end
     end
+  end
+
+  // Entries on gated clocks. A record that goes straight to the output
+  // register is also written at the tail, which is free, so the write
+  // enable does not wait for res_tready.
+  for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (record_push && tail == 3'(k)),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= record_data;
+    end
+
+    assign store[k] = entry;
   end
 
   // The decision unit never starts a step that could overfill the queue

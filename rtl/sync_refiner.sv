@@ -450,6 +450,7 @@ module sync_refiner #(
   result_stream u_result_stream (
     .clk          (clk),
     .rst_n        (clk_rst_n),
+    .scan_mode    (scan_mode),
     .record_push  (record_push),
     .record_data  (record_data),
     .record_count (record_count),

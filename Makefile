@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile - sync_refiner from netlist to placed layout
+# Makefile - sync_refiner layout stages, checks and CI
 # ============================================================================
 
 SHELL := /bin/bash

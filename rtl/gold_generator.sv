@@ -6,20 +6,20 @@ module gold_generator #(
   parameter int HYPOTHESIS = 0
 ) (
   input  logic       clk,
+  input  logic       scan_mode,
 
   input  logic [2:0] state_load,
   input  logic [9:0] load_nid,
   input  logic [2:0] state_advance,
 
-  input  logic       issue_valid,
-  input  logic [7:0] issue_element,
+  input  logic       run_valid,
+  input  logic       run_first,
   input  logic [1:0] run_cell,
   input  logic [1:0] x1_bits,
 
   output logic [1:0] gold_bits
 );
 
-  localparam int          DELAY = 5;
   localparam logic [11:0] SCALE = 12'(HYPOTHESIS + 1);
 
   function automatic logic [30:0] advance_two(input logic [30:0] x2);
@@ -44,15 +44,23 @@ module gold_generator #(
                        | {29'd0, load_nid[1:0]};
 
   // x2 is advanced by 1600 in place, two steps a cycle, while the cell
-  // cannot run a step.
+  // cannot run a step. Each state holds on its own gated clock.
   for (genvar c = 0; c < 3; c++) begin : gen_cell
-    always_ff @(posedge clk) begin
-      if (state_load[c]) begin
-        start_state[c] <= c_init;
-      end else if (state_advance[c]) begin
-        start_state[c] <= advance_two(start_state[c]);
-      end
+    logic        state_clk;
+    logic [30:0] state;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (state_load[c] | state_advance[c]),
+      .test_enable (scan_mode),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      state <= state_load[c] ? c_init : advance_two(state);
     end
+
+    assign start_state[c] = state;
   end
 
   // --------------------------------------------------------------------------
@@ -62,8 +70,8 @@ module gold_generator #(
   logic [30:0] run_start;
   logic [30:0] run_state;
   logic [30:0] run_now;
+  logic        run_clk;
   logic [1:0]  x2_bits;
-  logic [1:0]  bits_delay [DELAY+1];
 
   always_comb begin
     unique case (run_cell)
@@ -73,19 +81,22 @@ module gold_generator #(
     endcase
   end
 
-  assign run_now = (issue_element == 8'd0) ? run_start : run_state;
+  assign run_now = run_first ? run_start : run_state;
 
-  always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      run_state <= advance_two(run_now);
-    end
-    x2_bits       <= run_now[1:0];
-    bits_delay[0] <= x2_bits ^ x1_bits;
-    for (int d = 1; d <= DELAY; d++) begin
-      bits_delay[d] <= bits_delay[d-1];
-    end
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_state <= advance_two(run_now);
   end
 
-  assign gold_bits = bits_delay[DELAY];
+  always_ff @(posedge clk) begin
+    x2_bits   <= run_now[1:0];
+    gold_bits <= x2_bits ^ x1_bits;
+  end
 
 endmodule

@@ -337,6 +337,8 @@ module sync_refiner #(
   logic [15:0]            ramp_phase;
   logic [11:0]            element_i;
   logic [11:0]            element_q;
+  logic                   gold_valid;
+  logic                   gold_first;
   logic [1:0]             x1_bits;
   logic [7:0][1:0]        gold_bits;
 
@@ -382,6 +384,8 @@ module sync_refiner #(
     .rst_n         (clk_rst_n),
     .issue_valid   (issue_valid),
     .issue_element (issue_element),
+    .run_valid     (gold_valid),
+    .run_first     (gold_first),
     .x1_bits       (x1_bits)
   );
 
@@ -390,11 +394,12 @@ module sync_refiner #(
       .HYPOTHESIS (h)
     ) u_gold_generator (
       .clk           (clk),
+      .scan_mode     (scan_mode),
       .state_load    (state_load),
       .load_nid      (load_nid),
       .state_advance (state_advance),
-      .issue_valid   (issue_valid),
-      .issue_element (issue_element),
+      .run_valid     (gold_valid),
+      .run_first     (gold_first),
       .run_cell      (run_cell),
       .x1_bits       (x1_bits),
       .gold_bits     (gold_bits[h])

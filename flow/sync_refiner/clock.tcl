@@ -23,6 +23,10 @@ set_propagated_clock [all_clocks]
 # Port budgets follow the tree, so the constraints are read again with it
 set ::clock_tree_built 1
 read_constraints $sdc_file
+
+# The functional constraints hold the scan enable low, which hides every
+# shift path from hold repair; it is freed here so that the chains get it.
+unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------

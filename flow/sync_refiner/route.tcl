@@ -8,6 +8,9 @@ load_stage cts
 source [file join $flow_root flow kit_rules.tcl]
 set_dont_use $dont_use
 
+# Shift paths keep their hold repair, as after the tree
+unset_case_analysis [get_ports $scan_enable_port]
+
 # --------------------------------------------------------------------------
 # Clock trunks on Metal4 and Metal5
 # --------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module ramp_generator (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
 
   input  logic             ramp_clear,
   input  logic             ramp_start,
@@ -169,15 +170,67 @@ module ramp_generator (
     product      <= 17'(multiplicand * multiplier);
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      unique case (product_kind)
-        PRODUCT_TRIANGLE : triangle             <= product[16:1];
-        PRODUCT_FIRST    : first_term           <= product[15:0];
-        PRODUCT_SYMBOL   : ramp_b[product_slot] <= set_sa + product[15:0];
-        default          : ramp_a[product_slot] <= first_term + product[15:0];
-      endcase
+  // Each result register loads on its own gated clock
+  logic [15:0] symbol_ramp;
+  logic [15:0] burst_ramp;
+  logic        triangle_clk;
+  logic        first_clk;
+
+  assign symbol_ramp = set_sa + product[15:0];
+  assign burst_ramp  = first_term + product[15:0];
+
+  clock_gate u_triangle_gate (
+    .clk         (clk),
+    .enable      (product_valid && product_kind == PRODUCT_TRIANGLE),
+    .test_enable (scan_mode),
+    .gated_clk   (triangle_clk)
+  );
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (product_valid && product_kind == PRODUCT_FIRST),
+    .test_enable (scan_mode),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge triangle_clk) begin
+    triangle <= product[16:1];
+  end
+
+  always_ff @(posedge first_clk) begin
+    first_term <= product[15:0];
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : gen_slot
+    logic        symbol_clk;
+    logic        burst_clk;
+    logic [15:0] slot_a;
+    logic [15:0] slot_b;
+
+    clock_gate u_symbol_gate (
+      .clk         (clk),
+      .enable      (product_valid && product_kind == PRODUCT_SYMBOL && product_slot == 3'(p)),
+      .test_enable (scan_mode),
+      .gated_clk   (symbol_clk)
+    );
+
+    clock_gate u_burst_gate (
+      .clk         (clk),
+      .enable      (product_valid && product_kind == PRODUCT_BURST && product_slot == 3'(p)),
+      .test_enable (scan_mode),
+      .gated_clk   (burst_clk)
+    );
+
+    always_ff @(posedge symbol_clk) begin
+      slot_b <= symbol_ramp;
     end
+
+    always_ff @(posedge burst_clk) begin
+      slot_a <= burst_ramp;
+    end
+
+    assign ramp_a[p] = slot_a;
+    assign ramp_b[p] = slot_b;
   end
 
   // --------------------------------------------------------------------------

@@ -345,6 +345,7 @@ module sync_refiner #(
   ramp_generator u_ramp_generator (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_mode         (scan_mode),
     .ramp_clear        (ramp_clear),
     .ramp_start        (ramp_start),
     .slot_burst        (slot_burst),

@@ -101,18 +101,29 @@ run routed with none.
 Lane slices
 ===========
 
-The plan places the lanes as vertical slices of the band. Inclusive regions
-of 55% density for the three lanes, with the decision unit and result FIFO
-left free, moved the decision unit to the west half and cost the placement
-2.9 ns, as the table below shows. The lanes are therefore left to the
-placer until the east units get regions of their own.
+The plan places the lanes as vertical slices of the band. They were tried as
+inclusive regions, one a lane, west to east ahead of an east zone for the
+decision unit and the result FIFO. The trials are given in the table below,
+with the lane regions' density and the east zone's width.
 
-================  ==============  ==============
-Figure            Free placement  Lane slices
-================  ==============  ==============
-Placement WNS     +0.913 ns       -2.026 ns
-Placement TNS     0               -160.86 ns
-================  ==============  ==============
+=====================================  ===========  ===========
+Regions                                WNS (ns)     TNS (ns)
+=====================================  ===========  ===========
+none (the flow as committed)           +0.913       0
+lanes at 55 %, east units free         -2.026       -160.86
+lanes at 55 %, east zone 250 um        -2.982       -62.06
+lanes at 55 %, east zone 320 um        -0.039       -0.05
+lanes at 55 %, east zone 360 um        -1.322       -15.16
+lanes at 50 %, east zone 320 um        -0.688       -10.16
+lanes at 60 %, east zone 320 um        -1.675       -23.37
+=====================================  ===========  ===========
+
+With the east units free, the decision unit moved to the west half. With an
+east zone the order of the plan held (capture writer east of bank 8, bank
+array logic in the centre, lanes 0 to 2 in order, decision unit and result
+FIFO at the east edge), but the slack swung by more than 2.9 ns for small
+changes of the regions. The lanes are therefore left to the placer until the
+regions can be sized with a steadier result.
 
 Not checked
 ===========

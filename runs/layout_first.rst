@@ -101,9 +101,9 @@ run routed with none.
 Lane slices
 ===========
 
-The plan places the lanes as vertical slices of the band. They were tried as
-inclusive regions, one a lane, west to east ahead of an east zone for the
-decision unit and the result FIFO. The trials are given in the table below,
+The floorplan and clocking document (Logic band) gives each lane a vertical
+slice of the band. The slices were tried as inclusive regions, one a lane,
+west to east ahead of an east zone for the decision unit and the result FIFO. The trials are given in the table below,
 with the lane regions' density and the east zone's width.
 
 =====================================  ===========  ===========

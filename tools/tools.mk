@@ -4,6 +4,7 @@
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 # Tool-neutral names for the top-level Makefile
 .PHONY: equivalence-placed

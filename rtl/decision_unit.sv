@@ -91,7 +91,7 @@ module decision_unit #(
   logic        apply_guard;
   logic [2:0]  apply_cell;
   logic        identity_new;
-  logic [2:0]  busy;
+  logic [3:0]  busy;
 
   always_comb begin
     unique case (cfg_cell)
@@ -102,7 +102,6 @@ module decision_unit #(
   end
 
   assign apply_now = cfg_valid
-                  && (cfg_cell != 2'd3)
                   && !busy[cfg_cell]
                   && !cfg_apply
                   && !apply_guard;
@@ -227,6 +226,9 @@ module decision_unit #(
   logic                 begin_prepare;
   logic [4:0]           pending;
 
+  // There is no cell 3, so a set addressed to it is never applied
+  assign busy[3] = 1'b1;
+
   for (genvar c = 0; c < 3; c++) begin : gen_work
     assign busy[c] = ((prep_live || prep_waiting) && prep_cell == 2'(c))
                   || ((run_live || run_finishing) && run_cell == 2'(c));
@@ -286,11 +288,67 @@ module decision_unit #(
                    && !overrun
                    && !cancel_prepared;
 
-  assign ramp_da   = applied[prep_cell].da;
-  assign ramp_dr   = applied[prep_cell].dr;
-  assign ramp_sa   = applied[prep_cell].sa;
-  assign ramp_sr   = applied[prep_cell].sr;
-  assign ramp_nref = applied[prep_cell].nref;
+  // Prepared and running cell, selected without an index past cell 2
+  /* verilator lint_off UNUSEDSIGNAL */
+  cell_set_t   prep_set;
+  cell_set_t   run_set;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] prep_tc;
+  logic [15:0] prep_fc;
+  logic [15:0] prep_th;
+  logic [15:0] prep_fh;
+  logic [2:0]  prep_level;
+  logic        prep_tracking;
+  logic [4:0]  prep_vote;
+
+  always_comb begin
+    unique case (prep_cell)
+      2'd0 : begin
+        prep_set      = applied[0];
+        prep_tc       = cell_tc[0];
+        prep_fc       = cell_fc[0];
+        prep_th       = cell_th[0];
+        prep_fh       = cell_fh[0];
+        prep_level    = cell_level[0];
+        prep_tracking = cell_tracking[0];
+        prep_vote     = cell_vote[0];
+      end
+      2'd1 : begin
+        prep_set      = applied[1];
+        prep_tc       = cell_tc[1];
+        prep_fc       = cell_fc[1];
+        prep_th       = cell_th[1];
+        prep_fh       = cell_fh[1];
+        prep_level    = cell_level[1];
+        prep_tracking = cell_tracking[1];
+        prep_vote     = cell_vote[1];
+      end
+      default : begin
+        prep_set      = applied[2];
+        prep_tc       = cell_tc[2];
+        prep_fc       = cell_fc[2];
+        prep_th       = cell_th[2];
+        prep_fh       = cell_fh[2];
+        prep_level    = cell_level[2];
+        prep_tracking = cell_tracking[2];
+        prep_vote     = cell_vote[2];
+      end
+    endcase
+  end
+
+  always_comb begin
+    unique case (run_cell)
+      2'd0    : run_set = applied[0];
+      2'd1    : run_set = applied[1];
+      default : run_set = applied[2];
+    endcase
+  end
+
+  assign ramp_da   = prep_set.da;
+  assign ramp_dr   = prep_set.dr;
+  assign ramp_sa   = prep_set.sa;
+  assign ramp_sr   = prep_set.sr;
+  assign ramp_nref = prep_set.nref;
 
   // --------------------------------------------------------------------------
   // Step broadcast
@@ -299,8 +357,16 @@ module decision_unit #(
   logic [2:0]  step_level;
   logic        step_tracking;
   logic [4:0]  step_vote;
+  logic        step_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start_step),
+    .test_enable (scan_mode),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       centre_tc     <= 16'd0;
       centre_fc     <= 16'd0;
@@ -312,17 +378,17 @@ module decision_unit #(
       step_level    <= 3'd0;
       step_tracking <= 1'b0;
       step_vote     <= VOTE_CENTRE;
-    end else if (start_step) begin
-      centre_tc     <= cell_tc[prep_cell];
-      centre_fc     <= cell_fc[prep_cell];
-      half_th       <= cell_th[prep_cell];
-      half_fh       <= cell_fh[prep_cell];
-      half_th3      <= cell_th[prep_cell] + (cell_th[prep_cell] << 1);
-      half_fh3      <= cell_fh[prep_cell] + (cell_fh[prep_cell] << 1);
-      dmrs_offset   <= applied[prep_cell].nid[1:0];
-      step_level    <= cell_level[prep_cell];
-      step_tracking <= cell_tracking[prep_cell];
-      step_vote     <= cell_vote[prep_cell];
+    end else begin
+      centre_tc     <= prep_tc;
+      centre_fc     <= prep_fc;
+      half_th       <= prep_th;
+      half_fh       <= prep_fh;
+      half_th3      <= prep_th + (prep_th << 1);
+      half_fh3      <= prep_fh + (prep_fh << 1);
+      dmrs_offset   <= prep_set.nid[1:0];
+      step_level    <= prep_level;
+      step_tracking <= prep_tracking;
+      step_vote     <= prep_vote;
     end
   end
 
@@ -392,13 +458,29 @@ module decision_unit #(
     end
   end
 
+  logic take_clk;
+
+  clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_mode),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_best <= '0;
+    end else begin
+      pass_best <= lane_best;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_pass <= '0;
       pass_valid  <= 1'b0;
       pass_first  <= 1'b0;
       pass_last   <= 1'b0;
-      pass_best   <= '0;
       best_last   <= 1'b0;
       best        <= '0;
     end else begin
@@ -409,9 +491,6 @@ module decision_unit #(
         result_pass <= '0;
       end else if (take) begin
         result_pass <= take_last ? '0 : result_pass + 1'b1;
-      end
-      if (take) begin
-        pass_best <= lane_best;
       end
       best_last <= pass_valid && pass_last;
       if (pass_valid) begin
@@ -445,7 +524,7 @@ module decision_unit #(
   logic [15:0] best_step_t;
   logic [15:0] best_step_f;
 
-  assign finest        = (applied[run_cell].levels == 3'd0) ? 3'd1 : applied[run_cell].levels;
+  assign finest        = (run_set.levels == 3'd0) ? 3'd1 : run_set.levels;
   assign best_column_t = best.candidate[1:0];
   assign best_column_f = best.candidate[3:2];
   assign best_step_t   = (best_column_t == 2'd0 || best_column_t == 2'd3) ? half_th3 : half_th;
@@ -460,7 +539,7 @@ module decision_unit #(
   end
 
   always_ff @(posedge clk) begin
-    judge_lock       <= best.metric[23:8] >= applied[run_cell].thresh;
+    judge_lock       <= best.metric[23:8] >= run_set.thresh;
     judge_converge   <= (step_level + 3'd1) == finest;
     judge_tau        <= best_column_t[1] ? centre_tc + best_step_t : centre_tc - best_step_t;
     judge_f          <= best_column_f[1] ? centre_fc + best_step_f : centre_fc - best_step_f;
@@ -491,10 +570,10 @@ module decision_unit #(
     next_tracking = step_tracking;
     next_vote     = step_vote;
     if (!judge_lock) begin
-      next_tc       = applied[run_cell].tc0;
-      next_fc       = applied[run_cell].fc0;
-      next_th       = applied[run_cell].th0;
-      next_fh       = applied[run_cell].fh0;
+      next_tc       = run_set.tc0;
+      next_fc       = run_set.fc0;
+      next_th       = run_set.th0;
+      next_fh       = run_set.fh0;
       next_level    = 3'd0;
       next_tracking = 1'b0;
       next_vote     = VOTE_CENTRE;
@@ -536,11 +615,41 @@ module decision_unit #(
   logic [1:0] abandon_cell;
   logic       abandon_lock;
 
+  logic [15:0] abandon_tc;
+  logic [15:0] abandon_fc;
+  logic [2:0]  abandon_level;
+  logic        abandon_tracking;
+  logic [4:0]  abandon_vote;
+
   assign abandon      = overrun && (run_live || (!run_finishing && prep_live));
   assign abandon_cell = run_live ? run_cell : prep_cell;
-  assign abandon_lock = (abandon_cell == 2'd0) ? (applied[0].thresh == 16'd0)
-                      : (abandon_cell == 2'd1) ? (applied[1].thresh == 16'd0)
-                      : (applied[2].thresh == 16'd0);
+  assign abandon_lock = run_live ? (run_set.thresh == 16'd0) : (prep_set.thresh == 16'd0);
+
+  always_comb begin
+    unique case (abandon_cell)
+      2'd0 : begin
+        abandon_tc       = cell_tc[0];
+        abandon_fc       = cell_fc[0];
+        abandon_level    = cell_level[0];
+        abandon_tracking = cell_tracking[0];
+        abandon_vote     = cell_vote[0];
+      end
+      2'd1 : begin
+        abandon_tc       = cell_tc[1];
+        abandon_fc       = cell_fc[1];
+        abandon_level    = cell_level[1];
+        abandon_tracking = cell_tracking[1];
+        abandon_vote     = cell_vote[1];
+      end
+      default : begin
+        abandon_tc       = cell_tc[2];
+        abandon_fc       = cell_fc[2];
+        abandon_level    = cell_level[2];
+        abandon_tracking = cell_tracking[2];
+        abandon_vote     = cell_vote[2];
+      end
+    endcase
+  end
 
   // --------------------------------------------------------------------------
   // Step control
@@ -636,41 +745,76 @@ module decision_unit #(
   // --------------------------------------------------------------------------
 
   for (genvar c = 0; c < 3; c++) begin : gen_cell
+    logic        judged;
+    logic        position_clk;
+    logic [15:0] tc;
+    logic [15:0] fc;
+    logic [15:0] th;
+    logic [15:0] fh;
+    logic [2:0]  level;
+    logic [4:0]  vote;
+    logic        tracking;
+
+    assign judged = judge_valid && run_cell == 2'(c);
+
+    clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (apply_cell[c] | judged),
+      .test_enable (scan_mode),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tc       <= 16'd0;
+        fc       <= 16'd0;
+        th       <= 16'd0;
+        fh       <= 16'd0;
+        level    <= 3'd0;
+        tracking <= 1'b0;
+        vote     <= VOTE_CENTRE;
+      end else if (apply_cell[c]) begin
+        tc       <= cfg_set.tc0;
+        fc       <= cfg_set.fc0;
+        th       <= cfg_set.th0;
+        fh       <= cfg_set.fh0;
+        level    <= 3'd0;
+        tracking <= 1'b0;
+        vote     <= VOTE_CENTRE;
+      end else begin
+        tc       <= next_tc;
+        fc       <= next_fc;
+        th       <= next_th;
+        fh       <= next_fh;
+        level    <= next_level;
+        tracking <= next_tracking;
+        vote     <= next_vote;
+      end
+    end
+
+    assign cell_tc[c]    = tc;
+    assign cell_fc[c]    = fc;
+    assign cell_th[c]    = th;
+    assign cell_fh[c]    = fh;
+    assign cell_level[c] = level;
+    assign cell_vote[c]  = vote;
+
+    assign cell_tracking[c] = tracking;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        cell_tc[c]       <= 16'd0;
-        cell_fc[c]       <= 16'd0;
-        cell_th[c]       <= 16'd0;
-        cell_fh[c]       <= 16'd0;
-        cell_level[c]    <= 3'd0;
-        cell_tracking[c] <= 1'b0;
-        cell_vote[c]     <= VOTE_CENTRE;
-        cell_lock[c]     <= 1'b0;
-        cell_overrun[c]  <= 1'b0;
-        fresh[c]         <= 1'b0;
-        generation[c]    <= 2'd0;
+        cell_lock[c]    <= 1'b0;
+        cell_overrun[c] <= 1'b0;
+        fresh[c]        <= 1'b0;
+        generation[c]   <= 2'd0;
       end else begin
         if (apply_cell[c]) begin
-          cell_tc[c]       <= cfg_set.tc0;
-          cell_fc[c]       <= cfg_set.fc0;
-          cell_th[c]       <= cfg_set.th0;
-          cell_fh[c]       <= cfg_set.fh0;
-          cell_level[c]    <= 3'd0;
-          cell_tracking[c] <= 1'b0;
-          cell_vote[c]     <= VOTE_CENTRE;
           if (identity_new) begin
             generation[c] <= generation[c] + 1'b1;
           end
-        end else if (judge_valid && run_cell == 2'(c)) begin
-          cell_tc[c]       <= next_tc;
-          cell_fc[c]       <= next_fc;
-          cell_th[c]       <= next_th;
-          cell_fh[c]       <= next_fh;
-          cell_level[c]    <= next_level;
-          cell_tracking[c] <= next_tracking;
-          cell_vote[c]     <= next_vote;
-          cell_lock[c]     <= judge_lock;
-          cell_overrun[c]  <= 1'b0;
+        end else if (judged) begin
+          cell_lock[c]    <= judge_lock;
+          cell_overrun[c] <= 1'b0;
         end else if (abandon && abandon_cell == 2'(c)) begin
           cell_lock[c]    <= abandon_lock;
           cell_overrun[c] <= 1'b1;
@@ -688,35 +832,48 @@ module decision_unit #(
     end
   end
 
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (judge_valid | abandon),
+    .test_enable (scan_mode),
+    .gated_clk   (record_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_push <= 1'b0;
-      record_data <= 64'd0;
     end else begin
       record_push <= judge_valid || abandon;
-      if (judge_valid) begin
-        record_data <= {next_tc,
-                        next_fc,
-                        judge_metric,
-                        run_cell,
-                        1'b0,
-                        judge_lock,
-                        next_tracking,
-                        step_level,
-                        judge_hypothesis,
-                        next_vote};
-      end else if (abandon) begin
-        record_data <= {cell_tc[abandon_cell],
-                        cell_fc[abandon_cell],
-                        16'd0,
-                        abandon_cell,
-                        1'b1,
-                        abandon_lock,
-                        cell_tracking[abandon_cell],
-                        cell_level[abandon_cell],
-                        3'd0,
-                        cell_vote[abandon_cell]};
-      end
+    end
+  end
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_data <= 64'd0;
+    end else if (judge_valid) begin
+      record_data <= {next_tc,
+                      next_fc,
+                      judge_metric,
+                      run_cell,
+                      1'b0,
+                      judge_lock,
+                      next_tracking,
+                      step_level,
+                      judge_hypothesis,
+                      next_vote};
+    end else begin
+      record_data <= {abandon_tc,
+                      abandon_fc,
+                      16'd0,
+                      abandon_cell,
+                      1'b1,
+                      abandon_lock,
+                      abandon_tracking,
+                      abandon_level,
+                      3'd0,
+                      abandon_vote};
     end
   end
 

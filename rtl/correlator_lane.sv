@@ -376,6 +376,8 @@ module correlator_lane #(
 
   logic [24:0] magnitude_i [HYPOTHESES];
   logic [24:0] magnitude_q [HYPOTHESES];
+  logic [7:0]  round_i;
+  logic [7:0]  round_q;
 
   // The magnitude registers load once a pass, on a clock of their own
   logic snapshot_clk;
@@ -389,7 +391,8 @@ module correlator_lane #(
 
   // The next pass overwrites the lower bits in this cycle, while the upper
   // bits take the last carry only now, so the sum is completed from the
-  // upper bits' next value.
+  // upper bits' next value. A negative sum is kept inverted with a round
+  // bit, and the metric units add the one that completes its negation.
   for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_magnitude
     logic [24:0] whole_i;
     logic [24:0] whole_q;
@@ -398,8 +401,10 @@ module correlator_lane #(
     assign whole_q = {upper_next_q[h], lower_q[h]};
 
     always_ff @(posedge snapshot_clk) begin
-      magnitude_i[h] <= whole_i[24] ? 25'(-whole_i) : whole_i;
-      magnitude_q[h] <= whole_q[24] ? 25'(-whole_q) : whole_q;
+      magnitude_i[h] <= whole_i ^ {25{whole_i[24]}};
+      magnitude_q[h] <= whole_q ^ {25{whole_q[24]}};
+      round_i[h]     <= whole_i[24];
+      round_q[h]     <= whole_q[24];
     end
   end
 
@@ -421,24 +426,44 @@ module correlator_lane #(
 
   // Two metric units take the even and the odd hypothesis of a pair, one
   // pair a cycle, so the eight metrics take four cycles.
-  logic [24:0] greater     [2];
-  logic [23:0] lesser_half [2];
-  logic [24:0] metric      [2];
+  logic [24:0] greater       [2];
+  logic [24:0] lesser        [2];
+  logic [1:0]  greater_round;
+  logic [1:0]  lesser_round;
+  logic [24:0] metric        [2];
 
   for (genvar u = 0; u < 2; u++) begin : gen_metric
     logic [24:0] picked_i;
     logic [24:0] picked_q;
+    logic        picked_round_i;
+    logic        picked_round_q;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [25:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        larger_i;
 
-    assign picked_i = magnitude_i[{pick, 1'(u)}];
-    assign picked_q = magnitude_q[{pick, 1'(u)}];
-    assign larger_i = picked_i >= picked_q;
+    assign picked_i       = magnitude_i[{pick, 1'(u)}];
+    assign picked_q       = magnitude_q[{pick, 1'(u)}];
+    assign picked_round_i = round_i[{pick, 1'(u)}];
+    assign picked_round_q = round_q[{pick, 1'(u)}];
 
-    // max + min / 2
+    // |I| - |Q| + 2^25, whose top bit is set when |I| >= |Q|
+    assign difference = {1'b0, picked_i} + {1'b0, ~picked_q} + 26'(picked_round_i) + 26'(!picked_round_q);
+    assign larger_i   = difference[25];
+
     always_ff @(posedge gated_clk) begin
-      greater[u]     <= larger_i ? picked_i : picked_q;
-      lesser_half[u] <= larger_i ? picked_q[24:1] : picked_i[24:1];
-      metric[u]      <= greater[u] + 25'(lesser_half[u]);
+      greater[u]       <= larger_i ? picked_i : picked_q;
+      greater_round[u] <= larger_i ? picked_round_i : picked_round_q;
+      lesser[u]        <= larger_i ? picked_q : picked_i;
+      lesser_round[u]  <= larger_i ? picked_round_q : picked_round_i;
+    end
+
+    // max + min / 2, where (x + r) / 2 is x / 2 plus r and the last bit of x
+    always_ff @(posedge gated_clk) begin
+      metric[u] <= greater[u]
+                 + 25'(lesser[u][24:1])
+                 + 25'(greater_round[u])
+                 + 25'(lesser[u][0] & lesser_round[u]);
     end
   end
 

@@ -206,25 +206,25 @@ module correlator_lane #(
   // Sine and cosine
   // --------------------------------------------------------------------------
 
-  logic [8:0]        table_direct;
-  logic [8:0]        table_mirror;
+  logic [8:0]        table_rising;
+  logic [8:0]        table_falling;
+  logic              table_swap;
   logic [8:0]        sine_size;
   logic [8:0]        cosine_size;
   logic signed [9:0] sine;
   logic signed [9:0] cosine;
 
-  sincos_table u_table_direct (
-    .index (phase[7:0]),
-    .value (table_direct)
+  // One table holds Q(r) and Q(255 - r) for r below 128, so the upper half
+  // of the quarter reads the mirrored row with the pair swapped
+  sincos_table u_table (
+    .index   (phase[6:0] ^ {7{phase[7]}}),
+    .rising  (table_rising),
+    .falling (table_falling)
   );
 
-  sincos_table u_table_mirror (
-    .index (~phase[7:0]),
-    .value (table_mirror)
-  );
-
-  assign sine_size   = phase[8] ? table_mirror : table_direct;
-  assign cosine_size = phase[8] ? table_direct : table_mirror;
+  assign table_swap  = phase[8] ^ phase[7];
+  assign sine_size   = table_swap ? table_falling : table_rising;
+  assign cosine_size = table_swap ? table_rising : table_falling;
 
   always_ff @(posedge gated_clk) begin
     sine   <= phase[9] ? -$signed({1'b0, sine_size}) : $signed({1'b0, sine_size});

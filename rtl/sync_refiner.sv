@@ -25,9 +25,12 @@ module sync_refiner #(
   output logic [7:0]  ring_out_data,
   output logic        ring_out_valid,
 
+  // The layout stitches the chains onto scan_en and scan_in
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic        scan_mode,
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
 
@@ -86,7 +89,9 @@ module sync_refiner #(
   logic             prepare;
   logic [1:0]       prepare_cell;
   logic             prepared;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]       slot_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0][11:0] slot_burst;
   logic             read_start;
   logic             issue_valid;
@@ -95,7 +100,9 @@ module sync_refiner #(
   logic             issue_pass_first;
   logic             issue_pass_last;
   logic             issue_step_last;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic             stream_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0]      stream_i;
   logic [11:0]      stream_q;
   logic             overrun;

@@ -1,0 +1,23 @@
+# ==========================================================================
+# checks.mk - the project's own checks as the tools run them
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Scan shift in Poppy
+# --------------------------------------------------------------------------
+# $(1): netlist, $(2): folder of scan_chains.svh, $(3): log
+# The kit's models carry zero-delay specify blocks, so the netlist runs
+# without them, from unknown register values.
+define run_scan_shift
+poppy sim $(addprefix -v ,$(KIT_MODELS)) -nospecify --threads $(SIM_THREADS) --seed 1 \
+  +incdir+$(2) $(1) tests/scan_shift_tb.sv --top scan_shift_tb > $(3) 2>&1
+endef
+
+# --------------------------------------------------------------------------
+# Layout scripts in laypnr
+# --------------------------------------------------------------------------
+# $(1): Tcl script, $(2): log; the exit status is left to the caller, for
+# cases that must fail
+define try_pnr
+$(PNR) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
+endef

@@ -26,7 +26,8 @@ BENCH_TOP     := sync_refiner_tb
 # Runs, one plusarg set each, spaces as commas
 BENCH_RUNS    := test=search,seed=1 test=overrun,seed=2 test=identity,seed=3 \
                  test=stalls,seed=4 test=ring,seed=5 test=resets,seed=6 \
-                 test=min_reset,seed=7 test=workload,seed=8 test=tracking,seed=9
+                 test=min_reset,seed=7 test=workload,seed=8 test=tracking,seed=9 \
+                 test=winners,seed=10
 
 .PHONY: sim-bench sim-verilator sim-reset-x sim-random-start
 
@@ -61,6 +62,7 @@ sim-reset-x: $(SIM_BUILD)/bench.f
 # ==========================================================================
 
 $(SIM_BUILD)/verilator/bench: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(SIM_BUILD)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -Mdir $(SIM_BUILD)/verilator --top-module $(BENCH_TOP) -o bench \
 	  $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(BENCH_FILES)
@@ -83,6 +85,7 @@ sim-verilator: $(SIM_BUILD)/verilator/bench
 RANDOM_SEEDS  ?= 1 2 3
 
 $(SIM_BUILD)/verilator_random/bench: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(SIM_BUILD)
 	verilator --binary --timing -j $(SIM_THREADS) --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
 	  -Mdir $(SIM_BUILD)/verilator_random --top-module $(BENCH_TOP) -o bench \
 	  $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(BENCH_FILES)

@@ -131,6 +131,11 @@ package sync_refiner_scoreboard_pkg;
     int           last_cell;
     longint       identity_time;
 
+    // Winning candidate and hypothesis of every checked search record
+    int           won_candidate;
+    int           won_hypothesis;
+    int           wins [CANDIDATES][HYPOTHESES];
+
     function new();
       capture = new();
       foreach (applied[c]) begin
@@ -148,6 +153,7 @@ package sync_refiner_scoreboard_pkg;
         overruns[c]         = 0;
         last[c]             = '0;
       end
+      foreach (wins[n, h]) wins[n][h] = 0;
       total_records = 0;
       last_cell     = CELLS - 1;
       identity_time = 0;
@@ -289,6 +295,8 @@ package sync_refiner_scoreboard_pkg;
       else if (!st.tracking && st.level == 0 && image.valid_slots(c) != WINDOW)
         why = $sformatf("level-0 search with %0d valid slots", image.valid_slots(c));
       outcome = run_step(cfg, st, image, c);
+      won_candidate  = outcome.winner;
+      won_hypothesis = outcome.hypothesis[outcome.winner];
       return decide(cfg, st, outcome, c);
     endfunction
 
@@ -338,6 +346,7 @@ package sync_refiner_scoreboard_pkg;
           alternative = predict(now, c, got.overrun, applied[c], trial, image, why_alternative);
           if (alternative == got && why_alternative == "") begin
             matched  = 1;
+            if (!got.overrun) wins[won_candidate][won_hypothesis]++;
             state[c] = trial;
             void'(apply(now, c));
           end
@@ -355,6 +364,8 @@ package sync_refiner_scoreboard_pkg;
         if (why != "") fail(now, $sformatf("cell %0d: %s", c, why));
         if (expected != got) begin
           fail(now, $sformatf("record mismatch\n    got      %s\n    expected %s", record_text(got), record_text(expected)));
+        end else if (!got.overrun) begin
+          wins[won_candidate][won_hypothesis]++;
         end
       end
 

@@ -459,6 +459,24 @@ module sync_refiner_tb;
     ring_write(8'h60, {5'd0, cells});
   endtask
 
+  // Every register of every set, checked by the monitor against the mirror
+  task automatic read_sets();
+    bit [7:0] value;
+    for (int c = 0; c < CELLS; c++) begin
+      for (int offset = 0; offset < 8'h18; offset++) ring_read(8'(8'h20 * c + offset), value);
+    end
+  endtask
+
+  // Random bytes in every set register, left uncommitted
+  task automatic scramble_sets();
+    for (int c = 0; c < CELLS; c++) begin
+      for (int offset = 0; offset < 8'h18; offset++) begin
+        ring_write(8'(8'h20 * c + offset), 8'($urandom_range(1, 255)), 0);
+      end
+    end
+    ring_gap();
+  endtask
+
   // Status of one cell read back and checked by the monitor
   task automatic read_status(int c);
     bit [7:0] value;
@@ -774,7 +792,35 @@ module sync_refiner_tb;
     burst++;
     burst_gap();
     send_burst(burst, 3'b001);
+    burst++;
     wait_quiet(STEP_READS + 1000);
+
+    // Two identity changes during one block, which must stay invalid
+    signal[0].block(ring_set[0], 12'(burst), beats);
+    send_symbol(0, 0, burst, beats);
+    for (int k = 0; k < 2; k++) begin
+      ring_write(8'h01, (k == 0) ? 8'h07 : fresh_set.nid[7:0]);
+      commit_cells(3'b001);
+      clk_wait(APPLY_LIMIT + 100);
+      sb.settle(cycle);
+    end
+    send_symbol(0, 1, burst, beats);
+    send_symbol(0, 2, burst, beats);
+    burst++;
+    burst_gap();
+
+    // Eight more bursts leave seven valid slots, and the ninth fills the window
+    earlier = sb.records[0];
+    for (int k = 0; k < WINDOW; k++) begin
+      send_burst(burst, 3'b001);
+      burst++;
+      burst_gap();
+    end
+    clk_wait(STEP_READS + 500);
+    if (sb.records[0] != earlier) error("search started with the block of two identities ago in the window");
+    send_burst(burst, 3'b001);
+    wait_records(0, earlier + 1, 2 * STEP_READS);
+    wait_quiet(1000);
   endtask
 
   // Gaps in the FFT stream and a full result FIFO
@@ -835,6 +881,7 @@ module sync_refiner_tb;
     cell_config moved;
     bit [7:0]   read_only [] = '{8'h61, 8'h62, 8'h63, 8'h1F, 8'h3A, 8'h5F, 8'h64, 8'h6F, 8'h70, 8'h73, 8'h75,
                                  8'h76, 8'h7B, 8'h85, 8'h88, 8'hC0, 8'hFF};
+    read_sets();
     configure(3'b001, 7);
     settle_sets();
 
@@ -930,6 +977,7 @@ module sync_refiner_tb;
     for (int c = 0; c < CELLS; c++) expect_state(c, 1, "before the resets");
 
     // Ring reset alone while a burst and its tracking steps run
+    scramble_sets();
     fork
       send_burst(burst, 3'b111);
       begin
@@ -948,6 +996,7 @@ module sync_refiner_tb;
     end
     ring_read(8'h01, value_sink);
     ring_read(8'h61, value_sink);
+    read_sets();
     for (int c = 0; c < CELLS; c++) read_status(c);
 
     // Ring reset between the address and the data of a write
@@ -956,6 +1005,7 @@ module sync_refiner_tb;
     reset_ring(250.0, 0);
     ring_wait(4);
     ring_read(8'h03, value_sink);
+    read_sets();
 
     // Sets again, which restart the search on the full window
     configure(3'b111, 1);
@@ -1199,6 +1249,119 @@ module sync_refiner_tb;
     expect_state(1, 1, "after the clk reset");
   endtask
 
+  // Fresh level-0 searches, each placed so that a chosen candidate wins
+  function automatic int grid_step(int column);
+    return 2 * column - 3;
+  endfunction
+
+  task automatic test_winners();
+    int         burst = 2600;
+    int         rounds = 6;
+    cell_config cfg [CELLS];
+    bit [15:0]  truth_t [CELLS];
+    bit [15:0]  truth_f [CELLS];
+    int         base_amplitude [CELLS];
+    int         lane;
+    int         target;
+    int         style;
+    int         won_lanes [LANES][HYPOTHESES];
+
+    for (int round = 0; round < rounds; round++) begin
+
+      // New identity, ramp and signal for every cell
+      for (int c = 0; c < CELLS; c++) begin
+        cfg[c]        = default_set(c, 1);
+        cfg[c].nid    = 10'($urandom_range(1007));
+        cfg[c].thresh = 16'd0;
+        cfg[c].da     = 16'($urandom());
+        cfg[c].dr     = 16'($urandom_range(64)) - 16'd32;
+        cfg[c].sa     = 16'($urandom());
+        cfg[c].sr     = 16'($urandom_range(64)) - 16'd32;
+        cfg[c].nref   = 12'($urandom());
+
+        // Odd rounds use DMRS offset 0, so a spacing of a quarter or half turn gives exact ties
+        if (round % 2 == 1) cfg[c].nid[1:0] = 2'd0;
+        truth_t[c]               = 16'($urandom());
+        truth_f[c]               = 16'($urandom());
+        base_amplitude[c]        = $urandom_range(600, 15000);
+        signal[c].noise          = $urandom_range(2, 30);
+        signal[c].timing         = truth_t[c];
+        signal[c].frequency      = truth_f[c];
+        signal[c].hypothesis     = (3 * round + 3 * c + 1) % HYPOTHESES;
+        signal[c].phase_start    = 16'($urandom());
+        signal[c].peak_element   = -1;
+        write_set(c, cfg[c]);
+      end
+      commit_cells(3'b111);
+      settle_sets();
+
+      // Eight bursts of varied amplitude, then one beat of the next burst
+      for (int k = 0; k < WINDOW; k++) begin
+        for (int c = 0; c < CELLS; c++) begin
+          signal[c].amplitude = base_amplitude[c] * $urandom_range(60, 140) / 100;
+        end
+        send_burst(burst, 3'b111);
+        burst++;
+        burst_gap();
+      end
+
+      for (int trial = 0; trial < 3; trial++) begin
+
+        // Centres and spacings that put the truth next to the target candidate
+        for (int c = 0; c < CELLS; c++) begin
+          lane   = (trial + c + round) % LANES;
+          style  = (round % 2 == 1) ? trial : 0;
+          cfg[c].th0 = 16'($urandom_range(170, 420));
+          cfg[c].fh0 = 16'($urandom_range(6000, 12000));
+          target = LANES * $urandom_range((CANDIDATES - 1 - lane) / LANES) + lane;
+
+          // Rows tie exactly, so the lowest candidate of the winning row wins
+          if (style == 1) begin
+            cfg[c].th0 = 16'd8192;
+            target     = 4 * lane;
+          end
+
+          // Columns tie exactly, so the winner lies in the first row
+          if (style == 2) begin
+            cfg[c].fh0 = 16'd32768;
+            target     = lane;
+          end
+          cfg[c].tc0 = 16'(int'(truth_t[c]) - grid_step(target % 4) * int'(cfg[c].th0) + $urandom_range(80) - 40);
+          cfg[c].fc0 = 16'(int'(truth_f[c]) - grid_step(target / 4) * int'(cfg[c].fh0) + $urandom_range(3000) - 1500);
+          write_set(c, cfg[c]);
+        end
+        commit_cells(3'b111);
+        settle_sets();
+        if (trial == 0) begin
+          fft_beat(fft_user(0, 1, burst), $urandom(), 1'b1);
+          burst++;
+        end
+        wait_total(sb.total_records + CELLS, (CELLS + 1) * STEP_READS);
+        wait_quiet(200);
+      end
+    end
+
+    // Coverage of the winners
+    foreach (won_lanes[l, h]) won_lanes[l][h] = 0;
+    for (int n = 0; n < CANDIDATES; n++) begin
+      for (int h = 0; h < HYPOTHESES; h++) won_lanes[n % LANES][h] += sb.wins[n][h];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      string line = "";
+      for (int h = 0; h < HYPOTHESES; h++) line = {line, $sformatf(" %2d", won_lanes[l][h])};
+      $display("wins of lane %0d by hypothesis:%s", l, line);
+    end
+    begin
+      string line = "";
+      for (int n = 0; n < CANDIDATES; n++) begin
+        int total = 0;
+        for (int h = 0; h < HYPOTHESES; h++) total += sb.wins[n][h];
+        line = {line, $sformatf(" %0d", total)};
+      end
+      $display("wins by candidate:%s", line);
+    end
+  endtask
+
   // Short traffic for the four-state run
   task automatic test_xcheck();
     int burst = 10;
@@ -1220,6 +1383,7 @@ module sync_refiner_tb;
     case (test_name)
       "tracking": cycle_limit = 700000;
       "resets":   cycle_limit = 700000;
+      "winners":  cycle_limit = 900000;
       default:    cycle_limit = 400000;
     endcase
     // Reset twice: a synchronized reset that starts low from a random state has no
@@ -1238,6 +1402,7 @@ module sync_refiner_tb;
       "min_reset": test_min_reset();
       "workload":  test_workload();
       "tracking":  test_tracking();
+      "winners":   test_winners();
       "xcheck":    test_xcheck();
       default:     error($sformatf("unknown test %s", test_name));
     endcase

@@ -508,12 +508,8 @@ module decision_unit #(
   logic        judge_valid;
   logic        judge_lock;
   logic        judge_converge;
-  logic [15:0] judge_tau;
-  logic [15:0] judge_f;
-  logic [15:0] judge_tc_up;
-  logic [15:0] judge_tc_down;
-  logic [15:0] judge_fc_up;
-  logic [15:0] judge_fc_down;
+  logic [15:0] judge_tc;
+  logic [15:0] judge_fc;
   logic [4:0]  judge_vote;
   logic [1:0]  judge_column_f;
   logic [2:0]  judge_hypothesis;
@@ -523,12 +519,20 @@ module decision_unit #(
   logic [1:0]  best_column_f;
   logic [15:0] best_step_t;
   logic [15:0] best_step_f;
+  logic [15:0] move_t;
+  logic [15:0] move_f;
 
   assign finest        = (run_set.levels == 3'd0) ? 3'd1 : run_set.levels;
   assign best_column_t = best.candidate[1:0];
   assign best_column_f = best.candidate[3:2];
   assign best_step_t   = (best_column_t == 2'd0 || best_column_t == 2'd3) ? half_th3 : half_th;
   assign best_step_f   = (best_column_f == 2'd0 || best_column_f == 2'd3) ? half_fh3 : half_fh;
+
+  // A search moves to the winner. A tracking step moves by two half
+  // spacings towards the winner's side, which is the side the vote counter
+  // moved to, because a stored vote never sits at 0 or 31.
+  assign move_t = step_tracking ? (half_th << 1) : best_step_t;
+  assign move_f = step_tracking ? (half_fh << 1) : best_step_f;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -541,12 +545,8 @@ module decision_unit #(
   always_ff @(posedge clk) begin
     judge_lock       <= best.metric[23:8] >= run_set.thresh;
     judge_converge   <= (step_level + 3'd1) == finest;
-    judge_tau        <= best_column_t[1] ? centre_tc + best_step_t : centre_tc - best_step_t;
-    judge_f          <= best_column_f[1] ? centre_fc + best_step_f : centre_fc - best_step_f;
-    judge_tc_up      <= centre_tc + (half_th << 1);
-    judge_tc_down    <= centre_tc - (half_th << 1);
-    judge_fc_up      <= centre_fc + (half_fh << 1);
-    judge_fc_down    <= centre_fc - (half_fh << 1);
+    judge_tc         <= best_column_t[1] ? centre_tc + move_t : centre_tc - move_t;
+    judge_fc         <= best_column_f[1] ? centre_fc + move_f : centre_fc - move_f;
     judge_vote       <= best_column_t[1] ? step_vote + 5'd1 : step_vote - 5'd1;
     judge_column_f   <= best_column_f;
     judge_hypothesis <= best.hypothesis;
@@ -578,8 +578,8 @@ module decision_unit #(
       next_tracking = 1'b0;
       next_vote     = VOTE_CENTRE;
     end else if (!step_tracking) begin
-      next_tc    = judge_tau;
-      next_fc    = judge_f;
+      next_tc    = judge_tc;
+      next_fc    = judge_fc;
       next_th    = half_th >> 1;
       next_fh    = half_fh >> 1;
       next_level = step_level + 3'd1;
@@ -589,17 +589,12 @@ module decision_unit #(
       end
     end else begin
       next_vote = judge_vote;
-      if (judge_vote == 5'd31) begin
-        next_tc   = judge_tc_up;
-        next_vote = VOTE_CENTRE;
-      end else if (judge_vote == 5'd0) begin
-        next_tc   = judge_tc_down;
+      if (judge_vote == 5'd31 || judge_vote == 5'd0) begin
+        next_tc   = judge_tc;
         next_vote = VOTE_CENTRE;
       end
-      if (judge_column_f == 2'd0) begin
-        next_fc = judge_fc_down;
-      end else if (judge_column_f == 2'd3) begin
-        next_fc = judge_fc_up;
+      if (judge_column_f == 2'd0 || judge_column_f == 2'd3) begin
+        next_fc = judge_fc;
       end
     end
   end

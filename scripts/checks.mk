@@ -1,5 +1,5 @@
 # ==========================================================================
-# checks.mk - scan shift and clock tree checks
+# checks.mk - scan shift, clock tree and current density checks
 # ==========================================================================
 
 include tools/checks.mk
@@ -8,7 +8,7 @@ CHECKS_BUILD ?= build/checks
 SIGNOFF_OUT  ?= build/signoff/full
 
 .PHONY: own-checks
-own-checks: check-scan-shift check-clocks
+own-checks: check-scan-shift check-clocks check-current-density
 
 # ==========================================================================
 # Scan shift through every chain
@@ -77,3 +77,32 @@ check-clocks-bad: check-clocks-slow
 	fi
 	cat $(CLOCK_BUILD)/delayed_sink.rpt
 	grep -q '^FAIL clk' $(CLOCK_BUILD)/delayed_sink.rpt
+
+# ==========================================================================
+# DC current density of the supply wires and vias
+# ==========================================================================
+# Currents of a sign-off run on the layout that it judged
+DENSITY_IR_DIR    ?= $(SIGNOFF_OUT)/ir
+DENSITY_DEF       ?= build/final/sync_refiner.def
+DENSITY_LEF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+DENSITY_CELL_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+DENSITY_BUILD     := $(CHECKS_BUILD)/density
+DENSITY_OPTIONS   := --def $(DENSITY_DEF) --lef $(DENSITY_LEF) $(addprefix --cell-lef ,$(DENSITY_CELL_LEFS))
+
+.PHONY: check-current-density check-current-density-bad
+
+check-current-density:
+	mkdir -p $(DENSITY_BUILD)
+	python3 scripts/current_density.py $(DENSITY_OPTIONS) --report $(DENSITY_BUILD)/current_density.rpt \
+	  $(DENSITY_IR_DIR)
+
+# The largest current of one net is scaled a hundredfold in the copy
+check-current-density-bad:
+	mkdir -p $(DENSITY_BUILD)
+	python3 tests/scale_current.py $(DENSITY_IR_DIR) $(DENSITY_BUILD)/scaled
+	if python3 scripts/current_density.py $(DENSITY_OPTIONS) --report $(DENSITY_BUILD)/scaled.rpt \
+	     $(DENSITY_BUILD)/scaled; then \
+	  echo "the current density check passed a scaled segment"; exit 1; \
+	fi
+	grep -q '^FAIL .* over ' $(DENSITY_BUILD)/scaled.rpt

@@ -235,18 +235,12 @@ module correlator_lane #(
   // Rotation
   // --------------------------------------------------------------------------
 
-  // Each 12 x 10 product is split at bit 5 of the sine or cosine. The
-  // next stage adds the four parts of I C + Q S and of Q C - I S at once.
   logic signed [11:0] in_i;
   logic signed [11:0] in_q;
-  logic signed [16:0] ic_high;
-  logic signed [16:0] ic_low;
-  logic signed [16:0] qs_high;
-  logic signed [16:0] qs_low;
-  logic signed [16:0] qc_high;
-  logic signed [16:0] qc_low;
-  logic signed [16:0] is_high;
-  logic signed [16:0] is_low;
+  logic signed [21:0] product_ic;
+  logic signed [21:0] product_qs;
+  logic signed [21:0] product_qc;
+  logic signed [21:0] product_is;
   logic signed [22:0] sum_i;
   logic signed [22:0] sum_q;
   logic signed [13:0] rotated_i;
@@ -260,19 +254,15 @@ module correlator_lane #(
   end
 
   always_ff @(posedge gated_clk) begin
-    ic_high <= 17'(in_i * $signed(cosine[9:5]));
-    ic_low  <= 17'(in_i * $signed({1'b0, cosine[4:0]}));
-    qs_high <= 17'(in_q * $signed(sine[9:5]));
-    qs_low  <= 17'(in_q * $signed({1'b0, sine[4:0]}));
-    qc_high <= 17'(in_q * $signed(cosine[9:5]));
-    qc_low  <= 17'(in_q * $signed({1'b0, cosine[4:0]}));
-    is_high <= 17'(in_i * $signed(sine[9:5]));
-    is_low  <= 17'(in_i * $signed({1'b0, sine[4:0]}));
+    product_ic <= 22'(in_i * cosine);
+    product_qs <= 22'(in_q * sine);
+    product_qc <= 22'(in_q * cosine);
+    product_is <= 22'(in_i * sine);
   end
 
   always_ff @(posedge gated_clk) begin
-    sum_i <= (23'(ic_high) <<< 5) + 23'(ic_low) + (23'(qs_high) <<< 5) + 23'(qs_low);
-    sum_q <= (23'(qc_high) <<< 5) + 23'(qc_low) - (23'(is_high) <<< 5) - 23'(is_low);
+    sum_i <= 23'(product_ic) + 23'(product_qs);
+    sum_q <= 23'(product_qc) - 23'(product_is);
   end
 
   // Every despread term is the sum or the difference of yI and yQ, or its

@@ -26,9 +26,14 @@ proc dbu {microns} {
 # --------------------------------------------------------------------------
 # Reading the design
 # --------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at both
 proc read_libraries {} {
+  define_corners slow fast
   foreach liberty $::slow_libs {
-    read_liberty $liberty
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty $::fast_libs {
+    read_liberty -corner fast $liberty
   }
 }
 
@@ -69,9 +74,11 @@ proc read_constraints {sdc} {
   }
 }
 
+# Port budgets count from the built tree's mean arrival once there is one
 proc load_stage {stage} {
   read_libraries
   read_db [file join $::build_dir ${::design}_$stage.odb]
+  set ::clock_tree_built [expr {$stage in {cts routed final}}]
   read_constraints $::sdc_file
   source $::rc_script
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

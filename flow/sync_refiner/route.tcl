@@ -69,7 +69,7 @@ detailed_placement
 global_connect
 
 # --------------------------------------------------------------------------
-# Detailed route and fill
+# Detailed route
 # --------------------------------------------------------------------------
 # Trunks are routed alone between Metal4 and Metal5, while every other net
 # is held as special so that the router leaves it; wire into pins may still
@@ -131,8 +131,6 @@ for {set round 1} {$round <= $trunk_rounds} {incr round} {
     -output_drc [file join $build_dir route_drc.rpt] {*}$trunk_route_options
 }
 
-filler_placement $fill_cells
-global_connect
 require_legal_placement
 require_power_grid
 check_antennas

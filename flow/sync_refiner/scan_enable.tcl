@@ -38,9 +38,10 @@ while {[llength $sinks] > $scan_enable_fanout} {
   set next {}
   set index 0
   foreach group [split_sinks $sinks $scan_enable_fanout] {
-    set name "scan_enable_${level}_$index"
+    # Netlist writers need the buffer and its net under different names
+    set name "scan_enable_buffer_${level}_$index"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
     [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0

@@ -29,6 +29,11 @@ set sram_lef  [file join $sram_dir lef $sram_master.lef]
 set slow_libs [list \
   [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
   [file join $sram_dir lib ${sram_master}_slow_1p08V_125C.lib]]
+
+# The kit has no SRAM view at -40 C, so the fast corner takes its -55 C one
+set fast_libs [list \
+  [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
+  [file join $sram_dir lib ${sram_master}_fast_1p32V_m55C.lib]]
 set rc_script [file join $platform_dir setRC.tcl]
 
 set site       CoreSite
@@ -125,9 +130,13 @@ set hold_margin          0.1
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
+set trunk_rounds 3
+
+# --------------------------------------------------------------------------
+# Final
+# --------------------------------------------------------------------------
 # No decap cells: placed after routing they break Metal1 spacing
 set fill_cells   {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set trunk_rounds 3
 
 # --------------------------------------------------------------------------
 # Tool hooks

@@ -17,6 +17,10 @@ FLOORPLAN_DEF := $(PLACE_DIR)/$(DESIGN)_floorplan.def
 PLACED_DEF    := $(PLACE_DIR)/$(DESIGN)_placed.def
 CTS_DEF       := $(PLACE_DIR)/$(DESIGN)_cts.def
 ROUTED_DEF    := $(PLACE_DIR)/$(DESIGN)_routed.def
+FINAL_DIR     := build/final
+FINAL_DEF     := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS     := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_IMAGE   := $(FINAL_DIR)/$(DESIGN).png
 PLACED_IMAGE  := $(PLACE_DIR)/$(DESIGN)_placed.png
 RULE_REPORT   := $(PLACE_DIR)/rule_report.rpt
 CHECK_REPORT  := $(PLACE_DIR)/check_floorplan.rpt
@@ -24,6 +28,7 @@ CHECK_REPORT  := $(PLACE_DIR)/check_floorplan.rpt
 export FLOW_BUILD_DIR := $(abspath $(PLACE_DIR))
 export FLOW_NETLIST   := $(abspath $(NETLIST))
 export FLOW_SDC       := $(abspath $(FUNC_SDC))
+export FLOW_FINAL_DIR := $(abspath $(FINAL_DIR))
 export FLOW_THREADS   := $(PNR_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -61,17 +66,24 @@ $(PLACE_DIR)/cts.stamp: $(CTS_INPUTS) FORCE
 $(PLACE_DIR)/route.stamp: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
+FINAL_INPUTS := $(ROUTED_DEF) $(FUNC_SDC) flow/lib.tcl flow/kit_rules.tcl \
+                $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl
+
+$(FINAL_DIR)/final.stamp: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
 .PHONY: FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-.PHONY: floorplan place cts route
+.PHONY: floorplan place cts route final
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF)
 cts: $(CTS_DEF)
 route: $(ROUTED_DEF)
+final: $(FINAL_DEF)
 
 $(FLOORPLAN_DEF): $(PLACE_DIR)/floorplan.stamp
 	mkdir -p $(PLACE_DIR)
@@ -89,6 +101,54 @@ $(CTS_DEF): $(PLACE_DIR)/cts.stamp
 $(ROUTED_DEF): $(PLACE_DIR)/route.stamp
 	$(call run_pnr,$(FLOW_DIR)/route.tcl,$(PLACE_DIR)/route.log)
 	head -3 $(PLACE_DIR)/route_timing.rpt
+
+$(FINAL_DEF): $(FINAL_DIR)/final.stamp
+	$(call run_pnr,$(FLOW_DIR)/final.tcl,$(FINAL_DIR)/final.log)
+	head -3 $(FINAL_DIR)/final_timing.rpt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The kit's layouts are read where they lie and never copied
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_MAP      := $(KIT_PLATFORM)/sg13g2.map
+KIT_LEFS     := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+                $(KIT_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+KIT_GDS      := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_SRAM)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+PYTHON       := $(or $(PYTHON_EXE),python3)
+
+# $(1): DEF, $(2): LEF files, $(3): GDS out
+define stream_gds
+$(PYTHON) scripts/stream_gds.py --def $(1) --map $(KIT_MAP) --top $(DESIGN) --out $(3) \
+  $(addprefix --lef ,$(2)) $(addprefix --gds ,$(KIT_GDS))
+endef
+
+# $(1): GDS; the count of each cut layer must equal the database's
+define check_vias
+$(PYTHON) scripts/check_gds_vias.py --gds $(1) --top $(DESIGN) --map $(KIT_MAP) \
+  --cuts $(FINAL_DIR)/via_cuts.txt --library-prefix sg13g2_ --library-prefix RM_IHPSG13_
+endef
+
+.PHONY: gds check-gds check-gds-bad
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py scripts/check_gds_vias.py
+	$(call stream_gds,$(FINAL_DEF),$(KIT_LEFS),$@.tmp) > $(FINAL_DIR)/stream.log 2>&1 || { tail -20 $(FINAL_DIR)/stream.log; exit 1; }
+	$(call check_vias,$@.tmp) | tee $(FINAL_DIR)/check_gds_vias.rpt
+	mv $@.tmp $@
+
+check-gds: $(FINAL_GDS)
+	$(call check_vias,$(FINAL_GDS))
+
+# Streamed without the technology LEF, the routed vias are lost and the check must fail
+check-gds-bad: $(FINAL_DEF)
+	mkdir -p build/tests
+	$(call stream_gds,$(FINAL_DEF),$(filter-out %tech.lef,$(KIT_LEFS)),build/tests/no_tech_lef.gds) > build/tests/no_tech_lef.log 2>&1
+	if $(call check_vias,build/tests/no_tech_lef.gds) > build/tests/no_tech_lef.rpt; then \
+	  echo "check_gds_vias passed the bad case"; exit 1; \
+	fi
+	grep MISMATCH build/tests/no_tech_lef.rpt
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -130,6 +190,16 @@ $(PLACED_IMAGE): $(PLACED_DEF) scripts/picture.tcl
 	  openroad -no_splash -threads 4 -exit scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 
+# The routed layout, small enough for the README
+.PHONY: picture-final
+picture-final: $(FINAL_IMAGE)
+	cp $(FINAL_IMAGE) doc/layout.png
+
+$(FINAL_IMAGE): $(FINAL_DEF) scripts/picture.tcl
+	PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads 4 -exit scripts/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
@@ -145,13 +215,32 @@ signoff-ci:
 ci: signoff-ci ci-flow equivalence-placed
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Sign-off
 # ----------------------------------------------------------------------------
-.PHONY: final signoff
-final signoff:
-	@echo "make $@: this stage is not in the flow yet; it ends at the routed database"
-	@exit 1
+# Every stage is rebuilt from the checkout, then the sign-off command and the
+# own checks run; outside CI, as a whole run takes about an hour
+SIGNOFF_OUT     ?= build/signoff/full
+SIGNOFF_THREADS ?= 8
+
+# The own checks (scan shift, clock tree, current density) come in as the
+# target own-checks; without them the run cannot pass
+-include scripts/checks.mk
+
+.PHONY: signoff signoff-build signoff-run
+signoff:
+	rm -rf build/synth $(PLACE_DIR) $(FINAL_DIR)
+	$(MAKE) signoff-build
+	$(MAKE) signoff-run
+
+signoff-build: synth final gds $(FINAL_IMAGE) rule-report-routed check-gds-bad
+
+signoff-run:
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) || status=1; \
+	if [ -f scripts/checks.mk ]; then $(MAKE) own-checks || status=1; \
+	else echo "own checks: scripts/checks.mk is missing"; status=1; fi; \
+	exit $$status
 
 .PHONY: clean-place
 clean-place:
-	rm -rf $(PLACE_DIR)
+	rm -rf $(PLACE_DIR) $(FINAL_DIR)

@@ -14,4 +14,8 @@ set hidden {}
 foreach layer {Metal1 Metal4 Metal5 TopMetal1 TopMetal2} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$hidden $::env(PICTURE_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(PICTURE_PNG)

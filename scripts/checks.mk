@@ -52,10 +52,6 @@ CLOCK_CORNERS  := slow fast typical
 CLOCK_BUILD    := $(CHECKS_BUILD)/clocks
 CLOCK_CHECKS   := $(addprefix check-clocks-,$(CLOCK_CORNERS))
 
-# Parasitics of the layout itself for the delayed copy, whose added
-# buffers are unrouted and can't be extracted
-CLOCK_BAD_SPEF_DIR := $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR),$(CLOCK_BUILD))
-
 .PHONY: check-clocks check-clocks-bad $(CLOCK_CHECKS)
 check-clocks: $(CLOCK_CHECKS)
 
@@ -66,17 +62,27 @@ $(CLOCK_CHECKS): check-clocks-%:
 	  $(call run_pnr,scripts/clock_report.tcl,$(CLOCK_BUILD)/clocks_$*.log)
 	cat $(CLOCK_BUILD)/clocks_$*.rpt
 
-# One register gets a chain of buffers in front of its clock pin
-check-clocks-bad: check-clocks-slow
-	DELAY_DEF_IN=$(abspath $(CLOCK_DEF)) DELAY_DEF_OUT=$(abspath $(CLOCK_BUILD))/delayed_sink.def \
-	  $(call run_pnr,tests/delay_clock_sink.tcl,$(CLOCK_BUILD)/delayed_sink.log)
-	if CLOCK_CORNER=slow CLOCK_DEF=$(abspath $(CLOCK_BUILD))/delayed_sink.def \
-	   CLOCK_SPEF_DIR=$(abspath $(CLOCK_BAD_SPEF_DIR)) CLOCK_REPORT=$(abspath $(CLOCK_BUILD))/delayed_sink.rpt \
-	   $(call try_pnr,scripts/clock_report.tcl,$(CLOCK_BUILD)/delayed_sink_report.log); then \
+# One register gets a chain of buffers in front of its clock pin. Its added
+# wires can't be extracted, so the copy is timed with the parasitics of the
+# layout itself, extracted here whatever that layout's own verdict.
+CLOCK_BAD_BUILD    := $(CLOCK_BUILD)/delayed_sink
+CLOCK_BAD_SPEF_DIR := $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR),$(CLOCK_BAD_BUILD))
+
+check-clocks-bad:
+	mkdir -p $(CLOCK_BAD_BUILD)
+	DELAY_DEF_IN=$(abspath $(CLOCK_DEF)) DELAY_DEF_OUT=$(abspath $(CLOCK_BAD_BUILD))/delayed_sink.def \
+	  $(call run_pnr,tests/delay_clock_sink.tcl,$(CLOCK_BAD_BUILD)/delay.log)
+	$(if $(CLOCK_SPEF_DIR),,CLOCK_CORNER=slow CLOCK_DEF=$(abspath $(CLOCK_DEF)) \
+	  CLOCK_REPORT=$(abspath $(CLOCK_BAD_BUILD))/layout.rpt \
+	  $(call try_pnr,scripts/clock_report.tcl,$(CLOCK_BAD_BUILD)/layout.log) || true)
+	if CLOCK_CORNER=slow CLOCK_DEF=$(abspath $(CLOCK_BAD_BUILD))/delayed_sink.def \
+	   CLOCK_SPEF_DIR=$(abspath $(CLOCK_BAD_SPEF_DIR)) CLOCK_REPORT=$(abspath $(CLOCK_BAD_BUILD))/delayed_sink.rpt \
+	   $(call try_pnr,scripts/clock_report.tcl,$(CLOCK_BAD_BUILD)/delayed_sink.log); then \
 	  echo "the clock report passed a delayed sink"; exit 1; \
 	fi
-	cat $(CLOCK_BUILD)/delayed_sink.rpt
-	grep -q '^FAIL clk' $(CLOCK_BUILD)/delayed_sink.rpt
+	cat $(CLOCK_BAD_BUILD)/delayed_sink.rpt
+	grep -q '^FAIL clk' $(CLOCK_BAD_BUILD)/delayed_sink.rpt
+	grep -qF "latest   $$(cat $(CLOCK_BAD_BUILD)/delayed_sink.def.sink)" $(CLOCK_BAD_BUILD)/delayed_sink.rpt
 
 # ==========================================================================
 # DC current density of the supply wires and vias

@@ -5,8 +5,8 @@
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_root flow sync_refiner setup.tcl]
 
-set sink_pattern [flow_env DELAY_SINK {u_result_stream.store*}]
-set stages       [flow_env DELAY_STAGES 16]
+set sink_pattern [flow_env DELAY_SINK *]
+set stages       [flow_env DELAY_STAGES 24]
 set buffer_name  sg13g2_buf_1
 
 read_physical_libraries
@@ -16,15 +16,20 @@ set block [ord::get_db_block]
 # --------------------------------------------------------------------------
 # Sink
 # --------------------------------------------------------------------------
+# The first flip-flop on clk whose name matches
 set sink ""
 foreach inst [$block getInsts] {
-  if {[string match $sink_pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || ![string match $sink_pattern [$inst getName]]} {
+    continue
+  }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [clock_source $pin] eq "clk"} {
     set sink $inst
     break
   }
 }
 if {$sink eq ""} {
-  flow_fail "no register matches $sink_pattern"
+  flow_fail "no flip-flop on clk matches $sink_pattern"
 }
 set clock_pin [$sink findITerm CLK]
 set clock_net [$clock_pin getNet]
@@ -50,5 +55,10 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 }
 $clock_pin connect $driven
 puts "[$sink getName]: $stages buffers in front of CLK"
+
+# Pin name as the timer prints it, for the check of the report
+set sink_file [open $::env(DELAY_DEF_OUT).sink w]
+puts $sink_file "[string map {\\ {}} [$sink getName]]/CLK"
+close $sink_file
 
 write_def $::env(DELAY_DEF_OUT)

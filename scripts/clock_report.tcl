@@ -106,6 +106,9 @@ foreach result $results {
   set verdict "for information"
   if {$clock eq "clk"} {
     set verdict PASS
+    if {$earliest <= 0.0} {
+      lappend failures "clk has no tree delay, so it is not propagated"
+    }
     if {$sram_sinks != $sram_count} {
       lappend failures "clk reaches $sram_sinks of $sram_count SRAM clock pins"
     }

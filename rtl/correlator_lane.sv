@@ -364,12 +364,10 @@ module correlator_lane #(
   // Magnitudes and lane maximum
   // --------------------------------------------------------------------------
 
-  logic [24:0] magnitude_i [HYPOTHESES];
-  logic [24:0] magnitude_q [HYPOTHESES];
-  logic [7:0]  round_i;
-  logic [7:0]  round_q;
+  logic [24:0] total_i [HYPOTHESES];
+  logic [24:0] total_q [HYPOTHESES];
 
-  // The magnitude registers load once a pass, on a clock of their own
+  // The pass totals load once a pass, on a clock of their own
   logic snapshot_clk;
 
   clock_gate u_snapshot_gate (
@@ -381,20 +379,11 @@ module correlator_lane #(
 
   // The next pass overwrites the lower bits in this cycle, while the upper
   // bits take the last carry only now, so the sum is completed from the
-  // upper bits' next value. A negative sum is kept inverted with a round
-  // bit, and the metric units add the one that completes its negation.
-  for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_magnitude
-    logic [24:0] whole_i;
-    logic [24:0] whole_q;
-
-    assign whole_i = {upper_next_i[h], lower_i[h]};
-    assign whole_q = {upper_next_q[h], lower_q[h]};
-
+  // upper bits' next value.
+  for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_total
     always_ff @(posedge snapshot_clk) begin
-      magnitude_i[h] <= whole_i ^ {25{whole_i[24]}};
-      magnitude_q[h] <= whole_q ^ {25{whole_q[24]}};
-      round_i[h]     <= whole_i[24];
-      round_q[h]     <= whole_q[24];
+      total_i[h] <= {upper_next_i[h], lower_i[h]};
+      total_q[h] <= {upper_next_q[h], lower_q[h]};
     end
   end
 
@@ -415,7 +404,9 @@ module correlator_lane #(
   end
 
   // Two metric units take the even and the odd hypothesis of a pair, one
-  // pair a cycle, so the eight metrics take four cycles.
+  // pair a cycle, so the eight metrics take four cycles. A negative total
+  // is inverted with a round bit, and the comparison and the metric sum
+  // add the one that completes its negation.
   logic [24:0] greater       [2];
   logic [24:0] lesser        [2];
   logic [1:0]  greater_round;
@@ -432,10 +423,10 @@ module correlator_lane #(
     /* verilator lint_on UNUSEDSIGNAL */
     logic        larger_i;
 
-    assign picked_i       = magnitude_i[{pick, 1'(u)}];
-    assign picked_q       = magnitude_q[{pick, 1'(u)}];
-    assign picked_round_i = round_i[{pick, 1'(u)}];
-    assign picked_round_q = round_q[{pick, 1'(u)}];
+    assign picked_round_i = total_i[{pick, 1'(u)}][24];
+    assign picked_round_q = total_q[{pick, 1'(u)}][24];
+    assign picked_i       = total_i[{pick, 1'(u)}] ^ {25{picked_round_i}};
+    assign picked_q       = total_q[{pick, 1'(u)}] ^ {25{picked_round_q}};
 
     // |I| - |Q| + 2^25, whose top bit is set when |I| >= |Q|
     assign difference = {1'b0, picked_i} + {1'b0, ~picked_q} + 26'(picked_round_i) + 26'(!picked_round_q);

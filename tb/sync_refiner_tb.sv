@@ -795,31 +795,37 @@ module sync_refiner_tb;
     burst++;
     wait_quiet(STEP_READS + 1000);
 
-    // Two identity changes during one block, which must stay invalid
-    signal[0].block(ring_set[0], 12'(burst), beats);
-    send_symbol(0, 0, burst, beats);
-    for (int k = 0; k < 2; k++) begin
-      ring_write(8'h01, (k == 0) ? 8'h07 : fresh_set.nid[7:0]);
-      commit_cells(3'b001);
-      clk_wait(APPLY_LIMIT + 100);
-      sb.settle(cycle);
+    // Two identity changes during one block of each cell, which must stay invalid
+    write_set(1, default_set(1, 2));
+    write_set(2, default_set(2, 2));
+    commit_cells(3'b110);
+    settle_sets();
+    for (int c = 0; c < CELLS; c++) begin
+      signal[c].block(ring_set[c], 12'(burst), beats);
+      send_symbol(c, 0, burst, beats);
+      for (int k = 0; k < 2; k++) begin
+        ring_write(8'(8'h20 * c + 1), ring_set[c].nid[7:0] ^ 8'h01);
+        commit_cells(3'(1 << c));
+        clk_wait(APPLY_LIMIT + 100);
+        sb.settle(cycle);
+      end
+      send_symbol(c, 1, burst, beats);
+      send_symbol(c, 2, burst, beats);
     end
-    send_symbol(0, 1, burst, beats);
-    send_symbol(0, 2, burst, beats);
     burst++;
     burst_gap();
 
     // Eight more bursts leave seven valid slots, and the ninth fills the window
-    earlier = sb.records[0];
+    earlier = sb.total_records;
     for (int k = 0; k < WINDOW; k++) begin
-      send_burst(burst, 3'b001);
+      send_burst(burst, 3'b111);
       burst++;
       burst_gap();
     end
     clk_wait(STEP_READS + 500);
-    if (sb.records[0] != earlier) error("search started with the block of two identities ago in the window");
-    send_burst(burst, 3'b001);
-    wait_records(0, earlier + 1, 2 * STEP_READS);
+    if (sb.total_records != earlier) error("search started with a block of two identities ago in the window");
+    send_burst(burst, 3'b111);
+    wait_total(earlier + 1, 2 * STEP_READS);
     wait_quiet(1000);
   endtask
 
@@ -1263,7 +1269,6 @@ module sync_refiner_tb;
     int         base_amplitude [CELLS];
     int         lane;
     int         target;
-    int         style;
     int         won_lanes [LANES][HYPOTHESES];
 
     for (int round = 0; round < rounds; round++) begin
@@ -1279,7 +1284,7 @@ module sync_refiner_tb;
         cfg[c].sr     = 16'($urandom_range(64)) - 16'd32;
         cfg[c].nref   = 12'($urandom());
 
-        // Odd rounds use DMRS offset 0, so a spacing of a quarter or half turn gives exact ties
+        // Odd rounds use DMRS offset 0, so a timing half spacing of a quarter turn gives exact ties
         if (round % 2 == 1) cfg[c].nid[1:0] = 2'd0;
         truth_t[c]               = 16'($urandom());
         truth_f[c]               = 16'($urandom());
@@ -1287,7 +1292,7 @@ module sync_refiner_tb;
         signal[c].noise          = $urandom_range(2, 30);
         signal[c].timing         = truth_t[c];
         signal[c].frequency      = truth_f[c];
-        signal[c].hypothesis     = (3 * round + 3 * c + 1) % HYPOTHESES;
+        signal[c].hypothesis     = (5 * round + 3 * c + 7) % HYPOTHESES;
         signal[c].phase_start    = 16'($urandom());
         signal[c].peak_element   = -1;
         write_set(c, cfg[c]);
@@ -1305,26 +1310,30 @@ module sync_refiner_tb;
         burst_gap();
       end
 
-      for (int trial = 0; trial < 3; trial++) begin
+      for (int trial = 0; trial < 4; trial++) begin
 
         // Centres and spacings that put the truth next to the target candidate
         for (int c = 0; c < CELLS; c++) begin
-          lane   = (trial + c + round) % LANES;
-          style  = (round % 2 == 1) ? trial : 0;
+          lane   = (c + round) % LANES;
           cfg[c].th0 = 16'($urandom_range(170, 420));
           cfg[c].fh0 = 16'($urandom_range(6000, 12000));
-          target = LANES * $urandom_range((CANDIDATES - 1 - lane) / LANES) + lane;
+          target = (7 * (CELLS * round + c)) % CANDIDATES;
 
           // Rows tie exactly, so the lowest candidate of the winning row wins
-          if (style == 1) begin
+          if (trial == 2 && round % 2 == 1) begin
             cfg[c].th0 = 16'd8192;
-            target     = 4 * lane;
+            target     = 4 * ((lane + 1) % LANES);
           end
 
-          // Columns tie exactly, so the winner lies in the first row
-          if (style == 2) begin
+          // Columns tie exactly at any offset, so the winner lies in the first
+          // row, and the other lanes hold equal candidates above it
+          if (trial == 1 || trial == 3) begin
             cfg[c].fh0 = 16'd32768;
-            target     = lane;
+            target     = ((trial == 1) == ((c + round) % 2 == 0)) ? 1 : 2;
+          end
+          if (trial == 2 && round % 2 == 0) begin
+            cfg[c].fh0 = 16'd32768;
+            target     = 3 * ((c + round) % 2);
           end
           cfg[c].tc0 = 16'(int'(truth_t[c]) - grid_step(target % 4) * int'(cfg[c].th0) + $urandom_range(80) - 40);
           cfg[c].fc0 = 16'(int'(truth_f[c]) - grid_step(target / 4) * int'(cfg[c].fh0) + $urandom_range(3000) - 1500);
@@ -1383,7 +1392,7 @@ module sync_refiner_tb;
     case (test_name)
       "tracking": cycle_limit = 700000;
       "resets":   cycle_limit = 700000;
-      "winners":  cycle_limit = 900000;
+      "winners":  cycle_limit = 1000000;
       default:    cycle_limit = 400000;
     endcase
     // Reset twice: a synchronized reset that starts low from a random state has no

@@ -279,13 +279,13 @@ module correlator_lane #(
   // Despreading and accumulation
   // --------------------------------------------------------------------------
 
-  logic               sum_valid;
-  logic               sum_pass_first;
-  logic               sum_pass_last;
-  logic               sum_step_last;
-  logic               upper_first;
-  logic               snapshot;
-  logic [7:0][1:0]    gold_hold;
+  logic            sum_valid;
+  logic            sum_pass_first;
+  logic            sum_pass_last;
+  logic            sum_step_last;
+  logic            upper_first;
+  logic            snapshot;
+  logic [7:0][1:0] gold_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -315,10 +315,10 @@ module correlator_lane #(
   // (a set Gold bit means -1), zI is yI + yQ or yI - yQ as s0 s1 is +1 or
   // -1, negated when s0 is -1, and zQ is the other one, negated when s1
   // is +1. A negation is an inversion plus a carry in.
-  logic [13:0] lower_i    [HYPOTHESES];
-  logic [13:0] lower_q    [HYPOTHESES];
-  logic [10:0] upper_i    [HYPOTHESES];
-  logic [10:0] upper_q    [HYPOTHESES];
+  logic [13:0] lower_i      [HYPOTHESES];
+  logic [13:0] lower_q      [HYPOTHESES];
+  logic [10:0] upper_i      [HYPOTHESES];
+  logic [10:0] upper_q      [HYPOTHESES];
   logic [10:0] upper_next_i [HYPOTHESES];
   logic [10:0] upper_next_q [HYPOTHESES];
 
@@ -335,7 +335,7 @@ module correlator_lane #(
     logic [1:0]  delta_i;
     logic [1:0]  delta_q;
 
-    assign swapped    = gold_hold[h][0] ^ gold_hold[h][1];
+    assign swapped  = gold_hold[h][0] ^ gold_hold[h][1];
     assign negate_i = gold_hold[h][0];
     assign negate_q = !gold_hold[h][1];
     assign term_i   = (swapped ? rotated_difference : rotated_sum) ^ {14{negate_i}};
@@ -364,8 +364,8 @@ module correlator_lane #(
   // Magnitudes and lane maximum
   // --------------------------------------------------------------------------
 
-  logic [24:0] total_i [HYPOTHESES];
-  logic [24:0] total_q [HYPOTHESES];
+  logic [24:0] pass_total_i [HYPOTHESES];
+  logic [24:0] pass_total_q [HYPOTHESES];
 
   // The pass totals load once a pass, on a clock of their own
   logic snapshot_clk;
@@ -382,8 +382,8 @@ module correlator_lane #(
   // upper bits' next value.
   for (genvar h = 0; h < HYPOTHESES; h++) begin : gen_total
     always_ff @(posedge snapshot_clk) begin
-      total_i[h] <= {upper_next_i[h], lower_i[h]};
-      total_q[h] <= {upper_next_q[h], lower_q[h]};
+      pass_total_i[h] <= {upper_next_i[h], lower_i[h]};
+      pass_total_q[h] <= {upper_next_q[h], lower_q[h]};
     end
   end
 
@@ -423,10 +423,10 @@ module correlator_lane #(
     /* verilator lint_on UNUSEDSIGNAL */
     logic        larger_i;
 
-    assign picked_round_i = total_i[{pick, 1'(u)}][24];
-    assign picked_round_q = total_q[{pick, 1'(u)}][24];
-    assign picked_i       = total_i[{pick, 1'(u)}] ^ {25{picked_round_i}};
-    assign picked_q       = total_q[{pick, 1'(u)}] ^ {25{picked_round_q}};
+    assign picked_round_i = pass_total_i[{pick, 1'(u)}][24];
+    assign picked_round_q = pass_total_q[{pick, 1'(u)}][24];
+    assign picked_i       = pass_total_i[{pick, 1'(u)}] ^ {25{picked_round_i}};
+    assign picked_q       = pass_total_q[{pick, 1'(u)}] ^ {25{picked_round_q}};
 
     // |I| - |Q| + 2^25, whose top bit is set when |I| >= |Q|
     assign difference = {1'b0, picked_i} + {1'b0, ~picked_q} + 26'(picked_round_i) + 26'(!picked_round_q);
@@ -439,7 +439,7 @@ module correlator_lane #(
       lesser_round[u]  <= larger_i ? picked_round_q : picked_round_i;
     end
 
-    // max + min / 2, where (x + r) / 2 is x / 2 plus r and the last bit of x
+    // max + min / 2. Rounded down, (x + r) / 2 is x / 2 plus r AND x[0].
     always_ff @(posedge gated_clk) begin
       metric[u] <= greater[u]
                  + 25'(lesser[u][24:1])

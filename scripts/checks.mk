@@ -87,9 +87,10 @@ check-clocks-bad:
 # ==========================================================================
 # DC current density of the supply wires and vias
 # ==========================================================================
-# Currents of a sign-off run on the layout that it judged
+# Currents of a sign-off run, with that run's own copy of the layout, so
+# that a layout rebuilt since then can't be paired with them
 DENSITY_IR_DIR    ?= $(SIGNOFF_OUT)/ir
-DENSITY_DEF       ?= build/final/sync_refiner.def
+DENSITY_DEF       ?= $(SIGNOFF_OUT)/layout/final.def
 DENSITY_LEF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 DENSITY_CELL_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef

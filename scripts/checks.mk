@@ -44,8 +44,9 @@ check-scan-shift-bad: $(SCAN_BUILD)/scan_chains.svh
 # ==========================================================================
 # Clock insertion delay and skew
 # ==========================================================================
-# The final layout once there is one; a sign-off run's parasitics folder as
-# CLOCK_SPEF_DIR gives its corner RC instead of nominal extraction
+# The final layout once there is one. A sign-off run's parasitics folder as
+# CLOCK_SPEF_DIR gives its corner RC instead of nominal extraction, and then
+# goes with that run's layout/final.def as CLOCK_DEF.
 CLOCK_DEF      ?= $(firstword $(wildcard build/final/sync_refiner.def) build/place/sync_refiner_routed.def)
 CLOCK_SPEF_DIR ?=
 CLOCK_CORNERS  := slow fast typical

@@ -67,6 +67,19 @@ module bank_array #(
     return sum[3:0];
   endfunction
 
+  // Cell 3 and banks 9 to 15 hold nothing, so their bits read as zero
+  function automatic logic cell_bit(input logic [2:0] bits, input logic [1:0] index);
+    logic [3:0] padded;
+    padded = {1'b0, bits};
+    return padded[index];
+  endfunction
+
+  function automatic logic bank_bit(input logic [BANKS-1:0] bits, input logic [3:0] bank);
+    logic [15:0] padded;
+    padded = 16'(bits);
+    return padded[bank];
+  endfunction
+
   // ==========================================================================
   // Valid flags, busy bank and window entry
   // ==========================================================================
@@ -175,7 +188,7 @@ module bank_array #(
         prep_write_bank <= write_bank;
         prep_cell       <= prepare_cell;
         for (int b = 0; b < BANKS; b++) begin
-          prep_valid[b] <= valid_flag[b][prepare_cell] & ~busy[b] & (write_bank != 4'(b));
+          prep_valid[b] <= cell_bit(valid_flag[b], prepare_cell) & ~busy[b] & (write_bank != 4'(b));
         end
       end
     end
@@ -209,7 +222,7 @@ module bank_array #(
 
       if (prepare && !lost) begin
         for (int b = 0; b < BANKS; b++) begin
-          meta_pending[b] <= valid_flag[b][prepare_cell] & ~busy[b] & (write_bank != 4'(b));
+          meta_pending[b] <= cell_bit(valid_flag[b], prepare_cell) & ~busy[b] & (write_bank != 4'(b));
         end
       end else if (lost) begin
         meta_pending <= '0;
@@ -380,7 +393,7 @@ module bank_array #(
       slot            <= '0;
       element         <= '0;
       read_bank       <= slot_bank(prep_write_bank, 3'd0);
-      read_slot_valid <= prep_valid[slot_bank(prep_write_bank, 3'd0)];
+      read_slot_valid <= bank_bit(prep_valid, slot_bank(prep_write_bank, 3'd0));
       run_write_bank  <= prep_write_bank;
       run_cell        <= prep_cell;
       run_valid       <= prep_valid;
@@ -392,7 +405,7 @@ module bank_array #(
         element         <= '0;
         slot            <= slot + 3'd1;
         read_bank       <= slot_bank(run_write_bank, slot + 3'd1);
-        read_slot_valid <= run_valid[slot_bank(run_write_bank, slot + 3'd1)];
+        read_slot_valid <= bank_bit(run_valid, slot_bank(run_write_bank, slot + 3'd1));
         if (slot == 3'd7) begin
           pass <= pass + PASS_BITS'(1);
         end
@@ -470,8 +483,19 @@ module bank_array #(
   // ==========================================================================
 
   // The rewrite bank stays fixed for the whole rewrite
+  logic [31:0] rewrite_pick;
+
+  always_comb begin
+    rewrite_pick = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (rewrite_bank == 4'(b)) begin
+        rewrite_pick = read_data[b];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    rewrite_read_data <= read_data[rewrite_bank];
+    rewrite_read_data <= rewrite_pick;
   end
 
   // ==========================================================================

@@ -136,14 +136,23 @@ module capture_writer (
                    & expected_symbol
                    & (beat_last == last_position);
 
+  // Cell 3 carries no PBCH, so its state reads as disabled
+  logic [3:0]      enable_of_cell;
+  logic [3:0][1:0] offset_of_cell;
+  logic [3:0][1:0] generation_of_cell;
+
+  assign enable_of_cell     = {1'b0, cell_enable};
+  assign offset_of_cell     = {2'b00, cell_offset};
+  assign generation_of_cell = {2'b00, cell_generation};
+
   assign starts = pbch & symbol_start & ~beat_last
                 & (beat_symbol == 2'd0)
-                & cell_enable[beat_cell];
+                & enable_of_cell[beat_cell];
 
   assign completes = continues & beat_last & (beat_symbol == 2'd2);
 
   // Element selection
-  assign offset_now = starts ? cell_offset[beat_cell] : active_offset;
+  assign offset_now = starts ? offset_of_cell[beat_cell] : active_offset;
   assign in_edges   = (subcarrier < EDGE_LOW) | (subcarrier >= EDGE_HIGH);
   assign element    = (continues | starts)
                     & (subcarrier[1:0] == offset_now)
@@ -192,8 +201,8 @@ module capture_writer (
         block_active      <= 1'b1;
         active_cell       <= beat_cell;
         active_symbol     <= 2'd0;
-        active_offset     <= cell_offset[beat_cell];
-        active_generation <= cell_generation[beat_cell];
+        active_offset     <= offset_of_cell[beat_cell];
+        active_generation <= generation_of_cell[beat_cell];
       end else if (continues) begin
         block_active  <= ~completes;
         active_symbol <= beat_symbol;
@@ -418,8 +427,8 @@ module capture_writer (
 
   // Checked in the cycle after the metadata write, against the live cell state
   assign block_valid = rewrite_done
-                     & cell_enable[rewrite_cell]
-                     & (cell_generation[rewrite_cell] == rewrite_generation);
+                     & enable_of_cell[rewrite_cell]
+                     & (generation_of_cell[rewrite_cell] == rewrite_generation);
   assign block_cell  = rewrite_cell;
   assign block_bank  = rewrite_bank;
 

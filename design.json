@@ -64,7 +64,8 @@
       "+test=resets +seed=6",
       "+test=min_reset +seed=7",
       "+test=workload +seed=8",
-      "+test=tracking +seed=9"
+      "+test=tracking +seed=9",
+      "+test=winners +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -84,6 +84,15 @@ proc load_stage {stage} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# For repair only: the committed constraints keep their own uncertainty
+proc tighten_bank_hold {} {
+  set pins [get_pins -quiet -hierarchical */A_CLK]
+  if {[llength $pins] != 9} {
+    flow_fail "found [llength $pins] bank clock pins, expected 9"
+  }
+  set_clock_uncertainty -hold $::bank_hold_uncertainty $pins
+}
+
 proc save_stage {stage} {
   set base [file join $::build_dir ${::design}_$stage]
   write_db $base.odb

@@ -33,6 +33,7 @@ estimate_parasitics -placement
 # Repair
 # --------------------------------------------------------------------------
 repair_design
+tighten_bank_hold
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -16,6 +16,46 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable.tcl]
 
 # --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+# buffer_ports leaves out inputs under case analysis (scan_mode, scan_en),
+# so every port that still meets a cell other than a buffer gets one here
+buffer_ports -buffer_cell $port_buffer
+
+proc port_meets_logic {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set port_count 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {$name in [list $scan_clock_main $scan_clock_ring] || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[port_meets_logic $bterm]} {
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
+        -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] \
+        -buffer_name port_buffer -net_name port_net
+    }
+    incr port_count
+  }
+}
+puts "port buffers: $port_count ports buffered by hand"
+
+# --------------------------------------------------------------------------
 # Timing-driven placement at the slow corner
 # --------------------------------------------------------------------------
 require_constrained

@@ -47,6 +47,7 @@ global_route -congestion_iterations 50 -congestion_report_file [file join $build
 
 estimate_parasitics -global_routing
 repair_design
+tighten_bank_hold
 repair_timing -setup -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

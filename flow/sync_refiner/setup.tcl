@@ -114,6 +114,7 @@ set sync_first_stage   {*stage_first*}
 # Placement
 # --------------------------------------------------------------------------
 set place_density      0.62
+set port_buffer        sg13g2_buf_4
 set wns_target         -0.43
 
 # --------------------------------------------------------------------------
@@ -126,6 +127,11 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_options          {}
 set hold_margin          0.1
+
+# Sign-off read hold into the SRAM inputs at the fast corner 0.1 ns worse
+# than the flow's estimate, so repair sees 0.1 ns more hold uncertainty at
+# the banks' clock pins than the constraints' 50 ps
+set bank_hold_uncertainty 0.15
 
 # --------------------------------------------------------------------------
 # Routing

@@ -90,6 +90,11 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to $synchroniz
 set_false_path -hold -from [get_clocks ring_clk] -to $synchronizer_stages
 set_false_path -hold -from [get_clocks clk] -to $synchronizer_stages
 
+# In scan mode each reset reaches the other domain's ready synchronizer
+# straight from its port, after the port's 10 ns budget, so that path is
+# bound by one shift period instead
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $synchronizer_stages
+
 # Held sets keep the functional bound of one clk period
 set_max_delay 8.695 -ignore_clock_latency -from $held_sets -to [get_clocks clk]
 # A held set stays constant across the copy, so it has no hold relation

@@ -196,7 +196,7 @@ picture-final: $(FINAL_IMAGE)
 	cp $(FINAL_IMAGE) doc/layout.png
 
 $(FINAL_IMAGE): $(FINAL_DEF) scripts/picture.tcl
-	PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads 4 -exit scripts/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 

@@ -13,9 +13,9 @@ recomputed its budgets and reported only faults that it could show. The
 plan was fixed for every finding. A second review of the fixed plan found
 five further faults, which are fixed in the specification.
 
-No test or run has been made yet. The last column of each table names the
-testbench run or flow run that covers the case, and a finding is closed when
-that run passes.
+The last column of each table names the testbench run or flow run that
+covers the case. Section 4 maps these names to the testbench's runs and
+gives their results.
 
 The severities are defined in the table below.
 
@@ -223,25 +223,30 @@ specification, and the findings are listed in the table below.
 Covering runs
 =============
 
-Each covering run and the findings that it closes are listed in the table
-below. Testbench runs check the specification on the RTL and on the
-netlists, and flow runs are judged from their reports.
+The covering runs, the findings that each closes and their result are listed
+in the table below. The testbench runs passed on the RTL at commit ed2a48b
+under the sign-off command (bench and mutants checks). The flow runs are
+recorded in runs/.
 
-==========================================  ==========  ==============================
-Run                                         Kind        Findings
-==========================================  ==========  ==============================
-tracking over 20 bursts                     testbench   DR-4, DR-5, DR-10, R2-1, R2-2
-each reset alone in mid-traffic             testbench   DR-1, DR-2, DR-3, R2-3
-resets at minimum length                    testbench   DR-1, R2-3
-ring writes during steps                    testbench   DR-2, R2-5
-identity change in mid-burst                testbench   DR-11, R2-4
-sustained workload                          testbench   DR-9
-four-state reset simulation                 simulation  DR-3
-first synthesis record                      flow        DR-7, DR-8
-floorplan check of the first synthesis      flow        DR-12
-power grid and rule report                  flow        DR-6
-==========================================  ==========  ==============================
+===============================  ==================================  ==========  ==============================
+Run                              Name in the findings                Kind        Findings
+===============================  ==================================  ==========  ==============================
+``+test=tracking +seed=9``       tracking over 20 bursts             testbench   DR-4, DR-5, DR-10, R2-1, R2-2
+``+test=resets +seed=6``         each reset alone in mid-traffic     testbench   DR-2, DR-3, R2-5
+``+test=min_reset +seed=7``      resets at minimum length            testbench   DR-1, R2-3
+``+test=ring +seed=5``           ring writes during steps            testbench   DR-2, R2-5
+``+test=identity +seed=3``       identity change in mid-burst        testbench   DR-11, R2-4
+``+test=workload +seed=8``       sustained workload                  testbench   DR-9
+``+test=search +seed=1``         search and tracking, three cells    testbench   R2-2
+``+test=xcheck``                 four-state reset simulation         simulation  DR-3
+synthesis_first                  first synthesis record              flow        DR-7, DR-8
+check_floorplan                  floorplan check                     flow        DR-12
+rule report and grid check       power grid and rule report          flow        DR-6
+===============================  ==================================  ==========  ==============================
 
-The runs "search and tracking with three cells", "overrun", "loss of lock"
-and "stalls on both streams" cover normal operation and the specification's
-other special cases, and close no finding of their own.
+The runs ``+test=overrun``, ``+test=stalls`` and ``+test=winners`` cover the
+overrun and loss-of-lock cases, the stalls on both streams and a full FIFO,
+and a win of every lane under every hypothesis. They close no finding of
+their own. The lane's turnaround assertion runs in every testbench run, and
+the workload run printed ``FIGURE step_cycles 6934`` with
+``FIGURE passes 6``, 22 cycles over six passes.

@@ -132,6 +132,49 @@ for {set round 1} {$round <= $trunk_rounds} {incr round} {
     -output_drc [file join $build_dir route_drc.rpt] {*}$trunk_route_options
 }
 
+# A trunk routed again alone can break the antenna rule at a sink buffer.
+# A diode is then placed beside each such pin, where its wire counts as pin
+# access, and the trunk rule is checked once more.
+set antenna_report [file join $build_dir antenna_trunks.rpt]
+set antenna_nets [check_antennas -report_file $antenna_report]
+puts "antennas after the trunk rounds: $antenna_nets nets"
+if {$antenna_nets > 0} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_diode]
+  set diode_count 0
+  set pin ""
+  foreach line [split [read [set listing [open $antenna_report]]] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && $pin ne ""} {
+      set iterm [$block findITerm $pin]
+      set diode [odb::dbInst_create $block $diode_master "antenna_diode_$diode_count"]
+      [$diode findITerm A] connect [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr diode_count
+      set pin ""
+    }
+  }
+  close $listing
+  puts "antennas: $diode_count diodes placed beside trunk sinks"
+  detailed_placement
+  global_connect
+  detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
+    -output_drc [file join $build_dir route_drc.rpt] {*}$trunk_route_options
+  set offenders 0
+  foreach net $trunks {
+    if {[trunk_wire_off_layers $net $pin_access_reach $pin_access_length] > 0} {
+      incr offenders
+    }
+  }
+  if {$offenders > 0} {
+    flow_fail "$offenders trunks left $clock_layers after the antenna repair"
+  }
+}
+
 require_legal_placement
 require_power_grid
 check_antennas

@@ -6,4 +6,4 @@ synthesis,lanes_3_again,a66a486,-1.563,-105.92,,,,1845186,73349,LANES=3 (package
 synthesis,lanes_4_again,a66a486,-1.688,-139.02,,,,2053694,88479,LANES=4; ideal clocks; +0.004 ns by the layout estimate
 synthesis,lanes_6_again,a66a486,-2.250,-322.07,,,,2492950,120939,LANES=6; ideal clocks; +0.009 ns by the layout estimate
 synthesis,lanes_3_ebe07d4,ebe07d4,-2.268,-154.30,,,,1812667,69762,LANES=3 after the accumulators lost their enables; ideal clocks; +0.05 ns by the layout estimate; equivalent to the RTL
-synthesis,area_round,5acb712,-1.183,-211.99,,,,868862,49042,LANES=3 after the area round; ideal clocks; layout estimate met with 0.01 ns; equivalent to the RTL
+synthesis,area_round,5acb712,-1.183,-211.99,,,,1586341,49042,LANES=3 after the area round; ideal clocks; layout estimate met with 0.01 ns; equivalent to the RTL

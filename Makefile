@@ -206,13 +206,23 @@ signoff-early: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci ci-flow signoff-ci
+.PHONY: ci ci-flow signoff-ci ci-checks
 ci-flow: synth place check-floorplan check-floorplan-bad rule-report picture signoff-early
 
-signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+# Mutants and coverage join the bench once it passes
+CI_THREADS ?= 8
 
-ci: signoff-ci ci-flow equivalence-placed
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/ci -j $(CI_THREADS)
+
+# The four-state reset check and the scan shift run on the placed netlist
+ci-checks: $(PLACED_DEF)
+	$(MAKE) sim-reset-x
+	$(MAKE) check-scan-shift SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
+	$(MAKE) check-scan-shift-bad SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
+
+ci: signoff-ci ci-flow equivalence-placed ci-checks
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -7,3 +7,8 @@ synthesis,lanes_4_again,a66a486,-1.688,-139.02,,,,2053694,88479,LANES=4; ideal c
 synthesis,lanes_6_again,a66a486,-2.250,-322.07,,,,2492950,120939,LANES=6; ideal clocks; +0.009 ns by the layout estimate
 synthesis,lanes_3_ebe07d4,ebe07d4,-2.268,-154.30,,,,1812667,69762,LANES=3 after the accumulators lost their enables; ideal clocks; +0.05 ns by the layout estimate; equivalent to the RTL
 synthesis,area_round,5acb712,-1.183,-211.99,,,,1586341,49042,LANES=3 after the area round; ideal clocks; layout estimate met with 0.01 ns; equivalent to the RTL
+place,signoff_fixes,c9cbd74,0.939,0,,,,1836641,,netlist of aeb2697 (LANES=3); slow corner with ideal clocks; every port buffered
+cts,signoff_fixes,c9cbd74,1.07,0,0.10,,,1899027,,slow and fast corners; hold repaired with 0.15 ns at the bank clock pins; 202 hold buffers
+route,signoff_fixes,c9cbd74,1.07,0,0.10,,0,1903580,,global-route parasitics; 183 hold buffers; 0 router markers; rule report clean
+signoff,full_first,5c976b5,-6.428,-10.6,0.027,,0,1906568,63832,first full sign-off; func setup +1.277 at slow; failed electrical (81 ports unbuffered) slack (shift reset bound) rtl mutants record
+signoff,full_second,c9cbd74,1.041,0,0.073,,0,1903579,63238,27 checks passed; DRC and LVS clean; rtl open (RTL newer than the netlist); stale mutants row removed

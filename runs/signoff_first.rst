@@ -189,13 +189,41 @@ The testbench had gained tests in the meantime and caught 90% of the
 mutants, so the pending row for them was removed. The verdict with the
 pending list as committed was not run again.
 
-Open items
-==========
+Netlist of the area round
+=========================
 
-The RTL comparison still fails (563 of 8,774 registers), because the area
-round changed the lanes and the bank array after the netlist was
-synthesized. It stands in ``signoff/pending`` until the layout is rebuilt
-on that round's netlist.
+The layout was then rebuilt with the flow of commit e4f9db4 on the netlist
+of the area round (RTL of commit 5acb712, 49,042 cells, 10,110 registers).
+``--only logic,timing,layout --record`` passed every check that it ran.
+The RTL comparison proved 9,907 of 10,110 registers and failed only on its
+pending row, which was then removed, and runs/signoff.csv now holds this
+layout's figures. They are given in the
+table below.
+
+===============================  ================
+Figure                           Area round
+===============================  ================
+Setup, func, slow (ns)           +1.256
+Setup, shift, slow (ns)          +7.624
+Hold, func, fast (ns)            +0.071
+Hold, shift, fast (ns)           +0.065
+clk insertion delay, slow (ns)   1.726
+clk skew (ns)                    0.146
+Static IR drop                   0.056 %
+Power (mW)                       50.59
+Placed cells                     59,243
+Cell area (um2)                  1,128,139
+Utilization                      55.4 %
+Router markers                   0
+===============================  ================
+
+Not run
+=======
+
+DRC, LVS, the gate simulation and the function group were not run on the
+area round's layout, and no whole sign-off run has been made of it, so
+``make signoff`` has not yet been run from start to end. Its build part
+(``make signoff-build``) passed on that netlist.
 
 The IR drop was computed with the block fed over all 29 TopMetal1 pin
 shapes of each net, with activity from a run without cell delays. Metal

@@ -10,32 +10,65 @@ Outline
 The block ``sync_refiner`` is implemented flat on IHP SG13G2. Its nine
 RM_IHPSG13_1P_512x32_c2_bm_bist banks lie in two strips along the north
 and south core edges and at the west end of the band between them. All
-standard cells lie in that band, ordered west to east by the data flow.
-Signals route on Metal1 to Metal5 and TopMetal1, and TopMetal2 carries
-nothing of the block.
+standard cells lie in that band. Signals route on Metal1 to Metal5 and
+TopMetal1, and TopMetal2 carries nothing of the block.
 
 The core is a rectangle of 1.4 to 1 at 52% starting utilization, with
-cells and macros counted over the core area. The cell area used below is
-the plan's estimate of 0.65 mm2 after scan. The first synthesis replaces
-it, and the outline that follows is frozen with the RTL.
+cells and macros counted over the core area. The outline was derived from
+the plan's estimate of 0.65 mm2 of cells after scan until the first
+synthesis, and it now rests on the frozen design. Synthesis of the RTL at
+commit 5acb712 gives 49,042 cells and 0.869 mm2 before scan (run record
+"Area round on the search units"). The floorplan report of the layout
+rebuilt from a clean checkout of the frozen design gives 1,015,884 um2
+after every register is swapped for its scan flip-flop, and the outline
+below. The area round's layout in the run record "First full sign-off run
+of sync_refiner" (section Netlist of the area round) was built from the
+same netlist and has the same core area.
 
-The outline is derived in the table below.
+The outline is derived in the table below. Coordinates in this document
+are core coordinates, whose origin lies 10.56 um east and 7.56 um north of
+the die's lower-left corner.
 
-=====================  =========================================  ==============
-Quantity               Arithmetic                                 Value
-=====================  =========================================  ==============
-one bank               416.64 um x 191.34 um                      0.0797 mm2
-macro area             9 x 79,719.9 um2                           0.7175 mm2
-cell area (estimate)   plan's figure after scan                   0.65 mm2
-core area              (0.65 + 0.7175) / 0.52                     2.630 mm2
-core height            sqrt(2.630 mm2 / 1.4)                      1,370.5 um
-core width             1.4 x 1,370.5 um                           1,918.8 um
-band height            1,370.5 - 2 x 191.34 um                    987.9 um
-cell density in core   0.65 / (2.630 - 0.7175)                    34%
-=====================  =========================================  ==============
+=========================  ===============================================  =================
+Quantity                   Arithmetic                                       Value
+=========================  ===============================================  =================
+one bank                   416.64 um x 191.34 um                            0.0797 mm2
+macro area                 9 x 79,719.9 um2                                 0.7175 mm2
+cell area before scan      synthesis at commit 5acb712, 49,042 cells        0.869 mm2
+cell area after scan swap  floorplan report, 10,110 scan flip-flops         1.0159 mm2
+core area target           (1.0159 + 0.7175) / 0.52                         3.333 mm2
+core height                sqrt(3.333 mm2 / 1.4) = 1,543.0 um, 408 rows     1,542.24 um
+core width                 1.4 x 1,542.24 um = 2,159.1 um, 4,498 sites      2,159.04 um
+core area                  2,159.04 x 1,542.24 um                           3.3298 mm2
+start utilization          (1.0159 + 0.7175) / 3.3298                       52.06%
+band height                1,542.24 - 2 x 191.34 um                         1,159.56 um
+cell density in core       1.0159 / (3.3298 - 0.7175)                       38.9%
+die                        core plus 10.56 um at each side, 7.56 um at      2,180.16 x
+                           top and bottom                                   1,557.36 um
+=========================  ===============================================  =================
 
 The core height is rounded to whole rows of 3.78 um and the width to whole
-sites of 0.48 um, which moves the ratio by less than 0.5%.
+sites of 0.48 um, which leaves a ratio of 1.3999. The side margins of the
+die are the whole number of sites nearest 1.4 x 7.56 um, so the die keeps
+the core's ratio. The scan swap
+adds 0.147 mm2 to the synthesized cells.
+
+Floorplan script
+----------------
+
+The floorplan script derives the outline from the netlist itself. It adds
+up the standard cell area with every register counted as its scan
+flip-flop, adds the nine banks and divides by 0.52. It then takes the whole
+number of rows nearest the height for 1.4 to 1 and the whole number of
+sites nearest 1.4 times that height. The run stops if the core or the die
+ratio is more than 0.5% off 1.4, or if the channels between banks come out
+below 60 um.
+
+The banks are then placed as in the Macros section below, and rows are cut
+within 15 um of every bank, so no cell lies nearer a bank than that. Each
+port group is held to its edge region inside those halos, and the run stops
+if a port matches no group. The scan swap, the power grid and the kit rules
+follow in that order.
 
 Strip width
 -----------
@@ -44,8 +77,9 @@ Each strip holds four banks with three channels of at least 60 um between
 them, so the core must be at least 4 x 416.64 + 3 x 60 = 1,846.6 um wide. At
 1.4 to 1 that width needs a core of 1,846.6^2 / 1.4 = 2.436 mm2, and at 52%
 the cells and macros must then take 1.266 mm2. The cells after scan must
-therefore take at least 1.266 - 0.7175 = 0.549 mm2. With the estimate of
-0.65 mm2 the channels are (1,918.8 - 1,666.6) / 3 = 84.1 um wide.
+therefore take at least 1.266 - 0.7175 = 0.549 mm2. The frozen design has
+1.016 mm2, well above that bound, and its channels are
+(2,159.04 - 1,666.56) / 3 = 164.16 um wide.
 
 The bound for other channel widths is given in the table below.
 
@@ -57,71 +91,99 @@ Channel width  Strip width   Core area    Least cell area after scan
 40 um          1,786.6 um    2.280 mm2    0.468 mm2
 =============  ============  ===========  =========================
 
-If the first synthesis gives less than 0.549 mm2, the macro arrangement is
-redesigned. The ratio and the utilization are never changed to make room.
+Below 0.549 mm2 the macro arrangement would have to be redesigned, since
+the ratio and the utilization are never changed to make room. The floorplan
+check holds every channel to at least 60 um.
 
 Macros
 ======
 
 The banks are placed flush with the core edges so that the band stays one
-rectangle. A bank's pins lie along one long edge, and each bank is turned so
-that this edge faces the band. The placement is given in the table below,
-with core coordinates that follow from the estimated outline.
+rectangle. The outer banks of each strip touch the side edges, and the
+channels between them are equal, snapped to whole sites. A bank's pins lie
+along one long edge, and each bank is turned so that this edge faces the
+band. The placement is given in the table below.
 
-======  ======  ===========  ===========  ================================
-Bank    Strip   Orientation  Pins face    Lower-left corner (estimate)
-======  ======  ===========  ===========  ================================
-0 to 3  north   R0           south        x = 0, 500.7, 1,001.4, 1,502.1 um, y = 1,179.2 um
-4 to 7  south   MX           north        x = 0, 500.7, 1,001.4, 1,502.1 um, y = 0
-8       west    R0           south        x = 0, y = 589.6 um
-======  ======  ===========  ===========  ================================
+======  ======  ===========  ==========  ===================================================
+Bank    Strip   Orientation  Pins face   Lower-left corner
+======  ======  ===========  ==========  ===================================================
+0 to 3  north   R0           south       x = 0, 580.80, 1,161.60, 1,742.40 um, y = 1,350.90 um
+4 to 7  south   MX           north       x = 0, 580.80, 1,161.60, 1,742.40 um, y = 0
+8       west    R0           south       x = 0, y = 675.45 um
+======  ======  ===========  ==========  ===================================================
 
-Bank 8 is centred in the band's height, which leaves 398.3 um of the west
-edge above it for the west pins. Each bank's 32-bit read register lies at
-that bank's pin edge. Every write is a whole word, so ``A_BM`` is tied high,
-the BIST inputs are tied off and ``A_DLY`` is tied to 1, as the memory's
-datasheet asks.
+Bank 8 is centred in the band's height, which leaves 484.11 um of the west
+edge above it, 454.11 um of it outside the halos, for the west pins. Every
+write is a whole word, so ``A_BM`` is tied high, the BIST inputs are tied
+off and ``A_DLY`` is tied to 1, as the memory's datasheet asks.
 
 Logic band
 ==========
 
-The units lie in the band in the order of the data flow, from the FFT
-stream on the west edge to the result stream on the east edge. The regions
-are listed in the table below.
+The plan ordered the units west to east by the data flow, from the FFT
+stream on the west edge to the result stream on the east edge, with each
+correlator lane in a vertical slice of the band. The layout leaves every
+unit to the timing-driven placer instead. Lane regions were tried in the
+first layout (run record "First layout of sync_refiner through routing",
+section Lane slices). With an east zone they kept the planned order, but
+the slack swung by more than 2.9 ns for small changes of the regions, and
+the best trial still missed by 0.039 ns, where the free placement met the
+clock with 0.913 ns to spare.
 
-=================  ==============================================================
-Region             Contents
-=================  ==============================================================
-west               capture writer, east and south of bank 8
-centre             read sequencer, nine-way read mux, Gold generators, ramp generator
-west to east       correlator lanes 0 to LANES-1, each a vertical slice of the band
-east               decision unit and result FIFO
-north centre       ring node and configuration crossing, beside the channel between banks 1 and 2
-=================  ==============================================================
+The centres of the units in the frozen layout's placement are given in the
+table below, in core coordinates.
 
-The read mux sits at the band's centre, so the farthest read register (bank
-0 or bank 3, at the far end of its pin edge) is about 956 + 494 = 1,450 um
-away along the routes. The broadcast register at each lane input is at most
-half the core width, 960 um, from the mux.
+=========================  ==================  ==================
+Unit                       x (um)              y (um)
+=========================  ==================  ==================
+capture writer             690.7               866.8
+bank array                 923.2               810.2
+ramp generator             1,154.7             1,110.3
+correlator lane 0          624.8               1,101.4
+correlator lane 1          569.9               491.4
+correlator lane 2          1,186.6             468.0
+Gold generators            1,663.0 to 1,937.5  303.0 to 660.3
+decision unit              1,597.8             879.9
+result FIFO                2,064.7             949.6
+ring node                  1,640.5             1,223.8
+configuration crossing     1,689.5             1,124.2
+=========================  ==================  ==================
+
+The capture writer lies east of bank 8 and the result FIFO at the east
+edge, as planned. The lanes took the west half and the south centre, and
+the Gold generators, the decision unit and the ring logic moved east of the
+north channel.
+
+The bank array lies near the band's centre (1,079.5 um, 771.1 um), so the
+farthest read register, at the far end of bank 0's or bank 3's pin edge,
+is about 1,080 + 580 = 1,660 um away along the routes. The broadcast
+register at each lane input is at most half the core width, 1,080 um, from
+the mux.
 
 Pins
 ====
 
-Each port group lies on one edge, next to the unit that it serves. The pin
-counts and the edge length available to each group are given in the table
-below.
+Each port group lies on one edge, next to the unit that it serves. The pins
+lie on Metal3 on the west and east edges and on Metal4 on the north edge.
+The pin counts, the span open to each group inside the 15 um halos and the
+span that the pins took in the frozen layout are given in the table below.
 
-=======  =============================================================  ====  ==========================================
-Edge     Ports                                                          Pins  Span (estimate)
-=======  =============================================================  ====  ==========================================
-west     ``fft_*``, ``rst_n``, ``scan_in``, ``scan_en``, ``scan_mode``  62    398.3 um of band above bank 8
-east     ``res_*``, ``scan_out``                                        74    987.9 um of band
-north    ``ring_*``, ``clk``                                            21    channel between banks 1 and 2, 84.1 um
-=======  =============================================================  ====  ==========================================
+=======  =============================================================  ====  ================================  ===========================
+Edge     Ports                                                          Pins  Span open to the group            Span taken
+=======  =============================================================  ====  ================================  ===========================
+west     ``fft_*``, ``rst_n``, ``scan_in``, ``scan_en``, ``scan_mode``  62    454.11 um of band above bank 8    y = 882.00 to 1,335.60 um
+east     ``res_*``, ``scan_out``                                        74    1,129.56 um of band               y = 768.60 to 1,100.40 um
+north    ``ring_*``, ``clk``                                            21    134.16 um of the channel between  x = 1,012.80 to 1,146.24 um
+                                                                              banks 1 and 2
+=======  =============================================================  ====  ================================  ===========================
 
-At the least channel width of 60 um the north channel still has 125 Metal4
-tracks at 0.48 um for 21 pins. The west span gives 6.4 um per pin and the
-east span 13.3 um.
+The north span holds 279 Metal4 tracks at 0.48 um for 21 pins, and even at
+the least channel width of 60 um it would hold 125. The west pins lie
+7.4 um apart. The east pins were drawn together at the middle of the band,
+4.5 um apart, because pin placement keeps each pin near its logic.
+``clk`` lies at the west end of the north channel (x = 1,012.80 um), and
+``ring_clk`` and the ring pins are packed at the east end, 0.96 um apart
+(x = 1,128.00 to 1,146.24 um).
 
 Clocks
 ======
@@ -129,18 +191,30 @@ Clocks
 Main clock tree
 ---------------
 
-The ``clk`` pin lies at the middle of the north edge, in the channel between
-banks 1 and 2. The trunk runs south down the channel on Metal4, to the band's
-centre line 685 um below the pin. A spine runs east and west from there on
-Metal5, and branches run north and south on Metal4 to the clock gates, the
-flip-flops and the SRAM clock pins at the band's edges. Every net that drives
-clock buffers or gates stays on Metal4 and Metal5 apart from pin access.
+The ``clk`` pin lies on the north edge in the channel between banks 1 and
+2. The plan laid out a trunk down that channel to the band's centre line,
+a spine east and west on Metal5 and branches north and south on Metal4. The
+layout leaves the tree's shape to clock tree synthesis, which starts at
+the pin with an sg13g2_buf_16 and clusters the sinks by eight within
+60 um. It balances the paths behind the clock gates against the ungated
+SRAM clock pins. In the frozen layout the ``clk`` tree has 2,641 buffers,
+7 to 10 levels and 9,237 sinks (9,228 registers and the nine banks).
+
+The nets that drive clock buffers or gates (633 trunks in the frozen
+layout) are routed alone on Metal4 and Metal5 while every other net is
+held, and trunks that must make way are routed again in up to three
+rounds. The router had otherwise left short hops between clustered tree
+buffers on Metal2 and Metal3 and put trunk wire on TopMetal1 (run record
+"First layout of sync_refiner through routing", section Trunk routing).
+Routing then checks antennas on the trunks and places a diode beside each
+failing sink, because a trunk routed alone gets none from the global-route
+repair (run record "First full sign-off run of sync_refiner", section
+Antenna on a rerouted trunk). The frozen layout needed one such diode.
 
 The insertion delay must be at most 2.7 ns, and the skew across flip-flops
-and the nine SRAM clock pins at most 0.6 ns, at every corner. The stage
-budget at the slow corner is given in the table below. It is an estimate
-from the kit's Liberty delays of sg13g2_buf_16 and sg13g2_slgcp_1, and the
-clock tree run gives the real figures.
+and the nine SRAM clock pins at most 0.6 ns, at every corner. The plan's
+stage budget at the slow corner is given in the table below. It is an
+estimate from the kit's Liberty delays of sg13g2_buf_16 and sg13g2_slgcp_1.
 
 ===========================================================  ==============
 Stage                                                        Delay (est.)
@@ -154,30 +228,41 @@ leaf buffer after the gate                                   0.30 ns
 total, against 2.7 ns                                        2.35 ns
 ===========================================================  ==============
 
-The SRAM clock pins are not gated, so their path has one stage fewer. The
-tree balances them with a buffer stage, not with wire, so that both paths
-scale alike from the slow to the fast corner. The clock pins lie on the
-band's edges, at the core coordinates given in the table below.
+The measured figures of the area round's layout at the slow corner, from
+sign-off's clock check (run record "First full sign-off run of
+sync_refiner", section Netlist of the area round), are given in the table
+below.
 
-========  ====================================  ============
-Banks     Clock pin x                           Clock pin y
-========  ====================================  ============
-0 to 3    202.6, 703.3, 1,204.0, 1,704.7 um     1,179.2 um
-4 to 7    202.6, 703.3, 1,204.0, 1,704.7 um     191.3 um
-8         202.6 um                              589.6 um
-========  ====================================  ============
+==================================  ==========  ==========
+Figure                              Measured    Limit
+==================================  ==========  ==========
+``clk`` insertion delay             1.726 ns    2.7 ns
+``clk`` skew                        0.146 ns    0.6 ns
+==================================  ==========  ==========
 
-The clock pins of banks 1 and 2 lie about 250 um either side of the trunk.
-Those of banks 4 and 7 are the farthest, about 1,930 um from the ``clk`` pin
-along the routes, and bank 8's is 1,538 um away.
+The bank clock pins lie on the band's edges, at the core coordinates given
+in the table below.
+
+========  ============================================  ============
+Banks     Clock pin x                                   Clock pin y
+========  ============================================  ============
+0 to 3    202.61, 783.41, 1,364.21, 1,945.01 um         1,350.90 um
+4 to 7    202.61, 783.41, 1,364.21, 1,945.01 um         191.34 um
+8         202.61 um                                     675.45 um
+========  ============================================  ============
+
+The clock pins of banks 1 and 2 lie 229 um west and 351 um east of the
+``clk`` pin. Those of banks 7 and 4 are the farthest, about 2,280 um and
+2,160 um from it along the routes, and bank 8's is about 1,680 um away.
 
 Ring clock tree
 ---------------
 
-``ring_clk`` enters beside ``clk`` in the same channel and has its own small
-tree in the north centre, over the ring node, the ring side of the
-configuration crossing and scan chain 7. It drives no SRAM. Its nets follow
-the same layer rule as the main tree's.
+``ring_clk`` enters beside the ring pins in the same channel and has its own
+small tree over the ring node, the ring side of the configuration crossing
+and scan chain 7. It drives no SRAM. Its trunks follow the same layer rule
+as the main tree's. In the frozen layout it has 277 buffers in 7 levels
+over 882 sinks.
 
 Read path and SRAM timing
 =========================
@@ -209,21 +294,26 @@ slack                                                      +1.18 ns
 
 The slack stays above 0.5 ns even if the full 0.6 ns skew fell between a
 bank's clock pin and its read register. The read register must therefore
-stay at the pin edge, on the same clock branch as its bank.
+stay near the pin edge, on the same clock branch as its bank. In the frozen
+layout's placement this is still the worst path, from bank 8's data output
+to its read register, with 0.955 ns of slack by ideal clocks.
 
-Cycle 2 carries up to 1,450 um of wire, the mux and the shift. By estimate
-it takes 0.35 ns of clock to output, 0.75 ns of buffered wire, 1.0 ns of mux,
+Cycle 2 carries up to 1,660 um of wire, the mux and the shift. By estimate
+it takes 0.35 ns of clock to output, 0.85 ns of buffered wire, 1.0 ns of mux,
 0.8 ns of shift, 0.2 ns of setup and the 0.26 ns uncertainty, which is
-3.4 ns of the 8.695 ns period.
+3.5 ns of the 8.695 ns period. The area round's layout has a worst setup
+slack of +1.256 ns in ``func`` at the slow corner over the whole block
+(run record "First full sign-off run of sync_refiner", section Netlist of
+the area round).
 
 Hold on SRAM inputs
 -------------------
 
 The SRAM's input hold time is about 0.85 ns at the slow corner and 0.34 ns
 at the fast corner, well above that of the cells. The hold budget is given
-in the table below, for a launching register whose clock arrives together
-with the bank's. Clock-to-output figures are those of sg13g2_dfrbpq_1 at a
-light load, with the 0.95 early derate.
+in the table below as an estimate, for a launching register whose clock
+arrives together with the bank's. Clock-to-output figures are those of
+sg13g2_dfrbpq_1 at a light load, with the 0.95 early derate.
 
 ================================================  ===========  ===========
 Item                                              Slow         Fast
@@ -235,18 +325,39 @@ delay to be added                                 0.67 ns      0.29 ns
 one sg13g2_dlygate4sd3_1, early derated           0.51 ns      0.23 ns
 ================================================  ===========  ===========
 
-The slow corner sets the amount, which is unusual. Each bank input needs
-two delay cells at the slow corner, which also cover 0.35 ns of clock
-arriving later at the bank than at the launching register. The setup paths
-into the banks have 8.695 - 0.26 - 0.35 - 1.2 - 1.5 - 0.97 = 4.4 ns of
-slack at the slow corner by estimate, with 0.35 ns of clock to output, two
-delay cells late derated, 1.5 ns of route and fan-out, and the SRAM's largest
-input setup time. The delay cells therefore cost nothing there.
+By this estimate the slow corner sets the amount, which is unusual. Each
+bank input needs two delay cells at the slow corner, which also cover 0.35
+ns of clock arriving later at the bank than at the launching register. The
+setup paths into the banks have 8.695 - 0.26 - 0.35 - 1.2 - 1.5 - 0.97 = 4.4
+ns of slack at the slow corner by estimate, with 0.35 ns of clock to output,
+two delay cells late derated, 1.5 ns of route and fan-out, and the SRAM's
+largest input setup time. The delay cells therefore cost nothing there.
 
 Where a net fans out to several banks, as the read address and the write
 data do, its hold delay is placed once ahead of the fan-out. The bank inputs
 number 9 x 44 = 396, so the delay cells stay below 800 even without
 sharing.
+
+The layout does not place these delay cells by plan. Hold repair after the
+tree and again after global routing inserts them with a margin of 0.1 ns at
+both corners. Sign-off found two bank data inputs 0.002 ns short of hold at
+the fast corner where the flow had estimated +0.10 ns, so repair sees
+0.15 ns of hold uncertainty at the nine bank clock pins alone, while the
+constraints keep their 50 ps (run record "First full sign-off run of
+sync_refiner", section Hold into the banks). The fast corner therefore sets
+the amount in the layout. The frozen layout took 148 hold buffers after the
+tree and 196 after global routing, and the area round's layout has
++0.071 ns of hold slack in ``func`` at the fast corner.
+
+Port buffers
+------------
+
+The plan put no cell between a port and its logic. Sign-off requires a
+buffer there, so placement buffers the signal ports with an sg13g2_buf_4
+and then buffers by hand any port that still meets another cell, because
+the automatic pass leaves out inputs held by case analysis (run record
+"First full sign-off run of sync_refiner", section Port buffers). The
+frozen layout has 70 input and 83 output buffers.
 
 Power grid
 ==========
@@ -291,8 +402,8 @@ Current and IR drop
 -------------------
 
 The static IR drop must be at most 3% per rail, which is 36 mV at the
-typical 1.2 V. The block current is an estimate, made before any
-synthesis, and is built up in the table below at the typical corner.
+typical 1.2 V. The plan's estimate of the block current, made before any
+synthesis, is built up in the table below at the typical corner.
 
 =================================================================  ============
 Part                                                               Power (est.)
@@ -306,9 +417,12 @@ total                                                              60 mW
 =================================================================  ============
 
 The estimate gives 60 mW / 1.2 V = 50 mA, and the grid is checked for
-100 mA, twice that. Over the 1.91 mm2 of core outside the macros this is
-0.052 A/mm2 on average, and 0.105 A/mm2 is taken in the lanes. TopMetal1
-spans the whole core and takes the core's average of 0.038 A/mm2. A strap
+100 mA, twice that. Sign-off measured 50.59 mW on the area round's layout
+(run record "First full sign-off run of sync_refiner", section Netlist of
+the area round), about 42 mA, so the 100 mA basis still holds with margin.
+Over the 2.612 mm2 of core outside the macros 100 mA is 0.038 A/mm2 on
+average, and twice that, 0.077 A/mm2, is taken in the lanes. TopMetal1
+spans the whole core and takes the core's average of 0.030 A/mm2. A strap
 fed at both ends at pitch P, carrying current i per um of its length, drops
 i r P^2 / 8, where r is its resistance per um. The drop of each layer is
 given in the table below, from the kit's sheet resistances.
@@ -316,25 +430,28 @@ given in the table below, from the kit's sheet resistances.
 ===========  ===================================================  ==========
 Layer        Arithmetic                                           Drop
 ===========  ===================================================  ==========
-Metal1       0.397 uA/um, 0.307 ohm/um, P = 40.32 um              0.03 mV
-Metal4       4.23 uA/um, 0.057 ohm/um, P = 20.16 um               0.01 mV
-Metal5       2.12 uA/um, 0.103 ohm/um, P = 75.6 um                0.16 mV
-TopMetal1    2.87 uA/um, 0.0042 ohm/um, P = 1,370.5 um            2.8 mV
+Metal1       0.289 uA/um, 0.307 ohm/um, P = 40.32 um              0.02 mV
+Metal4       3.09 uA/um, 0.057 ohm/um, P = 20.16 um               0.01 mV
+Metal5       1.54 uA/um, 0.103 ohm/um, P = 75.6 um                0.11 mV
+TopMetal1    2.27 uA/um, 0.0042 ohm/um, P = 1,542.24 um           2.8 mV
 TopMetal1    as above, fed at one core edge only                  11.3 mV
 ===========  ===================================================  ==========
 
 IR drop therefore does not set the pitches. With 6 mV for the rails, the
-Metal4 pitch could reach 630 um, and with 12 mV for Metal5 the TopMetal1
-pitch could reach 660 um. The Metal5 pitch is set by the banks' ``VDD!``
+Metal4 pitch could reach 730 um, and with 12 mV for Metal5 the TopMetal1
+pitch could reach 770 um. The Metal5 pitch is set by the banks' ``VDD!``
 regions instead, and the Metal4 pitch is twice it. Both leave most tracks to
 the clock trunks and signals, as the manufacturability rules section shows.
-The sign-off IR check, on the workload's activity, gives the real figure.
+Sign-off's IR check measured 0.056% static drop on the area round's
+layout, with the supplies fed over all 29 TopMetal1 pin shapes of each net
+and activity from a simulation without cell delays. The chip's own drop down
+to those pins adds to this figure.
 
 Current density
 ---------------
 
 Every wire and via must stay within the kit's DC current limits. At 100 mA
-each of the 25 ``VDD`` TopMetal1 straps carries about 4 mA against 75 mA
+each of the 29 ``VDD`` TopMetal1 straps carries about 3.4 mA against 75 mA
 for 5 um at 15 mA/um. A Metal1 rail takes 8 uA at its strap against
 0.44 mA. A bank draws 3.5 mA when read every cycle. Even if all of it
 entered through one Metal5 strap, that strap is fed from five or six
@@ -379,33 +496,41 @@ left for clock trunks and signals             30
 
 Of the Metal4 tracks in 40.32 um, two straps of 1.8 um with their spacing
 take 10 of 84, which leaves 74 for the clock branches and signals. Rule 2
-raises the density around the multipliers of the lanes, which the band's
-estimated cell density of 34% leaves room for. The kit's Metal5 density rule
+raises the density around the multipliers of the lanes. The band's start
+density is 38.9%, and the placer aims at a local density of 62%, which
+leaves room for the padding. The kit's Metal5 density rule
 (at least 35% in each 200 um window) must be met from the 1.0 um left in
 each 1.68 um, so any fill that the layout adds keeps to the gaps as well.
 
 Compliance report
 -----------------
 
-The rule script's compliance report gives the figures in the table below.
-No layout has been run, so none is known yet.
+The rule script's compliance report on the frozen layout's routed DEF
+gives the figures in the table below. Pin access counts shapes of at most
+6.0 um within 2.0 um of a pin.
 
-===========================================================  =================
-Figure                                                       Required
-===========================================================  =================
-padded-cell coverage of the qualifying cells                 100%
-clock-trunk wire below Metal4, apart from pin access         0 um
-clock-trunk wire length on Metal4 and on Metal5              reported
-shapes on reserved Metal5 tracks                             0
-shapes on TopMetal2                                          0
-===========================================================  =================
+===========================================================  ==========  ====================
+Figure                                                       Required    Frozen layout
+===========================================================  ==========  ====================
+padded-cell coverage of the qualifying cells                 100%        100% (8,552 of 8,552)
+clock-trunk wire below Metal4, apart from pin access         0 um        0 um
+clock-trunk wire above Metal5                                0 um        0 um
+clock-trunk wire on Metal4                                   reported    79,057.89 um
+clock-trunk wire on Metal5                                   reported    84,231.60 um
+shapes on reserved Metal5 tracks                             0           0 of 47,122
+===========================================================  ==========  ====================
+
+The report covers 633 trunk nets and 928 reserved tracks, and ends
+``RESULT clean``. It counts no TopMetal2 shapes other than trunk wire, and
+signals are routed no higher than TopMetal1.
 
 Checks
 ======
 
 The floorplan check holds the placed design and the flow's settings to this
 document: utilization, outline ratio, macro orientations and positions, pin
-edges, keep-outs, routing layers and scan chains. It runs on every landing.
+edges, keep-outs, routing layers and scan chains. It runs on every landing,
+and it passed all 80 of its items on the first layout.
 The insertion delay, the skew, the rule report and the current density are
 checked by the project's own scripts after the clock tree and routing, and
 the IR drop by sign-off.

@@ -13,15 +13,19 @@ its east edge and is configured over the register ring on its north edge.
 The block uses Metal1 to Metal5 and TopMetal1, and it leaves one Metal5
 track in four and all of TopMetal2 to the chip.
 
-The block's main figures are given in the table below. The outline rests on
-the plan's cell-area estimate and is fixed by the first synthesis.
+The block's main figures are given in the table below. The outline is
+frozen with the RTL of commit 5acb712 and follows from its synthesis, as
+the floorplan document derives.
 
 =====================  ====================================================
 Item                   Value
 =====================  ====================================================
 level                  ``sync_refiner``, flat, one instance on the chip
 macros                 nine RM_IHPSG13_1P_512x32_c2_bm_bist
-core (estimate)        1,918.8 um x 1,370.5 um, 1.4 to 1
+die                    2,180.16 um x 1,557.36 um, 3.3953 mm2
+core                   2,159.04 um x 1,542.24 um, 3.3298 mm2, 1.4 to 1
+core offset            10.56 um east and 7.56 um north of the die origin
+cells                  49,042 after synthesis, 10,110 of them registers
 orientation            R0 only
 layers of the block    Metal1 to Metal5 and TopMetal1
 supplies               ``VDD`` and ``VSS``, TopMetal1 straps
@@ -36,7 +40,9 @@ Ports
 =====
 
 Every port group lies on one edge. The block is timed with every input
-driven by sg13g2_buf_4 and every output driving 20 fF. The groups and their
+driven by sg13g2_buf_4 and every output driving 20 fF. Inside the block
+each signal port meets a buffer and no other logic. The flow added
+sg13g2_buf_4 buffers on 70 inputs and 83 outputs. The groups and their
 budgets are given in the table below, and the interface specification lists
 every port with its width and function.
 
@@ -56,9 +62,18 @@ north    ``ring_clk``                                    \-        50 ns period 
 
 The minimum input and output delays are 0 ns. A stream's budget covers both
 of its directions, so ``fft_tready`` leaves with 3.9 ns of output delay and
-``res_tready`` arrives with 4.3 ns of input delay. The west pins lie above
-bank 8 in the upper part of the band, the east pins along the band, and the
-north pins in the channel at the middle of the north edge.
+``res_tready`` arrives with 4.3 ns of input delay. The pins lie on Metal3 on
+the west and east edges and on Metal4 on the north edge. Their spans in die
+coordinates are given in the table below.
+
+=======  ================================  ==================================
+Edge     Pins                              Span
+=======  ================================  ==================================
+west     62                                y = 889.56 to 1,343.16 um
+east     74                                y = 776.16 to 1,107.96 um
+north    ``clk``                           x = 1,023.36 um
+north    ``ring_clk`` and 19 ring pins     x = 1,138.56 to 1,156.80 um
+=======  ================================  ==================================
 
 Clocks and resets
 =================
@@ -69,8 +84,13 @@ Clocks
 ``clk`` must come from the same clock root as the FFT and sync-controller
 neighbours, and the chip's tree must balance the neighbours' registers to
 the mean clock arrival at the block's registers. The port budgets count from
-that mean arrival. The block's own insertion delay is at most 2.7 ns, and
-its Liberty models carry the real figure.
+that mean arrival. The block's own insertion delay is at most 2.7 ns.
+Sign-off's clock check measured 1.726 ns of insertion delay and 0.146 ns of
+skew for ``clk`` at the slow corner on the area round's layout (run record
+"First full sign-off run of sync_refiner", section Netlist of the area
+round). The Liberty models, once built, carry the figure of the delivered
+layout. The ``ring_clk`` tree has 1.13 to 1.15 ns of latency by the clock
+tree stage's own estimate, and sign-off has not reported it separately.
 
 ``ring_clk`` is asynchronous to ``clk``. Every crossing between the two is
 synchronized inside the block, so the chip must declare the two clocks
@@ -100,14 +120,17 @@ Supply
 ======
 
 The block's ``VDD`` and ``VSS`` pins are its vertical TopMetal1 straps, 5.0
-um wide at a pitch of 75.6 um per net over the whole block. The chip
-connects to them from its own horizontal TopMetal2 straps, with TopVia2 at
-the crossings. There is no other supply connection.
+um wide at a pitch of 75.6 um per net over the whole block, 29 of each
+net. The chip connects to them from its own horizontal TopMetal2 straps,
+with TopVia2 at the crossings. There is no other supply connection.
 
 The block's static IR drop is at most 3% per rail, 36 mV at the typical
-1.2 V, counted from its TopMetal1 straps. The chip's own drop down to those
-straps adds to it, so the chip's IR budget must hold both. The block current
-is estimated at 50 mA per rail, and the grid is checked for 100 mA. Fed only
+1.2 V, counted from its TopMetal1 straps. Sign-off measured 0.056% on the
+area round's layout, at 50.59 mW, with the supplies fed over every
+TopMetal1 pin shape (run record "First full sign-off run of sync_refiner",
+section Netlist of the area round). That figure assumes the chip feeds
+every strap. The chip's own drop down to the straps adds to it, so the
+chip's IR budget must hold both. The grid is checked for 100 mA. Fed only
 at the north and south edges of the block, the straps themselves would drop
 about 2.8 mV at 100 mA by estimate, and 11.3 mV if fed at one edge only. The
 chip's TopMetal2 straps should therefore cross the block over its height,
@@ -150,14 +173,28 @@ straight from its port, past the synchronizer, so the tester controls both
 resets. In ``func`` both must be held at 0. In ``func`` each ``scan_out``
 follows the last register of its chain.
 
-The chain lengths are set when the chains are stitched after the first
-placement. No placement has been run yet, so they are not listed here.
+The chains are stitched in placement order after the first global
+placement. Their lengths in the frozen layout are given in the table below.
+
+===================  ========  ==========
+Chains               Clock     Registers
+===================  ========  ==========
+0, 1, 2, 4 and 5     clk       1,318 each
+3 and 6              clk       1,319 each
+7                    ring_clk  882
+===================  ========  ==========
+
+The clk chains hold 9,228 registers and the ring chain 882, which are all
+10,110 registers of the block. The scan shift simulation runs through every
+chain.
 
 Hand-off views
 ==============
 
-The Makefile builds the views in the table below from the routed block.
-None has been built yet.
+The views in the table below are delivered from the routed block. The
+Makefile builds the GDS and the netlist of the frozen layout today, and the
+SDC files are the block's own constraints. The LEF abstract, the Liberty
+models and the SPEF have no make target yet.
 
 =================  ===========================================================
 View               Content

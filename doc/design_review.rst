@@ -148,7 +148,7 @@ The findings of the review and their fixes are listed in the table below.
      - minor
      - With less cell area the macro arrangement is redesigned, and the
        outline keeps its ratio and utilization.
-     - floorplan check of the first synthesis (``scripts/check_floorplan``)
+     - floorplan check of the first synthesis
 
 Findings of the second review
 =============================

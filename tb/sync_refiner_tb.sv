@@ -1262,7 +1262,7 @@ module sync_refiner_tb;
 
   task automatic test_winners();
     int         burst = 2600;
-    int         rounds = 6;
+    int         rounds = HYPOTHESES;
     cell_config cfg [CELLS];
     bit [15:0]  truth_t [CELLS];
     bit [15:0]  truth_f [CELLS];
@@ -1270,6 +1270,12 @@ module sync_refiner_tb;
     int         lane;
     int         target;
     int         won_lanes [LANES][HYPOTHESES];
+    int         clear_wins [LANES][HYPOTHESES];
+    int         cell_wins [CELLS][HYPOTHESES];
+    int         wins_before [CANDIDATES][HYPOTHESES];
+
+    foreach (clear_wins[l, h]) clear_wins[l][h] = 0;
+    foreach (cell_wins[c, h]) cell_wins[c][h] = 0;
 
     for (int round = 0; round < rounds; round++) begin
 
@@ -1317,7 +1323,10 @@ module sync_refiner_tb;
           lane   = (c + round) % LANES;
           cfg[c].th0 = 16'($urandom_range(170, 420));
           cfg[c].fh0 = 16'($urandom_range(6000, 12000));
-          target = (7 * (CELLS * round + c)) % CANDIDATES;
+
+          // Without ties each cell wins in the lane of its own number, so that
+          // over the rounds every lane wins once under every hypothesis
+          target = c + LANES * ((round + c) % 5);
 
           // Rows tie exactly, so the lowest candidate of the winning row wins
           if (trial == 2 && round % 2 == 1) begin
@@ -1345,8 +1354,29 @@ module sync_refiner_tb;
           fft_beat(fft_user(0, 1, burst), $urandom(), 1'b1);
           burst++;
         end
+        wins_before = sb.wins;
         wait_total(sb.total_records + CELLS, (CELLS + 1) * STEP_READS);
         wait_quiet(200);
+
+        // Tally the winners
+        for (int c = 0; c < CELLS; c++) cell_wins[c][sb.last[c].hypothesis]++;
+        if (trial == 0) begin
+          for (int n = 0; n < CANDIDATES; n++) begin
+            for (int h = 0; h < HYPOTHESES; h++) clear_wins[n % LANES][h] += sb.wins[n][h] - wins_before[n][h];
+          end
+        end
+      end
+    end
+
+    // A lane's hypothesis that never wins a step without ties leaves its
+    // pass total unchecked, and a cell that never wins under a hypothesis
+    // leaves that start state unchecked
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (clear_wins[l][h] == 0) error($sformatf("lane %0d never won under hypothesis %0d without a tie", l, h));
+      end
+      for (int c = 0; c < CELLS; c++) begin
+        if (cell_wins[c][h] == 0) error($sformatf("cell %0d never won under hypothesis %0d", c, h));
       end
     end
 

@@ -69,3 +69,21 @@ whose source was not traced. 203 of 10,110 registers' next states rest on
 the rtl check's random runs rather than a proof. No capture mode
 (scan_mode 1, scan_en 0) is timed, since the specification defines only
 the modes func and shift.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 5acb712. Its last changes were the area round
+and the guarded reads of cell and bank state (runs/rtl_area.rst), which the
+synthesis findings and the equivalence job called for. The frozen outline is
+given in the table below and is held unchanged from here on.
+
+==================  ==========================  ==============
+Outline             Width x height              Area
+==================  ==========================  ==============
+Die                 2,180.16 x 1,557.36 um      3.395 mm2
+Core                2,159.04 x 1,542.24 um      3.330 mm2
+==================  ==========================  ==============
+
+The starting utilization is 52.06% (cells after the scan swap and the nine
+banks over the core), and 55.4% after placement, tree and repair.

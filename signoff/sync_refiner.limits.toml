@@ -64,3 +64,14 @@ figure = "step_overhead_cycles"
 value = "bench_step_cycles - 1152 * bench_passes"
 min = 0
 max = 24
+
+# Outline frozen with the RTL: die 2,180.16 x 1,557.36 um, core 2,159.04 x 1,542.24 um, 1.4:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3395290
+max = 3395298
+
+[[goal]]
+figure = "core_area_um2"
+min = 3329754
+max = 3329762

@@ -153,7 +153,7 @@ check-gds-bad: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan check-floorplan-bad rule-report rule-report-routed picture signoff-early
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-moved check-floorplan-full rule-report rule-report-routed picture signoff-early
 
 check-floorplan: $(PLACED_DEF)
 	CHECK_STAGE=floorplan CHECK_DEF=$(abspath $(FLOORPLAN_DEF)) CHECK_REPORT=$(abspath $(PLACE_DIR)/check_start.rpt) \
@@ -172,6 +172,28 @@ check-floorplan-bad:
 	  echo "check_floorplan passed the bad case"; exit 1; \
 	fi
 	grep -c FAIL build/tests/bad_floorplan.rpt
+
+# The placed design with its die grown by ten rows must fail the frozen outline
+check-floorplan-moved: $(PLACED_DEF)
+	mkdir -p build/tests
+	python3 tests/move_outline.py $(PLACED_DEF) build/tests/moved_outline.def
+	if CHECK_STAGE=placed CHECK_DEF=$(abspath build/tests/moved_outline.def) \
+	   CHECK_REPORT=$(abspath build/tests/moved_outline.rpt) FLOW_BUILD_DIR=$(abspath build/tests) \
+	   $(PNR) -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl > build/tests/moved_outline.log 2>&1; then \
+	  echo "check_floorplan passed a moved outline"; exit 1; \
+	fi
+	grep -E '^FAIL +die outline' build/tests/moved_outline.rpt
+
+# A netlist with a fourth lane no longer fits the frozen outline, and the
+# floorplan stage must stop on it
+check-floorplan-full:
+	$(MAKE) synth SYNTH_DIR=build/tests/synth_lanes4 SYNTH_LANES=4
+	mkdir -p build/tests/floorplan_lanes4
+	if FLOW_NETLIST=$(abspath build/tests/synth_lanes4/$(DESIGN).v) FLOW_BUILD_DIR=$(abspath build/tests/floorplan_lanes4) \
+	   $(PNR) -threads $(PNR_THREADS) -exit $(FLOW_DIR)/floorplan.tcl > build/tests/floorplan_lanes4.log 2>&1; then \
+	  echo "the floorplan stage took a netlist above the start utilization"; exit 1; \
+	fi
+	grep -o 'start utilization .* no longer fits the frozen outline' build/tests/floorplan_lanes4.log
 
 rule-report: $(PLACED_DEF)
 	RULE_DEF=$(abspath $(PLACED_DEF)) RULE_REPORT=$(abspath $(RULE_REPORT)) \
@@ -207,7 +229,7 @@ signoff-early: $(PLACED_DEF)
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci ci-flow signoff-ci ci-checks
-ci-flow: synth place check-floorplan check-floorplan-bad rule-report picture signoff-early
+ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-moved check-floorplan-full rule-report picture signoff-early
 
 # Mutants and coverage join the bench once it passes
 CI_THREADS ?= 8
@@ -235,6 +257,12 @@ SIGNOFF_THREADS ?= 8
 # The own checks (scan shift, clock tree, current density) come in as the
 # target own-checks; without them the run cannot pass
 -include scripts/checks.mk
+
+# Hand-off views built from the final layout
+-include scripts/views.mk
+
+# Worst paths and the placed picture
+-include scripts/reports.mk
 
 .PHONY: signoff signoff-build signoff-run
 signoff:

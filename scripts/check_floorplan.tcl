@@ -4,12 +4,16 @@
 
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_root flow sync_refiner setup.tcl]
+set setting_die  [list 0 0 $die_width $die_height]
+set setting_core [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 set target_utilization  0.52
 set target_utilization_tolerance 0.005
+set target_die          {0 0 2180.16 1557.36}
+set target_core         {10.56 7.56 2169.60 1549.80}
 set target_aspect       1.4
 set target_channel      60.0
 set target_halo         10.0
@@ -78,6 +82,21 @@ set die_ratio [expr {$die_height > 0 ? $die_width / $die_height : 0}]
 record "core aspect" [expr {abs($core_ratio / $target_aspect - 1) <= 0.005}] [format "%.2f x %.2f um, %.4f" $core_width $core_height $core_ratio]
 record "die aspect" [expr {abs($die_ratio / $target_aspect - 1) <= 0.005}] [format "%.2f x %.2f um, %.4f" $die_width $die_height $die_ratio]
 
+# The outline is frozen: the die and core must be exactly these boxes
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc same_box {box target} {
+  foreach value $box wanted $target {
+    if {abs($value - $wanted) > 0.0005} { return 0 }
+  }
+  return 1
+}
+record "die outline" [same_box [box_um $die] $target_die] "die [box_um $die] um, frozen $target_die"
+record "core outline" [same_box [box_um $core] $target_core] "core [box_um $core] um, frozen $target_core"
+record "setting outline" [expr {[same_box $setting_die $target_die] && [same_box $setting_core $target_core]}] \
+  "die $setting_die, core $setting_core um"
+
 set rows [$block getRows]
 if {[llength $rows] == 0} {
   record "placement grid" 0 "no rows"
@@ -102,8 +121,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {$stage eq "floorplan"} {
-  record "start utilization" [expr {abs($utilization - $target_utilization) <= $target_utilization_tolerance}] \
-    [format "%.2f %%" [expr {100 * $utilization}]]
+  record "start utilization" [expr {$utilization <= $target_utilization + $target_utilization_tolerance}] \
+    [format "%.2f %% (at most %.1f %%)" [expr {100 * $utilization}] [expr {100 * ($target_utilization + $target_utilization_tolerance)}]]
 } else {
   record "placed utilization" [expr {$utilization >= $target_utilization - $target_utilization_tolerance}] \
     [format "%.2f %% (at least the start)" [expr {100 * $utilization}]]

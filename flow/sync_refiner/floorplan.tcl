@@ -17,8 +17,41 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # --------------------------------------------------------------------------
-# Outline from the netlist's area after scan swap
+# Frozen outline
 # --------------------------------------------------------------------------
+set site_obj ""
+foreach library [$db getLibs] {
+  if {[$library findSite $site] ne "NULL"} {
+    set site_obj [$library findSite $site]
+  }
+}
+set site_width  [um [$site_obj getWidth]]
+set row_height  [um [$site_obj getHeight]]
+
+set core_width  [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set core_llx $core_margin_x
+set core_lly $core_margin_y
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+
+foreach {name width height} [list core $core_width $core_height die $die_width $die_height] {
+  set ratio [expr {$width / $height}]
+  if {abs($ratio / $aspect_ratio - 1.0) > $aspect_tolerance} {
+    flow_fail "$name aspect ratio [format %.4f $ratio] is off $aspect_ratio"
+  }
+}
+foreach {name size pitch} [list "core width" $core_width $site_width "core height" $core_height $row_height] {
+  if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+    flow_fail "$name $size um is not a whole number of $pitch um"
+  }
+}
+
+# --------------------------------------------------------------------------
+# Starting utilization of this netlist inside the outline
+# --------------------------------------------------------------------------
+# Registers count as their scan flip-flops. The outline was rounded to whole
+# rows and sites, so the start may exceed the target by that rounding only.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,35 +66,13 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
-
-set site_obj ""
-foreach library [$db getLibs] {
-  if {[$library findSite $site] ne "NULL"} {
-    set site_obj [$library findSite $site]
-  }
-}
-set site_width  [um [$site_obj getWidth]]
-set row_height  [um [$site_obj getHeight]]
-set core_area_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_rows  [expr {int(round(sqrt($core_area_target / $aspect_ratio) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(round($aspect_ratio * $core_height / $site_width))}]
-set core_width [expr {$core_sites * $site_width}]
-
-# Die margins keep the die at the same aspect ratio as the core
-set core_margin_x [expr {$site_width * round($aspect_ratio * $core_margin_y / $site_width)}]
-set die_width  [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-set core_llx $core_margin_x
-set core_lly $core_margin_y
-set core_urx [expr {$core_llx + $core_width}]
-set core_ury [expr {$core_lly + $core_height}]
-
-foreach {name width height} [list core $core_width $core_height die $die_width $die_height] {
-  set ratio [expr {$width / $height}]
-  if {abs($ratio / $aspect_ratio - 1.0) > $aspect_tolerance} {
-    flow_fail "$name aspect ratio [format %.4f $ratio] is off $aspect_ratio"
-  }
+set start_fill [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set rounding [expr {$start_utilization * ($row_height / $core_height + $site_width / $core_width)}]
+set fill_limit [expr {$start_utilization + $rounding}]
+puts [format "start utilization %.2f %% of at most %.2f %%" [expr {100 * $start_fill}] [expr {100 * $fill_limit}]]
+if {$start_fill > $fill_limit} {
+  flow_fail [format "start utilization %.2f %% is above %.2f %%: the netlist no longer fits the frozen outline" \
+    [expr {100 * $start_fill}] [expr {100 * $fill_limit}]]
 }
 
 initialize_floorplan -site $site \
@@ -202,6 +213,8 @@ puts $report [format "%-24s %10.4f" core_aspect [expr {$core_width / $core_heigh
 puts $report [format "%-24s %10.1f um2" cell_area $placed_area]
 puts $report [format "%-24s %10.1f um2" macro_area $macro_area]
 puts $report [format "%-24s %10.2f %%" utilization [expr {100.0 * $utilization}]]
+puts $report [format "%-24s %10.2f %%" start_utilization [expr {100.0 * $start_fill}]]
+puts $report [format "%-24s %10.2f %%" start_limit [expr {100.0 * $fill_limit}]]
 puts $report [format "%-24s %10.2f um" macro_channel $channel]
 close $report
 puts [exec cat [file join $build_dir floorplan.rpt]]

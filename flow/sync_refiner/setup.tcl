@@ -42,10 +42,14 @@ set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
+# The outline was frozen with the RTL; the floorplan document derives it
+set die_width          2180.16
+set die_height         1557.36
+set core_margin_x      10.56
+set core_margin_y      7.56
 set start_utilization  0.52
 set aspect_ratio       1.4
 set aspect_tolerance   0.005
-set core_margin_y      7.56
 set macro_channel_min  60.0
 set macro_halo         15.0
 

@@ -37,6 +37,32 @@ Name                      Value  Meaning
 ``PASS_CYCLES``           1152   cycles of one pass (WINDOW x ELEMENTS)
 ========================  =====  ==========================================
 
+Size
+----
+
+The plan's estimate of about 31,000 cells was corrected from the first
+synthesis by unit. After the area round the planned size is about 49,000
+cells at ``LANES`` = 3, before scan and the layout's buffers, and 3 is the
+allowed lane count nearest the original estimate. The planned cells by unit
+are given in the table below (synthesis at the slow corner, RTL of commit
+5acb712).
+
+=====================  ======  =======================================
+Unit                   Cells   Content
+=====================  ======  =======================================
+correlator_lane (3)    26,617  despread, rotation, metrics, one a lane
+decision_unit          4,048   search, vote filter, records
+gold_generator (8)     3,624   Gold sequences of the hypotheses
+bank_array             5,228   nine banks with read registers
+ring_node              2,857   ring node and register file
+ramp_generator         1,968   phase ramp
+capture_writer         1,818   capture and bank metadata
+config_sync            1,433   configuration and status transfer
+result_stream          1,068   result FIFO
+gold_common, top       381     shared Gold state, top level
+total                  49,042
+=====================  ======  =======================================
+
 Clocks, resets and modes
 ========================
 
@@ -81,6 +107,15 @@ straight from its port, past the synchronizer. Full scan replaces every
 flip-flop. There are eight chains. Chains 0 to 6 hold clk-domain registers
 only and chain 7 holds ring_clk-domain registers only. No chain ends on the
 first stage of a synchronizer.
+
+Capture in scan mode (``scan_mode`` 1, ``scan_en`` 0) has no mode of its
+own. The ``shift`` constraints hold only ``scan_mode`` at 1 and leave
+``scan_en`` free, so every path into a scan flip-flop is timed in ``shift``
+at 25 MHz, the functional data input as well as the scan input. This covers
+capture with every clock gate open and both resets taken from their ports,
+setup at 40 ns and hold at both corners, and the paths into the SRAMs.
+Capture at the functional rate in scan mode (an at-speed test) is not timed
+and is not supported.
 
 Capture
 =======

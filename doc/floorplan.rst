@@ -56,13 +56,17 @@ adds 0.147 mm2 to the synthesized cells.
 Floorplan script
 ----------------
 
-The floorplan script derives the outline from the netlist itself. It adds
-up the standard cell area with every register counted as its scan
-flip-flop, adds the nine banks and divides by 0.52. It then takes the whole
-number of rows nearest the height for 1.4 to 1 and the whole number of
-sites nearest 1.4 times that height. The run stops if the core or the die
-ratio is more than 0.5% off 1.4, or if the channels between banks come out
-below 60 um.
+The table above is the record of how the outline was found. Since the
+freeze the floorplan script takes the die and the core margins as fixed
+settings and no longer derives them from the netlist. It adds up the
+standard cell area of the current netlist, with every register counted as
+its scan flip-flop, adds the nine banks and reports the starting
+utilization that they give inside the frozen core. The run stops if that
+is above 52% by more than the rounding to whole rows and sites, which is
+52% x (3.78 / 1,542.24 + 0.48 / 2,159.04), so the limit is 52.14%. It also
+stops if the core or the die ratio is more than 0.5% off 1.4, or if the
+core is not a whole number of rows and sites. The floorplan check holds the
+placed design to the same die and core boxes.
 
 The banks are then placed as in the Macros section below, and rows are cut
 within 15 um of every bank, so no cell lies nearer a bank than that. Each

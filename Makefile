@@ -254,6 +254,9 @@ ci: signoff-ci ci-flow equivalence-placed ci-checks
 SIGNOFF_OUT     ?= build/signoff/full
 SIGNOFF_THREADS ?= 8
 
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS   ?=
+
 # The own checks (scan shift, clock tree, current density) come in as the
 # target own-checks; without them the run cannot pass
 -include scripts/checks.mk
@@ -274,7 +277,7 @@ signoff-build: synth final gds $(FINAL_IMAGE) rule-report-routed check-gds-bad
 
 signoff-run:
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) own-checks || status=1; \
 	else echo "own checks: scripts/checks.mk is missing"; status=1; fi; \
 	exit $$status

@@ -86,6 +86,21 @@ check-clocks-bad:
 	grep -qF "latest   $$(cat $(CLOCK_BAD_BUILD)/delayed_sink.def.sink)" $(CLOCK_BAD_BUILD)/delayed_sink.rpt
 
 # ==========================================================================
+# Clock insertion delay and skew by sink group
+# ==========================================================================
+# A report for diagnosis, with no limits of its own: the check above gives
+# the verdict. It stops where a group is empty or a sink has no arrival.
+.PHONY: clock-groups
+
+clock-groups:
+	mkdir -p $(CLOCK_BUILD)
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(abspath $(CLOCK_DEF)) CLOCK_SPEF_DIR=$(if $(CLOCK_SPEF_DIR),$(abspath $(CLOCK_SPEF_DIR))) \
+	    CLOCK_REPORT=$(abspath $(CLOCK_BUILD))/groups_$$corner.rpt \
+	    $(call run_pnr,scripts/clock_groups.tcl,$(CLOCK_BUILD)/groups_$$corner.log); \
+	done
+
+# ==========================================================================
 # DC current density of the supply wires and vias
 # ==========================================================================
 # Currents of a sign-off run, with that run's own copy of the layout, so

@@ -39,7 +39,12 @@ unset_timing_derate
 
 set spef_dir [flow_env CLOCK_SPEF_DIR ""]
 set prefix   [dict get {slow slow_ fast fast_ typical typ_} $corner]
-if {$spef_dir ne ""} {
+# A layout without wires, such as the clock tree stage's, is estimated
+# from placement
+if {[flow_env CLOCK_ESTIMATE 0]} {
+  estimate_parasitics -placement
+  set spef_file "placement estimate"
+} elseif {$spef_dir ne ""} {
   set spef_files [glob -nocomplain [file join $spef_dir ${prefix}*.spef]]
   if {[llength $spef_files] != 1} {
     flow_fail "expected one ${prefix}*.spef in $spef_dir, found [llength $spef_files]"
@@ -50,7 +55,9 @@ if {$spef_dir ne ""} {
   set spef_file [file join [file dirname $report_file] ${prefix}groups.spef]
   write_spef $spef_file
 }
-read_spef $spef_file
+if {![flow_env CLOCK_ESTIMATE 0]} {
+  read_spef $spef_file
+}
 
 # --------------------------------------------------------------------------
 # Branch of every sink

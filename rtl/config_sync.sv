@@ -131,8 +131,13 @@ module config_sync (
     .gated_clk   (hold_clk)
   );
 
+  // Start cell, selected without an index past cell 2
   always_ff @(posedge hold_clk) begin
-    hold_set  <= ring_sets[start_cell];
+    unique case (start_cell)
+      2'd0    : hold_set <= ring_sets[0];
+      2'd1    : hold_set <= ring_sets[1];
+      default : hold_set <= ring_sets[2];
+    endcase
     hold_cell <= start_cell;
   end
 

@@ -246,8 +246,14 @@ module decision_unit #(
     choice_cell  = last_cell;
     for (int k = 3; k >= 1; k--) begin
       logic [1:0] next_cell;
+      logic       next_work;
       next_cell = 2'((32'(last_cell) + k) % 3);
-      if (has_work[next_cell]) begin
+      unique case (next_cell)
+        2'd0    : next_work = has_work[0];
+        2'd1    : next_work = has_work[1];
+        default : next_work = has_work[2];
+      endcase
+      if (next_work) begin
         choice_valid = 1'b1;
         choice_cell  = next_cell;
       end

@@ -67,7 +67,7 @@ lanes-sweep:
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one folder below
 EQ_NETLIST ?= $(SYNTH_NETLIST)
-EQ_NAME    ?= $(basename $(notdir $(EQ_NETLIST)))
+EQ_NAME    ?= $(subst /,_,$(patsubst build/%,%,$(basename $(EQ_NETLIST))))
 EQ_DIR      = $(abspath $(realpath build))/eq/$(EQ_NAME)
 EQ_SCAN    ?= 0
 EQ_LANES   ?= $(SYNTH_LANES)
@@ -79,17 +79,14 @@ EQ_BUDGET  ?= 3600
 EQ_REMOVE    = $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
 EQ_CONSTANTS = $(if $(filter 1,$(EQ_SCAN)),constants: {scan_en: 0})
 
-# Reads past an array's end and other x of the RTL may take any value in the
-# netlist, so where the reference's findings name them the job takes x of
-# the reference as don't care
-EQ_OPEN_KINDS := x|undriven|full_case|parallel_case
-
+# Every x of the reference is free, so the netlist must agree whatever value
+# it takes. Findings that name x are only listed in the log.
 .PHONY: eqcheck eqcheck-synth eqcheck-placed
 eqcheck-synth:
 	$(MAKE) eqcheck EQ_NETLIST=$(SYNTH_NETLIST) EQ_SCAN=0
 
 eqcheck-placed:
-	$(MAKE) eqcheck EQ_NETLIST=build/place/sync_refiner_placed.v EQ_SCAN=1
+	$(MAKE) eqcheck EQ_NETLIST=$(or $(PLACE_DIR),build/place)/sync_refiner_placed.v EQ_SCAN=1
 
 eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
@@ -101,8 +98,8 @@ eqcheck: $(EQ_NETLIST)
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v, \
 	  cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v)
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
-	golden_x=$$(grep -qE '^($(EQ_OPEN_KINDS)) ' $(EQ_DIR)/in/findings.txt && echo dont_care || echo free); \
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBERTY),'$(lib)',)|" -e "s|,\]|]|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt || true
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBERTY),'$(lib)',)|" -e "s|,\]|]|" \
 	    -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" \
 	    tools/eqcheck_job.yaml.in | grep -v '^$$' > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \

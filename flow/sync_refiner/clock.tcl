@@ -11,9 +11,58 @@ set_dont_use $dont_use
 # --------------------------------------------------------------------------
 # Trees
 # --------------------------------------------------------------------------
-# The top of the clk tree is built from the floorplan, with trees below
-# its taps; ring_clk gets its own small tree from its pin.
-source [file join $flow_root flow sync_refiner clock_top.tcl]
+# The clk tree starts at its north pin, so its trunk comes down the channel
+# between banks 1 and 2; ring_clk gets its own small tree there too.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
+  {*}$cts_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Bank clock pins
+# --------------------------------------------------------------------------
+# The tree builder clocks the banks 0.3 to 0.5 ns ahead of the registers,
+# which sets the tree's skew. Each bank clock pin is therefore held back by
+# buffers in front of it until it lies within a step of the registers' mean.
+set register_sum 0.0
+set register_count 0
+set bank_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock $scan_clock_main] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend bank_pins [sta::sta_to_db_pin $pin]
+  } else {
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr register_count
+  }
+}
+set register_mean [expr {$register_sum / $register_count}]
+
+set pad_count 0
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  set padded 0
+  foreach iterm $bank_pins {
+    set pin [sta::db_to_sta_pin $iterm]
+    if {[get_property $pin arrival_max_rise] >= $register_mean - $clock_balance_step} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr pad_count
+    insert_buffer -buffer_cell $clock_pad_buffer -load_pins [list $pin] -location [list [um $x] [um $y]] \
+      -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
+    incr padded
+  }
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set earliest [tcl::mathfunc::min {*}[lmap iterm $bank_pins {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]]
+puts [format "bank clock pins: %d pad buffers, registers' mean %.3f ns, earliest bank %.3f ns" \
+        $pad_count $register_mean $earliest]
+detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again with it
 set ::clock_tree_built 1

@@ -131,14 +131,7 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_options          {}
 
-# Designed top of the clk tree: root, trunk, spine, region and gate taps
-set clock_top_root       sg13g2_buf_16
-set clock_top_buffer     sg13g2_buf_16
-set clock_region_columns 4
-set clock_region_rows    2
-set clock_wide_gate_sinks 300
-
-# Groups are held back in steps of one pad buffer until their means meet
+# Bank clock pins are held back in steps of one buffer
 set clock_pad_buffer     sg13g2_buf_2
 set clock_balance_step   0.04
 set clock_balance_rounds 20

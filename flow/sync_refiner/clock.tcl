@@ -11,9 +11,15 @@ set_dont_use $dont_use
 # --------------------------------------------------------------------------
 # Trees
 # --------------------------------------------------------------------------
-# The top of the clk tree is built from the floorplan, and the tree builder
-# fills in below its taps; ring_clk gets its own small tree.
-source [file join $flow_root flow sync_refiner clock_top.tcl]
+# The clk tree starts at its north pin, so its trunk comes down the channel
+# between banks 1 and 2; ring_clk gets its own small tree there too.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
+  {*}$cts_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
 # Bank clock pins

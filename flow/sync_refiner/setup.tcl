@@ -130,10 +130,6 @@ set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_options          {}
-set clock_top_root       sg13g2_buf_16
-set clock_top_buffer     sg13g2_buf_16
-set clock_region_columns 4
-set clock_region_rows    2
 
 # Bank clock pins are held back in steps of one buffer
 set clock_pad_buffer     sg13g2_buf_2

@@ -196,16 +196,28 @@ Main clock tree
 ---------------
 
 The ``clk`` pin lies on the north edge in the channel between banks 1 and
-2. The plan laid out a trunk down that channel to the band's centre line,
-a spine east and west on Metal5 and branches north and south on Metal4. The
-layout leaves the tree's shape to clock tree synthesis, which starts at
-the pin with an sg13g2_buf_16 and clusters the sinks by eight within
-60 um. It balances the paths behind the clock gates against the ungated
-SRAM clock pins. In the frozen layout the ``clk`` tree has 2,641 buffers,
-7 to 10 levels and 9,237 sinks (9,228 registers and the nine banks).
+2. Clock tree synthesis builds the tree from the pin with an sg13g2_buf_16
+root and clusters the sinks by eight within 60 um. The root lies in the
+channel at (1,107.84 um, 1,451.52 um), and its trunk comes down the channel
+to the first branch buffer near the band's centre at (963.36 um,
+737.10 um). The builder balances the branches behind the 74 clock gates
+against the ungated registers itself.
 
-The nets that drive clock buffers or gates (633 trunks in the frozen
-layout) are routed alone on Metal4 and Metal5 while every other net is
+The builder clocks the SRAM clock pins 0.3 to 0.5 ns ahead of the
+registers. Each bank clock pin is therefore held back by sg13g2_buf_2 cells
+in front of it, one at a time, until its arrival at the slow corner lies
+within 0.04 ns of the registers' mean. The kept tree has 2,641 buffers
+with 7 to 10 levels over 9,228 registers, and 34 more at the nine banks,
+which leaves each bank pin 10 to 12 levels deep. A top built by script
+after the plan (a root under the pin, a trunk down the channel, a spine on
+the band's middle line and taps for its regions) was tried three times and
+was worse at every corner (run record "Clock tree balanced at the SRAM
+clock pins", section Designed tops). Trees built below such taps from a net
+list leave the gated branches unbalanced, and without the list the builder
+moves the top's buffers and adds levels of its own.
+
+The nets that drive clock buffers or gates (667 trunks in the kept
+tree) are routed alone on Metal4 and Metal5 while every other net is
 held, and trunks that must make way are routed again in up to three
 rounds. The router had otherwise left short hops between clustered tree
 buffers on Metal2 and Metal3 and put trunk wire on TopMetal1 (run record
@@ -213,7 +225,8 @@ buffers on Metal2 and Metal3 and put trunk wire on TopMetal1 (run record
 Routing then checks antennas on the trunks and places a diode beside each
 failing sink, because a trunk routed alone gets none from the global-route
 repair (run record "First full sign-off run of sync_refiner", section
-Antenna on a rerouted trunk). The frozen layout needed one such diode.
+Antenna on a rerouted trunk). The frozen layout needed one such diode, and
+the kept tree none.
 
 The insertion delay must be at most 2.7 ns, and the skew across flip-flops
 and the nine SRAM clock pins at most 0.6 ns, at every corner. The plan's
@@ -232,17 +245,21 @@ leaf buffer after the gate                                   0.30 ns
 total, against 2.7 ns                                        2.35 ns
 ===========================================================  ==============
 
-The measured figures of the area round's layout at the slow corner, from
-sign-off's clock check (run record "First full sign-off run of
-sync_refiner", section Netlist of the area round), are given in the table
-below.
+The figures of the kept tree are given in the table below for the routed
+layout with sign-off's parasitics, without derates (run record "Clock tree
+balanced at the SRAM clock pins", section Results).
 
-==================================  ==========  ==========
-Figure                              Measured    Limit
-==================================  ==========  ==========
-``clk`` insertion delay             1.726 ns    2.7 ns
-``clk`` skew                        0.146 ns    0.6 ns
-==================================  ==========  ==========
+======================================  =========  =========  =========  ========
+Figure                                  Slow       Typical    Fast       Limit
+======================================  =========  =========  =========  ========
+``clk`` insertion delay, largest        1.797 ns   1.154 ns   0.795 ns   2.7 ns
+``clk`` mean arrival                    1.729 ns   1.113 ns   0.760 ns
+``clk`` skew, registers and SRAMs       0.150 ns   0.101 ns   0.086 ns   0.6 ns
+SRAM clock pins, earliest               1.683 ns   1.068 ns   0.730 ns
+SRAM clock pins, latest                 1.761 ns   1.122 ns   0.769 ns
+``ring_clk`` insertion delay, least     1.176 ns   0.748 ns   0.502 ns
+``ring_clk`` insertion delay, largest   1.214 ns   0.784 ns   0.535 ns
+======================================  =========  =========  =========  ========
 
 The bank clock pins lie on the band's edges, at the core coordinates given
 in the table below.
@@ -265,8 +282,7 @@ Ring clock tree
 ``ring_clk`` enters beside the ring pins in the same channel and has its own
 small tree over the ring node, the ring side of the configuration crossing
 and scan chain 7. It drives no SRAM. Its trunks follow the same layer rule
-as the main tree's. In the frozen layout it has 277 buffers in 7 levels
-over 882 sinks.
+as the main tree's. It has 277 buffers in 7 levels over 882 sinks.
 
 Read path and SRAM timing
 =========================

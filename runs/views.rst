@@ -72,8 +72,10 @@ Timing models
 Each model is written in a session of its own, from the corner's SPEF and a
 copy of the functional constraints in the build folder without
 ``set_driving_cell`` and ``set_timing_derate``. The models hold setup and
-hold at every data input, clock to output at every output for clk and
-ring_clk, pin capacitances and the clock tree's insertion delay. The
+hold at every data input (70), clock to output at every output (83) for
+clk and ring_clk, pin capacitances and the clock tree's insertion delay.
+scan_en and scan_mode carry no arcs, because the functional mode holds them
+at 0. The
 insertion delay at zero input slew is given in the table below.
 
 ======  =====================  =====================

@@ -38,6 +38,9 @@ foreach pin [all_registers -edge_triggered -clock_pins -clock $scan_clock_main] 
     incr register_count
   }
 }
+if {[llength $bank_pins] != [dict size [bank_macros]] || $register_count == 0} {
+  flow_fail "$scan_clock_main reaches [llength $bank_pins] bank clock pins and $register_count registers"
+}
 set register_mean [expr {$register_sum / $register_count}]
 
 set pad_count 0
@@ -62,6 +65,9 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 set earliest [tcl::mathfunc::min {*}[lmap iterm $bank_pins {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]]
 puts [format "bank clock pins: %d pad buffers, registers' mean %.3f ns, earliest bank %.3f ns" \
         $pad_count $register_mean $earliest]
+if {$earliest < $register_mean - $clock_balance_step} {
+  flow_fail "a bank clock pin is still early after $clock_balance_rounds rounds"
+}
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again with it

@@ -79,18 +79,32 @@ $(VIEWS_MODEL_SDC): $(VIEWS_DIR)/views.stamp
 $(VIEWS_LIBS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_SDC)
 	VIEWS_CORNER=$* $(VIEWS_ENV) $(call run_pnr,$(FLOW_DIR)/views_model.tcl,$(VIEWS_DIR)/model_$*.log)
 
+# $(1): mode, $(2): written SDC; fails on any message while it is read
+define read_alone
+VIEWS_MODE=$(1) VIEWS_SDC=$(abspath $(2)) $(VIEWS_ENV) \
+  $(VIEWS_TIMER) -no_splash -threads $(PNR_THREADS) -exit $(FLOW_DIR)/views_sdc_read.tcl > $(2).log 2>&1 && \
+  sed -n '/^VIEWS READ SDC BEGIN/,/^VIEWS READ SDC END/p' $(2).log > $(2).messages && \
+  grep -qx 'VIEWS READ SDC END' $(2).messages && ! grep -v '^VIEWS READ SDC' $(2).messages
+endef
+
 # The resolved constraints must read alone without a message and give the
 # slack of the committed ones
 $(VIEWS_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
 	VIEWS_MODE=$* $(VIEWS_ENV) $(call run_timer,$(FLOW_DIR)/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
-	VIEWS_MODE=$* $(VIEWS_ENV) $(call run_timer,$(FLOW_DIR)/views_sdc_read.tcl,$(VIEWS_DIR)/sdc_read_$*.log)
-	sed -n '/^VIEWS READ SDC BEGIN/,/^VIEWS READ SDC END/p' $(VIEWS_DIR)/sdc_read_$*.log > $(VIEWS_DIR)/sdc_read_$*.messages
-	grep -qx 'VIEWS READ SDC END' $(VIEWS_DIR)/sdc_read_$*.messages
-	if grep -v '^VIEWS READ SDC' $(VIEWS_DIR)/sdc_read_$*.messages; then \
-	  echo "$@ reads with the messages above"; rm -f $@; exit 1; \
-	fi
+	$(call read_alone,$*,$@) || { echo "$@ does not read cleanly alone"; tail -5 $@.log; rm -f $@; exit 1; }
 	diff $(VIEWS_DIR)/$(DESIGN)_$*_slack.txt $(VIEWS_DIR)/$(DESIGN)_$*_slack_read.txt || { rm -f $@; exit 1; }
 	cat $(VIEWS_DIR)/$(DESIGN)_$*_slack_read.txt
+
+# A written file that still names a register of another layout must fail
+.PHONY: check-sdc-bad
+check-sdc-bad: $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	mkdir -p $(VIEWS_BAD)
+	cp $< $(VIEWS_BAD)/$(DESIGN)_func.sdc
+	echo 'set_false_path -hold -to [get_pins {u_retired_block.stage_first/D}]' >> $(VIEWS_BAD)/$(DESIGN)_func.sdc
+	if $(call read_alone,func,$(VIEWS_BAD)/$(DESIGN)_func.sdc); then \
+	  echo "the read check passed a constraint that matches nothing"; exit 1; \
+	fi
+	grep -h 'u_retired_block' $(VIEWS_BAD)/$(DESIGN)_func.sdc.messages $(VIEWS_BAD)/$(DESIGN)_func.sdc.log | head -3
 
 # --------------------------------------------------------------------------
 # Model against flat timing

@@ -123,6 +123,11 @@ foreach line $lines {
     puts $::errorInfo
     flow_fail "$source_sdc: $message"
   }
+  # A command that is not wrapped would be lost from the written file
+  regexp {^(\S+)} $trimmed -> word
+  if {[llength $recorded] == 0 && $word ni {set source if}} {
+    flow_fail "$source_sdc: '$word' is not written out; add it to the wrapped commands"
+  }
   lappend body {*}$recorded
 }
 

@@ -5,8 +5,8 @@
 source [file join [file dirname [info script]] views_setup.tcl]
 
 set mode        [flow_env VIEWS_MODE func]
-set written_sdc [file join $views_dir ${design}_$mode.sdc]
-set slack_file  [file join $views_dir ${design}_${mode}_slack_read.txt]
+set written_sdc [flow_env VIEWS_SDC [file join $views_dir ${design}_$mode.sdc]]
+set slack_file  [file rootname $written_sdc]_slack_read.txt
 
 define_corners slow fast
 foreach corner {slow fast} {

@@ -226,4 +226,6 @@ Only the slack, clocks and electrical checks of sign-off were run on the
 kept tree. DRC, LVS, antennas, the rule report and the IR drop were not, and
 no GDS was written. The tree was not rebuilt in build/place and build/final,
 which still hold the frozen layout. The designed tops were judged at the
-clock tree stage only and were not routed.
+clock tree stage only and were not routed. The group report sets no limits,
+so it has no bad case of its own. The verdict on insertion and skew stays
+with the own clock check and its bad case ``make check-clocks-bad``.

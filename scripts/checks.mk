@@ -90,6 +90,8 @@ check-clocks-bad:
 # ==========================================================================
 # A report for diagnosis, with no limits of its own: the check above gives
 # the verdict. It stops where a group is empty or a sink has no arrival.
+# CLOCK_ESTIMATE=1 in the environment times a layout without wires, such as
+# the clock tree stage's DEF, from placement.
 .PHONY: clock-groups
 
 clock-groups:

@@ -7,13 +7,14 @@ Hand-off views of the final sync_refiner layout
 Run
 ===
 
-The views were built by ``make views VIEWS_DIR=build/views_h/final`` at
-commit 565b7e1, from the final layout in build/final that the full sign-off
-of commit d3c6ff7 judged (its layout/final.def is the same file). The build
-took 146 s of wall time with ``-j3`` and four threads a session. Then
-``make check-abstract-bad check-views-repeat VIEWS_DIR=build/views_h/final``
-ran the bad cases of the abstract check and a second build. The abstract and
-the three models of this run are committed in views/ (commit e407749).
+The views were built by ``make -j3 views VIEWS_DIR=build/views_h/final2``
+at commit 5617efb, from the final layout in build/final that the full
+sign-off of commit d3c6ff7 judged (its layout/final.def is the same file).
+The build took 145 s of wall time with four threads a session. Then ``make
+check-abstract-bad check-sdc-bad check-views-repeat
+VIEWS_DIR=build/views_h/final2`` ran the bad cases and a second build. The
+abstract and the three models committed in views/ (commit e407749, built
+the same way at commit 565b7e1) are byte for byte those of this run.
 
 Every view is built from the final DEF (``VIEWS_DEF``, default
 build/final/sync_refiner.def) into ``VIEWS_DIR`` (default build/views). The
@@ -192,6 +193,11 @@ TopMetal2 obstruction       FAIL 1 shapes on TopMetal2
 size 0.48 um wider          FAIL size 2180.64 x 1557.36 um, die 2180.16 x
                             1557.36 um
 ==========================  ===================================================
+
+``make check-sdc-bad`` appends a false path to a register that is not in the
+layout to a copy of the written functional SDC. Reading it alone gave
+``[WARNING STA-0363] pin 'u_retired_block.stage_first/D' not found``, so the
+read check failed, as it must.
 
 Repeated build
 ==============

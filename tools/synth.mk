@@ -73,6 +73,7 @@ EQ_SCAN    ?= 0
 EQ_LANES   ?= $(SYNTH_LANES)
 EQ_HINTS   ?= $(SYNTH_STAGES)
 EQ_BUDGET  ?= 3600
+EQ_RTL     ?= $(SYNTH_RTL)
 
 # Scan outputs carry the chains, which the RTL lacks, so neither design keeps
 # them; scan_en is held 0 for the functional comparison
@@ -92,7 +93,7 @@ eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top sync_refiner $(addprefix --lib ,$(SYNTH_LIBERTY)) $(EQ_REMOVE) $(if $(EQ_LANES),-G LANES=$(EQ_LANES)) \
-	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(SYNTH_RTL) > $(EQ_DIR)/reference.log 2>&1
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(EQ_RTL) > $(EQ_DIR)/reference.log 2>&1
 	$(if $(filter 1,$(EQ_SCAN)), \
 	  perl -0pe 's/(\bmodule\s+sync_refiner\s*\()(.*?)(\)\s*;)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/se; s/\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v, \
@@ -104,3 +105,22 @@ eqcheck: $(EQ_NETLIST)
 	    tools/eqcheck_job.yaml.in | grep -v '^$$' > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E 'Verdict' $(EQ_DIR)/eqcheck.out; exit $$status
+
+# The bad case: the round robin's default arm is made x in a copy of the
+# RTL, which the synthesized netlist cannot match for both values, so the
+# job must not pass
+EQ_BAD_DIR  ?= build/tests/eq_x_bad
+EQ_BAD_NAME ?= tests_eq_x_bad
+
+.PHONY: equivalence-x-bad
+equivalence-x-bad: $(SYNTH_NETLIST)
+	rm -rf $(EQ_BAD_DIR)
+	mkdir -p $(EQ_BAD_DIR)
+	cp $(SYNTH_RTL) $(EQ_BAD_DIR)/
+	sed -i "s/default : next_work = has_work\[2\];/default : next_work = 1'bx;/" $(EQ_BAD_DIR)/decision_unit.sv
+	grep -q "next_work = 1'bx;" $(EQ_BAD_DIR)/decision_unit.sv
+	if $(MAKE) eqcheck EQ_NETLIST=$(SYNTH_NETLIST) EQ_SCAN=0 EQ_NAME=$(EQ_BAD_NAME) \
+	     EQ_RTL="$(patsubst rtl/%,$(EQ_BAD_DIR)/%,$(SYNTH_RTL))"; then \
+	  echo "the job passed a reference with a reachable x"; exit 1; \
+	fi
+	grep -E 'Verdict: (NOT EQUIVALENT|INCONCLUSIVE)' $(abspath $(realpath build))/eq/$(EQ_BAD_NAME)/eqcheck.out

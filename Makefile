@@ -273,7 +273,7 @@ signoff:
 	$(MAKE) signoff-build
 	$(MAKE) signoff-run
 
-signoff-build: synth final gds $(FINAL_IMAGE) rule-report-routed check-gds-bad
+signoff-build: synth final gds views $(FINAL_IMAGE) rule-report-routed check-gds-bad
 
 signoff-run:
 	status=0; \

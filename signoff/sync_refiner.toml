@@ -20,6 +20,17 @@ def   = "$final/sync_refiner.def"
 gds   = "$final/sync_refiner.gds"
 
 # --------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# --------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/sync_refiner.lef"
+built     = "build/views/sync_refiner.lef"
+
+[[rebuilt]]
+committed = "views/sync_refiner_*.lib"
+built     = "build/views/sync_refiner_*.lib"
+
+# --------------------------------------------------------------------------
 # Timing modes
 # --------------------------------------------------------------------------
 [[mode]]

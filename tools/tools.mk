@@ -5,6 +5,7 @@
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/mutants.mk
 
 # Tool-neutral names for the top-level Makefile
 .PHONY: equivalence-placed

@@ -40,3 +40,43 @@ path-report-bad:
 	  echo "the path report ran without parasitics"; exit 1; \
 	fi
 	grep -m1 'FLOW FAIL: expected one slow_\*.spef' $(PATHS_BUILD)/no_spef.log
+
+# ==========================================================================
+# Placed picture
+# ==========================================================================
+# The tree's buffers show the clk trunk, which the placed layout lacks
+PICTURE_PLACED_DEF ?= $(or $(CTS_DEF),build/place/sync_refiner_cts.def)
+PICTURE_PLACED_PNG ?= $(REPORTS_BUILD)/placed.png
+PICTURE_BUILD      := $(REPORTS_BUILD)/picture
+PICTURE_UNITS_DB   := $(PICTURE_BUILD)/placed_units.odb
+
+# $(1): DEF, $(2): picture, $(3): log folder. The session with the GUI
+# exits with 0 whatever the script's own exit code, so its failure is read
+# from the log and the missing picture; its time limit guards against a
+# session that waits for input.
+define picture_placed
+rm -f $(PICTURE_UNITS_DB) $(2)
+PICTURE_DEF=$(1) PICTURE_UNITS_DB=$(PICTURE_UNITS_DB) \
+  $(REPORT_OPENROAD) -exit scripts/picture_placed.tcl > $(3)/units.log 2>&1 \
+  || { tail -20 $(3)/units.log; exit 1; }
+PICTURE_UNITS_DB=$(PICTURE_UNITS_DB) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
+  timeout 600 $(REPORT_OPENROAD) -gui scripts/picture_placed.tcl > $(3)/picture.log 2>&1 \
+  && test -s $(2) && ! grep -q '^picture_placed:' $(3)/picture.log \
+  || { tail -20 $(3)/picture.log; exit 1; }
+endef
+
+.PHONY: picture-placed picture-placed-bad
+
+picture-placed:
+	mkdir -p $(PICTURE_BUILD)
+	$(call picture_placed,$(PICTURE_PLACED_DEF),$(PICTURE_PLACED_PNG),$(PICTURE_BUILD))
+	grep -h 'cells\|trunk level' $(PICTURE_BUILD)/units.log $(PICTURE_BUILD)/picture.log
+
+# A missing layout must stop the picture
+picture-placed-bad:
+	mkdir -p $(PICTURE_BUILD)/missing
+	if PICTURE_DEF=$(PICTURE_BUILD)/missing/none.def PICTURE_UNITS_DB=$(PICTURE_BUILD)/missing/units.odb \
+	   $(REPORT_OPENROAD) -exit scripts/picture_placed.tcl > $(PICTURE_BUILD)/missing/units.log 2>&1; then \
+	  echo "the picture was started without a layout"; exit 1; \
+	fi
+	grep -m1 "FLOW FAIL: placed DEF .* not found" $(PICTURE_BUILD)/missing/units.log

@@ -481,7 +481,11 @@ lappend lines ""
 lappend lines "The $corner corner takes the libraries"
 lappend lines [join [lmap liberty $corner_libs {literal [file tail $liberty]}] " and\n"]
 lappend lines "with the parasitics [literal $spef_file]."
-lappend lines "The five worst $check_name paths are listed in the table below."
+set count_word [lindex {zero one two three four five six seven eight nine ten} $path_count]
+if {$count_word eq ""} {
+  set count_word $path_count
+}
+lappend lines "The $count_word worst $check_name paths are listed in the table below."
 lappend lines ""
 set rows {}
 set index 0
@@ -527,7 +531,8 @@ foreach path $chosen {
   lappend lines [string repeat - [string length $title]]
   lappend lines ""
   lappend lines "The path starts at [literal [dict get $path start]] and ends at"
-  lappend lines "[literal [dict get $path end_pin]] in path group [dict get $path group], with a"
+  set article [expr {[string match {[aeiou]*} [dict get $path check]] ? "an" : "a"}]
+  lappend lines "[literal [dict get $path end_pin]] in path group [dict get $path group], with $article"
   lappend lines "[dict get $path check] check. Its budget is given in the table below."
   lappend lines ""
 

@@ -280,6 +280,7 @@ if {[catch {
       set caption "lines: $clock_name trunk, $buffer_levels buffer levels from the port"
     }
     outlined_label $die_x0 [expr {$die_y0 - $margin / 2}] "left center" $caption
+    outlined_label $die_x1 [expr {$die_y0 - $margin / 2}] "right center" "specks of no unit: top-level cells"
 
     # ------------------------------------------------------------------------
     # Picture

@@ -41,9 +41,9 @@ $(MUTANT_DIR)/%/synth/sync_refiner.v: $(MUTANT_DIR)/%/rtl.stamp tools/synth.tcl 
 
 MUTANT_BUDGET ?= 3600
 
-# Without a named reset the checker finds no relation between the registers
-# and leaves every proof undecided. Both resets are held for five ticks, the
-# ring domain's minimum, and the template's constants line carries the keys.
+# Behaviour is defined from reset, and a mutant that drops a reset differs
+# only before one, so both resets are held for five ticks, the ring domain's
+# minimum. The template's constants line carries the two keys.
 MUTANT_RESET  := reset: {rst_n: 0, ring_rst_n: 0}\nreset_cycles: 5
 
 # The checker wants a real folder; the reference is written from rtl/, so

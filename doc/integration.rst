@@ -13,9 +13,10 @@ its east edge and is configured over the register ring on its north edge.
 The block uses Metal1 to Metal5 and TopMetal1, and it leaves one Metal5
 track in four and all of TopMetal2 to the chip.
 
-The block's main figures are given in the table below. The outline is
+The block's main figures are given in the table below. The outline was
 frozen with the RTL of commit 5acb712 and follows from its synthesis, as
-the floorplan document derives.
+the floorplan document derives. The figures of the delivered layout come
+from the release run named in the section Hand-off views.
 
 =====================  ====================================================
 Item                   Value
@@ -25,7 +26,8 @@ macros                 nine RM_IHPSG13_1P_512x32_c2_bm_bist
 die                    2,180.16 um x 1,557.36 um, 3.3953 mm2
 core                   2,159.04 um x 1,542.24 um, 3.3298 mm2, 1.4 to 1
 core offset            10.56 um east and 7.56 um north of the die origin
-cells                  49,042 after synthesis, 10,110 of them registers
+cells                  49,016 after synthesis, 10,110 of them registers,
+                       59,654 placed with scan, tree and repair buffers
 orientation            R0 only
 layers of the block    Metal1 to Metal5 and TopMetal1
 supplies               ``VDD`` and ``VSS``, TopMetal1 straps
@@ -84,13 +86,31 @@ Clocks
 ``clk`` must come from the same clock root as the FFT and sync-controller
 neighbours, and the chip's tree must balance the neighbours' registers to
 the mean clock arrival at the block's registers. The port budgets count from
-that mean arrival. The block's own insertion delay is at most 2.7 ns.
-Sign-off's clock check measured 1.726 ns of insertion delay and 0.146 ns of
-skew for ``clk`` at the slow corner on the area round's layout (run record
-"First full sign-off run of sync_refiner", section Netlist of the area
-round). The Liberty models, once built, carry the figure of the delivered
-layout. The ``ring_clk`` tree has 1.13 to 1.15 ns of latency by the clock
-tree stage's own estimate, and sign-off has not reported it separately.
+that mean arrival. The block's own insertion delay is at most 2.7 ns and
+its skew at most 0.6 ns. The latency from each clock pin to the registers
+and SRAM clock pins is given in the table below. It was measured on the
+signed-off layout with sign-off's parasitics of each corner and no derates
+(``make clock-groups``).
+
+==========  =======  ========  ========  ========  ========
+Clock       Corner   Minimum   Mean      Maximum   Skew
+==========  =======  ========  ========  ========  ========
+clk         slow     1.683 ns  1.759 ns  1.830 ns  0.148 ns
+clk         typical  1.073 ns  1.123 ns  1.177 ns  0.104 ns
+clk         fast     0.725 ns  0.761 ns  0.808 ns  0.083 ns
+ring_clk    slow     1.323 ns  1.353 ns  1.368 ns  0.045 ns
+ring_clk    typical  0.831 ns  0.869 ns  0.884 ns  0.053 ns
+ring_clk    fast     0.558 ns  0.591 ns  0.605 ns  0.047 ns
+==========  =======  ========  ========  ========  ========
+
+The nine SRAM clock pins are held back by buffers in front of them to the
+registers' mean arrival, so they lie within the registers' spread at every
+corner. The chip should balance its neighbours of ``clk`` to the mean, and
+those of the ring to the ``ring_clk`` mean. The registers that face the
+ports lie close to the mean. Sign-off's port skew, the largest distance of
+a port register's clock arrival from the mean, is 0.076 ns for ``clk`` and
+0.017 ns for ``ring_clk`` at the slow corner in ``func``. The Liberty
+models carry each corner's insertion delay as the clock pins' latency.
 
 ``ring_clk`` is asynchronous to ``clk``. Every crossing between the two is
 synchronized inside the block, so the chip must declare the two clocks
@@ -120,22 +140,25 @@ Supply
 ======
 
 The block's ``VDD`` and ``VSS`` pins are its vertical TopMetal1 straps, 5.0
-um wide at a pitch of 75.6 um per net over the whole block, 29 of each
-net. The chip connects to them from its own horizontal TopMetal2 straps,
+um wide at a pitch of 75.6 um per net over the whole block, 28 of ``VDD``
+and 29 of ``VSS``. The chip connects to them from its own horizontal TopMetal2 straps,
 with TopVia2 at the crossings. There is no other supply connection.
 
 The block's static IR drop is at most 3% per rail, 36 mV at the typical
-1.2 V, counted from its TopMetal1 straps. Sign-off measured 0.056% on the
-area round's layout, at 50.59 mW, with the supplies fed over every
-TopMetal1 pin shape (run record "First full sign-off run of sync_refiner",
-section Netlist of the area round). That figure assumes the chip feeds
-every strap. The chip's own drop down to the straps adds to it, so the
-chip's IR budget must hold both. The grid is checked for 100 mA. Fed only
-at the north and south edges of the block, the straps themselves would drop
-about 2.8 mV at 100 mA by estimate, and 11.3 mV if fed at one edge only. The
-chip's TopMetal2 straps should therefore cross the block over its height,
-with enough TopVia2 cuts at every crossing to stay within the kit's DC
-limits at 100 mA.
+1.2 V, counted from its TopMetal1 straps. The release run measured 0.042%
+(0.504 mV) on ``VDD`` and 0.038% (0.452 mV) on ``VSS``, at 50.81 mW on the
+workload run at the typical corner. That figure assumes that the chip feeds
+every TopMetal1 pin shape of the block, 28 of ``VDD`` and 29 of ``VSS``, at
+the ideal supply. The chip's own drop down to the straps adds to it, so
+the chip may take up to 2.9% of the supply before the block's straps. The
+workload draws about 42 mA on each rail at 1.2 V, and the grid is checked
+for 100 mA. Fed only at the north and south edges of the block, the straps
+themselves would drop about 2.8 mV at 100 mA by estimate, and 11.3 mV if
+fed at one edge only. The chip's TopMetal2 straps should therefore cross
+the block over its height, with enough TopVia2 cuts at every crossing to
+stay within the kit's DC limits at 100 mA. The block's own supply wires
+and vias lie at most at 0.097 of their DC current limits (own check
+``make check-current-density``).
 
 Reserved tracks and TopMetal2
 =============================
@@ -151,7 +174,9 @@ on a reserved track. Chip wires on the reserved tracks must therefore be of
 the minimum width of 0.20 um, and must have no via over the block, because
 Metal4 and TopMetal1 there belong to the block. The block's origin must lie
 on the chip's Metal5 track grid, in the phase that makes its reserved tracks
-those of the chip.
+those of the chip. The abstract leaves a channel of 0.62 um open around
+every reserved track and obstructs the rest of Metal1 to Metal5 and
+TopMetal1. It has no shape on TopMetal2.
 
 Scan
 ====
@@ -173,8 +198,18 @@ straight from its port, past the synchronizer, so the tester controls both
 resets. In ``func`` both must be held at 0. In ``func`` each ``scan_out``
 follows the last register of its chain.
 
+The tester clocks the chains of both domains at 25 MHz, rising edges
+aligned, with ``scan_en`` changing at least 10 ns before a ``clk`` or
+``ring_clk`` edge and the scan inputs within their 10 ns budgets. Capture
+is a pulse of both clocks with ``scan_en`` at 0 and ``scan_mode`` still 1.
+The ``shift`` constraints leave ``scan_en`` free, so every path into a scan
+flip-flop is timed at 25 MHz, the functional data input as well as the
+scan input, with setup and hold at every corner. Capture at the functional
+rate (an at-speed test) is not timed.
+
 The chains are stitched in placement order after the first global
-placement. Their lengths in the frozen layout are given in the table below.
+placement. Their lengths in the delivered layout are given in the table
+below.
 
 ===================  ========  ==========
 Chains               Clock     Registers
@@ -185,34 +220,101 @@ Chains               Clock     Registers
 ===================  ========  ==========
 
 The clk chains hold 9,228 registers and the ring chain 882, which are all
-10,110 registers of the block. The scan shift simulation runs through every
-chain.
+10,110 registers of the block. The scan shift simulation of the final
+netlist (``make check-scan-shift``) shifts 11,192 bits through every chain
+with none wrong.
 
 Hand-off views
 ==============
 
-The views in the table below are delivered from the routed block. The
-Makefile builds the GDS and the netlist of the frozen layout today, and the
-SDC files are the block's own constraints. The LEF abstract, the Liberty
-models and the SPEF have no make target yet.
+Every view is built by ``make views`` from the final layout into
+build/views, and ``make signoff`` runs it. The abstract and the Liberty
+models are also committed under views/, built at commit d09280e from the
+RTL of commit dc31936, and each sign-off run proves them equal to those
+just built. The views are listed in the table below, with their sizes in
+that build.
 
-=================  ===========================================================
-View               Content
-=================  ===========================================================
-GDS                routed block, with the SRAM layouts merged
-LEF                abstract with outline, pins, TopMetal1 supply pins, and
-                   obstructions on Metal1 to TopMetal1 apart from the
-                   reserved Metal5 tracks
-Liberty            timing models at the slow corner (1.08 V, 125 C) and the
-                   fast corner (1.32 V)
-netlist            Verilog of the routed block, with scan
-SPEF               extracted parasitics, one file per corner
-SDC                one file per mode, ``func`` and ``shift``
-rule report        the rule script and its compliance report
-=================  ===========================================================
+========================  ===========  ================================================
+View                      Size         Content and how it is built
+========================  ===========  ================================================
+sync_refiner.gds          82.4 MB      the merged stream that sign-off judged, with the
+                                       SRAM layouts
+sync_refiner.lef          119 kB       abstract: class BLOCK, outline, 157 signal pins
+                                       on their edges, ``VDD`` and ``VSS`` on TopMetal1,
+                                       obstructions on Metal1 to TopMetal1 that leave
+                                       every reserved Metal5 track open
+sync_refiner_slow.lib     501 kB       timing model at 1.08 V and 125 C
+sync_refiner_typical.lib  499 kB       timing model at 1.20 V and 25 C
+sync_refiner_fast.lib     497 kB       timing model at 1.32 V and -40 C
+sync_refiner.v            17.9 MB      final netlist, with scan
+sync_refiner_supply.v     22.8 MB      final netlist with supply ports
+sync_refiner_*.spef       67 MB each   parasitics at the slow, typical and fast
+                                       extraction corners of sign-off
+sync_refiner_func.sdc     38 kB        constraints of ``func`` and ``shift``, with
+sync_refiner_shift.sdc    36 kB        port budgets and exceptions resolved to plain
+                                       values and each exception's reason kept
+========================  ===========  ================================================
+
+Each model is written in its own session, from the corner's parasitics and
+the functional constraints without the driving cell and the derates, so
+the chip applies its own. The models hold setup and hold at every data
+input, clock to output at every output for ``clk`` and ``ring_clk``, the
+pin capacitances and the insertion delay of both trees. ``scan_en`` and
+``scan_mode`` carry no arcs, because ``func`` holds them at 0. The model
+writer leaves out exceptions that end on a pin, so ``rst_n`` and
+``ring_rst_n`` carry plain setup and hold checks against their clocks in
+place of the one-period bound and the waived hold of the constraints. Those
+checks are stricter than the block needs, and the chip may take them as
+conservative. Against flat timing of the routed block at the same corner,
+setup and clock to output agree within 1% at every port but one (2.0% at
+the fast corner, 3.3 ps). Hold at four ``ring_in_data`` inputs is up to
+7 ps (3.2%) larger in the model, which is pessimistic for the chip (run
+record "Hand-off views of the final sync_refiner layout").
+
+``make check-abstract`` reads the abstract and shows that every one of the
+928 reserved tracks is open across the block, that every pin lies on its
+edge, and that nothing lies on TopMetal2. The resolved constraints read in
+the timer alone, without the sign-off helper, and give the sign-off run's
+worst slack.
 
 The kit has no SRAM model at -40 C, so the fast corner takes the cells at
 1.32 V and -40 C with the SRAM at 1.32 V and -55 C.
+
+Rule script and compliance report
+=================================
+
+The kit's rules are tightened by the rule script flow/kit_rules.tcl, which
+every layout stage sources. It holds clock trunks to Metal4 and Metal5, pads
+every combinational cell of five or more signal pins by one site on each
+side, and obstructs the reserved Metal5 tracks. The compliance report of
+scripts/rule_report.tcl judges the routed layout against the three rules
+(``make rule-report-routed``, report build/place/rule_report_routed.rpt).
+For the delivered layout it reads as given in the table below.
+
+===============================================  ==============================
+Rule                                             Delivered layout
+===============================================  ==============================
+padded cells with five or more signal pins       8,576 of 8,576 (100%)
+clock trunk wire on Metal4 and Metal5            77,435 um and 85,819 um
+clock trunk wire below Metal4, not pin access    0 um
+Metal5 shapes on the 928 reserved tracks         0 of 47,365
+===============================================  ==============================
+
+Not checked at block level
+==========================
+
+The items below were not checked for the block, each for the reason given.
+
+* Metal density. The block has no metal fill, and the sign-off DRC does
+  not judge density, because fill is laid at the chip over the whole die.
+* SRAM internals. DRC and LVS take the nine RM_IHPSG13_1P_512x32_c2_bm_bist
+  banks as the kit's black boxes and check only their edges.
+* The SRAM at -40 C. The kit ships no view there, so the fast corner takes
+  the SRAM's -55 C view.
+* The IR drop with the chip's feed. The figure assumes an ideal supply at
+  every TopMetal1 pin shape of the block.
+* The abstract in a chip router. It was checked by script only.
+* Capture at speed in scan mode, which is not timed and not supported.
 
 Restrictions
 ============

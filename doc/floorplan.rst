@@ -314,9 +314,13 @@ slack                                                      +1.18 ns
 
 The slack stays above 0.5 ns even if the full 0.6 ns skew fell between a
 bank's clock pin and its read register. The read register must therefore
-stay near the pin edge, on the same clock branch as its bank. In the frozen
-layout's placement this is still the worst path, from bank 8's data output
-to its read register, with 0.955 ns of slack by ideal clocks.
+stay near the pin edge, on the same clock branch as its bank. In the
+delivered layout this is still the worst path at sign-off, from bank 1's
+data output to its read register, with +0.948 ns at the slow corner. The
+bank's clock pin is held back to the registers' mean arrival, so it is
+clocked 0.17 ns after its read register there (run record "Worst setup and
+hold paths"). That costs the read path what the balanced tree gains in
+skew.
 
 Cycle 2 carries up to 1,660 um of wire, the mux and the shift. By estimate
 it takes 0.35 ns of clock to output, 0.85 ns of buffered wire, 1.0 ns of mux,

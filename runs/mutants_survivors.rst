@@ -1,0 +1,148 @@
+=========================================
+Last mutant survivors of sync_refiner
+=========================================
+
+.. sectnum::
+
+Run
+===
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 in
+control logic, and runs the ten testbench runs in the simulator against
+each. The last full sign-off (commit d3c6ff7 with the bench before commit
+bdd3ecb) left eight survivors. The current bench was rerun against the
+current RTL with the command below, at commit 06c5b7c while the working tree
+held the RTL edits of ``rtl/decision_unit.sv`` and ``rtl/config_sync.sv``
+that were committed as dc31936.
+
+::
+
+   signoff run signoff/sync_refiner.toml --only design,bench,mutants --out build/signoff/mut_base -j 8
+
+It caught 28 of 30 and 17 of 20. Mutants 15 (a pass total of lane 2 written
+to the wrong hypothesis), 94 (lane 2's idle countdown read with bit 1
+inverted) and 99 (the start state of cell 2 under hypothesis 3 never loaded)
+of the earlier list are caught by ``test=winners,seed=10``. Five survivors
+remain, and none of them changes what the ports show, so each was put to an
+equivalence proof instead of a test.
+
+Survivors
+=========
+
+The five survivors and the reason why no input sequence can show them are
+given in the table below. The numbers are those of mut_base.
+
+====  =====  ==================================================  ==================================================
+No.   Draw   Mutant                                              Why no port shows it
+====  =====  ==================================================  ==================================================
+12    all    ``sram_bank.sv``: bank 0's ``read_data[4]`` set to  Every reader takes the read register in the cycle
+             1 on the hold path of ``read_data <= macro_dout``   after it loads: the metadata ring, the stream mux
+                                                                 and the rewrite path (read latency 4). A held
+                                                                 value is never read.
+21    all    ``decision_unit.sv``: ``cfg_apply`` never reset     Only registers that ``rst_n`` clears read it, and
+                                                                 in reset ``cfg_valid`` is 0, so the first clk edge
+                                                                 of a reset of minimum length clears it as well.
+98    ctrl   ``correlator_lane.sv``: ``idle_wait != 4'd0``       Lane 1 is idle in the last pass (candidate 16).
+             stuck at 1 in lane 1                                The countdown wraps, so the lane's clock runs
+                                                                 through more of that pass. The decision ignores an
+                                                                 idle lane, and the next pass starts afresh.
+107   ctrl   ``decision_unit.sv``: ``generation`` never reset    A generation is only compared with copies taken
+                                                                 from it at a block's first beat, which ``rst_n``
+                                                                 clears along with the block in progress.
+109   ctrl   ``correlator_lane.sv``: ``pass_idle`` stuck at 1    Lane 0 is never idle with LANES = 3 (candidates 0
+             as the condition of the idle countdown's reload     to 15), so its idle gate stays 0 whatever the
+             in lane 0                                           countdown holds.
+====  =====  ==================================================  ==================================================
+
+Proofs
+======
+
+Each mutant is written as a patch under tests/mutants, which ``make
+mutant-proofs`` (tools/mutants.mk) applies to a copy of rtl/ in
+build/mut_h. The copy is synthesized with the project's synthesis script,
+and the netlist is proved against a reference written from the unmutated
+rtl/ with the project's equivalence job: the candidate replaces the RTL,
+registers are not paired, every x of the reference is free and both clocks
+tick. Mutants 98 and 109 act in one lane only, and mutant 12 in one bank, so
+their patches test the lane or bank number. Only exit 0 passes.
+
+The proofs were run three times, and each run gave up part of the claim of
+the one before. The first run (``make -j3 mutant-proofs``) used the job as
+it stood, with no reset named, so both designs start from any state. For
+mutants 12, 21 and 107 it still took an x of the reference as don't care,
+as the job did before commit 653b02b. The second run named both resets,
+held for five ticks, the ring domain's minimum, as tools/mutants.mk now
+does. Mutants 12, 21 and 107 ran through ``make -j3 MUTANT_BUDGET=3000
+build/mut_h/NAME.proof``, and the two lane mutants ran the same job by hand
+in the proof's folder with a budget of 3,600 s. The third run also let the
+checker choose the registers that no reset sets once the reset ends, which
+is the job's option that the second run's diagnosis named, again by hand
+with a budget of 1,200 s or 1,500 s.
+
+The verdicts are given in the table below, with the checker's wall time.
+
+=======================  ======  =================  =================  =================
+Patch                    No.     No reset           Reset named        Unset registers
+                                                                       chosen
+=======================  ======  =================  =================  =================
+sram_bank_hold_bit4      12      exit 2, 614 s      exit 2, 2,564 s    exit 2, 1,040 s
+cfg_apply_no_reset       21      exit 2, 10 min     exit 2, 2,433 s    exit 2, 985 s
+lane1_idle_wait_wraps    98      exit 2, 772 s      exit 2, 2,821 s    exit 2, 1,240 s
+generation_no_reset      107     exit 2, 14 min     exit 2, 2,389 s    exit 2, 1,006 s
+lane0_idle_reload_lost   109     exit 2, 761 s      exit 2, 2,796 s    exit 2, 1,245 s
+=======================  ======  =================  =================  =================
+
+Every undecided run gave the same diagnosis. The checker found no input
+sequence under which the designs part, which agrees with section 2, but it
+found no relation between the registers that proves it, and the second and
+third runs spent their whole budget on that search. Each mutant needs a
+relation that holds only in reachable states, for example that a bank's
+held read data is never selected or that lane 0's pass count stays below 6.
+
+A mutation that the bench catches was run through the same recipe to see
+it fail. Cell 0's ring set without its reset (``make mutant-proof-caught``,
+patch ``ring_set0_no_reset``) was found different (exit 1) in 77 s, at a
+bank's write enable. The same patch fails ``test=resets,seed=6`` in the
+simulator with 50 errors, the first being ``ring_out_data d6, expected 00
+under mask ff for a read of 01``.
+
+Figures
+=======
+
+The mutants check was run again at the end with the same bench, at commit
+6f024cc (RTL of dc31936), with the command below.
+
+::
+
+   signoff run signoff/sync_refiner.toml --only design,bench,mutants --out build/signoff/mut_final -j 8
+
+The figures before and after are given in the table below.
+
+=================================  ==================  ======================  ==========
+Figure                             Full sign-off       mut_base and mut_final  Limit
+=================================  ==================  ======================  ==========
+Mutants caught, all                27 of 30 (90 %)     28 of 30 (93.3 %)       85 %
+Mutants caught, control            15 of 20 (75 %)     17 of 20 (85 %)         70 %
+Survivors                          8                   5                       \-
+Survivors proved equal here        0                   0                       \-
+=================================  ==================  ======================  ==========
+
+Both runs gave the same five survivors. In mut_final the survivor of lane
+0's reload is number 108, with the same text. A proof made here would not
+change the sign-off's figures, because the sign-off gives its own proof of
+each mutant about a minute and counts the rest as survivors.
+
+Not checked
+===========
+
+No proof was decided, so the five survivors are neither caught nor proved
+equal. The reasons of section 2 are an argument from the RTL, not a proof,
+and ``make mutant-proofs`` fails until the checker decides them. No test
+was added, because a mutant that no port shows cannot fail a run. The
+testbench, the model and the list of bench runs are unchanged.
+
+The proofs compare the mutant's synthesized netlist with the RTL, so they
+also rest on synthesis, whose netlist of the unmutated RTL the project's
+own equivalence job proves equal. The netlists hold no scan chains, so
+shift was not compared.
+tools/README.rst does not yet list tools/mutants.mk.

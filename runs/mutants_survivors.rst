@@ -145,4 +145,3 @@ The proofs compare the mutant's synthesized netlist with the RTL, so they
 also rest on synthesis, whose netlist of the unmutated RTL the project's
 own equivalence job proves equal. The netlists hold no scan chains, so
 shift was not compared.
-tools/README.rst does not yet list tools/mutants.mk.

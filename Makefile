@@ -267,6 +267,9 @@ SIGNOFF_FLAGS   ?=
 # Worst paths and the placed picture
 -include scripts/reports.mk
 
+# Unit-level proofs of mutant survivors
+-include scripts/mutant_formal.mk
+
 .PHONY: signoff signoff-build signoff-run
 signoff:
 	rm -rf build/synth $(PLACE_DIR) $(FINAL_DIR)

@@ -103,7 +103,7 @@ Netlist (RTL commit)                      x taken as    Verdict, exit          R
 Placed, scan stitched (5dc99b6)           don't care    inconclusive, 2        job of 7a76572,
                                                                                build/eq/sync_refiner_placed
 Same job                                  free          inconclusive, 2        the same inputs, 2 min 39 s
-Synthesized, build/synth (5acb712)        don't care    equal, 0               job of 5acb712, build/eq/lead
+Synthesized, build/synth (5acb712)        don't care    equal, 0               job of 5acb712
 Synthesized, same netlist (5acb712)       free          equal, 0 (9 s)         job of 06c5b7c with
                                                                                EQ_OPEN_KINDS=nomatch
 Synthesized, 49,025 cells (dc31936)       free          equal, 0 (16 s)        job of 653b02b,

@@ -13,68 +13,145 @@ configuration arrives on a register ring in its own clock domain.
 The block is one flat level, `sync_refiner`, on IHP SG13G2 at 115 MHz, with
 three correlator lanes (`LANES = 3`).
 
-![Routed layout](doc/layout.png)
+| Routed layout | Placed cells by unit |
+|---|---|
+| ![Routed layout](doc/layout.png) | ![Placed cells by unit](doc/placed.png) |
+
+## Release 1.0
+
+This commit is the candidate for release 1.0. The release run, `make
+signoff` from a clean checkout and an empty build folder followed by `signoff
+run signoff/sync_refiner.toml --release`, is recorded in runs/ once it has
+run.
 
 ## Targets and results
 
-Figures are from `make signoff` at commit d3c6ff7 (RTL frozen at 5acb712),
-recorded in runs/signoff_full.rst, unless the row names another run. The
-sign-off command ended `SIGNOFF PASS` with 30 checks passed.
+Figures are from the run (`make signoff-run SIGNOFF_FLAGS=--record` on the layout built at commit
+d09280e, whose RTL, flow and views this commit keeps) unless the row names another
+run. The sign-off command ended `SIGNOFF PASS` with 30 checks passed and
+frozen, levels, faults and record (renewed by that run) not applicable.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | 8.695 ns (115 MHz) | +1.256 ns slack (typical +2.580, fast +3.137) |
-| Hold, fast and slow corners, 50 ps uncertainty | 0 | +0.071 ns fast, +0.290 ns slow |
-| Ring clock, 20 MHz, and scan shift at 25 MHz (mode `shift`) | 50 ns, 40 ns | shift setup +7.624 ns, hold +0.065 ns |
-| clk insertion delay, flops and SRAM clock pins (own check) | 2.7 ns | 1.671 ns slow, 0.736 ns fast |
-| clk skew, flops and the nine SRAM clock pins (own check) | 0.6 ns | 0.507 ns slow, 0.230 ns fast, 0.335 ns typical |
-| Port budgets from the mean clock arrival (fft 3.9 ns, res 4.3 ns, ring 20 ns) | as set | sdc, constrained and slack checks pass; port skew 0.084 ns |
-| Outline 1.4:1 at 52% starting utilization | 1.4, 52% | die 2,180.16 x 1,557.36 um, core 2,159.04 x 1,542.24 um (1.3999), 52.06% |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | 8.695 ns (115 MHz) | +0.948 ns slack (typical +2.470, fast +3.063) |
+| Hold in `func`, fast, typical and slow corners, 50 ps uncertainty | 0 | +0.056 ns fast, +0.124 typical, +0.243 slow |
+| Ring clock, 20 MHz, and scan shift at 25 MHz (mode `shift`) | 50 ns, 40 ns | shift setup +7.653 ns, hold +0.032 ns (fast) |
+| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.830 ns slow, 0.808 ns fast (sign-off parasitics) |
+| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.148 ns slow, 0.104 typical, 0.083 fast (sign-off parasitics); own check 0.171 / 0.092 / 0.062 |
+| Port budgets from the mean clock arrival (fft 3.9 ns, res 4.3 ns, ring 20 ns) | as set | sdc, constrained and slack checks pass; port skew 0.076 ns |
+| Frozen outline, die and core (goals of the limits) | 2,180.16 x 1,557.36 um, 2,159.04 x 1,542.24 um | equal; start utilization 52.06% (at most 52.14%) |
 | Layers Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | | routing check passes; 0 um of wire on TopMetal2 |
-| Static IR drop per rail | 3% | 0.056% VDD, 0.042% VSS (fed over every TopMetal1 pin) |
-| DC current density (own check) | kit limits | worst ratio 0.094, on Metal1 |
-| Clock trunks below Metal4 beyond pin access (rule report) | 0 | 0 um; 79,058 um on Metal4, 84,232 um on Metal5 |
-| Padded cells with five or more signal pins (rule report) | all | 8,552 of 8,552 (100%) |
-| Block shapes on reserved Metal5 tracks (rule report) | 0 | 0 of 47,122 |
-| DRC (no waiver), LVS | clean | 0 markers of 862 rules; LVS clean |
+| Static IR drop per rail | 3% | 0.042% VDD, 0.038% VSS (fed over every TopMetal1 pin) |
+| DC current density (own check) | kit limits | worst ratio 0.097, on Metal1 |
+| Clock trunks below Metal4 beyond pin access (rule report) | 0 | 0 um; 77,435 um on Metal4, 85,819 um on Metal5 |
+| Padded cells with five or more signal pins (rule report) | all | 8,576 of 8,576 (100%) |
+| Block shapes on reserved Metal5 tracks (rule report, abstract check) | 0 | 0 of 47,365; all 928 tracks open in the abstract |
+| DRC (no waiver), LVS, antennas | clean | 0 markers of 862 rules; LVS clean; 0 antenna nets |
+| Equivalence, every x of the reference free | proved | synthesized and placed netlists equal (exit 0); sign-off rtl check 9,907 of 10,110 registers proved, 203 multiplier bits on random runs |
 | Step overhead, step_cycles - 1152 x passes | 0 to 24 | 22 (6,934 cycles, 6 passes) |
-| Size | about 31,000 cells | 49,042 cells after synthesis, 59,243 placed (open) |
-| Mutants, all and control | 85%, 70% | 90%, 75%; 93% and 85% with the bench of bdd3ecb (run alone) |
+| Size, planned from the first synthesis by unit | about 49,000 cells | 49,016 after synthesis, 59,654 placed |
+| Mutants, all and control | 85%, 70% | 93.3%, 85% |
 | Coverage, lines and branches | 90% | 99.9%, 99.2% |
 | Scan shift through every chain (own check) | all chains | 8 chains, 11,192 bits, 0 wrong |
+| Hand-off views equal to those rebuilt (sign-off `rebuilt`) | equal | abstract and three models equal |
+
+## Size
+
+The plan's first estimate of about 31,000 cells was corrected from the first
+synthesis by unit and an area round on the search units (runs/rtl_area.rst),
+and the specification gives the planned size as about 49,000 cells at
+`LANES = 3`. Synthesis of the released RTL at the slow corner gives the cells
+by unit in the table below (`make synth`, build/synth/cells_by_unit.txt).
+
+| Unit | Instances | Cells |
+|---|---|---|
+| correlator_lane | 3 | 26,607 |
+| bank_array | 1 | 5,197 |
+| decision_unit | 1 | 4,043 |
+| gold_generator | 8 | 3,617 |
+| ring_node | 1 | 2,845 |
+| ramp_generator | 1 | 1,959 |
+| capture_writer | 1 | 1,832 |
+| config_sync | 1 | 1,434 |
+| result_stream | 1 | 1,066 |
+| gold_common and top | 2 | 416 |
+| total, with the nine banks | | 49,016 |
+
+## Hand-off views
+
+`make views` builds every view from the final layout into build/views, and
+`make signoff` runs it. The abstract LEF and the Liberty models at the slow,
+typical and fast corners are committed in views/, and every sign-off run
+proves them equal to those just built. The views, their builds and sizes are
+listed in doc/integration.rst (section Hand-off views) and runs/views.rst.
+
+| View | Built by |
+|---|---|
+| GDS | the merged stream that sign-off judged |
+| abstract LEF | pins by edge, TopMetal1 supply pins, obstructions that leave the 928 reserved Metal5 tracks open (`make check-abstract`) |
+| Liberty, slow / typical / fast | one session a corner, from extracted parasitics in `func`; within 1% of flat timing but at five ports, at most 7 ps off |
+| netlist | final Verilog, with and without supply ports |
+| SPEF | slow, typical and fast, as sign-off extracts them |
+| SDC | `func` and `shift` with budgets and exceptions resolved, reasons kept |
+
+The rule script flow/kit_rules.tcl tightens the installed kit (clock trunks
+on Metal4 and Metal5, padding of wide cells, reserved Metal5 tracks), and
+`make rule-report-routed` writes the compliance report of the routed layout
+(build/place/rule_report_routed.rpt), whose figures stand in the table above.
 
 ## Status
 
-The RTL is frozen at commit 5acb712. The frozen outline is a die of
-2,180.16 x 1,557.36 um (3.395 mm2) and a core of 2,159.04 x 1,542.24 um
-(3.330 mm2) at a starting utilization of 52.06%, and it stays unchanged from
-here on. The block is signed off by the run above, with an empty
-signoff/pending.
+The RTL of commit dc31936 differs from the frozen RTL of commit 5acb712 only
+in two reads that could leave x (runs/equivalence_x.rst), and the outline is
+unchanged. signoff/pending is empty.
+
+Closed in this release:
+
+- The outline is frozen: the floorplan stage takes the die and core as
+  settings and stops above 52.14% starting utilization, and the limits hold
+  both areas as goals (runs/frozen_outline.rst).
+- The clk tree holds its nine SRAM clock pins back to the registers' mean
+  arrival, which took the skew from 0.507 to 0.148 ns at the slow corner. A
+  trunk and spine designed from the floorplan were tried three times and
+  were worse at every corner (runs/clock_tree.rst).
+- The equivalence job takes every x of the RTL's reference as free. Two reads
+  that could leave x were closed in the RTL, and the x that the reference
+  still lists come from the way it is written (runs/equivalence_x.rst).
+- Capture in scan mode is timed in `shift` at 25 MHz, with `scan_en` free,
+  for every path into a scan flip-flop. At-speed capture is not timed and not
+  supported.
+- The hand-off views are built by make and proved rebuilt by sign-off.
+- The worst paths are reported by unit (runs/worst_paths.rst): setup in the
+  bank read registers, hold into lane 1 from the decision unit.
 
 Still open:
 
-- The block has 49,042 cells after synthesis against the planned 31,000
-  (runs/rtl_area.rst). LANES = 3 is the allowed count nearest that figure.
-- The hand-off views besides GDS and netlist (abstract LEF, Liberty for both
-  corners, SPEF, SDC by mode) are not built by the Makefile yet.
-- The IR drop assumes a feed at every TopMetal1 pin shape. Metal density
-  was not checked, and DRC took the SRAMs as black boxes.
-- The equivalence checks take x of the RTL's reference as don't care, as the
-  reference reports x on parallel selects whose source was not traced.
-- The fast corner times the SRAM with its -55 C view, the nearest the kit
-  has. No capture mode is timed, since only func and shift are specified.
-- The block is flat, so no flat timing across a hierarchy applies.
+- Five mutant survivors are neither caught nor proved equal. Each changes
+  nothing at the ports by the RTL's argument in runs/mutants_survivors.rst,
+  but the equivalence tool left every proof undecided, and `make
+  mutant-proofs` fails until it decides them. The sign-off mutants figures
+  (93.3% and 85%) pass their limits.
+- Sign-off's rtl check proves 9,907 of 10,110 registers. The other 203
+  compare points are bits of the lanes' and the ramp's multipliers, which
+  rest on its random runs.
+- The IR drop assumes a feed at every TopMetal1 pin shape. Metal density was
+  not checked, DRC and LVS took the SRAMs as black boxes, and the fast corner
+  times the SRAM with its -55 C view, the nearest the kit has.
+- The abstract was checked by script and not in a chip-level router, and the
+  models cover `func` only.
+- Hold in `shift` at the fast corner has 32 ps of margin, the thinnest of
+  the block.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| doc/specification.rst | behaviour, bit for bit: capture, search arithmetic, decision, ring, resets |
+| doc/specification.rst | behaviour, bit for bit: capture, search arithmetic, decision, ring, resets, planned size |
 | doc/interface.rst | ports, fft_tuser, result record, register map, requests that meet |
 | doc/floorplan.rst | floorplan, clock trees, power grid and layout rules, with derived sizes |
-| doc/integration.rst | notes for the chip: clocks, resets, supply, reserved tracks, scan, views |
+| doc/integration.rst | datasheet for the chip: pins, clock latency, resets, scan, supply, reserved tracks, views, what was not checked |
 | doc/design_review.rst | review findings, their fixes and the runs that cover them |
-| runs/ | the table of runs (runs.csv) and a record of each run that decided something |
+| runs/ | the table of runs (runs.csv), the recorded sign-off figures (signoff.csv) and a record of each run that decided something |
 
 ## Layout of the repository
 
@@ -82,10 +159,11 @@ Still open:
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, package first |
 | model/, tb/ | bit-exact reference model and the self-checking testbench |
-| tests/ | scan shift testbench, own test inputs (tests/cases) and fault makers for the own checks |
+| tests/ | scan shift testbench, own test inputs and fault makers for the own checks, mutations for proofs |
 | constraints/ | SDC of the modes `func` and `shift` |
-| flow/ | the layout flow: setup, floorplan, power grid, scan, placement, clock tree, routing, final stage |
-| scripts/ | own checks: floorplan targets, rule report, clock report, current density, pictures |
+| flow/ | the layout flow: setup, floorplan, power grid, scan, placement, clock tree, routing, final stage, views |
+| scripts/ | own checks and reports: floorplan targets, rule report, clock reports, current density, abstract check, model comparison, worst paths, pictures |
+| views/ | committed abstract LEF and Liberty models, built by `make views` |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | tools/ | everything specific to the team's synthesis, place-and-route, simulation and equivalence tools, with their versions (tools/README.rst) |
 
@@ -101,11 +179,14 @@ Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI run: `make ci` |
-| `make ci` | bench, mutants and coverage under the sign-off command; synthesis through placement with the floorplan, rule and early sign-off checks; equivalence of the placed netlist; four-state reset check; scan shift of the placed netlist |
+| `make ci` | bench, mutants and coverage under the sign-off command; synthesis through placement with the floorplan checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset check; scan shift of the placed netlist |
 | `make synth` | synthesis at the slow corner, cells by unit in build/synth |
 | `make floorplan place cts route final` | the layout stages, each restarting from the saved stage before it |
-| `make signoff` | rebuilds every stage from a clean checkout to GDS, runs the sign-off command and the own checks |
+| `make views` | the hand-off views from the final layout, with the abstract check and the model comparison |
+| `make signoff` | rebuilds every stage from a clean checkout to GDS and views, runs the sign-off command and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | scan shift, clock insertion delay and skew per corner, DC current density |
+| `make clock-groups`, `make path-report`, `make picture-placed` | clock latency by sink group, the worst paths record, the placed picture |
+| `make rule-report-routed` | the compliance report of the routed layout |
 
 The test command is `bash .ci/run`. build/ may be a link to a folder outside
 the checkout; every result is rebuilt from committed files.

@@ -132,16 +132,121 @@ Both runs gave the same five survivors. In mut_final the survivor of lane
 change the sign-off's figures, because the sign-off gives its own proof of
 each mutant about a minute and counts the rest as survivors.
 
+Unit-level proofs with open tools
+=================================
+
+Because the equivalence job left every whole-design proof undecided, each
+survivor was also put to a proof at the smallest unit that holds the
+mutation and every reader of what it changes. Yosys reads the unit twice
+with its slang frontend, once from rtl/ and once from a patched copy in
+build/formal_h, and ``miter -equiv`` joins both copies on the same inputs.
+SymbiYosys then proves that no output of the pair differs. The miters and
+.sby files are in tests/mutants/formal, and ``make mutant-formal``
+(scripts/mutant_formal.mk) runs them and fails unless every task ends
+PASS.
+
+The units are given in the table below. A unit's first version was the
+module that holds the mutation, and two of them showed a difference at its
+ports within eight clk cycles, so the reader was added.
+
+=======================  ======  ========================================  ==================================================
+Patch                    No.     Unit                                      Why the unit is larger than the module
+=======================  ======  ========================================  ==================================================
+cfg_apply_no_reset       21      ``decision_unit``                         \-
+generation_no_reset      107     ``decision_unit`` and ``capture_writer``  ``cell_generation`` differs at the decision unit's
+                                                                           ports, and the capture writer is its only reader
+sram_bank_hold_bit4      12      ``bank_array`` and ``capture_writer``,    ``rewrite_read_data`` shows the held read register
+                                 SRAM macros open                          in every cycle (counterexample at step 11), and
+                                                                           the capture writer is its only reader
+lane1_idle_wait_wraps    98      not tried                                 \-
+lane0_idle_reload_lost   109     not tried                                 \-
+=======================  ======  ========================================  ==================================================
+
+The proofs rest only on the constraints in the table below, each of which
+the design guarantees.
+
+=============================================  ==================================================================
+Constraint                                     Reason
+=============================================  ==================================================================
+The unit's ``rst_n`` is low across the first   The port reset lasts at least 29 clk periods and the synchronizer
+4 clk edges, released after an edge, and       adds two edges, so the unit sees at least 30. The start state is
+high from then on                              free, so a longer reset or one in mid-run is the same case.
+Outputs are compared while ``rst_n`` is high   Every reader of the unit shares its reset, and an unreset pipeline
+                                               register (``elem_data`` is three deep) holds its power-up value
+                                               until it is loaded.
+``scan_mode`` is 0 (decision unit only)        Functional mode. The bank array and the capture writer have no
+                                               scan input.
+``cfg_valid`` is 0 while ``rst_n`` is low      The handshake's ``cfg_valid`` register is cleared by the same
+                                               reset.
+Each SRAM macro's read data is a free input,   The macros are black boxes. Address and data pins count only while
+the same in both copies                        the macro is enabled, and write data only with a write, so they are
+                                               masked before they are compared.
+=============================================  ==================================================================
+
+Every other input is free in each step. The clock gate cell is modelled as
+a latch that is open while clk is low and an AND gate, and ``multiclock
+on`` keeps the gated clocks and the asynchronous resets (clk2fflogic), so
+one clk cycle takes two steps. Every .sby file has two tasks. The
+``prove`` task runs ``abc tempor -F 8; scorr; pdr``: tempor moves the start
+past the first eight steps (the reset) and checks those steps with its own
+bounded run, scorr merges the registers that agree in both copies, and PDR
+proves the rest. The ``start`` task checks the first 16 steps again with
+``smtbmc yices``, whose counterexample maps back to the design.
+
+The results are given in the table below, at commit b9195a0. Mutant 21 and
+the bad case ran through ``make mutant-formal-bad
+build/formal_h/cfg_apply_no_reset.status``. Mutants 107 and 12 ran the same
+``sby`` commands by hand with a timeout of 1,200 s and 1,500 s, which end a
+run without a status line.
+
+=======================  ======  ====================  =======  ====================  =======
+Patch                    No.     prove                 Time     start                 Time
+=======================  ======  ====================  =======  ====================  =======
+cfg_apply_no_reset       21      DONE (PASS, rc=0)     24 s     DONE (PASS, rc=0)     5 s
+generation_no_reset      107     timed out, undecided  1,200 s  DONE (PASS, rc=0)     4 s
+sram_bank_hold_bit4      12      timed out, undecided  1,500 s  DONE (PASS, rc=0)     6 s
+load_nid_no_reset (bad)  \-      DONE (ERROR, rc=16)   31 s     DONE (FAIL, rc=2)     4 s
+=======================  ======  ====================  =======  ====================  =======
+
+Mutant 21 is proved equal at the decision unit's ports: scorr merges every
+register of the two copies and PDR closes at once.
+
+Mutants 107 and 12 are not proved. Neither shows a difference in the first
+16 steps, and neither was decided. In both, scorr leaves the registers that
+differ between the copies only in unreachable states (for 107, 1,553 of
+5,771 latches remain), and PDR still added clauses when the timeout ended
+it, at frame 115 for 107 and in its 13th pass for 12. For 107 the relation
+that it needs is that a cell's generation differs between the copies by
+the same amount as the capture writer's copy of it, while a block or its
+rewrite is open. For 12 it is that the capture writer takes
+``rewrite_read_data`` only four cycles after a read, when bank 0's register
+has just loaded. Both also need the capture writer's unreset rescale
+buffer to be written before it is read. Mutants 98 and 109 were not tried,
+because their readers include the scheduler and the lanes.
+
+The bad case (tests/mutants/formal/load_nid_no_reset.patch) drops the
+reset of the decision unit's ``load_nid``, an output that the first
+applied set loads. The ``start`` task gives a counterexample at step 8,
+the first step after the reset is released. PDR also finds the output
+asserted, but SymbiYosys stops with an error, because a trace found after
+tempor cannot be mapped back to the design. ``make mutant-formal-bad``
+therefore requires a FAIL of the ``start`` task and no PASS of the
+``prove`` task.
+
 Not checked
 ===========
 
-No proof was decided, so the five survivors are neither caught nor proved
-equal. The reasons of section 2 are an argument from the RTL, not a proof,
-and ``make mutant-proofs`` fails until the checker decides them. No test
+The equivalence job decided no proof. Of the unit-level proofs, only mutant
+21 is proved equal, so the other four survivors are neither caught nor
+proved equal. For them the reasons of section 2 are an argument from the
+RTL, not a proof, and both ``make mutant-proofs`` and ``make
+mutant-formal`` fail until they are decided. No test
 was added, because a mutant that no port shows cannot fail a run. The
 testbench, the model and the list of bench runs are unchanged.
 
 The proofs compare the mutant's synthesized netlist with the RTL, so they
 also rest on synthesis, whose netlist of the unmutated RTL the project's
 own equivalence job proves equal. The netlists hold no scan chains, so
-shift was not compared.
+shift was not compared. The unit-level proofs compare RTL with RTL, model
+the clock gate cell by its function and leave the SRAM macros open, and
+they were made in the functional mode only.

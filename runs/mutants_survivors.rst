@@ -124,7 +124,7 @@ Figure                             Full sign-off       mut_base and mut_final  L
 Mutants caught, all                27 of 30 (90 %)     28 of 30 (93.3 %)       85 %
 Mutants caught, control            15 of 20 (75 %)     17 of 20 (85 %)         70 %
 Survivors                          8                   5                       \-
-Survivors proved equal here        0                   0                       \-
+Survivors proved equal here        0                   2 (21 and 107)          \-
 =================================  ==================  ======================  ==========
 
 Both runs gave the same five survivors. In mut_final the survivor of lane
@@ -193,8 +193,8 @@ bounded run, scorr merges the registers that agree in both copies, and PDR
 proves the rest. The ``start`` task checks the first 16 steps again with
 ``smtbmc yices``, whose counterexample maps back to the design.
 
-The results are given in the table below, at commit b9195a0. Mutant 21 and
-the bad case ran through ``make mutant-formal-bad
+The results without invariants are given in the table below, at commit
+b9195a0. Mutant 21 and the bad case ran through ``make mutant-formal-bad
 build/formal_h/cfg_apply_no_reset.status``. Mutants 107 and 12 ran the same
 ``sby`` commands by hand with a timeout of 1,200 s and 1,500 s, which end a
 run without a status line.
@@ -211,18 +211,17 @@ load_nid_no_reset (bad)  \-      DONE (ERROR, rc=16)   31 s     DONE (FAIL, rc=2
 Mutant 21 is proved equal at the decision unit's ports: scorr merges every
 register of the two copies and PDR closes at once.
 
-Mutants 107 and 12 are not proved. Neither shows a difference in the first
-16 steps, and neither was decided. In both, scorr leaves the registers that
-differ between the copies only in unreachable states (for 107, 1,553 of
-5,771 latches remain), and PDR still added clauses when the timeout ended
-it, at frame 115 for 107 and in its 13th pass for 12. For 107 the relation
-that it needs is that a cell's generation differs between the copies by
-the same amount as the capture writer's copy of it, while a block or its
-rewrite is open. For 12 it is that the capture writer takes
-``rewrite_read_data`` only four cycles after a read, when bank 0's register
-has just loaded. Both also need the capture writer's unreset rescale
-buffer to be written before it is read. Mutants 98 and 109 were not tried,
-because their readers include the scheduler and the lanes.
+Without invariants, mutants 107 and 12 were not proved. Neither shows a
+difference in the first 16 steps, and neither was decided. In both, scorr
+leaves the registers that differ between the copies only in unreachable
+states (for 107, 1,553 of 5,771 latches remain), and PDR still added
+clauses when the timeout ended it, at frame 115 for 107 and in its 13th
+pass for 12. For 107 the relation that it needs is that a cell's generation
+differs between the copies by the same amount as the capture writer's copy
+of it, while a block or its rewrite is open. For 12 it is that the capture
+writer takes ``rewrite_read_data`` only four cycles after a read, when bank
+0's register has just loaded. Both also need the capture writer's unreset
+rescale buffer to be written before it is read.
 
 The bad case (tests/mutants/formal/load_nid_no_reset.patch) drops the
 reset of the decision unit's ``load_nid``, an output that the first
@@ -233,16 +232,118 @@ tempor cannot be mapped back to the design. ``make mutant-formal-bad``
 therefore requires a FAIL of the ``start`` task and no PASS of the
 ``prove`` task.
 
+Proofs with invariants
+======================
+
+Mutants 107 and 12 were then given the relations named in section 5 as
+invariants. Each invariant is an assertion in the miter's top
+(``generation_top.sv``, ``bank_top.sv``), so it is proved together with
+output equality, and nothing is assumed beyond the constraints of section
+5. After ``miter -equiv`` the .sby script makes the registers that the
+invariants read outputs of the miter with ``rename -output``. Only the top
+reads them, so the copies are not compared on them. The engines are
+unchanged.
+
+The invariants are given in the table below. The offset of a cell is its
+generation in the original copy minus that in the mutant, modulo 4, and 0
+for cell 3.
+
+====  ========================================================================
+No.   Invariant, asserted while ``rst_n`` is high
+====  ========================================================================
+107   While ``block_active`` is set, the copies' ``active_generation`` differ
+      by the offset of ``active_cell``
+107   While ``rewrite_busy`` or ``rewrite_done`` is set, the copies'
+      ``rewrite_generation`` differ by the offset of ``rewrite_cell``
+107   Every rescale buffer entry from ``write_count`` up to ``arrival_count``
+      (all eight when 8 or more are waiting) is equal in both copies
+12    Bank 0's read registers differ at most in bit 4, and they are equal
+      when a register of the top that follows ``read_pending`` (``loaded``)
+      is set
+12    Each stage of the metadata ring's delay, of the stream mux's selects
+      and of the rewrite read delay (the last with ``rewrite_bank`` 0) that
+      names bank 0 has the bank read in its cycle, ``read_pending`` or
+      ``loaded``, by its depth
+12    The copies' ``rewrite_read_data`` are equal when ``read_delay[3]`` is
+      set, and the rescale buffer invariant of 107 holds
+====  ========================================================================
+
+The results are given in the table below. Mutants 21 and 107 and the bad
+case ran at commit 2088bc6 with the commands below. Mutant 12 ran at commit
+25ceba0 with the same ``sby`` commands by hand, with a timeout of 1,500 s
+for ``prove`` and 900 s for ``start``.
+
+::
+
+   make FORMAL_DIR=build/formal2_h -j2 build/formal2_h/cfg_apply_no_reset.status build/formal2_h/generation_no_reset.status
+   make FORMAL_DIR=build/formal2_h mutant-formal-bad
+
+=======================  ======  ====================  =======  ====================  =======
+Patch                    No.     prove                 Time     start                 Time
+=======================  ======  ====================  =======  ====================  =======
+cfg_apply_no_reset       21      DONE (PASS, rc=0)     27 s     DONE (PASS, rc=0)     4 s
+generation_no_reset      107     DONE (PASS, rc=0)     48 s     DONE (PASS, rc=0)     6 s
+sram_bank_hold_bit4      12      timed out, undecided  1,500 s  DONE (PASS, rc=0)     6 s
+load_nid_no_reset (bad)  \-      DONE (ERROR, rc=16)   24 s     DONE (FAIL, rc=2)     4 s
+=======================  ======  ====================  =======  ====================  =======
+
+Mutant 107 is proved equal at the ports of the decision unit and the
+capture writer. With the invariants, PDR closes within the run's 48 s,
+where it was undecided after 1,200 s without them. To see that the
+invariants are read, the first one was replaced by plain equality of the
+copies' ``active_generation``, which fails once the mutant's generation
+starts from another value. PDR then found the assertion violated in 45 s
+(``summary: engine_0 (abc pdr) returned FAIL``).
+
+Mutant 12 is still not proved. Its invariants hold in the first 16 steps,
+and PDR found none of them violated, but it did not close. When the
+timeout ended it, the log counted 8 proved outputs (``PRV = 8``) and PDR
+was at frame 53. The invariants do not yet give two facts on which the
+readers' stages rest. The first is that bank 0 is never written in a cycle
+in which the step or the rewrite reads it, which the bank array's own
+assertion of one request per bank states. The second is that
+``rewrite_bank`` stays fixed while reads are in flight, which needs the
+capture writer's assertion that no block completes during a rewrite. That
+assertion rests on the counts of a block (720 beats) and of a rewrite (at
+most 432 cycles), a relation between counters that PDR did not find
+alone.
+
+Mutants 109 and 98 were not put to a miter. Lane 0's ``pass_idle`` is
+internal to the lane and follows the lane's ``pass_index``, which the
+marker port drives from the bank array's reads and which ``step_abort``
+from the decision unit clears. So the lemma that lane 0's ``pass_index``
+never exceeds 5, which makes ``pass_idle`` 0 and leaves ``idle_wait``
+unread in both copies, must be proved on a unit that holds all three. It
+was stated on the whole block (``lane_pass.sby``, with the ring clock and
+the ring reset free) and run by hand:
+
+::
+
+   timeout 1200 sby -f -d build/formal2_h/run_lane_prove tests/mutants/formal/lane_pass.sby prove
+
+The ``start`` task passed (``DONE (PASS, rc=0)``, 13 s). The ``prove``
+task (``abc pdr``) was ended by its 1,200 s timeout at frame 904 without a
+status line, so the lemma is undecided and neither lane mutant has a miter.
+The relation that it lacks is that the lane's ``pass_index`` follows the
+bank array's ``pass`` through the marker pipeline while a step is read,
+and that a lost step raises ``step_abort`` before the next ``read_start``.
+Mutant 98 needs more than a bound. Lane 1 is idle in the last pass, so its
+unit must also hold the decision unit, which ignores an idle lane's metric,
+and the proof must show that the lane's state agrees again when the next
+step starts.
+
 Not checked
 ===========
 
-The equivalence job decided no proof. Of the unit-level proofs, only mutant
-21 is proved equal, so the other four survivors are neither caught nor
-proved equal. For them the reasons of section 2 are an argument from the
-RTL, not a proof, and both ``make mutant-proofs`` and ``make
-mutant-formal`` fail until they are decided. No test
-was added, because a mutant that no port shows cannot fail a run. The
-testbench, the model and the list of bench runs are unchanged.
+The equivalence job decided no proof. Of the unit-level proofs, mutants 21
+and 107 are proved equal, so the other three survivors (12, 98 and 109) are
+neither caught nor proved equal. For them the reasons of section 2 are an
+argument from the RTL, not a proof, and both ``make mutant-proofs`` and
+``make mutant-formal`` fail until they are decided. The lemma of lane 0's
+pass count is undecided as well and is in no make target, because it proves
+no mutant alone. No test was added, because a mutant that no port shows
+cannot fail a run. The testbench, the model and the list of bench runs are
+unchanged.
 
 The proofs compare the mutant's synthesized netlist with the RTL, so they
 also rest on synthesis, whose netlist of the unmutated RTL the project's

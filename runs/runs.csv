@@ -16,3 +16,4 @@ signoff,area_round,e4f9db4,1.256,0,0.065,,,1845619,59243,netlist of 5acb712; --o
 signoff,full_d3c6ff7,d3c6ff7,1.256,0,0.065,0,0,1845619,59243,SIGNOFF PASS; RTL 5acb712; both modes at slow typ fast; DRC 0 LVS clean; own checks pass
 cts,bank_pins,6ecf24e,0.86,0,0.10,,,,,stock tree with 34 buffers holding the nine SRAM clock pins back to the registers' mean; skew 0.137 ns slow by nominal extraction
 signoff,views_d09280e,d09280e,0.948,0,0.032,0,0,1851069,59654,RTL dc31936; bank clock pins balanced; 30 passed; failed record only (figures moved); own checks pass
+signoff,release_1.0,dcca57a,0.948,0,0.032,0,0,1851069,59654,clean checkout; make signoff --record then --release: SIGNOFF PASS 31 checks; views rebuilt equal; own checks pass

@@ -19,17 +19,20 @@ three correlator lanes (`LANES = 3`).
 
 ## Release 1.0
 
-This commit is the candidate for release 1.0. The release run, `make
-signoff` from a clean checkout and an empty build folder followed by `signoff
-run signoff/sync_refiner.toml --release`, is recorded in runs/ once it has
-run.
+Release 1.0 is commit dcca57a (tag `v1.0`). In a clean checkout of it, with
+an empty build folder, `make signoff SIGNOFF_FLAGS=--record` ended
+`SIGNOFF PASS` (30 passed, record renewed with the committed figures) in
+51 minutes, and `signoff run signoff/sync_refiner.toml --release` then ended
+`SIGNOFF PASS sync_refiner: 31 passed; not applicable: frozen, levels,
+faults` in 16 minutes. Every own check passed, the rule report is clean and
+signoff/pending is empty. The run is recorded in runs/signoff_release.rst.
 
 ## Targets and results
 
-Figures are from the run (`make signoff-run SIGNOFF_FLAGS=--record` on the layout built at commit
-d09280e, whose RTL, flow and views this commit keeps) unless the row names another
-run. The sign-off command ended `SIGNOFF PASS` with 30 checks passed and
-frozen, levels, faults and record (renewed by that run) not applicable.
+Figures are from the release run at commit dcca57a unless the row names
+another run. The clk latency and skew with sign-off parasitics come from
+`make clock-groups` on the sign-off layout of the same commit's RTL and
+flow.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -101,9 +104,9 @@ on Metal4 and Metal5, padding of wide cells, reserved Metal5 tracks), and
 
 ## Status
 
-The RTL of commit dc31936 differs from the frozen RTL of commit 5acb712 only
-in two reads that could leave x (runs/equivalence_x.rst), and the outline is
-unchanged. signoff/pending is empty.
+The block is signed off at release 1.0. Its RTL (commit dc31936) differs
+from the frozen RTL of commit 5acb712 only in two reads that could leave x
+(runs/equivalence_x.rst), and the outline is unchanged.
 
 Closed in this release:
 
@@ -126,11 +129,15 @@ Closed in this release:
 
 Still open:
 
-- Five mutant survivors are neither caught nor proved equal. Each changes
-  nothing at the ports by the RTL's argument in runs/mutants_survivors.rst,
-  but the equivalence tool left every proof undecided, and `make
-  mutant-proofs` fails until it decides them. The sign-off mutants figures
-  (93.3% and 85%) pass their limits.
+- Three of the five mutant survivors are neither caught nor proved equal:
+  the bank read register's hold path and the idle countdowns of lanes 1 and
+  0. No port shows them by the RTL's argument, but the equivalence tool left
+  every whole-block proof undecided, and unit-level proofs with open formal
+  tools proved only the two lost resets (`make mutant-formal`: `cfg_apply`
+  at the release commit, `generation` with invariants added after it). `make mutant-proofs` and
+  `make mutant-formal` fail until the rest are decided
+  (runs/mutants_survivors.rst). The sign-off mutants figures (93.3% and 85%)
+  pass their limits.
 - Sign-off's rtl check proves 9,907 of 10,110 registers. The other 203
   compare points are bits of the lanes' and the ramp's multipliers, which
   rest on its random runs.
@@ -186,6 +193,7 @@ Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make signoff` | rebuilds every stage from a clean checkout to GDS and views, runs the sign-off command and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | scan shift, clock insertion delay and skew per corner, DC current density |
 | `make clock-groups`, `make path-report`, `make picture-placed` | clock latency by sink group, the worst paths record, the placed picture |
+| `make mutant-proofs`, `make mutant-formal` | equivalence proofs of mutant survivors, whole block and by unit |
 | `make rule-report-routed` | the compliance report of the routed layout |
 
 The test command is `bash .ci/run`. build/ may be a link to a folder outside

@@ -92,7 +92,7 @@ listed in doc/integration.rst (section Hand-off views) and runs/views.rst.
 |---|---|
 | GDS | the merged stream that sign-off judged |
 | abstract LEF | pins by edge, TopMetal1 supply pins, obstructions that leave the 928 reserved Metal5 tracks open (`make check-abstract`) |
-| Liberty, slow / typical / fast | one session a corner, from extracted parasitics in `func`; within 1% of flat timing but at five ports, at most 7 ps off |
+| Liberty, slow / typical / fast | one session a corner, from extracted parasitics in `func`; within 1% of flat timing except five port checks, which are at most 7 ps off |
 | netlist | final Verilog, with and without supply ports |
 | SPEF | slow, typical and fast, as sign-off extracts them |
 | SDC | `func` and `shift` with budgets and exceptions resolved, reasons kept |
@@ -125,7 +125,8 @@ Closed in this release:
   supported.
 - The hand-off views are built by make and proved rebuilt by sign-off.
 - The worst paths are reported by unit (runs/worst_paths.rst): setup in the
-  bank read registers, hold into lane 1 from the decision unit.
+  bank read registers (+0.948 ns at slow), hold from the input ports
+  (`scan_in` and the FFT stream, +0.056 ns at fast).
 
 Still open:
 
@@ -134,8 +135,9 @@ Still open:
   0. No port shows them by the RTL's argument, but the equivalence tool left
   every whole-block proof undecided, and unit-level proofs with open formal
   tools proved only the two lost resets (`make mutant-formal`: `cfg_apply`
-  at the release commit, `generation` with invariants added after it). `make mutant-proofs` and
-  `make mutant-formal` fail until the rest are decided
+  at the release commit, `generation` with invariants added after it).
+  `make mutant-proofs` and `make mutant-formal` fail until the rest are
+  decided
   (runs/mutants_survivors.rst). The sign-off mutants figures (93.3% and 85%)
   pass their limits.
 - Sign-off's rtl check proves 9,907 of 10,110 registers. The other 203

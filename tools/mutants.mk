@@ -31,7 +31,7 @@ $(MUTANT_DIR)/%/rtl.stamp: tests/mutants/%.patch $(MUTANT_RTL)
 $(MUTANT_DIR)/%/synth/sync_refiner.v: $(MUTANT_DIR)/%/rtl.stamp tools/synth.tcl $(SYNTH_SDC)
 	rm -rf $(MUTANT_DIR)/$*/synth
 	mkdir -p $(MUTANT_DIR)/$*/synth
-	gatesyn tools/synth.tcl out $(MUTANT_DIR)/$*/synth sdc $(SYNTH_SDC) platform $(SYNTH_PLATFORM) memory $(SYNTH_SRAM_DIR) \
+	gatesyn tools/synth.tcl out $(MUTANT_DIR)/$*/synth sdc "$(SYNTH_SDC)" platform $(SYNTH_PLATFORM) memory $(SYNTH_SRAM_DIR) \
 	  rtl "$(patsubst rtl/%,$(MUTANT_DIR)/$*/rtl/%,$(MUTANT_RTL))" > $(MUTANT_DIR)/$*/synth/synth.log 2>&1 \
 	  || { tail -20 $(MUTANT_DIR)/$*/synth/synth.log; exit 1; }
 

@@ -16,7 +16,8 @@ SYNTH_PACKAGE := rtl/sync_refiner_pkg.sv
 SYNTH_RTL     ?= $(SYNTH_PACKAGE) $(filter-out $(SYNTH_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 
 SYNTH_DIR     ?= build/synth
-SYNTH_SDC     ?= constraints/sync_refiner_func.sdc
+# The release's constraints: the 115 MHz grade's period, then mode func
+SYNTH_SDC     ?= constraints/sync_refiner_grade_115.sdc constraints/sync_refiner_func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/sync_refiner.v
 SYNTH_UNITS   := $(SYNTH_DIR)/cells_by_unit.txt
 SYNTH_STAGES  := $(SYNTH_DIR)/stages
@@ -32,9 +33,10 @@ SYNTH_OPTIONS ?=
 define run_synthesis
 rm -rf $(1)/stages
 mkdir -p $(1)
-gatesyn tools/synth.tcl out $(1) sdc $(SYNTH_SDC) platform $(SYNTH_PLATFORM) memory $(SYNTH_SRAM_DIR) \
+gatesyn tools/synth.tcl out $(1) sdc "$(SYNTH_SDC)" platform $(SYNTH_PLATFORM) memory $(SYNTH_SRAM_DIR) \
   $(if $(2),lanes $(2)) $(SYNTH_OPTIONS) rtl "$(SYNTH_RTL)" > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 grep -E 'FLOW-04[0-2]|ERROR' $(1)/synth.log || true
+! grep -E 'SDC-00[0-9]\] [^ ]*constraints' $(1)/synth.log || { echo "synthesis: the constraints were not read cleanly"; exit 1; }
 endef
 
 .PHONY: synth lanes-sweep

@@ -7,7 +7,7 @@ array set option {
   platform /opt/orfs/flow/platforms/ihp-sg13g2
   memory   /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
   out      build/synth
-  sdc      constraints/sync_refiner_func.sdc
+  sdc      {constraints/sync_refiner_grade_115.sdc constraints/sync_refiner_func.sdc}
   rtl      {}
   units    {capture_writer bank_array gold_common gold_generator ramp_generator
             correlator_lane decision_unit result_stream ring_node config_sync}
@@ -67,7 +67,17 @@ if {$option(lanes) ne ""} {
   read_rtl -parameter LANES=$option(lanes)
 }
 read_rtl -top sync_refiner {*}$option(rtl)
-read_sdc -read_dir /opt/signoff $option(sdc)
+# The speed grade's period first, then the mode's constraints, as one file:
+# gatesyn reads each SDC on its own, so a variable set in one is lost to the next
+set combined [open $out/constraints.sdc w]
+foreach sdc $option(sdc) {
+  set input [open $sdc r]
+  puts $combined "# $sdc"
+  puts $combined [read $input]
+  close $input
+}
+close $combined
+read_sdc -read_dir /opt/signoff $out/constraints.sdc
 
 # Clock gates of the RTL, also those that are always enabled
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]

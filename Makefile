@@ -11,6 +11,11 @@ DESIGN      := sync_refiner
 PLACE_DIR   := build/place
 NETLIST     := build/synth/$(DESIGN).v
 FUNC_SDC    := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
+# The layout is closed at the 130 MHz grade and signed off at both; each
+# grade's file holds its clk period alone
+GRADE_SDCS  := constraints/$(DESIGN)_grade_115.sdc constraints/$(DESIGN)_grade_130.sdc
+LAYOUT_SDC  := constraints/$(DESIGN)_grade_130.sdc $(FUNC_SDC)
 FLOW_DIR    := flow/$(DESIGN)
 
 FLOORPLAN_DEF := $(PLACE_DIR)/$(DESIGN)_floorplan.def
@@ -27,7 +32,7 @@ CHECK_REPORT  := $(PLACE_DIR)/check_floorplan.rpt
 
 export FLOW_BUILD_DIR := $(abspath $(PLACE_DIR))
 export FLOW_NETLIST   := $(abspath $(NETLIST))
-export FLOW_SDC       := $(abspath $(FUNC_SDC))
+export FLOW_SDC       := $(abspath $(LAYOUT_SDC))
 export FLOW_FINAL_DIR := $(abspath $(FINAL_DIR))
 export FLOW_THREADS   := $(PNR_THREADS)
 
@@ -36,10 +41,10 @@ export FLOW_THREADS   := $(PNR_THREADS)
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates: the
 # stamp is rewritten only when the inputs' checksum differs from the last one.
-FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/lib.tcl flow/kit_rules.tcl \
+FLOORPLAN_INPUTS := $(NETLIST) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl \
                     $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl \
                     $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl
-PLACE_INPUTS     := $(FLOORPLAN_DEF) $(FUNC_SDC) flow/lib.tcl flow/kit_rules.tcl \
+PLACE_INPUTS     := $(FLOORPLAN_DEF) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl \
                     $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl \
                     $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_enable.tcl
 
@@ -55,9 +60,9 @@ $(PLACE_DIR)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
 $(PLACE_DIR)/place.stamp: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
-CTS_INPUTS   := $(PLACED_DEF) $(FUNC_SDC) flow/lib.tcl flow/kit_rules.tcl \
+CTS_INPUTS   := $(PLACED_DEF) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl \
                 $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/clock.tcl tools/pnr_hooks.tcl
-ROUTE_INPUTS := $(CTS_DEF) $(FUNC_SDC) flow/lib.tcl flow/kit_rules.tcl \
+ROUTE_INPUTS := $(CTS_DEF) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl \
                 $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl tools/pnr_hooks.tcl
 
 $(PLACE_DIR)/cts.stamp: $(CTS_INPUTS) FORCE
@@ -66,7 +71,7 @@ $(PLACE_DIR)/cts.stamp: $(CTS_INPUTS) FORCE
 $(PLACE_DIR)/route.stamp: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
-FINAL_INPUTS := $(ROUTED_DEF) $(FUNC_SDC) flow/lib.tcl flow/kit_rules.tcl \
+FINAL_INPUTS := $(ROUTED_DEF) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl \
                 $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl
 
 $(FINAL_DIR)/final.stamp: $(FINAL_INPUTS) FORCE

@@ -77,6 +77,7 @@
   "flow": {
     "config": "flow/sync_refiner/setup.tcl",
     "sdc": [
+      "constraints/sync_refiner_grade_130.sdc",
       "constraints/sync_refiner_func.sdc"
     ]
   },

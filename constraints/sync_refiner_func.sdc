@@ -1,13 +1,24 @@
 # ============================================================================
-# sync_refiner_func.sdc - functional mode, 115 MHz
+# sync_refiner_func.sdc - functional mode, clk at the speed grade's period
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The clk period comes from the grade's file, read first; every bound of one
+# clk period below follows it
+if {![info exists ::clk_period]} {
+  error "no speed grade: read sync_refiner_grade_115.sdc or sync_refiner_grade_130.sdc first"
+}
+set clk_period $::clk_period
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
 # clk: capture, banks, search and results
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
@@ -98,12 +109,12 @@ set_input_delay {*}$ring_arrival 0.0 [get_ports ring_rst_n]
 
 # rst_n is asserted at any time and released through its synchronizer, so
 # only its path to the synchronizer's clears is bounded, to one clk period
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n] -to $clk_reset_stages
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $clk_reset_stages
 # rst_n has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n] -to $clk_reset_stages
 
 # ring_rst_n is handled like rst_n, with the same bound
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_stages
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_stages
 # ring_rst_n has no hold relation to ring_clk
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_stages
 
@@ -117,20 +128,20 @@ set held_status         [get_cells -hierarchical {*status_hold*}]
 
 # Toggles and resets into a two-flop synchronizer: one clk period, the
 # shorter of the two, bounds the skew between bits that cross together
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to $synchronizer_stages
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to $synchronizer_stages
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to $synchronizer_stages
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $synchronizer_stages
 # Synchronizer inputs have no hold relation to the capturing clock
 set_false_path -hold -from [get_clocks ring_clk] -to $synchronizer_stages
 set_false_path -hold -from [get_clocks clk] -to $synchronizer_stages
 
 # A held set is copied at least three clk edges after its toggle is first
 # sampled, so a bound of one clk period keeps it settled for the copy
-set_max_delay 8.695 -ignore_clock_latency -from $held_sets -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_sets -to [get_clocks clk]
 # A held set stays constant across the copy, so it has no hold relation
 set_false_path -hold -from $held_sets -to [get_clocks clk]
 
 # Held status is copied at least three ring_clk edges after its toggle is
 # first sampled, and takes the same bound as the sets
-set_max_delay 8.695 -ignore_clock_latency -from $held_status -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_status -to [get_clocks ring_clk]
 # Held status stays constant across the copy, so it has no hold relation
 set_false_path -hold -from $held_status -to [get_clocks ring_clk]

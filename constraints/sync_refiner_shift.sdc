@@ -3,6 +3,17 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The clk period comes from the grade's file, read first; every bound of one
+# clk period below follows it
+if {![info exists ::clk_period]} {
+  error "no speed grade: read sync_refiner_grade_115.sdc or sync_refiner_grade_130.sdc first"
+}
+set clk_period $::clk_period
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
@@ -84,8 +95,8 @@ set held_status         [get_cells -hierarchical {*status_hold*}]
 
 # The functional crossings stay in the netlist in this mode and keep the
 # functional bound of one clk period
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to $synchronizer_stages
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to $synchronizer_stages
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to $synchronizer_stages
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $synchronizer_stages
 # Synchronizer inputs have no hold relation to the capturing clock
 set_false_path -hold -from [get_clocks ring_clk] -to $synchronizer_stages
 set_false_path -hold -from [get_clocks clk] -to $synchronizer_stages
@@ -96,11 +107,11 @@ set_false_path -hold -from [get_clocks clk] -to $synchronizer_stages
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $synchronizer_stages
 
 # Held sets keep the functional bound of one clk period
-set_max_delay 8.695 -ignore_clock_latency -from $held_sets -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_sets -to [get_clocks clk]
 # A held set stays constant across the copy, so it has no hold relation
 set_false_path -hold -from $held_sets -to [get_clocks clk]
 
 # Held status keeps the same bound
-set_max_delay 8.695 -ignore_clock_latency -from $held_status -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_status -to [get_clocks ring_clk]
 # Held status stays constant across the copy, so it has no hold relation
 set_false_path -hold -from $held_status -to [get_clocks ring_clk]

@@ -44,8 +44,9 @@ proc read_physical_libraries {} {
 }
 
 # An SDC query that finds nothing only warns in the timer, so each query is
-# wrapped while the file is read and an empty answer stops the flow.
-proc read_constraints {sdc} {
+# wrapped while the files are read and an empty answer stops the flow. The
+# files are read in order: the speed grade's period, then the mode's.
+proc read_constraints {sdc_files} {
   set ::constraint_misses {}
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
@@ -58,7 +59,13 @@ proc read_constraints {sdc} {
       return $found
     }]
   }
-  set status [catch {read_sdc $sdc} message]
+  set status 0
+  foreach sdc $sdc_files {
+    set status [catch {read_sdc $sdc} message]
+    if {$status} {
+      break
+    }
+  }
   foreach query $queries {
     rename ::$query {}
     rename ::flow_query_$query ::$query
@@ -70,7 +77,7 @@ proc read_constraints {sdc} {
     foreach miss $::constraint_misses {
       puts "matches nothing: $miss"
     }
-    flow_fail "[llength $::constraint_misses] constraint queries match nothing in $sdc"
+    flow_fail "[llength $::constraint_misses] constraint queries match nothing in $sdc_files"
   }
 }
 

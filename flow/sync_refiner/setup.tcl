@@ -11,7 +11,9 @@ source [file join $flow_root flow lib.tcl]
 # --------------------------------------------------------------------------
 set build_dir   [flow_env FLOW_BUILD_DIR [file join $flow_root build place]]
 set netlist     [flow_env FLOW_NETLIST [file join $flow_root build synth $design.v]]
-set sdc_file    [flow_env FLOW_SDC [file join $flow_root constraints ${design}_func.sdc]]
+# Constraints as a list: the speed grade's clk period, then mode func
+set sdc_file    [flow_env FLOW_SDC [list [file join $flow_root constraints ${design}_grade_130.sdc] \
+                                         [file join $flow_root constraints ${design}_func.sdc]]]
 set threads     [flow_env FLOW_THREADS 4]
 file mkdir $build_dir
 set_thread_count $threads

@@ -1,0 +1,8 @@
+# ============================================================================
+# sync_refiner_grade_115.sdc - clk period of the 115 MHz, release 1.0
+# ============================================================================
+# Read ahead of a mode's constraints (sync_refiner_func.sdc or
+# sync_refiner_shift.sdc), which take every bound of one clk period from it.
+# The two grades differ in this number alone.
+
+set ::clk_period 8.695

@@ -228,7 +228,8 @@ $(FINAL_IMAGE): $(FINAL_DEF) scripts/picture.tcl
 	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 signoff-early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out build/signoff/early
+	signoff run signoff/$(DESIGN)_130.toml --early $(PLACED_DEF) --out build/signoff/early_130
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -283,9 +284,12 @@ signoff:
 
 signoff-build: synth final gds views $(FINAL_IMAGE) rule-report-routed check-gds-bad
 
+# Both grades judge the one layout, one after the other, since each run
+# renews its own rows of the record
 signoff-run:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_130.toml --out $(SIGNOFF_OUT)_130 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) own-checks || status=1; \
 	else echo "own checks: scripts/checks.mk is missing"; status=1; fi; \
 	exit $$status

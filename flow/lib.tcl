@@ -184,6 +184,24 @@ proc master_area {master} {
 }
 
 # Banks are found by master and by the generate index in the instance name
+# Clock pins of the registers that a bank's read data reaches
+proc bank_read_registers {name} {
+  set clock_pins {}
+  set ends [find_timing_paths -path_delay max -through [get_pins $name/A_DOUT*] \
+              -group_path_count 1000 -endpoint_path_count 1]
+  foreach path_end $ends {
+    set end [get_property $path_end endpoint]
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+    if {[llength $clock_pin] == 1} {
+      lappend clock_pins $clock_pin
+    }
+  }
+  return $clock_pins
+}
+
 proc bank_macros {} {
   set banks [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

@@ -93,6 +93,23 @@ foreach clock {clk ring_clk} {
   lappend results [list $clock $count $sram_sinks $earliest $earliest_pin $latest $latest_pin]
 }
 
+# Lead of each bank clock pin over the mean of its read registers, beside
+# the skew, for information
+set bank_leads {}
+dict for {bank inst} [bank_macros] {
+  set name [$inst getName]
+  set registers [bank_read_registers $name]
+  if {[llength $registers] == 0} {
+    flow_fail "bank $bank: no read registers found"
+  }
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [get_property $register arrival_max_rise]}]
+  }
+  set pin_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  lappend bank_leads [list $bank $pin_arrival [expr {$sum / [llength $registers]}]]
+}
+
 # --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
@@ -126,6 +143,12 @@ foreach result $results {
                   $clock $count $sram_sinks $earliest $latest $skew $verdict]
   puts $report "          earliest $earliest_pin"
   puts $report "          latest   $latest_pin"
+}
+puts $report "bank clock pins against their read registers, for information"
+foreach lead [lsort -integer -index 0 $bank_leads] {
+  lassign $lead bank pin_arrival register_mean
+  puts $report [format "          bank %d  pin %.3f  read registers %.3f  lead %.3f" \
+                  $bank $pin_arrival $register_mean [expr {$register_mean - $pin_arrival}]]
 }
 foreach failure $failures {
   puts $report "FAIL $failure"

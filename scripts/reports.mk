@@ -42,6 +42,27 @@ path-report-bad:
 	grep -m1 'FLOW FAIL: expected one slow_\*.spef' $(PATHS_BUILD)/no_spef.log
 
 # ==========================================================================
+# Slack by path class
+# ==========================================================================
+# A sign-off run's layout and parasitics under one speed grade's
+# constraints: setup at slow, hold at fast, with the bank clock offsets
+CLASSES_SIGNOFF ?= build/signoff/full_130
+CLASSES_GRADE   ?= 130
+CLASSES_BUILD   := $(REPORTS_BUILD)/classes_$(CLASSES_GRADE)
+CLASSES_SDC     := $(abspath constraints/$(DESIGN)_grade_$(CLASSES_GRADE).sdc $(FUNC_SDC))
+
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(CLASSES_BUILD)
+	for corner in slow fast; do \
+	  FLOW_SDC="$(CLASSES_SDC)" CLASSES_CORNER=$$corner CLASSES_DEF=$(CLASSES_SIGNOFF)/layout/final.def \
+	  CLASSES_SPEF_DIR=$(CLASSES_SIGNOFF)/parasitics CLASSES_REPORT=$(CLASSES_BUILD)/$$corner.rpt \
+	  $(REPORT_OPENROAD) -exit scripts/path_classes.tcl > $(CLASSES_BUILD)/$$corner.log 2>&1 \
+	  || { tail -20 $(CLASSES_BUILD)/$$corner.log; exit 1; }; \
+	done
+	cat $(CLASSES_BUILD)/slow.rpt $(CLASSES_BUILD)/fast.rpt
+
+# ==========================================================================
 # Placed picture
 # ==========================================================================
 # The tree's buffers show the clk trunk, which the placed layout lacks

@@ -24,31 +24,75 @@ estimate_parasitics -placement
 # --------------------------------------------------------------------------
 # Bank clock pins
 # --------------------------------------------------------------------------
-# The tree builder clocks the banks 0.3 to 0.5 ns ahead of the registers,
-# which sets the tree's skew. Each bank clock pin is therefore held back by
-# buffers in front of it until it lies within a step of the registers' mean.
-set register_sum 0.0
-set register_count 0
-set bank_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins -clock $scan_clock_main] {
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    lappend bank_pins [sta::sta_to_db_pin $pin]
-  } else {
-    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
-    incr register_count
+# Each bank clock pin is scheduled its own offset ahead of the bank's read
+# registers, so that the SRAM's clock-to-output gets more of the cycle. The
+# tree builder clocks the banks earlier than that, so buffers in front of
+# each pin hold it back until it lies within a step of its target. The
+# schedule is nominal, so the derates are off while it is built.
+unset_timing_derate
+set read_registers [dict create]
+set bank_pins [dict create]
+dict for {bank inst} [bank_macros] {
+  set name [$inst getName]
+  set clock_pins [bank_read_registers $name]
+  if {[llength $clock_pins] == 0 || ![dict exists $bank_clock_offsets $bank]} {
+    flow_fail "bank $bank: [llength $clock_pins] read registers, offset [expr {[dict exists $bank_clock_offsets $bank] ? {set} : {missing}}]"
+  }
+  dict set read_registers $bank $clock_pins
+  dict set bank_pins $bank [$inst findITerm A_CLK]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc bank_target {registers offset} {
+  return [expr {[mean_arrival $registers] - $offset}]
+}
+
+# A pin that the tree clocks later than its target moves up its own branch
+# to the first stage that arrives ahead of the target and has a spare load,
+# and is then held back like the others
+set moved 0
+set root_net [[[ord::get_db_block] findBTerm $scan_clock_main] getNet]
+dict for {bank iterm} $bank_pins {
+  set target [bank_target [dict get $read_registers $bank] [dict get $bank_clock_offsets $bank]]
+  set net [$iterm getNet]
+  while {[get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] > $target + $clock_balance_step
+         && [$net getName] ne [$root_net getName]} {
+    set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    if {$driver eq ""} {
+      flow_fail "bank $bank: the clock net [$net getName] has no driving cell to climb from"
+    }
+    set stage [$driver getInst]
+    set input [$stage findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [lindex [lmap term [$stage getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    }
+    set net [$input getNet]
+    set arrival [get_property [sta::db_to_sta_pin $input] arrival_max_rise]
+    if {$arrival <= $target && [llength [$net getITerms]] - 1 < $cts_cluster_size} {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      incr moved
+      puts [format "bank %d clock pin moved to %s, %.3f ns, for a target of %.3f ns" $bank [$net getName] $arrival $target]
+    }
   }
 }
-if {[llength $bank_pins] != [dict size [bank_macros]] || $register_count == 0} {
-  flow_fail "$scan_clock_main reaches [llength $bank_pins] bank clock pins and $register_count registers"
-}
-set register_mean [expr {$register_sum / $register_count}]
+puts "bank clock pins moved up their branch: $moved"
 
 set pad_count 0
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   set padded 0
-  foreach iterm $bank_pins {
+  dict for {bank iterm} $bank_pins {
     set pin [sta::db_to_sta_pin $iterm]
-    if {[get_property $pin arrival_max_rise] >= $register_mean - $clock_balance_step} {
+    set target [bank_target [dict get $read_registers $bank] [dict get $bank_clock_offsets $bank]]
+    if {[get_property $pin arrival_max_rise] >= $target - $clock_balance_step} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -62,11 +106,23 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   }
   estimate_parasitics -placement
 }
-set earliest [tcl::mathfunc::min {*}[lmap iterm $bank_pins {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]]
-puts [format "bank clock pins: %d pad buffers, registers' mean %.3f ns, earliest bank %.3f ns" \
-        $pad_count $register_mean $earliest]
-if {$earliest < $register_mean - $clock_balance_step} {
-  flow_fail "a bank clock pin is still early after $clock_balance_rounds rounds"
+set early 0
+set late 0
+dict for {bank iterm} $bank_pins {
+  set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+  set registers [mean_arrival [dict get $read_registers $bank]]
+  puts [format "bank %d clock pin %.3f ns, read registers %.3f ns, lead %.3f ns for an offset of %.3f ns" \
+          $bank $arrival $registers [expr {$registers - $arrival}] [dict get $bank_clock_offsets $bank]]
+  if {$arrival < $registers - [dict get $bank_clock_offsets $bank] - $clock_balance_step} {
+    incr early
+  }
+  if {$arrival > $registers - [dict get $bank_clock_offsets $bank] + $clock_balance_step} {
+    incr late
+  }
+}
+puts "bank clock pins: $pad_count pad buffers, $late later than their target by more than a step"
+if {$early > 0} {
+  flow_fail "$early bank clock pins are still early after $clock_balance_rounds rounds"
 }
 detailed_placement
 

@@ -133,6 +133,15 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_options          {}
 
+# Lead of each bank clock pin over its read registers, ns at the slow corner
+# without derates, for about +0.35 ns on each bank's worst read path at
+# 7.692 ns; the floorplan document derives them
+set bank_clock_offsets {
+  0 0.30  1 0.39  2 0.32
+  3 0.26  4 0.29  5 0.36
+  6 0.26  7 0.29  8 0.32
+}
+
 # Bank clock pins are held back in steps of one buffer
 set clock_pad_buffer     sg13g2_buf_2
 set clock_balance_step   0.04

@@ -11,10 +11,11 @@ The plan of the sync refiner was reviewed before any design work, against
 the requirements alone. The review worked concrete cases through the plan,
 recomputed its budgets and reported only faults that it could show. The
 plan was fixed for every finding. A second review of the fixed plan found
-five further faults, which are fixed in the specification.
+five further faults, which are fixed in the specification. The plan of the
+130 MHz speed grade had four faults of its own, fixed in its plan.
 
 The last column of each table names the testbench run or flow run that
-covers the case. Section 4 maps these names to the testbench's runs and
+covers the case. Section 5 maps these names to the testbench's runs and
 gives their results.
 
 The severities are defined in the table below.
@@ -220,6 +221,61 @@ specification, and the findings are listed in the table below.
        and only committed sets are transferred or sent again.
      - ring writes during steps
 
+Findings of the speed grade review
+==================================
+
+The plan of the 130 MHz speed grade was reviewed against the budgets of the
+released layout, at the limits of both grades and at the mode changes. The
+four findings below are fixed in the plan, and each is covered by a run of
+the speed grade's closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - SG-1
+     - The plan read the released bank pin as 0.17 ns after its read
+       register, but that is the derates' share. Without derates the pin
+       arrives 1.808 ns against the register's 1.815 ns, so one offset of
+       0.25 ns gives the worst read path +0.20 ns at 7.692 ns, not +0.35 ns.
+     - serious
+     - Each bank's offset is found from its own worst read path at the slow
+       corner, as the lead without derates that gives +0.35 ns (0.26 to
+       0.39 ns).
+     - 7.692 ns timing of the released layout by path class; sign-off slack
+       of the closed layout by bank
+   * - SG-2
+     - The released slow model gives clk a minimum period of 7.333 ns, the
+       nominal figure, while sign-off with OCV and uncertainty needed
+       7.747 ns. A chip timed at 7.692 ns with those views would accept a
+       block that sign-off finds 0.055 ns short.
+     - serious
+     - The models carry a minimum period that sign-off supports, and the
+       integration notes give each grade's signed-off period.
+     - model-against-flat comparison with the minimum periods at both
+       periods
+   * - SG-3
+     - The tree's delays at the fast corner are about 0.43 of those at slow.
+       An offset fixed at fast grows to 0.585 ns at slow, and the skew
+       reaches 0.706 ns against 0.6 ns.
+     - minor
+     - The offset is defined at the slow corner without derates, and the
+       skew is given per corner beside the bank pins' leads.
+     - own clock check per corner
+   * - SG-4
+     - The release netlist starts at 52.06% in the frozen outline, so a
+       rule of "fits 52%" fails even for it. The floorplan stage stops
+       above 52.14%, which leaves about 2,700 um2, 0.26% of the cell area.
+     - minor
+     - The bound is named as 52.14%, and synthesis keeps the release's
+       constraints unless a faster netlist is shown to fit it.
+     - floorplan stage report of the speed grade's layout
+
 Covering runs
 =============
 
@@ -242,6 +298,10 @@ Run                              Name in the findings                Kind       
 synthesis_first                  first synthesis record              flow        DR-7, DR-8
 check_floorplan                  floorplan check                     flow        DR-12
 rule report and grid check       power grid and rule report          flow        DR-6
+speed_grade_130                  7.692 ns timing by path class;      flow        SG-1, SG-3, SG-4
+                                 own clock check per corner;
+                                 floorplan stage report
+views                            model-against-flat comparison       flow        SG-2
 ===============================  ==================================  ==========  ==============================
 
 The runs ``+test=overrun``, ``+test=stalls`` and ``+test=winners`` cover the

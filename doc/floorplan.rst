@@ -203,12 +203,8 @@ to the first branch buffer near the band's centre at (963.36 um,
 737.10 um). The builder balances the branches behind the 74 clock gates
 against the ungated registers itself.
 
-The builder clocks the SRAM clock pins 0.3 to 0.5 ns ahead of the
-registers. Each bank clock pin is therefore held back by sg13g2_buf_2 cells
-in front of it, one at a time, until its arrival at the slow corner lies
-within 0.04 ns of the registers' mean. The kept tree has 2,641 buffers
-with 7 to 10 levels over 9,228 registers, and 34 more at the nine banks,
-which leaves each bank pin 10 to 12 levels deep. A top built by script
+The kept tree has 3,076 buffers on both clocks, with up to 10 levels over
+the 9,237 ``clk`` sinks. A top built by script
 after the plan (a root under the pin, a trunk down the channel, a spine on
 the band's middle line and taps for its regions) was tried three times and
 was worse at every corner (run record "Clock tree balanced at the SRAM
@@ -260,6 +256,48 @@ SRAM clock pins, latest                 1.761 ns   1.122 ns   0.769 ns
 ``ring_clk`` insertion delay, least     1.176 ns   0.748 ns   0.502 ns
 ``ring_clk`` insertion delay, largest   1.214 ns   0.784 ns   0.535 ns
 ======================================  =========  =========  =========  ========
+
+SRAM clock pins
+---------------
+
+Each bank's clock pin is scheduled ahead of the bank's own 32 read
+registers, so that the SRAM's clock-to-output of about 6.7 ns at the slow
+corner gets more of the cycle. The read path was the only class that failed
+at 130 MHz on the released layout, by 0.055 ns on bank 1, and every other
+class had at least 0.2 ns (run record "130 MHz speed grade: closure of the
+one layout", section Released layout at 7.692 ns). The paths into the SRAMs
+had at least 4.9 ns to spare, and the read registers' hold at the fast
+corner at least 2.2 ns, so both can give the offset up.
+
+Each offset is the lead of the pin over the mean of its read registers at
+the slow corner without derates, and is found from the bank's worst read
+path at 7.692 ns with derates. The launch clock moves earlier by the change
+of lead times the 1.05 late derate, so the offset is the lead on the
+released layout plus (0.35 ns - slack) / 1.05, for +0.35 ns on every bank.
+Bank 0's was raised from 0.27 to 0.30 ns after the first closed layout, on
+which a pin moved up its branch and then held back came out 0.02 ns short
+of its offset. The offsets are the clock stage's setting
+``bank_clock_offsets`` and are given in the table below.
+
+========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Bank      0      1      2      3      4      5      6      7      8
+========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Offset    0.30   0.39   0.32   0.26   0.29   0.36   0.26   0.29   0.32
+========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The stage takes the derates off while it schedules the pins. A pin that the
+builder clocks later than its target is moved up its own branch to the
+first stage that arrives ahead of the target and still has a spare load
+under the fanout limit of 8. Every pin is then held back by sg13g2_buf_2
+cells, one at a time, until it lies within 0.04 ns of its target. On the
+speed grade's layout four pins moved up (banks 0, 3, 6 and 7) and three
+buffers were added.
+
+The offsets shrink at the fast corner in the ratio of the tree's delays,
+about 0.4, so the skew across flip-flops and SRAM clock pins is largest at
+the slow corner. The skew at each corner is given with the kept tree's
+figures above, and the leads that the routed layout gives are listed in the
+table below, from the own clock check on the sign-off parasitics.
 
 The bank clock pins lie on the band's edges, at the core coordinates given
 in the table below.

@@ -71,12 +71,18 @@ Clocks
 
 The block has two clock domains, asynchronous to each other.
 
-===========  ==========  =================  ============  ==================================
-Clock        Port        Functional period  Shift period  Logic
-===========  ==========  =================  ============  ==================================
-clk          clk         8.695 ns           40 ns         capture, banks, search, results
-ring_clk     ring_clk    50 ns              40 ns         ring node and register file
-===========  ==========  =================  ============  ==================================
+===========  ==========  ====================  ============  ==================================
+Clock        Port        Functional period     Shift period  Logic
+===========  ==========  ====================  ============  ==================================
+clk          clk         8.695 ns or 7.692 ns  40 ns         capture, banks, search, results
+ring_clk     ring_clk    50 ns                 40 ns         ring node and register file
+===========  ==========  ====================  ============  ==================================
+
+One layout serves two speed grades, which differ only in the clk period:
+115 MHz (8.695 ns) and 130 MHz (7.692 ns). Every cycle count in this
+specification holds for both, so a step of 16 candidates, 6,934 cycles,
+takes 60.3 us at 115 MHz and 53.3 us at 130 MHz. The port budgets are
+absolute times and do not change with the grade.
 
 Resets
 ------
@@ -84,8 +90,8 @@ Resets
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Both
 are active low, asserted asynchronously and released through a two-flop
 reset synchronizer in their own domain. Each reset must be held low for at
-least 250 ns, which is 5 ring_clk periods and 29 clk periods at the
-functional rates. This length lets the reset reach the other domain through
+least 250 ns, which is 5 ring_clk periods and 29 clk periods at 115 MHz
+(32.5 at 130 MHz). This length lets the reset reach the other domain through
 its two-flop synchronizer and clears an open handshake on both sides.
 
 While clk is in reset, ``fft_tready`` and ``res_tvalid`` are low. While

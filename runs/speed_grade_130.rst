@@ -72,3 +72,73 @@ The offsets are the clock stage's setting ``bank_clock_offsets``. The
 stage takes the derates off, pads each bank pin until it lies within one
 step (0.04 ns) of its read registers' mean less the offset, and then reads
 the constraints again for repair.
+
+Closure at 7.692 ns
+===================
+
+The layout stages were run again from the same netlist (synthesis keeps the
+release's constraints, and its netlist is byte for byte release 1.0's), with
+the grade's constraints from placement on. The floorplan stage reported a
+start utilization of 52.06% against its bound of 52.14%. Placement met its
+target with +0.082 ns at the estimate, and repair after the tree inserted
+788 buffers for setup and 230 for hold. Every stage from floorplan to GDS
+took under a minute with eight threads.
+
+The clock stage was run twice. The first run, with bank 0's offset at
+0.27 ns, gave bank 0 a lead of 0.250 ns on the routed layout and +0.318 ns
+on its worst read path. Its pin had been moved up its branch and then held
+back by one buffer, which overshot the target, so the offset was raised to
+0.30 ns. The table below compares the two runs, each timed by ``signoff run
+... --only timing`` on the final layout, and the own clock check on that
+run's parasitics.
+
+=====================================  ============  ==============  ==============
+Figure                                 Released      First run       Second run
+=====================================  ============  ==============  ==============
+setup, func, slow, at 7.692 ns         -0.055 ns     +0.318 ns       +0.348 ns
+setup, func, slow, at 8.695 ns         +0.948 ns     +1.321 ns       +1.351 ns
+hold, worst of both modes and corners  +0.032 ns     +0.035 ns       +0.037 ns
+clk skew, slow                         0.148 ns      0.499 ns        0.499 ns
+clk skew, typical                      0.104 ns      0.317 ns        0.311 ns
+clk skew, fast                         0.083 ns      0.219 ns        0.216 ns
+=====================================  ============  ==============  ==============
+
+The second run is the grade's layout (commit 29c338a). Its path classes
+under the grade's constraints are given in the table below, setup at the
+slow corner and hold at the fast corner.
+
+================  ============  ============  ============  ============
+Class             Setup before  Setup after   Hold before   Hold after
+================  ============  ============  ============  ============
+bank read         -0.055 ns     +0.348 ns     +2.217 ns     +2.066 ns
+into banks        +4.904 ns     +4.439 ns     +0.114 ns     +0.120 ns
+lanes             +0.204 ns     +0.450 ns     +0.096 ns     +0.094 ns
+from ports        +0.452 ns     +0.545 ns     +0.056 ns     +0.064 ns
+decision unit     +0.575 ns     +0.979 ns     +0.106 ns     +0.086 ns
+to ports          > 1 ns        > 1 ns        +0.149 ns     +0.176 ns
+================  ============  ============  ============  ============
+
+Every bank's worst read path has at least +0.348 ns (bank 2), and bank 1,
+the worst of the released layout, has +0.450 ns. The paths into the banks
+gave up 0.47 ns of setup at most and kept over 4.4 ns. The read registers'
+hold fell by 0.15 ns and kept over 2 ns, because the SRAM's clock-to-output
+at the fast corner covers it.
+
+The leads of the bank clock pins over their read registers on the routed
+layout, without derates, are given in the table below with the skew across
+flip-flops and SRAM clock pins from the own clock check.
+
+========  ======  ======  ======  ======  ======  ======  ======  ======  ======  =========
+Corner    0       1       2       3       4       5       6       7       8       Skew
+========  ======  ======  ======  ======  ======  ======  ======  ======  ======  =========
+slow      0.354   0.435   0.317   0.408   0.362   0.374   0.290   0.365   0.357   0.499 ns
+typical   0.219   0.266   0.205   0.262   0.227   0.241   0.186   0.230   0.224   0.311 ns
+fast      0.142   0.169   0.137   0.178   0.152   0.163   0.127   0.155   0.151   0.216 ns
+========  ======  ======  ======  ======  ======  ======  ======  ======  ======  =========
+
+The leads at the fast corner are 0.39 to 0.44 of those at slow. The slow
+skew of 0.499 ns lies above the planned 0.43 ns, because bank 1's pin
+arrives 0.435 ns ahead of its registers (the builder's own arrival, which
+padding can only delay to within a step of its 0.39 ns offset) and the
+latest registers arrive 0.08 ns after the bank registers' mean. It keeps
+0.10 ns to the 0.6 ns limit.

@@ -8,3 +8,8 @@ include = ["signoff/sync_refiner_130.limits.toml", "signoff/sync_refiner_block.t
 
 [vars]
 grade = "130"          # constraints/sync_refiner_grade_130.sdc: the clk period
+
+# The workload runs clk at the grade's period, so that power is the grade's;
+# sign-off fails the power check if it differs from the constraints' period
+[power]
+workload = "test=workload,seed=8 +period_ns=7.692"

@@ -7,8 +7,18 @@ source [file join $flow_root flow sync_refiner views_setup.tcl]
 
 set side         $::env(COMPARE_SIDE)
 set table_file   $::env(COMPARE_TABLE)
-set harness_file [file join $views_dir ${design}_${views_corner}_harness.v]
-set model_sdc    [file join $views_dir ${design}_func_model.sdc]
+set mode         [flow_env VIEWS_MODE func]
+set grade        [flow_env VIEWS_GRADE 130]
+set harness_file [file join $views_dir ${design}_${mode}_${views_corner}_${grade}_harness.v]
+set model_sdc    [file join $views_dir ${design}_${mode}_model.sdc]
+if {$mode eq "func"} {
+  set model_lib [flow_env COMPARE_LIB [file join $views_dir ${design}_$views_corner.lib]]
+} else {
+  set model_lib [flow_env COMPARE_LIB [file join $views_dir ${design}_${mode}_$views_corner.lib]]
+}
+
+# The grade's clk period, which the model's constraints take from it
+source [file join $flow_root constraints ${design}_grade_$grade.sdc]
 
 # --------------------------------------------------------------------------
 # Design
@@ -55,7 +65,7 @@ switch $side {
   model {
     read_lef $tech_lef
     read_lef [file join $views_dir $design.lef]
-    read_liberty [file join $views_dir ${design}_$views_corner.lib]
+    read_liberty $model_lib
     read_verilog $harness_file
     link_design ${design}_harness
   }
@@ -67,8 +77,9 @@ switch $side {
 # --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
-# Clocks, mode and output load of the model's constraints; the port budgets,
-# derates and exceptions stay out, since the model leaves them to its user
+# Clocks, mode and output load of the model's constraints, whose grade
+# line gives way to the grade read above; the port budgets, derates and
+# exceptions stay out, since the model leaves them to its user
 set kept {create_clock set_case_analysis set_load}
 set sdc [open $model_sdc r]
 # Ports under case analysis are noted, since they carry no timing
@@ -156,6 +167,19 @@ foreach clock $clocks {
     }
     if {$early ne ""} {
       puts $table [format "%-8s %-18s %-10s %10.4f" out_min $port $clock $early]
+    }
+  }
+}
+
+# The model's minimum period of each clock, as the chip's timer reads it
+if {$side eq "model"} {
+  sta::redirect_string_begin
+  report_check_types -min_period -max_count 100 -digits 6
+  set checks [sta::redirect_string_end]
+  foreach clock $clocks {
+    set port [get_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    if {[regexp -line "^u_block/$port +(\\S+) +(\\S+) " $checks -> pin_period minimum]} {
+      puts $table [format "%-8s %-18s %-10s %10.6f" min_period - $clock $minimum]
     }
   }
 }

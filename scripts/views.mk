@@ -9,16 +9,28 @@ VIEWS_GDS     ?= $(VIEWS_FINAL)/$(DESIGN).gds
 VIEWS_NETLIST ?= $(VIEWS_FINAL)/$(DESIGN).v
 VIEWS_DIR     ?= build/views
 
-VIEWS_CORNERS := slow fast typical
-VIEWS_MODES   := func shift
-VIEWS_TECH    := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+VIEWS_CORNERS       := slow fast typical
+VIEWS_SHIFT_CORNERS := slow fast
+VIEWS_MODES         := func shift
+VIEWS_TECH          := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
 
-VIEWS_LEF     := $(VIEWS_DIR)/$(DESIGN).lef
-VIEWS_SPEFS   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-VIEWS_LIBS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-VIEWS_SDCS    := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
-VIEWS_COMPARE := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/compare_$(corner).rpt)
-VIEWS_MODEL_SDC := $(VIEWS_DIR)/$(DESIGN)_func_model.sdc
+# One layout serves every speed grade. The models take the constraints of
+# the 130 MHz grade, at which the layout is closed; their arcs do not
+# depend on the clk period, and their minimum periods cover every grade
+VIEWS_GRADES          := $(patsubst constraints/$(DESIGN)_grade_%.sdc,%,$(GRADE_SDCS))
+VIEWS_MODEL_GRADE     := 130
+VIEWS_MODEL_GRADE_SDC := constraints/$(DESIGN)_grade_$(VIEWS_MODEL_GRADE).sdc
+
+VIEWS_LEF        := $(VIEWS_DIR)/$(DESIGN).lef
+VIEWS_SPEFS      := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEWS_FUNC_LIBS  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS_SHIFT_LIBS := $(foreach corner,$(VIEWS_SHIFT_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
+VIEWS_LIBS       := $(VIEWS_FUNC_LIBS) $(VIEWS_SHIFT_LIBS)
+VIEWS_SDCS       := $(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(grade).sdc))
+VIEWS_MODEL_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode)_model.sdc)
+VIEWS_FUNC_COMPARE  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/compare_$(corner).rpt)
+VIEWS_SHIFT_COMPARE := $(foreach corner,$(VIEWS_SHIFT_CORNERS),$(VIEWS_DIR)/compare_shift_$(corner).rpt)
+VIEWS_COMPARE       := $(VIEWS_FUNC_COMPARE) $(VIEWS_SHIFT_COMPARE)
 VIEWS_FILES   := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_supply.v \
                  $(VIEWS_LEF) $(VIEWS_SPEFS) $(VIEWS_LIBS) $(VIEWS_SDCS)
 
@@ -34,13 +46,16 @@ define run_timer
 $(VIEWS_TIMER) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
+# $(1): mode, $(2): corner; the model's file
+views_model_lib = $(VIEWS_DIR)/$(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+
 # --------------------------------------------------------------------------
 # Content stamp
 # --------------------------------------------------------------------------
 # The layout is hashed but never remade from here, so that views of a given
 # folder can't start the layout stages; make final builds it
 VIEWS_LAYOUT := $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_NETLIST)
-VIEWS_INPUTS := $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc flow/lib.tcl $(FLOW_DIR)/setup.tcl \
+VIEWS_INPUTS := $(GRADE_SDCS) $(FUNC_SDC) $(SHIFT_SDC) flow/lib.tcl $(FLOW_DIR)/setup.tcl \
                 $(wildcard $(FLOW_DIR)/views*.tcl) scripts/compare_model.tcl scripts/compare_model.py
 
 $(VIEWS_DIR)/views.stamp: $(VIEWS_INPUTS) FORCE
@@ -53,7 +68,7 @@ $(VIEWS_DIR)/views.stamp: $(VIEWS_INPUTS) FORCE
 .PHONY: views views-commit check-abstract check-abstract-bad check-views-repeat
 views: $(VIEWS_FILES) $(VIEWS_COMPARE) check-abstract
 	@ls -l $(VIEWS_FILES)
-	@for report in $(VIEWS_COMPARE); do sed -n 1,8p $$report; done
+	@for report in $(VIEWS_COMPARE); do sed '/^Port checks/,$$d' $$report; done
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/views.stamp
 	cp $(VIEWS_GDS) $@
@@ -68,17 +83,43 @@ $(VIEWS_LEF) $(VIEWS_DIR)/$(DESIGN)_supply.v $(VIEWS_DIR)/$(DESIGN)_unmodified.l
 $(VIEWS_SPEFS): $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/views.stamp
 	VIEWS_CORNER=$* $(VIEWS_ENV) $(call run_timer,$(FLOW_DIR)/views_parasitics.tcl,$(VIEWS_DIR)/parasitics_$*.log)
 
-# The driving cell would be counted into every arc, and the derates would
-# be paid twice once the chip derates the model's arcs
-$(VIEWS_MODEL_SDC): $(VIEWS_DIR)/views.stamp
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(FUNC_SDC) > $@
+# --------------------------------------------------------------------------
+# Timing models
+# --------------------------------------------------------------------------
+# The grade's period ahead of the mode's constraints. The driving cell
+# would be counted into every arc, and the derates would be paid twice
+# once the chip derates the model's arcs.
+$(VIEWS_MODEL_SDCS): $(VIEWS_DIR)/$(DESIGN)_%_model.sdc: $(VIEWS_DIR)/views.stamp
+	grep -h -v -e '^set_driving_cell' -e '^set_timing_derate' $(VIEWS_MODEL_GRADE_SDC) constraints/$(DESIGN)_$*.sdc > $@
 	! grep -n -e 'set_driving_cell' -e 'set_timing_derate' $@
 
-# One corner a session: with several loaded, the fast model would take the
-# slow corner's clock-to-output
-$(VIEWS_LIBS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_SDC)
-	VIEWS_CORNER=$* $(VIEWS_ENV) $(call run_pnr,$(FLOW_DIR)/views_model.tcl,$(VIEWS_DIR)/model_$*.log)
+# Sign-off's minimum period of each clock, one mode, grade and corner a
+# session, with the committed constraints; $(1): mode, $(2): grade
+define period_rule
+$(VIEWS_DIR)/period_$(1)_%_$(2).txt: $(VIEWS_DIR)/$(DESIGN)_%.spef
+	VIEWS_MODE=$(1) VIEWS_GRADE=$(2) VIEWS_CORNER=$$* $$(VIEWS_ENV) \
+	  $$(call run_timer,$(FLOW_DIR)/views_period.tcl,$(VIEWS_DIR)/period_$(1)_$$*_$(2).log)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),$(eval $(call period_rule,$(mode),$(grade)))))
 
+# One corner a session: with several loaded, the fast model would take the
+# slow corner's clock-to-output. The minimum periods come from every grade.
+$(VIEWS_FUNC_LIBS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_func_model.sdc \
+                    $(foreach grade,$(VIEWS_GRADES),$(VIEWS_DIR)/period_func_%_$(grade).txt)
+	VIEWS_MODE=func VIEWS_CORNER=$* VIEWS_GRADES="$(VIEWS_GRADES)" $(VIEWS_ENV) \
+	  $(call run_pnr,$(FLOW_DIR)/views_model.tcl,$(VIEWS_DIR)/model_func_$*.log)
+	grep '^minimum period' $(VIEWS_DIR)/model_func_$*.log
+
+# Shift models give the chip the scan ports and scan_en
+$(VIEWS_SHIFT_LIBS): $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_shift_model.sdc \
+                     $(foreach grade,$(VIEWS_GRADES),$(VIEWS_DIR)/period_shift_%_$(grade).txt)
+	VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_GRADES="$(VIEWS_GRADES)" $(VIEWS_ENV) \
+	  $(call run_pnr,$(FLOW_DIR)/views_model.tcl,$(VIEWS_DIR)/model_shift_$*.log)
+	grep '^minimum period' $(VIEWS_DIR)/model_shift_$*.log
+
+# --------------------------------------------------------------------------
+# Resolved constraints
+# --------------------------------------------------------------------------
 # $(1): mode, $(2): written SDC; fails on any message while it is read
 define read_alone
 VIEWS_MODE=$(1) VIEWS_SDC=$(abspath $(2)) $(VIEWS_ENV) \
@@ -87,35 +128,86 @@ VIEWS_MODE=$(1) VIEWS_SDC=$(abspath $(2)) $(VIEWS_ENV) \
   grep -qx 'VIEWS READ SDC END' $(2).messages && ! grep -v '^VIEWS READ SDC' $(2).messages
 endef
 
-# The resolved constraints must read alone without a message and give the
-# slack of the committed ones
+# One file a mode and grade, named MODE_GRADE. The resolved constraints must
+# read alone without a message and give the slack of the committed ones.
 $(VIEWS_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef
-	VIEWS_MODE=$* $(VIEWS_ENV) $(call run_timer,$(FLOW_DIR)/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
-	$(call read_alone,$*,$@) || { echo "$@ does not read cleanly alone"; tail -5 $@.log; rm -f $@; exit 1; }
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_GRADE=$(word 2,$(subst _, ,$*)) $(VIEWS_ENV) \
+	  $(call run_timer,$(FLOW_DIR)/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
+	$(call read_alone,$(word 1,$(subst _, ,$*)),$@) || { echo "$@ does not read cleanly alone"; tail -5 $@.log; rm -f $@; exit 1; }
 	diff $(VIEWS_DIR)/$(DESIGN)_$*_slack.txt $(VIEWS_DIR)/$(DESIGN)_$*_slack_read.txt || { rm -f $@; exit 1; }
 	cat $(VIEWS_DIR)/$(DESIGN)_$*_slack_read.txt
 
 # A written file that still names a register of another layout must fail
 .PHONY: check-sdc-bad
-check-sdc-bad: $(VIEWS_DIR)/$(DESIGN)_func.sdc
+check-sdc-bad: $(VIEWS_DIR)/$(DESIGN)_func_$(VIEWS_MODEL_GRADE).sdc
 	mkdir -p $(VIEWS_BAD)
-	cp $< $(VIEWS_BAD)/$(DESIGN)_func.sdc
-	echo 'set_false_path -hold -to [get_pins {u_retired_block.stage_first/D}]' >> $(VIEWS_BAD)/$(DESIGN)_func.sdc
-	if $(call read_alone,func,$(VIEWS_BAD)/$(DESIGN)_func.sdc); then \
+	cp $< $(VIEWS_BAD)/$(notdir $<)
+	echo 'set_false_path -hold -to [get_pins {u_retired_block.stage_first/D}]' >> $(VIEWS_BAD)/$(notdir $<)
+	if $(call read_alone,func,$(VIEWS_BAD)/$(notdir $<)); then \
 	  echo "the read check passed a constraint that matches nothing"; exit 1; \
 	fi
-	grep -h 'u_retired_block' $(VIEWS_BAD)/$(DESIGN)_func.sdc.messages $(VIEWS_BAD)/$(DESIGN)_func.sdc.log | head -3
+	grep -h 'u_retired_block' $(VIEWS_BAD)/$(notdir $<).messages $(VIEWS_BAD)/$(notdir $<).log | head -3
 
 # --------------------------------------------------------------------------
 # Model against flat timing
 # --------------------------------------------------------------------------
-$(VIEWS_COMPARE): $(VIEWS_DIR)/compare_%.rpt: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_LEF)
-	COMPARE_SIDE=flat COMPARE_TABLE=$(abspath $(VIEWS_DIR))/compare_$*_flat.txt VIEWS_CORNER=$* $(VIEWS_ENV) \
-	  $(call run_timer,scripts/compare_model.tcl,$(VIEWS_DIR)/compare_$*_flat.log)
-	COMPARE_SIDE=model COMPARE_TABLE=$(abspath $(VIEWS_DIR))/compare_$*_model.txt VIEWS_CORNER=$* $(VIEWS_ENV) \
-	  $(call run_timer,scripts/compare_model.tcl,$(VIEWS_DIR)/compare_$*_model.log)
-	python3 scripts/compare_model.py --corner $* --flat $(VIEWS_DIR)/compare_$*_flat.txt \
-	  --model $(VIEWS_DIR)/compare_$*_model.txt --report $@
+# Port tables of the flat block and of its model at one grade; the flat
+# side writes the harness that the model side links. $(1): mode, $(2): grade
+define compare_rule
+$(VIEWS_DIR)/compare_$(1)_%_$(2)_flat.txt: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_$(1)_model.sdc
+	COMPARE_SIDE=flat COMPARE_TABLE=$$(abspath $$@) VIEWS_MODE=$(1) VIEWS_GRADE=$(2) VIEWS_CORNER=$$* $$(VIEWS_ENV) \
+	  $$(call run_timer,scripts/compare_model.tcl,$$(@:.txt=.log))
+
+$(VIEWS_DIR)/compare_$(1)_%_$(2)_model.txt: $(VIEWS_DIR)/compare_$(1)_%_$(2)_flat.txt $(call views_model_lib,$(1),%) $(VIEWS_LEF)
+	COMPARE_SIDE=model COMPARE_TABLE=$$(abspath $$@) VIEWS_MODE=$(1) VIEWS_GRADE=$(2) VIEWS_CORNER=$$* $$(VIEWS_ENV) \
+	  $$(call run_timer,scripts/compare_model.tcl,$$(@:.txt=.log))
+endef
+
+# The functional tables at every grade's period. The grade changes only
+# exceptions that the shift comparison leaves out, so shift is compared once.
+$(foreach grade,$(VIEWS_GRADES),$(eval $(call compare_rule,func,$(grade))))
+$(eval $(call compare_rule,shift,$(VIEWS_MODEL_GRADE)))
+
+# The tables are kept for the record
+VIEWS_COMPARE_TABLES := \
+  $(foreach corner,$(VIEWS_CORNERS),$(foreach grade,$(VIEWS_GRADES),$(foreach side,flat model,$(VIEWS_DIR)/compare_func_$(corner)_$(grade)_$(side).txt))) \
+  $(foreach corner,$(VIEWS_SHIFT_CORNERS),$(foreach side,flat model,$(VIEWS_DIR)/compare_shift_$(corner)_$(VIEWS_MODEL_GRADE)_$(side).txt))
+.SECONDARY: $(VIEWS_COMPARE_TABLES)
+
+# $(1): mode, $(2): corner, $(3): grades of the port tables, $(4): folder of
+# the model's tables
+compare_arguments = --corner $(2) --mode $(1) \
+  $(foreach grade,$(3),--table $(grade) $(VIEWS_DIR)/compare_$(1)_$(2)_$(grade)_flat.txt $(4)/compare_$(1)_$(2)_$(grade)_model.txt) \
+  $(foreach grade,$(VIEWS_GRADES),--period $(grade) $(VIEWS_DIR)/period_$(1)_$(2)_$(grade).txt)
+
+# Each model's minimum period must reach the flat figure of every grade
+$(VIEWS_FUNC_COMPARE): $(VIEWS_DIR)/compare_%.rpt: \
+                       $(foreach grade,$(VIEWS_GRADES),$(VIEWS_DIR)/compare_func_%_$(grade)_model.txt $(VIEWS_DIR)/period_func_%_$(grade).txt)
+	python3 scripts/compare_model.py $(call compare_arguments,func,$*,$(VIEWS_GRADES),$(VIEWS_DIR)) --report $@
+
+$(VIEWS_SHIFT_COMPARE): $(VIEWS_DIR)/compare_shift_%.rpt: $(VIEWS_DIR)/compare_shift_%_$(VIEWS_MODEL_GRADE)_model.txt \
+                        $(foreach grade,$(VIEWS_GRADES),$(VIEWS_DIR)/period_shift_%_$(grade).txt)
+	python3 scripts/compare_model.py $(call compare_arguments,shift,$*,$(VIEWS_MODEL_GRADE),$(VIEWS_DIR)) --report $@
+
+# A copy of the slow model with clk's minimum period put back to the
+# writer's nominal figure, as in release 1.0, must fail the comparison
+.PHONY: check-model-period-bad
+check-model-period-bad: $(VIEWS_DIR)/compare_slow.rpt
+	mkdir -p $(VIEWS_BAD)
+	nominal=$$(sed -n 's|.*/\* clk minimum period: .* nominal figure is \([0-9.]*\) ns \*/|\1|p' $(VIEWS_DIR)/$(DESIGN)_slow.lib); \
+	  test -n "$$nominal" || { echo "no nominal minimum period of clk in $(VIEWS_DIR)/$(DESIGN)_slow.lib"; exit 1; }; \
+	  sed '/\/\* clk minimum period: /,+8 s/values("[0-9.]*")/values("'$$nominal'")/' \
+	    $(VIEWS_DIR)/$(DESIGN)_slow.lib > $(VIEWS_BAD)/$(DESIGN)_slow.lib
+	test $$(diff $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_BAD)/$(DESIGN)_slow.lib | grep -c '^>') -eq 2
+	COMPARE_SIDE=model COMPARE_LIB=$(abspath $(VIEWS_BAD))/$(DESIGN)_slow.lib \
+	  COMPARE_TABLE=$(abspath $(VIEWS_BAD))/compare_func_slow_$(VIEWS_MODEL_GRADE)_model.txt \
+	  VIEWS_MODE=func VIEWS_GRADE=$(VIEWS_MODEL_GRADE) VIEWS_CORNER=slow $(VIEWS_ENV) \
+	  $(call run_timer,scripts/compare_model.tcl,$(VIEWS_BAD)/compare_func_slow_$(VIEWS_MODEL_GRADE)_model.log)
+	if python3 scripts/compare_model.py $(call compare_arguments,func,slow,$(VIEWS_MODEL_GRADE),$(VIEWS_BAD)) \
+	     --report $(VIEWS_BAD)/compare_slow.rpt > $(VIEWS_BAD)/compare_slow.out; then \
+	  echo "the comparison passed a model below sign-off's minimum period"; exit 1; \
+	fi
+	grep 'FAIL' $(VIEWS_BAD)/compare_slow.out
 
 # --------------------------------------------------------------------------
 # Checks

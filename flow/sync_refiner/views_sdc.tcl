@@ -1,13 +1,15 @@
 # ==========================================================================
-# views_sdc.tcl - constraints of one mode with plain values
+# views_sdc.tcl - constraints of one mode and grade with plain values
 # ==========================================================================
 
 source [file join [file dirname [info script]] views_setup.tcl]
 
 set mode        [flow_env VIEWS_MODE func]
-set source_sdc  [file join $flow_root constraints ${design}_$mode.sdc]
-set written_sdc [file join $views_dir ${design}_$mode.sdc]
-set slack_file  [file join $views_dir ${design}_${mode}_slack.txt]
+set grade       [flow_env VIEWS_GRADE 130]
+set source_sdcs [list [file join $flow_root constraints ${design}_grade_$grade.sdc] \
+                      [file join $flow_root constraints ${design}_$mode.sdc]]
+set written_sdc [file join $views_dir ${design}_${mode}_$grade.sdc]
+set slack_file  [file join $views_dir ${design}_${mode}_${grade}_slack.txt]
 
 # --------------------------------------------------------------------------
 # Layout at the sign-off corners
@@ -92,46 +94,66 @@ foreach command $constraint_commands {
 # --------------------------------------------------------------------------
 # Constraints, command by command
 # --------------------------------------------------------------------------
-# Comments are kept where they stand, with the reasons of the exceptions;
-# variables and the helper that sets the port budgets leave no trace
+# The grade's file comes first, as sign-off reads it. Comments are kept
+# where they stand, with the reasons of the exceptions. Variables, the
+# grade's guard and the helper that sets the port budgets leave no trace, so
+# a paragraph of commands that records nothing is dropped with its comments.
 set ::clock_tree_built 1
-set input [open $source_sdc r]
-set text [read $input]
-close $input
-
-# The source's banner gives way to the one of the written file
-set lines [split $text \n]
-while {[string index [lindex $lines 0] 0] eq "#"} {
-  set lines [lrange $lines 1 end]
-}
-
 set body {}
-set command ""
-foreach line $lines {
-  append command $line \n
-  if {![info complete $command]} {
-    continue
+foreach source_sdc $source_sdcs {
+  set input [open $source_sdc r]
+  set text [read $input]
+  close $input
+
+  # Each source's banner gives way to the one of the written file
+  set lines [split $text \n]
+  while {[string index [lindex $lines 0] 0] eq "#"} {
+    set lines [lrange $lines 1 end]
   }
-  set trimmed [string trim $command]
+  lappend lines ""
+
+  set paragraph {}
+  set evaluated 0
+  set written 0
   set command ""
-  if {$trimmed eq "" || [string index $trimmed 0] eq "#"} {
-    lappend body [string trimright $line]
-    continue
+  foreach line $lines {
+    append command $line \n
+    if {![info complete $command]} {
+      continue
+    }
+    set trimmed [string trim $command]
+    set command ""
+    if {$trimmed eq ""} {
+      if {$evaluated == 0 || $written > 0} {
+        lappend body {*}$paragraph
+      }
+      lappend body ""
+      set paragraph {}
+      set evaluated 0
+      set written 0
+      continue
+    }
+    if {[string index $trimmed 0] eq "#"} {
+      lappend paragraph [string trimright $line]
+      continue
+    }
+    set recorded {}
+    if {[catch {uplevel #0 $trimmed} message]} {
+      puts $::errorInfo
+      flow_fail "$source_sdc: $message"
+    }
+    # A command that is not wrapped would be lost from the written file
+    regexp {^(\S+)} $trimmed -> word
+    if {[llength $recorded] == 0 && $word ni {set source if}} {
+      flow_fail "$source_sdc: '$word' is not written out; add it to the wrapped commands"
+    }
+    incr evaluated
+    incr written [llength $recorded]
+    lappend paragraph {*}$recorded
   }
-  set recorded {}
-  if {[catch {uplevel #0 $trimmed} message]} {
-    puts $::errorInfo
-    flow_fail "$source_sdc: $message"
-  }
-  # A command that is not wrapped would be lost from the written file
-  regexp {^(\S+)} $trimmed -> word
-  if {[llength $recorded] == 0 && $word ni {set source if}} {
-    flow_fail "$source_sdc: '$word' is not written out; add it to the wrapped commands"
-  }
-  lappend body {*}$recorded
 }
 
-# Blank lines are collapsed where a variable or the helper left a gap
+# Blank lines are collapsed, and a section title left without a body goes
 set lines [list [views_banner [file tail $written_sdc] "#"]]
 foreach line $body {
   if {$line eq "" && [lindex $lines end] eq ""} {
@@ -139,8 +161,19 @@ foreach line $body {
   }
   lappend lines $line
 }
+set rule {^# -+$}
+set kept {}
+for {set i 0} {$i < [llength $lines]} {incr i} {
+  set next [lindex $lines $i+4]
+  if {[regexp $rule [lindex $lines $i]] && [regexp $rule [lindex $lines $i+2]] &&
+      [lindex $lines $i+3] eq "" && ($next eq "" || [regexp $rule $next])} {
+    incr i 3
+    continue
+  }
+  lappend kept [lindex $lines $i]
+}
 set output [open $written_sdc w]
-puts $output [string trimright [join $lines \n]]
+puts $output [string trimright [join $kept \n]]
 close $output
 
 # --------------------------------------------------------------------------

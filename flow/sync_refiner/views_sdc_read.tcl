@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] views_setup.tcl]
 
 set mode        [flow_env VIEWS_MODE func]
-set written_sdc [flow_env VIEWS_SDC [file join $views_dir ${design}_$mode.sdc]]
+set grade       [flow_env VIEWS_GRADE 130]
+set written_sdc [flow_env VIEWS_SDC [file join $views_dir ${design}_${mode}_$grade.sdc]]
 set slack_file  [file rootname $written_sdc]_slack_read.txt
 
 define_corners slow fast

@@ -285,12 +285,13 @@ signoff:
 signoff-build: synth final gds views $(FINAL_IMAGE) rule-report-routed check-gds-bad
 
 # Both grades judge the one layout, one after the other, since each run
-# renews its own rows of the record
+# renews its own rows of the record. The current density is checked at the
+# 130 MHz grade's currents, the larger.
 signoff-run:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_130.toml --out $(SIGNOFF_OUT)_130 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	if [ -f scripts/checks.mk ]; then $(MAKE) own-checks || status=1; \
+	if [ -f scripts/checks.mk ]; then $(MAKE) own-checks DENSITY_IR_DIR=$(SIGNOFF_OUT)_130/ir || status=1; \
 	else echo "own checks: scripts/checks.mk is missing"; status=1; fi; \
 	exit $$status
 

@@ -27,16 +27,56 @@ die                    2,180.16 um x 1,557.36 um, 3.3953 mm2
 core                   2,159.04 um x 1,542.24 um, 3.3298 mm2, 1.4 to 1
 core offset            10.56 um east and 7.56 um north of the die origin
 cells                  49,016 after synthesis, 10,110 of them registers,
-                       59,654 placed with scan, tree and repair buffers
+                       59,684 in the final layout with scan, tree and
+                       repair buffers, fill and antenna cells aside
 orientation            R0 only
 layers of the block    Metal1 to Metal5 and TopMetal1
 supplies               ``VDD`` and ``VSS``, TopMetal1 straps
-clocks                 ``clk`` 115 MHz, ``ring_clk`` 20 MHz, asynchronous
+clocks                 ``clk`` 115 MHz or 130 MHz by grade, ``ring_clk``
+                       20 MHz, asynchronous
 modes                  ``func`` and ``shift``
 =====================  ====================================================
 
 The floorplan, the clock trees and the power grid are specified in the
 floorplan document.
+
+Speed grades
+============
+
+One layout is signed off at two speed grades, which differ only in the
+``clk`` period. Each grade has its own sign-off configuration and
+constraints, and both are judged on the same layout, netlist and views
+(release 1.1, see the section Hand-off views). The port budgets, ``ring_clk``
+and the shift clocks are the same in both. The figures of each grade are
+given in the table below, from the release run of each configuration, with
+the latencies of the clock table in the section Clocks.
+
+==========================================  ==================  ==================
+Figure                                      115 MHz             130 MHz
+==========================================  ==================  ==================
+signed-off ``clk`` period                   8.695 ns            7.692 ns
+setup in ``func``, slow / typical / fast    +1.351 / +2.529 /   +0.348 / +1.526 /
+                                            +3.098 ns           +2.095 ns
+hold in ``func``, fast / typical / slow     +0.064 / +0.154 /   +0.064 / +0.154 /
+                                            +0.287 ns           +0.287 ns
+setup in ``shift``, slow / typical / fast   +7.744 / +8.120 /   +6.741 / +7.117 /
+                                            +8.321 ns           +7.318 ns
+hold in ``shift``, fast / typical / slow    +0.037 / +0.072 /   +0.037 / +0.072 /
+                                            +0.135 ns           +0.135 ns
+``clk`` latency, slow / typical / fast      1.789 / 1.154 /     the same
+(mean)                                      0.791 ns
+SRAM clock pin lead, slow                   0.29 to 0.44 ns     the same
+power at the workload, typical              51.09 mW            57.67 mW
+step of 16 candidates, 6,934 cycles         60.3 us             53.3 us
+==========================================  ==================  ==================
+
+The Liberty models serve both grades. Their minimum period for ``clk`` is
+the shortest period that sign-off supports with its 5% derates and 0.26 ns
+of setup uncertainty, 7.344 ns at the slow corner, and not the nominal
+figure of the model writer, so a chip timed with them never accepts a
+period that sign-off does not. Only the two grades' periods are signed off. The shift constraints bound the
+crossings by one ``clk`` period too, so shift setup is 1 ns smaller at
+130 MHz. Hold does not depend on the period.
 
 Ports
 =====
@@ -58,7 +98,7 @@ east     result stream (``res_*``), 66 pins              clk       4.3 ns out an
 east     ``scan_out[7:0]``                               chain     4.3 ns out                  10 ns
 north    register ring (``ring_*`` data), 18 pins        ring_clk  20 ns in and out            10 ns
 north    ``ring_rst_n``                                  async     at least 250 ns low         from the port
-north    ``clk``                                         \-        8.695 ns period             40 ns period
+north    ``clk``                                         \-        8.695 or 7.692 ns period    40 ns period
 north    ``ring_clk``                                    \-        50 ns period                40 ns period
 =======  ==============================================  ========  ==========================  =============
 
@@ -95,22 +135,26 @@ signed-off layout with sign-off's parasitics of each corner and no derates
 ==========  =======  ========  ========  ========  ========
 Clock       Corner   Minimum   Mean      Maximum   Skew
 ==========  =======  ========  ========  ========  ========
-clk         slow     1.683 ns  1.759 ns  1.830 ns  0.148 ns
-clk         typical  1.073 ns  1.123 ns  1.177 ns  0.104 ns
-clk         fast     0.725 ns  0.761 ns  0.808 ns  0.083 ns
-ring_clk    slow     1.323 ns  1.353 ns  1.368 ns  0.045 ns
-ring_clk    typical  0.831 ns  0.869 ns  0.884 ns  0.053 ns
-ring_clk    fast     0.558 ns  0.591 ns  0.605 ns  0.047 ns
+clk         slow     1.370 ns  1.789 ns  1.869 ns  0.499 ns
+clk         typical  0.894 ns  1.154 ns  1.205 ns  0.311 ns
+clk         fast     0.623 ns  0.791 ns  0.838 ns  0.216 ns
+ring_clk    slow     1.153 ns  1.180 ns  1.207 ns  0.054 ns
+ring_clk    typical  0.728 ns  0.759 ns  0.773 ns  0.045 ns
+ring_clk    fast     0.486 ns  0.516 ns  0.530 ns  0.044 ns
 ==========  =======  ========  ========  ========  ========
 
-The nine SRAM clock pins are held back by buffers in front of them to the
-registers' mean arrival, so they lie within the registers' spread at every
-corner. The chip should balance its neighbours of ``clk`` to the mean, and
-those of the ring to the ``ring_clk`` mean. The registers that face the
-ports lie close to the mean. Sign-off's port skew, the largest distance of
-a port register's clock arrival from the mean, is 0.076 ns for ``clk`` and
-0.017 ns for ``ring_clk`` at the slow corner in ``func``. The Liberty
-models carry each corner's insertion delay as the clock pins' latency.
+The minimum of ``clk`` is an SRAM clock pin. Each of the nine SRAM clock
+pins is scheduled ahead of its own read registers, 0.26 to 0.39 ns at the
+slow corner, so that the SRAM's clock-to-output gets more of the cycle
+(floorplan document, section SRAM clock pins). The registers alone arrive
+within 1.718 to 1.869 ns at slow, 1.103 to 1.205 ns at typical and 0.748 to
+0.838 ns at fast. The chip should balance its neighbours of ``clk`` to the
+mean, and those of the ring to the ``ring_clk`` mean. The registers that
+face the ports lie close to the mean. Sign-off's port skew, the largest
+distance of a port register's clock arrival from the mean, is 0.080 ns for
+``clk`` at the slow corner in ``func``. The Liberty models carry each
+corner's insertion delay as the clock pins' latency, and the latency does
+not depend on the grade.
 
 ``ring_clk`` is asynchronous to ``clk``. Every crossing between the two is
 synchronized inside the block, so the chip must declare the two clocks
@@ -124,8 +168,8 @@ Resets
 
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Both
 are active low and may be asserted at any time, independently. Each must be
-held low for at least 250 ns, which is 29 clk periods and 5 ring_clk periods
-at the functional rates. Release needs no timing relation to either clock,
+held low for at least 250 ns, which is 29 clk periods at 115 MHz, 32.5 at
+130 MHz and 5 ring_clk periods. Release needs no timing relation to either clock,
 because each reset passes a two-flop synchronizer in its own domain.
 
 While the clk domain is in reset, ``fft_tready`` and ``res_tvalid`` are low,
@@ -145,20 +189,29 @@ and 29 of ``VSS``. The chip connects to them from its own horizontal TopMetal2 s
 with TopVia2 at the crossings. There is no other supply connection.
 
 The block's static IR drop is at most 3% per rail, 36 mV at the typical
-1.2 V, counted from its TopMetal1 straps. The release run measured 0.042%
-(0.504 mV) on ``VDD`` and 0.038% (0.452 mV) on ``VSS``, at 50.81 mW on the
-workload run at the typical corner. That figure assumes that the chip feeds
-every TopMetal1 pin shape of the block, 28 of ``VDD`` and 29 of ``VSS``, at
-the ideal supply. The chip's own drop down to the straps adds to it, so
-the chip may take up to 2.9% of the supply before the block's straps. The
-workload draws about 42 mA on each rail at 1.2 V, and the grid is checked
-for 100 mA. Fed only at the north and south edges of the block, the straps
-themselves would drop about 2.8 mV at 100 mA by estimate, and 11.3 mV if
-fed at one edge only. The chip's TopMetal2 straps should therefore cross
-the block over its height, with enough TopVia2 cuts at every crossing to
-stay within the kit's DC limits at 100 mA. The block's own supply wires
-and vias lie at most at 0.097 of their DC current limits (own check
-``make check-current-density``).
+1.2 V, counted from its TopMetal1 straps. The release runs measured the
+figures in the table below on the workload run at the typical corner, each
+grade at its own clk period.
+
+=======  ==========  ====================  ====================
+Grade    Power       Drop on ``VDD``       Drop on ``VSS``
+=======  ==========  ====================  ====================
+115 MHz  51.09 mW    0.037% (0.447 mV)     0.041% (0.488 mV)
+130 MHz  57.67 mW    0.042% (0.505 mV)     0.046% (0.552 mV)
+=======  ==========  ====================  ====================
+
+These figures assume that the chip feeds every TopMetal1 pin shape of the
+block, 28 of ``VDD`` and 29 of ``VSS``, at the ideal supply. The chip's own
+drop down to the straps adds to it, so the chip may take up to 2.9% of the
+supply before the block's straps. The workload draws about 48 mA on each
+rail at 1.2 V at 130 MHz, and the grid is checked for 100 mA. Fed only at
+the north and south edges of the block, the straps themselves would drop
+about 2.8 mV at 100 mA by estimate, and 11.3 mV if fed at one edge only.
+The chip's TopMetal2 straps should therefore cross the block over its
+height, with enough TopVia2 cuts at every crossing to stay within the kit's
+DC limits at 100 mA. At the 130 MHz grade's currents the block's own supply
+wires and vias lie at most at 0.132 of their DC current limits, on Metal1
+(own check ``make check-current-density``).
 
 Reserved tracks and TopMetal2
 =============================
@@ -228,48 +281,73 @@ Hand-off views
 ==============
 
 Every view is built by ``make views`` from the final layout into
-build/views, and ``make signoff`` runs it. The abstract and the Liberty
-models are also committed under views/, built at commit d09280e from the
-RTL of commit dc31936, and each sign-off run proves them equal to those
-just built. The views are listed in the table below, with their sizes in
-that build.
+build/views, and ``make signoff`` runs it. The abstract and the five
+Liberty models are also committed under views/, built at commit 70a6243
+from the layout closed at 7.692 ns, and each sign-off run of either grade
+proves them equal to those just built. The views serve both grades. They
+are listed in the table below, with their sizes in that build.
 
-========================  ===========  ================================================
-View                      Size         Content and how it is built
-========================  ===========  ================================================
-sync_refiner.gds          82.4 MB      the merged stream that sign-off judged, with the
-                                       SRAM layouts
-sync_refiner.lef          119 kB       abstract: class BLOCK, outline, 157 signal pins
-                                       on their edges, ``VDD`` and ``VSS`` on TopMetal1,
-                                       obstructions on Metal1 to TopMetal1 that leave
-                                       every reserved Metal5 track open
-sync_refiner_slow.lib     501 kB       timing model at 1.08 V and 125 C
-sync_refiner_typical.lib  499 kB       timing model at 1.20 V and 25 C
-sync_refiner_fast.lib     497 kB       timing model at 1.32 V and -40 C
-sync_refiner.v            17.9 MB      final netlist, with scan
-sync_refiner_supply.v     22.8 MB      final netlist with supply ports
-sync_refiner_*.spef       67 MB each   parasitics at the slow, typical and fast
-                                       extraction corners of sign-off
-sync_refiner_func.sdc     38 kB        constraints of ``func`` and ``shift``, with
-sync_refiner_shift.sdc    36 kB        port budgets and exceptions resolved to plain
-                                       values and each exception's reason kept
-========================  ===========  ================================================
+============================  ===========  ================================================
+View                          Size         Content and how it is built
+============================  ===========  ================================================
+sync_refiner.gds              82.0 MB      the merged stream that sign-off judged, with the
+                                           SRAM layouts
+sync_refiner.lef              121 kB       abstract: class BLOCK, outline, 157 signal pins
+                                           on their edges, ``VDD`` and ``VSS`` on TopMetal1,
+                                           obstructions on Metal1 to TopMetal1 that leave
+                                           every reserved Metal5 track open
+sync_refiner_slow.lib         508 kB       timing model in ``func`` at 1.08 V and 125 C
+sync_refiner_typical.lib      507 kB       timing model in ``func`` at 1.20 V and 25 C
+sync_refiner_fast.lib         501 kB       timing model in ``func`` at 1.32 V and -40 C
+sync_refiner_shift_slow.lib   522 kB       timing model in ``shift`` at 1.08 V and 125 C
+sync_refiner_shift_fast.lib   515 kB       timing model in ``shift`` at 1.32 V and -40 C
+sync_refiner.v                17.8 MB      final netlist, with scan
+sync_refiner_supply.v         22.8 MB      final netlist with supply ports
+sync_refiner_*.spef           67 MB each   parasitics at the slow, typical and fast
+                                           extraction corners of sign-off
+sync_refiner_func_115.sdc     38 kB each   constraints of each mode and grade, with
+sync_refiner_func_130.sdc                  port budgets and exceptions resolved to plain
+sync_refiner_shift_115.sdc    36 kB each   values and each exception's reason kept
+sync_refiner_shift_130.sdc
+============================  ===========  ================================================
 
 Each model is written in its own session, from the corner's parasitics and
-the functional constraints without the driving cell and the derates, so
-the chip applies its own. The models hold setup and hold at every data
-input, clock to output at every output for ``clk`` and ``ring_clk``, the
-pin capacitances and the insertion delay of both trees. ``scan_en`` and
-``scan_mode`` carry no arcs, because ``func`` holds them at 0. The model
-writer leaves out exceptions that end on a pin, so ``rst_n`` and
-``ring_rst_n`` carry plain setup and hold checks against their clocks in
-place of the one-period bound and the waived hold of the constraints. Those
-checks are stricter than the block needs, and the chip may take them as
-conservative. Against flat timing of the routed block at the same corner,
-setup and clock to output agree within 1% at every port but one (2.0% at
-the fast corner, 3.3 ps). Hold at four ``ring_in_data`` inputs is up to
-7 ps (3.2%) larger in the model, which is pessimistic for the chip (run
-record "Hand-off views of the final sync_refiner layout").
+the 130 MHz grade's constraints without the driving cell and the derates,
+so the chip applies its own. The timing arcs do not depend on the period,
+so one set serves both grades. The functional models hold setup and hold
+at every data input, clock to output at every output for ``clk`` and
+``ring_clk``, the pin capacitances and the insertion delay of both trees.
+``scan_en`` and ``scan_mode`` carry no arcs there, because ``func`` holds
+them at 0, and the shift models give the chip the scan ports and
+``scan_en`` at 25 MHz. The model writer leaves out exceptions that end on a
+pin, so ``rst_n`` and ``ring_rst_n`` carry plain setup and hold checks
+against their clocks in place of the one-period bound and the waived hold
+of the constraints. Those checks are stricter than the block needs.
+
+Each model's minimum period is the one that sign-off supports at its
+corner, the grade's period less the worst setup slack of the checks that
+the clock captures, with 5% derates and 0.26 ns of setup uncertainty. The
+model writer's own figure is nominal (6.959 ns for ``clk`` at slow on this
+layout) and is replaced. The minimum periods are given in the table below,
+and each equals the flat figure of both grades, rounded up to the
+picosecond.
+
+============  ================  ====================
+Model         ``clk`` minimum   ``ring_clk`` minimum
+============  ================  ====================
+slow          7.344 ns          23.265 ns
+typical       6.166 ns          22.078 ns
+fast          5.598 ns          21.407 ns
+shift slow    17.111 ns         14.995 ns
+shift fast    13.029 ns         12.105 ns
+============  ================  ====================
+
+Against flat timing of the routed block at the same corner, setup and clock
+to output agree within 1% at every port, at both periods. Hold at three
+``ring_in_data`` inputs is up to 7.7 ps larger in the model, which is
+pessimistic for the chip, and the reset ports of the shift models are up to
+5.1 ps optimistic (run record "Hand-off views of the final sync_refiner
+layout").
 
 ``make check-abstract`` reads the abstract and shows that every one of the
 928 reserved tracks is open across the block, that every pin lies on its
@@ -294,10 +372,10 @@ For the delivered layout it reads as given in the table below.
 ===============================================  ==============================
 Rule                                             Delivered layout
 ===============================================  ==============================
-padded cells with five or more signal pins       8,576 of 8,576 (100%)
-clock trunk wire on Metal4 and Metal5            77,435 um and 85,819 um
+padded cells with five or more signal pins       8,566 of 8,566 (100%)
+clock trunk wire on Metal4 and Metal5            80,815 um and 88,093 um
 clock trunk wire below Metal4, not pin access    0 um
-Metal5 shapes on the 928 reserved tracks         0 of 47,365
+Metal5 shapes on the 928 reserved tracks         0 of 48,490
 ===============================================  ==============================
 
 Not checked at block level

@@ -17,3 +17,8 @@ signoff,full_d3c6ff7,d3c6ff7,1.256,0,0.065,0,0,1845619,59243,SIGNOFF PASS; RTL 5
 cts,bank_pins,6ecf24e,0.86,0,0.10,,,,,stock tree with 34 buffers holding the nine SRAM clock pins back to the registers' mean; skew 0.137 ns slow by nominal extraction
 signoff,views_d09280e,d09280e,0.948,0,0.032,0,0,1851069,59654,RTL dc31936; bank clock pins balanced; 30 passed; failed record only (figures moved); own checks pass
 signoff,release_1.0,dcca57a,0.948,0,0.032,0,0,1851069,59654,clean checkout; make signoff --record then --release: SIGNOFF PASS 31 checks; views rebuilt equal; own checks pass
+signoff,release_130_timing,f288753,-0.055,-0.131,0.032,0,,,,release 1.0 layout timed at 7.692 ns; 5 bank read endpoints miss; every other class at least +0.204 ns
+cts,bank_offsets_1,29c338a,0.318,0,0.035,,,,,bank 0 offset 0.27 ns; four pins moved up their branch; skew 0.499/0.317/0.219 ns; sign-off timing only
+cts,bank_offsets_2,29c338a,0.348,0,0.037,,,,,bank 0 offset 0.30 ns; every bank read at least +0.348 ns at 7.692 ns; skew 0.499/0.311/0.216 ns; sign-off timing only
+signoff,grade_115,70a6243,1.351,0,0.037,0,0,1849686,59684,full run with --record at 8.695 ns: SIGNOFF PASS 30 passed
+signoff,grade_130,70a6243,0.348,0,0.037,0,0,1849686,59684,full run with --record at 7.692 ns: SIGNOFF PASS 30 passed; power 57.67 mW

@@ -22,3 +22,4 @@ cts,bank_offsets_1,29c338a,0.318,0,0.035,,,,,bank 0 offset 0.27 ns; four pins mo
 cts,bank_offsets_2,29c338a,0.348,0,0.037,,,,,bank 0 offset 0.30 ns; every bank read at least +0.348 ns at 7.692 ns; skew 0.499/0.311/0.216 ns; sign-off timing only
 signoff,grade_115,70a6243,1.351,0,0.037,0,0,1849686,59684,full run with --record at 8.695 ns: SIGNOFF PASS 30 passed
 signoff,grade_130,70a6243,0.348,0,0.037,0,0,1849686,59684,full run with --record at 7.692 ns: SIGNOFF PASS 30 passed; power 57.67 mW
+signoff,release_1.1,33c3e71,0.348,0,0.037,0,0,1849686,59684,clean checkout; make signoff --record (both grades SIGNOFF PASS 30) then --release each: SIGNOFF PASS 31 at 115 and 130 MHz; views rebuilt equal; own checks pass

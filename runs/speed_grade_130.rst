@@ -142,3 +142,14 @@ arrives 0.435 ns ahead of its registers (the builder's own arrival, which
 padding can only delay to within a step of its 0.39 ns offset) and the
 latest registers arrive 0.08 ns after the bank registers' mean. It keeps
 0.10 ns to the 0.6 ns limit.
+
+Sign-off of both grades
+=======================
+
+The full sign-off of each configuration on this layout, with the views
+rebuilt from it (commit 70a6243), ended ``SIGNOFF PASS`` with 30 checks
+passed and frozen, levels and faults not applicable. The power check of the
+130 MHz grade first failed, because the workload ran clk at the 115 MHz
+period. The configuration now passes the grade's period to the workload
+run, and the grade draws 57.67 mW against 51.09 mW at 115 MHz. The release
+of both grades is recorded in the run record "Release 1.1 of sync_refiner".

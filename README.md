@@ -21,17 +21,25 @@ grades, 115 MHz and 130 MHz, which differ only in the clk period.
 ## Releases
 
 Release 1.0 is commit dcca57a, the first sign-off of the 115 MHz grade
-(runs/signoff_release.rst). Release 1.1 adds the 130 MHz grade on a layout
-closed at 7.692 ns, and is signed off under both configurations,
-signoff/sync_refiner.toml (115 MHz) and signoff/sync_refiner_130.toml
-(130 MHz). Its release run is recorded in runs/signoff_release.rst.
+(runs/signoff_release.rst). Release 1.1 is commit 33c3e71. It adds the
+130 MHz grade on a layout closed at 7.692 ns and is signed off under both
+configurations, signoff/sync_refiner.toml (115 MHz) and
+signoff/sync_refiner_130.toml (130 MHz). In a clean checkout of it, with an
+empty build folder, `make signoff SIGNOFF_FLAGS=--record` ended `SIGNOFF
+PASS` for both configurations (30 passed each, record renewed with the
+committed figures) and every own check passed, in 80 minutes. `signoff run
+... --release` then ended `SIGNOFF PASS` for each configuration (31
+passed; not applicable: frozen, levels, faults). signoff/pending is empty and the rule
+report is clean. The run is recorded in runs/signoff_release_1_1.rst.
 
 ## Targets and results
 
 The figures below come from the full sign-off runs of both configurations
 on the layout and views of commit 70a6243 (`signoff run ... --record`,
 which wrote runs/signoff.csv), both `SIGNOFF PASS` with 30 checks passed
-and frozen, levels and faults not applicable. The clk latency and skew come
+and frozen, levels and faults not applicable. The release 1.1 run at commit
+33c3e71 rebuilt the same layout (its final DEF is byte for byte the same)
+and repeated every recorded figure. The clk latency and skew come
 from the own clock check and `make clock-groups` on the same layout with
 sign-off's parasitics. Where one figure serves both grades it is given once.
 
@@ -40,8 +48,8 @@ sign-off's parasitics. Where one figure serves both grades it is given once.
 | Main clock, setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | 8.695 ns / 7.692 ns | +1.351 ns (typical +2.529, fast +3.098) | +0.348 ns (typical +1.526, fast +2.095) |
 | Hold in `func`, fast, typical and slow corners, 50 ps uncertainty | 0 | +0.064 / +0.154 / +0.287 ns | the same |
 | Scan shift at 25 MHz (mode `shift`), setup at slow and hold at fast | 40 ns | +7.744 ns, hold +0.037 ns | +6.741 ns, hold +0.037 ns |
-| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.869 ns slow, 0.838 ns fast | the same |
-| clk skew, flops and the nine SRAM clock pins (own check) | 0.6 ns | 0.499 ns slow, 0.311 typical, 0.216 fast | the same |
+| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.869 ns slow, 0.838 ns fast (sign-off parasitics) | the same |
+| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.499 ns slow, 0.311 typical, 0.216 fast (sign-off parasitics); own check in `make signoff` 0.495 / 0.317 / 0.214 | the same |
 | SRAM clock pins' lead over their read registers, no derates | offsets 0.26 to 0.39 ns at slow | 0.290 to 0.435 ns slow, 0.127 to 0.178 ns fast | the same |
 | Port budgets from the mean clock arrival (fft 3.9 ns, res 4.3 ns, ring 20 ns) | as set | sdc, constrained and slack pass; port skew 0.080 ns | the same |
 | Frozen outline, die and core (goals of the limits) | 2,180.16 x 1,557.36 um, 2,159.04 x 1,542.24 um | equal; start utilization 52.06% (at most 52.14%) | the same |

@@ -14,6 +14,15 @@ poppy sim $(addprefix -v ,$(KIT_MODELS)) -nospecify --threads $(SIM_THREADS) --s
 endef
 
 # --------------------------------------------------------------------------
+# Four-state reset of a netlist in Poppy
+# --------------------------------------------------------------------------
+# $(1): netlist, $(2): folder of spare_flops.svh, $(3): log
+define run_reset_x_netlist
+poppy sim $(addprefix -v ,$(KIT_MODELS)) -nospecify --threads $(SIM_THREADS) --seed 1 \
+  +incdir+$(2) $(1) tests/reset_x_netlist_tb.sv --top reset_x_netlist_tb > $(3) 2>&1
+endef
+
+# --------------------------------------------------------------------------
 # Layout scripts in laypnr
 # --------------------------------------------------------------------------
 # $(1): Tcl script, $(2): log; the exit status is left to the caller, for

@@ -100,6 +100,19 @@ proc tighten_bank_hold {} {
   set_clock_uncertainty -hold $::bank_hold_uncertainty $pins
 }
 
+# For repair only: in shift the resets bypass their synchronizers, so their
+# removal at the synchronizer stages is timed from the ports; the functional
+# constraints drop that hold relation, and repair gets it back here
+proc time_reset_removal {} {
+  foreach {port stages} {rst_n *u_reset_sync_clk.stage_* ring_rst_n *u_reset_sync_ring.stage_*} {
+    set cells [get_cells -hierarchical $stages]
+    if {[llength $cells] != 2} {
+      flow_fail "found [llength $cells] synchronizer stages for $port, expected 2"
+    }
+    unset_path_exceptions -hold -from [get_ports $port] -to $cells
+  }
+}
+
 proc save_stage {stage} {
   set base [file join $::build_dir ${::design}_$stage]
   write_db $base.odb
@@ -508,4 +521,171 @@ proc trunk_wire_off_layers {net reach access_length} {
     }
   }
   return $length
+}
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# Centres of the grid and channel clusters, {cluster x y} in um. The band
+# runs between the north and south strips, less the halos; a grid point on
+# the west bank or its halo moves above or below it.
+proc spare_cluster_sites {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes [dict create]
+  dict for {bank inst} [bank_macros] {
+    set box [$inst getBBox]
+    dict set boxes $bank [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  set band_low [expr {[lindex [dict get $boxes 4] 3] + $::macro_halo}]
+  set band_high [expr {[lindex [dict get $boxes 0] 1] - $::macro_halo}]
+  set x0 [um [$core xMin]]
+  set pitch_x [expr {[um [$core dx]] / double($::spare_grid_columns)}]
+  set pitch_y [expr {($band_high - $band_low) / double($::spare_grid_rows)}]
+  lassign [dict get $boxes 8] wx1 wy1 wx2 wy2
+  set keep_x2 [expr {$wx2 + $::macro_halo + $::spare_bank_clearance}]
+  set keep_y1 [expr {$wy1 - $::macro_halo - $::spare_bank_clearance}]
+  set keep_y2 [expr {$wy2 + $::macro_halo + $::spare_bank_clearance}]
+  set sites {}
+  for {set row 0} {$row < $::spare_grid_rows} {incr row} {
+    for {set column 0} {$column < $::spare_grid_columns} {incr column} {
+      set x [expr {$x0 + ($column + 0.5) * $pitch_x}]
+      set y [expr {$band_low + ($row + 0.5) * $pitch_y}]
+      if {$x < $keep_x2 && $y > $keep_y1 && $y < $keep_y2} {
+        set y [expr {$y < ($wy1 + $wy2) / 2.0 ? $keep_y1 : $keep_y2}]
+      }
+      lappend sites [list [format "r%dc%02d" $row $column] $x $y]
+    }
+  }
+  # Channels: north strip banks 0 to 3, south strip banks 4 to 7
+  set index 0
+  foreach {strip first y} [list n 0 [expr {[um [$core yMax]] - $::spare_channel_inset}] \
+                                s 4 [expr {[um [$core yMin]] + $::spare_channel_inset}]] {
+    for {set bank $first} {$bank < $first + 3} {incr bank} {
+      set x [expr {([lindex [dict get $boxes $bank] 2] + [lindex [dict get $boxes [expr {$bank + 1}]] 0]) / 2.0}]
+      lappend sites [list "c$strip$bank" $x $y]
+    }
+  }
+  return $sites
+}
+
+# Centres of the bank groups, {group x y} in um: evenly along each bank's
+# pin edge from end to end, in the rows just beyond its read registers
+proc spare_bank_sites {} {
+  set sites {}
+  dict for {bank inst} [bank_macros] {
+    set box [$inst getBBox]
+    set x1 [um [$box xMin]]
+    set width [um [$box dx]]
+    # Pins face the band: down for the north strip and bank 8, up for the south
+    if {[$inst getOrient] eq "MX"} {
+      set y [expr {[um [$box yMax]] + $::macro_halo + $::spare_bank_inset}]
+    } else {
+      set y [expr {[um [$box yMin]] - $::macro_halo - $::spare_bank_inset}]
+    }
+    set first [expr {$x1 + $::spare_bank_end}]
+    set pitch [expr {($width - 2.0 * $::spare_bank_end) / ($::spare_bank_groups - 1)}]
+    for {set group 0} {$group < $::spare_bank_groups} {incr group} {
+      lappend sites [list "bank${bank}g$group" [expr {$first + $group * $pitch}] $y]
+    }
+  }
+  return [lsort -index 0 -dictionary $sites]
+}
+
+# Cells of one cluster, {instance master role} with the ties last: enough
+# tie cells that none drives more inputs than the fanout limit
+proc spare_cluster_cells {cluster mix} {
+  set cells {}
+  set inputs 0
+  foreach {role master_name count} $mix {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      flow_fail "spare master $master_name is not in the libraries"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend cells [list "spare_${cluster}_$role$index" $master_name $role]
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+    }
+  }
+  set ties [expr {($inputs + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+  for {set index 0} {$index < $ties} {incr index} {
+    lappend cells [list "spare_${cluster}_tie$index" $::spare_tie_cell tie]
+  }
+  return $cells
+}
+
+# Every planned spare, {instance master cluster role}
+proc spare_plan {} {
+  set plan {}
+  foreach site [spare_cluster_sites] {
+    set cluster [lindex $site 0]
+    foreach cell [spare_cluster_cells $cluster $::spare_mix] {
+      lassign $cell name master role
+      lappend plan [list $name $master $cluster $role]
+    }
+  }
+  foreach site [spare_bank_sites] {
+    set group [lindex $site 0]
+    foreach cell [spare_cluster_cells $group $::spare_bank_mix] {
+      lassign $cell name master role
+      lappend plan [list $name $master $group $role]
+    }
+  }
+  return $plan
+}
+
+proc spare_names {} {
+  return [lmap entry [spare_plan] {lindex $entry 0}]
+}
+
+# The list that the placement stage wrote: instance cell cluster x y orient
+proc read_spare_list {file} {
+  if {![file exists $file]} {
+    flow_fail "spare-cell list $file is missing"
+  }
+  set entries {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      close $stream
+      flow_fail "spare-cell list $file: unreadable line '$line'"
+    }
+    lappend entries $line
+  }
+  close $stream
+  return $entries
+}
+
+# Stops the flow if repair or the tree removed, resized, moved or freed a spare
+proc require_spares_intact {} {
+  set block [ord::get_db_block]
+  set moved {}
+  set entries [read_spare_list [file join $::build_dir spare_cells.txt]]
+  foreach entry $entries {
+    lassign $entry name master cluster x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend moved "$name removed"
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend moved "$name now [[$inst getMaster] getName]"
+    } elseif {abs([um $ix] - $x) > 0.0005 || abs([um $iy] - $y) > 0.0005 || [$inst getOrient] ne $orient} {
+      lappend moved "$name moved"
+    } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend moved "$name [$inst getPlacementStatus]"
+    }
+  }
+  if {[llength $moved] > 0} {
+    flow_fail "[llength $moved] spares changed: [lrange $moved 0 9]"
+  }
+  puts "spares: [llength $entries] cells in place"
 }

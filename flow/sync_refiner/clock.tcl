@@ -13,12 +13,18 @@ set_dont_use $dont_use
 # --------------------------------------------------------------------------
 # The clk tree starts at its north pin, so its trunk comes down the channel
 # between banks 1 and 2; ring_clk gets its own small tree there too.
+# The tree builder stops on a flip-flop that may not be touched, so the
+# spare flip-flops, whose clock pins are tied and no sinks, are free while
+# it runs
+set spare_flops [lmap entry [spare_plan] {expr {[lindex $entry 3] eq "dff" ? [lindex $entry 0] : [continue]}}]
+unset_dont_touch [get_cells $spare_flops]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
   {*}$cts_options
 set_propagated_clock [all_clocks]
+set_dont_touch [get_cells $spare_flops]
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
@@ -86,25 +92,55 @@ dict for {bank iterm} $bank_pins {
 }
 puts "bank clock pins moved up their branch: $moved"
 
+# A pad that overshoots the target by more than the pin fell short of it
+# is taken out again, and that pin is left as it is
+proc undo_pad {iterm} {
+  set pad_net [$iterm getNet]
+  set pad [lindex [lmap term [$pad_net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+  set feed [[lindex [lmap term [$pad getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+  $iterm disconnect
+  $iterm connect $feed
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+}
+
 set pad_count 0
+set settled {}
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-  set padded 0
+  set padded {}
   dict for {bank iterm} $bank_pins {
     set pin [sta::db_to_sta_pin $iterm]
     set target [bank_target [dict get $read_registers $bank] [dict get $bank_clock_offsets $bank]]
-    if {[get_property $pin arrival_max_rise] >= $target - $clock_balance_step} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$bank in $settled || $arrival >= $target - $clock_balance_step} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
     incr pad_count
     insert_buffer -buffer_cell $clock_pad_buffer -load_pins [list $pin] -location [list [um $x] [um $y]] \
       -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
-    incr padded
+    lappend padded $bank [expr {$target - $arrival}]
   }
-  if {$padded == 0} {
+  if {[llength $padded] == 0} {
     break
   }
   estimate_parasitics -placement
+  set undone 0
+  foreach {bank short} $padded {
+    set iterm [dict get $bank_pins $bank]
+    set target [bank_target [dict get $read_registers $bank] [dict get $bank_clock_offsets $bank]]
+    set over [expr {[get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] - $target}]
+    if {$over > $short} {
+      undo_pad $iterm
+      lappend settled $bank
+      incr pad_count -1
+      incr undone
+      puts [format "bank %d: a pad would overshoot by %.3f ns where the pin was %.3f ns early; none taken" $bank $over $short]
+    }
+  }
+  if {$undone > 0} {
+    estimate_parasitics -placement
+  }
 }
 set early 0
 set late 0
@@ -113,14 +149,14 @@ dict for {bank iterm} $bank_pins {
   set registers [mean_arrival [dict get $read_registers $bank]]
   puts [format "bank %d clock pin %.3f ns, read registers %.3f ns, lead %.3f ns for an offset of %.3f ns" \
           $bank $arrival $registers [expr {$registers - $arrival}] [dict get $bank_clock_offsets $bank]]
-  if {$arrival < $registers - [dict get $bank_clock_offsets $bank] - $clock_balance_step} {
+  if {$bank ni $settled && $arrival < $registers - [dict get $bank_clock_offsets $bank] - $clock_balance_step} {
     incr early
   }
   if {$arrival > $registers - [dict get $bank_clock_offsets $bank] + $clock_balance_step} {
     incr late
   }
 }
-puts "bank clock pins: $pad_count pad buffers, $late later than their target by more than a step"
+puts "bank clock pins: $pad_count pad buffers, $late later than their target by more than a step, [llength $settled] left early rather than padded past it"
 if {$early > 0} {
   flow_fail "$early bank clock pins are still early after $clock_balance_rounds rounds"
 }
@@ -140,11 +176,13 @@ estimate_parasitics -placement
 # --------------------------------------------------------------------------
 repair_design
 tighten_bank_hold
-repair_timing -setup -hold -hold_margin $hold_margin
+time_reset_removal
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_connect
 require_legal_placement
 require_power_grid
+require_spares_intact
 
 # --------------------------------------------------------------------------
 # Reports

@@ -23,6 +23,7 @@ global_connect
 # --------------------------------------------------------------------------
 require_legal_placement
 require_power_grid
+require_spares_intact
 
 set antenna_violations [check_antennas -report_file [file join $final_dir antenna.rpt]]
 if {$antenna_violations > 0} {

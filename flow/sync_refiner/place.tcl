@@ -55,10 +55,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers: $port_count ports buffered by hand"
 
+# Every functional register is clocked and every endpoint constrained; the
+# spares, whose clock pins are tied, come after this check
+require_constrained
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+source [file join [file dirname [info script]] spares.tcl]
+spare_build
+
 # --------------------------------------------------------------------------
 # Timing-driven placement at the slow corner
 # --------------------------------------------------------------------------
-require_constrained
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 estimate_parasitics -placement
@@ -68,6 +77,8 @@ optimize_mirroring
 global_connect
 require_legal_placement
 require_power_grid
+spare_fix [file join $build_dir spare_cells.txt]
+spare_density [file join $build_dir spare_density.rpt]
 
 # --------------------------------------------------------------------------
 # Reports

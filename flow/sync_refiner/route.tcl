@@ -48,7 +48,8 @@ global_route -congestion_iterations 50 -congestion_report_file [file join $build
 estimate_parasitics -global_routing
 repair_design
 tighten_bank_hold
-repair_timing -setup -hold -hold_margin $hold_margin
+time_reset_removal
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_connect
@@ -177,6 +178,7 @@ if {$antenna_nets > 0} {
 
 require_legal_placement
 require_power_grid
+require_spares_intact
 check_antennas
 
 # --------------------------------------------------------------------------

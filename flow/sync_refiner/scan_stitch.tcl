@@ -7,9 +7,14 @@ set block [ord::get_db_block]
 # --------------------------------------------------------------------------
 # Scan registers by clock domain
 # --------------------------------------------------------------------------
+# Spares never join a chain
+set spare_set [dict create]
+foreach name [spare_names] {
+  dict set spare_set $name 1
+}
 set domain_registers [dict create $scan_clock_main {} $scan_clock_ring {}]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock]} {
+  if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $spare_set [$inst getName]]} {
     continue
   }
   set source [clock_source [$inst findITerm CLK]]

@@ -124,6 +124,44 @@ set port_buffer        sg13g2_buf_4
 set wns_target         -0.43
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# Clusters on a grid over the band, one more in each channel between banks,
+# and a gate-only group beside each bank's read registers; the floorplan
+# document derives the mix, pitch and reach. Every input is tied low through
+# the cluster's own tie cells, which asserts the flip-flops' reset.
+set spare_grid_columns  11
+set spare_grid_rows     6
+set spare_mix {
+  dff  sg13g2_sdfrbpq_1 2
+  nand sg13g2_nand2_1   2
+  nor  sg13g2_nor2_1    2
+  inv  sg13g2_inv_1     2
+  mux  sg13g2_mux2_1    1
+  xor  sg13g2_xor2_1    1
+  aoi  sg13g2_a21oi_1   1
+  oai  sg13g2_o21ai_1   1
+  buf  sg13g2_buf_4     1
+}
+set spare_bank_mix {
+  mux  sg13g2_mux2_1    1
+  nand sg13g2_nand2_1   2
+  inv  sg13g2_inv_1     1
+}
+# Gate-only groups per bank, spread along its pin edge, and the distance of
+# their row from the edge of the bank's halo
+set spare_bank_groups    11
+set spare_bank_inset     11.0
+set spare_bank_end       8.0
+set spare_tie_cell       sg13g2_tielo
+set spare_tie_fanout     8
+set spare_row_width      30.0
+set spare_channel_inset  50.0
+set spare_bank_clearance 25.0
+set spare_density_window 40.0
+set spare_density_limit  0.85
+
+# --------------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds the tree's leaves too
@@ -147,6 +185,9 @@ set clock_pad_buffer     sg13g2_buf_2
 set clock_balance_step   0.04
 set clock_balance_rounds 20
 set hold_margin          0.1
+# Repair after the tree and at global route aims above zero, since sign-off
+# read the bank paths up to 0.1 ns worse than the flow's estimate
+set setup_margin         0.2
 
 # Sign-off read hold into the SRAM inputs at the fast corner 0.1 ns worse
 # than the flow's estimate, so repair sees 0.1 ns more hold uncertainty at

@@ -46,7 +46,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl \
                     $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl
 PLACE_INPUTS     := $(FLOORPLAN_DEF) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl \
                     $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl \
-                    $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_enable.tcl
+                    $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/spares.tcl
 
 define stamp
 @mkdir -p $(dir $@)
@@ -235,7 +235,7 @@ signoff-early: $(PLACED_DEF)
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci ci-flow signoff-ci ci-checks
-ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-moved check-floorplan-full rule-report picture signoff-early
+ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-moved check-floorplan-full check-spares-bad rule-report picture signoff-early
 
 # Mutants and coverage join the bench once it passes
 CI_THREADS ?= 8
@@ -247,6 +247,7 @@ signoff-ci:
 # The four-state reset check and the scan shift run on the placed netlist
 ci-checks: $(PLACED_DEF)
 	$(MAKE) sim-reset-x
+	$(MAKE) check-reset-x-netlist check-reset-x-netlist-bad RESET_X_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 	$(MAKE) check-scan-shift-bad SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 
@@ -275,6 +276,9 @@ SIGNOFF_FLAGS   ?=
 
 # Unit-level proofs of mutant survivors
 -include scripts/mutant_formal.mk
+
+# Bad cases of the spare-cell checks
+-include scripts/spares.mk
 
 .PHONY: signoff signoff-build signoff-run
 signoff:

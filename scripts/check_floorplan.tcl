@@ -22,6 +22,8 @@ set target_fanout       8
 set target_top_signal   TopMetal1
 set target_clock_layers Metal4-Metal5
 set target_reserved     4
+set target_spare_reach  200.0
+set target_bank_group   30.0
 
 # Edge of each port group, and the span that it must keep to
 set target_pins {
@@ -50,6 +52,13 @@ set results {}
 
 proc record {name passed detail} {
   lappend ::results [list [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+}
+
+proc examples {names} {
+  if {[llength $names] == 0} {
+    return ""
+  }
+  return ", [join [lrange $names 0 3] {, }][expr {[llength $names] > 4 ? { ...} : {}}]"
 }
 
 set die  [$block getDieArea]
@@ -263,6 +272,367 @@ foreach net [$block getNets] {
 record "nothing on $chip_layer" [expr {$chip_shapes == 0}] "$chip_shapes shapes"
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# The plan follows from the settings and the placed banks. The list is the
+# one that the placement stage wrote beside the layout.
+set spares [dict create]
+set clusters [dict create]
+if {$stage eq "placed"} {
+  if {[catch {spare_plan} plan]} {
+    record "spare plan" 0 $plan
+    set plan {}
+  }
+  foreach entry $plan {
+    lassign $entry name master cluster role
+    dict set spares $name [list $master $cluster $role]
+    dict lappend clusters $cluster $name
+  }
+  set group_names [lsearch -all -inline [dict keys $clusters] bank*]
+  if {[llength $plan] > 0} {
+    record "spare plan" 1 "[dict size $spares] cells in [expr {[dict size $clusters] - [llength $group_names]}] clusters and [llength $group_names] bank groups"
+  }
+
+  # Every cluster and bank group complete
+  set complete [dict create grid 0 bank 0]
+  set planned [dict create grid 0 bank 0]
+  set short {}
+  dict for {cluster names} $clusters {
+    set kind [expr {[string match bank* $cluster] ? "bank" : "grid"}]
+    dict incr planned $kind
+    set faults 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex [dict get $spares $name] 0] || ![$inst isPlaced]} {
+        incr faults
+      }
+    }
+    if {$faults == 0} {
+      dict incr complete $kind
+    } else {
+      lappend short "$cluster lacks $faults of [llength $names]"
+    }
+  }
+  record "spare clusters" [expr {[dict get $planned grid] > 0 && [dict get $complete grid] == [dict get $planned grid]}] \
+    "[dict get $complete grid] of [dict get $planned grid] complete[examples [lsearch -all -inline -not $short bank*]]"
+  set bank_groups [expr {9 * $spare_bank_groups}]
+  record "spare bank groups" [expr {[dict get $planned bank] == $bank_groups && [dict get $complete bank] == $bank_groups}] \
+    "[dict get $complete bank] of [dict get $planned bank] complete[examples [lsearch -all -inline $short bank*]]"
+
+  # The list against the plan and the layout
+  set list_file [flow_env CHECK_SPARES [file join $build_dir spare_cells.txt]]
+  set list_error ""
+  if {[catch {read_spare_list $list_file} entries]} {
+    set list_error $entries
+    set entries {}
+  }
+  set listed [dict create]
+  set unplanned {}
+  set displaced {}
+  foreach entry $entries {
+    lassign $entry name master cluster x y orient
+    dict set listed $name 1
+    if {![dict exists $spares $name] || [lrange [dict get $spares $name] 0 1] ne [list $master $cluster]} {
+      lappend unplanned $name
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend displaced "$name absent"
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend displaced "$name is [[$inst getMaster] getName]"
+    } elseif {abs([um $ix] - $x) > 0.0005 || abs([um $iy] - $y) > 0.0005 || [$inst getOrient] ne $orient} {
+      lappend displaced "$name at [um $ix] [um $iy] [$inst getOrient]"
+    }
+  }
+  set unlisted {}
+  foreach name [dict keys $spares] {
+    if {![dict exists $listed $name]} {
+      lappend unlisted $name
+    }
+  }
+  if {$list_error ne ""} {
+    record "spare list" 0 $list_error
+  } else {
+    record "spare list" [expr {[llength $entries] > 0 && [llength $unplanned] == 0 && [llength $unlisted] == 0}] \
+      "[llength $entries] entries in [file tail $list_file], [llength $unplanned] off the plan, [llength $unlisted] unlisted[examples [concat $unplanned $unlisted]]"
+  }
+  record "spare list placement" [expr {[llength $entries] > 0 && [llength $displaced] == 0}] \
+    "[expr {[llength $entries] - [llength $displaced]}] of [llength $entries] as listed[examples $displaced]"
+
+  # Inputs on the own cluster's tie cells, outputs open
+  set tied 0
+  set floating {}
+  set foreign {}
+  set untied {}
+  set loaded {}
+  set leaking {}
+  set widest_tie 0
+  set widest_name ""
+  dict for {name info} $spares {
+    lassign $info master cluster role
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin "$name/[[$iterm getMTerm] getName]"
+      if {$role eq "tie"} {
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        set loads 0
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          incr loads
+          if {![dict exists $spares [[$load getInst] getName]]} {
+            lappend leaking "[$net getName] to [[$load getInst] getName]"
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          lappend leaking "[$net getName] to a port"
+        }
+        if {$loads > $widest_tie} {
+          set widest_tie $loads
+          set widest_name [$net getName]
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set drivers {}
+        if {$net ne "NULL"} {
+          foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+              lappend drivers [[$candidate getInst] getName]
+            }
+          }
+          foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "OUTPUT"} {
+              lappend drivers [$bterm getName]
+            }
+          }
+        }
+        set driver [lindex $drivers 0]
+        if {[llength $drivers] == 0} {
+          lappend floating $pin
+        } elseif {[llength $drivers] > 1 || ![dict exists $spares $driver] || [lindex [dict get $spares $driver] 2] ne "tie"} {
+          lappend untied "$pin from $driver"
+        } elseif {[lindex [dict get $spares $driver] 1] ne $cluster} {
+          lappend foreign "$pin from $driver"
+        } else {
+          incr tied
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+          lappend loaded $pin
+        }
+      }
+    }
+  }
+  set faults [concat $floating $foreign $untied]
+  record "spare inputs tied" [expr {$tied > 0 && [llength $faults] == 0}] \
+    "$tied on own ties, [llength $floating] floating, [llength $foreign] on other clusters, [llength $untied] off ties[examples $faults]"
+  record "spare outputs open" [expr {[dict size $spares] > 0 && [llength $loaded] == 0 && [llength $leaking] == 0}] \
+    "[llength $loaded] outputs loaded, [llength $leaking] tie loads off the spares[examples [concat $loaded $leaking]]"
+  record "spare tie fanout" [expr {$widest_tie > 0 && $widest_tie <= $target_fanout}] "widest tie net drives $widest_tie ($widest_name)"
+
+  # No spare pin on a net traced from the clock ports
+  set pending {}
+  foreach port [list $scan_clock_main $scan_clock_ring] {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  set visited [dict create]
+  set clocked_spares {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $spares [$inst getName]]} {
+        lappend clocked_spares "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      set output [clock_stage_output $inst]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  record "spares off clock nets" [expr {[dict size $spares] > 0 && [dict size $visited] > 0 && [llength $clocked_spares] == 0}] \
+    "[llength $clocked_spares] spare pins on [dict size $visited] clock nets[examples $clocked_spares]"
+
+  # Reach: every placed cell to the centre of its nearest cluster
+  set centres {}
+  dict for {cluster names} $clusters {
+    if {[string match bank* $cluster]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [$inst isPlaced]} {
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+    if {[llength $xs] > 0} {
+      lappend centres $cluster [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    }
+  }
+  set farthest -1
+  set farthest_cell ""
+  set farthest_cluster ""
+  set reached_cells 0
+  if {[llength $centres] > 0} {
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"
+          || [$master getName] in $fill_cells || [dict exists $spares [$inst getName]] || ![$inst isPlaced]} {
+        continue
+      }
+      incr reached_cells
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest -1
+      foreach {cluster cx cy} $centres {
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+          set nearest_cluster $cluster
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_cell [$inst getName]
+        set farthest_cluster $nearest_cluster
+      }
+    }
+  }
+  if {$reached_cells == 0} {
+    record "spare reach" 0 "no placed cells or clusters"
+  } else {
+    set farthest [um $farthest]
+    record "spare reach" [expr {$farthest <= $target_spare_reach}] \
+      [format "%.1f um from %s to %s, %d cells (at most %.0f um)" $farthest $farthest_cell $farthest_cluster $reached_cells $target_spare_reach]
+  }
+
+  # Read registers are traced from A_DOUT through combinational cells to
+  # register D pins, which needs no constraints or timing update
+  set sequential [dict create]
+  dict for {bank inst} $banks {
+    set pending {}
+    foreach iterm [$inst getITerms] {
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+    set visited [dict create]
+    set registers [dict create]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $visited [$net getName]]} {
+        continue
+      }
+      dict set visited [$net getName] 1
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [dict exists $spares [$cell getName]]} {
+          continue
+        }
+        set master_name [[$cell getMaster] getName]
+        if {![dict exists $sequential $master_name]} {
+          dict set sequential $master_name [lib_cell_is_sequential $master_name]
+        }
+        if {[dict get $sequential $master_name]} {
+          if {[[$load getMTerm] getName] eq "D"} {
+            dict set registers [$cell getName] $cell
+          }
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    # Centre of each of the bank's groups
+    set groups {}
+    foreach group_name [lsort -dictionary [dict keys $clusters]] {
+      if {![string match "bank${bank}g*" $group_name]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach name [dict get $clusters $group_name] {
+        set cell [$block findInst $name]
+        if {$cell ne "NULL" && [$cell isPlaced]} {
+          set box [$cell getBBox]
+          lappend xs [$box xMin] [$box xMax]
+          lappend ys [$box yMin] [$box yMax]
+        }
+      }
+      if {[llength $xs] > 0} {
+        lappend groups $group_name [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+                                   [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+      }
+    }
+    if {[llength $groups] != 3 * $spare_bank_groups} {
+      record "bank $bank spare groups" 0 "[expr {[llength $groups] / 3}] of $spare_bank_groups groups placed"
+      continue
+    }
+    if {[dict size $registers] == 0} {
+      record "bank $bank spare groups" 0 "no read registers"
+      continue
+    }
+    # Every read register to its nearest group of the same bank
+    set farthest 0.0
+    set farthest_name ""
+    set farthest_group ""
+    dict for {name cell} $registers {
+      set box [$cell getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set nearest -1
+      foreach {group_name gx gy} $groups {
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+          set nearest_group $group_name
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name $name
+        set farthest_group $nearest_group
+      }
+    }
+    set farthest [um $farthest]
+    record "bank $bank spare groups" [expr {$farthest <= $target_bank_group}] \
+      [format "%d read registers within %.1f um of one of %d groups (at most %.0f um), farthest %s to %s" \
+         [dict size $registers] $farthest $spare_bank_groups $target_bank_group $farthest_name $farthest_group]
+  }
+}
+
+# --------------------------------------------------------------------------
 # Scan chains and enable tree, after stitching
 # --------------------------------------------------------------------------
 proc is_buffer_cell {inst} {
@@ -305,12 +675,23 @@ proc scan_successors {net} {
   return $found
 }
 
+# Spares have a scan input too, but stay out of the chains and the counts
 if {$stage eq "placed"} {
-  set scan_registers 0
+  set registers {}
+  set spare_registers 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![[$inst getMaster] isBlock]} { incr scan_registers }
+    if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[dict exists $spares [$inst getName]]} {
+      incr spare_registers
+    } else {
+      lappend registers $inst
+    }
   }
+  set scan_registers [llength $registers]
   set chained 0
+  set chained_spares {}
   set lengths {}
   for {set chain 0} {$chain < $target_chains} {incr chain} {
     set domain [expr {$chain == $scan_chain_ring ? $scan_clock_ring : $scan_clock_main}]
@@ -332,13 +713,17 @@ if {$stage eq "placed"} {
         break
       }
       incr length
+      if {[dict exists $spares [$object getName]]} {
+        lappend chained_spares [$object getName]
+      } else {
+        incr chained
+      }
       if {[clock_source [$object findITerm CLK]] ne $domain} { incr foreign }
       set last $object
       set net [[$object findITerm Q] getNet]
       if {$net eq "NULL"} { set ending "an open output at [$object getName]" ; break }
       if {$length > 100000} { set ending "loop" ; break }
     }
-    incr chained $length
     lappend lengths $length
     record "chain $chain ends" [expr {$ending eq "scan_out\[$chain\]"}] "$length registers, ends at $ending"
     record "chain $chain domain" [expr {$foreign == 0 && $length > 0}] "$foreign registers off $domain"
@@ -349,13 +734,24 @@ if {$stage eq "placed"} {
   set spread [expr {[tcl::mathfunc::max {*}$main_lengths] - [tcl::mathfunc::min {*}$main_lengths]}]
   if {[tcl::mathfunc::min {*}$lengths] == 0} { set spread -1 }
   record "chain balance" [expr {$spread >= 0 && $spread <= 1}] "lengths $lengths"
-  record "registers chained" [expr {$chained == $scan_registers && $scan_registers > 0}] "$chained of $scan_registers"
+  record "registers chained" [expr {$chained == $scan_registers && $scan_registers > 0}] \
+    "$chained of $scan_registers, $spare_registers spare flip-flops aside"
+
+  set unclocked {}
+  foreach inst $registers {
+    if {[clock_source [$inst findITerm CLK]] ni [list $scan_clock_main $scan_clock_ring]} {
+      lappend unclocked [$inst getName]
+    }
+  }
+  record "registers clocked" [expr {[llength $unclocked] == 0 && $scan_registers > 0}] \
+    "[expr {$scan_registers - [llength $unclocked]}] of $scan_registers from $scan_clock_main or $scan_clock_ring[examples $unclocked]"
 
   # Enable tree: every load through buffers, none over the fanout limit
   set enable_bterm [$block findBTerm $scan_enable_port]
   set enable_net [expr {$enable_bterm eq "NULL" ? "NULL" : [$enable_bterm getNet]}]
   set pending [list $enable_net]
   set reached 0
+  set enabled_spares {}
   set widest 0
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
@@ -367,7 +763,11 @@ if {$stage eq "placed"} {
       incr loads
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCE"} {
-        incr reached
+        if {[dict exists $spares [$inst getName]]} {
+          lappend enabled_spares [$inst getName]
+        } else {
+          incr reached
+        }
       } elseif {[is_buffer_cell $inst]} {
         lappend pending [buffer_output $inst]
       }
@@ -376,6 +776,8 @@ if {$stage eq "placed"} {
   }
   record "scan enable reach" [expr {$reached == $scan_registers && $scan_registers > 0}] "$reached of $scan_registers"
   record "scan enable fanout" [expr {$widest <= $target_fanout}] "widest net drives $widest"
+  record "spares off chains" [expr {[dict size $spares] > 0 && [llength $chained_spares] == 0 && [llength $enabled_spares] == 0}] \
+    "[llength $chained_spares] in chains, [llength $enabled_spares] on the scan enable[examples [concat $chained_spares $enabled_spares]]"
 }
 
 # --------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ==========================================================================
-# checks.mk - scan shift, clock tree and current density checks
+# checks.mk - scan shift, reset, clock tree and current density checks
 # ==========================================================================
 
 include tools/checks.mk
@@ -8,7 +8,7 @@ CHECKS_BUILD ?= build/checks
 SIGNOFF_OUT  ?= build/signoff/full
 
 .PHONY: own-checks
-own-checks: check-scan-shift check-clocks check-current-density
+own-checks: check-scan-shift check-reset-x-netlist check-clocks check-current-density
 
 # ==========================================================================
 # Scan shift through every chain
@@ -40,6 +40,42 @@ check-scan-shift-bad: $(SCAN_BUILD)/scan_chains.svh
 	fi
 	grep -E '^(chain .* first one|[0-9]+ bits compared|SCAN SHIFT)' $(SCAN_BAD_LOG)
 	grep -qx 'SCAN SHIFT FAIL' $(SCAN_BAD_LOG)
+
+# ==========================================================================
+# Four-state reset of the netlist with its spares
+# ==========================================================================
+# The netlist as for the scan shift, and the spare-cell list of the
+# placement stage that built it
+RESET_X_NETLIST ?= $(firstword $(wildcard build/final/sync_refiner.v) build/place/sync_refiner_placed.v)
+SPARE_LIST      ?= $(PLACE_DIR)/spare_cells.txt
+RESET_X_BUILD   := $(CHECKS_BUILD)/reset_x
+RESET_X_LOG     := $(RESET_X_BUILD)/reset_x.log
+RESET_X_BAD_LOG := $(RESET_X_BUILD)/reset_x_untied.log
+RESET_X_LINES   := '^(ERROR|RESET X|[0-9]+ (clk edges|spare flip-flops))'
+RESET_X_UNTIED  := spare_r2c05_dff1
+
+.PHONY: check-reset-x-netlist check-reset-x-netlist-bad
+
+$(RESET_X_BUILD)/spare_flops.svh: $(SPARE_LIST) tests/spare_list.py
+	mkdir -p $(RESET_X_BUILD)
+	python3 tests/spare_list.py $(SPARE_LIST) $@
+
+check-reset-x-netlist: $(RESET_X_BUILD)/spare_flops.svh
+	$(call run_reset_x_netlist,$(RESET_X_NETLIST),$(RESET_X_BUILD),$(RESET_X_LOG)); \
+	  status=$$?; \
+	  grep -E $(RESET_X_LINES) $(RESET_X_LOG); \
+	  test $$status -eq 0 && grep -qx 'RESET X PASS' $(RESET_X_LOG)
+
+# One spare flip-flop's reset is taken off its tie net in the copy, so its
+# Q stays unknown; the run must fail on that flip-flop by name
+check-reset-x-netlist-bad: $(RESET_X_BUILD)/spare_flops.svh
+	python3 tests/untie_spare_reset.py --instance $(RESET_X_UNTIED) $(RESET_X_NETLIST) $(RESET_X_BUILD)/untied.v
+	if $(call run_reset_x_netlist,$(RESET_X_BUILD)/untied.v,$(RESET_X_BUILD),$(RESET_X_BAD_LOG)); then \
+	  echo "the reset run passed a spare flip-flop out of reset"; exit 1; \
+	fi
+	grep -E $(RESET_X_LINES) $(RESET_X_BAD_LOG)
+	grep -qx 'RESET X FAIL' $(RESET_X_BAD_LOG)
+	grep -q 'spare flip-flop $(RESET_X_UNTIED): Q is x' $(RESET_X_BAD_LOG)
 
 # ==========================================================================
 # Clock insertion delay and skew

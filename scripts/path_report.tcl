@@ -298,6 +298,61 @@ if {$step eq "document"} {
   lassign [lindex $layouts 0] layout checksum
   if {[catch {exec git -C $flow_root rev-parse --short HEAD} commit]} {
     set commit "no commit"
+  } elseif {![catch {exec git -C $flow_root status --porcelain --untracked-files=no} changes] && $changes ne ""} {
+    append commit " with local changes"
+  }
+
+  # Thinnest hold and removal of each mode and corner
+  set modes {func shift}
+  set corners {slow typical fast}
+  set thinnest [dict create]
+  foreach mode $modes {
+    foreach corner $corners {
+      set part_file [file join $paths_dir thinnest_${mode}_$corner.txt]
+      if {![file exists $part_file]} {
+        flow_fail "result $part_file not found; run the thinnest step of mode $mode at $corner first"
+      }
+      set channel [open $part_file r]
+      set entries [split [string trim [read $channel]] \n]
+      close $channel
+      set result [dict create]
+      foreach entry $entries {
+        if {[catch {llength $entry}] || [llength $entry] == 0} {
+          flow_fail "unparsed line in $part_file: '$entry'"
+        }
+        set key [lindex $entry 0]
+        set fields [lrange $entry 1 end]
+        switch $key {
+          layout  { set expected 2 }
+          session { set expected 4 }
+          worst   { set expected 1 }
+          signoff { set expected 2 }
+          hold - removal {
+            set expected [expr {$fields eq "none" ? 1 : 5}]
+            if {$expected == 5 && ![string is double -strict [lindex $fields 0]]} {
+              flow_fail "unparsed slack in $part_file: '$entry'"
+            }
+          }
+          default { flow_fail "unparsed line in $part_file: '$entry'" }
+        }
+        if {[llength $fields] != $expected || [dict exists $result $key]} {
+          flow_fail "unparsed line in $part_file: '$entry'"
+        }
+        dict set result $key $fields
+      }
+      foreach key {layout session hold removal worst signoff} {
+        if {![dict exists $result $key]} {
+          flow_fail "$part_file holds no $key line"
+        }
+      }
+      if {[dict get $result layout] ne [list $layout $checksum]} {
+        flow_fail "$part_file comes from another layout than the setup and hold sections"
+      }
+      if {[dict get $result hold] eq "none"} {
+        flow_fail "$part_file holds no hold check"
+      }
+      dict set thinnest $mode $corner $result
+    }
   }
 
   set title "Worst setup and hold paths"
@@ -316,14 +371,18 @@ if {$step eq "document"} {
   puts $doc "Analysis"
   puts $doc "========"
   puts $doc ""
-  puts $doc "The block is timed in mode func with [literal [file tail $::sdc_file]] read after the clock"
-  puts $doc "tree, so clocks are propagated and the port budgets count from the"
-  puts $doc "tree's mean arrival. The derates of the constraints apply, and each path"
-  puts $doc "is timed a second time without them to show their share. Every endpoint"
-  puts $doc "appears once, with its worst path. A unit is the instance path of the"
-  puts $doc "start or end register without the register's own name, and a port stands"
-  puts $doc "for itself. Recovery and removal checks on the resets are left out of the"
-  puts $doc "lists and appear only in the slack of their path group."
+  puts $doc "The block is timed flat, one corner a session, with the parasitics of"
+  puts $doc "the sign-off run and the constraints that sign-off reads for the mode,"
+  puts $doc "the speed grade's file first. They are read after the clock tree, so"
+  puts $doc "clocks are propagated and the port budgets count from the tree's mean"
+  puts $doc "arrival. The derates of the constraints apply. The worst setup and hold"
+  puts $doc "paths are those of mode func, and each is timed a second time without"
+  puts $doc "derates to show their share. Every endpoint appears once, with its worst"
+  puts $doc "path. A unit is the instance path of the start or end register without"
+  puts $doc "the register's own name, and a port stands for itself. Recovery and"
+  puts $doc "removal checks on the resets are left out of these lists and appear in"
+  puts $doc "the slack of their path group. The thinnest hold and removal checks of"
+  puts $doc "both modes at every corner are given in the last section."
   puts $doc ""
   puts $doc "Times are in ns. In each path's budget the arrival terms add up to the"
   puts $doc "data arrival time and the required terms to the data required time, and"
@@ -332,6 +391,79 @@ if {$step eq "document"} {
   puts $doc "refers to."
   puts $doc ""
   puts -nonewline $doc [join $sections \n]
+
+  # Section of the thinnest checks
+  set title "Thinnest hold and removal by mode and corner"
+  puts $doc ""
+  puts $doc $title
+  puts $doc [string repeat = [string length $title]]
+  puts $doc ""
+  set example [dict get $thinnest shift fast session]
+  puts $doc "Each mode is timed at the slow, typical and fast corners with the"
+  puts $doc "constraints of sign-off's mode list (in mode shift"
+  puts $doc "[join [lmap file [lindex $example 3] {literal $file}] " and "]) and the"
+  puts $doc "corner's parasitics from the same sign-off run. Hold is checked at the"
+  puts $doc "data, scan and enable pins of registers, clock gates and SRAM inputs, and"
+  puts $doc "removal at the asynchronous resets. Hold at the output ports is reported"
+  puts $doc "apart by sign-off and is left out of both. The thinnest hold check of"
+  puts $doc "each mode and corner is given in the table below."
+  puts $doc ""
+  set hold_rows {}
+  set removal_rows {}
+  set total_rows {}
+  set removal_thinner {}
+  set no_removal {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set result [dict get $thinnest $mode $corner]
+      lassign [dict get $result hold] hold_slack hold_start hold_end hold_check
+      lappend hold_rows [list $mode $corner [ns $hold_slack] $hold_check [literal $hold_start] [literal $hold_end]]
+      set thinner $hold_slack
+      if {[dict get $result removal] eq "none"} {
+        lappend removal_rows [list $mode $corner none "no removal check" ""]
+        lappend no_removal "$mode at $corner"
+        set removal_text none
+      } else {
+        lassign [dict get $result removal] removal_slack removal_start removal_end
+        lappend removal_rows [list $mode $corner [ns $removal_slack] [literal $removal_start] [literal $removal_end]]
+        set removal_text [ns $removal_slack]
+        if {$removal_slack < $hold_slack} {
+          set thinner $removal_slack
+          dict lappend removal_thinner $mode $corner
+        }
+      }
+      lassign [dict get $result signoff] figure_name figure
+      lappend total_rows [list $mode $corner [ns $hold_slack] $removal_text [ns $thinner] [format %.6f $figure]]
+    }
+  }
+  puts $doc [rst_table {Mode Corner "Slack (ns)" Check Startpoint "Endpoint pin"} $hold_rows]
+  puts $doc ""
+  puts $doc "The thinnest removal check of each mode and corner is given in the table"
+  puts $doc "below."
+  puts $doc ""
+  puts $doc [rst_table {Mode Corner "Slack (ns)" Startpoint "Endpoint pin"} $removal_rows]
+  puts $doc ""
+  if {[llength $no_removal] > 0} {
+    puts $doc "No removal check is timed in mode [join $no_removal {, }]."
+    puts $doc ""
+  }
+  puts $doc "Sign-off's hold figure of a mode and corner counts both kinds of check."
+  puts $doc "The thinner of the two equals the figure of the sign-off run to 0.5 ps"
+  puts $doc "in every row of the table below, or the report would have stopped."
+  puts $doc ""
+  puts $doc [rst_table {Mode Corner "Hold (ns)" "Removal (ns)" "Thinner (ns)" "Sign-off (ns)"} $total_rows]
+  puts $doc ""
+  if {[dict size $removal_thinner] > 0} {
+    set places [lmap {mode where} $removal_thinner {
+      expr {[llength $where] == [llength $corners] ? "mode $mode at every corner"
+                                                    : "mode $mode at [join $where { and }]"}
+    }]
+    puts $doc "The removal check is the thinner in [join $places { and in }], so there"
+    puts $doc "sign-off's hold figure is set by a reset's release and not by the hold"
+    puts $doc "of a data pin."
+  } else {
+    puts $doc "The hold check is the thinner in every mode and corner."
+  }
   close $doc
   puts "wrote $doc_file"
   exit 0
@@ -341,17 +473,25 @@ if {$step eq "document"} {
 # Corner of the step
 # --------------------------------------------------------------------------
 switch $step {
-  setup { set corner slow ; set side max ; set check_name setup }
-  hold  { set corner fast ; set side min ; set check_name hold }
-  default { flow_fail "PATHS_STEP must be setup, hold or document, not '$step'" }
+  setup    { set corner slow ; set side max ; set check_name setup }
+  hold     { set corner fast ; set side min ; set check_name hold }
+  thinnest { set corner [flow_env PATHS_CORNER fast] ; set side min ; set check_name hold }
+  default  { flow_fail "PATHS_STEP must be setup, hold, thinnest or document, not '$step'" }
 }
-set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+set typical_libs [list \
+  [file join $platform_dir lib sg13g2_stdcell_typ_1p20V_25C.lib] \
+  [file join $sram_dir lib ${sram_master}_typ_1p20V_25C.lib]]
+set all_corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
+if {![dict exists $all_corner_libs $corner]} {
+  flow_fail "PATHS_CORNER must be slow, typical or fast, not '$corner'"
+}
+set corner_libs [dict get $all_corner_libs $corner]
 set def_file [flow_env PATHS_DEF ""]
 set spef_dir [flow_env PATHS_SPEF_DIR ""]
 if {$def_file eq "" || ![file exists $def_file]} {
   flow_fail "layout '$def_file' not found"
 }
-set prefix [dict get {slow slow_ fast fast_} $corner]
+set prefix [dict get {slow slow_ typical typ_ fast fast_} $corner]
 set spef_files [glob -nocomplain -directory $spef_dir ${prefix}*.spef]
 if {[llength $spef_files] != 1} {
   flow_fail "expected one ${prefix}*.spef in '$spef_dir', found [llength $spef_files]"
@@ -383,6 +523,142 @@ read_spef $spef_file
 set ::clock_tree_built 1
 read_constraints $sdc_file
 read_spef $spef_file
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# --------------------------------------------------------------------------
+# Thinnest hold and removal of one mode and corner
+# --------------------------------------------------------------------------
+# Every min-side check falls in one category: hold at a register or SRAM
+# input (clock gating hold included), removal at an asynchronous reset, or
+# hold at an output port, which sign-off reports apart
+proc check_category {path} {
+  set check [dict get $path check]
+  if {[dict get $path end_kind] eq "port" || $check eq "output delay"} {
+    return output
+  }
+  switch $check {
+    hold          { return hold }
+    "gating hold" { return hold }
+    removal       { return removal }
+  }
+  flow_fail "unexpected $check check on the min side at [dict get $path end_pin]"
+}
+
+if {$step eq "thinnest"} {
+  set mode [flow_env PATHS_MODE ""]
+  if {$mode ni {func shift}} {
+    flow_fail "PATHS_MODE must be func or shift, not '$mode'"
+  }
+  set group_count [flow_env PATHS_GROUP_COUNT 50]
+  set all_file [file join $paths_dir paths_thinnest_${mode}_$corner.rpt]
+  report_checks -path_delay min -group_path_count $group_count -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {input_pin} -digits 6 > $all_file
+  set found [lmap path [parse_paths $all_file] {analyse_path $path}]
+  if {[llength $found] == 0} {
+    flow_fail "no paths in $all_file"
+  }
+
+  set thinnest [dict create]
+  set group_last [dict create]
+  set group_size [dict create]
+  foreach path $found {
+    set category [check_category $path]
+    if {![dict exists $thinnest $category] || [dict get $path slack] < [dict get $thinnest $category slack]} {
+      dict set thinnest $category $path
+    }
+    set group [dict get $path group]
+    dict incr group_size $group
+    if {![dict exists $group_last $group] || [dict get $path slack] > [dict get $group_last $group]} {
+      dict set group_last $group [dict get $path slack]
+    }
+  }
+
+  # A group cut off at the count may hide a thinner path beyond its last
+  # one. The timer puts every recovery and removal check in the group
+  # asynchronous, and hold checks in the others.
+  dict for {group size} $group_size {
+    if {$size < $group_count} {
+      continue
+    }
+    set category [expr {$group eq "asynchronous" ? "removal" : "hold"}]
+    if {![dict exists $thinnest $category]
+        || [dict get $group_last $group] < [dict get $thinnest $category slack]} {
+      flow_fail "path group $group is cut off at $group_count paths above the thinnest $category check; raise PATHS_GROUP_COUNT"
+    }
+  }
+
+  # The lists must hold the worst min-side slack of the whole session
+  set worst_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set listed_worst [tcl::mathfunc::min {*}[lmap path $found {dict get $path slack}]]
+  if {abs($worst_slack - $listed_worst) > 1e-6} {
+    flow_fail "the timer's worst hold slack $worst_slack ns is not the thinnest listed, $listed_worst ns"
+  }
+  if {![dict exists $thinnest hold]} {
+    flow_fail "no hold check in mode $mode at the $corner corner"
+  }
+
+  # The sign-off run must have read the same constraint files
+  set signoff_dir [flow_env PATHS_SIGNOFF_DIR ""]
+  set signoff_corner [file rootname [file tail $spef_file]]
+  set signoff_script [file join $signoff_dir timing $mode $signoff_corner sta.tcl]
+  if {$signoff_dir eq "" || ![file exists $signoff_script]} {
+    flow_fail "sign-off timing script '$signoff_script' not found"
+  }
+  set channel [open $signoff_script r]
+  set script_text [read $channel]
+  close $channel
+  if {![regexp {\nset ::so::sdc (\[list [^\n]*\])\n} $script_text -> signoff_sdc]} {
+    flow_fail "no constraint list in $signoff_script"
+  }
+  set signoff_sdc [lmap file [lrange [string range $signoff_sdc 1 end-1] 1 end] {file tail $file}]
+  if {$signoff_sdc ne [lmap file $sdc_file {file tail $file}]} {
+    flow_fail "sign-off read [join $signoff_sdc {, }] in mode $mode, this session [join [lmap file $sdc_file {file tail $file}] {, }]"
+  }
+
+  # Sign-off's hold figure of the mode and corner, from the same run
+  set signoff_report [file join $signoff_dir report.json]
+  if {![file exists $signoff_report]} {
+    flow_fail "sign-off report '$signoff_report' not found"
+  }
+  set channel [open $signoff_report r]
+  set report_text [read $channel]
+  close $channel
+  set figure_name hold_slack_${mode}_${signoff_corner}_ns
+  set figure_pattern [format {"%s":\s*(-?[0-9.]+(?:[eE][-+]?[0-9]+)?)\s*[,\}]} $figure_name]
+  if {![regexp $figure_pattern $report_text -> signoff_figure]} {
+    flow_fail "no figure $figure_name in $signoff_report"
+  }
+  set thinner [dict get $thinnest hold slack]
+  if {[dict exists $thinnest removal]} {
+    set thinner [expr {min($thinner, [dict get $thinnest removal slack])}]
+  }
+  if {abs($thinner - $signoff_figure) > 0.0005} {
+    flow_fail "thinnest hold or removal $thinner ns in mode $mode at $corner is not sign-off's $figure_name $signoff_figure ns"
+  }
+
+  set lines {}
+  lappend lines [list layout $def_file [lindex [exec sha256sum $def_file] 0]]
+  lappend lines [list session $mode $corner $spef_file [lmap file $sdc_file {file tail $file}]]
+  foreach category {hold removal} {
+    if {[dict exists $thinnest $category]} {
+      set path [dict get $thinnest $category]
+      lappend lines [list $category [dict get $path slack] [dict get $path start] [dict get $path end_pin] \
+                       [dict get $path check] [dict get $path group]]
+    } else {
+      lappend lines [list $category none]
+    }
+  }
+  lappend lines [list worst $worst_slack]
+  lappend lines [list signoff $figure_name $signoff_figure]
+  set part_file [file join $paths_dir thinnest_${mode}_$corner.txt]
+  set channel [open $part_file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "wrote $part_file"
+  puts [join [lrange $lines 1 end] \n]
+  exit 0
+}
 
 # --------------------------------------------------------------------------
 # Worst paths
@@ -480,7 +756,8 @@ lappend lines [string repeat = [string length $corner_title]]
 lappend lines ""
 lappend lines "The $corner corner takes the libraries"
 lappend lines [join [lmap liberty $corner_libs {literal [file tail $liberty]}] " and\n"]
-lappend lines "with the parasitics [literal $spef_file]."
+lappend lines "with the parasitics [literal $spef_file] and the constraints"
+lappend lines "[join [lmap file $sdc_file {literal [file tail $file]}] " and "]."
 set count_word [lindex {zero one two three four five six seven eight nine ten} $path_count]
 if {$count_word eq ""} {
   set count_word $path_count

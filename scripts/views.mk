@@ -22,6 +22,7 @@ VIEWS_MODEL_GRADE     := 130
 VIEWS_MODEL_GRADE_SDC := constraints/$(DESIGN)_grade_$(VIEWS_MODEL_GRADE).sdc
 
 VIEWS_LEF        := $(VIEWS_DIR)/$(DESIGN).lef
+VIEWS_SPARES     := $(VIEWS_DIR)/$(DESIGN)_spares.txt
 VIEWS_SPEFS      := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS_FUNC_LIBS  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 VIEWS_SHIFT_LIBS := $(foreach corner,$(VIEWS_SHIFT_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
@@ -32,7 +33,7 @@ VIEWS_FUNC_COMPARE  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/compare_$(
 VIEWS_SHIFT_COMPARE := $(foreach corner,$(VIEWS_SHIFT_CORNERS),$(VIEWS_DIR)/compare_shift_$(corner).rpt)
 VIEWS_COMPARE       := $(VIEWS_FUNC_COMPARE) $(VIEWS_SHIFT_COMPARE)
 VIEWS_FILES   := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_supply.v \
-                 $(VIEWS_LEF) $(VIEWS_SPEFS) $(VIEWS_LIBS) $(VIEWS_SDCS)
+                 $(VIEWS_LEF) $(VIEWS_SPEFS) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_SPARES)
 
 VIEWS_ENV := VIEWS_DEF=$(abspath $(VIEWS_DEF)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
@@ -79,6 +80,11 @@ $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/views.stamp
 $(VIEWS_LEF) $(VIEWS_DIR)/$(DESIGN)_supply.v $(VIEWS_DIR)/$(DESIGN)_unmodified.lef &: $(VIEWS_DIR)/views.stamp
 	$(VIEWS_ENV) $(call run_pnr,$(FLOW_DIR)/views_abstract.tcl,$(VIEWS_DIR)/abstract.log)
 	grep -E '^(reserved channels|obstructions on)' $(VIEWS_DIR)/abstract.log
+
+# The list stops on a planned spare that the layout lacks
+$(VIEWS_SPARES): $(VIEWS_DIR)/views.stamp
+	$(VIEWS_ENV) $(call run_pnr,$(FLOW_DIR)/views_spares.tcl,$(VIEWS_DIR)/spares.log)
+	grep '^spares:' $(VIEWS_DIR)/spares.log
 
 $(VIEWS_SPEFS): $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/views.stamp
 	VIEWS_CORNER=$* $(VIEWS_ENV) $(call run_timer,$(FLOW_DIR)/views_parasitics.tcl,$(VIEWS_DIR)/parasitics_$*.log)
@@ -240,6 +246,21 @@ check-abstract-bad: $(VIEWS_LEF) $(VIEWS_DIR)/$(DESIGN)_unmodified.lef
 	  grep -E "$$pattern" $(VIEWS_BAD)/$$case.rpt || { echo "the case $$case failed for another reason"; exit 1; }; \
 	done
 
+# One planned spare is renamed in a copy of the layout; the list must fail
+# and name it
+VIEWS_BAD_SPARE := spare_r2c05_nand0
+
+.PHONY: check-spares-view-bad
+check-spares-view-bad: $(VIEWS_DIR)/views.stamp
+	mkdir -p $(VIEWS_BAD)
+	sed 's/\<$(VIEWS_BAD_SPARE)\>/eco_$(VIEWS_BAD_SPARE)/g' $(VIEWS_DEF) > $(VIEWS_BAD)/renamed_spare.def
+	if VIEWS_DEF=$(abspath $(VIEWS_BAD))/renamed_spare.def VIEWS_DIR=$(abspath $(VIEWS_BAD)) \
+	   $(call try_pnr,$(FLOW_DIR)/views_spares.tcl,$(VIEWS_BAD)/spares.log); then \
+	  echo "the spare-cell list passed a layout without a planned spare"; exit 1; \
+	fi
+	grep -E '^(missing spare|FLOW FAIL)' $(VIEWS_BAD)/spares.log
+	grep -q '^missing spare $(VIEWS_BAD_SPARE) ' $(VIEWS_BAD)/spares.log
+
 # A second build from the same layout must give the same LEF and Liberty
 check-views-repeat: $(VIEWS_LEF) $(VIEWS_LIBS)
 	rm -rf $(VIEWS_DIR)/repeat
@@ -249,7 +270,8 @@ check-views-repeat: $(VIEWS_LEF) $(VIEWS_LIBS)
 	  echo "$$file: identical, $$(sha256sum < $(VIEWS_DIR)/$$file | cut -c1-16)"; \
 	done
 
-# The abstract and the models are committed; sign-off compares them
-views-commit: $(VIEWS_LEF) $(VIEWS_LIBS) check-abstract
+# The abstract, the models and the spare-cell list are committed; sign-off
+# compares them
+views-commit: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPARES) check-abstract
 	mkdir -p views
-	cp $(VIEWS_LEF) $(VIEWS_LIBS) views/
+	cp $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPARES) views/

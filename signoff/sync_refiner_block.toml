@@ -32,6 +32,10 @@ built     = "build/views/sync_refiner.lef"
 committed = "views/sync_refiner_*.lib"
 built     = "build/views/sync_refiner_*.lib"
 
+[[rebuilt]]
+committed = "views/sync_refiner_spares.txt"
+built     = "build/views/sync_refiner_spares.txt"
+
 # --------------------------------------------------------------------------
 # Timing modes
 # --------------------------------------------------------------------------

@@ -24,8 +24,16 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$master getName]]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$master getName] [$inst getName]]
 }
+# Spares are judged like any other cell and counted apart
+set spare_set [dict create]
+foreach name [spare_names] {
+  dict set spare_set $name 1
+}
+set spares_placed 0
+set spares_padded 0
+set spares_clear 0
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set padded_total 0
 set padded_clear 0
@@ -34,11 +42,14 @@ dict for {row_y cells} $rows {
   set cells [lsort -integer -index 0 $cells]
   set count [llength $cells]
   for {set index 0} {$index < $count} {incr index} {
-    lassign [lindex $cells $index] x1 x2 name
+    lassign [lindex $cells $index] x1 x2 name inst_name
+    set spare [dict exists $spare_set $inst_name]
+    incr spares_placed $spare
     if {[lsearch -exact -sorted $padded $name] < 0} {
       continue
     }
     incr padded_total
+    incr spares_padded $spare
     set clear 1
     if {$index > 0 && $x1 - [lindex $cells [expr {$index - 1}] 1] < $site_width * $pad_sites} {
       set clear 0
@@ -54,6 +65,9 @@ dict for {row_y cells} $rows {
   }
 }
 set coverage [expr {$padded_total == 0 ? 100.0 : 100.0 * $padded_clear / $padded_total}]
+if {$spares_placed != [dict size $spare_set]} {
+  lappend failures "$spares_placed of [dict size $spare_set] planned spare cells are placed"
+}
 if {$padded_clear != $padded_total} {
   lappend failures "[expr {$padded_total - $padded_clear}] padded cells have a neighbour within $pad_sites site"
 }
@@ -209,6 +223,8 @@ puts $report "Rule 2, padding of [llength $padded] masters by $pad_sites site"
 puts $report [format "  %-32s %10d" "padded instances" $padded_total]
 puts $report [format "  %-32s %10d" "kept clear on both sides" $padded_clear]
 puts $report [format "  %-32s %9.2f %%" "coverage" $coverage]
+puts $report [format "  %-32s %10d of %d planned" "spare cells placed" $spares_placed [dict size $spare_set]]
+puts $report [format "  %-32s %10d, %d kept clear" "spare cells of padded masters" $spares_padded $spares_clear]
 foreach entry $crowded { puts $report "  crowded: $entry" }
 puts $report ""
 puts $report "Rule 1, clock trunk wire by layer (pin access: shapes of at most $pin_access_length um within $pin_access_reach um of a pin)"

@@ -17,9 +17,12 @@ if {[catch {
   }
 
   # Unit of a cell from the first level of its instance path; cells that the
-  # flow added at the top level have none
+  # flow added at the top level have none, apart from the spares
   proc unit_of {name} {
     set name [string map {\\ ""} $name]
+    if {[string match spare_* $name]} {
+      return "spare cells"
+    }
     if {![regexp {^([^.]+)\.} $name -> stem]} {
       return ""
     }
@@ -59,7 +62,7 @@ if {[catch {
     # puts unlike colours on neighbouring units
     set colour_order {
       decision_unit bank_array {lane *} {gold generators} capture_writer
-      ramp_generator result_stream ring_node config_sync
+      ramp_generator result_stream ring_node config_sync {spare cells}
     }
     set ordered {}
     foreach pattern $colour_order {

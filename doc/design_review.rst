@@ -12,10 +12,11 @@ the requirements alone. The review worked concrete cases through the plan,
 recomputed its budgets and reported only faults that it could show. The
 plan was fixed for every finding. A second review of the fixed plan found
 five further faults, which are fixed in the specification. The plan of the
-130 MHz speed grade had four faults of its own, fixed in its plan.
+130 MHz speed grade had four faults of its own, fixed in its plan, and the
+plan of the spare cells three.
 
 The last column of each table names the testbench run or flow run that
-covers the case. Section 5 maps these names to the testbench's runs and
+covers the case. Section 6 maps these names to the testbench's runs and
 gives their results.
 
 The severities are defined in the table below.
@@ -276,6 +277,67 @@ the speed grade's closure.
        constraints unless a faster netlist is shown to fit it.
      - floorplan stage report of the speed grade's layout
 
+Findings of the spare-cell review
+=================================
+
+The plan of the spare cells was reviewed against the scan and clock checks
+of the flow, the slack of each path class at 7.692 ns and the geometry of
+the band. The three findings below are fixed in the plan and the layout,
+and each is covered by a check that runs on every landing or on the
+signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - SP-1
+     - Spare flip-flops of the design's scan type with CLK, SCE and SCD
+       tied: scan stitching takes every cell with a scan input, the
+       unclocked-register check in placement reports the tied clock pins,
+       and the floorplan check counts chained and enable-reached registers
+       against every cell with a scan input, so it would fail on each
+       landing.
+     - serious
+     - The spare-cell list names the spares. Stitching leaves them out,
+       the unclocked-register check runs before they exist, and the chain,
+       enable and clock counts of the floorplan check leave them out while
+       every functional register must still be chained, reached and
+       clocked. The check instead requires each spare input on its own
+       cluster's tie cells and no spare output loaded.
+     - placed-design check with the spares and its bad cases (a floating
+       spare input, a missing cluster, an unchained register); scan shift;
+       four-state reset of the netlist
+   * - SP-2
+     - A gate inserted ahead of a bank read register from a cluster 100 um
+       away costs about 0.44 ns at slow with the late derate, against
+       +0.348 ns on the bank reads at 7.692 ns, so such a fix could not be
+       made in metal. One group at the centre of a bank's read registers
+       would still be about 200 um from the outer ones.
+     - serious
+     - Eleven gate-only groups per bank along its pin edge leave every read
+       register within about 30 um of one. The floorplan document gives
+       the cost of a spare gate against distance and the reach of each
+       path class, and the path-class report measures it on the signed-off
+       layout.
+     - placed-design check: each read register to its bank's nearest
+       group; path-class report: spare reach per class
+   * - SP-3
+     - Rows of 2,159 by 1,130 um at a 200 um pitch need 11 by 6 clusters
+       for 200 um of reach, and the clock root and ring port buffers in the
+       channels near the north edge lie about 290 um from the nearest row
+       of clusters. The plan's 50 to 60 clusters miss both.
+     - minor
+     - 66 clusters on the grid and one in each of the six channels, 72 in
+       all; the cells of a cluster follow from the fanout limit of the tie
+       cells.
+     - placed-design check: largest distance from a placed cell to its
+       nearest cluster
+
 Covering runs
 =============
 
@@ -302,6 +364,10 @@ speed_grade_130                  7.692 ns timing by path class;      flow       
                                  own clock check per corner;
                                  floorplan stage report
 views                            model-against-flat comparison       flow        SG-2
+check_floorplan, spare items     placed-design check with spares;    flow        SP-1, SP-2, SP-3
+                                 bad cases; path-class spare reach
+reset_x_netlist                  four-state reset of the netlist     simulation  SP-1
+                                 with its spares
 ===============================  ==================================  ==========  ==============================
 
 The runs ``+test=overrun``, ``+test=stalls`` and ``+test=winners`` cover the

@@ -521,6 +521,133 @@ TopMetal1 crossings along the bank's 416.6 um, so no segment carries more
 than about 0.7 mA against 2 mA for 1.0 um. The project's own check reads
 the per-segment currents of the sign-off IR run.
 
+Spare cells
+===========
+
+Purpose and mix
+---------------
+
+From release 1.2 the base layers carry spare gates and flip-flops, so that
+a functional fix found after the base layers are made can be done in metal.
+The first planned use is in the decision unit: a tracking cell returns to
+search only after two consecutive steps below THRESH, which takes one
+flip-flop with reset per cell (three) and about 30 gates on clk. The spares
+must serve such a change anywhere in the block, so they stand in clusters
+on a grid rather than beside one unit.
+
+A cluster holds two flip-flops and eleven gates, chosen so that a small
+state machine or a patch of a data path can be built from one or two
+clusters. The flip-flops are the design's own scan flip-flop with
+asynchronous reset, sg13g2_sdfrbpq_1, so that an ECO register can take the
+block's reset and be stitched into a chain in metal. Two NAND2, two NOR2
+and two inverters give any small function; a MUX2 and an XOR2 cover
+selection and comparison; an AOI21 and an OAI21 give the usual complex
+terms in one stage; a BUF4 can drive a long ECO net or a new leaf. Every
+input is tied low by the cluster's own tie cells: data, scan input, scan
+enable and clock low, and the flip-flops' reset asserted, so that their
+outputs are 0 after reset in the four-state simulation and their clock pins
+are no sinks of the clk tree. A cluster has 32 inputs, and the Liberty
+fanout limit of 8 binds tie cells too, so a cluster needs four
+sg13g2_tielo, not the one or two the plan assumed.
+
+Grid, channels and bank groups
+------------------------------
+
+A cell is served by a cluster within reach, counted as Manhattan distance.
+The band between the strips is 2,159.04 um by 1,129.56 um outside the
+halos, and a grid of pitch p leaves every point within p of a cluster
+centre. At 200 um that takes 11 columns by 6 rows, a pitch of 196.28 um by
+188.26 um, 66 clusters. The four grid points that fall on bank 8 or its
+halo stand 25 um beyond the halo instead, above or below it. The six
+channels between banks hold the clock root and the ring port buffers near
+the north edge, about 290 um from the nearest row of the grid, so each
+channel gets one more cluster at its centre, 50 um from the north or south
+core edge: 72 clusters.
+
+A gate inserted on a bank read path 100 um from a cluster would cost more
+than the read paths' slack at 7.692 ns (see Reach below), so each bank also
+gets gate-only groups beside its read registers: one MUX2, two NAND2, one
+inverter and one tie cell, whose eight inputs one sg13g2_tielo carries. A
+bank's 32 read registers lie in one or two rows along its whole 416.6 um
+pin edge, each under its own data pin, so one group at their centre is
+200 um from the outer ones. Eleven groups per bank stand evenly along the
+pin edge, from 8 um inside each end, 40.06 um apart, in the row 11 um
+beyond the halo. That leaves every read register within about 30 um of a
+group of its bank; the placed-design check requires it (27.5 um at most in
+the delivered placement).
+
+Count and area
+--------------
+
+The count and the area of the spares are given in the table below, against
+the 1,015,884 um2 of cells after scan that the start utilization counts.
+
+=============================  ======  =====  ==========  ==========  =====
+Group                          Number  Cells  Flip-flops  Area (um2)  Share
+=============================  ======  =====  ==========  ==========  =====
+cluster, 13 cells and 4 ties   72      1,224  144         18,811.7    1.85%
+bank group, 4 cells and 1 tie  99      495    0           4,490.6     0.44%
+total                          171     1,719  144         23,302.3    2.29%
+=============================  ======  =====  ==========  ==========  =====
+
+A cluster takes 261.27 um2 and a bank group 45.36 um2. The plan's estimate
+of about 1,080 cells and 18,000 um2 (1.75%) grows by the tie cells that
+the fanout limit asks for and by the bank groups that a bank's whole pin
+edge needs. Like the repair buffers, the spares are counted outside the
+start utilization, which the floorplan stage measures on the synthesized
+netlist against its bound of 52.14% (52.06%), and they are added inside
+the frozen outline after that point.
+
+Placement
+---------
+
+The placement stage builds every cluster and group after the first global
+placement, which orders the scan chains, and after scan stitching, which
+therefore never meets them. Each is laid row by row around its centre on
+whole sites of the row under it, about 30 um wide, and pinned (FIRM), so
+that timing-driven placement spreads the logic around it. A first layout
+that added the clusters after timing-driven placement and left them to
+legalization moved lane logic aside and lost 0.25 ns on the lane paths
+(run record "Spare cells and release 1.2 of sync_refiner", section
+Closure). Repair after placement, after the tree and at global route may
+not resize, remove or buffer a spare or its tie nets (dont_touch), and the
+flip-flops are freed only while the tree builder runs, which stops on a
+flip-flop that may not be touched. Each later stage stops if a spare has
+moved, changed cell or lost its pinned status. None of the spare cells is
+of a master that the padding rule names, and the rule report counts them
+with the rest.
+
+The placement stage reports the density of the placed cells in a 40 um
+window around each cluster and stops above 85%. The delivered placement
+has 73.0% at most, at group ``bank4g6``.
+
+Reach
+-----
+
+The path-class report derives the delay that an inserted spare gate adds
+at the slow corner: the old driver (a NAND2 of drive 1) takes the wire to
+the spare and the spare's input, and the spare drives the wire back into
+the old load, with the late derate of 1.05 on cells and wires and the
+layout's wire RC (2.073 ohm/um, 0.173 fF/um). The cost is given in the
+table below; the report's own figure for one MUX2 arc matched the timer's.
+
+=====================  ========  ========  =========  =========
+Spare gate             0 um      30 um     100 um     200 um
+=====================  ========  ========  =========  =========
+sg13g2_mux2_1          0.181 ns  0.269 ns  0.478 ns   0.748 ns
+sg13g2_nand2_1         0.073 ns  0.172 ns  0.414 ns   0.766 ns
+=====================  ========  ========  =========  =========
+
+A path can take a spare whose cost fits in its slack. The reach of each path
+class at its worst slack at 7.692 ns, and how many of its endpoints with
+less than 1 ns of slack have a MUX2 or NAND2 within the reach of their own
+slack, are given in the run record "Spare cells and release 1.2 of
+sync_refiner", section Spare reach. The bank reads, with the least slack,
+reach 63 um with a MUX2 and 87 um with a NAND2, and their groups stand
+within about 30 um. A lane path with 0.40 ns reaches 73 to 95 um, less than
+the grid's 200 um, so a fix on the thinnest lane paths must take its gates
+from the nearest cluster or first gain slack elsewhere on the path.
+
 Manufacturability rules
 =======================
 

@@ -277,6 +277,77 @@ The clk chains hold 9,228 registers and the ring chain 882, which are all
 netlist (``make check-scan-shift``) shifts 11,192 bits through every chain
 with none wrong.
 
+Spare cells
+===========
+
+From release 1.2 the base layers hold 1,719 spare cells, so that a
+functional change can be made in the metal layers alone. They are placed
+in the placement stage from the settings of the layout scripts, and the
+floorplan document derives their mix, grid and reach. Every spare is named
+``spare_<cluster>_<role><n>`` and listed with its cell, lower-left corner,
+orientation and cluster in views/sync_refiner_spares.txt, which ``make
+views`` writes from the final layout and each sign-off run proves equal to
+the one just built. Where they stand is given in the table below.
+
+=====================  =======  =================================================
+Group                  Count    Where
+=====================  =======  =================================================
+clusters ``r0c00`` to  66       grid of 11 columns by 6 rows over the band
+``r5c10``                       between the bank strips, 196.3 um by 188.3 um
+                                apart; the four points on bank 8 stand 25 um
+                                beyond its halo
+clusters ``cn0`` to    6        one in each channel between banks, 50 um from the
+``cn2``, ``cs4`` to             north or south core edge
+``cs6``
+groups ``bank0g0`` to  99       eleven along each bank's pin edge, 40.1 um apart,
+``bank8g10``                    in the row 11 um beyond the bank's halo, beside
+                                its read registers
+=====================  =======  =================================================
+
+A cluster holds two ``sg13g2_sdfrbpq_1`` (the block's own scan flip-flop
+with asynchronous reset), two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
+two ``sg13g2_inv_1``, one each of ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1``, one ``sg13g2_buf_4`` and four
+``sg13g2_tielo``. A bank group holds one ``sg13g2_mux2_1``, two
+``sg13g2_nand2_1``, one ``sg13g2_inv_1`` and one ``sg13g2_tielo``. The
+144 flip-flops are no clock sinks and lie in no chain.
+
+Every spare input is tied low by a tie cell of its own cluster, no tie
+cell drives more than eight inputs, and no spare output is loaded. Each
+tie means the following.
+
+=====================================  ==============================================
+Pin                                    Tied low means
+=====================================  ==============================================
+flip-flop ``CLK``                      no clock edge: no sink of the clk tree
+flip-flop ``RESET_B``                  reset asserted: ``Q`` is 0 from power-up on,
+                                       which the netlist's four-state reset run checks
+flip-flop ``D``, ``SCD``, ``SCE``      data 0, scan input 0, scan enable off
+gate inputs                            a constant output that drives nothing: 1 for
+                                       NAND2, NOR2, inverter, AOI21 and OAI21, 0 for
+                                       MUX2, XOR2 and BUF4
+=====================================  ==============================================
+
+A metal-only change takes a spare as follows. Each input that the change
+uses is cut from its tie net where the via or wire joins the input, and
+the new net is routed to it; inputs that stay unused keep their tie. A
+spare output is joined to the loads that the change gives it. A spare
+flip-flop takes as clock a leaf of the clk tree near it: of the 2,517 leaf
+nets that drive registers in the delivered layout, 2,494 drive fewer than
+eight loads, and the nearest such leaf lies 45 um from a cluster on
+average (255 um at most, from channel cluster ``cn2``). Its ``RESET_B``
+joins the reset net of a neighbouring functional register of the same
+clock, so that it is reset with the block and follows ``scan_mode`` as
+they do. Its ``SCE`` and ``SCD`` stay tied, so such a register lies
+outside the chains: in ``shift`` it captures its data input and holds it,
+and the scan shift bit count stays 11,192. To test it, it must be
+stitched into a chain in metal: ``SCD`` from the ``Q`` of a chain
+register, that register's successor's ``SCD`` from the new ``Q``, ``SCE``
+from a leaf of the scan-enable tree; the chain then grows by one bit.
+A changed path must keep its slack: the floorplan document gives the
+delay that a spare gate costs with its distance, and the spare reach of
+each path class at 7.692 ns.
+
 Hand-off views
 ==============
 

@@ -619,7 +619,9 @@ with the rest.
 
 The placement stage reports the density of the placed cells in a 40 um
 window around each cluster and stops above 85%. The delivered placement
-has 73.0% at most, at group ``bank4g6``.
+has 72.7% at most, at cluster ``r2c02``. Around the same 171 places the
+placement of release 1.1 had 44.0% on average and 72.8% at most, the
+delivered one 49.5% and 72.7% (``make spare-density``).
 
 Reach
 -----

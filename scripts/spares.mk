@@ -44,3 +44,31 @@ path-classes-spares-bad:
 	  echo "the path-class report ran without spare cells"; exit 1; \
 	fi
 	grep -m1 'FLOW FAIL: spare-cell list .* is empty' $(SPARES_TESTS)/classes_empty.log
+
+# ==========================================================================
+# Placed density around the clusters, in this layout or an earlier one
+# ==========================================================================
+# SPARE_DENSITY_DEF names the placed layout; with an earlier layout, the windows
+# stand where the spare-cell list puts the clusters
+SPARE_DENSITY_DEF    ?= $(PLACED_DEF)
+SPARE_DENSITY_SPARES ?= $(PLACE_DIR)/spare_cells.txt
+SPARE_DENSITY_BUILD  ?= build/reports/density
+SPARE_DENSITY_NAME   ?= placed
+
+.PHONY: spare-density spare-density-bad
+spare-density:
+	mkdir -p $(SPARE_DENSITY_BUILD)
+	SPARE_DENSITY_DEF=$(abspath $(SPARE_DENSITY_DEF)) SPARE_DENSITY_SPARES=$(abspath $(SPARE_DENSITY_SPARES)) \
+	  SPARE_DENSITY_REPORT=$(abspath $(SPARE_DENSITY_BUILD))/$(SPARE_DENSITY_NAME).rpt \
+	  $(call run_pnr,scripts/spare_density.tcl,$(SPARE_DENSITY_BUILD)/$(SPARE_DENSITY_NAME).log)
+	head -2 $(SPARE_DENSITY_BUILD)/$(SPARE_DENSITY_NAME).rpt
+
+# Without a spare-cell list there are no windows, and the report must stop
+spare-density-bad:
+	mkdir -p $(SPARE_DENSITY_BUILD)
+	if SPARE_DENSITY_DEF=$(abspath $(SPARE_DENSITY_DEF)) SPARE_DENSITY_SPARES=$(abspath $(SPARE_DENSITY_BUILD))/none.txt \
+	   SPARE_DENSITY_REPORT=$(abspath $(SPARE_DENSITY_BUILD))/none.rpt \
+	   $(call try_pnr,scripts/spare_density.tcl,$(SPARE_DENSITY_BUILD)/none.log); then \
+	  echo "the density report ran without a spare-cell list"; exit 1; \
+	fi
+	grep -m1 'FLOW FAIL: spare-cell list .* is missing' $(SPARE_DENSITY_BUILD)/none.log

@@ -27,8 +27,9 @@ die                    2,180.16 um x 1,557.36 um, 3.3953 mm2
 core                   2,159.04 um x 1,542.24 um, 3.3298 mm2, 1.4 to 1
 core offset            10.56 um east and 7.56 um north of the die origin
 cells                  49,016 after synthesis, 10,110 of them registers,
-                       59,684 in the final layout with scan, tree and
-                       repair buffers, fill and antenna cells aside
+                       61,439 in the final layout with scan, tree and
+                       repair buffers and 1,719 spare cells, fill and
+                       antenna cells aside
 orientation            R0 only
 layers of the block    Metal1 to Metal5 and TopMetal1
 supplies               ``VDD`` and ``VSS``, TopMetal1 straps
@@ -46,7 +47,7 @@ Speed grades
 One layout is signed off at two speed grades, which differ only in the
 ``clk`` period. Each grade has its own sign-off configuration and
 constraints, and both are judged on the same layout, netlist and views
-(release 1.1, see the section Hand-off views). The port budgets, ``ring_clk``
+(release 1.2, see the section Hand-off views). The port budgets, ``ring_clk``
 and the shift clocks are the same in both. The figures of each grade are
 given in the table below, from the release run of each configuration, with
 the latencies of the clock table in the section Clocks.
@@ -55,24 +56,26 @@ the latencies of the clock table in the section Clocks.
 Figure                                      115 MHz             130 MHz
 ==========================================  ==================  ==================
 signed-off ``clk`` period                   8.695 ns            7.692 ns
-setup in ``func``, slow / typical / fast    +1.351 / +2.529 /   +0.348 / +1.526 /
-                                            +3.098 ns           +2.095 ns
-hold in ``func``, fast / typical / slow     +0.064 / +0.154 /   +0.064 / +0.154 /
-                                            +0.287 ns           +0.287 ns
-setup in ``shift``, slow / typical / fast   +7.744 / +8.120 /   +6.741 / +7.117 /
-                                            +8.321 ns           +7.318 ns
-hold in ``shift``, fast / typical / slow    +0.037 / +0.072 /   +0.037 / +0.072 /
-                                            +0.135 ns           +0.135 ns
-``clk`` latency, slow / typical / fast      1.789 / 1.154 /     the same
-(mean)                                      0.791 ns
-SRAM clock pin lead, slow                   0.29 to 0.44 ns     the same
-power at the workload, typical              51.09 mW            57.67 mW
+setup in ``func``, slow / typical / fast    +1.372 / +2.577 /   +0.369 / +1.574 /
+                                            +3.141 ns           +2.138 ns
+hold in ``func``, fast / typical / slow     +0.073 / +0.144 /   +0.073 / +0.144 /
+                                            +0.285 ns           +0.285 ns
+setup in ``shift``, slow / typical / fast   +7.660 / +8.091 /   +6.657 / +7.088 /
+                                            +8.314 ns           +7.311 ns
+hold in ``shift``, fast / typical / slow    +0.073 / +0.144 /   +0.073 / +0.144 /
+                                            +0.285 ns           +0.285 ns
+removal in ``shift``, fast / typical /      +0.129 / +0.205 /   the same
+slow                                        +0.353 ns
+``clk`` latency, slow / typical / fast      1.693 / 1.090 /     the same
+(mean)                                      0.746 ns
+SRAM clock pin lead, slow                   0.32 to 0.40 ns     the same
+power at the workload, typical              51.17 mW            57.76 mW
 step of 16 candidates, 6,934 cycles         60.3 us             53.3 us
 ==========================================  ==================  ==================
 
 The Liberty models serve both grades. Their minimum period for ``clk`` is
 the shortest period that sign-off supports with its 5% derates and 0.26 ns
-of setup uncertainty, 7.344 ns at the slow corner, and not the nominal
+of setup uncertainty, 7.324 ns at the slow corner, and not the nominal
 figure of the model writer, so a chip timed with them never accepts a
 period that sign-off does not. Only the two grades' periods are signed off. The shift constraints bound the
 crossings by one ``clk`` period too, so shift setup is 1 ns smaller at
@@ -135,23 +138,23 @@ signed-off layout with sign-off's parasitics of each corner and no derates
 ==========  =======  ========  ========  ========  ========
 Clock       Corner   Minimum   Mean      Maximum   Skew
 ==========  =======  ========  ========  ========  ========
-clk         slow     1.370 ns  1.789 ns  1.869 ns  0.499 ns
-clk         typical  0.894 ns  1.154 ns  1.205 ns  0.311 ns
-clk         fast     0.623 ns  0.791 ns  0.838 ns  0.216 ns
-ring_clk    slow     1.153 ns  1.180 ns  1.207 ns  0.054 ns
-ring_clk    typical  0.728 ns  0.759 ns  0.773 ns  0.045 ns
-ring_clk    fast     0.486 ns  0.516 ns  0.530 ns  0.044 ns
+clk         slow     1.287 ns  1.693 ns  1.751 ns  0.464 ns
+clk         typical  0.827 ns  1.090 ns  1.136 ns  0.309 ns
+clk         fast     0.565 ns  0.746 ns  0.781 ns  0.216 ns
+ring_clk    slow     1.265 ns  1.277 ns  1.290 ns  0.025 ns
+ring_clk    typical  0.801 ns  0.821 ns  0.832 ns  0.031 ns
+ring_clk    fast     0.536 ns  0.558 ns  0.570 ns  0.035 ns
 ==========  =======  ========  ========  ========  ========
 
 The minimum of ``clk`` is an SRAM clock pin. Each of the nine SRAM clock
 pins is scheduled ahead of its own read registers, 0.26 to 0.39 ns at the
-slow corner, so that the SRAM's clock-to-output gets more of the cycle
+slow corner without derates, so that the SRAM's clock-to-output gets more of the cycle
 (floorplan document, section SRAM clock pins). The registers alone arrive
-within 1.718 to 1.869 ns at slow, 1.103 to 1.205 ns at typical and 0.748 to
-0.838 ns at fast. The chip should balance its neighbours of ``clk`` to the
+within 1.605 to 1.751 ns at slow, 1.036 to 1.136 ns at typical and 0.715 to
+0.781 ns at fast. The chip should balance its neighbours of ``clk`` to the
 mean, and those of the ring to the ``ring_clk`` mean. The registers that
 face the ports lie close to the mean. Sign-off's port skew, the largest
-distance of a port register's clock arrival from the mean, is 0.080 ns for
+distance of a port register's clock arrival from the mean, is 0.087 ns for
 ``clk`` at the slow corner in ``func``. The Liberty models carry each
 corner's insertion delay as the clock pins' latency, and the latency does
 not depend on the grade.
@@ -196,8 +199,8 @@ grade at its own clk period.
 =======  ==========  ====================  ====================
 Grade    Power       Drop on ``VDD``       Drop on ``VSS``
 =======  ==========  ====================  ====================
-115 MHz  51.09 mW    0.037% (0.447 mV)     0.041% (0.488 mV)
-130 MHz  57.67 mW    0.042% (0.505 mV)     0.046% (0.552 mV)
+115 MHz  51.17 mW    0.040% (0.475 mV)     0.047% (0.563 mV)
+130 MHz  57.76 mW    0.045% (0.537 mV)     0.053% (0.636 mV)
 =======  ==========  ====================  ====================
 
 These figures assume that the chip feeds every TopMetal1 pin shape of the
@@ -210,7 +213,7 @@ about 2.8 mV at 100 mA by estimate, and 11.3 mV if fed at one edge only.
 The chip's TopMetal2 straps should therefore cross the block over its
 height, with enough TopVia2 cuts at every crossing to stay within the kit's
 DC limits at 100 mA. At the 130 MHz grade's currents the block's own supply
-wires and vias lie at most at 0.132 of their DC current limits, on Metal1
+wires and vias lie at most at 0.120 of their DC current limits, on Metal1
 (own check ``make check-current-density``).
 
 Reserved tracks and TopMetal2
@@ -352,29 +355,35 @@ Hand-off views
 ==============
 
 Every view is built by ``make views`` from the final layout into
-build/views, and ``make signoff`` runs it. The abstract and the five
-Liberty models are also committed under views/, built at commit 70a6243
-from the layout closed at 7.692 ns, and each sign-off run of either grade
-proves them equal to those just built. The views serve both grades. They
-are listed in the table below, with their sizes in that build.
+build/views, and ``make signoff`` runs it. The abstract, the five Liberty
+models and the spare-cell list are also committed under views/, built at
+commit 58b47ab from the layout with spare cells closed at 7.692 ns, and each
+sign-off run of either grade proves them equal to those just built.
+The figures of these notes come from the sign-off runs of both grades on
+that layout and those views, which the run record "Spare cells and release
+1.2 of sync_refiner" gives with the release run of release 1.2. The views
+serve both grades. They are listed in the table below, with their sizes in
+that build.
 
 ============================  ===========  ================================================
 View                          Size         Content and how it is built
 ============================  ===========  ================================================
-sync_refiner.gds              82.0 MB      the merged stream that sign-off judged, with the
+sync_refiner.gds              83.3 MB      the merged stream that sign-off judged, with the
                                            SRAM layouts
-sync_refiner.lef              121 kB       abstract: class BLOCK, outline, 157 signal pins
+sync_refiner.lef              119 kB       abstract: class BLOCK, outline, 157 signal pins
                                            on their edges, ``VDD`` and ``VSS`` on TopMetal1,
                                            obstructions on Metal1 to TopMetal1 that leave
                                            every reserved Metal5 track open
-sync_refiner_slow.lib         508 kB       timing model in ``func`` at 1.08 V and 125 C
-sync_refiner_typical.lib      507 kB       timing model in ``func`` at 1.20 V and 25 C
-sync_refiner_fast.lib         501 kB       timing model in ``func`` at 1.32 V and -40 C
-sync_refiner_shift_slow.lib   522 kB       timing model in ``shift`` at 1.08 V and 125 C
-sync_refiner_shift_fast.lib   515 kB       timing model in ``shift`` at 1.32 V and -40 C
-sync_refiner.v                17.8 MB      final netlist, with scan
-sync_refiner_supply.v         22.8 MB      final netlist with supply ports
-sync_refiner_*.spef           67 MB each   parasitics at the slow, typical and fast
+sync_refiner_slow.lib         500 kB       timing model in ``func`` at 1.08 V and 125 C
+sync_refiner_typical.lib      500 kB       timing model in ``func`` at 1.20 V and 25 C
+sync_refiner_fast.lib         498 kB       timing model in ``func`` at 1.32 V and -40 C
+sync_refiner_shift_slow.lib   514 kB       timing model in ``shift`` at 1.08 V and 125 C
+sync_refiner_shift_fast.lib   512 kB       timing model in ``shift`` at 1.32 V and -40 C
+sync_refiner_spares.txt       141 kB       the 1,719 spare cells, each with its cell,
+                                           lower-left corner, orientation and cluster
+sync_refiner.v                17.9 MB      final netlist, with scan
+sync_refiner_supply.v         22.9 MB      final netlist with supply ports
+sync_refiner_*.spef           68 MB each   parasitics at the slow, typical and fast
                                            extraction corners of sign-off
 sync_refiner_func_115.sdc     38 kB each   constraints of each mode and grade, with
 sync_refiner_func_130.sdc                  port budgets and exceptions resolved to plain
@@ -395,10 +404,19 @@ pin, so ``rst_n`` and ``ring_rst_n`` carry plain setup and hold checks
 against their clocks in place of the one-period bound and the waived hold
 of the constraints. Those checks are stricter than the block needs.
 
+The insertion delay is given as rising and falling arcs, and the chip must
+take the rising ones, because every register and SRAM of the block is
+clocked on the rising edge. At zero slew the rising arcs of ``clk`` run
+from 1.194 to 1.659 ns at the slow corner, 0.774 to 1.083 ns at typical and
+0.536 to 0.752 ns at fast. The arcs assume an ideal edge at the pin, so the
+chip adds the delay of its own clock driver. The arrival by sink group is
+given in the run record "Clock insertion delay of the models against the
+clock check", section Arrival by sink group.
+
 Each model's minimum period is the one that sign-off supports at its
 corner, the grade's period less the worst setup slack of the checks that
 the clock captures, with 5% derates and 0.26 ns of setup uncertainty. The
-model writer's own figure is nominal (6.959 ns for ``clk`` at slow on this
+model writer's own figure is nominal (6.923 ns for ``clk`` at slow on this
 layout) and is replaced. The minimum periods are given in the table below,
 and each equals the flat figure of both grades, rounded up to the
 picosecond.
@@ -406,25 +424,27 @@ picosecond.
 ============  ================  ====================
 Model         ``clk`` minimum   ``ring_clk`` minimum
 ============  ================  ====================
-slow          7.344 ns          23.265 ns
-typical       6.166 ns          22.078 ns
-fast          5.598 ns          21.407 ns
-shift slow    17.111 ns         14.995 ns
-shift fast    13.029 ns         12.105 ns
+slow          7.324 ns          23.063 ns
+typical       6.118 ns          21.963 ns
+fast          5.555 ns          21.335 ns
+shift slow    19.006 ns         14.758 ns
+shift fast    13.736 ns         11.972 ns
 ============  ================  ====================
 
 Against flat timing of the routed block at the same corner, setup and clock
-to output agree within 1% at every port, at both periods. Hold at three
-``ring_in_data`` inputs is up to 7.7 ps larger in the model, which is
-pessimistic for the chip, and the reset ports of the shift models are up to
-5.1 ps optimistic (run record "Hand-off views of the final sync_refiner
-layout").
+to output agree within 1% at every port, at both periods, except the setup
+of ``ring_in_data[5]`` at the fast corner, which is 2.1 ps (2.6%) larger in
+the model. Hold at ``ring_in_data[2]`` is up to 7.5 ps larger in the model.
+Both are pessimistic for the chip. The shift models are up to 5.5 ps
+optimistic at the reset ports (run record "Hand-off views of the final
+sync_refiner layout").
 
 ``make check-abstract`` reads the abstract and shows that every one of the
 928 reserved tracks is open across the block, that every pin lies on its
 edge, and that nothing lies on TopMetal2. The resolved constraints read in
 the timer alone, without the sign-off helper, and give the sign-off run's
-worst slack.
+worst slack. The spare-cell list is written against the spare plan, and its
+build stops on any planned spare that the layout lacks.
 
 The kit has no SRAM model at -40 C, so the fast corner takes the cells at
 1.32 V and -40 C with the SRAM at 1.32 V and -55 C.
@@ -443,10 +463,12 @@ For the delivered layout it reads as given in the table below.
 ===============================================  ==============================
 Rule                                             Delivered layout
 ===============================================  ==============================
-padded cells with five or more signal pins       8,566 of 8,566 (100%)
-clock trunk wire on Metal4 and Metal5            80,815 um and 88,093 um
+padded cells with five or more signal pins       8,466 of 8,466 (100%)
+spare cells placed                               1,719 of 1,719, none of a
+                                                 padded master
+clock trunk wire on Metal4 and Metal5            76,535 um and 85,248 um
 clock trunk wire below Metal4, not pin access    0 um
-Metal5 shapes on the 928 reserved tracks         0 of 48,490
+Metal5 shapes on the 928 reserved tracks         0 of 48,261
 ===============================================  ==============================
 
 Not checked at block level
@@ -464,6 +486,9 @@ The items below were not checked for the block, each for the reason given.
   every TopMetal1 pin shape of the block.
 * The abstract in a chip router. It was checked by script only.
 * Capture at speed in scan mode, which is not timed and not supported.
+* A metal-only change through the spares. The procedure in the section
+  Spare cells has not been carried out on this layout; the spares were
+  checked as placed, tied and listed only.
 
 Restrictions
 ============

@@ -23,3 +23,11 @@ cts,bank_offsets_2,29c338a,0.348,0,0.037,,,,,bank 0 offset 0.30 ns; every bank r
 signoff,grade_115,70a6243,1.351,0,0.037,0,0,1849686,59684,full run with --record at 8.695 ns: SIGNOFF PASS 30 passed
 signoff,grade_130,70a6243,0.348,0,0.037,0,0,1849686,59684,full run with --record at 7.692 ns: SIGNOFF PASS 30 passed; power 57.67 mW
 signoff,release_1.1,33c3e71,0.348,0,0.037,0,0,1849686,59684,clean checkout; make signoff --record (both grades SIGNOFF PASS 30) then --release each: SIGNOFF PASS 31 at 115 and 130 MHz; views rebuilt equal; own checks pass
+signoff,spares_trial_1,017e173,0.194,0,0.063,,,,,spares after timing-driven placement and legalized with the rest; lanes +0.194; removal of ring_rst_n in shift +0.029; sign-off timing only (working state before the commit)
+signoff,spares_trial_2,017e173,0.224,0,0.076,,,,,grid and channel clusters pinned before placement; repair sees reset removal; bank 3 lead short; sign-off timing only (working state before the commit)
+signoff,spares_trial_3,017e173,0.148,0,0.074,,,,,overshooting bank pad taken out; bank 3 +0.148; sign-off timing only (working state before the commit)
+signoff,spares_trial_4,017e173,0.298,0,0.072,,,,,eight groups a bank pinned along its pin edge; setup repair aims 0.1 ns above zero; sign-off timing only (working state before the commit)
+signoff,spares_trial_5,017e173,0.364,0,0.055,,,,,setup repair aims 0.2 ns above zero; sign-off timing only (working state before the commit)
+signoff,spares_trial_6,017e173,0.369,0,0.073,,,,,eleven groups a bank from end to end; the committed layout; sign-off timing only
+signoff,grade_115,017e173,1.372,0,0.073,0,0,1874262,61439,layout of 017e173 with 1719 spares and views of 58b47ab; make signoff-run --record at b988ae8 at 8.695 ns: SIGNOFF PASS 30 passed; power 51.17 mW
+signoff,grade_130,017e173,0.369,0,0.073,0,0,1874262,61439,same run at 7.692 ns: SIGNOFF PASS 30 passed; power 57.76 mW; own checks pass

@@ -21,54 +21,59 @@ grades, 115 MHz and 130 MHz, which differ only in the clk period.
 ## Releases
 
 Release 1.0 is commit dcca57a, the first sign-off of the 115 MHz grade
-(runs/signoff_release.rst). Release 1.1 is commit 33c3e71. It adds the
-130 MHz grade on a layout closed at 7.692 ns and is signed off under both
-configurations, signoff/sync_refiner.toml (115 MHz) and
-signoff/sync_refiner_130.toml (130 MHz). In a clean checkout of it, with an
-empty build folder, `make signoff SIGNOFF_FLAGS=--record` ended `SIGNOFF
-PASS` for both configurations (30 passed each, record renewed with the
-committed figures) and every own check passed, in 80 minutes. `signoff run
-... --release` then ended `SIGNOFF PASS` for each configuration (31
-passed; not applicable: frozen, levels, faults). signoff/pending is empty and the rule
-report is clean. The run is recorded in runs/signoff_release_1_1.rst.
+(runs/signoff_release.rst). Release 1.1 is commit 33c3e71, the first
+sign-off of the 130 MHz grade, on a layout closed at 7.692 ns
+(runs/signoff_release_1_1.rst). Release 1.2 adds 1,719 spare cells to the
+base layers of the same block, so that a functional fix can be made in
+metal alone, and closes the layout again at 7.692 ns; it is signed off under
+both configurations, signoff/sync_refiner.toml (115 MHz) and
+signoff/sync_refiner_130.toml (130 MHz). Its release run is recorded in
+runs/spare_cells.rst (section Release 1.2).
 
 ## Targets and results
 
 The figures below come from the full sign-off runs of both configurations
-on the layout and views of commit 70a6243 (`signoff run ... --record`,
-which wrote runs/signoff.csv), both `SIGNOFF PASS` with 30 checks passed
-and frozen, levels and faults not applicable. The release 1.1 run at commit
-33c3e71 rebuilt the same layout (its final DEF is byte for byte the same)
-and repeated every recorded figure. The clk latency and skew come
-from the own clock check and `make clock-groups` on the same layout with
-sign-off's parasitics. Where one figure serves both grades it is given once.
+on the layout of commit 017e173 and the views of commit 58b47ab (`make
+signoff-run SIGNOFF_FLAGS=--record` at commit b988ae8, which wrote
+runs/signoff.csv), both `SIGNOFF PASS` with 30 checks passed and frozen,
+levels, faults and record not applicable. The clk latency, skew and bank
+leads come from the clock check on the same layout with sign-off's
+parasitics (`make latency-table`), the thinnest hold and removal from the
+worst-paths record (runs/worst_paths.rst). Where one figure serves both
+grades it is given once. Release 1.1's figures are set beside these in
+runs/spare_cells.rst.
 
 | Target | Limit | 115 MHz | 130 MHz |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | 8.695 ns / 7.692 ns | +1.351 ns (typical +2.529, fast +3.098) | +0.348 ns (typical +1.526, fast +2.095) |
-| Hold in `func`, fast, typical and slow corners, 50 ps uncertainty | 0 | +0.064 / +0.154 / +0.287 ns | the same |
-| Scan shift at 25 MHz (mode `shift`), setup at slow and hold at fast | 40 ns | +7.744 ns, hold +0.037 ns | +6.741 ns, hold +0.037 ns |
-| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.869 ns slow, 0.838 ns fast (sign-off parasitics) | the same |
-| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.499 ns slow, 0.311 typical, 0.216 fast (sign-off parasitics); own check in `make signoff` 0.495 / 0.317 / 0.214 | the same |
-| SRAM clock pins' lead over their read registers, no derates | offsets 0.26 to 0.39 ns at slow | 0.290 to 0.435 ns slow, 0.127 to 0.178 ns fast | the same |
-| Port budgets from the mean clock arrival (fft 3.9 ns, res 4.3 ns, ring 20 ns) | as set | sdc, constrained and slack pass; port skew 0.080 ns | the same |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | 8.695 ns / 7.692 ns | +1.372 ns (typical +2.577, fast +3.141) | +0.369 ns (typical +1.574, fast +2.138) |
+| Hold in `func`, fast, typical and slow corners, 50 ps uncertainty | 0 | +0.073 / +0.144 / +0.285 ns | the same |
+| Scan shift at 25 MHz (mode `shift`), setup at slow, hold at fast | 40 ns | +7.660 ns, hold +0.073 ns | +6.657 ns, hold +0.073 ns |
+| Thinnest hold, each mode, fast corner | 0, and release 1.0's +0.032 ns kept | +0.073 ns, `u_decision_unit.step_abort` to the `SCD` of lane 1's `cand_tau[9]`, in `func` and `shift` | the same |
+| Thinnest removal, each mode, fast corner | 0 | `func` +0.240 ns (`u_reset_sync_clk.stage_second` to `u_decision_unit.gen_set[1].held[16]`), `shift` +0.129 ns (`ring_rst_n` to `u_reset_sync_ring.stage_second`) | the same |
+| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.751 ns slow, 1.136 typical, 0.781 fast (sign-off parasitics) | the same |
+| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.464 ns slow, 0.309 typical, 0.216 fast (sign-off parasitics); own check in `make signoff` 0.447 / 0.292 / 0.199 | the same |
+| SRAM clock pins' lead over their read registers, no derates | offsets 0.26 to 0.39 ns at slow | 0.321 to 0.402 ns slow, 0.199 to 0.258 typical, 0.133 to 0.176 fast | the same |
+| Port budgets from the mean clock arrival (fft 3.9 ns, res 4.3 ns, ring 20 ns) | as set | sdc, constrained and slack pass; port skew 0.087 ns | the same |
 | Frozen outline, die and core (goals of the limits) | 2,180.16 x 1,557.36 um, 2,159.04 x 1,542.24 um | equal; start utilization 52.06% (at most 52.14%) | the same |
 | Layers Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | | routing check passes; 0 um on TopMetal2 | the same |
-| Power at the workload, typical corner | | 51.09 mW | 57.67 mW |
-| Static IR drop per rail | 3% | 0.037% VDD, 0.041% VSS | 0.042% VDD, 0.046% VSS |
-| DC current density (own check) | kit limits | worst ratio 0.117, Metal1 | worst ratio 0.132, Metal1 |
-| Clock trunks below Metal4 beyond pin access (rule report) | 0 | 0 um; 80,815 um on Metal4, 88,093 um on Metal5 | the same layout |
-| Padded cells with five or more signal pins (rule report) | all | 8,566 of 8,566 | the same layout |
-| Block shapes on reserved Metal5 tracks (rule report, abstract check) | 0 | 0 of 48,490; all 928 tracks open in the abstract | the same layout |
+| Power at the workload, typical corner | | 51.17 mW | 57.76 mW |
+| Static IR drop per rail | 3% | 0.040% VDD, 0.047% VSS | 0.045% VDD, 0.053% VSS |
+| DC current density (own check) | kit limits | checked at the 130 MHz currents | worst ratio 0.120, Metal1 |
+| Clock trunks below Metal4 beyond pin access (rule report) | 0 | 0 um; 76,535 um on Metal4, 85,248 um on Metal5 | the same layout |
+| Padded cells with five or more signal pins (rule report) | all | 8,466 of 8,466; all 1,719 spares placed, none of a padded master | the same layout |
+| Block shapes on reserved Metal5 tracks (rule report, abstract check) | 0 | 0 of 48,261; all 928 tracks open in the abstract | the same layout |
 | DRC (no waiver), LVS, antennas | clean | 0 markers of 862 rules; LVS clean; 0 antenna nets | the same |
-| Equivalence | proved | sign-off equiv passes; rtl check 9,907 of 10,110 registers proved, 203 multiplier bits on random runs | the same |
+| Equivalence | proved | sign-off equiv passes (10,110 registers; the 144 spare flip-flops have no counterpart); rtl check 9,907 of 10,110 registers proved, 203 multiplier bits on random runs | the same |
+| Spare cells: clusters and groups complete, inputs tied, outputs open, off chains and clock nets (placed-design check) | all | 72 clusters and 99 bank groups, 1,719 cells, 144 flip-flops | the same layout |
+| Spare reach: largest distance from a cell to its cluster; read registers to their bank's groups | 200 um; about 30 um | 192.4 um; 27.5 um at most | the same layout |
 | Step overhead, step_cycles - 1152 x passes | 0 to 24 | 22 (6,934 cycles, 60.3 us) | 22 (53.3 us) |
-| Size, planned from the first synthesis by unit | about 49,000 cells | 49,016 after synthesis, 59,684 in the final layout | the same |
+| Size, planned from the first synthesis by unit | about 49,000 cells | 49,016 after synthesis, 61,439 in the final layout | the same |
 | Mutants, all and control | 85%, 70% | 93.3%, 85% | the same |
 | Coverage, lines and branches | 90% | 99.9%, 99.2% | the same |
 | Scan shift through every chain (own check) | all chains | 8 chains, 11,192 bits, 0 wrong | the same netlist |
-| Hand-off views equal to those rebuilt (sign-off `rebuilt`) | equal | abstract and five models equal | the same |
-| Models' minimum clk period at slow against sign-off's | at least sign-off's | 7.344 ns against flat 7.3439 ns | the same |
+| Four-state reset of the netlist with its spares (own check) | every spare flip-flop 0 | 144 of 144 | the same netlist |
+| Hand-off views equal to those rebuilt (sign-off `rebuilt`) | equal | abstract, five models and the spare-cell list equal | the same |
+| Models' minimum clk period at slow against sign-off's | at least sign-off's | 7.324 ns against flat 7.3234 ns | the same |
 
 ## Size
 
@@ -95,20 +100,21 @@ by unit in the table below (`make synth`, build/synth/cells_by_unit.txt).
 ## Hand-off views
 
 `make views` builds every view from the final layout into build/views, and
-`make signoff` runs it. The abstract LEF and the Liberty models (`func` at
-slow, typical and fast, `shift` at slow and fast) are committed in views/,
-and every sign-off run of either grade proves them equal to those just
-built. The views serve both grades. They are listed in doc/integration.rst
+`make signoff` runs it. The abstract LEF, the Liberty models (`func` at
+slow, typical and fast, `shift` at slow and fast) and the spare-cell list
+are committed in views/, and every sign-off run of either grade proves them
+equal to those just built. The views serve both grades. They are listed in doc/integration.rst
 (section Hand-off views) and runs/views.rst.
 
 | View | Built by |
 |---|---|
 | GDS | the merged stream that sign-off judged |
 | abstract LEF | pins by edge, TopMetal1 supply pins, obstructions that leave the 928 reserved Metal5 tracks open (`make check-abstract`) |
-| Liberty, `func` slow / typical / fast, `shift` slow / fast | one session a corner, from extracted parasitics; minimum period set to the one sign-off supports (slow clk 7.344 ns, the model writer's nominal 6.959 ns replaced); within 1% of flat timing at both periods except hold at three `ring_in_data` inputs (up to 7.7 ps pessimistic) |
+| Liberty, `func` slow / typical / fast, `shift` slow / fast | one session a corner, from extracted parasitics; minimum period set to the one sign-off supports (slow clk 7.324 ns, the model writer's nominal 6.923 ns replaced); within 1% of flat timing at both periods except three functional checks at `ring_in_data` inputs (up to 7.5 ps pessimistic) and one shift hold at `scan_en` (0.2 ps optimistic); clk insertion delay set against the clock check by sink group and corner (runs/clock_latency_models.rst) |
 | netlist | final Verilog, with and without supply ports |
 | SPEF | slow, typical and fast, as sign-off extracts them |
 | SDC | `func` and `shift` for each grade, with budgets and exceptions resolved and reasons kept |
+| spare-cell list | instance, cell, location, orientation and cluster of each of the 1,719 spares, from the final layout checked against the spare plan |
 
 The rule script flow/kit_rules.tcl tightens the installed kit (clock trunks
 on Metal4 and Metal5, padding of wide cells, reserved Metal5 tracks), and
@@ -117,28 +123,50 @@ on Metal4 and Metal5, padding of wide cells, reserved Metal5 tracks), and
 
 ## Status
 
-Both grades are signed off on one layout. The RTL is release 1.0's (commit
-dc31936), and synthesis keeps the release's constraints, so the netlist is
-byte for byte release 1.0's. The layout is closed at 7.692 ns from
-placement on.
+Both grades are signed off on one layout with spare cells. The RTL is
+release 1.0's (commit dc31936), and synthesis keeps the release's
+constraints, so the netlist is byte for byte release 1.0's. The layout is
+closed at 7.692 ns from placement on.
 
-Closed for the 130 MHz grade:
+Closed for release 1.2:
 
-- The constraints hold the clk period once per grade
-  (constraints/sync_refiner_grade_115.sdc and _130.sdc), and every bound of
-  one clk period follows it. Both configurations pass sdc, constrained and
-  exceptions.
-- The released layout missed 130 MHz by 0.055 ns, on the bank reads alone.
-  Each bank clock pin is now scheduled its own offset ahead of its read
-  registers (0.26 to 0.39 ns at slow without derates), and the worst read
-  path has +0.348 ns. Hold keeps +0.037 ns, above release 1.0's thinnest
-  +0.032 ns (runs/speed_grade_130.rst).
-- The models carry the minimum period that sign-off supports, shift models
-  were added, and the comparison with flat timing is given at both periods
-  (runs/views.rst).
+- 72 clusters (66 on a grid of 11 by 6 over the band, one in each channel)
+  and 99 gate-only groups beside the banks' read registers, 1,719 cells with
+  144 flip-flops, 23,302 um2, built and pinned in the placement stage from
+  committed settings. Every input is on its own cluster's tie cells, no
+  output is loaded, no spare is a clock sink or in a chain; repair keeps
+  them and each later stage stops if one moved (floorplan document, section
+  Spare cells; runs/spare_cells.rst).
+- The placed-design check covers the spares, with bad cases for a floating
+  input, a missing cluster and an unchained register; the netlist's
+  four-state reset run requires every spare flip-flop at 0; the scan shift
+  keeps 11,192 bits. Scan stitching, the unclocked-register check and the
+  chain, enable and clock counts leave the spares out.
+- Setup at 7.692 ns is +0.369 ns, above release 1.1's +0.348 ns, after
+  repair was set to aim 0.2 ns above zero; hold is +0.073 ns. The removal of
+  `ring_rst_n` at its synchronizer in `shift`, release 1.1's thinnest figure
+  (+0.037 ns), is now repaired in the flow and has +0.129 ns.
+- The worst-paths record names the thinnest hold and the thinnest removal
+  apart for each mode and corner, each matched to sign-off's figure.
+- The models' clk insertion delay is set against the clock check by sink
+  group and corner (runs/clock_latency_models.rst): the models match flat
+  timing under their own conditions, the clock check is higher at every sink by the
+  driving cell of the constraints on the clock port (clk +0.093 ns at slow,
+  +0.052 typical, +0.029 fast), and release 1.1's "1.213 to 1.797 ns" mixed
+  the falling arc's minimum with the rising arc's maximum.
+- The spare-cell list is a hand-off view, proved equal to the rebuilt one
+  in every sign-off run of both grades.
 
 Still open:
 
+- Three lane endpoints of 312 with less than 1 ns of slack have no spare
+  within the reach of their own slack (the worst 0.164 ns short, 144 um
+  from a MUX2); a change there must first gain slack on the path. No
+  metal-only change has been made through the spares: the procedure in
+  the integration notes is not yet exercised, and a spare flip-flop stays
+  outside the chains until stitched in metal.
+- The spares take 2.29% of the cell area, against the plan's 1.75%: four
+  tie cells a cluster for the fanout limit, and eleven groups a bank.
 - Three of the five mutant survivors are neither caught nor proved equal:
   the bank read register's hold path and the idle countdowns of lanes 1 and
   0. No port shows them by the RTL's argument, but the equivalence tool left
@@ -149,22 +177,18 @@ Still open:
   pass their limits.
 - Sign-off's rtl check proves 9,907 of 10,110 registers. The other 203
   compare points are bits of the lanes' and the ramp's multipliers, which
-  rest on its random runs.
-- The skew at the slow corner is 0.499 ns against 0.6 ns, above the planned
-  0.43 ns, because bank 1's pin arrives 0.435 ns ahead of its registers
-  where its offset is 0.39 ns.
-- The models' clk insertion delay at slow (1.213 to 1.797 ns) was not
-  reconciled with the clock check's 1.370 to 1.869 ns, which is measured
-  differently (runs/views.rst).
+  rest on its random runs. Its equiv check does not compare the 144 spare
+  flip-flops, which have no counterpart in the synthesized netlist.
 - The IR drop assumes a feed at every TopMetal1 pin shape. Metal density was
   not checked, DRC and LVS took the SRAMs as black boxes, and the fast corner
   times the SRAM with its -55 C view, the nearest the kit has.
 - The abstract was checked by script and not in a chip-level router.
-- Hold in `shift` at the fast corner has 37 ps of margin, the thinnest of
-  the block.
 - The 130 MHz power workload takes the period as a run argument in its
   configuration, beside the grade's constraints file; sign-off fails the
   power check if the two differ.
+- The unclocked-register check of the placement stage runs before the
+  spares are built rather than reading the spare-cell list; the placed-design
+  check reads the list.
 
 ## Documents
 
@@ -187,7 +211,7 @@ Still open:
 | constraints/ | SDC of the modes `func` and `shift`, and the clk period of each speed grade |
 | flow/ | the layout flow: setup, floorplan, power grid, scan, placement, clock tree, routing, final stage, views |
 | scripts/ | own checks and reports: floorplan targets, rule report, clock reports, current density, abstract check, model comparison, worst paths, pictures |
-| views/ | committed abstract LEF and Liberty models, built by `make views` |
+| views/ | committed abstract LEF, Liberty models and spare-cell list, built by `make views` |
 | signoff/ | sign-off configurations of both grades, the locked limits and the pending list |
 | tools/ | everything specific to the team's synthesis, place-and-route, simulation and equivalence tools, with their versions (tools/README.rst) |
 
@@ -203,12 +227,14 @@ Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI run: `make ci` |
-| `make ci` | bench, mutants and coverage under the sign-off command; synthesis through placement with the floorplan checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset check; scan shift of the placed netlist |
+| `make ci` | bench, mutants and coverage under the sign-off command; synthesis through placement with the floorplan and spare checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift of the placed netlist |
 | `make synth` | synthesis at the slow corner, cells by unit in build/synth |
 | `make floorplan place cts route final` | the layout stages, each restarting from the saved stage before it |
 | `make views` | the hand-off views from the final layout, with the abstract check and the model comparison |
 | `make signoff` | rebuilds every stage from a clean checkout to GDS and views, runs the sign-off command for both grades and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make own-checks` | scan shift, clock insertion delay and skew per corner, DC current density |
+| `make own-checks` | scan shift, four-state reset of the netlist with its spares, clock insertion delay and skew per corner, DC current density |
+| `make check-spares-bad`, `make spare-density` | the bad cases of the placed design's spare checks; the placed density around the spare clusters |
+| `make latency-table` | clk and ring_clk latency by sink group, the clock check against the models |
 | `make clock-groups`, `make path-report`, `make path-classes`, `make picture-placed` | clock latency by sink group, the worst paths record, slack by path class with the bank clock leads, the placed picture |
 | `make mutant-proofs`, `make mutant-formal` | equivalence proofs of mutant survivors, whole block and by unit |
 | `make rule-report-routed` | the compliance report of the routed layout |

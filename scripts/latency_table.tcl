@@ -305,6 +305,10 @@ if {[llength [lsort -unique $layouts]] != 1} {
   flow_fail "the corners come from different layouts"
 }
 lassign [lindex $layouts 0] layout checksum
+# The record names the layout from the checkout's root where it lies inside
+if {[string first "$flow_root/" $layout] == 0} {
+  set layout [string range $layout [string length "$flow_root/"] end]
+}
 set def_file [flow_env LATENCY_DEF ""]
 if {![file exists $def_file] || [lindex [exec sha256sum $def_file] 0] ne $checksum} {
   flow_fail "the corners were timed on another layout than '$def_file'"

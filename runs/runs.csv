@@ -31,3 +31,4 @@ signoff,spares_trial_5,017e173,0.364,0,0.055,,,,,setup repair aims 0.2 ns above 
 signoff,spares_trial_6,017e173,0.369,0,0.073,,,,,eleven groups a bank from end to end; the committed layout; sign-off timing only
 signoff,grade_115,017e173,1.372,0,0.073,0,0,1874262,61439,layout of 017e173 with 1719 spares and views of 58b47ab; make signoff-run --record at b988ae8 at 8.695 ns: SIGNOFF PASS 30 passed; power 51.17 mW
 signoff,grade_130,017e173,0.369,0,0.073,0,0,1874262,61439,same run at 7.692 ns: SIGNOFF PASS 30 passed; power 57.76 mW; own checks pass
+signoff,release_1.2,ecefb99,0.369,0,0.073,0,0,1874262,61439,clean checkout; make signoff --record (both grades SIGNOFF PASS 30; record unchanged; final DEF equal to 017e173's) then --release each: SIGNOFF PASS 31 at 115 and 130 MHz; views rebuilt equal; own checks pass

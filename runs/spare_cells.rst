@@ -221,3 +221,54 @@ In release 1.1 the thinnest check of the block was the removal of
 figure. The slow skew is 0.035 ns smaller: the largest bank lead at slow is
 0.402 ns (bank 1, offset 0.39 ns), where it was 0.435 ns.
 
+
+Release 1.2
+===========
+
+Release 1.2 is commit ecefb99. The repository was cloned afresh at that
+commit, with an empty build folder, and three commands were run in it:
+
+::
+
+   make signoff SIGNOFF_FLAGS=--record PNR_THREADS=4 SIGNOFF_THREADS=7
+   signoff run signoff/sync_refiner.toml --release --out build/signoff/release -j 4
+   signoff run signoff/sync_refiner_130.toml --release --out build/signoff/release_130 -j 4
+
+``make signoff`` synthesized the RTL, rebuilt every layout stage to the
+final DEF and GDS, built the hand-off views, ran the sign-off command with
+``--record`` for each configuration, one after the other, and then the own
+checks. It took 176 minutes of wall time, on a machine that also ran the two
+release runs and a CI run for part of that time, and ended with both verdicts below. Every own
+check passed (scan shift 11,192 bits with none wrong, four-state reset of
+the netlist with its 144 spare flip-flops, clock insertion delay and skew
+at three corners, DC current density), and the figures that it wrote to
+runs/signoff.csv equal those committed, so the checkout stayed clean. Its
+final DEF is byte for byte the one that the runs named in the section
+Release 1.1 against the layout with spares judged (SHA-256
+4b37d1f27ec27c01), and its views equal those committed in views/.
+
+::
+
+   SIGNOFF PASS sync_refiner: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS sync_refiner_130: 30 passed; not applicable: frozen, levels, faults, record
+
+The two release runs were started together on the same build folder once
+the hand-off views were built, while the recording runs were still going,
+with four jobs each so that the machine was not oversubscribed. They read
+the same committed files and the same built layout. Their verdicts were:
+
+::
+
+   SIGNOFF PASS sync_refiner: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS sync_refiner_130: 31 passed; not applicable: frozen, levels, faults
+
+They took 3,423 s and 3,374 s. signoff/pending is empty and the rule
+report is clean. The summary lines of all four runs are kept in
+runs/excerpts/signoff_release_ecefb99.txt. Every figure of the section
+Release 1.1 against the layout with spares, which came from the build of
+commit 017e173, was given again by this run: the recorded figures of both
+configurations are the same, and so are the layout and the views.
+
+The CI run (``bash .ci/run``) passed in a fresh clone of the same commit
+with an empty home and ``CI_THREADS=4`` in 23 min 49 s, on a machine that
+was running two sign-off runs at the same time.

@@ -23,12 +23,18 @@ grades, 115 MHz and 130 MHz, which differ only in the clk period.
 Release 1.0 is commit dcca57a, the first sign-off of the 115 MHz grade
 (runs/signoff_release.rst). Release 1.1 is commit 33c3e71, the first
 sign-off of the 130 MHz grade, on a layout closed at 7.692 ns
-(runs/signoff_release_1_1.rst). Release 1.2 adds 1,719 spare cells to the
-base layers of the same block, so that a functional fix can be made in
-metal alone, and closes the layout again at 7.692 ns; it is signed off under
-both configurations, signoff/sync_refiner.toml (115 MHz) and
-signoff/sync_refiner_130.toml (130 MHz). Its release run is recorded in
-runs/spare_cells.rst (section Release 1.2).
+(runs/signoff_release_1_1.rst). Release 1.2 is commit ecefb99. It adds 1,719
+spare cells to the base layers of the same block, so that a functional fix
+can be made in metal alone, and closes the layout again at 7.692 ns. In a
+clean checkout of it, with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS` for both configurations,
+signoff/sync_refiner.toml (115 MHz) and signoff/sync_refiner_130.toml
+(130 MHz), with 30 checks passed each and the record renewed with the
+committed figures, and every own check passed. `signoff run ... --release`
+then ended `SIGNOFF PASS` for each configuration (31 passed; not
+applicable: frozen, levels, faults). signoff/pending is empty and the rule
+report is clean. The run is recorded in runs/spare_cells.rst (section
+Release 1.2).
 
 ## Targets and results
 
@@ -36,7 +42,9 @@ The figures below come from the full sign-off runs of both configurations
 on the layout of commit 017e173 and the views of commit 58b47ab (`make
 signoff-run SIGNOFF_FLAGS=--record` at commit b988ae8, which wrote
 runs/signoff.csv), both `SIGNOFF PASS` with 30 checks passed and frozen,
-levels, faults and record not applicable. The clk latency, skew and bank
+levels, faults and record not applicable. The release 1.2 run at commit
+ecefb99 rebuilt the same layout (its final DEF is byte for byte the same)
+and views, and repeated every recorded figure. The clk latency, skew and bank
 leads come from the clock check on the same layout with sign-off's
 parasitics (`make latency-table`), the thinnest hold and removal from the
 worst-paths record (runs/worst_paths.rst). Where one figure serves both

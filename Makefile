@@ -280,6 +280,9 @@ SIGNOFF_FLAGS   ?=
 # Bad cases of the spare-cell checks
 -include scripts/spares.mk
 
+# Metal revision of release 1.2
+-include scripts/eco.mk
+
 .PHONY: signoff signoff-build signoff-run
 signoff:
 	rm -rf build/synth $(PLACE_DIR) $(FINAL_DIR)

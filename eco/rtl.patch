@@ -93,43 +93,32 @@
      logic [2:0]  level;
      logic [4:0]  vote;
      logic        tracking;
-+    logic        weak;
++    logic        weak_flag;
  
      assign judged = judge_valid && run_cell == 2'(c);
  
-@@ -774,6 +792,7 @@
-         level    <= 3'd0;
-         tracking <= 1'b0;
-         vote     <= VOTE_CENTRE;
-+        weak     <= 1'b0;
-       end else if (apply_cell[c]) begin
-         tc       <= cfg_set.tc0;
-         fc       <= cfg_set.fc0;
-@@ -782,6 +801,7 @@
-         level    <= 3'd0;
-         tracking <= 1'b0;
-         vote     <= VOTE_CENTRE;
-+        weak     <= 1'b0;
-       end else begin
-         tc       <= next_tc;
-         fc       <= next_fc;
-@@ -790,6 +810,7 @@
-         level    <= next_level;
-         tracking <= next_tracking;
-         vote     <= next_vote;
-+        weak     <= weak_hold;
-       end
-     end
- 
-@@ -801,6 +822,7 @@
-     assign cell_vote[c]  = vote;
+@@ -802,6 +820,20 @@
  
      assign cell_tracking[c] = tracking;
-+    assign cell_weak[c]     = weak;
  
++    // Set by a weak tracking step while clear, cleared by the cell's other
++    // decisions and by a set applied to it; an overrun leaves it
++    always_ff @(posedge position_clk or negedge rst_n) begin
++      if (!rst_n) begin
++        weak_flag <= 1'b0;
++      end else if (apply_cell[c]) begin
++        weak_flag <= 1'b0;
++      end else begin
++        weak_flag <= weak_hold;
++      end
++    end
++
++    assign cell_weak[c] = weak_flag;
++
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
-@@ -886,6 +908,8 @@
+         cell_lock[c]    <= 1'b0;
+@@ -886,6 +918,8 @@
      if (rst_n) begin
        assert (!(judge_valid && abandon))
          else $error("decision and overrun record in one cycle");

@@ -63,3 +63,110 @@ eco-bench: $(ECO_STAMP)
 eco-verilator: $(ECO_STAMP)
 	$(MAKE) sim-verilator SIM_BUILD=$(ECO_SIM_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
 	  BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+# --------------------------------------------------------------------------
+# Slack of the endpoints the change touches
+# --------------------------------------------------------------------------
+# A sign-off run's layout and parasitics, in each grade: setup at slow and
+# hold at fast. Release 1.2's runs give the figures before the change.
+ENDPOINTS_SIGNOFF ?= build/signoff/full
+ENDPOINTS_NAME    ?= release_1_2
+ENDPOINTS_BUILD   := build/eco/reports/endpoints_$(ENDPOINTS_NAME)
+
+.PHONY: eco-endpoints
+eco-endpoints:
+	mkdir -p $(ENDPOINTS_BUILD)
+	for grade in 115 130; do \
+	  signoff_dir=$(ENDPOINTS_SIGNOFF)$$( [ $$grade = 130 ] && echo _130 ); \
+	  for corner in slow fast; do \
+	    FLOW_SDC="$(abspath constraints/$(DESIGN)_grade_$$grade.sdc $(FUNC_SDC))" ENDPOINTS_CORNER=$$corner \
+	    ENDPOINTS_DEF=$$signoff_dir/layout/final.def ENDPOINTS_SPEF_DIR=$$signoff_dir/parasitics \
+	    ENDPOINTS_REPORT=$(ENDPOINTS_BUILD)/$${grade}_$$corner.rpt \
+	    $(REPORT_OPENROAD) -exit scripts/eco_endpoints.tcl > $(ENDPOINTS_BUILD)/$${grade}_$$corner.log 2>&1 \
+	    || { tail -20 $(ENDPOINTS_BUILD)/$${grade}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat $(ENDPOINTS_BUILD)/*.rpt
+
+# --------------------------------------------------------------------------
+# Layout change on release 1.2's final database
+# --------------------------------------------------------------------------
+# Release 1.2's layout is rebuilt by its own flow and must be byte for byte
+# the released one before the change is made on it
+ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_DEF       := $(ECO_FINAL_DIR)/$(DESIGN).def
+ECO_INPUTS    := $(FINAL_DEF) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl $(FLOW_DIR)/setup.tcl \
+                 $(FLOW_DIR)/eco.tcl eco/weak_steps.tcl $(PLACE_DIR)/spare_cells.txt
+
+.PHONY: eco-start eco-layout
+eco-start: $(FINAL_DEF)
+	sha256sum --check --quiet eco/release_1_2.sha256 || { echo "release 1.2's final layout was not rebuilt as released"; exit 1; }
+
+$(ECO_FINAL_DIR)/eco.stamp: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(ECO_DEF): $(ECO_FINAL_DIR)/eco.stamp
+	$(MAKE) eco-start
+	ECO_START_DIR=$(abspath $(FINAL_DIR)) ECO_DIR=$(abspath $(ECO_FINAL_DIR)) \
+	  ECO_SPARES=$(abspath $(PLACE_DIR)/spare_cells.txt) \
+	  $(call run_pnr,$(FLOW_DIR)/eco.tcl,$(ECO_FINAL_DIR)/eco.log)
+	head -3 $(ECO_FINAL_DIR)/eco_timing.rpt
+
+eco-layout: $(ECO_DEF)
+
+# --------------------------------------------------------------------------
+# GDS and hand-off views of the revision
+# --------------------------------------------------------------------------
+ECO_GDS_FILE  := $(ECO_FINAL_DIR)/$(DESIGN).gds
+ECO_VIEWS_DIR := $(ECO_BUILD)/views
+
+.PHONY: eco-gds eco-views
+eco-gds: $(ECO_GDS_FILE)
+
+$(ECO_GDS_FILE): $(ECO_DEF) scripts/stream_gds.py
+	$(call stream_gds,$(ECO_DEF),$(KIT_LEFS),$@.tmp) > $(ECO_FINAL_DIR)/stream.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/stream.log; exit 1; }
+	mv $@.tmp $@
+
+# Into a folder of their own, so that release 1.2's sign-off keeps proving
+# views/ against its own build
+eco-views: $(ECO_GDS_FILE)
+	$(MAKE) views VIEWS_FINAL=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	  VIEWS_SPARES_USED=$(ECO_FINAL_DIR)/spares_used.txt
+
+# --------------------------------------------------------------------------
+# Sign-off of the revision
+# --------------------------------------------------------------------------
+ECO_SIGNOFF_OUT ?= build/signoff/eco
+
+.PHONY: eco-signoff-build eco-signoff-run eco-own-checks
+eco-signoff-build: synth final gds eco-synth eco-layout eco-gds eco-views eco-rule-report \
+                   eco-compare-gds eco-compare-gds-bad eco-check-spares eco-check-spares-bad
+
+eco-signoff-run:
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco_130.toml --out $(ECO_SIGNOFF_OUT)_130 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-endpoints ENDPOINTS_SIGNOFF=$(ECO_SIGNOFF_OUT) ENDPOINTS_NAME=revision || status=1; \
+	exit $$status
+
+# Scan shift with the revision's chain report, four-state reset with every
+# spare flip-flop of the placement stage (the four in use are reset by the
+# clk reset), clocks with the new sinks, current density at 130 MHz
+ECO_CHECK_VARS := CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
+                  SCAN_REPORT=$(ECO_FINAL_DIR)/scan_chains.rpt RESET_X_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
+                  CLOCK_DEF=$(ECO_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+                  DENSITY_IR_DIR=$(ECO_SIGNOFF_OUT)_130/ir DENSITY_DEF=$(ECO_SIGNOFF_OUT)_130/layout/final.def
+
+eco-own-checks:
+	$(MAKE) own-checks $(ECO_CHECK_VARS)
+
+# --------------------------------------------------------------------------
+# Rule report of the revised layout
+# --------------------------------------------------------------------------
+.PHONY: eco-rule-report
+eco-rule-report: $(ECO_DEF)
+	mkdir -p $(ECO_BUILD)/reports
+	RULE_DEF=$(abspath $(ECO_DEF)) RULE_REPORT=$(abspath $(ECO_BUILD))/reports/rule_report.rpt \
+	  $(call run_pnr,scripts/rule_report.tcl,$(ECO_BUILD)/reports/rule_report.log)
+	tail -3 $(ECO_BUILD)/reports/rule_report.rpt

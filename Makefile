@@ -283,8 +283,18 @@ SIGNOFF_FLAGS   ?=
 # Metal revision of release 1.2
 -include scripts/eco.mk
 
-.PHONY: signoff signoff-build signoff-run
+# Layer comparison and spare checks of the metal revision
+-include scripts/eco_checks.mk
+
+.PHONY: signoff signoff-base signoff-build signoff-run
+# The metal revision, release 1.3, through release 1.2's layout
 signoff:
+	rm -rf build/synth $(PLACE_DIR) $(FINAL_DIR) $(ECO_BUILD)
+	$(MAKE) eco-signoff-build
+	$(MAKE) eco-signoff-run
+
+# Release 1.2 alone, on its own configurations
+signoff-base:
 	rm -rf build/synth $(PLACE_DIR) $(FINAL_DIR)
 	$(MAKE) signoff-build
 	$(MAKE) signoff-run

@@ -48,6 +48,9 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set stage [flow_env CHECK_STAGE placed]
+if {$stage ni {floorplan placed final}} {
+  error "unknown stage $stage"
+}
 set results {}
 
 proc record {name passed detail} {
@@ -120,6 +123,7 @@ if {[llength $rows] == 0} {
 # --------------------------------------------------------------------------
 set cell_area 0.0
 set macro_area 0.0
+set fill_area 0.0
 foreach inst [$block getInsts] {
   set area [master_area [$inst getMaster]]
   if {[[$inst getMaster] isBlock]} {
@@ -127,14 +131,22 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    set fill_area [expr {$fill_area + $area}]
+  }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {$stage eq "floorplan"} {
   record "start utilization" [expr {$utilization <= $target_utilization + $target_utilization_tolerance}] \
     [format "%.2f %% (at most %.1f %%)" [expr {100 * $utilization}] [expr {100 * ($target_utilization + $target_utilization_tolerance)}]]
-} else {
+} elseif {$stage eq "placed"} {
   record "placed utilization" [expr {$utilization >= $target_utilization - $target_utilization_tolerance}] \
     [format "%.2f %% (at least the start)" [expr {100 * $utilization}]]
+} else {
+  # Filler is left out, since it fills every row of a final layout
+  set utilization [expr {($cell_area - $fill_area + $macro_area) / ($core_width * $core_height)}]
+  record "final utilization" [expr {$utilization >= $target_utilization - $target_utilization_tolerance}] \
+    [format "%.2f %% without filler (at least the start)" [expr {100 * $utilization}]]
 }
 
 # --------------------------------------------------------------------------
@@ -278,7 +290,31 @@ record "nothing on $chip_layer" [expr {$chip_shapes == 0}] "$chip_shapes shapes"
 # one that the placement stage wrote beside the layout.
 set spares [dict create]
 set clusters [dict create]
-if {$stage eq "placed"} {
+set used [dict create]
+
+# A spare that a metal revision took into use counts as a functional cell
+proc idle_spare {name} {
+  return [expr {[dict exists $::spares $name] && ![dict exists $::used $name]}]
+}
+
+proc net_drivers {net} {
+  set drivers {}
+  if {$net ne "NULL"} {
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        lappend drivers [[$candidate getInst] getName]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        lappend drivers [$bterm getName]
+      }
+    }
+  }
+  return $drivers
+}
+
+if {$stage in {placed final}} {
   if {[catch {spare_plan} plan]} {
     record "spare plan" 0 $plan
     set plan {}
@@ -362,6 +398,38 @@ if {$stage eq "placed"} {
   record "spare list placement" [expr {[llength $entries] > 0 && [llength $displaced] == 0}] \
     "[expr {[llength $entries] - [llength $displaced]}] of [llength $entries] as listed[examples $displaced]"
 
+  # Spares in use after a metal revision: instance cell function
+  set used_file [flow_env CHECK_SPARES_USED ""]
+  set used_faults {}
+  if {$used_file ne ""} {
+    if {[catch {open $used_file} stream]} {
+      lappend used_faults "$used_file is missing"
+    } else {
+      foreach line [split [read $stream] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+          continue
+        }
+        if {[catch {llength $line} count] || $count != 3} {
+          lappend used_faults "unreadable line '$line'"
+          continue
+        }
+        lassign $line name master function
+        if {[dict exists $used $name]} {
+          lappend used_faults "$name listed twice"
+        } elseif {![dict exists $spares $name]} {
+          lappend used_faults "$name is not a planned spare"
+        } elseif {[lindex [dict get $spares $name] 0] ne $master} {
+          lappend used_faults "$name listed as $master, planned as [lindex [dict get $spares $name] 0]"
+        } else {
+          dict set used $name $function
+        }
+      }
+      close $stream
+    }
+    record "spare use list" [expr {[dict size $used] > 0 && [llength $used_faults] == 0}] \
+      "[dict size $used] spares in use in [file tail $used_file][examples $used_faults]"
+  }
+
   # Inputs on the own cluster's tie cells, outputs open
   set tied 0
   set floating {}
@@ -371,12 +439,46 @@ if {$stage eq "placed"} {
   set leaking {}
   set widest_tie 0
   set widest_name ""
+  set in_use {}
   dict for {name info} $spares {
     lassign $info master cluster role
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       continue
     }
+
+    # In use: every input driven off the idle ties, every output loaded
+    if {[dict exists $used $name]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin "$name/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal]} {
+          set drivers [net_drivers $net]
+          set driver [lindex $drivers 0]
+          if {[llength $drivers] == 0} {
+            lappend in_use "$pin floating"
+          } elseif {[llength $drivers] > 1} {
+            lappend in_use "$pin from [llength $drivers] drivers"
+          } elseif {[idle_spare $driver] && [lindex [dict get $spares $driver] 2] eq "tie"} {
+            lappend in_use "$pin still on $driver"
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          set loads [expr {$net eq "NULL" ? 0 : [llength [$net getBTerms]]}]
+          if {$net ne "NULL"} {
+            foreach load [$net getITerms] {
+              if {[$load isInputSignal] && ![idle_spare [[$load getInst] getName]]} {
+                incr loads
+              }
+            }
+          }
+          if {$loads == 0} {
+            lappend in_use "$pin open"
+          }
+        }
+      }
+      continue
+    }
+
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set pin "$name/[[$iterm getMTerm] getName]"
@@ -402,19 +504,7 @@ if {$stage eq "placed"} {
           set widest_name [$net getName]
         }
       } elseif {[$iterm isInputSignal]} {
-        set drivers {}
-        if {$net ne "NULL"} {
-          foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-              lappend drivers [[$candidate getInst] getName]
-            }
-          }
-          foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] ne "OUTPUT"} {
-              lappend drivers [$bterm getName]
-            }
-          }
-        }
+        set drivers [net_drivers $net]
         set driver [lindex $drivers 0]
         if {[llength $drivers] == 0} {
           lappend floating $pin
@@ -432,11 +522,16 @@ if {$stage eq "placed"} {
       }
     }
   }
+  set aside [expr {$used_file eq "" ? "" : ", [dict size $used] in use aside"}]
   set faults [concat $floating $foreign $untied]
   record "spare inputs tied" [expr {$tied > 0 && [llength $faults] == 0}] \
-    "$tied on own ties, [llength $floating] floating, [llength $foreign] on other clusters, [llength $untied] off ties[examples $faults]"
+    "$tied on own ties, [llength $floating] floating, [llength $foreign] on other clusters, [llength $untied] off ties$aside[examples $faults]"
   record "spare outputs open" [expr {[dict size $spares] > 0 && [llength $loaded] == 0 && [llength $leaking] == 0}] \
-    "[llength $loaded] outputs loaded, [llength $leaking] tie loads off the spares[examples [concat $loaded $leaking]]"
+    "[llength $loaded] outputs loaded, [llength $leaking] tie loads off the spares$aside[examples [concat $loaded $leaking]]"
+  if {$used_file ne ""} {
+    record "spares in use" [expr {[dict size $used] > 0 && [llength $in_use] == 0}] \
+      "[expr {[dict size $used] - [llength [lsort -unique [lmap fault $in_use {lindex [split $fault /] 0}]]]}] of [dict size $used] driven off the ties and loaded[examples $in_use]"
+  }
   record "spare tie fanout" [expr {$widest_tie > 0 && $widest_tie <= $target_fanout}] "widest tie net drives $widest_tie ($widest_name)"
 
   # No spare pin on a net traced from the clock ports
@@ -461,7 +556,7 @@ if {$stage eq "placed"} {
         continue
       }
       set inst [$iterm getInst]
-      if {[dict exists $spares [$inst getName]]} {
+      if {[idle_spare [$inst getName]]} {
         lappend clocked_spares "[$inst getName]/[[$iterm getMTerm] getName]"
         continue
       }
@@ -675,15 +770,16 @@ proc scan_successors {net} {
   return $found
 }
 
-# Spares have a scan input too, but stay out of the chains and the counts
-if {$stage eq "placed"} {
+# Spares have a scan input too, but stay out of the chains and the counts.
+# Spare flip-flops in use are counted as functional registers.
+if {$stage in {placed final}} {
   set registers {}
   set spare_registers 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
-    if {[dict exists $spares [$inst getName]]} {
+    if {[idle_spare [$inst getName]]} {
       incr spare_registers
     } else {
       lappend registers $inst
@@ -692,6 +788,7 @@ if {$stage eq "placed"} {
   set scan_registers [llength $registers]
   set chained 0
   set chained_spares {}
+  set chained_names [dict create]
   set lengths {}
   for {set chain 0} {$chain < $target_chains} {incr chain} {
     set domain [expr {$chain == $scan_chain_ring ? $scan_clock_ring : $scan_clock_main}]
@@ -713,10 +810,11 @@ if {$stage eq "placed"} {
         break
       }
       incr length
-      if {[dict exists $spares [$object getName]]} {
+      if {[idle_spare [$object getName]]} {
         lappend chained_spares [$object getName]
       } else {
         incr chained
+        dict set chained_names [$object getName] 1
       }
       if {[clock_source [$object findITerm CLK]] ne $domain} { incr foreign }
       set last $object
@@ -752,6 +850,7 @@ if {$stage eq "placed"} {
   set pending [list $enable_net]
   set reached 0
   set enabled_spares {}
+  set enabled_names [dict create]
   set widest 0
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
@@ -763,10 +862,11 @@ if {$stage eq "placed"} {
       incr loads
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCE"} {
-        if {[dict exists $spares [$inst getName]]} {
+        if {[idle_spare [$inst getName]]} {
           lappend enabled_spares [$inst getName]
         } else {
           incr reached
+          dict set enabled_names [$inst getName] 1
         }
       } elseif {[is_buffer_cell $inst]} {
         lappend pending [buffer_output $inst]
@@ -778,6 +878,30 @@ if {$stage eq "placed"} {
   record "scan enable fanout" [expr {$widest <= $target_fanout}] "widest net drives $widest"
   record "spares off chains" [expr {[dict size $spares] > 0 && [llength $chained_spares] == 0 && [llength $enabled_spares] == 0}] \
     "[llength $chained_spares] in chains, [llength $enabled_spares] on the scan enable[examples [concat $chained_spares $enabled_spares]]"
+
+  # Spare flip-flops in use: chained, clocked and on the scan enable
+  if {$used_file ne ""} {
+    set flops 0
+    set flop_faults {}
+    foreach name [dict keys $used] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+        continue
+      }
+      incr flops
+      if {![dict exists $chained_names $name]} {
+        lappend flop_faults "$name in no chain"
+      }
+      if {$name in $unclocked} {
+        lappend flop_faults "$name unclocked"
+      }
+      if {![dict exists $enabled_names $name]} {
+        lappend flop_faults "$name off the scan enable"
+      }
+    }
+    record "flip-flops in use" [expr {[llength $flop_faults] == 0}] \
+      "$flops in use, [llength $flop_faults] faults[examples $flop_faults]"
+  }
 }
 
 # --------------------------------------------------------------------------

@@ -59,6 +59,12 @@ VIEWS_LAYOUT := $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_NETLIST)
 VIEWS_INPUTS := $(GRADE_SDCS) $(FUNC_SDC) $(SHIFT_SDC) flow/lib.tcl $(FLOW_DIR)/setup.tcl \
                 $(wildcard $(FLOW_DIR)/views*.tcl) scripts/compare_model.tcl scripts/compare_model.py
 
+# The spare use list of a metal revision adds each spare's function
+ifneq ($(VIEWS_SPARES_USED),)
+VIEWS_ENV    += VIEWS_SPARES_USED=$(abspath $(VIEWS_SPARES_USED))
+VIEWS_INPUTS += $(VIEWS_SPARES_USED)
+endif
+
 $(VIEWS_DIR)/views.stamp: $(VIEWS_INPUTS) FORCE
 	@for file in $(VIEWS_LAYOUT); do test -f $$file || { echo "$$file is missing: make final gds"; exit 1; }; done
 	$(call stamp,$(VIEWS_LAYOUT) $(VIEWS_INPUTS))

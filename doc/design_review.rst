@@ -12,12 +12,14 @@ the requirements alone. The review worked concrete cases through the plan,
 recomputed its budgets and reported only faults that it could show. The
 plan was fixed for every finding. A second review of the fixed plan found
 five further faults, which are fixed in the specification. The plan of the
-130 MHz speed grade had four faults of its own, fixed in its plan, and the
-plan of the spare cells three.
+130 MHz speed grade had four faults of its own, fixed in its plan, the
+plan of the spare cells three, and the metal-only change of release 1.3
+six.
 
 The last column of each table names the testbench run or flow run that
-covers the case. Section 6 maps these names to the testbench's runs and
-gives their results.
+covers the case. Section 6 maps the names of sections 2 to 5 to the
+testbench's runs and gives their results. Section 7 lists the runs of the
+metal-only change.
 
 The severities are defined in the table below.
 
@@ -376,3 +378,132 @@ and a win of every lane under every hypothesis. They close no finding of
 their own. The lane's turnaround assertion runs in every testbench run, and
 the workload run printed ``FIGURE step_cycles 6934`` with
 ``FIGURE passes 6``, 22 cycles over six passes.
+
+Findings of the metal-only change review
+========================================
+
+The metal-only change of release 1.3 was reviewed against the requirements,
+the released RTL and the reports of release 1.2. The review worked the
+tracking rule through strong, weak and overrun steps in every order, a set
+applied, either reset and THRESH at 0, and found the rule sound. The six
+findings below concern how the plan carried it out. Each is fixed in the
+plan, and the specification gives the result in its section on the metal
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - EC-1
+     - The plan applied the first weak tracking step as a tracking step.
+       With the vote counter at 30, a noise winner in timing column 2 or 3
+       takes it to 31, Tc steps by +2 Th and the counter returns to 16, so
+       16 locked votes are needed to step back. With the true frequency
+       0.5 Fh above Fc, a noise winner in frequency column 3 moves Fc up by
+       2 Fh, and no locked step moves it back. The hold had been set aside
+       for about 40 record multiplexers, but the next-state values already
+       default to the unchanged state.
+     - serious
+     - The first weak tracking step holds the cell. The restart and the
+       three tracking updates (vote, timing step and frequency step) are
+       turned off, and the record carries the unchanged centre and counter
+       with lock 0 and tracking 1.
+     - ``+test=weak``, hold at a counter of 30 and of 1 with an outer
+       column, and ``make eco-gate-weak``
+   * - EC-2
+     - The hold term took the running cell's flag through a 3:1 select on
+       ``run_cell``. That is two MUX2 from two spare clusters 196 um apart,
+       about 1 ns more on every path into the position registers and the
+       record, against +0.755 ns of slack that belongs to another path.
+     - serious
+     - The running cell's flag is copied at step start into a fourth
+       flip-flop beside the step's tracking bit, so the hold term is one or
+       two gates on registers. The slack of every endpoint that the change
+       touches is read before the gate mapping is fixed.
+     - decision unit assertion on ``step_weak``, and path-class slack
+       before and after in both grades (``runs/eco_weak_steps.rst``)
+   * - EC-3
+     - A flag on a free-running clk leaf, set and cleared by the plan's
+       rule, toggles every cycle after a weak decision, because the
+       decision's lock and the step's tracking bit hold until the next
+       step. Its value at the next decision is then arbitrary. An enable
+       would cost a hold multiplexer per cell, beyond the MUX2 reach of the
+       decision unit.
+     - serious
+     - Each cell's flag is clocked by the gated clock of that cell's
+       position registers, which ticks only on its decisions and on a set
+       applied to it. The step's copy is on the step broadcast clock.
+     - ``+test=weak``, weak steps many idle cycles apart, and
+       ``make eco-gate-weak``
+   * - EC-4
+     - The plan gave 11,195 chain bits, which mixes up the 10,110 registers
+       with the shift check's 11,192 compared bits, 8 x (1,319 + 80). All
+       new flip-flops in one chain would lengthen the test, and the check
+       would read a chain report that the change does not rewrite.
+     - minor
+     - One new flip-flop goes into each of four chains of 1,318 registers,
+       so the longest stays at 1,319 and the compared bits at 11,192. The
+       change writes its own chain report.
+     - scan shift check on the revised netlist with the revision's chain
+       report
+   * - EC-5
+     - Sign-off of release 1.2 compares the committed views with every
+       build. Views of the revision written into ``views/`` would fail
+       release 1.2's configurations.
+     - minor
+     - The revision's views go into ``eco/views``, which its own
+       configurations compare, while release 1.2's configurations keep
+       comparing ``views/``.
+     - sign-off of both releases' configurations
+   * - EC-6
+     - The decision unit has two per-cell tracking selects. The overrun
+       path's follows the prepared cell once the run ends, and at the
+       decision that is already the next cell, so a weak cell 0 with cell 1
+       prepared would lose lock at once.
+     - minor
+     - The hold term uses the step's tracking bit (``step_tracking``).
+     - ``+test=weak``, three cells round-robin, each with a weak step
+       while another cell is prepared
+
+The directed cases of the run ``+test=weak +seed=11`` are listed in the
+table below. The steps are tracking steps of one cell unless the case says
+otherwise.
+
+========================================================================  ========
+Case                                                                      Finding
+========================================================================  ========
+strong, weak, weak                                                        \-
+weak, strong, weak                                                        \-
+weak, overrun, weak                                                       \-
+counter at 30 and at 1, weak winner in an outer column, locked step       EC-1
+weak, many idle cycles, weak                                              EC-3
+three cells round-robin, each with a weak step while another is prepared  EC-6
+set applied to a cell with its weak flag set                              \-
+``rst_n`` alone and ``ring_rst_n`` alone after a weak step                \-
+THRESH at 0                                                               \-
+search step below THRESH                                                  \-
+========================================================================  ========
+
+The runs that cover the metal-only change are listed in the table below.
+The table names each run and what it covers, and gives no results.
+
+==============================  ======================================================  ================
+Run                             Content                                                 Findings
+==============================  ======================================================  ================
+``+test=weak +seed=11``         the directed cases above                                EC-1, EC-3, EC-6
+decision unit assertion         ``step_weak`` equals the running cell's flag at every   EC-2
+                                decision, in every run of the revised testbench
+``make eco-gate-weak``          the cases of EC-1 and EC-3 on the revised layout's      EC-1, EC-3
+                                netlist
+``runs/eco_weak_steps.rst``     path-class slack of every endpoint that the change      EC-2
+                                touches, before and after, in both grades
+scan shift check                revised netlist with the revision's chain report        EC-4
+views                           ``eco/views`` compared by the revision's                EC-5
+                                configurations, ``views/`` by release 1.2's
+sign-off                        configurations of both releases in both grades          EC-1 to EC-6
+==============================  ======================================================  ================

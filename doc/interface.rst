@@ -184,3 +184,46 @@ rst_n during a transfer                 Both sides clear the handshake. The clk 
 ring_rst_n during a transfer            The clk side applies the set whole or not at all and keeps its sets.
 rst_n and ring_rst_n together           Both domains start as after power-up.
 ======================================  ==================================================================
+
+Metal revision
+==============
+
+Release 1.3 is a metal-only revision of release 1.2. The sections above
+hold for both releases. The revision changes only the tracking decision,
+which the specification gives in its section on the metal revision. The
+first tracking step below THRESH holds the cell, and only a second
+consecutive one is loss of lock.
+
+Result records
+--------------
+
+A held step gives one more combination of the record's overrun, lock and
+tracking bits. The combinations of each release are given in the table
+below. The level field carries the level at which the step ran in every
+record. The metric and hypothesis fields carry the step's winner in every
+record except an overrun, which carries 0 in both.
+
+=============================  ========  ============  =======  =====  ========  =====================================
+Step                           Release   Decision      overrun  lock   tracking  tc, fc and vote
+=============================  ========  ============  =======  =====  ========  =====================================
+step at or above THRESH        1.2, 1.3  strong        0        1      0 or 1    centre and counter after the decision
+weak tracking step             1.2       loss of lock  0        0      0         TC0, FC0 and 16
+first weak tracking step       1.3       held          0        0      1         unchanged centre and counter
+second consecutive weak step   1.3       loss of lock  0        0      0         TC0, FC0 and 16
+search step below THRESH       1.2, 1.3  loss of lock  0        0      0         TC0, FC0 and 16
+overrun                        1.2, 1.3  \-            1        0 (1)  0 or 1    unchanged centre and counter
+=============================  ========  ============  =======  =====  ========  =====================================
+
+An overrun record carries lock 1 only when THRESH is 0, and its tracking
+bit is the cell's own. In release 1.2 lock 0 with tracking 1 therefore
+appears only in the overrun record of a tracking cell. In release 1.3 the
+overrun bit tells a held step from such a record.
+
+Status registers and ports
+--------------------------
+
+The status registers keep their meaning. After a held step ``STATE`` of the
+cell shows lock 0 from that decision, tracking 1 and overrun 0, and
+``TC_LO`` to ``VOTE`` read the unchanged centre and counter. The ports,
+their timing, the register map, the ring frames, the record format and the
+step overhead are those of release 1.2.

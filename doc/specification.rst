@@ -506,3 +506,91 @@ In shift mode the chains load through ``scan_in[7:0]`` and unload through
 ``scan_out[7:0]``, with ``scan_en`` high. Chain lengths follow the layout and
 are listed in the integration notes. In functional mode ``scan_out`` follows
 the last register of its chain.
+
+Metal revision
+==============
+
+Release 1.3 is a metal-only revision of release 1.2 on the same base
+layers. The sections above specify release 1.2 and hold for release 1.3
+as well, apart from the tracking decision given in this section.
+
+Weak tracking steps
+-------------------
+
+A tracking step whose reported metric is below THRESH is weak. In release
+1.3 a tracking cell returns to search only after two consecutive weak
+steps.
+
+The first weak step holds the cell. Its centre Tc and Fc, its spacing, its
+level and its vote counter stay as they were. The step's record carries the
+step's own metric and hypothesis with lock 0, tracking 1 and overrun 0, and
+the unchanged centre and vote counter. A second consecutive weak step is
+loss of lock as in section 5.3. A search step below THRESH restarts the
+search as in section 5.3.
+
+A fading burst or a cell near the edge of its beam can give one marginal
+window, and that window should not discard the timing and frequency that
+tracking has followed since convergence. Applying the weak step as a
+tracking step would let noise move the centre instead. A vote counter at 30
+or 1 steps Tc on the noise vote and needs 16 locked steps to step back, and
+a noise winner in an outer column moves Fc to where no locked step moves it
+back (design review, finding EC-1).
+
+Weak flag
+---------
+
+Each cell has one weak flag. Its response to each event of the cell is
+given in the table below.
+
+==========================  =========  ==================
+Event of the cell           Weak flag  Cell
+==========================  =========  ==================
+weak step, flag clear       set        held
+weak step, flag set         cleared    loss of lock
+any other decision          cleared    as in release 1.2
+set applied                 cleared    as in release 1.2
+``rst_n``                   cleared    as in release 1.2
+overrun                     unchanged  as in release 1.2
+``ring_rst_n`` alone        unchanged  as in release 1.2
+==========================  =========  ==================
+
+Only decided steps count, so two weak steps with an overrun between them
+are consecutive. With THRESH at 0 no reported metric is below it, and no
+step is weak. The flag adds no cycle to a step, and back-to-back steps
+keep their overhead of 22 cycles over PASSES x 1,152 (section 5.6).
+
+Records and status
+------------------
+
+A record with overrun 0, lock 0 and tracking 1 is a held step. In release
+1.2 lock 0 with tracking 1 appears only in the record of an overrun, which
+carries overrun 1 (section 5.5), so the overrun bit tells the two apart.
+After a held step the cell's status shows lock 0 from that decision,
+tracking 1 and overrun 0. The interface specification lists the record
+fields of each release.
+
+Registers
+---------
+
+The revision adds four flip-flops to the decision unit, listed in the table
+below. All four are cleared by ``rst_n``.
+
+=========================  =====  =========================  =======================================
+Register                   Count  Clock                      Content
+=========================  =====  =========================  =======================================
+``gen_cell[c].weak_flag``  3      position clock of cell c   weak flag of cell c
+``step_weak``              1      step broadcast clock       flag of the cell whose step starts
+=========================  =====  =========================  =======================================
+
+The position clock of a cell ticks only on a decision of that cell or a
+set applied to it, so the flag needs no enable of its own. The hold is
+decided from registers alone: the decision's lock bit, the step's tracking
+bit (``step_tracking``) and the step's copy of the flag. The copy keeps the
+select on the running cell off the decision path (EC-2). The step's
+tracking bit is used because the overrun path's per-cell tracking select
+follows the prepared cell once the run ends, and at the decision that is
+already the next cell (EC-6).
+
+A cell's flag cannot change during its own step, since a set waits for the
+step to end and the decision ends it. The decision unit asserts at every
+decision that ``step_weak`` equals the running cell's flag.

@@ -234,7 +234,7 @@ signoff-early: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci ci-flow signoff-ci ci-checks
+.PHONY: ci ci-flow signoff-ci signoff-ci-eco ci-checks
 ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-moved check-floorplan-full check-spares-bad rule-report picture signoff-early
 
 # Mutants and coverage join the bench once it passes
@@ -244,6 +244,11 @@ signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/ci -j $(CI_THREADS)
 
+# The revised bench on the revised RTL, beside release 1.2's
+signoff-ci-eco: eco-sources
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/ci_eco -j $(CI_THREADS)
+
 # The four-state reset check and the scan shift run on the placed netlist
 ci-checks: $(PLACED_DEF)
 	$(MAKE) sim-reset-x
@@ -251,7 +256,7 @@ ci-checks: $(PLACED_DEF)
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 	$(MAKE) check-scan-shift-bad SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 
-ci: signoff-ci ci-flow equivalence-placed ci-checks
+ci: signoff-ci signoff-ci-eco ci-flow equivalence-placed ci-checks
 
 # ----------------------------------------------------------------------------
 # Sign-off

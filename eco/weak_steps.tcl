@@ -21,7 +21,7 @@ set eco_sources {
   apply1       net9394                             {rebuffer9402 X}
   apply2       u_decision_unit._0785_              {u_decision_unit._3598_ Y}
   prep_cell0_n u_decision_unit._0389_              {u_decision_unit._3202_ Y}
-  prep_cell1   {u_decision_unit.prep_cell\[1\]}      {{u_decision_unit.prep_cell\[1\]$_DFFE_PN0P_} Q}
+  prep_cell1_n u_decision_unit._0708_              {u_decision_unit._3521_ Y}
 }
 
 # --------------------------------------------------------------------------
@@ -42,8 +42,8 @@ set eco_gates {
   weak_next0        r3c08 sg13g2_nor2_1  {A hold_n B apply0}                              {u_decision_unit.gen_cell\[0\].weak_next}
   weak_next1        r3c08 sg13g2_nor2_1  {A hold_n B apply1}                              {u_decision_unit.gen_cell\[1\].weak_next}
   weak_next2        r3c09 sg13g2_nor2_1  {A hold_n B apply2}                              {u_decision_unit.gen_cell\[2\].weak_next}
-  prep_weak_low     r3c08 sg13g2_mux2_1  {S prep_cell0_n A0 weak1 A1 weak0}               u_decision_unit.prep_weak_low
-  prep_weak         r3c09 sg13g2_mux2_1  {S prep_cell1 A0 prep_weak_low A1 weak2}         u_decision_unit.prep_weak
+  prep_weak_low     r3c08 sg13g2_mux2_1  {S prep_cell0_n A0 weak_flag1 A1 weak_flag0}     u_decision_unit.prep_weak_low
+  prep_weak         r3c09 sg13g2_mux2_1  {S prep_cell1_n A0 weak_flag2 A1 prep_weak_low}  u_decision_unit.prep_weak
   centre_keep_n     r3c09 sg13g2_nor2_1  {A vote_judge B hold}                            u_decision_unit.centre_keep_n
   column_inner      r3c09 sg13g2_xor2_1  {A column_f0 B column_f1}                        u_decision_unit.column_inner
   column_outer      r3c09 sg13g2_a21oi_1 {A1 column_inner A2 column_inner B1 hold}        u_decision_unit.column_outer
@@ -53,10 +53,10 @@ set eco_gates {
 
 # role, cluster, clock (the gated clock of the registers named), D, Q net
 set eco_flops {
-  weak0     r3c08 {u_decision_unit.gen_cell\[0\].tc\[0\]$_DFF_PN0_} weak_next0 {u_decision_unit.gen_cell\[0\].weak_flag}
-  weak1     r3c08 {u_decision_unit.gen_cell\[1\].tc\[0\]$_DFF_PN0_} weak_next1 {u_decision_unit.gen_cell\[1\].weak_flag}
-  weak2     r3c09 {u_decision_unit.gen_cell\[2\].tc\[0\]$_DFF_PN0_} weak_next2 {u_decision_unit.gen_cell\[2\].weak_flag}
-  step_weak r3c09 u_decision_unit.step_tracking$_DFF_PN0_          prep_weak  u_decision_unit.step_weak
+  weak_flag0 r3c08 {u_decision_unit.gen_cell\[0\].tc\[0\]$_DFF_PN0_} weak_next0 {u_decision_unit.gen_cell\[0\].weak_flag}
+  weak_flag1 r3c08 {u_decision_unit.gen_cell\[1\].tc\[0\]$_DFF_PN0_} weak_next1 {u_decision_unit.gen_cell\[1\].weak_flag}
+  weak_flag2 r3c09 {u_decision_unit.gen_cell\[2\].tc\[0\]$_DFF_PN0_} weak_next2 {u_decision_unit.gen_cell\[2\].weak_flag}
+  step_weak  r3c09 u_decision_unit.step_tracking$_DFF_PN0_          prep_weak  u_decision_unit.step_weak
 }
 
 # --------------------------------------------------------------------------

@@ -57,6 +57,17 @@ sim-reset-x: $(SIM_BUILD)/bench.f
 	  status=$$?; tail -n 3 $(SIM_BUILD)/poppy_reset_x.log; \
 	  test $$status -eq 0 && tail -n 1 $(SIM_BUILD)/poppy_reset_x.log | grep -qx 'BENCH PASS'
 
+# --------------------------------------------------------------------------
+# Testbench on a netlist
+# --------------------------------------------------------------------------
+# $(1): netlist with the RTL package, $(2): bench files, $(3): plusargs,
+# $(4): log. The kit's models run without their zero-delay specify blocks,
+# as in the netlist checks.
+define run_bench_netlist
+poppy sim $(addprefix -v ,$(KIT_MODELS)) -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED) \
+  $(1) $(2) --top $(BENCH_TOP) $(3) +period_ns=$(SIM_PERIOD_NS) > $(4) 2>&1
+endef
+
 # ==========================================================================
 # Verilator, as the sign-off runs the bench
 # ==========================================================================

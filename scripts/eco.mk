@@ -38,7 +38,7 @@ ECO_BENCH_FILES := $(ECO_SRC)/model/sync_refiner_model_pkg.sv \
 # Directed runs of the revision, beside every run of release 1.2
 ECO_BENCH_RUNS  := $(BENCH_RUNS) test=weak,seed=11
 
-.PHONY: eco-sources eco-synth eco-bench eco-verilator
+.PHONY: eco-sources eco-synth eco-bench eco-verilator eco-gate-weak
 eco-sources: $(ECO_STAMP)
 
 # --------------------------------------------------------------------------
@@ -139,8 +139,8 @@ eco-views: $(ECO_GDS_FILE)
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 
 .PHONY: eco-signoff-build eco-signoff-run eco-own-checks
-eco-signoff-build: synth final gds eco-synth eco-layout eco-gds eco-views eco-rule-report \
-                   eco-compare-gds eco-compare-gds-bad eco-check-spares eco-check-spares-bad
+eco-signoff-build: synth final gds eco-synth eco-layout eco-gds eco-views eco-rule-report eco-picture \
+                   eco-compare-gds eco-compare-gds-bad eco-check-spares eco-check-spares-bad eco-gate-weak-bad
 
 eco-signoff-run:
 	status=0; \
@@ -160,6 +160,7 @@ ECO_CHECK_VARS := CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_NETLIST=$(ECO_FINAL_DIR)
 
 eco-own-checks:
 	$(MAKE) own-checks $(ECO_CHECK_VARS)
+	$(MAKE) eco-gate-weak ECO_GATE_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v
 
 # --------------------------------------------------------------------------
 # Rule report of the revised layout
@@ -170,3 +171,52 @@ eco-rule-report: $(ECO_DEF)
 	RULE_DEF=$(abspath $(ECO_DEF)) RULE_REPORT=$(abspath $(ECO_BUILD))/reports/rule_report.rpt \
 	  $(call run_pnr,scripts/rule_report.tcl,$(ECO_BUILD)/reports/rule_report.log)
 	tail -3 $(ECO_BUILD)/reports/rule_report.rpt
+
+# --------------------------------------------------------------------------
+# Weak-step cases on a netlist
+# --------------------------------------------------------------------------
+# The holds at both ends of the vote counter and the hold across idle
+# cycles, outside the sign-off run list; the revised layout's netlist is
+# given as ECO_GATE_NETLIST
+ECO_GATE_NETLIST ?= $(ECO_SYNTH_NETLIST)
+ECO_GATE_BUILD   ?= $(ECO_BUILD)/gate_weak
+ECO_GATE_RUNS    := test=weak_hold,seed=1 test=weak_idle,seed=1
+
+eco-gate-weak: $(ECO_STAMP) $(ECO_GATE_NETLIST)
+	@mkdir -p $(ECO_GATE_BUILD)
+	@for run in $(ECO_GATE_RUNS); do \
+	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	  log=$(ECO_GATE_BUILD)/$$run.log; \
+	  start=$$(date +%s); \
+	  $(call run_bench_netlist,$(ECO_SRC)/rtl/sync_refiner_pkg.sv $(ECO_GATE_NETLIST),$(ECO_BENCH_FILES),$$args,$$log); \
+	  last=$$(tail -n 1 $$log); \
+	  printf '%-24s %5d s  %s\n' $$run $$(( $$(date +%s) - start )) "$$last"; \
+	  test "$$last" = "BENCH PASS" || exit 1; \
+	done
+
+# Release 1.2's netlist loses lock on the first weak step, so the cases
+# must fail on it
+.PHONY: eco-gate-weak-bad
+eco-gate-weak-bad: $(ECO_STAMP) $(SYNTH_NETLIST)
+	if $(MAKE) eco-gate-weak ECO_GATE_NETLIST=$(SYNTH_NETLIST) ECO_GATE_BUILD=$(ECO_BUILD)/gate_weak_base; then \
+	  echo "the weak-step cases passed release 1.2's netlist"; exit 1; \
+	fi
+	grep -c 'ERROR\|BENCH FAIL' $(ECO_BUILD)/gate_weak_base/*.log
+
+# --------------------------------------------------------------------------
+# Picture of the changed nets
+# --------------------------------------------------------------------------
+# The session with the GUI exits with 0 whatever the script's exit code, so
+# its failure is read from the log and the missing picture
+ECO_PICTURE := $(ECO_BUILD)/reports/eco_change.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DEF)
+	mkdir -p $(ECO_BUILD)/reports
+	rm -f $(ECO_PICTURE)
+	PICTURE_DEF=$(abspath $(ECO_DEF)) PICTURE_NETS=$(abspath $(ECO_FINAL_DIR))/nets_rerouted.txt \
+	  PICTURE_PNG=$(abspath $(ECO_PICTURE)) QT_QPA_PLATFORM=offscreen \
+	  timeout 600 $(REPORT_OPENROAD) -gui scripts/picture_eco.tcl > $(ECO_BUILD)/reports/picture.log 2>&1 \
+	  && test -s $(ECO_PICTURE) && ! grep -q '^picture_eco:' $(ECO_BUILD)/reports/picture.log \
+	  || { tail -20 $(ECO_BUILD)/reports/picture.log; exit 1; }
+	grep 'changed nets shown' $(ECO_BUILD)/reports/picture.log

@@ -471,6 +471,69 @@ clock trunk wire below Metal4, not pin access    0 um
 Metal5 shapes on the 928 reserved tracks         0 of 48,261
 ===============================================  ==============================
 
+Metal revision
+==============
+
+Release 1.3 changes the tracking decision of release 1.2 in the metal
+layers alone: a tracking cell returns to search only after two consecutive
+tracking steps below THRESH, as the specification gives in its section on
+the metal revision. At the ports the revision shows only in the result
+records and the status, where a held step reads lock 0 and tracking 1 with
+overrun 0. Pins, ports, outline, power grid, TopMetal1 and every layer below
+Metal1 are those of release 1.2, and so are the port timing, the clock
+arrival and the register map. The run record "Metal-only change: two weak
+steps before loss of lock" gives the change, its mapping and its sign-off.
+
+Masks
+-----
+
+The GDS comparison of the two releases (``make eco-compare-gds``) finds the
+masks in the table below changed. Every other layer is identical, the base
+layers, TopVia1 and TopMetal1 included.
+
+==========================  ===============================================
+Masks                       Change
+==========================  ===============================================
+Metal2, Metal3, Metal4,     wires of the 57 changed nets, routed again with
+Metal5                      every other net held
+Via1, Via2, Via3, Via4      the vias of those wires
+Metal1                      same drawn area; the landing shapes of the new
+                            Via1 cuts lie inside the cell pins
+==========================  ===============================================
+
+A chip that moves to the revision re-spins the eight masks Via1 to Metal5.
+
+Spare cells
+-----------
+
+The revision takes 18 spare cells from the two clusters next to the
+decision unit, ``r3c08`` and ``r3c09``: four ``sg13g2_sdfrbpq_1`` as the
+three weak flags and the step's copy of the flag, and 14 gates (five
+``sg13g2_nor2_1``, two ``sg13g2_nand2_1``, three ``sg13g2_inv_1``, two
+``sg13g2_mux2_1``, one ``sg13g2_xor2_1``, one ``sg13g2_o21ai_1``, and one
+``sg13g2_a21oi_1`` used as a NOR2). Each is listed with its function in the
+revision's spare-cell list (eco/views/sync_refiner_spares.txt). The other
+1,701 spares, 140 flip-flops among them, stay tied as in release 1.2, so
+that a later change has the same spares everywhere but in those two
+clusters. Each new flip-flop is stitched into one of the clk chains 1, 2, 4
+and 5, which now hold 1,319 registers each like chains 3 and 6, while chain
+0 keeps 1,318. The longest chain and the tester's shift length are
+unchanged.
+
+Views of the revision
+---------------------
+
+The revision's views are built by ``make eco-views`` into build/eco/views,
+and its abstract, Liberty models and spare-cell list are committed under
+eco/views, which the revision's sign-off configurations prove equal to
+those just built. The abstract is the same as release 1.2's. The
+functional models differ from release 1.2's by 1.6 ps at most (slow,
+``clk`` to ``scan_out[5]``), and the shift models by 4.1 ps at most, in the
+``clk`` minimum period and pulse width. The four new flip-flops hang on
+existing leaves of the tree. A chip
+that keeps the base revision uses views/, which release 1.2's sign-off
+configurations keep proving against its own build.
+
 Not checked at block level
 ==========================
 
@@ -486,8 +549,9 @@ The items below were not checked for the block, each for the reason given.
   every TopMetal1 pin shape of the block.
 * The abstract in a chip router. It was checked by script only.
 * Capture at speed in scan mode, which is not timed and not supported.
-* A metal-only change through the spares. The procedure in the section
-  Spare cells has not been carried out on this layout; the spares were
+* A metal-only change through the spares on release 1.2's own layout.
+  The procedure in the section Spare cells was carried out once, for
+  release 1.3 (section Metal revision); the spares of release 1.2 were
   checked as placed, tied and listed only.
 
 Restrictions

@@ -32,3 +32,7 @@ signoff,spares_trial_6,017e173,0.369,0,0.073,,,,,eleven groups a bank from end t
 signoff,grade_115,017e173,1.372,0,0.073,0,0,1874262,61439,layout of 017e173 with 1719 spares and views of 58b47ab; make signoff-run --record at b988ae8 at 8.695 ns: SIGNOFF PASS 30 passed; power 51.17 mW
 signoff,grade_130,017e173,0.369,0,0.073,0,0,1874262,61439,same run at 7.692 ns: SIGNOFF PASS 30 passed; power 57.76 mW; own checks pass
 signoff,release_1.2,ecefb99,0.369,0,0.073,0,0,1874262,61439,clean checkout; make signoff --record (both grades SIGNOFF PASS 30; record unchanged; final DEF equal to 017e173's) then --release each: SIGNOFF PASS 31 at 115 and 130 MHz; views rebuilt equal; own checks pass
+eco_layout,weak_steps_first,5228864,1.345,0,0.073,,0,1874262,61439,first mapping: prep_cell[1] itself on the step copy's multiplexer; its new wire cost 26 ps into half_fh3; sign-off parasitics and slack at 115 MHz only
+eco_layout,weak_steps,fe80923,1.372,0,0.073,,0,1874262,61439,select from the inverted prep_cell[1]; 18 spares in use; 57 nets rerouted; router 0 violations
+signoff,eco_115,f24ac6d,1.372,0,0.073,0,0,1874262,61439,revision at 8.695 ns: signoff run --record SIGNOFF PASS 31 passed; frozen 0 changes; power 51.17 mW
+signoff,eco_130,f24ac6d,0.369,0,0.073,0,0,1874262,61439,revision at 7.692 ns: same run side by side: SIGNOFF PASS 31 passed; own checks of the revision pass; power 57.76 mW

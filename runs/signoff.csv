@@ -31,3 +31,35 @@ sync_refiner_130,step_overhead_cycles,22
 sync_refiner_130,synth_cells,49016
 sync_refiner_130,timed_endpoints,57346
 sync_refiner_130,wire_length_um,3.55897e+06
+sync_refiner_eco,bench_passes,6
+sync_refiner_eco,bench_step_cycles,6934
+sync_refiner_eco,cell_area_um2,1.15678e+06
+sync_refiner_eco,core_area_um2,3.32976e+06
+sync_refiner_eco,die_area_um2,3.39529e+06
+sync_refiner_eco,excepted_endpoints,1250
+sync_refiner_eco,exceptions,24
+sync_refiner_eco,hold_slack_ns,0.073201
+sync_refiner_eco,max_delays_ns,48.695
+sync_refiner_eco,period_ns,8.695
+sync_refiner_eco,power_mw,51.1737
+sync_refiner_eco,setup_slack_ns,1.3716
+sync_refiner_eco,step_overhead_cycles,22
+sync_refiner_eco,synth_cells,49027
+sync_refiner_eco,timed_endpoints,57374
+sync_refiner_eco,wire_length_um,3.56375e+06
+sync_refiner_eco_130,bench_passes,6
+sync_refiner_eco_130,bench_step_cycles,6934
+sync_refiner_eco_130,cell_area_um2,1.15678e+06
+sync_refiner_eco_130,core_area_um2,3.32976e+06
+sync_refiner_eco_130,die_area_um2,3.39529e+06
+sync_refiner_eco_130,excepted_endpoints,1250
+sync_refiner_eco_130,exceptions,24
+sync_refiner_eco_130,hold_slack_ns,0.073201
+sync_refiner_eco_130,max_delays_ns,47.692
+sync_refiner_eco_130,period_ns,7.692
+sync_refiner_eco_130,power_mw,57.7599
+sync_refiner_eco_130,setup_slack_ns,0.368602
+sync_refiner_eco_130,step_overhead_cycles,22
+sync_refiner_eco_130,synth_cells,49027
+sync_refiner_eco_130,timed_endpoints,57374
+sync_refiner_eco_130,wire_length_um,3.56375e+06

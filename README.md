@@ -12,11 +12,13 @@ configuration arrives on a register ring in its own clock domain.
 
 The block is one flat level, `sync_refiner`, on IHP SG13G2, with three
 correlator lanes (`LANES = 3`). One layout is signed off in two speed
-grades, 115 MHz and 130 MHz, which differ only in the clk period.
+grades, 115 MHz and 130 MHz, which differ only in the clk period. Release
+1.3 is a metal-only revision of release 1.2: a tracking cell returns to
+search only after two consecutive weak steps.
 
-| Routed layout | Placed cells by unit |
-|---|---|
-| ![Routed layout](doc/layout.png) | ![Placed cells by unit](doc/placed.png) |
+| Routed layout | Placed cells by unit | Nets changed by release 1.3 |
+|---|---|---|
+| ![Routed layout](doc/layout.png) | ![Placed cells by unit](doc/placed.png) | ![Changed nets](doc/eco_change.png) |
 
 ## Releases
 
@@ -36,6 +38,21 @@ applicable: frozen, levels, faults). signoff/pending is empty and the rule
 report is clean. The run is recorded in runs/spare_cells.rst (section
 Release 1.2).
 
+Release 1.3 is the first functional change made in metal alone on
+release 1.2's base layers. The first tracking step below THRESH now holds
+the cell, and only a second consecutive one is loss of lock (doc/specification.rst
+and doc/interface.rst, sections Metal revision). The RTL, model and
+testbench changes are patches in eco/ that make applies to copies, so rtl/,
+model/, tb/, views/ and release 1.2's flow are unchanged and release 1.2
+stays buildable and signed off (`make signoff-base`). The change takes 14
+spare gates and four spare flip-flops of clusters r3c08 and r3c09, reroutes
+57 nets and changes the masks Via1 to Metal5; every layer below Metal1,
+TopVia1 and TopMetal1 are identical (runs/eco_weak_steps.rst). Its
+configurations signoff/sync_refiner_eco.toml and
+signoff/sync_refiner_eco_130.toml judge the revised layout against release
+1.2's final database with the base layers, pins, ports and outline frozen.
+The release run of release 1.3 is recorded in runs/eco_weak_steps.rst.
+
 ## Targets and results
 
 The figures below come from the full sign-off runs of both configurations
@@ -51,6 +68,14 @@ worst-paths record (runs/worst_paths.rst). Where one figure serves both
 grades it is given once. Release 1.1's figures are set beside these in
 runs/spare_cells.rst.
 
+Release 1.3 is judged by its own configurations under the same limits. Its
+sign-off runs on the revised layout (commit f24ac6d, `signoff run ...
+--record` for both grades) ended `SIGNOFF PASS` with 31 checks passed each
+(not applicable: levels, faults, record), and they repeat every figure of
+the table to the rounding shown, except where a row names the revision;
+runs/eco_weak_steps.rst sets the two releases side by side, corner by
+corner.
+
 | Target | Limit | 115 MHz | 130 MHz |
 |---|---|---|---|
 | Main clock, setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | 8.695 ns / 7.692 ns | +1.372 ns (typical +2.577, fast +3.141) | +0.369 ns (typical +1.574, fast +2.138) |
@@ -59,7 +84,7 @@ runs/spare_cells.rst.
 | Thinnest hold, each mode, fast corner | 0, and release 1.0's +0.032 ns kept | +0.073 ns, `u_decision_unit.step_abort` to the `SCD` of lane 1's `cand_tau[9]`, in `func` and `shift` | the same |
 | Thinnest removal, each mode, fast corner | 0 | `func` +0.240 ns (`u_reset_sync_clk.stage_second` to `u_decision_unit.gen_set[1].held[16]`), `shift` +0.129 ns (`ring_rst_n` to `u_reset_sync_ring.stage_second`) | the same |
 | clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.751 ns slow, 1.136 typical, 0.781 fast (sign-off parasitics) | the same |
-| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.464 ns slow, 0.309 typical, 0.216 fast (sign-off parasitics); own check in `make signoff` 0.447 / 0.292 / 0.199 | the same |
+| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.464 ns slow, 0.309 typical, 0.216 fast (sign-off parasitics); own check in `make signoff` 0.447 / 0.292 / 0.199, revision 0.446 / 0.292 / 0.199 with 9,241 sinks | the same |
 | SRAM clock pins' lead over their read registers, no derates | offsets 0.26 to 0.39 ns at slow | 0.321 to 0.402 ns slow, 0.199 to 0.258 typical, 0.133 to 0.176 fast | the same |
 | Port budgets from the mean clock arrival (fft 3.9 ns, res 4.3 ns, ring 20 ns) | as set | sdc, constrained and slack pass; port skew 0.087 ns | the same |
 | Frozen outline, die and core (goals of the limits) | 2,180.16 x 1,557.36 um, 2,159.04 x 1,542.24 um | equal; start utilization 52.06% (at most 52.14%) | the same |
@@ -71,11 +96,16 @@ runs/spare_cells.rst.
 | Padded cells with five or more signal pins (rule report) | all | 8,466 of 8,466; all 1,719 spares placed, none of a padded master | the same layout |
 | Block shapes on reserved Metal5 tracks (rule report, abstract check) | 0 | 0 of 48,261; all 928 tracks open in the abstract | the same layout |
 | DRC (no waiver), LVS, antennas | clean | 0 markers of 862 rules; LVS clean; 0 antenna nets | the same |
-| Equivalence | proved | sign-off equiv passes (10,110 registers; the 144 spare flip-flops have no counterpart); rtl check 9,907 of 10,110 registers proved, 203 multiplier bits on random runs | the same |
+| Equivalence | proved | sign-off equiv passes (10,110 registers; the 144 spare flip-flops have no counterpart); rtl check 9,907 of 10,110 registers proved, 203 multiplier bits on random runs; revision: the revised layout against the revised netlist passes, rtl check 9,912 of 10,114 registers proved, 202 multiplier bits on random runs | the same |
 | Spare cells: clusters and groups complete, inputs tied, outputs open, off chains and clock nets (placed-design check) | all | 72 clusters and 99 bank groups, 1,719 cells, 144 flip-flops | the same layout |
 | Spare reach: largest distance from a cell to its cluster; read registers to their bank's groups | 200 um; about 30 um | 192.4 um; 27.5 um at most | the same layout |
+| Revision against release 1.2's final database (frozen base layers, pins, ports, outline; goals) | unchanged; cells added, removed, resized, moved 0 | 0 changes each; 0 cells added, removed, resized or moved; 57 nets rerouted | the same |
+| Revision's masks, by layer-by-layer GDS comparison | every layer below Metal1, TopVia1 and TopMetal1 identical | identical; Via1 to Metal5 changed, Metal1 the same drawn area | the same |
+| Revision's spares in use (placed-design spare check with the use list) | in use exactly as listed, the rest tied | 18 of 18 (14 gates, 4 flip-flops in r3c08 and r3c09); 1,701 still tied | the same |
+| Revision's touched endpoints, worst setup at slow and hold at fast | 0 | +2.502 ns, hold +0.131 ns | +1.499 ns, hold +0.131 ns |
+| Revision's weak-step cases on the revised layout's netlist (own check) | pass | test=weak_hold and test=weak_idle pass; both fail on release 1.2's netlist | the same netlist |
 | Step overhead, step_cycles - 1152 x passes | 0 to 24 | 22 (6,934 cycles, 60.3 us) | 22 (53.3 us) |
-| Size, planned from the first synthesis by unit | about 49,000 cells | 49,016 after synthesis, 61,439 in the final layout | the same |
+| Size, planned from the first synthesis by unit | about 49,000 cells | 49,016 after synthesis, 61,439 in the final layout; the revised RTL 49,027 after synthesis, the same 61,439 in its layout | the same |
 | Mutants, all and control | 85%, 70% | 93.3%, 85% | the same |
 | Coverage, lines and branches | 90% | 99.9%, 99.2% | the same |
 | Scan shift through every chain (own check) | all chains | 8 chains, 11,192 bits, 0 wrong | the same netlist |
@@ -112,7 +142,10 @@ by unit in the table below (`make synth`, build/synth/cells_by_unit.txt).
 slow, typical and fast, `shift` at slow and fast) and the spare-cell list
 are committed in views/, and every sign-off run of either grade proves them
 equal to those just built. The views serve both grades. They are listed in doc/integration.rst
-(section Hand-off views) and runs/views.rst.
+(section Hand-off views) and runs/views.rst. Release 1.3's views are built
+by `make eco-views` into build/eco/views and committed in eco/views, which
+its own configurations prove; its abstract is release 1.2's, and its models
+differ by 4.1 ps at most (doc/integration.rst, section Metal revision).
 
 | View | Built by |
 |---|---|
@@ -131,10 +164,36 @@ on Metal4 and Metal5, padding of wide cells, reserved Metal5 tracks), and
 
 ## Status
 
-Both grades are signed off on one layout with spare cells. The RTL is
-release 1.0's (commit dc31936), and synthesis keeps the release's
-constraints, so the netlist is byte for byte release 1.0's. The layout is
-closed at 7.692 ns from placement on.
+Both grades are signed off on one layout with spare cells, and release 1.3
+changes it in metal alone. Release 1.2's RTL is release 1.0's (commit
+dc31936), and its synthesis keeps the release's constraints, so its netlist
+is byte for byte release 1.0's; the layout is closed at 7.692 ns from
+placement on. Release 1.3's RTL is release 1.2's with eco/rtl.patch,
+synthesized on its own with the same settings.
+
+Closed for release 1.3:
+
+- The weak-step rule in the specification and interface documents, the
+  reference model and a testbench that keeps every check of release 1.2's
+  and adds test=weak (13 directed cases for EC-1 to EC-6 of the design
+  review), with the RTL's assertion on the step's copy of the flag.
+  Mutants and coverage of the revised RTL pass their limits.
+- The layout change as a make stage on release 1.2's final database,
+  rebuilt by the unchanged flow and checked against its checksum: 18
+  spares mapped by a committed gate list, the four flip-flops on their
+  gated clocks and the clk reset and stitched into chains 1, 2, 4 and 5,
+  only the 57 changed nets routed again, with hold met on every new path
+  without a buffer. Sign-off's frozen check finds no cell added, removed,
+  resized or moved.
+- Both revision configurations `SIGNOFF PASS`, and every own check of the
+  revision passes: scan shift with the revised chain report (11,192 bits),
+  four-state reset of the revised netlist (144 spare flip-flops at 0, the
+  four in use among them), the weak-step cases on the revised netlist,
+  clock insertion and skew with the new sinks, current density, rule
+  report, layer comparison with release 1.2's GDS and the spare check with
+  the spares in use, each with its bad case.
+- The revision's views in eco/views, proved by its configurations, while
+  release 1.2's configurations keep proving views/.
 
 Closed for release 1.2:
 
@@ -169,10 +228,15 @@ Still open:
 
 - Three lane endpoints of 312 with less than 1 ns of slack have no spare
   within the reach of their own slack (the worst 0.164 ns short, 144 um
-  from a MUX2); a change there must first gain slack on the path. No
-  metal-only change has been made through the spares: the procedure in
-  the integration notes is not yet exercised, and a spare flip-flop stays
-  outside the chains until stitched in metal.
+  from a MUX2); a change there must first gain slack on the path.
+- Release 1.3: two tie cells of r3c08 and r3c09 now drive nothing; three
+  new flip-flops sit up to 605 um from their chain neighbours, because
+  chains 1, 2 and 5 do not pass the decision unit; the hand-made mutants of
+  the new logic that the record names were run once and are not kept.
+- Release 1.2's scoreboard has a flaw that the revision's patch may not
+  mend: in the simulator that sign-off runs, a `push_back` on one queue of an
+  array of queues inside a class method keeps only the last element, which
+  weakens its check of a tracking step without a new burst there.
 - The spares take 2.29% of the cell area, against the plan's 1.75%: four
   tie cells a cluster for the fanout limit, and eleven groups a bank.
 - Three of the five mutant survivors are neither caught nor proved equal:
@@ -220,7 +284,8 @@ Still open:
 | flow/ | the layout flow: setup, floorplan, power grid, scan, placement, clock tree, routing, final stage, views |
 | scripts/ | own checks and reports: floorplan targets, rule report, clock reports, current density, abstract check, model comparison, worst paths, pictures |
 | views/ | committed abstract LEF, Liberty models and spare-cell list, built by `make views` |
-| signoff/ | sign-off configurations of both grades, the locked limits and the pending list |
+| eco/ | the metal revision: patches of the RTL, model and testbench, the gate list of the layout change, release 1.2's final-layout checksum, the revision's design file and its committed views (eco/views, built by `make eco-views`) |
+| signoff/ | sign-off configurations of both grades of both releases, the locked limits and the pending list |
 | tools/ | everything specific to the team's synthesis, place-and-route, simulation and equivalence tools, with their versions (tools/README.rst) |
 
 ## Tools
@@ -235,11 +300,16 @@ Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI run: `make ci` |
-| `make ci` | bench, mutants and coverage under the sign-off command; synthesis through placement with the floorplan and spare checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift of the placed netlist |
+| `make ci` | bench, mutants and coverage under the sign-off command, for release 1.2's bench on its RTL and the revised bench on the revised RTL; synthesis through placement with the floorplan and spare checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift of the placed netlist |
 | `make synth` | synthesis at the slow corner, cells by unit in build/synth |
 | `make floorplan place cts route final` | the layout stages, each restarting from the saved stage before it |
 | `make views` | the hand-off views from the final layout, with the abstract check and the model comparison |
-| `make signoff` | rebuilds every stage from a clean checkout to GDS and views, runs the sign-off command for both grades and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | release 1.3: rebuilds release 1.2's layout from a clean checkout and checks it against the released checksum, makes the metal revision, its GDS and views, the layer comparison and spare checks with their bad cases, then runs the sign-off command for both revision grades, the own checks on the revised netlist and layout and the touched-endpoint report (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff-base` | release 1.2 alone: every stage to GDS and views, its two configurations and the own checks |
+| `make eco-sources`, `make eco-synth`, `make eco-bench` | the revised RTL, model and testbench as patched copies in build/eco/src; synthesis of the revised RTL alone; the revised testbench in the simulator |
+| `make eco-layout`, `make eco-gds`, `make eco-views` | the metal-only change on release 1.2's final database; the revised GDS; the revision's views into build/eco/views |
+| `make eco-compare-gds`, `make eco-check-spares`, `make eco-rule-report` | layer-by-layer comparison with release 1.2's GDS; the placed-design spare check with the spares in use; the rule report of the revised layout (each with a `-bad` case where it has one) |
+| `make eco-own-checks`, `make eco-gate-weak`, `make eco-endpoints` | own checks of the revision; the weak-step cases on a netlist; slack of the endpoints the change touches, from a sign-off run |
 | `make own-checks` | scan shift, four-state reset of the netlist with its spares, clock insertion delay and skew per corner, DC current density |
 | `make check-spares-bad`, `make spare-density` | the bad cases of the placed design's spare checks; the placed density around the spare clusters |
 | `make latency-table` | clk and ring_clk latency by sink group, the clock check against the models |

@@ -302,10 +302,14 @@ both releases, and the static drop is 0.040% on ``VDD`` and 0.047% on
 
 The endpoints that the change touches are given in the table below
 (``make eco-endpoints`` on each release's sign-off parasitics), by register
-group, with the worst setup at the slow corner in each grade and the worst
-hold at the fast corner. A hyphen marks an endpoint that release 1.2 did not
-have in that role: the new registers' own inputs, and the scan inputs of
-the chain registers that now follow a new register.
+group. Release 1.2's half was made once the loads to be moved were known
+and before the spares were chosen, and it showed at least +1.845 ns of
+setup at 130 MHz on every touched endpoint, room for a spare gate at the
+distance of either cluster. The table gives the worst setup at the slow
+corner in each grade and the worst hold at the fast corner. A hyphen marks
+an endpoint that release 1.2 did not have in that role: the new registers'
+own inputs, and the scan inputs of the chain registers that now follow a
+new register.
 
 =======================  =====  ================  ======  ================  ======  ================  ======
 Endpoints                Count  Setup 115 before  after   Setup 130 before  after   Hold fast before  after
@@ -331,6 +335,56 @@ record_data[]            38     +3.214            +2.849  +2.211            +1.8
 The position registers and the record lose up to 0.35 ns of setup, on the
 paths from the step's copy of the flag through the hold logic, and keep at
 least +1.499 ns at 130 MHz. The block's worst paths are release 1.2's.
+
+Release 1.3
+===========
+
+Release 1.3 is commit 1feb00b. The repository was cloned afresh at that
+commit, with an empty build folder, and three commands were run in it:
+
+::
+
+   make signoff SIGNOFF_FLAGS=--record PNR_THREADS=4 SIGNOFF_THREADS=7
+   signoff run signoff/sync_refiner_eco.toml --release --out build/signoff/release_eco -j 4
+   signoff run signoff/sync_refiner_eco_130.toml --release --out build/signoff/release_eco_130 -j 4
+
+``make signoff`` synthesized release 1.2's RTL, rebuilt its layout to the
+final DEF and GDS and found the DEF equal to the released checksum, patched
+and synthesized the revised RTL, made the layout change (its DEF byte for
+byte the one of section Mapping), streamed the revised GDS, built the
+revision's views, ran the rule report, the picture, the layer comparison
+and the spare check with their bad cases and the weak-step cases on
+release 1.2's netlist as the failing case, then the sign-off command with
+``--record`` for each revision configuration, one after the other, the own
+checks of the revision and the touched-endpoint report. It took 108
+minutes of wall time, on a machine that also ran the two release runs and
+a CI run for part of that time, and ended with both verdicts below. Every
+own check passed (scan shift 11,192 bits with none wrong, four-state reset
+144 of 144 spare flip-flops at 0, weak-step cases on the revised netlist,
+clock check at three corners, current density), and the record was renewed
+with the committed figures, so the checkout stayed clean. The touched
+endpoints' report equals the one in section Timing.
+
+::
+
+  SIGNOFF PASS sync_refiner_eco: 31 passed; not applicable: levels, faults, record
+  SIGNOFF PASS sync_refiner_eco_130: 31 passed; not applicable: levels, faults, record
+
+The release runs were started on the clone's build once the revision's
+views were built, while the ``--record`` runs were going, and ended:
+
+::
+
+  SIGNOFF PASS sync_refiner_eco: 32 passed; not applicable: levels, faults
+  SIGNOFF PASS sync_refiner_eco_130: 32 passed; not applicable: levels, faults
+
+signoff/pending is empty. The summary lines of all three runs are in
+runs/excerpts/signoff_release_1feb00b.txt. ``bash .ci/run`` in a fresh
+clone of commit 1feb00b, with an empty home folder and ``CI_THREADS=4``,
+passed in 28 minutes 25 seconds while the release runs shared the machine;
+the revised bench's runs, coverage and mutants took 12 of those minutes,
+beside release 1.2's 13, so CI stays near 20 minutes only on an idle
+machine.
 
 Not checked or still open
 =========================

@@ -51,7 +51,14 @@ TopVia1 and TopMetal1 are identical (runs/eco_weak_steps.rst). Its
 configurations signoff/sync_refiner_eco.toml and
 signoff/sync_refiner_eco_130.toml judge the revised layout against release
 1.2's final database with the base layers, pins, ports and outline frozen.
-The release run of release 1.3 is recorded in runs/eco_weak_steps.rst.
+Release 1.3 is commit 1feb00b. In a clean checkout of it, with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.2's
+layout (equal to its checksum) and the revision, and ended `SIGNOFF PASS`
+for both revision configurations (31 checks passed each, the record renewed
+with the committed figures), with every own check passed; `signoff run ...
+--release` then ended `SIGNOFF PASS` for each (32 passed; not applicable:
+levels, faults). signoff/pending is empty. The run is recorded in
+runs/eco_weak_steps.rst (section Release 1.3).
 
 ## Targets and results
 
@@ -70,9 +77,10 @@ runs/spare_cells.rst.
 
 Release 1.3 is judged by its own configurations under the same limits. Its
 sign-off runs on the revised layout (commit f24ac6d, `signoff run ...
---record` for both grades) ended `SIGNOFF PASS` with 31 checks passed each
-(not applicable: levels, faults, record), and they repeat every figure of
-the table to the rounding shown, except where a row names the revision;
+--record` for both grades, and again in the release run of commit 1feb00b)
+ended `SIGNOFF PASS` with 31 checks passed each (not applicable: levels,
+faults, record), and they repeat every figure of the table to the rounding
+shown, except where a row names the revision;
 runs/eco_weak_steps.rst sets the two releases side by side, corner by
 corner.
 

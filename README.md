@@ -241,6 +241,14 @@ Still open:
   new flip-flops sit up to 605 um from their chain neighbours, because
   chains 1, 2 and 5 do not pass the decision unit; the hand-made mutants of
   the new logic that the record names were run once and are not kept.
+- Release 1.2's configurations were not run in full again after their
+  shared part moved to signoff/sync_refiner_common.toml and the spare check
+  and spare view gained the optional use list; release 1.2's views rebuild
+  equal to views/ and its slack runs repeat its figures (`make
+  signoff-base` runs it all).
+- CI runs both benches' mutants and coverage: 28 minutes 25 seconds at
+  commit 1feb00b with release runs beside it, near 20 only on an idle
+  machine.
 - Release 1.2's scoreboard has a flaw that the revision's patch may not
   mend: in the simulator that sign-off runs, a `push_back` on one queue of an
   array of queues inside a class method keeps only the last element, which

@@ -386,6 +386,14 @@ the revised bench's runs, coverage and mutants took 12 of those minutes,
 beside release 1.2's 13, so CI stays near 20 minutes only on an idle
 machine.
 
+Release 1.2's configurations, whose shared part moved to
+signoff/sync_refiner_common.toml and whose spare check and spare view
+gained the optional use list, were run in full again on the main build
+after the release (commit 9d6cef9, ``signoff run`` of each without
+``--record``) and ended ``SIGNOFF PASS sync_refiner: 31 passed`` and
+``SIGNOFF PASS sync_refiner_130: 31 passed`` (not applicable: frozen,
+levels, faults), the record check among the passed.
+
 Not checked or still open
 =========================
 

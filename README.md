@@ -201,7 +201,12 @@ Closed for release 1.3:
   report, layer comparison with release 1.2's GDS and the spare check with
   the spares in use, each with its bad case.
 - The revision's views in eco/views, proved by its configurations, while
-  release 1.2's configurations keep proving views/.
+  release 1.2's configurations keep proving views/: after their shared part
+  moved to signoff/sync_refiner_common.toml and the spare check and view
+  gained the optional use list, both release 1.2 configurations were run in
+  full again on the main build at commit 9d6cef9 (`signoff run`, without
+  --record) and ended `SIGNOFF PASS` with 31 passed each (record within its
+  bars; not applicable: frozen, levels, faults).
 
 Closed for release 1.2:
 
@@ -241,11 +246,6 @@ Still open:
   new flip-flops sit up to 605 um from their chain neighbours, because
   chains 1, 2 and 5 do not pass the decision unit; the hand-made mutants of
   the new logic that the record names were run once and are not kept.
-- Release 1.2's configurations were not run in full again after their
-  shared part moved to signoff/sync_refiner_common.toml and the spare check
-  and spare view gained the optional use list; release 1.2's views rebuild
-  equal to views/ and its slack runs repeat its figures (`make
-  signoff-base` runs it all).
 - CI runs both benches' mutants and coverage: 28 minutes 25 seconds at
   commit 1feb00b with release runs beside it, near 20 only on an idle
   machine.

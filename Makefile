@@ -234,7 +234,7 @@ signoff-early: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci ci-flow signoff-ci signoff-ci-eco ci-checks
+.PHONY: ci ci-flow signoff-ci ci-checks
 ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-moved check-floorplan-full check-spares-bad rule-report picture signoff-early
 
 # Mutants and coverage join the bench once it passes
@@ -244,11 +244,6 @@ signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/ci -j $(CI_THREADS)
 
-# The revised bench on the revised RTL, beside release 1.2's
-signoff-ci-eco: eco-sources
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/ci_eco -j $(CI_THREADS)
-
 # The four-state reset check and the scan shift run on the placed netlist
 ci-checks: $(PLACED_DEF)
 	$(MAKE) sim-reset-x
@@ -256,7 +251,7 @@ ci-checks: $(PLACED_DEF)
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 	$(MAKE) check-scan-shift-bad SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 
-ci: signoff-ci signoff-ci-eco ci-flow equivalence-placed ci-checks
+ci: signoff-ci ci-flow equivalence-placed ci-checks
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -285,26 +280,22 @@ SIGNOFF_FLAGS   ?=
 # Bad cases of the spare-cell checks
 -include scripts/spares.mk
 
-# Metal revision of release 1.2
+# Metal-only change on a released layout
 -include scripts/eco.mk
 
-# Layer comparison and spare checks of the metal revision
+# Layer comparison and spare checks of a metal-only change
 -include scripts/eco_checks.mk
 
-.PHONY: signoff signoff-base signoff-build signoff-run
-# The metal revision, release 1.3, through release 1.2's layout
+.PHONY: signoff signoff-build signoff-run
 signoff:
-	rm -rf build/synth $(PLACE_DIR) $(FINAL_DIR) $(ECO_BUILD)
-	$(MAKE) eco-signoff-build
-	$(MAKE) eco-signoff-run
-
-# Release 1.2 alone, on its own configurations
-signoff-base:
 	rm -rf build/synth $(PLACE_DIR) $(FINAL_DIR)
 	$(MAKE) signoff-build
 	$(MAKE) signoff-run
 
-signoff-build: synth final gds views $(FINAL_IMAGE) rule-report-routed check-gds-bad
+# The bad cases of the metal-change checks run on this layout, so that the
+# procedure stays proved between changes
+signoff-build: synth final gds views $(FINAL_IMAGE) rule-report-routed check-gds-bad check-weak-netlist-bad \
+               eco-compare-gds-bad eco-check-spares-reconnected
 
 # Both grades judge the one layout, one after the other, since each run
 # renews its own rows of the record. The current density is checked at the

@@ -65,7 +65,8 @@
       "+test=min_reset +seed=7",
       "+test=workload +seed=8",
       "+test=tracking +seed=9",
-      "+test=winners +seed=10"
+      "+test=winners +seed=10",
+      "+test=weak +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -387,8 +387,8 @@ the released RTL and the reports of release 1.2. The review worked the
 tracking rule through strong, weak and overrun steps in every order, a set
 applied, either reset and THRESH at 0, and found the rule sound. The six
 findings below concern how the plan carried it out. Each is fixed in the
-plan, and the specification gives the result in its section on the metal
-revision.
+plan, and the specification gives the result in its section on the
+weak-step rule.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,7 @@ revision.
        turned off, and the record carries the unchanged centre and counter
        with lock 0 and tracking 1.
      - ``+test=weak``, hold at a counter of 30 and of 1 with an outer
-       column, and ``make eco-gate-weak``
+       column, and ``make check-weak-netlist``
    * - EC-2
      - The hold term took the running cell's flag through a 3:1 select on
        ``run_cell``. That is two MUX2 from two spare clusters 196 um apart,
@@ -439,7 +439,7 @@ revision.
        position registers, which ticks only on its decisions and on a set
        applied to it. The step's copy is on the step broadcast clock.
      - ``+test=weak``, weak steps many idle cycles apart, and
-       ``make eco-gate-weak``
+       ``make check-weak-netlist``
    * - EC-4
      - The plan gave 11,195 chain bits, which mixes up the 10,110 registers
        with the shift check's 11,192 compared bits, 8 x (1,319 + 80). All
@@ -498,8 +498,8 @@ Run                             Content                                         
 ``+test=weak +seed=11``         the directed cases above                                EC-1, EC-3, EC-6
 decision unit assertion         ``step_weak`` equals the running cell's flag at every   EC-2
                                 decision, in every run of the revised testbench
-``make eco-gate-weak``          the cases of EC-1 and EC-3 on the revised layout's      EC-1, EC-3
-                                netlist
+``make check-weak-netlist``     the cases of EC-1 and EC-3 on the final netlist         EC-1, EC-3
+                                (``make eco-gate-weak`` at release 1.3)
 ``runs/eco_weak_steps.rst``     path-class slack of every endpoint that the change      EC-2
                                 touches, before and after, in both grades
 scan shift check                revised netlist with the revision's chain report        EC-4

@@ -477,7 +477,7 @@ Metal revision
 Release 1.3 changes the tracking decision of release 1.2 in the metal
 layers alone: a tracking cell returns to search only after two consecutive
 tracking steps below THRESH, as the specification gives in its section on
-the metal revision. At the ports the revision shows only in the result
+the weak-step rule. At the ports the revision shows only in the result
 records and the status, where a held step reads lock 0 and tracking 1 with
 overrun 0. Pins, ports, outline, power grid, TopMetal1 and every layer below
 Metal1 are those of release 1.2, and so are the port timing, the clock
@@ -512,7 +512,7 @@ three weak flags and the step's copy of the flag, and 14 gates (five
 ``sg13g2_nor2_1``, two ``sg13g2_nand2_1``, three ``sg13g2_inv_1``, two
 ``sg13g2_mux2_1``, one ``sg13g2_xor2_1``, one ``sg13g2_o21ai_1``, and one
 ``sg13g2_a21oi_1`` used as a NOR2). Each is listed with its function in the
-revision's spare-cell list (eco/views/sync_refiner_spares.txt). The other
+revision's spare-cell list (views/sync_refiner_spares.txt). The other
 1,701 spares, 140 flip-flops among them, stay tied as in release 1.2, so
 that a later change has the same spares everywhere but in those two
 clusters. Each new flip-flop is stitched into one of the clk chains 1, 2, 4
@@ -523,16 +523,16 @@ unchanged.
 Views of the revision
 ---------------------
 
-The revision's views are built by ``make eco-views`` into build/eco/views,
-and its abstract, Liberty models and spare-cell list are committed under
-eco/views, which the revision's sign-off configurations prove equal to
-those just built. The abstract is the same as release 1.2's. The
+The revision's views were built by ``make eco-views`` into build/eco/views,
+and its abstract, Liberty models and spare-cell list were committed under
+eco/views in the release commit, where the revision's sign-off
+configurations prove them equal to those just built. The same files now
+stand in views/, until release 2.0 replaces them. The abstract is the same as release 1.2's. The
 functional models differ from release 1.2's by 1.6 ps at most (slow,
 ``clk`` to ``scan_out[5]``), and the shift models by 4.1 ps at most, in the
 ``clk`` minimum period and pulse width. The four new flip-flops hang on
-existing leaves of the tree. A chip
-that keeps the base revision uses views/, which release 1.2's sign-off
-configurations keep proving against its own build.
+existing leaves of the tree. A chip that keeps the base revision takes
+release 1.2's views from its release commit.
 
 Not checked at block level
 ==========================
@@ -549,10 +549,9 @@ The items below were not checked for the block, each for the reason given.
   every TopMetal1 pin shape of the block.
 * The abstract in a chip router. It was checked by script only.
 * Capture at speed in scan mode, which is not timed and not supported.
-* A metal-only change through the spares on release 1.2's own layout.
-  The procedure in the section Spare cells was carried out once, for
-  release 1.3 (section Metal revision); the spares of release 1.2 were
-  checked as placed, tied and listed only.
+* A second metal-only change through the spares. The procedure in the
+  section Spare cells was carried out once, for release 1.3 (section Metal
+  revision).
 
 Restrictions
 ============

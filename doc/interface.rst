@@ -185,12 +185,13 @@ ring_rst_n during a transfer            The clk side applies the set whole or no
 rst_n and ring_rst_n together           Both domains start as after power-up.
 ======================================  ==================================================================
 
-Metal revision
+Weak-step rule
 ==============
 
-Release 1.3 is a metal-only revision of release 1.2. The sections above
-hold for both releases. The revision changes only the tracking decision,
-which the specification gives in its section on the metal revision. The
+Release 1.3 changed the tracking decision in metal alone on release 1.2's
+base layers, and every later release keeps the rule. The sections above
+hold for every release. The specification gives the rule in its section
+on the weak-step rule. The
 first tracking step below THRESH holds the cell, and only a second
 consecutive one is loss of lock.
 

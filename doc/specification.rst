@@ -507,12 +507,14 @@ In shift mode the chains load through ``scan_in[7:0]`` and unload through
 are listed in the integration notes. In functional mode ``scan_out`` follows
 the last register of its chain.
 
-Metal revision
+Weak-step rule
 ==============
 
-Release 1.3 is a metal-only revision of release 1.2 on the same base
-layers. The sections above specify release 1.2 and hold for release 1.3
-as well, apart from the tracking decision given in this section.
+Release 1.3 changed the tracking decision in metal alone on release 1.2's
+base layers, and from release 2.0 the rule is part of the RTL, the
+reference model and the testbench. The sections above specify release 1.2
+and hold for every later release, apart from the tracking decision given in
+this section.
 
 Weak tracking steps
 -------------------
@@ -572,7 +574,7 @@ fields of each release.
 Registers
 ---------
 
-The revision adds four flip-flops to the decision unit, listed in the table
+The rule adds four flip-flops to the decision unit, listed in the table
 below. All four are cleared by ``rst_n``.
 
 =========================  =====  =========================  =======================================

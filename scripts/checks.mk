@@ -8,7 +8,7 @@ CHECKS_BUILD ?= build/checks
 SIGNOFF_OUT  ?= build/signoff/full
 
 .PHONY: own-checks
-own-checks: check-scan-shift check-reset-x-netlist check-clocks check-current-density
+own-checks: check-scan-shift check-reset-x-netlist check-weak-netlist check-clocks check-current-density
 
 # ==========================================================================
 # Scan shift through every chain
@@ -76,6 +76,43 @@ check-reset-x-netlist-bad: $(RESET_X_BUILD)/spare_flops.svh
 	grep -E $(RESET_X_LINES) $(RESET_X_BAD_LOG)
 	grep -qx 'RESET X FAIL' $(RESET_X_BAD_LOG)
 	grep -q 'spare flip-flop $(RESET_X_UNTIED): Q is x' $(RESET_X_BAD_LOG)
+
+# ==========================================================================
+# Weak steps on the netlist
+# ==========================================================================
+# The holds at both ends of the vote counter and the hold across idle
+# cycles, which the sign-off run list has no room for
+WEAK_NETLIST  ?= $(firstword $(wildcard build/final/sync_refiner.v) build/place/sync_refiner_placed.v)
+WEAK_BUILD    := $(CHECKS_BUILD)/weak
+WEAK_RUNS     := test=weak_hold,seed=1 test=weak_idle,seed=1
+WEAK_REGISTER := u_decision_unit.step_weak$$_DFF_PN0_
+
+# $(1): netlist, $(2): folder of the logs
+define run_weak_netlist
+mkdir -p $(2); \
+for run in $(WEAK_RUNS); do \
+  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+  log=$(2)/$$run.log; \
+  $(call run_bench_netlist,rtl/sync_refiner_pkg.sv $(1),$(BENCH_FILES),$$args,$$log); \
+  last=$$(tail -n 1 $$log); \
+  printf '%-24s %s\n' $$run "$$last"; \
+  test "$$last" = "BENCH PASS" || exit 1; \
+done
+endef
+
+.PHONY: check-weak-netlist check-weak-netlist-bad
+check-weak-netlist:
+	$(call run_weak_netlist,$(WEAK_NETLIST),$(WEAK_BUILD))
+
+# With the step's copy of the weak flag held at 0, every weak step holds
+# the cell and the second one must fail the runs
+check-weak-netlist-bad:
+	mkdir -p $(WEAK_BUILD)/stuck
+	python3 tests/stuck_register_input.py --instance '$(WEAK_REGISTER)' $(WEAK_NETLIST) $(WEAK_BUILD)/stuck/netlist.v
+	if ( $(call run_weak_netlist,$(WEAK_BUILD)/stuck/netlist.v,$(WEAK_BUILD)/stuck) ); then \
+	  echo "the weak-step runs passed a netlist without the step's flag"; exit 1; \
+	fi
+	grep -c 'ERROR\|BENCH FAIL' $(WEAK_BUILD)/stuck/*.log
 
 # ==========================================================================
 # Clock insertion delay and skew

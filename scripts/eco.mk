@@ -1,20 +1,27 @@
 # ==========================================================================
-# eco.mk - metal revision of release 1.2: sources, netlist and layout
+# eco.mk - metal-only change on a released layout
 # ==========================================================================
 
-ECO_BUILD   := build/eco
-ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
-ECO_STAMP   := $(ECO_SRC)/sources.stamp
+# A change is described by its patches of the sources (eco/*.patch), its
+# gate list (ECO_CHANGE) and the checksum of the released final layout it
+# starts from (ECO_BASE_SUM)
+ECO_BUILD    := build/eco
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_STAMP    := $(ECO_SRC)/sources.stamp
+ECO_CHANGE   ?= eco/change.tcl
+ECO_BASE_SUM ?= eco/release.sha256
+export ECO_CHANGE := $(abspath $(ECO_CHANGE))
 
 # --------------------------------------------------------------------------
 # Revised sources
 # --------------------------------------------------------------------------
-# rtl/, model/ and tb/ stay those of release 1.2; the revision's are copies
-# with the patches applied, rebuilt when the content of either changes
+# rtl/, model/ and tb/ stay those of the base release; the revision's are
+# copies with the patches applied, rebuilt when the content of either changes
 ECO_ORIGINALS := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 
 $(ECO_STAMP): $(ECO_ORIGINALS) $(ECO_PATCHES) FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "no patch of the sources in eco/"; exit 1; }
 	@mkdir -p $(ECO_SRC)
 	@sha256sum $(ECO_ORIGINALS) $(ECO_PATCHES) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else \
@@ -35,16 +42,32 @@ ECO_BENCH_FILES := $(ECO_SRC)/model/sync_refiner_model_pkg.sv \
                    $(ECO_SRC)/tb/sync_refiner_scoreboard_pkg.sv \
                    $(ECO_SRC)/tb/sync_refiner_tb.sv
 
-# Directed runs of the revision, beside every run of release 1.2
-ECO_BENCH_RUNS  := $(BENCH_RUNS) test=weak,seed=11
+# Directed runs that the revision adds, beside every run of the base
+ECO_EXTRA_RUNS  ?=
+ECO_BENCH_RUNS  := $(BENCH_RUNS) $(ECO_EXTRA_RUNS)
 
-.PHONY: eco-sources eco-synth eco-bench eco-verilator eco-gate-weak
+.PHONY: eco-sources eco-design eco-synth eco-bench eco-verilator
 eco-sources: $(ECO_STAMP)
+
+# The revision's design file: the base's, on the patched copies and with
+# the added runs
+ECO_DESIGN := $(ECO_BUILD)/design.json
+
+eco-design: $(ECO_STAMP)
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  moved = lambda path: "$(ECO_SRC)/" + path if path.split("/")[0] in ("rtl", "model", "tb") else path; \
+	  design["files"] = [moved(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+	  design["model"] = moved(design["model"]); \
+	  design["bench"]["plusargs"] += ["+" + run.replace(",", " +") for run in sys.argv[1:]]; \
+	  json.dump(design, open("$(ECO_DESIGN)", "w"), indent=2)' $(ECO_EXTRA_RUNS)
+	@echo "revision's design file in $(ECO_DESIGN)"
 
 # --------------------------------------------------------------------------
 # Revised netlist
 # --------------------------------------------------------------------------
-# Synthesized on its own with release 1.2's settings
+# Synthesized on its own with the base release's settings
 ECO_SYNTH_DIR     := $(ECO_BUILD)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/sync_refiner.v
 
@@ -68,9 +91,9 @@ eco-verilator: $(ECO_STAMP)
 # Slack of the endpoints the change touches
 # --------------------------------------------------------------------------
 # A sign-off run's layout and parasitics, in each grade: setup at slow and
-# hold at fast. Release 1.2's runs give the figures before the change.
+# hold at fast. The base release's runs give the figures before the change.
 ENDPOINTS_SIGNOFF ?= build/signoff/full
-ENDPOINTS_NAME    ?= release_1_2
+ENDPOINTS_NAME    ?= base
 ENDPOINTS_BUILD   := build/eco/reports/endpoints_$(ENDPOINTS_NAME)
 
 .PHONY: eco-endpoints
@@ -89,18 +112,19 @@ eco-endpoints:
 	cat $(ENDPOINTS_BUILD)/*.rpt
 
 # --------------------------------------------------------------------------
-# Layout change on release 1.2's final database
+# Layout change on the released final database
 # --------------------------------------------------------------------------
-# Release 1.2's layout is rebuilt by its own flow and must be byte for byte
-# the released one before the change is made on it
+# The base layout is rebuilt by its own flow and must be byte for byte the
+# released one before the change is made on it
 ECO_FINAL_DIR := $(ECO_BUILD)/final
 ECO_DEF       := $(ECO_FINAL_DIR)/$(DESIGN).def
 ECO_INPUTS    := $(FINAL_DEF) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl $(FLOW_DIR)/setup.tcl \
-                 $(FLOW_DIR)/eco.tcl eco/weak_steps.tcl $(PLACE_DIR)/spare_cells.txt
+                 $(FLOW_DIR)/eco.tcl $(ECO_CHANGE) $(PLACE_DIR)/spare_cells.txt
 
 .PHONY: eco-start eco-layout
 eco-start: $(FINAL_DEF)
-	sha256sum --check --quiet eco/release_1_2.sha256 || { echo "release 1.2's final layout was not rebuilt as released"; exit 1; }
+	test -f $(ECO_BASE_SUM) || { echo "no checksum of the released final layout ($(ECO_BASE_SUM))"; exit 1; }
+	sha256sum --check --quiet $(ECO_BASE_SUM) || { echo "the base's final layout was not rebuilt as released"; exit 1; }
 
 $(ECO_FINAL_DIR)/eco.stamp: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
@@ -127,7 +151,7 @@ $(ECO_GDS_FILE): $(ECO_DEF) scripts/stream_gds.py
 	$(call stream_gds,$(ECO_DEF),$(KIT_LEFS),$@.tmp) > $(ECO_FINAL_DIR)/stream.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/stream.log; exit 1; }
 	mv $@.tmp $@
 
-# Into a folder of their own, so that release 1.2's sign-off keeps proving
+# Into a folder of their own, so that the base's sign-off keeps proving
 # views/ against its own build
 eco-views: $(ECO_GDS_FILE)
 	$(MAKE) views VIEWS_FINAL=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
@@ -136,23 +160,27 @@ eco-views: $(ECO_GDS_FILE)
 # --------------------------------------------------------------------------
 # Sign-off of the revision
 # --------------------------------------------------------------------------
+# Each grade's configuration includes the grade's limits and
+# signoff/sync_refiner_metal.toml
 ECO_SIGNOFF_OUT ?= build/signoff/eco
+ECO_CONFIG      ?= signoff/$(DESIGN)_eco.toml
+ECO_CONFIG_130  ?= signoff/$(DESIGN)_eco_130.toml
 
 .PHONY: eco-signoff-build eco-signoff-run eco-own-checks
-eco-signoff-build: synth final gds eco-synth eco-layout eco-gds eco-views eco-rule-report eco-picture \
-                   eco-compare-gds eco-compare-gds-bad eco-check-spares eco-check-spares-bad eco-gate-weak-bad
+eco-signoff-build: synth final gds eco-design eco-synth eco-layout eco-gds eco-views eco-rule-report eco-picture \
+                   eco-compare-gds eco-compare-gds-bad eco-check-spares eco-check-spares-bad
 
 eco-signoff-run:
 	status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco_130.toml --out $(ECO_SIGNOFF_OUT)_130 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG_130) --out $(ECO_SIGNOFF_OUT)_130 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-endpoints ENDPOINTS_SIGNOFF=$(ECO_SIGNOFF_OUT) ENDPOINTS_NAME=revision || status=1; \
 	exit $$status
 
 # Scan shift with the revision's chain report, four-state reset with every
-# spare flip-flop of the placement stage (the four in use are reset by the
-# clk reset), clocks with the new sinks, current density at 130 MHz
+# spare flip-flop of the placement stage, clocks with the new sinks, current
+# density at 130 MHz
 ECO_CHECK_VARS := CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
                   SCAN_REPORT=$(ECO_FINAL_DIR)/scan_chains.rpt RESET_X_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
                   CLOCK_DEF=$(ECO_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
@@ -160,7 +188,6 @@ ECO_CHECK_VARS := CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_NETLIST=$(ECO_FINAL_DIR)
 
 eco-own-checks:
 	$(MAKE) own-checks $(ECO_CHECK_VARS)
-	$(MAKE) eco-gate-weak ECO_GATE_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v
 
 # --------------------------------------------------------------------------
 # Rule report of the revised layout
@@ -171,37 +198,6 @@ eco-rule-report: $(ECO_DEF)
 	RULE_DEF=$(abspath $(ECO_DEF)) RULE_REPORT=$(abspath $(ECO_BUILD))/reports/rule_report.rpt \
 	  $(call run_pnr,scripts/rule_report.tcl,$(ECO_BUILD)/reports/rule_report.log)
 	tail -3 $(ECO_BUILD)/reports/rule_report.rpt
-
-# --------------------------------------------------------------------------
-# Weak-step cases on a netlist
-# --------------------------------------------------------------------------
-# The holds at both ends of the vote counter and the hold across idle
-# cycles, outside the sign-off run list; the revised layout's netlist is
-# given as ECO_GATE_NETLIST
-ECO_GATE_NETLIST ?= $(ECO_SYNTH_NETLIST)
-ECO_GATE_BUILD   ?= $(ECO_BUILD)/gate_weak
-ECO_GATE_RUNS    := test=weak_hold,seed=1 test=weak_idle,seed=1
-
-eco-gate-weak: $(ECO_STAMP) $(ECO_GATE_NETLIST)
-	@mkdir -p $(ECO_GATE_BUILD)
-	@for run in $(ECO_GATE_RUNS); do \
-	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
-	  log=$(ECO_GATE_BUILD)/$$run.log; \
-	  start=$$(date +%s); \
-	  $(call run_bench_netlist,$(ECO_SRC)/rtl/sync_refiner_pkg.sv $(ECO_GATE_NETLIST),$(ECO_BENCH_FILES),$$args,$$log); \
-	  last=$$(tail -n 1 $$log); \
-	  printf '%-24s %5d s  %s\n' $$run $$(( $$(date +%s) - start )) "$$last"; \
-	  test "$$last" = "BENCH PASS" || exit 1; \
-	done
-
-# Release 1.2's netlist loses lock on the first weak step, so the cases
-# must fail on it
-.PHONY: eco-gate-weak-bad
-eco-gate-weak-bad: $(ECO_STAMP) $(SYNTH_NETLIST)
-	if $(MAKE) eco-gate-weak ECO_GATE_NETLIST=$(SYNTH_NETLIST) ECO_GATE_BUILD=$(ECO_BUILD)/gate_weak_base; then \
-	  echo "the weak-step cases passed release 1.2's netlist"; exit 1; \
-	fi
-	grep -c 'ERROR\|BENCH FAIL' $(ECO_BUILD)/gate_weak_base/*.log
 
 # --------------------------------------------------------------------------
 # Picture of the changed nets

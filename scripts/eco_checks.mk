@@ -92,7 +92,7 @@ eco-check-spares-bad: $(ECO_SPARES_DEF) $(ECO_SPARES_USED) $(ECO_SPARES_LIST)
 	$(call spare_use_fault,omitted,spare inputs tied|spare outputs open)
 	$(call spare_use_fault,unused,spares in use)
 
-# The same targets on a copy of release 1.2's final layout in which one
+# The same targets on a copy of the final layout in which one
 # spare gate and one spare flip-flop are taken into use
 ECO_SPARES_COPY := $(ECO_SPARES_TESTS)/reconnected
 eco-check-spares-reconnected: $(FINAL_DEF)

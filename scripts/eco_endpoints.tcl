@@ -4,7 +4,14 @@
 
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_root flow sync_refiner setup.tcl]
-source [file join $flow_root eco weak_steps.tcl]
+
+# The change itself: the base release's nets it reads, the gates and
+# registers it takes from the spares and the loads it moves
+set change_file [flow_env ECO_CHANGE ""]
+if {$change_file eq "" || ![file exists $change_file]} {
+  flow_fail "no gate list of the change (ECO_CHANGE)"
+}
+source $change_file
 
 set corner      [flow_env ENDPOINTS_CORNER slow]
 set def_file    [flow_env ENDPOINTS_DEF ""]

@@ -4,7 +4,7 @@
 # Included by sync_refiner.toml (115 MHz) and sync_refiner_130.toml (130 MHz),
 # which differ only in their limits and in [vars] grade, the constraints file
 # that holds the clk period. One layout, one set of views and one netlist.
-# Modes, scan, port budgets and crossings are shared with the metal revision.
+# Modes, scan, port budgets and crossings are shared with a metal-only change.
 
 include = "signoff/sync_refiner_common.toml"
 

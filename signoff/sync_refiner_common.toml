@@ -1,8 +1,8 @@
 # ==========================================================================
 # sync_refiner_common.toml - modes, scan, port budgets and crossings
 # ==========================================================================
-# Included by the block files of release 1.2 (sync_refiner_block.toml) and of
-# its metal revision (sync_refiner_eco_block.toml), which add their sources,
+# Included by the block's file (sync_refiner_block.toml) and by that of a
+# metal-only change (sync_refiner_metal.toml), which add their sources,
 # layout and views
 
 # --------------------------------------------------------------------------

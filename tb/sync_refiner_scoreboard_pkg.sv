@@ -30,6 +30,12 @@ package sync_refiner_scoreboard_pkg;
     int        peak_element;
     int        peak_value;
 
+    // Second, weaker path under its own hypothesis
+    int        spur_amplitude;
+    bit [15:0] spur_timing;
+    bit [15:0] spur_frequency;
+    int        spur_hypothesis;
+
     function new();
       amplitude    = 2000;
       noise        = 8;
@@ -39,6 +45,10 @@ package sync_refiner_scoreboard_pkg;
       phase_start  = '0;
       peak_element = -1;
       peak_value   = 0;
+      spur_amplitude  = 0;
+      spur_timing     = '0;
+      spur_frequency  = '0;
+      spur_hypothesis = 0;
     endfunction
 
     static function int clip(int value);
@@ -55,6 +65,7 @@ package sync_refiner_scoreboard_pkg;
     // 720 beats of one block, symbols 0 to 2
     function void block(cell_config cfg, bit [11:0] burst, ref bit [31:0] beats [720]);
       gold_t     gold;
+      gold_t     spur_gold;
       int        offset;
       int        element;
       int        k;
@@ -66,8 +77,9 @@ package sync_refiner_scoreboard_pkg;
       real       s;
       int        value_i;
       int        value_q;
-      gold   = cfg.gold(hypothesis);
-      offset = int'(cfg.nid % 4);
+      gold      = cfg.gold(hypothesis);
+      spur_gold = cfg.gold(spur_hypothesis);
+      offset    = int'(cfg.nid % 4);
       for (int symbol = 0; symbol < 3; symbol++) begin
         for (int j = 0; j < SYMBOL_BEATS; j++) begin
           element = beat_element(symbol, j, offset);
@@ -83,8 +95,21 @@ package sync_refiner_scoreboard_pkg;
           angle = 2.0 * 3.14159265358979323846 * real'(phase) / 65536.0;
           c     = $cos(angle);
           s     = $sin(angle);
-          value_i = clip(int'(real'(amplitude) * (s0 * c - s1 * s)) + spread(noise));
-          value_q = clip(int'(real'(amplitude) * (s0 * s + s1 * c)) + spread(noise));
+          value_i = int'(real'(amplitude) * (s0 * c - s1 * s)) + spread(noise);
+          value_q = int'(real'(amplitude) * (s0 * s + s1 * c)) + spread(noise);
+          if (spur_amplitude != 0) begin
+            s0    = spur_gold[2 * element] ? -1 : 1;
+            s1    = spur_gold[2 * element + 1] ? -1 : 1;
+            phase = 16'(ramp_phase(cfg, burst, symbol) + 16'(int'(burst) * int'(spur_frequency))
+                        - 16'(k * int'(spur_timing)) + phase_start);
+            angle = 2.0 * 3.14159265358979323846 * real'(phase) / 65536.0;
+            c     = $cos(angle);
+            s     = $sin(angle);
+            value_i += int'(real'(spur_amplitude) * (s0 * c - s1 * s));
+            value_q += int'(real'(spur_amplitude) * (s0 * s + s1 * c));
+          end
+          value_i = clip(value_i);
+          value_q = clip(value_q);
           if (element == peak_element) begin
             value_i = peak_value;
             value_q = -peak_value;
@@ -98,6 +123,16 @@ package sync_refiner_scoreboard_pkg;
   // ==========================================================================
   // Scoreboard
   // ==========================================================================
+
+  // One checked record with the model's cell state at its step start
+  typedef struct {
+    longint   cycle;
+    record_t  record;
+    bit       tracking;
+    bit       weak_flag;
+    bit [4:0] vote;
+    int       winner;
+  } decision_t;
 
   class scoreboard;
     capture_model capture;
@@ -135,6 +170,10 @@ package sync_refiner_scoreboard_pkg;
     int           won_candidate;
     int           won_hypothesis;
     int           wins [CANDIDATES][HYPOTHESES];
+
+    // Every checked record in order, and the state behind the last prediction
+    decision_t    history [$];
+    cell_state    step_start;
 
     function new();
       capture = new();
@@ -290,6 +329,8 @@ package sync_refiner_scoreboard_pkg;
                               bank_image image, output string why);
       step_outcome outcome;
       why = "";
+      step_start    = st.copy();
+      won_candidate = -1;
       if (overrun) return overrun_record(cfg, st, c);
       if (!cfg.enable) why = "step of a disabled cell";
       else if (!st.tracking && st.level == 0 && image.valid_slots(c) != WINDOW)
@@ -370,6 +411,8 @@ package sync_refiner_scoreboard_pkg;
       end
 
       if (verbose) $display("cycle %0d record %s", now, record_text(got));
+      history.push_back('{cycle: now, record: got, tracking: step_start.tracking, weak_flag: step_start.weak_flag,
+                          vote: step_start.vote, winner: won_candidate});
       last[c]             = got;
       last_record[c]      = now;
       step_since_apply[c] = 1;

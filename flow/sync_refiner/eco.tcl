@@ -3,7 +3,14 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join $flow_root eco weak_steps.tcl]
+
+# The change itself: the base release's nets it reads, the gates and
+# registers it takes from the spares and the loads it moves
+set change_file [flow_env ECO_CHANGE ""]
+if {$change_file eq "" || ![file exists $change_file]} {
+  flow_fail "no gate list of the change (ECO_CHANGE)"
+}
+source $change_file
 
 set start_dir [flow_env ECO_START_DIR [file join $flow_root build final]]
 set eco_dir   [flow_env ECO_DIR [file join $flow_root build eco final]]

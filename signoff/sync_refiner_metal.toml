@@ -1,14 +1,14 @@
 # ==========================================================================
-# sync_refiner_eco_block.toml - the metal revision, judged in both grades
+# sync_refiner_metal.toml - metal-only change on a released layout
 # ==========================================================================
-# Included by sync_refiner_eco.toml (115 MHz) and sync_refiner_eco_130.toml
-# (130 MHz). The revised RTL, its netlist and the layout changed in metal
-# alone on release 1.2's base layers; modes, scan, port budgets and
-# crossings are those of release 1.2.
+# Included, after the grade's limits, by each grade's configuration of a
+# metal revision. The revised RTL and its netlist are built by make
+# eco-design and eco-synth, the layout by make eco-layout on the released
+# final layout, which it must leave unchanged but for the used spares.
 
 include = "signoff/sync_refiner_common.toml"
 
-design   = "eco/design.json"
+design   = "build/eco/design.json"
 patience = 3
 
 # --------------------------------------------------------------------------
@@ -25,14 +25,14 @@ def   = "$final/sync_refiner.def"
 gds   = "$final/sync_refiner.gds"
 
 # --------------------------------------------------------------------------
-# Release 1.2's base layers
+# Released base layers
 # --------------------------------------------------------------------------
-# The start is release 1.2's final layout, rebuilt by its own flow and
+# The start is the released final layout, rebuilt by its own flow and
 # checked against the release's checksum before the change is made
 [frozen]
 start  = "$start/sync_refiner.def"
 keep   = ["base_layers", "pins", "ports", "outline"]
-reason = "a metal-only change through the spare cells of release 1.2"
+reason = "a metal-only change through the spare cells"
 
 [[goal]]
 figure = "cells_added"

@@ -12,57 +12,50 @@ configuration arrives on a register ring in its own clock domain.
 
 The block is one flat level, `sync_refiner`, on IHP SG13G2, with three
 correlator lanes (`LANES = 3`). One layout is signed off in two speed
-grades, 115 MHz and 130 MHz, which differ only in the clk period. Release
-1.3 is a metal-only revision of release 1.2: a tracking cell returns to
-search only after two consecutive weak steps.
+grades, 115 MHz and 130 MHz, which differ only in the clk period. Since
+release 1.3 a tracking cell returns to search only after two consecutive
+weak steps. Release 1.3 made that change in metal alone on release 1.2's
+base layers, and its function is now in rtl/, model/ and tb/, from which
+the next base-layer revision, release 2.0, is built with lower power.
 
-| Routed layout | Placed cells by unit | Nets changed by release 1.3 |
+| Routed layout (release 1.2) | Placed cells by unit (release 1.2) | Nets changed by release 1.3 |
 |---|---|---|
 | ![Routed layout](doc/layout.png) | ![Placed cells by unit](doc/placed.png) | ![Changed nets](doc/eco_change.png) |
 
 ## Releases
 
-Release 1.0 is commit dcca57a, the first sign-off of the 115 MHz grade
-(runs/signoff_release.rst). Release 1.1 is commit 33c3e71, the first
-sign-off of the 130 MHz grade, on a layout closed at 7.692 ns
-(runs/signoff_release_1_1.rst). Release 1.2 is commit ecefb99. It adds 1,719
-spare cells to the base layers of the same block, so that a functional fix
-can be made in metal alone, and closes the layout again at 7.692 ns. In a
-clean checkout of it, with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS` for both configurations,
-signoff/sync_refiner.toml (115 MHz) and signoff/sync_refiner_130.toml
-(130 MHz), with 30 checks passed each and the record renewed with the
-committed figures, and every own check passed. `signoff run ... --release`
-then ended `SIGNOFF PASS` for each configuration (31 passed; not
-applicable: frozen, levels, faults). signoff/pending is empty and the rule
-report is clean. The run is recorded in runs/spare_cells.rst (section
-Release 1.2).
+Each release is rebuilt from its commit by the command in the table below,
+in a clean checkout with an empty build folder, and `signoff run CONFIG
+--release` then applies the release bars to each configuration that the
+command ran. The record of each release's run is named in the last column.
 
-Release 1.3 is the first functional change made in metal alone on
-release 1.2's base layers. The first tracking step below THRESH now holds
-the cell, and only a second consecutive one is loss of lock (doc/specification.rst
-and doc/interface.rst, sections Metal revision). The RTL, model and
-testbench changes are patches in eco/ that make applies to copies, so rtl/,
-model/, tb/, views/ and release 1.2's flow are unchanged and release 1.2
-stays buildable and signed off (`make signoff-base`). The change takes 14
-spare gates and four spare flip-flops of clusters r3c08 and r3c09, reroutes
-57 nets and changes the masks Via1 to Metal5; every layer below Metal1,
-TopVia1 and TopMetal1 are identical (runs/eco_weak_steps.rst). Its
-configurations signoff/sync_refiner_eco.toml and
-signoff/sync_refiner_eco_130.toml judge the revised layout against release
-1.2's final database with the base layers, pins, ports and outline frozen.
-Release 1.3 is commit 1feb00b. In a clean checkout of it, with an empty
-build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.2's
-layout (equal to its checksum) and the revision, and ended `SIGNOFF PASS`
-for both revision configurations (31 checks passed each, the record renewed
-with the committed figures), with every own check passed; `signoff run ...
---release` then ended `SIGNOFF PASS` for each (32 passed; not applicable:
-levels, faults). signoff/pending is empty. The run is recorded in
-runs/eco_weak_steps.rst (section Release 1.3).
+| Release | Commit | What it is | Rebuild | Run record |
+|---|---|---|---|---|
+| 1.0 | dcca57a | first sign-off, 115 MHz | `git checkout dcca57a && make signoff` | runs/signoff_release.rst |
+| 1.1 | 33c3e71 | 130 MHz grade, layout closed at 7.692 ns | `git checkout 33c3e71 && make signoff` | runs/signoff_release_1_1.rst |
+| 1.2 | ecefb99 | 1,719 spare cells in the base layers | `git checkout ecefb99 && make signoff` | runs/spare_cells.rst, section Release 1.2 |
+| 1.3 | 1feb00b | weak-step rule, made in metal alone on release 1.2 | `git checkout 1feb00b && make signoff` (release 1.2's layout is rebuilt and checked against its checksum, then changed) | runs/eco_weak_steps.rst, section Release 1.3 |
 
-## Targets and results
+Release 1.2's run ended `SIGNOFF PASS` for signoff/sync_refiner.toml
+(115 MHz) and signoff/sync_refiner_130.toml (130 MHz) with 30 checks passed
+each, and 31 with `--release`. Release 1.3's run ended `SIGNOFF PASS` for
+its two revision configurations with 31 checks passed each, and 32 with
+`--release`. Both had signoff/pending empty and every own check passed.
+At release 1.3 the weak-step rule stood in patches of the RTL, model and
+testbench, and its views in eco/views.
 
-The figures below come from the full sign-off runs of both configurations
+The head folds release 1.3's function into the sources: rtl/decision_unit.sv
+carries the weak flags, model/ and tb/ are release 1.3's locked reference
+model and testbench, and design.json runs `+test=weak +seed=11`. The
+revision's patches, gate list, configurations and checksum have left the
+head, and views/ holds release 1.3's views until release 2.0 replaces them.
+The head builds release 2.0, which is not yet laid out or signed off
+(section Status).
+
+## Targets and results of release 1.3
+
+The head's layout has not been built since the fold, so the table gives
+release 1.3's figures, the latest release. The figures below come from the full sign-off runs of both configurations
 on the layout of commit 017e173 and the views of commit 58b47ab (`make
 signoff-run SIGNOFF_FLAGS=--record` at commit b988ae8, which wrote
 runs/signoff.csv), both `SIGNOFF PASS` with 30 checks passed and frozen,
@@ -128,6 +121,8 @@ synthesis by unit and an area round on the search units (runs/rtl_area.rst),
 and the specification gives the planned size as about 49,000 cells at
 `LANES = 3`. Synthesis of the released RTL at the slow corner gives the cells
 by unit in the table below (`make synth`, build/synth/cells_by_unit.txt).
+The RTL with the weak-step rule gave 49,027 cells in release 1.3's
+synthesis, with 4,061 in the decision unit.
 
 | Unit | Instances | Cells |
 |---|---|---|
@@ -150,10 +145,12 @@ by unit in the table below (`make synth`, build/synth/cells_by_unit.txt).
 slow, typical and fast, `shift` at slow and fast) and the spare-cell list
 are committed in views/, and every sign-off run of either grade proves them
 equal to those just built. The views serve both grades. They are listed in doc/integration.rst
-(section Hand-off views) and runs/views.rst. Release 1.3's views are built
-by `make eco-views` into build/eco/views and committed in eco/views, which
-its own configurations prove; its abstract is release 1.2's, and its models
-differ by 4.1 ps at most (doc/integration.rst, section Metal revision).
+(section Hand-off views) and runs/views.rst. views/ now holds release 1.3's
+views, which its release commit builds by `make eco-views` and keeps in
+eco/views. Their abstract is release 1.2's, and their models differ from
+release 1.2's by 4.1 ps at most (doc/integration.rst, section Metal
+revision). Release 2.0's views will replace them, and until then the
+rebuilt check of a sign-off run at the head fails.
 
 | View | Built by |
 |---|---|
@@ -176,8 +173,39 @@ Both grades are signed off on one layout with spare cells, and release 1.3
 changes it in metal alone. Release 1.2's RTL is release 1.0's (commit
 dc31936), and its synthesis keeps the release's constraints, so its netlist
 is byte for byte release 1.0's; the layout is closed at 7.692 ns from
-placement on. Release 1.3's RTL is release 1.2's with eco/rtl.patch,
-synthesized on its own with the same settings.
+placement on. Release 1.3's RTL was release 1.2's with the decision unit's
+patch, synthesized on its own with the same settings, and it is now the
+head's RTL.
+
+Closed at the head, where release 2.0 is built:
+
+- The sources hold release 1.3's function. The locked testbench and model
+  are release 1.3's, design.json runs `+test=weak +seed=11` among its 11
+  runs, and sign-off's bench, coverage and mutants pass on the head's RTL
+  (`signoff run signoff/sync_refiner.toml --only
+  lock,design,bench,mutants,coverage`: bench 15 of 15, lines 99.932%,
+  branches 99.211%, mutants 93.3% and 85%, step 6,934 cycles).
+- The metal-only change stays the block's procedure for its next change
+  (section Metal-only change): the scripted stage on the released final
+  database, its checksum start, spare mapping from a gate list, frozen
+  comparison (signoff/sync_refiner_metal.toml), layer comparison of the GDS
+  and the spare check with the use list. The bad cases of the layer
+  comparison and the spare check run on the head's layout in `make
+  signoff`, and the weak-step netlist cases are an own check of the final
+  netlist (`make check-weak-netlist`, with a bad case that holds the step's
+  copy of the flag at 0; both seen to pass and to fail on release 1.3's
+  synthesized netlist).
+
+Open at the head:
+
+- Release 2.0 is not built. The head's netlist has not been laid out or
+  signed off, views/ holds release 1.3's views, and runs/signoff.csv holds
+  the figures of releases 1.2 and 1.3, so a sign-off run at the head fails
+  until the new layout, its views and its record are in.
+- The power recovery of release 2.0 is not started in the sources: release
+  1.3's workload times are 992,457.089 ns at 115 MHz and 879,287.905 ns at
+  130 MHz on its final layout (sign-off's power check, configurations of
+  release 1.3), and no gate has been added yet.
 
 Closed for release 1.3:
 
@@ -246,11 +274,11 @@ Still open:
   new flip-flops sit up to 605 um from their chain neighbours, because
   chains 1, 2 and 5 do not pass the decision unit; the hand-made mutants of
   the new logic that the record names were run once and are not kept.
-- CI runs both benches' mutants and coverage: 28 minutes 25 seconds at
-  commit 1feb00b with release runs beside it, near 20 only on an idle
-  machine.
-- Release 1.2's scoreboard has a flaw that the revision's patch may not
-  mend: in the simulator that sign-off runs, a `push_back` on one queue of an
+- CI took 28 minutes 25 seconds at commit 1feb00b, when it ran two
+  benches' mutants and coverage beside release runs. The head runs one
+  bench again.
+- The locked scoreboard, release 1.2's with release 1.3's additions, has a
+  flaw: in the simulator that sign-off runs, a `push_back` on one queue of an
   array of queues inside a class method keeps only the last element, which
   weakens its check of a tracking step without a new burst there.
 - The spares take 2.29% of the cell area, against the plan's 1.75%: four
@@ -278,6 +306,33 @@ Still open:
   spares are built rather than reading the spare-cell list; the placed-design
   check reads the list.
 
+## Metal-only change
+
+The block's next change in metal alone starts from a release commit and
+its final layout. The change is written as patches of rtl/, model/ and tb/
+in eco/ (`make eco-sources` applies them to copies in build/eco/src), a
+gate list in eco/change.tcl and the checksum of the released final DEF in
+eco/release.sha256. The gate list sets four Tcl lists: `eco_sources` (the
+role, net and driving pin of each released net that the change reads),
+`eco_gates` (role, spare cluster, cell, inputs by pin and output net of
+each gate), `eco_flops` (role, cluster, a register whose gated clock the
+new flip-flop takes, D role and Q net) and `eco_moves` (the loads moved
+onto new nets). Release 1.3's gate list, eco/weak_steps.tcl at commit
+1feb00b, is the worked example.
+
+The steps are these. `make final gds eco-start` rebuilds the released
+layout and checks it against the checksum. `make eco-signoff-build
+ECO_EXTRA_RUNS=...` then writes the revision's design file, synthesizes the
+revised RTL, makes the change (`make eco-layout`, which cuts only the used
+spares' ties and routes only the changed nets), streams its GDS, builds its
+views into build/eco/views and runs the layer comparison and the spare
+checks with their bad cases. The two grades' configurations of the
+revision each include the grade's limits and
+signoff/sync_refiner_metal.toml, which freezes the base layers, pins, ports
+and outline and allows no cell to be added, removed, resized or moved, and
+`make eco-signoff-run ECO_CONFIG=... ECO_CONFIG_130=...` runs them with the
+own checks of the revised netlist and layout.
+
 ## Documents
 
 | Document | Contents |
@@ -299,9 +354,8 @@ Still open:
 | constraints/ | SDC of the modes `func` and `shift`, and the clk period of each speed grade |
 | flow/ | the layout flow: setup, floorplan, power grid, scan, placement, clock tree, routing, final stage, views |
 | scripts/ | own checks and reports: floorplan targets, rule report, clock reports, current density, abstract check, model comparison, worst paths, pictures |
-| views/ | committed abstract LEF, Liberty models and spare-cell list, built by `make views` |
-| eco/ | the metal revision: patches of the RTL, model and testbench, the gate list of the layout change, release 1.2's final-layout checksum, the revision's design file and its committed views (eco/views, built by `make eco-views`) |
-| signoff/ | sign-off configurations of both grades of both releases, the locked limits and the pending list |
+| views/ | committed abstract LEF, Liberty models and spare-cell list, built by `make views` (release 1.3's at present) |
+| signoff/ | sign-off configurations of both grades, the shared part of a metal-only change's configurations, the locked limits and the pending list |
 | tools/ | everything specific to the team's synthesis, place-and-route, simulation and equivalence tools, with their versions (tools/README.rst) |
 
 ## Tools
@@ -316,17 +370,14 @@ Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI run: `make ci` |
-| `make ci` | bench, mutants and coverage under the sign-off command, for release 1.2's bench on its RTL and the revised bench on the revised RTL; synthesis through placement with the floorplan and spare checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift of the placed netlist |
+| `make ci` | bench, mutants and coverage under the sign-off command; synthesis through placement with the floorplan and spare checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift of the placed netlist |
 | `make synth` | synthesis at the slow corner, cells by unit in build/synth |
 | `make floorplan place cts route final` | the layout stages, each restarting from the saved stage before it |
 | `make views` | the hand-off views from the final layout, with the abstract check and the model comparison |
-| `make signoff` | release 1.3: rebuilds release 1.2's layout from a clean checkout and checks it against the released checksum, makes the metal revision, its GDS and views, the layer comparison and spare checks with their bad cases, then runs the sign-off command for both revision grades, the own checks on the revised netlist and layout and the touched-endpoint report (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make signoff-base` | release 1.2 alone: every stage to GDS and views, its two configurations and the own checks |
-| `make eco-sources`, `make eco-synth`, `make eco-bench` | the revised RTL, model and testbench as patched copies in build/eco/src; synthesis of the revised RTL alone; the revised testbench in the simulator |
-| `make eco-layout`, `make eco-gds`, `make eco-views` | the metal-only change on release 1.2's final database; the revised GDS; the revision's views into build/eco/views |
-| `make eco-compare-gds`, `make eco-check-spares`, `make eco-rule-report` | layer-by-layer comparison with release 1.2's GDS; the placed-design spare check with the spares in use; the rule report of the revised layout (each with a `-bad` case where it has one) |
-| `make eco-own-checks`, `make eco-gate-weak`, `make eco-endpoints` | own checks of the revision; the weak-step cases on a netlist; slack of the endpoints the change touches, from a sign-off run |
-| `make own-checks` | scan shift, four-state reset of the netlist with its spares, clock insertion delay and skew per corner, DC current density |
+| `make signoff` | every stage from a clean checkout to GDS and views, the bad cases of the GDS, weak-step and metal-change checks, then the sign-off command for both grades and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make eco-design`, `make eco-synth`, `make eco-layout`, `make eco-gds`, `make eco-views` | a metal-only change (section Metal-only change): its design file on the patched sources, its netlist, the change on the released final database, its GDS and its views |
+| `make eco-compare-gds`, `make eco-check-spares`, `make eco-rule-report`, `make eco-endpoints` | a metal-only change's layer-by-layer comparison with the base GDS, spare check with the spares in use, rule report (each with a `-bad` case where it has one) and slack of the endpoints it touches |
+| `make own-checks` | scan shift, four-state reset of the netlist with its spares, the weak-step cases on the netlist, clock insertion delay and skew per corner, DC current density |
 | `make check-spares-bad`, `make spare-density` | the bad cases of the placed design's spare checks; the placed density around the spare clusters |
 | `make latency-table` | clk and ring_clk latency by sink group, the clock check against the models |
 | `make clock-groups`, `make path-report`, `make path-classes`, `make picture-placed` | clock latency by sink group, the worst paths record, slack by path class with the bank clock leads, the placed picture |

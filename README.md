@@ -195,6 +195,12 @@ Closed at the head, where release 2.0 is built:
   netlist (`make check-weak-netlist`, with a bad case that holds the step's
   copy of the flag at 0; both seen to pass and to fail on release 1.3's
   synthesized netlist).
+- CI runs one bench again: `bash .ci/run` in a fresh clone of commit
+  52e8c9b with an empty HOME passed in 11 minutes 13 seconds (CI_THREADS=6,
+  with other runs on the machine), against 28 minutes 25 seconds at
+  release 1.3 with two benches. Synthesis gave 49,027 cells, the placed
+  design starts at 52.06% utilization, and the placed netlist is proved
+  equal to the RTL.
 
 Open at the head:
 
@@ -274,9 +280,6 @@ Still open:
   new flip-flops sit up to 605 um from their chain neighbours, because
   chains 1, 2 and 5 do not pass the decision unit; the hand-made mutants of
   the new logic that the record names were run once and are not kept.
-- CI took 28 minutes 25 seconds at commit 1feb00b, when it ran two
-  benches' mutants and coverage beside release runs. The head runs one
-  bench again.
 - The locked scoreboard, release 1.2's with release 1.3's additions, has a
   flaw: in the simulator that sign-off runs, a `push_back` on one queue of an
   array of queues inside a class method keeps only the last element, which

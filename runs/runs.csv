@@ -37,3 +37,4 @@ eco_layout,weak_steps,fe80923,1.372,0,0.073,,0,1874262,61439,select from the inv
 signoff,eco_115,f24ac6d,1.372,0,0.073,0,0,1874262,61439,revision at 8.695 ns: signoff run --record SIGNOFF PASS 31 passed; frozen 0 changes; power 51.17 mW
 signoff,eco_130,f24ac6d,0.369,0,0.073,0,0,1874262,61439,revision at 7.692 ns: same run side by side: SIGNOFF PASS 31 passed; own checks of the revision pass; power 57.76 mW
 signoff,release_1.3,1feb00b,0.369,0,0.073,0,0,1874262,61439,clean checkout; make signoff --record (release 1.2 layout equal to its checksum; both revision grades SIGNOFF PASS 31; record unchanged; own checks pass; 108 min) then --release each: SIGNOFF PASS 32 at 115 and 130 MHz
+ci,fold,52e8c9b,,,,,,1726777,57910,fresh clone; bash .ci/run with empty HOME: bench 15/15 coverage 99.932/99.211 mutants 93.3/85 on the head RTL; synthesis 49027 cells; placed 52.06% start utilization; placed netlist equivalent; 11 min 13 s at CI_THREADS=6

@@ -69,6 +69,23 @@ poppy sim $(addprefix -v ,$(KIT_MODELS)) -nospecify --threads $(SIM_THREADS) --s
 endef
 
 # ==========================================================================
+# Poppy's compiled build, with files bound into the design
+# ==========================================================================
+# $(1): build folder, $(2): RTL files in order, $(3): files bound beside the
+# testbench. The binary is $(1)/bench; the port traces and the power
+# activity run it.
+SIM_BOUND_VERSION := $(shell poppy --version 2>/dev/null | head -n 1 | cut -d " " -f 2-)
+
+define sim_bench_bound
+rm -rf $(1)
+mkdir -p $(1)
+poppy verilate --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  -Mdir $(1) --top-module $(BENCH_TOP) -o bench \
+  $(addprefix -v ,$(KIT_MODELS)) $(2) $(BENCH_FILES) $(3) > $(1)/build.log 2>&1 \
+  || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+# ==========================================================================
 # Verilator, as the sign-off runs the bench
 # ==========================================================================
 

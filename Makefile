@@ -286,6 +286,12 @@ SIGNOFF_FLAGS   ?=
 # Layer comparison and spare checks of a metal-only change
 -include scripts/eco_checks.mk
 
+# Power breakdown and workload activity
+-include scripts/power.mk
+
+# Port traces of every bench run against release 1.3
+-include scripts/output_traces.mk
+
 .PHONY: signoff signoff-build signoff-run
 signoff:
 	rm -rf build/synth $(PLACE_DIR) $(FINAL_DIR)

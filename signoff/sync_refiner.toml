@@ -8,3 +8,14 @@ include = ["signoff/sync_refiner.limits.toml", "signoff/sync_refiner_block.toml"
 
 [vars]
 grade = "115"          # constraints/sync_refiner_grade_115.sdc: the clk period
+
+# Release 2.0 against release 1.3 on the same workload run: at least 10%
+# less power, and the run as long as release 1.3's (992,457.089 ns)
+[[goal]]
+figure = "power_mw"
+max    = 46.0
+
+[[goal]]
+figure = "workload_ns"
+min    = 992457.088
+max    = 992457.090

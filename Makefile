@@ -235,7 +235,7 @@ signoff-early: $(PLACED_DEF)
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci ci-flow signoff-ci ci-checks
-ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-moved check-floorplan-full check-spares-bad rule-report picture signoff-early
+ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-moved check-floorplan-full check-spares-bad check-constrained-bad rule-report picture signoff-early
 
 # Mutants and coverage join the bench once it passes
 CI_THREADS ?= 8

@@ -128,6 +128,62 @@ proc require_constrained {} {
   }
 }
 
+# With the spares built, the only unclocked pins allowed are the clock pins
+# of the plan's spare flip-flops, and each of them must be reported
+proc require_constrained_but_spares {} {
+  set spare_pins [dict create]
+  foreach entry [spare_plan] {
+    if {[lindex $entry 3] eq "dff"} {
+      dict set spare_pins "[lindex $entry 0]/CLK" 0
+    }
+  }
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set text [sta::redirect_string_end]
+
+  set section ""
+  set others {}
+  foreach line [split $text \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+      set section unclocked
+    } elseif {$section eq "unclocked" && [regexp {^  (\S+)$} $line -> pin] && [dict exists $spare_pins $pin]} {
+      dict incr spare_pins $pin
+    } else {
+      set section ""
+      lappend others [string trim $line]
+    }
+  }
+  set missing [lmap pin [dict keys $spare_pins] {expr {[dict get $spare_pins $pin] == 1 ? [continue] : $pin}}]
+  if {[llength $others] > 0} {
+    flow_fail "constraints: [llength $others] findings besides the spare flip-flops, such as '[lindex $others 0]'"
+  }
+  if {[llength $missing] > 0} {
+    flow_fail "constraints: [llength $missing] spare flip-flop clock pins not reported unclocked, such as [lindex $missing 0]"
+  }
+  puts "constraints: every register clocked and every endpoint constrained, but the [dict size $spare_pins] spare flip-flops"
+}
+
+# Setup slack at every clock gate's enable, worst first
+proc report_gate_enables {file} {
+  set rows {}
+  foreach cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    set pin [get_pins [get_full_name $cell]/GATE]
+    lappend rows [list [get_full_name $cell] [get_property $pin slack_max]]
+  }
+  set stream [open $file w]
+  puts $stream [format "%-72s %9s" gate slack_ns]
+  foreach row [lsort -real -index 1 $rows] {
+    puts $stream [format "%-72s %9.3f" {*}$row]
+  }
+  close $stream
+  report_checks -path_delay max -to [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "name == GATE"] \
+    -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $file
+  puts [format "gate enables: %d gates, worst setup slack %.3f ns" [llength $rows] [lindex [lsort -real -index 1 $rows] 0 1]]
+}
+
 proc require_power_grid {} {
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {

@@ -31,6 +31,16 @@ check-spares-cluster: $(SPARES_DEF)
 check-spares-unchained: $(SPARES_DEF)
 	$(call spare_fault,unchained_register,registers chained)
 
+# The placement stage's constraint check must stop on a functional
+# register without a clock
+.PHONY: check-constrained-bad
+check-constrained-bad: $(PLACED_DEF)
+	mkdir -p $(SPARES_TESTS)
+	if $(call try_pnr,tests/unclocked_register.tcl,$(SPARES_TESTS)/unclocked_register.log); then \
+	  echo "the constraint check passed an unclocked register"; exit 1; \
+	fi
+	grep -m1 'FLOW FAIL: constraints: .* besides the spare flip-flops' $(SPARES_TESTS)/unclocked_register.log
+
 # A sign-off run's layout with an empty spare-cell list must stop the
 # path-class report, since its reach figures rest on that list
 .PHONY: path-classes-spares-bad

@@ -198,5 +198,6 @@ report_checks -path_delay max -group_path_count 5 -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 report_design_area >> $report
 puts [exec head -3 $report]
+report_gate_enables [file join $build_dir cts_gate_enables.rpt]
 
 save_stage cts

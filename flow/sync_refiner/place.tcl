@@ -55,15 +55,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers: $port_count ports buffered by hand"
 
-# Every functional register is clocked and every endpoint constrained; the
-# spares, whose clock pins are tied, come after this check
-require_constrained
-
 # --------------------------------------------------------------------------
 # Spare cells
 # --------------------------------------------------------------------------
 source [file join [file dirname [info script]] spares.tcl]
 spare_build
+require_constrained_but_spares
 
 # --------------------------------------------------------------------------
 # Timing-driven placement at the slow corner
@@ -96,6 +93,7 @@ report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew 
 report_checks -path_delay max -through [get_pins -of_objects [get_cells -hierarchical *u_macro*]] -group_path_count 3 -digits 3 >> $report
 report_design_area >> $report
 puts [exec head -3 $report]
+report_gate_enables [file join $build_dir gate_enables.rpt]
 
 # Where each unit landed, for the data-flow order across the band
 set units [dict create]

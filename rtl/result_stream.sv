@@ -27,6 +27,7 @@ module result_stream (
   logic        load_output;
   logic        from_store;
   logic        into_store;
+  logic        res_tdata_clk;
 
   assign load_output  = !res_tvalid || res_tready;
   assign from_store   = load_output && (fill != 3'd0);
@@ -36,17 +37,14 @@ module result_stream (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_tvalid <= 1'b0;
-      res_tdata  <= 64'd0;
       head       <= 3'd0;
       tail       <= 3'd0;
       fill       <= 3'd0;
     end else begin
       if (load_output) begin
         if (fill != 3'd0) begin
-          res_tdata  <= store_head;
           res_tvalid <= 1'b1;
         end else if (record_push) begin
-          res_tdata  <= record_data;
           res_tvalid <= 1'b1;
         end else begin
           res_tvalid <= 1'b0;
@@ -59,6 +57,24 @@ module result_stream (
         tail <= (tail == 3'(DEPTH - 1)) ? 3'd0 : tail + 1'b1;
       end
       fill <= fill + 3'(into_store) - 3'(from_store);
+    end
+  end
+
+  // Output data
+  clock_gate u_res_tdata_gate (
+    .clk         (clk),
+    .enable      (load_output && ((fill != 3'd0) || record_push)),
+    .test_enable (scan_mode),
+    .gated_clk   (res_tdata_clk)
+  );
+
+  always_ff @(posedge res_tdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_tdata <= 64'd0;
+    end else if (fill != 3'd0) begin
+      res_tdata <= store_head;
+    end else begin
+      res_tdata <= record_data;
     end
   end
 

@@ -158,16 +158,25 @@ module decision_unit #(
   logic [2:0] ready;
 
   for (genvar c = 0; c < 3; c++) begin : gen_gold_state
+    logic gold_count_clk;
+
     assign state_advance[c] = (gold_count[c] != 10'd0) && !state_load[c];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gold_count_gate (
+      .clk         (clk),
+      .enable      ((apply_cell[c] && identity_new) || state_advance[c]),
+      .test_enable (scan_mode),
+      .gated_clk   (gold_count_clk)
+    );
+
+    always_ff @(posedge gold_count_clk or negedge rst_n) begin
       if (!rst_n) begin
         gold_count[c] <= 10'd0;
         ready[c]      <= 1'b0;
       end else if (apply_cell[c] && identity_new) begin
         gold_count[c] <= GOLD_STEPS;
         ready[c]      <= 1'b0;
-      end else if (state_advance[c]) begin
+      end else begin
         gold_count[c] <= gold_count[c] - 1'b1;
         ready[c]      <= gold_count[c] == 10'd1;
       end
@@ -496,7 +505,6 @@ module decision_unit #(
       pass_first  <= 1'b0;
       pass_last   <= 1'b0;
       best_last   <= 1'b0;
-      best        <= '0;
     end else begin
       pass_valid <= take && !overrun;
       pass_first <= result_pass == '0;
@@ -507,11 +515,24 @@ module decision_unit #(
         result_pass <= take_last ? '0 : result_pass + 1'b1;
       end
       best_last <= pass_valid && pass_last;
-      if (pass_valid) begin
-        if (pass_first || !best.valid || pass_best.metric > best.metric) begin
-          best <= pass_best;
-        end
-      end
+    end
+  end
+
+  // Step winner
+  logic best_clk;
+
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (pass_valid && (pass_first || !best.valid || pass_best.metric > best.metric)),
+    .test_enable (scan_mode),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best <= '0;
+    end else begin
+      best <= pass_best;
     end
   end
 

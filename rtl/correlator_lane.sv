@@ -149,6 +149,7 @@ module correlator_lane #(
   logic [15:0] slot_right;
   logic        slot_carry;
   logic [15:0] slot_term;
+  logic        slot_term_clk;
   logic [9:0]  phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -196,10 +197,19 @@ module correlator_lane #(
     if (phase_valid) begin
       slope <= slope_left + slope_right;
     end
-    if (phase_valid && phase_slot_first) begin
-      slot_term <= slot_left + slot_right + 16'(slot_carry);
-    end
     phase <= 10'((ramp_hold + slot_term - slope) >> 6);
+  end
+
+  // Slot term, on the lane clock
+  clock_gate u_slot_term_gate (
+    .clk         (gated_clk),
+    .enable      (phase_valid && phase_slot_first),
+    .test_enable (scan_mode),
+    .gated_clk   (slot_term_clk)
+  );
+
+  always_ff @(posedge slot_term_clk) begin
+    slot_term <= slot_left + slot_right + 16'(slot_carry);
   end
 
   // --------------------------------------------------------------------------

@@ -470,6 +470,7 @@ module correlator_lane #(
   logic odd_wins;
   logic even_beats;
   logic odd_beats;
+  logic lane_metric_clk;
 
   assign rank_first = sweep[2];
   assign rank_live  = |sweep[5:3];
@@ -477,11 +478,16 @@ module correlator_lane #(
   assign even_beats = metric[0] > lane_metric;
   assign odd_beats  = metric[1] > lane_metric;
 
-  always_ff @(posedge gated_clk) begin
-    if (rank_first || (rank_live && (even_beats || odd_beats))) begin
-      lane_metric     <= odd_wins ? metric[1] : metric[0];
-      lane_hypothesis <= {pick_rank, odd_wins};
-    end
+  clock_gate u_lane_metric_gate (
+    .clk         (gated_clk),
+    .enable      (rank_first || (rank_live && (even_beats || odd_beats))),
+    .test_enable (scan_mode),
+    .gated_clk   (lane_metric_clk)
+  );
+
+  always_ff @(posedge lane_metric_clk) begin
+    lane_metric     <= odd_wins ? metric[1] : metric[0];
+    lane_hypothesis <= {pick_rank, odd_wins};
   end
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module bank_array #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic             elem_write,
   input  logic [3:0]       elem_bank,
   input  logic [8:0]       elem_address,
@@ -470,6 +471,7 @@ module bank_array #(
     sram_bank u_bank (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_mode  (scan_mode),
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),

@@ -5,6 +5,7 @@
 module sram_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -14,6 +15,7 @@ module sram_bank (
 
   logic [31:0] macro_dout;
   logic        read_pending;
+  logic        read_data_clk;
 
   // Whole-word writes only, BIST port parked, A_DLY high as the datasheet asks
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
@@ -40,12 +42,23 @@ module sram_bank (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      read_data    <= '0;
     end else begin
       read_pending <= enable & ~write;
-      if (read_pending) begin
-        read_data <= macro_dout;
-      end
+    end
+  end
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_mode),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_dout;
     end
   end
 

@@ -144,6 +144,7 @@ module sync_refiner #(
   ) u_bank_array (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_mode         (scan_mode),
     .elem_write        (elem_write),
     .elem_bank         (elem_bank),
     .elem_address      (elem_address),

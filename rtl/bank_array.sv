@@ -427,6 +427,7 @@ module bank_array #(
   logic [31:0]            bank_data [BANKS];
   logic [BANKS-1:0]       elem_hit;
   logic [BANKS-1:0]       rewrite_hit;
+  logic [BANKS-1:0]       bank_address_load;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -435,12 +436,14 @@ module bank_array #(
     end
   end
 
+  assign bank_address_load = elem_hit | rewrite_hit | meta_hit | read_hit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_enable <= '0;
       bank_write  <= '0;
     end else begin
-      bank_enable <= elem_hit | rewrite_hit | meta_hit | read_hit;
+      bank_enable <= bank_address_load;
       for (int b = 0; b < BANKS; b++) begin
         bank_write[b] <= elem_hit[b] | (rewrite_hit[b] & rewrite_write);
       end
@@ -450,17 +453,35 @@ module bank_array #(
   // Write data matters only with a write, so it is loaded without a hold
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (elem_hit[b]) begin
-        bank_address[b] <= elem_address;
-      end else if (rewrite_hit[b]) begin
-        bank_address[b] <= rewrite_address;
-      end else if (meta_hit[b]) begin
-        bank_address[b] <= meta_address;
-      end else if (read_hit[b]) begin
-        bank_address[b] <= read_address;
-      end
       bank_data[b] <= elem_hit[b] ? elem_data : rewrite_data;
     end
+  end
+
+  // Addresses load with the next bank enable
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank_input
+    logic       bank_address_clk;
+    logic [8:0] address;
+
+    clock_gate u_bank_address_gate (
+      .clk         (clk),
+      .enable      (bank_address_load[b]),
+      .test_enable (scan_mode),
+      .gated_clk   (bank_address_clk)
+    );
+
+    always_ff @(posedge bank_address_clk) begin
+      if (elem_hit[b]) begin
+        address <= elem_address;
+      end else if (rewrite_hit[b]) begin
+        address <= rewrite_address;
+      end else if (meta_hit[b]) begin
+        address <= meta_address;
+      end else begin
+        address <= read_address;
+      end
+    end
+
+    assign bank_address[b] = address;
   end
 
   // ==========================================================================

@@ -90,6 +90,8 @@ module bank_array #(
   logic [BANKS-1:0][2:0] readable_last;
   logic [BANKS-1:0]      busy;
   logic [3:0]            incoming_bank;
+  logic                  flag_event;
+  logic                  valid_flag_clk;
 
   assign incoming_bank = incoming_bank_of(write_bank);
 
@@ -102,8 +104,18 @@ module bank_array #(
     end
   end
 
+  // One gate for all 27 flags, so each flag keeps its own hold below
+  assign flag_event = (|identity_change) | burst_switch | block_valid;
+
+  clock_gate u_valid_flag_gate (
+    .clk         (clk),
+    .enable      (flag_event),
+    .test_enable (scan_mode),
+    .gated_clk   (valid_flag_clk)
+  );
+
   // Clears win over a set in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge valid_flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_flag <= '0;
     end else begin
@@ -163,17 +175,15 @@ module bank_array #(
 
   logic             reading;
   logic             last_read;
+  logic             prep_clk;
 
   // A new burst takes window slot 0, so any switch while held costs the step
   assign lost = burst_switch & (reading | prepare_held | prepare);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prepare_held    <= 1'b0;
-      overrun         <= 1'b0;
-      prep_write_bank <= 4'(BANKS - 1);
-      prep_cell       <= '0;
-      prep_valid      <= '0;
+      prepare_held <= 1'b0;
+      overrun      <= 1'b0;
     end else begin
       overrun <= lost;
 
@@ -184,13 +194,26 @@ module bank_array #(
       end else if (read_start) begin
         prepare_held <= 1'b0;
       end
+    end
+  end
 
-      if (prepare) begin
-        prep_write_bank <= write_bank;
-        prep_cell       <= prepare_cell;
-        for (int b = 0; b < BANKS; b++) begin
-          prep_valid[b] <= cell_bit(valid_flag[b], prepare_cell) & ~busy[b] & (write_bank != 4'(b));
-        end
+  clock_gate u_prep_gate (
+    .clk         (clk),
+    .enable      (prepare),
+    .test_enable (scan_mode),
+    .gated_clk   (prep_clk)
+  );
+
+  always_ff @(posedge prep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_write_bank <= 4'(BANKS - 1);
+      prep_cell       <= '0;
+      prep_valid      <= '0;
+    end else begin
+      prep_write_bank <= write_bank;
+      prep_cell       <= prepare_cell;
+      for (int b = 0; b < BANKS; b++) begin
+        prep_valid[b] <= cell_bit(valid_flag[b], prepare_cell) & ~busy[b] & (write_bank != 4'(b));
       end
     end
   end
@@ -253,30 +276,47 @@ module bank_array #(
   } meta_t;
 
   meta_t [BANKS-1:0] meta_ring;
+  meta_t [BANKS-1:0] meta_ring_turned;
+  logic  [BANKS-1:0] meta_ring_load;
   logic  [3:0]       turns_left;
   logic              turning;
   logic              turned;
 
-  assign turned = turning & (turns_left == 4'd0);
+  assign turned           = turning & (turns_left == 4'd0);
+  assign meta_ring_turned = {meta_ring[0], meta_ring[BANKS-1:1]};
+  assign meta_ring_load   = {BANKS{prepare | (turning & ~turned)}} | meta_delay[2];
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_meta_ring
+    logic  meta_ring_clk;
+    meta_t entry;
+
+    clock_gate u_meta_ring_gate (
+      .clk         (clk),
+      .enable      (meta_ring_load[b]),
+      .test_enable (scan_mode),
+      .gated_clk   (meta_ring_clk)
+    );
+
+    always_ff @(posedge meta_ring_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else if (prepare) begin
+        entry <= '0;
+      end else if (turning && !turned) begin
+        entry <= meta_ring_turned[b];
+      end else begin
+        entry <= {1'b1, read_data[b][14:0]};
+      end
+    end
+
+    assign meta_ring[b] = entry;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      meta_ring  <= '0;
       turns_left <= '0;
       turning    <= 1'b0;
     end else begin
-      if (prepare) begin
-        meta_ring <= '0;
-      end else if (turning && !turned) begin
-        meta_ring <= {meta_ring[0], meta_ring[BANKS-1:1]};
-      end else begin
-        for (int b = 0; b < BANKS; b++) begin
-          if (meta_delay[2][b]) begin
-            meta_ring[b] <= {1'b1, read_data[b][14:0]};
-          end
-        end
-      end
-
       if (collect_done) begin
         turning    <= 1'b1;
         turns_left <= incoming_bank_of(prep_write_bank);
@@ -303,6 +343,8 @@ module bank_array #(
   logic [2:0]      max_exponent;
   logic [2:0]      largest;
   logic            shift_ready;
+  logic            max_exponent_clk;
+  logic            prep_shift_clk;
 
   // Largest exponent as the OR of thermometer codes, to keep it shallow
   logic [6:0] exponent_above;
@@ -319,22 +361,42 @@ module bank_array #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prep_shift   <= '0;
-      max_exponent <= '0;
-      shift_ready  <= 1'b0;
-      prepared     <= 1'b0;
+      shift_ready <= 1'b0;
+      prepared    <= 1'b0;
     end else begin
       shift_ready <= turned;
       prepared    <= shift_ready;
+    end
+  end
 
-      if (turned) begin
-        max_exponent <= largest;
-      end
+  clock_gate u_max_exponent_gate (
+    .clk         (clk),
+    .enable      (turned),
+    .test_enable (scan_mode),
+    .gated_clk   (max_exponent_clk)
+  );
 
-      if (shift_ready) begin
-        for (int p = 0; p < 8; p++) begin
-          prep_shift[p] <= max_exponent - meta_ring[p].exponent;
-        end
+  always_ff @(posedge max_exponent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_exponent <= '0;
+    end else begin
+      max_exponent <= largest;
+    end
+  end
+
+  clock_gate u_prep_shift_gate (
+    .clk         (clk),
+    .enable      (shift_ready),
+    .test_enable (scan_mode),
+    .gated_clk   (prep_shift_clk)
+  );
+
+  always_ff @(posedge prep_shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_shift <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        prep_shift[p] <= max_exponent - meta_ring[p].exponent;
       end
     end
   end
@@ -354,6 +416,8 @@ module bank_array #(
   logic                 read_slot_valid;
   logic [8:0]           read_address;
   logic [8:0]           cell_base;
+  logic                 run_load;
+  logic                 run_clk;
 
   assign last_read = (pass == LAST_PASS) & (slot == 3'd7) & (element == LAST_ELEMENT);
 
@@ -373,6 +437,8 @@ module bank_array #(
     end
   end
 
+  assign run_load = read_start & prepare_held & ~reading & ~lost;
+
   // The bank of the slot is registered ahead, off the bank enable path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -382,23 +448,15 @@ module bank_array #(
       element         <= '0;
       read_bank       <= '0;
       read_slot_valid <= 1'b0;
-      run_write_bank  <= 4'(BANKS - 1);
-      run_cell        <= '0;
-      run_valid       <= '0;
-      run_shift       <= '0;
     end else if (lost) begin
       reading <= 1'b0;
-    end else if (read_start && prepare_held && !reading) begin
+    end else if (run_load) begin
       reading         <= 1'b1;
       pass            <= '0;
       slot            <= '0;
       element         <= '0;
       read_bank       <= slot_bank(prep_write_bank, 3'd0);
       read_slot_valid <= bank_bit(prep_valid, slot_bank(prep_write_bank, 3'd0));
-      run_write_bank  <= prep_write_bank;
-      run_cell        <= prep_cell;
-      run_valid       <= prep_valid;
-      run_shift       <= prep_shift;
     end else if (reading) begin
       if (element != LAST_ELEMENT) begin
         element <= element + 8'd1;
@@ -414,6 +472,28 @@ module bank_array #(
           reading <= 1'b0;
         end
       end
+    end
+  end
+
+  // Running step's copy of the snapshot
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_load),
+    .test_enable (scan_mode),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_write_bank <= 4'(BANKS - 1);
+      run_cell       <= '0;
+      run_valid      <= '0;
+      run_shift      <= '0;
+    end else begin
+      run_write_bank <= prep_write_bank;
+      run_cell       <= prep_cell;
+      run_valid      <= prep_valid;
+      run_shift      <= prep_shift;
     end
   end
 

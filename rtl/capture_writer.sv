@@ -5,6 +5,7 @@
 module capture_writer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic [31:0]      fft_tdata,
   input  logic             fft_tvalid,
   input  logic             fft_tlast,
@@ -357,10 +358,25 @@ module capture_writer (
   assign mantissa_i = mantissa(rewrite_read_data[31:16], rewrite_exponent);
   assign mantissa_q = mantissa(rewrite_read_data[15:0], rewrite_exponent);
 
-  always_ff @(posedge clk) begin
-    if (read_delay[READ_LATENCY-1]) begin
-      rescaled[arrival_count[2:0]] <= {mantissa_i, mantissa_q};
+  for (genvar k = 0; k < BUFFER_DEPTH; k++) begin : gen_rescaled
+    logic        rescaled_load;
+    logic        rescaled_clk;
+    logic [23:0] entry;
+
+    assign rescaled_load = read_delay[READ_LATENCY-1] & (arrival_count[2:0] == 3'(k));
+
+    clock_gate u_rescaled_gate (
+      .clk         (clk),
+      .enable      (rescaled_load),
+      .test_enable (scan_mode),
+      .gated_clk   (rescaled_clk)
+    );
+
+    always_ff @(posedge rescaled_clk) begin
+      entry <= {mantissa_i, mantissa_q};
     end
+
+    assign rescaled[k] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -112,6 +112,7 @@ module sync_refiner #(
   capture_writer u_capture_writer (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_mode         (scan_mode),
     .fft_tdata         (fft_tdata),
     .fft_tvalid        (fft_tvalid),
     .fft_tlast         (fft_tlast),

@@ -508,6 +508,7 @@ module bank_array #(
   logic [BANKS-1:0]       elem_hit;
   logic [BANKS-1:0]       rewrite_hit;
   logic [BANKS-1:0]       bank_address_load;
+  logic [BANKS-1:0]       bank_write_load;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -517,6 +518,7 @@ module bank_array #(
   end
 
   assign bank_address_load = elem_hit | rewrite_hit | meta_hit | read_hit;
+  assign bank_write_load   = elem_hit | (rewrite_hit & {BANKS{rewrite_write}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -524,23 +526,16 @@ module bank_array #(
       bank_write  <= '0;
     end else begin
       bank_enable <= bank_address_load;
-      for (int b = 0; b < BANKS; b++) begin
-        bank_write[b] <= elem_hit[b] | (rewrite_hit[b] & rewrite_write);
-      end
+      bank_write  <= bank_write_load;
     end
   end
 
-  // Write data matters only with a write, so it is loaded without a hold
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_data[b] <= elem_hit[b] ? elem_data : rewrite_data;
-    end
-  end
-
-  // Addresses load with the next bank enable
+  // Addresses load with the next bank enable, write data with the next write
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank_input
-    logic       bank_address_clk;
-    logic [8:0] address;
+    logic        bank_address_clk;
+    logic        bank_data_clk;
+    logic [8:0]  address;
+    logic [31:0] data;
 
     clock_gate u_bank_address_gate (
       .clk         (clk),
@@ -562,6 +557,20 @@ module bank_array #(
     end
 
     assign bank_address[b] = address;
+
+    // Write data holds its last write, which the macro ignores on a read
+    clock_gate u_bank_data_gate (
+      .clk         (clk),
+      .enable      (bank_write_load[b]),
+      .test_enable (scan_mode),
+      .gated_clk   (bank_data_clk)
+    );
+
+    always_ff @(posedge bank_data_clk) begin
+      data <= elem_hit[b] ? elem_data : rewrite_data;
+    end
+
+    assign bank_data[b] = data;
   end
 
   // ==========================================================================

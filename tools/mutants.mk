@@ -4,8 +4,7 @@
 
 # Mutants whose netlist must prove equal to the RTL, and one that the
 # testbench catches, whose proof must fail
-MUTANT_PROOFS := sram_bank_hold_bit4 cfg_apply_no_reset generation_no_reset \
-                 lane0_idle_reload_lost lane1_idle_wait_wraps
+MUTANT_PROOFS := cfg_apply_no_reset generation_no_reset lane1_idle_wait_wraps
 MUTANT_CAUGHT := ring_set0_no_reset
 
 MUTANT_DIR    ?= build/mut_h

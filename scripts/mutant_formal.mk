@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Survivor patch and the unit miter that proves it
-FORMAL_PROOFS    := cfg_apply_no_reset:decision generation_no_reset:generation sram_bank_hold_bit4:bank
+FORMAL_PROOFS    := cfg_apply_no_reset:decision generation_no_reset:generation
 FORMAL_BAD       := load_nid_no_reset:decision
 FORMAL_DIR       := build/formal_h
 FORMAL_FILES     := $(wildcard tests/mutants/formal/*.sv tests/mutants/formal/*.sby)

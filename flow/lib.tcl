@@ -113,6 +113,16 @@ proc time_reset_removal {} {
   }
 }
 
+# For repair only: the functional constraints hold scan_en at 0 and give it
+# no budget, so its hold into the scan cells is timed here as shift times it,
+# from the mean arrival of each clock
+proc time_scan_enable_hold {} {
+  set port [get_ports $::scan_enable_port]
+  unset_case_analysis $port
+  set_input_delay {*}$::clk_arrival -min 0.0 $port
+  set_input_delay {*}$::ring_arrival -min 0.0 $port -add_delay
+}
+
 proc save_stage {stage} {
   set base [file join $::build_dir ${::design}_$stage]
   write_db $base.odb

@@ -167,8 +167,9 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 
 # The functional constraints hold the scan enable low, which hides every
-# shift path from hold repair; it is freed here so that the chains get it.
-unset_case_analysis [get_ports $scan_enable_port]
+# shift path from hold repair; it is freed here so that the chains and the
+# scan enable's own paths get it.
+time_scan_enable_hold
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------

@@ -49,6 +49,7 @@ estimate_parasitics -global_routing
 repair_design
 tighten_bank_hold
 time_reset_removal
+time_scan_enable_hold
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -281,3 +281,36 @@ check-views-repeat: $(VIEWS_LEF) $(VIEWS_LIBS)
 views-commit: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPARES) check-abstract
 	mkdir -p views
 	cp $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPARES) views/
+
+# ==========================================================================
+# Release 1.3's pins and open tracks
+# ==========================================================================
+# The pin positions come from release 1.3's abstract, and every later
+# abstract must keep its pins and open Metal5 tracks
+RELEASE_1_3_COMMIT := 1feb00b
+RELEASE_1_3_LEF    := $(VIEWS_DIR)/release_1_3/$(DESIGN).lef
+
+$(RELEASE_1_3_LEF):
+	mkdir -p $(dir $@)
+	git show $(RELEASE_1_3_COMMIT):eco/views/$(DESIGN).lef > $@
+
+.PHONY: pin-positions compare-abstract compare-abstract-bad
+pin-positions: $(RELEASE_1_3_LEF)
+	python3 scripts/pin_positions.py $< --output $(FLOW_DIR)/pins.tcl \
+	  --source "eco/views/$(DESIGN).lef of release 1.3 (commit $(RELEASE_1_3_COMMIT))"
+
+compare-abstract: $(RELEASE_1_3_LEF) $(VIEWS_LEF)
+	python3 scripts/compare_abstract.py --reference $(RELEASE_1_3_LEF) --lef $(VIEWS_LEF)
+
+# A moved pin and a closed track must each fail on its own line
+compare-abstract-bad: $(RELEASE_1_3_LEF) $(VIEWS_LEF)
+	mkdir -p $(VIEWS_BAD)
+	@set -e; for entry in wrong_side:'^FAIL pin direction, use and shapes: 1 of' closed_track:'^FAIL open Metal5 tracks'; do \
+	  case=$${entry%%:*}; pattern=$${entry#*:}; \
+	  python3 tests/bad_abstract.py $$case $(VIEWS_LEF) $(VIEWS_BAD)/release_$$case.lef; \
+	  if python3 scripts/compare_abstract.py --reference $(RELEASE_1_3_LEF) --lef $(VIEWS_BAD)/release_$$case.lef \
+	       > $(VIEWS_BAD)/release_$$case.rpt; then \
+	    echo "the comparison with release 1.3 passed the case $$case"; exit 1; \
+	  fi; \
+	  grep -E "$$pattern" $(VIEWS_BAD)/release_$$case.rpt || { echo "the case $$case failed for another reason"; exit 1; }; \
+	done

@@ -7,7 +7,7 @@
 import re
 import sys
 
-CASES = ("wrong_side", "chip_layer", "size")
+CASES = ("wrong_side", "chip_layer", "size", "closed_track")
 
 
 def main():
@@ -30,6 +30,14 @@ def main():
         text = text.replace("  OBS\n", f"  OBS\n    LAYER TopMetal2 ;\n      RECT 0 0 {width:g} 10 ;\n", 1)
     elif case == "size":
         text = text.replace(size.group(0), f"SIZE {width + 0.48:g} BY {size.group(2)} ;")
+    elif case == "closed_track":
+        # The first open Metal5 track between two obstructions is covered
+        start = text.index("  OBS\n")
+        obstructions = text[start:]
+        layer = obstructions[obstructions.index("LAYER Metal5 ;"):]
+        first, second = re.findall(r"RECT \S+ (\S+) \S+ (\S+) ;", layer)[:2]
+        added = f"LAYER Metal5 ;\n      RECT 0 {first[1]} {width:g} {second[0]} ;"
+        text = text[:start] + obstructions.replace("LAYER Metal5 ;", added, 1)
 
     open(bad, "w").write(text)
 

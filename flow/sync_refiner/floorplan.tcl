@@ -144,40 +144,56 @@ set pin_regions [dict create \
   band                 [list [expr {$band_lly + $macro_halo}] [expr {$band_ury - $macro_halo}]] \
   centre_channel       [list [expr {[lindex $left_bank 2] + $macro_halo}] [expr {[lindex $right_bank 0] - $macro_halo}]]]
 
-# Each group on its own edge, within its span
+# Every port belongs to one group, on its own edge within its span
+set port_spans [dict create]
 dict for {group spec} $pin_groups {
   lassign $spec edge region patterns
   lassign [dict get $pin_regions $region] low high
-  set ports {}
-  foreach pattern $patterns {
-    foreach bterm [$block getBTerms] {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
       if {[string match $pattern [$bterm getName]]} {
-        lappend ports [$bterm getName]
+        dict set port_spans [$bterm getName] [list $edge $low $high]
+        incr count
       }
     }
   }
-  if {[llength $ports] == 0} {
+  if {$count == 0} {
     flow_fail "pin group $group matches no port"
   }
-  set_io_pin_constraint -pin_names $ports -region "$edge:[format %.2f $low]-[format %.2f $high]"
 }
 
 set unassigned {}
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set found 0
-  dict for {group spec} $pin_groups {
-    foreach pattern [lindex $spec 2] {
-      if {[string match $pattern $name]} { set found 1 }
-    }
+  if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $port_spans [$bterm getName]]} {
+    lappend unassigned [$bterm getName]
   }
-  if {!$found} { lappend unassigned $name }
 }
 if {[llength $unassigned] > 0} {
   flow_fail "ports without an edge: $unassigned"
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# The pins stay where release 1.3 has them, so that a chip can take either
+# release without a change; each must still lie in its group's span
+source [file join [file dirname [info script]] pins.tcl]
+
+set misplaced {}
+dict for {name span} $port_spans {
+  lassign $span edge low high
+  set bterm [$block findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set along [expr {$edge in {left right} ? $y : $x}]
+  set across [expr {$edge eq "left" ? $x : $edge eq "right" ? $die_width - $x : $edge eq "bottom" ? $y : $die_height - $y}]
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" || $along < $low || $along > $high || $across > 1.0} {
+    lappend misplaced $name
+  }
+}
+if {[llength $misplaced] > 0} {
+  flow_fail "[llength $misplaced] pins off their group's edge or span, such as [lindex $misplaced 0]"
+}
+puts "pins: [dict size $port_spans] placed from release 1.3's positions"
 
 # --------------------------------------------------------------------------
 # Scan swap, rules and grid

@@ -250,6 +250,7 @@ ci-checks: $(PLACED_DEF)
 	$(MAKE) check-reset-x-netlist check-reset-x-netlist-bad RESET_X_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 	$(MAKE) check-scan-shift-bad SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
+	$(MAKE) check-outputs check-outputs-bad
 
 ci: signoff-ci ci-flow equivalence-placed ci-checks
 
@@ -301,6 +302,7 @@ signoff:
 # The bad cases of the metal-change checks run on this layout, so that the
 # procedure stays proved between changes
 signoff-build: synth final gds views $(FINAL_IMAGE) rule-report-routed check-gds-bad check-weak-netlist-bad \
+               compare-abstract-bad \
                eco-compare-gds-bad eco-check-spares-reconnected
 
 # Both grades judge the one layout, one after the other, since each run

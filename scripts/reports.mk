@@ -211,3 +211,15 @@ picture-placed-bad:
 	  echo "the picture was started without a layout"; exit 1; \
 	fi
 	grep -m1 "FLOW FAIL: placed DEF .* not found" $(PICTURE_BUILD)/missing/units.log
+
+# ==========================================================================
+# Path behind the shift model's minimum period
+# ==========================================================================
+# The views' own run, parasitics and period table of the slow corner
+
+.PHONY: period-path
+period-path: $(VIEWS_DIR)/views.stamp
+	VIEWS_MODE=shift VIEWS_GRADE=$(VIEWS_MODEL_GRADE) VIEWS_CORNER=slow $(VIEWS_ENV) \
+	  $(call run_timer,scripts/period_path.tcl,$(VIEWS_DIR)/period_path_shift_slow.log)
+	head -n 1 $(VIEWS_DIR)/period_path_shift_slow.rpt
+	grep -E 'slack|data arrival|external delay|recovery time' $(VIEWS_DIR)/period_path_shift_slow.rpt

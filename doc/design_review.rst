@@ -13,13 +13,13 @@ recomputed its budgets and reported only faults that it could show. The
 plan was fixed for every finding. A second review of the fixed plan found
 five further faults, which are fixed in the specification. The plan of the
 130 MHz speed grade had four faults of its own, fixed in its plan, the
-plan of the spare cells three, and the metal-only change of release 1.3
-six.
+plan of the spare cells three, the metal-only change of release 1.3 six,
+and the power recovery of release 2.0 six.
 
 The last column of each table names the testbench run or flow run that
 covers the case. Section 6 maps the names of sections 2 to 5 to the
 testbench's runs and gives their results. Section 7 lists the runs of the
-metal-only change.
+metal-only change, and section 8 holds the power recovery with its runs.
 
 The severities are defined in the table below.
 
@@ -507,3 +507,90 @@ views                           ``eco/views`` compared by the revision's        
                                 configurations, ``views/`` by release 1.2's
 sign-off                        configurations of both releases in both grades          EC-1 to EC-6
 ==============================  ======================================================  ================
+
+Findings of the power recovery review
+=====================================
+
+The plan of release 2.0, which recovers power on new base layers with
+release 1.3's function, was reviewed against the requirements, release
+1.3's sign-off power tables and its RTL. The six findings below concern the
+plan's picture of the workload, its sources of saving, the output check and
+the targets. Each is fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - PR-1
+     - The plan called the workload three tracked cells with steps back to
+       back. Sign-off's run, with the whole run as its window, is
+       configuration, a capture-only fill of the window, twelve search
+       steps and an idle tail, with search about 71% of it and no tracking
+       step. Savings judged against a busy block would be placed wrongly.
+     - serious
+     - The plan gives the four phases. The saving table is built per phase
+       from the same simulation, the window stays the whole run, and
+       release 1.3's workload_ns is recorded in both grades and held by a
+       goal.
+     - power breakdown by unit, clock group, kind and phase of release 1.3
+       (``runs/power_release_1_3.rst``) and of release 2.0
+       (``runs/power_release_2_0.rst``), and the workload_ns goals of both
+       configurations
+   * - PR-2
+     - Three named sources did not exist (a bank's write-data register
+       taking zeros unless written, a stopped lane's rotator operands, the
+       read multiplexer in the step overhead), and the estimate of about
+       1,200 rarely loading registers at 3.8 uW each gave about 4.3 mW
+       against 5.17 mW needed.
+     - serious
+     - The plan names the real sources: the ungated groups with the banks'
+       read-data registers, finer gates under coarse gates, the tree below
+       the gates and downsizing. A register costs about 6.2 uW with its
+       leaf share, and each change is estimated from the measured table
+       before any RTL is edited.
+     - candidate table with estimates before the RTL change, and each
+       change's measured saving after it (``runs/power_release_2_0.rst``)
+   * - PR-3
+     - One reference trace cannot serve both grades, because the ring keeps
+       20 MHz and every record moves in clk cycles. Gate-level runs reseed
+       the testbench's random data, fft_tready was not compared, and a proof
+       by register name fails at every newly held register.
+     - minor
+     - One reference per run and grade period, from one simulator on both
+       RTLs, comparing the result stream, fft_tready and the ring outputs.
+       The netlists rest on equivalence against the new RTL.
+     - ``make check-outputs`` on 22 traces, and ``make check-outputs-bad``
+       with one changed gate enable (``runs/output_traces.rst``)
+   * - PR-4
+     - Enables that only save power give mutants that no test can kill.
+       Release 1.3 had 28 of 30 and 17 of 20 against bars of 26 and 14, so
+       a few such draws would fail the limits.
+     - minor
+     - Each new gate replaces its registers' hold multiplexer, so its
+       enable is their load condition and a wrong enable changes a value.
+       Two gates depart from this. The banks' write-data gates drop loads
+       that reach only the macro's data pins while it does not write, and
+       the valid flags' gate opens for a load of any flag while each flag
+       keeps its own hold. Mutants run on the new RTL before the layout.
+     - sign-off mutants on the new RTL: 29 of 30 and 18 of 20
+   * - PR-5
+     - 0.9 x 57.76 mW is 51.98 mW, so a 52.0 mW goal is less than 10% below
+       release 1.3, and release 1.3's workload_ns was not recorded.
+     - minor
+     - The 130 MHz target is 51.9 mW, and workload_ns is recorded first
+       (992,457.089 ns and 879,287.905 ns).
+     - the power_mw and workload_ns goals of both configurations
+   * - PR-6
+     - Cells downsized against their 115 MHz slack fail the 130 MHz grade,
+       because both grades share one layout and paths with about 1 ns at
+       8.695 ns sit near zero at 7.692 ns.
+     - minor
+     - Downsizing is judged against 7.692 ns and hold at the fast corner.
+       The layout is closed at 7.692 ns, and no cell was downsized by hand.
+     - sign-off of both grades on the one layout
+

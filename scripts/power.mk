@@ -8,6 +8,7 @@ POWER_SOURCES       ?= .
 POWER_NETLIST       ?= build/final/sync_refiner.v
 POWER_RECORD        ?= runs/power
 POWER_THREADS       ?= 4
+POWER_CPUS          ?= 0-3
 PDK_ROOT            ?= /opt/pdk
 
 # Grades, their clk periods and sign-off's output of each
@@ -50,14 +51,16 @@ $(POWER_BUILD)/power_activity_monitor.sv: $(POWER_NETLIST) $(POWER_SCRIPTS)power
 
 # The monitor is bound into the block beside the unchanged testbench. An
 # unoptimized C++ build compiles several times faster and runs the same.
+# Build and run are pinned to POWER_CPUS, to keep the simulator within
+# the four cores it is given.
 $(POWER_BUILD)/bench/bench: $(POWER_BUILD)/power_activity_monitor.sv $(POWER_RTL) $(POWER_BENCH)
-	verilator --binary --timing -j $(POWER_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	taskset -c $(POWER_CPUS) verilator --binary --timing -j $(POWER_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  -Mdir $(POWER_BUILD)/bench --top-module sync_refiner_tb -o bench \
 	  $(addprefix -v ,$(POWER_MODELS)) $(POWER_RTL) $(POWER_BENCH) $< > $(POWER_BUILD)/bench.log 2>&1
 
 $(POWER_BUILD)/workload_%.log: $(POWER_BUILD)/bench/bench
-	$< +verilator+quiet +test=workload +seed=8 +period_ns=$(PERIOD_$*) > $@ 2>&1
+	taskset -c $(POWER_CPUS) $< +verilator+quiet +test=workload +seed=8 +period_ns=$(PERIOD_$*) > $@ 2>&1
 
 $(POWER_RECORD)/activity_%.tsv: $(POWER_BUILD)/workload_%.log $(POWER_SCRIPTS)power_activity.py
 	mkdir -p $(POWER_RECORD)
@@ -75,7 +78,8 @@ $(POWER_RECORD)/breakdown_%.rst: $(POWER_RECORD)/activity_%.tsv $$(POWER_INSTANC
 	python3 $(POWER_SCRIPTS)power_breakdown.py $(POWER_INSTANCES_$*) --report $(POWER_REPORT_$*) \
 	  --netlist $(POWER_NETLIST) $(POWER_LIBERTY) --activity $< \
 	  --candidates $(POWER_SCRIPTS)power_candidates.tsv --grade "$* MHz" \
-	  --groups $(POWER_RECORD)/groups_$*.tsv --tables $@ > $(POWER_BUILD)/breakdown_$*.log
+	  --groups $(POWER_RECORD)/groups_$*.tsv --summary $(POWER_RECORD)/summary_$*.tsv \
+	  --tables $@ > $(POWER_BUILD)/breakdown_$*.log
 	cat $(POWER_BUILD)/breakdown_$*.log
 
 power-breakdown: $(foreach grade,$(POWER_GRADES),$(POWER_RECORD)/breakdown_$(grade).rst)

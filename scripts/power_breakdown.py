@@ -30,6 +30,7 @@ parser.add_argument("--tolerance", type=float, default=0.001, help="largest rela
 parser.add_argument("--grade", default="", help="speed grade named in the tables")
 parser.add_argument("--tables", required=True, help="reStructuredText tables to write")
 parser.add_argument("--groups", help="register groups to write as TSV")
+parser.add_argument("--summary", help="figures, kinds, units, clock groups, elements and estimates as TSV")
 arguments = parser.parse_args()
 sys.setrecursionlimit(20000)
 
@@ -551,12 +552,20 @@ def rate_of(spec, group, element, match):
 
 estimates = {}
 claimed = {}
+made = defaultdict(list)
 if arguments.candidates:
     with open(arguments.candidates) as stream:
         lines = [line.rstrip("\n") for line in stream if line.strip() and not line.startswith("#")]
     for line in lines[1:]:
-        identifier, pattern, clock, spec, new_gates, output_mode, loads = line.split("\t")[:7]
+        fields = line.split("\t")
+        identifier, pattern, clock, spec, new_gates, output_mode, loads = fields[:7]
         expression = re.compile(pattern)
+        if len(fields) > 7 and fields[7] != "-":
+            made[identifier].append(any(expression.fullmatch(power_netlist.element_name(group, element))
+                                        and re.fullmatch(clock, clock_name)
+                                        for group, element, clock_name in elements))
+            if not made[identifier][-1]:
+                continue
         entry = estimates.setdefault(identifier, {"id": identifier, "loads": loads, "registers": 0, "present_mw": 0.0,
                                                   "kept_mw": 0.0, "gates": 0, "cost_mw": 0.0, "output_mw": 0.0})
         if entry["loads"] != loads:
@@ -588,6 +597,12 @@ if arguments.candidates:
             fail(f"candidate {identifier} matches no register with {pattern}")
         entry["gates"] += int(new_gates)
         entry["cost_mw"] += int(new_gates) * gate_cost_mw * max(parent_duty)
+# A change already made matches nothing on the release that has it, and a
+# change that matches only in part was made some other way
+skipped = sorted(identifier for identifier, found in made.items() if not any(found))
+for identifier, found in made.items():
+    if any(found) and not all(found):
+        fail(f"candidate {identifier} matches registers with some of its rows only")
 for entry in estimates.values():
     entry["duty"] = entry["kept_mw"] / entry["present_mw"] if entry["present_mw"] else 0.0
     entry["saving_mw"] = entry["present_mw"] - entry["kept_mw"] + entry["output_mw"] - entry["cost_mw"]
@@ -688,11 +703,17 @@ if arguments.activity:
     output.append(table(("Phase", "First cycle", "Last cycle", "clk cycles", "ring_clk cycles", "Clock mW"),
                         phase_rows))
 
+    roles = r"(gen_gold|gen_slot|gen_entry|gen_cell|gen_set|gen_bank|gen_bank_input|gen_meta_ring|gen_rescaled" \
+            r"|gen_gold_state)\[\d+\]"
     output.append("The gates' duty by phase is given below. Gates of the same role in the Gold generators, "
-                  "ramp slots and result entries are shown by their mean.\n")
+                  "ramp slots and result entries are shown by their mean.\n"
+                  + ("Those of the banks, the metadata ring, the rescale buffer and the decision unit's cells are "
+                     "shown by their mean too.\n"
+                     if any(re.search(r"gen_(bank|meta_ring|rescaled|gold_state)\[", label)
+                            for label in activity["gate"]) else ""))
     collapsed = defaultdict(list)
     for label in activity["gate"]:
-        collapsed[re.sub(r"(gen_gold|gen_slot|gen_entry|gen_cell|gen_set)\[\d+\]", r"\1[*]", label)].append(label)
+        collapsed[re.sub(roles, r"\1[*]", label)].append(label)
     duty_rows = []
     for key in sorted(collapsed):
         members = collapsed[key]
@@ -728,8 +749,49 @@ if estimates:
                            for kind in ("same", "values", "fewer")]
                         + [summed("total", estimates)]))
 
+if skipped:
+    output.append(f"Candidates {', '.join(skipped)} are made in this release and are not estimated.\n")
+
 with open(arguments.tables, "w") as stream:
     stream.write("\n".join(output))
+
+# ==========================================================================
+# Summary for the comparison of releases
+# ==========================================================================
+
+if arguments.summary:
+    records = [("figure", key, "-", "value", figures[key])
+               for key in ("power_mw", "workload_ns", "period_clk_ns", "period_ring_clk_ns") if key in figures]
+    records.append(("figure", "kinds_mw", "-", "value", kinds_total))
+    for kind in KINDS:
+        records += [("kind", kind, "-", "instances", kind_count[kind]), ("kind", kind, "-", "mw", mw(kinds[kind]))]
+    for unit, row in units.items():
+        records += [("unit", unit, "-", "registers", int(row["registers"]))]
+        records += [("unit", unit, "-", key, mw(row[key])) for key in KINDS]
+    for entry in groups:
+        for key in ("registers", "duty", "gate_mw", "buffers", "tree_mw", "leaf_mw", "clock_mw", "data_mw"):
+            records.append(("clock", entry["group"], "root" if entry["gate"] is None else "gate", key, entry[key]))
+    for (group, element, clock), row in sorted(elements.items(), key=lambda item: (item[0][0], item[0][1] or -1,
+                                                                                     item[0][2])):
+        name = power_netlist.element_name(group, element)
+        for key in ("registers", "clock_mw", "leaf_mw", "data_mw"):
+            records.append(("element", name, clock, key, row[key]))
+    if arguments.activity:
+        for index, phase in enumerate(PHASES):
+            records += [("phase", phase, "clk", "first", first_cycle[index]),
+                        ("phase", phase, "clk", "cycles", cycles["clk"][index]),
+                        ("phase", phase, "clk", "clock_mw", phase_clock[phase])]
+    for entry in estimates:
+        for key in ("registers", "present_mw", "duty", "output_mw", "gates", "cost_mw", "saving_mw"):
+            records.append(("candidate", entry["id"], entry["loads"], key, entry[key]))
+    records += [("made", identifier, "-", "skipped", 1) for identifier in skipped]
+    with open(arguments.summary, "w") as stream:
+        stream.write(f"# Generated by scripts/power_breakdown.py from {os.path.basename(arguments.instances)}"
+                     f" ({arguments.grade}). Power in mW.\n")
+        stream.write("record\tname\tclock\tfield\tvalue\n")
+        for record, name, clock, key, value in records:
+            shown = f"{value:.6f}" if isinstance(value, float) else str(value)
+            stream.write(f"{record}\t{name}\t{clock}\t{key}\t{shown}\n")
 
 # ==========================================================================
 # Summary
@@ -753,6 +815,8 @@ if arguments.activity:
     absent = sorted({group for group, _ in register_groups if load_rate(group) is None})
     if absent:
         print(f"{len(absent)} register groups have no load rate, such as {absent[0]}")
+if skipped:
+    print(f"made in this release, not estimated: {' '.join(skipped)}")
 for entry in estimates:
     print(f"candidate {entry['id']:6s} {entry['registers']:5d} registers {entry['saving_mw']:7.3f} mW")
 if estimates:

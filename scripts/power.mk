@@ -37,8 +37,8 @@ POWER_BENCH         := $(POWER_SOURCES)/model/sync_refiner_model_pkg.sv \
                        $(POWER_SOURCES)/tb/sync_refiner_scoreboard_pkg.sv \
                        $(POWER_SOURCES)/tb/sync_refiner_tb.sv
 
-.PHONY: power-activity power-breakdown power-check
-.PRECIOUS: $(POWER_BUILD)/workload_%.log
+.PHONY: power-activity power-breakdown power-check power-compare power-compare-check
+.PRECIOUS: $(POWER_BUILD)/workload_%.log $(POWER_RECORD)/summary_%.tsv
 
 # ==========================================================================
 # Workload activity
@@ -82,6 +82,9 @@ $(POWER_RECORD)/breakdown_%.rst: $(POWER_RECORD)/activity_%.tsv $$(POWER_INSTANC
 	  --tables $@ > $(POWER_BUILD)/breakdown_$*.log
 	cat $(POWER_BUILD)/breakdown_$*.log
 
+$(POWER_RECORD)/summary_%.tsv: $(POWER_RECORD)/breakdown_%.rst
+	test -f $@
+
 power-breakdown: $(foreach grade,$(POWER_GRADES),$(POWER_RECORD)/breakdown_$(grade).rst)
 
 # The sum check must fail on a power table that lacks instances
@@ -92,3 +95,29 @@ power-check: $(POWER_RECORD)/activity_115.tsv
 	  --report $(POWER_REPORT_115) --netlist $(POWER_NETLIST) $(POWER_LIBERTY) \
 	  --activity $< --tables $(POWER_BUILD)/truncated.rst > $(POWER_BUILD)/truncated.log 2>&1
 	tail -n 3 $(POWER_BUILD)/truncated.log
+
+# ==========================================================================
+# Measured savings against the estimates of the release before
+# ==========================================================================
+
+POWER_BEFORE        ?= runs/power_release_1_3
+POWER_CHANGES       ?= $(POWER_SCRIPTS)power_changes.tsv
+
+$(POWER_RECORD)/compare_%.rst: $(POWER_BEFORE)/summary_%.tsv $(POWER_RECORD)/summary_%.tsv $(POWER_CHANGES) \
+                               $(POWER_SCRIPTS)power_compare.py
+	python3 $(POWER_SCRIPTS)power_compare.py --before $(POWER_BEFORE)/summary_$*.tsv \
+	  --after $(POWER_RECORD)/summary_$*.tsv --changes $(POWER_CHANGES) --grade "$* MHz" \
+	  --tables $@ > $(POWER_BUILD)/compare_$*.log
+	cat $(POWER_BUILD)/compare_$*.log
+
+power-compare: $(foreach grade,$(POWER_GRADES),$(POWER_RECORD)/compare_$(grade).rst)
+
+# The comparison must fail when a new gate's registers are left out of
+# their change
+power-compare-check: $(POWER_BEFORE)/summary_115.tsv $(POWER_RECORD)/summary_115.tsv
+	mkdir -p $(POWER_BUILD)
+	grep -v 'ready' $(POWER_CHANGES) > $(POWER_BUILD)/changes_without_ready.tsv
+	! python3 $(POWER_SCRIPTS)power_compare.py --before $(POWER_BEFORE)/summary_115.tsv \
+	  --after $(POWER_RECORD)/summary_115.tsv --changes $(POWER_BUILD)/changes_without_ready.tsv \
+	  --tables $(POWER_BUILD)/compare_bad.rst > $(POWER_BUILD)/compare_bad.log 2>&1
+	tail -n 2 $(POWER_BUILD)/compare_bad.log

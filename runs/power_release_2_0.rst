@@ -16,9 +16,9 @@ change's estimate against its measured saving.
 The power figures are those of sign-off's power check on release 2.0's
 layout (test=workload, seed 8, typical corner, the whole run as window), in
 the runs p20b_115 and p20b_130 of the main build's signoff folder. Both were
-made on the layout of commit ``<commit to be filled in by a later run>``.
-Their report.json names no commit, and holds the hash of the DEF that they
-read (build/final/sync_refiner.def, sha256 8a93afb0...72c7f). The final
+made on the layout that the flow of commit 93c95e4 builds, which no later
+commit changed. Their report.json names no commit, and holds the hash of
+the DEF that they read (build/final/sync_refiner.def, sha256 8a93afb0...72c7f). The final
 netlist used here is the one that the same final stage wrote beside that DEF
 (sha256 948b5a8b...dd5e4, as final.log states), and it was copied into the
 power build before use. An earlier pair of runs, p20_115 and p20_130, read

@@ -351,3 +351,35 @@ own equivalence job proves equal. The netlists hold no scan chains, so
 shift was not compared. The unit-level proofs compare RTL with RTL, model
 the clock gate cell by its function and leave the SRAM macros open, and
 they were made in the functional mode only.
+
+Release 2.0
+===========
+
+Release 2.0 puts 60 new clock gates on the registers' load conditions, so
+the RTL that sign-off draws from changed in seven units. The mutants check
+was run on it before the layout (``signoff run signoff/sync_refiner.toml
+--only lock,design,bench,mutants,coverage --out build/signoff/func20 -j 6``
+at commit 17ddcfe's RTL, 7 minutes). It caught 29 of 30 and 18 of 20,
+against 85% and 70%, and left the three survivors in the table below.
+
+====  =====  ==================================================  ==================================
+No.   Draw   Mutant                                              Earlier
+====  =====  ==================================================  ==================================
+19    all    ``decision_unit.sv``: ``cfg_apply`` never reset     21 of section 2, proved equal
+98    ctrl   ``correlator_lane.sv``: ``idle_wait != 4'd0``       98 of section 2, undecided
+             stuck at 1 in lane 1
+109   ctrl   ``decision_unit.sv``: ``generation`` never reset    107 of section 2, proved equal
+====  =====  ==================================================  ==================================
+
+Survivor 12 of section 2 sat on the bank read register's hold path, which
+the read-data gate replaces, and survivor 109 of section 2 (lane 0's idle
+reload) was not drawn again. Neither the new gates' enables nor the
+registers under them gave a survivor. The patches of the two gone
+survivors and the bank array's miter were removed, and ``make
+mutant-formal`` now proves the two lost resets alone. Both passed on the
+new decision unit (``cfg_apply_no_reset`` 29 s and ``generation_no_reset``
+46 s for the unbounded task, 4 s and 5 s for the bounded one), and the bad
+case ``load_nid_no_reset`` still ends with a counterexample in the bounded
+task. ``make mutant-proofs`` lists the three survivors and was not run
+again on the new RTL. Survivor 98 stays neither caught nor proved equal,
+for the reason of section 2.

@@ -66,7 +66,9 @@ is above 52% by more than the rounding to whole rows and sites, which is
 52% x (3.78 / 1,542.24 + 0.48 / 2,159.04), so the limit is 52.14%. It also
 stops if the core or the die ratio is more than 0.5% off 1.4, or if the
 core is not a whole number of rows and sites. The floorplan check holds the
-placed design to the same die and core boxes.
+placed design to the same die and core boxes. The netlist of release 1.2,
+whose base layers release 1.3 keeps, gave 52.06%, and the gated netlist of
+release 2.0 gives 51.60%.
 
 The banks are then placed as in the Macros section below, and rows are cut
 within 15 um of every bank, so no cell lies nearer a bank than that. Each
@@ -187,7 +189,10 @@ the least channel width of 60 um it would hold 125. The west pins lie
 4.5 um apart, because pin placement keeps each pin near its logic.
 ``clk`` lies at the west end of the north channel (x = 1,012.80 um), and
 ``ring_clk`` and the ring pins are packed at the east end, 0.96 um apart
-(x = 1,128.00 to 1,146.24 um).
+(x = 1,128.00 to 1,146.24 um). From release 2.0 the floorplan places every
+signal pin where release 1.3's abstract has it (flow/sync_refiner/pins.tcl,
+written by ``make pin-positions``), because the pin placer moved 129 of the
+159 pins with the gated netlist, so the spans above hold for release 2.0.
 
 Clocks
 ======
@@ -200,8 +205,8 @@ The ``clk`` pin lies on the north edge in the channel between banks 1 and
 root and clusters the sinks by eight within 60 um. The root lies in the
 channel at (1,107.84 um, 1,451.52 um), and its trunk comes down the channel
 to the first branch buffer near the band's centre at (963.36 um,
-737.10 um). The builder balances the branches behind the 74 clock gates
-against the ungated registers itself.
+737.10 um). The builder balances the branches behind the clock gates (139
+in release 2.0, 79 in release 1.3) against the ungated registers itself.
 
 The kept tree has 3,076 buffers on both clocks, with up to 10 levels over
 the 9,237 ``clk`` sinks. A top built by script
@@ -257,6 +262,12 @@ SRAM clock pins, latest                 1.761 ns   1.122 ns   0.769 ns
 ``ring_clk`` insertion delay, largest   1.214 ns   0.784 ns   0.535 ns
 ======================================  =========  =========  =========  ========
 
+Release 2.0's tree is built by the same stage. Its final netlist holds
+3,207 buffers named by the tree builder, against 3,073 in release 1.3's,
+and sign-off's mean ``clk`` arrival is 1.755 ns at slow, 1.137 ns at
+typical and 0.779 ns at fast. The integration notes compare its latency
+with release 1.3's.
+
 SRAM clock pins
 ---------------
 
@@ -296,8 +307,21 @@ buffers were added.
 The offsets shrink at the fast corner in the ratio of the tree's delays,
 about 0.4, so the skew across flip-flops and SRAM clock pins is largest at
 the slow corner. The skew at each corner is given with the kept tree's
-figures above, and the leads that the routed layout gives are listed in the
-table below, from the own clock check on the sign-off parasitics.
+figures above. The leads of release 2.0's routed layout over the mean of
+each bank's read registers are given in the table below, without derates,
+from the path-class report of the 130 MHz run with sign-off's parasitics.
+
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Bank        0      1      2      3      4      5      6      7      8
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Offset      0.30   0.39   0.32   0.26   0.29   0.36   0.26   0.29   0.32
+Lead, slow  0.341  0.376  0.348  0.237  0.267  0.320  0.353  0.324  0.366
+Lead, fast  0.141  0.164  0.143  0.108  0.121  0.137  0.140  0.138  0.164
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Every lead at slow lies within 0.05 ns of its offset, except bank 6's,
+which is 0.09 ns above it. The least read slack at slow and 7.692 ns is
++0.556 ns, on bank 3.
 
 The bank clock pins lie on the band's edges, at the core coordinates given
 in the table below.
@@ -352,13 +376,14 @@ slack                                                      +1.18 ns
 
 The slack stays above 0.5 ns even if the full 0.6 ns skew fell between a
 bank's clock pin and its read register. The read register must therefore
-stay near the pin edge, on the same clock branch as its bank. In the
-delivered layout this is still the worst path at sign-off, from bank 1's
-data output to its read register, with +0.948 ns at the slow corner. The
-bank's clock pin is held back to the registers' mean arrival, so it is
-clocked 0.17 ns after its read register there (run record "Worst setup and
-hold paths"). That costs the read path what the balanced tree gains in
-skew.
+stay near the pin edge, on the same clock branch as its bank. Before the
+bank clock pins were scheduled ahead, the worst path at sign-off was the
+read of bank 1, with +0.948 ns at the slow corner, because its clock pin
+was held back to the registers' mean arrival and clocked 0.17 ns after its
+read register (run record "Worst setup and hold paths"). In release 2.0's
+layout the read is still the worst path, from bank 3's data output to its
+read register, with +1.559 ns at 8.695 ns and +0.556 ns at 7.692 ns at the
+slow corner.
 
 Cycle 2 carries up to 1,660 um of wire, the mux and the shift. By estimate
 it takes 0.35 ns of clock to output, 0.85 ns of buffered wire, 1.0 ns of mux,
@@ -409,7 +434,9 @@ constraints keep their 50 ps (run record "First full sign-off run of
 sync_refiner", section Hold into the banks). The fast corner therefore sets
 the amount in the layout. The frozen layout took 148 hold buffers after the
 tree and 196 after global routing, and the area round's layout has
-+0.071 ns of hold slack in ``func`` at the fast corner.
++0.071 ns of hold slack in ``func`` at the fast corner. In release 2.0's
+layout the thinnest hold into a bank is +0.069 ns at the fast corner, at
+bank 3's ``A_DIN[8]``.
 
 Port buffers
 ------------
@@ -481,7 +508,8 @@ total                                                              60 mW
 The estimate gives 60 mW / 1.2 V = 50 mA, and the grid is checked for
 100 mA, twice that. Sign-off measured 50.59 mW on the area round's layout
 (run record "First full sign-off run of sync_refiner", section Netlist of
-the area round), about 42 mA, so the 100 mA basis still holds with margin.
+the area round), about 42 mA, and 48.08 mW at 130 MHz on release 2.0's
+layout, about 40 mA, so the 100 mA basis still holds with margin.
 Over the 2.612 mm2 of core outside the macros 100 mA is 0.038 A/mm2 on
 average, and twice that, 0.077 A/mm2, is taken in the lanes. TopMetal1
 spans the whole core and takes the core's average of 0.030 A/mm2. A strap
@@ -506,8 +534,10 @@ regions instead, and the Metal4 pitch is twice it. Both leave most tracks to
 the clock trunks and signals, as the manufacturability rules section shows.
 Sign-off's IR check measured 0.056% static drop on the area round's
 layout, with the supplies fed over all 29 TopMetal1 pin shapes of each net
-and activity from a simulation without cell delays. The chip's own drop down
-to those pins adds to this figure.
+and activity from a simulation without cell delays. On release 2.0's
+layout it measured 0.057% on ``VDD`` at 130 MHz, with 28 ``VDD`` and 29
+``VSS`` pin shapes. The chip's own drop down to those pins adds to this
+figure.
 
 Current density
 ---------------
@@ -564,17 +594,17 @@ the north edge, about 290 um from the nearest row of the grid, so each
 channel gets one more cluster at its centre, 50 um from the north or south
 core edge: 72 clusters.
 
-A gate inserted on a bank read path 100 um from a cluster would cost more
-than the read paths' slack at 7.692 ns (see Reach below), so each bank also
-gets gate-only groups beside its read registers: one MUX2, two NAND2, one
-inverter and one tie cell, whose eight inputs one sg13g2_tielo carries. A
-bank's 32 read registers lie in one or two rows along its whole 416.6 um
+A gate inserted on a bank read path 100 um from a cluster would have cost
+more than the read paths' slack at 7.692 ns on release 1.2's layout (see
+Reach below), so each bank also gets gate-only groups beside its read
+registers: one MUX2, two NAND2, one inverter and one tie cell, whose eight
+inputs one sg13g2_tielo carries. A bank's 32 read registers lie in one or two rows along its whole 416.6 um
 pin edge, each under its own data pin, so one group at their centre is
 200 um from the outer ones. Eleven groups per bank stand evenly along the
 pin edge, from 8 um inside each end, 40.06 um apart, in the row 11 um
 beyond the halo. That leaves every read register within about 30 um of a
-group of its bank; the placed-design check requires it (27.5 um at most in
-the delivered placement).
+group of its bank, which the placed-design check requires (27.5 um at most
+in release 1.2's placement).
 
 Count and area
 --------------
@@ -595,8 +625,10 @@ of about 1,080 cells and 18,000 um2 (1.75%) grows by the tie cells that
 the fanout limit asks for and by the bank groups that a bank's whole pin
 edge needs. Like the repair buffers, the spares are counted outside the
 start utilization, which the floorplan stage measures on the synthesized
-netlist against its bound of 52.14% (52.06%), and they are added inside
-the frozen outline after that point.
+netlist against its bound of 52.14% (52.06% at releases 1.2 and 1.3, 51.60%
+at release 2.0), and they are added inside the frozen outline after that
+point. Release 2.0 places every spare at the cell, place and orientation
+of release 1.3's spare-cell list.
 
 Placement
 ---------
@@ -618,10 +650,11 @@ of a master that the padding rule names, and the rule report counts them
 with the rest.
 
 The placement stage reports the density of the placed cells in a 40 um
-window around each cluster and stops above 85%. The delivered placement
+window around each cluster and stops above 85%. Release 1.2's placement
 has 72.7% at most, at cluster ``r2c02``. Around the same 171 places the
-placement of release 1.1 had 44.0% on average and 72.8% at most, the
-delivered one 49.5% and 72.7% (``make spare-density``).
+placement of release 1.1 had 44.0% on average and 72.8% at most, and that
+of release 1.2 49.5% and 72.7% (``make spare-density``). The density has
+not been read on release 2.0's placement.
 
 Reach
 -----
@@ -643,12 +676,28 @@ sg13g2_nand2_1         0.073 ns  0.172 ns  0.414 ns   0.766 ns
 A path can take a spare whose cost fits in its slack. The reach of each path
 class at its worst slack at 7.692 ns, and how many of its endpoints with
 less than 1 ns of slack have a MUX2 or NAND2 within the reach of their own
-slack, are given in the run record "Spare cells and release 1.2 of
-sync_refiner", section Spare reach. The bank reads, with the least slack,
-reach 63 um with a MUX2 and 87 um with a NAND2, and their groups stand
-within about 30 um. A lane path with 0.40 ns reaches 73 to 95 um, less than
-the grid's 200 um, so a fix on the thinnest lane paths must take its gates
-from the nearest cluster or first gain slack elsewhere on the path.
+slack, are given for release 1.2 in the run record "Spare cells and
+release 1.2 of sync_refiner", section Spare reach. There the bank reads
+reached 63 um with a MUX2 and 87 um with a NAND2, and a lane path with
+0.40 ns 73 to 95 um, and three lane endpoints had no spare within the
+reach of their slack. On release 2.0's layout the path-class report of the 130
+MHz run gives the reach in the table below.
+
+===============  ==========  ===========  ===========  =====================
+Class            Worst       MUX2 reach   NAND2 reach  Endpoints below 1 ns
+                 slack                                 with a spare in reach
+===============  ==========  ===========  ===========  =====================
+bank read        +0.556 ns   127 um       139 um       288 of 288
+lanes            +0.571 ns   133 um       144 um       319 of 319
+decision unit    +0.861 ns   244 um       227 um       3 of 3
+from ports       +0.888 ns   254 um       235 um       1 of 1
+reset recovery   +0.953 ns   280 um       254 um       1 of 1
+===============  ==========  ===========  ===========  =====================
+
+The bank reads' groups stand within about 30 um, and one lane endpoint
+has only a NAND2 within its reach. The lanes' reach is less than the
+grid's 200 um, so a fix on the thinnest lane paths must take its gates
+from the nearest cluster.
 
 Manufacturability rules
 =======================

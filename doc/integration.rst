@@ -13,10 +13,12 @@ its east edge and is configured over the register ring on its north edge.
 The block uses Metal1 to Metal5 and TopMetal1, and it leaves one Metal5
 track in four and all of TopMetal2 to the chip.
 
-The block's main figures are given in the table below. The outline was
-frozen with the RTL of commit 5acb712 and follows from its synthesis, as
-the floorplan document derives. The figures of the delivered layout come
-from the release run named in the section Hand-off views.
+The block's main figures are given in the table below for release 2.0, a
+base-layer revision with release 1.3's function. The outline was frozen
+with the RTL of commit 5acb712 and follows from its synthesis, as the
+floorplan document derives. The figures of the delivered layout come from
+the runs named in the section Hand-off views, and the section Release 2.0
+against release 1.3 sets them beside those of the previous release.
 
 =====================  ====================================================
 Item                   Value
@@ -26,10 +28,13 @@ macros                 nine RM_IHPSG13_1P_512x32_c2_bm_bist
 die                    2,180.16 um x 1,557.36 um, 3.3953 mm2
 core                   2,159.04 um x 1,542.24 um, 3.3298 mm2, 1.4 to 1
 core offset            10.56 um east and 7.56 um north of the die origin
-cells                  49,016 after synthesis, 10,110 of them registers,
-                       61,439 in the final layout with scan, tree and
-                       repair buffers and 1,719 spare cells, fill and
-                       antenna cells aside
+cells                  47,036 after synthesis by unit (47,045 in the
+                       synthesis total), 10,114 of them registers,
+                       59,699 in the final netlist with scan, tree and
+                       repair buffers, the nine banks and 1,719 spare
+                       cells, fill cells aside
+clock gates            139 latch-based gates (sg13g2_slgcp_1), each with
+                       its test enable on ``scan_mode``
 orientation            R0 only
 layers of the block    Metal1 to Metal5 and TopMetal1
 supplies               ``VDD`` and ``VSS``, TopMetal1 straps
@@ -47,39 +52,41 @@ Speed grades
 One layout is signed off at two speed grades, which differ only in the
 ``clk`` period. Each grade has its own sign-off configuration and
 constraints, and both are judged on the same layout, netlist and views
-(release 1.2, see the section Hand-off views). The port budgets, ``ring_clk``
+(release 2.0, see the section Hand-off views). The port budgets, ``ring_clk``
 and the shift clocks are the same in both. The figures of each grade are
-given in the table below, from the release run of each configuration, with
-the latencies of the clock table in the section Clocks.
+given in the table below, from the runs build/signoff/p20b_115 and
+build/signoff/p20b_130, with the latencies of the clock table in the
+section Clocks.
 
 ==========================================  ==================  ==================
 Figure                                      115 MHz             130 MHz
 ==========================================  ==================  ==================
 signed-off ``clk`` period                   8.695 ns            7.692 ns
-setup in ``func``, slow / typical / fast    +1.372 / +2.577 /   +0.369 / +1.574 /
-                                            +3.141 ns           +2.138 ns
-hold in ``func``, fast / typical / slow     +0.073 / +0.144 /   +0.073 / +0.144 /
-                                            +0.285 ns           +0.285 ns
-setup in ``shift``, slow / typical / fast   +7.660 / +8.091 /   +6.657 / +7.088 /
-                                            +8.314 ns           +7.311 ns
-hold in ``shift``, fast / typical / slow    +0.073 / +0.144 /   +0.073 / +0.144 /
-                                            +0.285 ns           +0.285 ns
-removal in ``shift``, fast / typical /      +0.129 / +0.205 /   the same
-slow                                        +0.353 ns
-``clk`` latency, slow / typical / fast      1.693 / 1.090 /     the same
-(mean)                                      0.746 ns
-SRAM clock pin lead, slow                   0.32 to 0.40 ns     the same
-power at the workload, typical              51.17 mW            57.76 mW
+setup in ``func``, slow / typical / fast    +1.559 / +2.767 /   +0.556 / +1.764 /
+                                            +3.257 ns           +2.254 ns
+hold in ``func``, fast / typical / slow     +0.059 / +0.129 /   +0.059 / +0.129 /
+                                            +0.250 ns           +0.250 ns
+setup in ``shift``, slow / typical / fast   +7.521 / +8.015 /   +6.518 / +7.012 /
+                                            +8.272 ns           +7.269 ns
+hold in ``shift``, fast / typical / slow    +0.059 / +0.129 /   +0.059 / +0.129 /
+                                            +0.250 ns           +0.250 ns
+removal in ``shift``, fast / typical /      +0.129 / +0.219 /   the same
+slow                                        +0.379 ns
+``clk`` latency, slow / typical / fast      1.755 / 1.137 /     the same
+(mean)                                      0.779 ns
+SRAM clock pin lead, slow                   0.24 to 0.38 ns     the same
+power at the workload, typical              42.61 mW            48.08 mW
 step of 16 candidates, 6,934 cycles         60.3 us             53.3 us
 ==========================================  ==================  ==================
 
 The Liberty models serve both grades. Their minimum period for ``clk`` is
 the shortest period that sign-off supports with its 5% derates and 0.26 ns
-of setup uncertainty, 7.324 ns at the slow corner, and not the nominal
+of setup uncertainty, 7.136 ns at the slow corner, and not the nominal
 figure of the model writer, so a chip timed with them never accepts a
-period that sign-off does not. Only the two grades' periods are signed off. The shift constraints bound the
-crossings by one ``clk`` period too, so shift setup is 1 ns smaller at
-130 MHz. Hold does not depend on the period.
+period that sign-off does not. Only the two grades' periods are signed
+off. The shift constraints bound the crossings by one ``clk`` period too,
+so shift setup is 1 ns smaller at 130 MHz. Hold does not depend on the
+period.
 
 Ports
 =====
@@ -130,32 +137,37 @@ Clocks
 neighbours, and the chip's tree must balance the neighbours' registers to
 the mean clock arrival at the block's registers. The port budgets count from
 that mean arrival. The block's own insertion delay is at most 2.7 ns and
-its skew at most 0.6 ns. The latency from each clock pin to the registers
-and SRAM clock pins is given in the table below. It was measured on the
-signed-off layout with sign-off's parasitics of each corner and no derates
-(``make clock-groups``).
+its skew at most 0.6 ns. The mean latency from each clock pin to the
+block's registers is given in the table below, from sign-off's clock check
+on release 2.0's layout with sign-off's parasitics of each corner. It is
+the same in both grades and both modes.
 
-==========  =======  ========  ========  ========  ========
-Clock       Corner   Minimum   Mean      Maximum   Skew
-==========  =======  ========  ========  ========  ========
-clk         slow     1.287 ns  1.693 ns  1.751 ns  0.464 ns
-clk         typical  0.827 ns  1.090 ns  1.136 ns  0.309 ns
-clk         fast     0.565 ns  0.746 ns  0.781 ns  0.216 ns
-ring_clk    slow     1.265 ns  1.277 ns  1.290 ns  0.025 ns
-ring_clk    typical  0.801 ns  0.821 ns  0.832 ns  0.031 ns
-ring_clk    fast     0.536 ns  0.558 ns  0.570 ns  0.035 ns
-==========  =======  ========  ========  ========  ========
+==========  =======  ============
+Clock       Corner   Mean arrival
+==========  =======  ============
+clk         slow     1.755 ns
+clk         typical  1.137 ns
+clk         fast     0.779 ns
+ring_clk    slow     1.181 ns
+ring_clk    typical  0.751 ns
+ring_clk    fast     0.502 ns
+==========  =======  ============
 
-The minimum of ``clk`` is an SRAM clock pin. Each of the nine SRAM clock
-pins is scheduled ahead of its own read registers, 0.26 to 0.39 ns at the
-slow corner without derates, so that the SRAM's clock-to-output gets more of the cycle
-(floorplan document, section SRAM clock pins). The registers alone arrive
-within 1.605 to 1.751 ns at slow, 1.036 to 1.136 ns at typical and 0.715 to
-0.781 ns at fast. The chip should balance its neighbours of ``clk`` to the
-mean, and those of the ring to the ``ring_clk`` mean. The registers that
-face the ports lie close to the mean. Sign-off's port skew, the largest
-distance of a port register's clock arrival from the mean, is 0.087 ns for
-``clk`` at the slow corner in ``func``. The Liberty models carry each
+The least and largest arrival and the skew over flip-flops and SRAM clock
+pins are measured by the own clock check (``make check-clocks``), and the
+README gives its figures for release 2.0's layout. The models' rising
+``clk`` arcs span 1.295 to 1.737 ns at the slow corner (section Hand-off
+views). Each of the nine SRAM clock pins is scheduled ahead of its own
+read registers, so that the SRAM's
+clock-to-output gets more of the cycle (floorplan document, section SRAM
+clock pins). On release 2.0's layout the leads are 0.237 to 0.376 ns at
+the slow corner and 0.108 to 0.164 ns at the fast corner, without derates.
+The chip should balance its neighbours of ``clk`` to the mean, and those of
+the ring to the ``ring_clk`` mean. The registers that face the ports lie
+close to the mean. Sign-off's port skew, the largest distance of a port
+register's clock arrival from the mean, is 0.058 ns for ``clk`` at the
+slow corner in ``func``, and 0.082 ns in ``shift``, where every chain
+register counts as a port register. The Liberty models carry each
 corner's insertion delay as the clock pins' latency, and the latency does
 not depend on the grade.
 
@@ -192,29 +204,31 @@ and 29 of ``VSS``. The chip connects to them from its own horizontal TopMetal2 s
 with TopVia2 at the crossings. There is no other supply connection.
 
 The block's static IR drop is at most 3% per rail, 36 mV at the typical
-1.2 V, counted from its TopMetal1 straps. The release runs measured the
-figures in the table below on the workload run at the typical corner, each
-grade at its own clk period.
+1.2 V, counted from its TopMetal1 straps. The runs p20b_115 and p20b_130
+measured the figures in the table below for release 2.0 on the workload
+run at the typical corner, each grade at its own clk period.
 
 =======  ==========  ====================  ====================
 Grade    Power       Drop on ``VDD``       Drop on ``VSS``
 =======  ==========  ====================  ====================
-115 MHz  51.17 mW    0.040% (0.475 mV)     0.047% (0.563 mV)
-130 MHz  57.76 mW    0.045% (0.537 mV)     0.053% (0.636 mV)
+115 MHz  42.61 mW    0.051% (0.608 mV)     0.045% (0.540 mV)
+130 MHz  48.08 mW    0.057% (0.687 mV)     0.051% (0.610 mV)
 =======  ==========  ====================  ====================
 
 These figures assume that the chip feeds every TopMetal1 pin shape of the
 block, 28 of ``VDD`` and 29 of ``VSS``, at the ideal supply. The chip's own
 drop down to the straps adds to it, so the chip may take up to 2.9% of the
-supply before the block's straps. The workload draws about 48 mA on each
+supply before the block's straps. The workload draws about 40 mA on each
 rail at 1.2 V at 130 MHz, and the grid is checked for 100 mA. Fed only at
 the north and south edges of the block, the straps themselves would drop
 about 2.8 mV at 100 mA by estimate, and 11.3 mV if fed at one edge only.
 The chip's TopMetal2 straps should therefore cross the block over its
 height, with enough TopVia2 cuts at every crossing to stay within the kit's
-DC limits at 100 mA. At the 130 MHz grade's currents the block's own supply
-wires and vias lie at most at 0.120 of their DC current limits, on Metal1
-(own check ``make check-current-density``).
+DC limits at 100 mA. At release 1.2's currents of the 130 MHz grade the
+block's own supply wires and vias lie at most at 0.120 of their DC current
+limits, on Metal1 (own check ``make check-current-density``). The check
+has not yet been run on release 2.0's layout, which has the same grid and
+draws 17% less.
 
 Reserved tracks and TopMetal2
 =============================
@@ -264,21 +278,23 @@ scan input, with setup and hold at every corner. Capture at the functional
 rate (an at-speed test) is not timed.
 
 The chains are stitched in placement order after the first global
-placement. Their lengths in the delivered layout are given in the table
-below.
+placement. Their lengths in release 2.0's final netlist are given in the
+table below.
 
 ===================  ========  ==========
 Chains               Clock     Registers
 ===================  ========  ==========
-0, 1, 2, 4 and 5     clk       1,318 each
-3 and 6              clk       1,319 each
+0                    clk       1,318
+1 to 6               clk       1,319 each
 7                    ring_clk  882
 ===================  ========  ==========
 
-The clk chains hold 9,228 registers and the ring chain 882, which are all
-10,110 registers of the block. The scan shift simulation of the final
-netlist (``make check-scan-shift``) shifts 11,192 bits through every chain
-with none wrong.
+The clk chains hold 9,232 registers and the ring chain 882, which are all
+10,114 registers of the block. The longest chain and the tester's shift
+length are those of release 1.3. The scan shift simulation of the final
+netlist (``make check-scan-shift``) shifts 11,192 bits through every chain.
+It passed with none wrong on release 1.3's netlist and is run on release
+2.0's by ``make signoff``.
 
 Spare cells
 ===========
@@ -286,11 +302,14 @@ Spare cells
 From release 1.2 the base layers hold 1,719 spare cells, so that a
 functional change can be made in the metal layers alone. They are placed
 in the placement stage from the settings of the layout scripts, and the
-floorplan document derives their mix, grid and reach. Every spare is named
-``spare_<cluster>_<role><n>`` and listed with its cell, lower-left corner,
-orientation and cluster in views/sync_refiner_spares.txt, which ``make
-views`` writes from the final layout and each sign-off run proves equal to
-the one just built. Where they stand is given in the table below.
+floorplan document derives their mix, grid and reach. Every spare is
+named ``spare_<cluster>_<role><n>`` and listed with its cell, lower-left
+corner, orientation and cluster in views/sync_refiner_spares.txt, which
+``make views`` writes from the final layout and each sign-off run proves
+equal to the one just built. In release 2.0 every spare has the cell,
+place, orientation and cluster of release 1.3's list, and all of them are
+idle, the 18 that release 1.3 used among them. Where they stand is given
+in the table below.
 
 =====================  =======  =================================================
 Group                  Count    Where
@@ -335,19 +354,20 @@ A metal-only change takes a spare as follows. Each input that the change
 uses is cut from its tie net where the via or wire joins the input, and
 the new net is routed to it; inputs that stay unused keep their tie. A
 spare output is joined to the loads that the change gives it. A spare
-flip-flop takes as clock a leaf of the clk tree near it: of the 2,517 leaf
-nets that drive registers in the delivered layout, 2,494 drive fewer than
-eight loads, and the nearest such leaf lies 45 um from a cluster on
-average (255 um at most, from channel cluster ``cn2``). Its ``RESET_B``
-joins the reset net of a neighbouring functional register of the same
-clock, so that it is reset with the block and follows ``scan_mode`` as
-they do. Its ``SCE`` and ``SCD`` stay tied, so such a register lies
+flip-flop takes as clock a leaf of the clk tree near it. In release 1.2's
+layout, of the 2,517 leaf nets that drive registers, 2,494 drove fewer
+than eight loads, and the nearest such leaf lay 45 um from a cluster on
+average (255 um at most, from channel cluster ``cn2``). The leaves of
+release 2.0's tree have not been counted. The spare flip-flop's
+``RESET_B`` joins the reset net of a neighbouring functional register of
+the same clock, so that it is reset with the block and follows
+``scan_mode`` as they do. Its ``SCE`` and ``SCD`` stay tied, so such a register lies
 outside the chains: in ``shift`` it captures its data input and holds it,
 and the scan shift bit count stays 11,192. To test it, it must be
 stitched into a chain in metal: ``SCD`` from the ``Q`` of a chain
 register, that register's successor's ``SCD`` from the new ``Q``, ``SCE``
 from a leaf of the scan-enable tree; the chain then grows by one bit.
-A changed path must keep its slack: the floorplan document gives the
+A changed path must keep its slack. The floorplan document gives the
 delay that a spare gate costs with its distance, and the spare reach of
 each path class at 7.692 ns.
 
@@ -356,34 +376,38 @@ Hand-off views
 
 Every view is built by ``make views`` from the final layout into
 build/views, and ``make signoff`` runs it. The abstract, the five Liberty
-models and the spare-cell list are also committed under views/, built at
-commit 58b47ab from the layout with spare cells closed at 7.692 ns, and each
-sign-off run of either grade proves them equal to those just built.
-The figures of these notes come from the sign-off runs of both grades on
-that layout and those views, which the run record "Spare cells and release
-1.2 of sync_refiner" gives with the release run of release 1.2. The views
-serve both grades. They are listed in the table below, with their sizes in
-that build.
+models and the spare-cell list of release 2.0 are also committed under
+views/, built at commit c4a26b7 from the gated layout, and each sign-off
+run of either grade proves them equal to those just built. The release
+runs of release 2.0 write their reports to build/signoff/full (115 MHz)
+and build/signoff/full_130 (130 MHz) and rebuild the same layout byte for
+byte. The figures of these notes were first read from the runs
+build/signoff/p20b_115 and build/signoff/p20b_130 on that layout, which
+ran sign-off's power, IR, slack, clock and electrical checks only, from
+the views build of the same layout and from the path-class report of the
+130 MHz run (``make path-classes``). The run record "Release 2.0 of
+sync_refiner" describes the layout. The views serve both grades. They are
+listed in the table below, with their sizes in that build.
 
 ============================  ===========  ================================================
 View                          Size         Content and how it is built
 ============================  ===========  ================================================
-sync_refiner.gds              83.3 MB      the merged stream that sign-off judged, with the
+sync_refiner.gds              82.1 MB      the merged stream that sign-off judges, with the
                                            SRAM layouts
-sync_refiner.lef              119 kB       abstract: class BLOCK, outline, 157 signal pins
+sync_refiner.lef              126 kB       abstract: class BLOCK, outline, 157 signal pins
                                            on their edges, ``VDD`` and ``VSS`` on TopMetal1,
                                            obstructions on Metal1 to TopMetal1 that leave
                                            every reserved Metal5 track open
-sync_refiner_slow.lib         500 kB       timing model in ``func`` at 1.08 V and 125 C
-sync_refiner_typical.lib      500 kB       timing model in ``func`` at 1.20 V and 25 C
-sync_refiner_fast.lib         498 kB       timing model in ``func`` at 1.32 V and -40 C
-sync_refiner_shift_slow.lib   514 kB       timing model in ``shift`` at 1.08 V and 125 C
-sync_refiner_shift_fast.lib   512 kB       timing model in ``shift`` at 1.32 V and -40 C
+sync_refiner_slow.lib         510 kB       timing model in ``func`` at 1.08 V and 125 C
+sync_refiner_typical.lib      510 kB       timing model in ``func`` at 1.20 V and 25 C
+sync_refiner_fast.lib         500 kB       timing model in ``func`` at 1.32 V and -40 C
+sync_refiner_shift_slow.lib   524 kB       timing model in ``shift`` at 1.08 V and 125 C
+sync_refiner_shift_fast.lib   514 kB       timing model in ``shift`` at 1.32 V and -40 C
 sync_refiner_spares.txt       141 kB       the 1,719 spare cells, each with its cell,
                                            lower-left corner, orientation and cluster
-sync_refiner.v                17.9 MB      final netlist, with scan
-sync_refiner_supply.v         22.9 MB      final netlist with supply ports
-sync_refiner_*.spef           68 MB each   parasitics at the slow, typical and fast
+sync_refiner.v                17.7 MB      final netlist, with scan
+sync_refiner_supply.v         22.6 MB      final netlist with supply ports
+sync_refiner_*.spef           67 MB each   parasitics at the slow, typical and fast
                                            extraction corners of sign-off
 sync_refiner_func_115.sdc     38 kB each   constraints of each mode and grade, with
 sync_refiner_func_130.sdc                  port budgets and exceptions resolved to plain
@@ -407,43 +431,52 @@ of the constraints. Those checks are stricter than the block needs.
 The insertion delay is given as rising and falling arcs, and the chip must
 take the rising ones, because every register and SRAM of the block is
 clocked on the rising edge. At zero slew the rising arcs of ``clk`` run
-from 1.194 to 1.659 ns at the slow corner, 0.774 to 1.083 ns at typical and
-0.536 to 0.752 ns at fast. The arcs assume an ideal edge at the pin, so the
-chip adds the delay of its own clock driver. The arrival by sink group is
-given in the run record "Clock insertion delay of the models against the
-clock check", section Arrival by sink group.
+from 1.295 to 1.737 ns at the slow corner, 0.856 to 1.128 ns at typical and
+0.603 to 0.790 ns at fast. The arcs assume an ideal edge at the pin, so the
+chip adds the delay of its own clock driver. The arrival by sink group on
+release 1.2's layout is given in the run record "Clock insertion delay of
+the models against the clock check", section Arrival by sink group.
 
 Each model's minimum period is the one that sign-off supports at its
 corner, the grade's period less the worst setup slack of the checks that
 the clock captures, with 5% derates and 0.26 ns of setup uncertainty. The
-model writer's own figure is nominal (6.923 ns for ``clk`` at slow on this
-layout) and is replaced. The minimum periods are given in the table below,
-and each equals the flat figure of both grades, rounded up to the
-picosecond.
+model writer's own figure is nominal and is replaced. The minimum periods
+of release 2.0's models are given in the table below, and each equals the
+flat figure of both grades, rounded up to the picosecond (views build,
+period and comparison reports).
 
 ============  ================  ====================
 Model         ``clk`` minimum   ``ring_clk`` minimum
 ============  ================  ====================
-slow          7.324 ns          23.063 ns
-typical       6.118 ns          21.963 ns
-fast          5.555 ns          21.335 ns
-shift slow    19.006 ns         14.758 ns
-shift fast    13.736 ns         11.972 ns
+slow          7.136 ns          22.708 ns
+typical       5.928 ns          21.731 ns
+fast          5.438 ns          21.181 ns
+shift slow    18.345 ns         15.416 ns
+shift fast    13.470 ns         12.211 ns
 ============  ================  ====================
 
-Against flat timing of the routed block at the same corner, setup and clock
-to output agree within 1% at every port, at both periods, except the setup
-of ``ring_in_data[5]`` at the fast corner, which is 2.1 ps (2.6%) larger in
-the model. Hold at ``ring_in_data[2]`` is up to 7.5 ps larger in the model.
-Both are pessimistic for the chip. The shift models are up to 5.5 ps
-optimistic at the reset ports (run record "Hand-off views of the final
-sync_refiner layout").
+At the slow corner in ``func`` the ``clk`` figure is set by the read of
+bank 3 into its read register. At the typical and fast corners it is set by
+``res_tready`` into the result stream's clock gate. The shift model's
+``clk`` figure comes from the recovery of ``rst_n``, as the section
+Release 2.0 against release 1.3 derives.
+
+Against flat timing of the routed block at the same corner, setup, hold
+and clock to output agree within 1% at every port at both periods, except
+2, 4 and 14 of the 612 port checks in ``func`` at the slow, typical and
+fast corners and 1 and 7 of the 314 in ``shift`` at slow and fast. Every
+one of them lies on ``ring_in_data`` and is larger in the model, so it is
+pessimistic for the chip: setup by up to 4.1 ps (3.4% at
+``ring_in_data[5]`` at fast) and hold by up to 6.7 ps (``ring_in_data[0]``
+at slow). The shift models are up to 11.9 ps (0.8%) optimistic at the
+reset ports, at the setup of ``ring_rst_n`` at slow.
 
 ``make check-abstract`` reads the abstract and shows that every one of the
 928 reserved tracks is open across the block, that every pin lies on its
-edge, and that nothing lies on TopMetal2. The resolved constraints read in
-the timer alone, without the sign-off helper, and give the sign-off run's
-worst slack. The spare-cell list is written against the spare plan, and its
+edge, and that nothing lies on TopMetal2. ``make compare-abstract`` holds
+its outline, pins and open Metal5 tracks to release 1.3's. The resolved
+constraints read in the timer alone, without the sign-off helper, and give
+the sign-off runs' worst slacks within 1 ps. The spare-cell list is written against the spare plan, and its
 build stops on any planned spare that the layout lacks.
 
 The kit has no SRAM model at -40 C, so the fast corner takes the cells at
@@ -458,10 +491,10 @@ every combinational cell of five or more signal pins by one site on each
 side, and obstructs the reserved Metal5 tracks. The compliance report of
 scripts/rule_report.tcl judges the routed layout against the three rules
 (``make rule-report-routed``, report build/place/rule_report_routed.rpt).
-For the delivered layout it reads as given in the table below.
+For release 1.2's layout it reads as given in the table below.
 
 ===============================================  ==============================
-Rule                                             Delivered layout
+Rule                                             Release 1.2
 ===============================================  ==============================
 padded cells with five or more signal pins       8,466 of 8,466 (100%)
 spare cells placed                               1,719 of 1,719, none of a
@@ -471,68 +504,228 @@ clock trunk wire below Metal4, not pin access    0 um
 Metal5 shapes on the 928 reserved tracks         0 of 48,261
 ===============================================  ==============================
 
-Metal revision
-==============
+The rule report has not yet been run on release 2.0's layout, and ``make
+signoff`` runs it. The abstract build of release 2.0 finds none of the
+layout's 49,900 Metal5 shapes within the channels of the 928 reserved
+tracks.
 
-Release 1.3 changes the tracking decision of release 1.2 in the metal
-layers alone: a tracking cell returns to search only after two consecutive
-tracking steps below THRESH, as the specification gives in its section on
-the weak-step rule. At the ports the revision shows only in the result
-records and the status, where a held step reads lock 0 and tracking 1 with
-overrun 0. Pins, ports, outline, power grid, TopMetal1 and every layer below
-Metal1 are those of release 1.2, and so are the port timing, the clock
-arrival and the register map. The run record "Metal-only change: two weak
-steps before loss of lock" gives the change, its mapping and its sign-off.
+Release 2.0 against release 1.3
+===============================
 
-Masks
------
+Release 2.0 is a new base-layer revision of the block with release 1.3's
+function, cycle for cycle at the ports. It adds 60 latch-based clock gates,
+139 in all, so 2,090 registers that release 1.3 clocked in every cycle now
+load on gated clocks. The outline, the pin positions, the floorplan, the
+power grid, the rule script and the spare-cell plan are those of release
+1.3, and the layout is built anew from the gated netlist, base layers
+included. Release 2.0's figures come from the runs named in the section
+Hand-off views, and release 1.3's from its sign-off runs of both grades
+and from the views of its release commit 1feb00b.
 
-The GDS comparison of the two releases (``make eco-compare-gds``) finds the
-masks in the table below changed. Every other layer is identical, the base
-layers, TopVia1 and TopMetal1 included.
-
-==========================  ===============================================
-Masks                       Change
-==========================  ===============================================
-Metal2, Metal3, Metal4,     wires of the 57 changed nets, routed again with
-Metal5                      every other net held
-Via1, Via2, Via3, Via4      the vias of those wires
-Metal1                      same drawn area; the landing shapes of the new
-                            Via1 cuts lie inside the cell pins
-==========================  ===============================================
-
-A chip that moves to the revision re-spins the eight masks Via1 to Metal5.
-
-Spare cells
------------
-
-The revision takes 18 spare cells from the two clusters next to the
-decision unit, ``r3c08`` and ``r3c09``: four ``sg13g2_sdfrbpq_1`` as the
-three weak flags and the step's copy of the flag, and 14 gates (five
-``sg13g2_nor2_1``, two ``sg13g2_nand2_1``, three ``sg13g2_inv_1``, two
-``sg13g2_mux2_1``, one ``sg13g2_xor2_1``, one ``sg13g2_o21ai_1``, and one
-``sg13g2_a21oi_1`` used as a NOR2). Each is listed with its function in the
-revision's spare-cell list (views/sync_refiner_spares.txt). The other
-1,701 spares, 140 flip-flops among them, stay tied as in release 1.2, so
-that a later change has the same spares everywhere but in those two
-clusters. Each new flip-flop is stitched into one of the clk chains 1, 2, 4
-and 5, which now hold 1,319 registers each like chains 3 and 6, while chain
-0 keeps 1,318. The longest chain and the tester's shift length are
-unchanged.
-
-Views of the revision
+Swapping the releases
 ---------------------
 
-The revision's views were built by ``make eco-views`` into build/eco/views,
-and its abstract, Liberty models and spare-cell list were committed under
-eco/views in the release commit, where the revision's sign-off
-configurations prove them equal to those just built. The same files now
-stand in views/, until release 2.0 replaces them. The abstract is the same as release 1.2's. The
-functional models differ from release 1.2's by 1.6 ps at most (slow,
-``clk`` to ``scan_out[5]``), and the shift models by 4.1 ps at most, in the
-``clk`` minimum period and pulse width. The four new flip-flops hang on
-existing leaves of the tree. A chip that keeps the base revision takes
-release 1.2's views from its release commit.
+A chip can take release 2.0 in place of release 1.3 without a change to
+its floorplan. The outline, the pins, the open Metal5 tracks, the supply
+straps, the port budgets and the restrictions of these notes are the same.
+The chip must take the following from release 2.0:
+
+* the new abstract, whose pins carry new antenna figures, and run its own
+  antenna check again
+* the five new Liberty models, and time the chip again with them
+* the new netlist, GDS and SPEF
+* the power figures below for its grid and power budget
+* the new spare-cell list for any later metal-only change
+
+The mean ``clk`` arrival is 0.061 ns later at the slow corner and the
+``ring_clk`` mean 0.096 ns earlier, so the chip's tree must be balanced
+again to the new means.
+
+Power
+-----
+
+The power of both releases on the workload run (``test=workload``, seed 8,
+typical corner, the whole run as the window) is given in the table below
+with sign-off's split. Clock, sequential, combinational and banks add up
+to the total, and leakage is part of them. Sign-off takes the activity from
+a run without cell delays, so glitch power is left out.
+
+===================  ============  ============  ============  ============
+Power (mW)           1.3, 115 MHz  2.0, 115 MHz  1.3, 130 MHz  2.0, 130 MHz
+===================  ============  ============  ============  ============
+total (power_mw)     51.174        42.607        57.760        48.080
+clock                12.831        9.795         14.479        11.050
+sequential           26.144        20.535        29.511        23.172
+combinational        8.401         8.532         9.482         9.630
+banks                3.798         3.746         4.287         4.228
+leakage              0.017         0.017         0.017         0.017
+===================  ============  ============  ============  ============
+
+The total falls by 8.566 mW (16.7%) at 115 MHz and by 9.680 mW (16.8%) at
+130 MHz, within the specification's 46.0 and 51.9 mW. The clock and
+sequential groups carry the saving, and the combinational cells draw 1.6%
+more.
+
+The length of the workload run is given in the table below. It is the same
+in both releases, because the function is.
+
+=======  ==================  ==================  =====================
+Grade    workload_ns, 1.3    workload_ns, 2.0    Energy, 1.3 / 2.0
+=======  ==================  ==================  =====================
+115 MHz  992,457.089 ns      992,457.089 ns      50,788 / 42,286 nJ
+130 MHz  879,287.905 ns      879,287.905 ns      50,788 / 42,276 nJ
+=======  ==================  ==================  =====================
+
+Clock latency
+-------------
+
+The ``clk`` latency of both releases is given in the table below. The mean
+is sign-off's mean arrival at the registers. The least and largest figures
+are the rising insertion arcs of the release's Liberty models at zero
+slew, which include the SRAM clock pins, and the spread is their
+difference. For release 1.3 the spread agrees within 1 ps with the skew
+that the clock check measured on release 1.2's layout, whose tree release
+1.3 keeps (0.464, 0.309 and 0.216 ns). The own check's figures for
+release 2.0 are given in the README.
+
+=======  =======  ========  ========  ========  ========
+Corner   Release  Least     Mean      Largest   Spread
+=======  =======  ========  ========  ========  ========
+slow     1.3      1.196 ns  1.694 ns  1.659 ns  0.463 ns
+slow     2.0      1.295 ns  1.755 ns  1.737 ns  0.442 ns
+typical  1.3      0.774 ns  1.091 ns  1.084 ns  0.309 ns
+typical  2.0      0.856 ns  1.137 ns  1.128 ns  0.273 ns
+fast     1.3      0.536 ns  0.747 ns  0.752 ns  0.216 ns
+fast     2.0      0.603 ns  0.779 ns  0.790 ns  0.187 ns
+=======  =======  ========  ========  ========  ========
+
+The arcs are taken at zero slew at the pin, while sign-off's mean includes
+the slew of the pin's driver, so the largest arc can lie below the mean.
+The ``ring_clk`` means are 1.277, 0.821 and 0.558 ns in release 1.3 and
+1.181, 0.751 and 0.502 ns in release 2.0. Sign-off's clock skew figure is 0.143 ns in release 1.3 and 0.138 ns
+in release 2.0, and its port skew for ``clk`` at slow in ``func`` is 0.056
+and 0.058 ns.
+
+The leads of the SRAM clock pins over the mean of their own read
+registers, without derates, are given in the table below. Release 1.3's
+come from the clock check on release 1.2's layout with sign-off's
+parasitics, and release 2.0's from the path-class report of the 130 MHz
+run.
+
+=======  ====================  ====================
+Corner   Release 1.3           Release 2.0
+=======  ====================  ====================
+slow     0.321 to 0.402 ns     0.237 to 0.376 ns
+typical  0.199 to 0.258 ns     not measured
+fast     0.133 to 0.176 ns     0.108 to 0.164 ns
+=======  ====================  ====================
+
+Models
+------
+
+The minimum periods that the models of both releases carry are given in
+the table below, for each corner and mode.
+
+============  ============  ============  ============  ============
+Model         ``clk`` 1.3   ``clk`` 2.0   ``ring_clk``  ``ring_clk``
+                                          1.3           2.0
+============  ============  ============  ============  ============
+slow          7.324 ns      7.136 ns      23.063 ns     22.708 ns
+typical       6.118 ns      5.928 ns      21.963 ns     21.731 ns
+fast          5.555 ns      5.438 ns      21.335 ns     21.181 ns
+shift slow    19.010 ns     18.345 ns     14.759 ns     15.416 ns
+shift fast    13.738 ns     13.470 ns     11.973 ns     12.211 ns
+============  ============  ============  ============  ============
+
+The functional ``clk`` figures fall with the worst setup slack, which at
+slow and 7.692 ns is +0.556 ns against release 1.3's +0.369 ns. The bank
+read is still the worst path. The thinnest hold at fast is +0.059 ns
+against +0.073 ns.
+
+The shift model's ``clk`` figure at slow is set by no register path. It is
+the recovery of ``rst_n`` at ``gen_lane[0].u_correlator_lane.upper_first``,
+because in ``shift`` the reset synchronizer is bypassed and ``rst_n``
+reaches every clk register through the bypass multiplexer and the reset
+net's buffers. The path is derived in the table below (``make
+period-path``).
+
+==================================================================  ==========
+Part of the path, slow corner, ``shift``                            Time
+==================================================================  ==========
+input budget of ``rst_n`` from the mean clk arrival                 10.000 ns
+mean clk arrival                                                    1.843 ns
+reset net, about 55 buffers and the bypass multiplexer              7.719 ns
+setup uncertainty                                                   0.260 ns
+recovery time                                                       0.218 ns
+less the capturing register's own clock arrival                     -1.695 ns
+minimum period                                                      18.345 ns
+==================================================================  ==========
+
+Repair builds the reset net's buffer chain for slew and length across the
+block, so the figure moves with each layout: 17.111 ns at release 1.1,
+19.006 ns at release 1.2, 19.010 ns at release 1.3 and 18.345 ns at
+release 2.0. It lies far under the 40 ns shift period.
+
+IR drop
+-------
+
+The static IR drop of both releases on the workload run at the typical
+corner is given in the table below.
+
+=======  ======  ====================  ====================
+Grade    Rail    Release 1.3           Release 2.0
+=======  ======  ====================  ====================
+115 MHz  VDD     0.040% (0.475 mV)     0.051% (0.608 mV)
+115 MHz  VSS     0.047% (0.563 mV)     0.045% (0.540 mV)
+130 MHz  VDD     0.045% (0.537 mV)     0.057% (0.687 mV)
+130 MHz  VSS     0.053% (0.636 mV)     0.051% (0.610 mV)
+=======  ======  ====================  ====================
+
+The largest drop lies at a clock tree buffer in both releases, at another
+place in release 2.0, and the ``VDD`` figure rises while the power falls. Every figure stays below a fiftieth of the 3% limit.
+
+Abstract
+--------
+
+The abstract of release 2.0 is compared with that of release 1.3 by
+``make compare-abstract``, with the result given in the table below.
+
+=============================  =========================================
+Item                           Release 2.0 against release 1.3
+=============================  =========================================
+outline                        2,180.16 um x 1,557.36 um, the same
+pin names                      159, the same
+pin direction, use and shapes  0 of 159 pins differ
+open Metal5 tracks             928, the same
+partial Metal5 obstructions    0, the same
+obstructions                   the same rectangles on every layer, Metal1
+                               to TopMetal1
+antenna figures                differ in 152 of 159 pins
+=============================  =========================================
+
+The antenna figures differ because the nets behind the pins are routed
+anew. A chip router that reads release 1.3's abstract therefore sees the
+wrong gate and metal areas at those pins.
+
+Metal revision of release 1.3
+=============================
+
+Release 1.3 changed the tracking decision of release 1.2 in the metal
+layers alone: a tracking cell returns to search only after two consecutive
+tracking steps below THRESH, as the specification gives in its section on
+the weak-step rule. Release 2.0 carries the same rule in its base layers.
+Release 1.3 kept the pins, ports, outline, power grid, TopMetal1 and every
+layer below Metal1 of release 1.2, and re-spun the eight masks Via1 to
+Metal5 (``make eco-compare-gds``). It took 18 spare cells from the clusters
+``r3c08`` and ``r3c09``, four ``sg13g2_sdfrbpq_1`` among them, each
+stitched into one of the clk chains 1, 2, 4 and 5. The run record
+"Metal-only change: two weak steps before loss of lock" gives the change,
+its mapping and its sign-off.
+
+Release 1.3's abstract, Liberty models and spare-cell list, with the use of
+each spare, stand under eco/views in its release commit 1feb00b. Its
+abstract is the same as release 1.2's. A chip that keeps release 1.3 takes
+its views from that commit.
 
 Not checked at block level
 ==========================
@@ -551,7 +744,11 @@ The items below were not checked for the block, each for the reason given.
 * Capture at speed in scan mode, which is not timed and not supported.
 * A second metal-only change through the spares. The procedure in the
   section Spare cells was carried out once, for release 1.3 (section Metal
-  revision).
+  revision of release 1.3).
+* On release 2.0's layout, the checks that the runs of the section
+  Hand-off views did not run: the own clock check, the rule report, the
+  current density, the scan shift simulation and sign-off's other checks.
+  ``make signoff`` in the release run covers them.
 
 Restrictions
 ============

@@ -38,3 +38,11 @@ signoff,eco_115,f24ac6d,1.372,0,0.073,0,0,1874262,61439,revision at 8.695 ns: si
 signoff,eco_130,f24ac6d,0.369,0,0.073,0,0,1874262,61439,revision at 7.692 ns: same run side by side: SIGNOFF PASS 31 passed; own checks of the revision pass; power 57.76 mW
 signoff,release_1.3,1feb00b,0.369,0,0.073,0,0,1874262,61439,clean checkout; make signoff --record (release 1.2 layout equal to its checksum; both revision grades SIGNOFF PASS 31; record unchanged; own checks pass; 108 min) then --release each: SIGNOFF PASS 32 at 115 and 130 MHz
 ci,fold,52e8c9b,,,,,,1726777,57910,fresh clone; bash .ci/run with empty HOME: bench 15/15 coverage 99.932/99.211 mutants 93.3/85 on the head RTL; synthesis 49027 cells; placed 52.06% start utilization; placed netlist equivalent; 11 min 13 s at CI_THREADS=6
+synthesis,gates_2_0,17ddcfe,-1.071,-198.24,,,,1570944,47045,60 new clock gates on load conditions; ideal clocks; 10114 registers; 47036 cells by unit
+place,gates_2_0_pins,93c95e4,0.241,0,,,,,,pins from release 1.3's abstract (placer had moved 129 of 159: -0.172 ns); start utilization 51.60%; gate enables worst +1.960 ns
+cts,gates_2_0_pins,93c95e4,0.49,0,0.10,,,,,295 hold buffers with scan_en hold timed as in shift; gate enables worst +0.809 ns (res_tdata gate from res_tready)
+route,gates_2_0_pins,93c95e4,0.56,0,0.10,0,0,,,one gcell edge 1 track over its adjusted capacity with free tracks; 318 hold buffers; router 0 violations
+signoff,power_115,93c95e4,1.559,0,0.059,,,,,p20b_115: power ir slack clocks electrical only; power 42.607 mW; workload_ns 992457.089
+signoff,power_130,93c95e4,0.556,0,0.059,,,,,p20b_130: the same checks; power 48.080 mW; workload_ns 879287.905; path classes: every endpoint below 1 ns has a spare in reach
+signoff,gates_2_0_115,675606e,1.559,0,0.059,0,0,1147684,59690,make signoff-build then signoff run --record: SIGNOFF PASS 30 passed; power 42.607 mW; own checks pass
+signoff,gates_2_0_130,675606e,0.556,0,0.059,0,0,1147684,59690,same layout at 7.692 ns: SIGNOFF PASS 30 passed; power 48.080 mW; 74 min for build and both runs

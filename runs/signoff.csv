@@ -1,36 +1,36 @@
 name,figure,value
 sync_refiner,bench_passes,6
 sync_refiner,bench_step_cycles,6934
-sync_refiner,cell_area_um2,1.15678e+06
+sync_refiner,cell_area_um2,1.14768e+06
 sync_refiner,core_area_um2,3.32976e+06
 sync_refiner,die_area_um2,3.39529e+06
 sync_refiner,excepted_endpoints,1250
 sync_refiner,exceptions,24
-sync_refiner,hold_slack_ns,0.072591
+sync_refiner,hold_slack_ns,0.058559
 sync_refiner,max_delays_ns,48.695
 sync_refiner,period_ns,8.695
-sync_refiner,power_mw,51.1725
-sync_refiner,setup_slack_ns,1.3716
+sync_refiner,power_mw,42.6075
+sync_refiner,setup_slack_ns,1.55901
 sync_refiner,step_overhead_cycles,22
-sync_refiner,synth_cells,49016
-sync_refiner,timed_endpoints,57346
-sync_refiner,wire_length_um,3.55897e+06
+sync_refiner,synth_cells,47036
+sync_refiner,timed_endpoints,57494
+sync_refiner,wire_length_um,3.54668e+06
 sync_refiner_130,bench_passes,6
 sync_refiner_130,bench_step_cycles,6934
-sync_refiner_130,cell_area_um2,1.15678e+06
+sync_refiner_130,cell_area_um2,1.14768e+06
 sync_refiner_130,core_area_um2,3.32976e+06
 sync_refiner_130,die_area_um2,3.39529e+06
 sync_refiner_130,excepted_endpoints,1250
 sync_refiner_130,exceptions,24
-sync_refiner_130,hold_slack_ns,0.072591
+sync_refiner_130,hold_slack_ns,0.058559
 sync_refiner_130,max_delays_ns,47.692
 sync_refiner_130,period_ns,7.692
-sync_refiner_130,power_mw,57.7586
-sync_refiner_130,setup_slack_ns,0.368605
+sync_refiner_130,power_mw,48.0796
+sync_refiner_130,setup_slack_ns,0.55601
 sync_refiner_130,step_overhead_cycles,22
-sync_refiner_130,synth_cells,49016
-sync_refiner_130,timed_endpoints,57346
-sync_refiner_130,wire_length_um,3.55897e+06
+sync_refiner_130,synth_cells,47036
+sync_refiner_130,timed_endpoints,57494
+sync_refiner_130,wire_length_um,3.54668e+06
 sync_refiner_eco,bench_passes,6
 sync_refiner_eco,bench_step_cycles,6934
 sync_refiner_eco,cell_area_um2,1.15678e+06

@@ -154,8 +154,10 @@ ring_clk    fast     0.502 ns
 ==========  =======  ============
 
 The least and largest arrival and the skew over flip-flops and SRAM clock
-pins are measured by the own clock check (``make check-clocks``), and the
-README gives its figures for release 2.0's layout. The models' rising
+pins are measured by the own clock check (``make check-clocks``, nominal
+extraction) in the sign-off run of release 2.0's layout: 1.264 to 1.715 ns
+with 0.451 ns of skew at slow, 0.835 to 1.109 ns with 0.274 ns at typical
+and 0.585 to 0.762 ns with 0.177 ns at fast, over 9,241 sinks. The models' rising
 ``clk`` arcs span 1.295 to 1.737 ns at the slow corner (section Hand-off
 views). Each of the nine SRAM clock pins is scheduled ahead of its own
 read registers, so that the SRAM's
@@ -226,9 +228,8 @@ The chip's TopMetal2 straps should therefore cross the block over its
 height, with enough TopVia2 cuts at every crossing to stay within the kit's
 DC limits at 100 mA. At release 1.2's currents of the 130 MHz grade the
 block's own supply wires and vias lie at most at 0.120 of their DC current
-limits, on Metal1 (own check ``make check-current-density``). The check
-has not yet been run on release 2.0's layout, which has the same grid and
-draws 17% less.
+limits, on Metal1 (own check ``make check-current-density``), and at
+release 2.0's, 17% lower, at most at 0.118, on Metal1.
 
 Reserved tracks and TopMetal2
 =============================
@@ -434,7 +435,7 @@ clocked on the rising edge. At zero slew the rising arcs of ``clk`` run
 from 1.295 to 1.737 ns at the slow corner, 0.856 to 1.128 ns at typical and
 0.603 to 0.790 ns at fast. The arcs assume an ideal edge at the pin, so the
 chip adds the delay of its own clock driver. The arrival by sink group on
-release 1.2's layout is given in the run record "Clock insertion delay of
+release 2.0's layout is given in the run record "Clock insertion delay of
 the models against the clock check", section Arrival by sink group.
 
 Each model's minimum period is the one that sign-off supports at its
@@ -491,31 +492,28 @@ every combinational cell of five or more signal pins by one site on each
 side, and obstructs the reserved Metal5 tracks. The compliance report of
 scripts/rule_report.tcl judges the routed layout against the three rules
 (``make rule-report-routed``, report build/place/rule_report_routed.rpt).
-For release 1.2's layout it reads as given in the table below.
+For release 2.0's layout it reads as given in the table below, beside
+release 1.2's, whose base layers release 1.3 kept.
 
-===============================================  ==============================
-Rule                                             Release 1.2
-===============================================  ==============================
-padded cells with five or more signal pins       8,466 of 8,466 (100%)
-spare cells placed                               1,719 of 1,719, none of a
-                                                 padded master
-clock trunk wire on Metal4 and Metal5            76,535 um and 85,248 um
-clock trunk wire below Metal4, not pin access    0 um
-Metal5 shapes on the 928 reserved tracks         0 of 48,261
-===============================================  ==============================
-
-The rule report has not yet been run on release 2.0's layout, and ``make
-signoff`` runs it. The abstract build of release 2.0 finds none of the
-layout's 49,900 Metal5 shapes within the channels of the 928 reserved
-tracks.
+===============================================  ====================  ====================
+Rule                                             Release 1.2           Release 2.0
+===============================================  ====================  ====================
+padded cells with five or more signal pins       8,466 of 8,466        7,965 of 7,965
+spare cells placed, none of a padded master      1,719 of 1,719        1,719 of 1,719
+clock trunks                                     667                   753
+clock trunk wire on Metal4 and Metal5            76,535 um and         81,233 um and
+                                                 85,248 um             89,396 um
+clock trunk wire below Metal4, not pin access    0 um                  0 um
+Metal5 shapes on the 928 reserved tracks         0 of 48,261           0 of 49,900
+===============================================  ====================  ====================
 
 Release 2.0 against release 1.3
 ===============================
 
 Release 2.0 is a new base-layer revision of the block with release 1.3's
 function, cycle for cycle at the ports. It adds 60 latch-based clock gates,
-139 in all, so 2,090 registers that release 1.3 clocked in every cycle now
-load on gated clocks. The outline, the pin positions, the floorplan, the
+139 in all, so 1,363 registers that release 1.3 clocked in every cycle, or
+under a coarser gate, now load on their own gated clocks. The outline, the pin positions, the floorplan, the
 power grid, the rule script and the spare-cell plan are those of release
 1.3, and the layout is built anew from the gated netlist, base layers
 included. Release 2.0's figures come from the runs named in the section
@@ -585,8 +583,8 @@ are the rising insertion arcs of the release's Liberty models at zero
 slew, which include the SRAM clock pins, and the spread is their
 difference. For release 1.3 the spread agrees within 1 ps with the skew
 that the clock check measured on release 1.2's layout, whose tree release
-1.3 keeps (0.464, 0.309 and 0.216 ns). The own check's figures for
-release 2.0 are given in the README.
+1.3 keeps (0.464, 0.309 and 0.216 ns). Release 2.0's own clock check, at
+nominal extraction, gives 0.451, 0.274 and 0.177 ns.
 
 =======  =======  ========  ========  ========  ========
 Corner   Release  Least     Mean      Largest   Spread
@@ -610,13 +608,13 @@ The leads of the SRAM clock pins over the mean of their own read
 registers, without derates, are given in the table below. Release 1.3's
 come from the clock check on release 1.2's layout with sign-off's
 parasitics, and release 2.0's from the path-class report of the 130 MHz
-run.
+run, at typical from the own clock check at nominal extraction.
 
 =======  ====================  ====================
 Corner   Release 1.3           Release 2.0
 =======  ====================  ====================
 slow     0.321 to 0.402 ns     0.237 to 0.376 ns
-typical  0.199 to 0.258 ns     not measured
+typical  0.199 to 0.258 ns     0.164 to 0.241 ns
 fast     0.133 to 0.176 ns     0.108 to 0.164 ns
 =======  ====================  ====================
 
@@ -745,10 +743,6 @@ The items below were not checked for the block, each for the reason given.
 * A second metal-only change through the spares. The procedure in the
   section Spare cells was carried out once, for release 1.3 (section Metal
   revision of release 1.3).
-* On release 2.0's layout, the checks that the runs of the section
-  Hand-off views did not run: the own clock check, the rule report, the
-  current density, the scan shift simulation and sign-off's other checks.
-  ``make signoff`` in the release run covers them.
 
 Restrictions
 ============

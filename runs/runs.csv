@@ -46,3 +46,5 @@ signoff,power_115,93c95e4,1.559,0,0.059,,,,,p20b_115: power ir slack clocks elec
 signoff,power_130,93c95e4,0.556,0,0.059,,,,,p20b_130: the same checks; power 48.080 mW; workload_ns 879287.905; path classes: every endpoint below 1 ns has a spare in reach
 signoff,gates_2_0_115,675606e,1.559,0,0.059,0,0,1147684,59690,make signoff-build then signoff run --record: SIGNOFF PASS 30 passed; power 42.607 mW; own checks pass
 signoff,gates_2_0_130,675606e,0.556,0,0.059,0,0,1147684,59690,same layout at 7.692 ns: SIGNOFF PASS 30 passed; power 48.080 mW; 74 min for build and both runs
+signoff,release_2.0,b51d35b,0.556,0,0.059,0,0,1147684,59690,clean checkout; make signoff --record (final DEF equal to 675606e's build; both grades SIGNOFF PASS 30; record unchanged; own checks pass; 102 min) then --release each: SIGNOFF PASS 31 at 115 and 130 MHz
+ci,release_2.0,b51d35b,,,,,,,,fresh clone; bash .ci/run with empty HOME: bench 15/15 coverage 99.932/99.204 mutants 96.7/90; placed 51.60% start utilization; placed netlist equivalent; port traces 22/22 and bad case; 19 min 7 s at CI_THREADS=4

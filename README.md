@@ -35,10 +35,13 @@ command ran. The record of each release's run is named in the last column.
 | 1.1 | 33c3e71 | 130 MHz grade, layout closed at 7.692 ns | `git checkout 33c3e71 && make signoff` | runs/signoff_release_1_1.rst |
 | 1.2 | ecefb99 | 1,719 spare cells in the base layers | `git checkout ecefb99 && make signoff` | runs/spare_cells.rst, section Release 1.2 |
 | 1.3 | 1feb00b | weak-step rule, made in metal alone on release 1.2 | `git checkout 1feb00b && make signoff` (release 1.2's layout is rebuilt and checked against its checksum, then changed) | runs/eco_weak_steps.rst, section Release 1.3 |
-| 2.0 | the commit that runs/release_2_0.rst names | new base layers: release 1.3's function with 139 clock gates, 16.7% less power | `git checkout <commit> && make signoff` | runs/release_2_0.rst, section Release |
+| 2.0 | b51d35b | new base layers: release 1.3's function with 139 clock gates, 16.7% less power | `git checkout b51d35b && make signoff` | runs/release_2_0.rst, section Release |
 
-Release 2.0's release run, from a clean checkout, is recorded in
-runs/release_2_0.rst once it has ended.
+Release 2.0's run, in a clean checkout of commit b51d35b with an empty
+build folder, ended `SIGNOFF PASS` for signoff/sync_refiner.toml (115 MHz)
+and signoff/sync_refiner_130.toml (130 MHz) with 30 checks passed each,
+and 31 with `--release`, with every own check passed, signoff/pending
+empty and the record unchanged.
 
 At release 1.3 the weak-step rule stood in patches of the RTL, model and
 testbench, and its views in eco/views. Since release 2.0 it is in rtl/,
@@ -50,7 +53,8 @@ The figures below come from the sign-off runs of both configurations on the
 main build of commit 675606e's sources (`make signoff-build`, then `signoff
 run ... --record` for each grade, which wrote runs/signoff.csv): `SIGNOFF
 PASS` with 30 checks passed each (not applicable: frozen, levels, faults,
-record), and every own check passed. The clk
+record), and every own check passed. The release run of commit b51d35b
+rebuilt the same final DEF and views and repeated every recorded figure. The clk
 insertion delay, skew and bank leads come from the own clock check of the
 same run with nominal extraction, and the thinnest hold and removal from
 its slack items. Where one figure serves both grades it is given once.
@@ -192,6 +196,10 @@ Closed for release 2.0:
   19.0 ns at 1.2 and 1.3, 18.3 ns now) is the recovery of `rst_n` through
   the reset net's buffer chain to the farthest register, which moves with
   each layout (runs/release_2_0.rst, section Shift model minimum period).
+- CI runs the port traces with their bad case and the constraint check's
+  bad case: `bash .ci/run` in a fresh clone of commit b51d35b with an empty
+  HOME passed in 19 minutes 7 seconds (CI_THREADS=4, with the release run's
+  build on the machine for part of it).
 
 Open:
 

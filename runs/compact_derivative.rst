@@ -182,9 +182,10 @@ static IR drop, VDD and VSS                    0.051%, 0.045%       0.052%, 0.03
 wire length                                    not read             3,224,987 um
 =============================================  ===================  ===================
 
-The power is 1.849 mW below release 2.0's. The breakdown by kind and unit
-was made on the first layout, 1.794 mW below, 1.490 mW of it in the clock
-tree (run record "Power of the compact derivative").
+The power is 1.850 mW below release 2.0's, 1.515 mW of it in the clock
+tree, by the breakdown by kind and unit made again on the final layout
+(run record "Power of the compact derivative"). The first layout's
+breakdown gave 1.794 mW, 1.490 mW of it in the tree.
 
 Own checks
 ==========

@@ -64,3 +64,4 @@ signoff,compact_first,f125513,1.563,0,0.080,0,0,1112935,57514,signoff run --reco
 signoff,compact_final,aace9bf,1.560,0,0.085,0,0,1111674,57363,signoff run --record on the main build of the final layout (five idle tree leaves taken out): SIGNOFF PASS 30 passed; power 40.758 mW; wrote the derivative's rows of runs/signoff.csv
 signoff,main_release_bars,aace9bf,,,,,,,,signoff run --release on the main build for sync_refiner sync_refiner_130 and sync_refiner_compact: SIGNOFF PASS 31 passed each (27 28 and 27 min side by side); not a clean checkout
 ci,compact,aa3c902,,,,,,,,fresh clone; bash .ci/run with empty HOME and CI_THREADS=4: SIGNOFF lock design bench mutants coverage pass; derivative placement floorplan check and its over-bound case; scoreboard cases pass; 17 min 3 s
+power,compact_final_breakdown,2788516,,,,,,,,breakdown by kind unit clock group and phase made again on the final layout from the compact_final sign-off run: kinds sum to 40.758 mW (0.0000 %); clock tree 8.278 mW (-1.515 against 2.0); activity table unchanged; sum check fails on the table cut to 100000 lines

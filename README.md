@@ -229,9 +229,6 @@ Closed for release 2.1 so far:
 Open for release 2.1:
 
 - The clean-checkout release run above.
-- The power breakdown by kind and unit was made on the derivative's first
-  layout (40.814 mW), before five idle tree leaves were taken out (40.758
-  mW).
 - The derivative has one arrangement; no other was needed, so none was
   tried.
 - If an overrun lands on the cycle of a step's last take, the decision

@@ -353,6 +353,9 @@ SIGNOFF_FLAGS   ?=
 # Cases of the testbench's scoreboard
 -include scripts/scoreboard.mk
 
+# Burst on a finishing step's last take, outside CI
+-include scripts/overrun_probe.mk
+
 # Release 2.0's layout is rebuilt and held to its checksum before the
 # compact derivative is built from the same netlist; then all three
 # configurations are judged

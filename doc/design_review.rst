@@ -14,7 +14,9 @@ plan was fixed for every finding. A second review of the fixed plan found
 five further faults, which are fixed in the specification. The plan of the
 130 MHz speed grade had four faults of its own, fixed in its plan, the
 plan of the spare cells three, the metal-only change of release 1.3 six,
-and the power recovery of release 2.0 six.
+the power recovery of release 2.0 six and the compact derivative
+five. A directed probe after release 2.0 found three faults in the RTL
+that are not fixed in release 2.1 (last section).
 
 The last column of each table names the testbench run or flow run that
 covers the case. Section 6 maps the names of sections 2 to 5 to the
@@ -686,3 +688,56 @@ against density and the outline's figures. Each is fixed in the plan.
        the package, and no later commit of the job changes it.
      - the proof run's log (``runs/mutants_survivors.rst``), and the
        package's history: commit b7762c9 alone changes it
+
+Faults found by runs after release 2.0
+======================================
+
+A directed probe of a burst that lands after a step's last read found the
+faults below in release 2.0's RTL, which the compact derivative shares. The
+probe (``make overrun-last-take-probe``) drives the block at its ports and
+places the bank array's ``overrun`` from 8 cycles before to 8 cycles after
+the second step's last take, one run from reset per offset. It is outside
+CI, because it fails on the released RTL, and it is kept as a listed miss
+(``runs/overrun_last_take.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - OR-1
+     - A burst switch while the next step is held raises ``overrun``
+       after the running step's last read. On the cycle of its last take
+       or of ``best_last`` this clears ``pass_valid`` or ``judge_valid``,
+       so the finishing step gives no record, ``run_finishing`` never
+       falls and no step starts again until reset.
+     - serious
+     - Not fixed in release 2.1, whose two dies keep release 2.0's RTL and
+       layout. Limiting both terms to ``overrun && run_live`` passes the
+       probe at both offsets in an uncommitted copy of the decision unit.
+       For the released layouts this is a change for the spare cells.
+     - ``make overrun-last-take-probe``: offsets 0 and +2 fail
+   * - OR-2
+     - A next step abandoned in its first cycles leaves ``step_queued``
+       set, and the lanes' turnaround assertion (at most 24 cycles) fires,
+       although the specification bounds the turnaround only for steps
+       that run back to back. Sign-off's bench stops at the first such
+       error.
+     - minor
+     - Not fixed in release 2.1. The assertion or ``step_queued`` must
+       leave out an abandoned step.
+     - ``make overrun-last-take-probe``: offsets +5 to +7, three
+       assertions each
+   * - OR-3
+     - A prepared step that has not started when ``overrun`` rises, with
+       nothing running, is reported with the overrun flag. The
+       specification's section Overrun can be read as saying that such a
+       step gives no record.
+     - minor
+     - Open: the specification's wording has to be settled against the
+       RTL, the model and the interface document.
+     - ``make overrun-last-take-probe``: offset +4

@@ -849,6 +849,25 @@ The items below were not checked for the block, each for the reason given.
   section Spare cells was carried out once, for release 1.3 (section Metal
   revision of release 1.3).
 
+Known fault
+===========
+
+Both dies of release 2.1 carry the fault below, which was found after
+release 2.0 by a directed run and is not fixed.
+
+A new burst that starts while the next step is held, after the running
+step's last read, can land on the cycle of that step's last take or of its
+decision. The step then gives no record, and the block starts no further
+step until reset. The probe of the design review (OR-1) hit it at two of
+17 burst timings around one step's end, and the workload and sign-off's
+bench runs never hit it. A chip that cannot rule it out must watch
+``res_tvalid``. With a cell searching, bursts arriving and ``res_tready``
+high, records are at most PASSES x 1,152 + 24 cycles of ``clk`` apart
+(specification, section Throughput), so a longer gap means that the block
+has stopped.
+``rst_n`` alone restarts it, and the ring side then sends every committed
+cell set again.
+
 Restrictions
 ============
 

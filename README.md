@@ -231,10 +231,17 @@ Open for release 2.1:
 - The clean-checkout release run above.
 - The derivative has one arrangement; no other was needed, so none was
   tried.
-- If an overrun lands on the cycle of a step's last take, the decision
-  unit may never set `pass_valid`, and no new step would start until reset.
-  This was seen while reading the RTL for the proof of survivor 98 and has
-  not been checked by a run.
+- A known fault of release 2.0's RTL, which both dies of release 2.1 keep
+  (design review OR-1, listed miss): a burst that starts while the next
+  step is held, on the cycle of the running step's last take or of its
+  decision, loses that step's record, and no step starts again until
+  reset. `make overrun-last-take-probe` fails on it at 2 of 17 burst
+  timings, outside CI; a decision unit with both terms limited to
+  `overrun && run_live` passes it (runs/overrun_last_take.rst). The same
+  probe makes the lanes' turnaround assertion fire for a step abandoned in
+  its first cycles (OR-2), and finds the specification unclear on the
+  record of a prepared step (OR-3). The integration notes give a watchdog
+  for the chip (section Known fault).
 
 Both grades of release 2.0 are signed off on one layout. Release 2.0 is a base-layer
 revision with release 1.3's function, built by the released flow from its
@@ -431,6 +438,7 @@ Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make check-release-layout`, `make check-floorplan-over-bound` | release 2.0's final DEF against its checksum; the floorplan check's bad case above the configuration's own start bound |
 | `make scoreboard-cases`, `make scoreboard-queue-probe` | the scoreboard's cases in the simulator that sign-off uses, and the probe of its queue methods |
 | `make mutant-formal-lane`, `make mutant-formal-lane-bad` | the proofs of survivor 98 (lemma, twin lanes, decision reads) and their bad cases |
+| `make overrun-last-take-probe` | the directed probe of a burst on a finishing step's last take, one run per burst timing; it fails on the released RTL (design review OR-1 to OR-3) and is outside CI |
 | `make ci` | bench, mutants and coverage under the sign-off command; synthesis through placement with the floorplan, spare and constraint checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift of the placed netlist; port traces against release 1.3 with their bad case |
 | `make synth` | synthesis at the slow corner, cells by unit in build/synth |
 | `make floorplan place cts route final` | the layout stages, each restarting from the saved stage before it |

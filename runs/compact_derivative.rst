@@ -247,13 +247,54 @@ runs/excerpts/signoff_main_release_bars_aa3c902.txt. ``bash .ci/run`` in a
 fresh clone of commit aa3c902 with an empty HOME passed in 17 minutes 3
 seconds (CI_THREADS=4).
 
+Release 2.1
+===========
+
+Release 2.1 was built in a clean clone of commit 2788516 with an empty
+build folder. ``make signoff SIGNOFF_FLAGS=--record`` ran synthesis and
+release 2.0's layout, held its final DEF to its checksum
+(``build/final/sync_refiner.def: OK``), built the derivative, and judged
+all three configurations one after the other, each with its own checks.
+It ended with status 0 after 2 hours 24 minutes. Each run ended as below,
+and none changed runs/signoff.csv, so every recorded figure was repeated.
+
+=====================  ==============================  ===========================  ==========
+Configuration          ``--record`` (``-j 8``)         ``--release``                Own checks
+=====================  ==============================  ===========================  ==========
+sync_refiner           ``SIGNOFF PASS``, 30 passed     ``SIGNOFF PASS``, 31 passed  pass
+sync_refiner_130       ``SIGNOFF PASS``, 30 passed     ``SIGNOFF PASS``, 31 passed  pass
+sync_refiner_compact   ``SIGNOFF PASS``, 30 passed     ``SIGNOFF PASS``, 31 passed  pass
+=====================  ==============================  ===========================  ==========
+
+The ``--release`` runs (``signoff run signoff/NAME.toml --out
+build/signoff/rel_NAME --release``) each started once its ``--record`` run
+had ended, beside the runs still going, with ``-j 6`` for both grades of release 2.0
+(21 and 20 minutes) and ``-j 8`` for the derivative (16 minutes). Their
+summary lines, and those of the ``--record`` runs, are in
+runs/excerpts/signoff_release_2788516.txt.
+
+The derivative's final DEF, both netlists, the abstract, the five models,
+the SDC of both modes and the spare-cell list were byte for byte those of
+the main build of commit aace9bf. Its GDS differed only in the dates of
+its 219 library and structure records, and its SPEF only in their date
+lines. Release 2.0's committed views equalled those rebuilt. The own
+checks repeated the figures of section Own checks, with every bad case
+failing.
+
+``bash .ci/run`` in a fresh clone of commit 3bdeaaf, which adds the
+overrun probe outside CI and documents only, passed with an empty HOME in
+15 minutes 25 seconds (CI_THREADS=4).
+
 Not checked or left open
 ========================
 
-* The clean-checkout release run of release 2.1 (``make signoff
-  SIGNOFF_FLAGS=--record`` with all three configurations, then ``signoff
-  run ... --release`` for each) has not been run. It takes longer than the
-  time that was left.
+* Release 2.0's RTL, and so both dies, keep a fault that a directed probe
+  found after release 2.0 (design review OR-1 to OR-3,
+  runs/overrun_last_take.rst). A burst on the cycle of a finishing step's
+  last take or decision loses its record and stops the block until reset.
+  ``make overrun-last-take-probe`` fails on it and stays outside CI as a
+  listed miss. The fix, both terms limited to ``overrun && run_live``, was
+  run in an uncommitted copy only.
 * Only one arrangement was tried, because the trial routed without
   overflow; the outline was never grown.
 * The derivative has no 130 MHz figure.

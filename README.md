@@ -39,13 +39,22 @@ command ran. The record of each release's run is named in the last column.
 | 1.2 | ecefb99 | 1,719 spare cells in the base layers | `git checkout ecefb99 && make signoff` | runs/spare_cells.rst, section Release 1.2 |
 | 1.3 | 1feb00b | weak-step rule, made in metal alone on release 1.2 | `git checkout 1feb00b && make signoff` (release 1.2's layout is rebuilt and checked against its checksum, then changed) | runs/eco_weak_steps.rst, section Release 1.3 |
 | 2.0 | b51d35b | new base layers: release 1.3's function with 139 clock gates, 16.7% less power | `git checkout b51d35b && make signoff` | runs/release_2_0.rst, section Release |
-| 2.1 | not yet released | release 2.0 unchanged and the compact derivative `sync_refiner_compact` at 79.8% of its die | `make signoff` (release 2.0's layout is rebuilt and checked against its checksum, then the derivative is built; all three configurations are judged) | runs/compact_derivative.rst |
+| 2.1 | 2788516 | release 2.0 unchanged and the compact derivative `sync_refiner_compact` at 79.8% of its die | `git checkout 2788516 && make signoff` (release 2.0's layout is rebuilt and checked against its checksum, then the derivative is built; all three configurations are judged) | runs/compact_derivative.rst, section Release 2.1 |
 
 Release 2.0's run, in a clean checkout of commit b51d35b with an empty
 build folder, ended `SIGNOFF PASS` for signoff/sync_refiner.toml (115 MHz)
 and signoff/sync_refiner_130.toml (130 MHz) with 30 checks passed each,
 and 31 with `--release`, with every own check passed, signoff/pending
 empty and the record unchanged.
+
+Release 2.1's run, in a clean checkout of commit 2788516 with an empty
+build folder, rebuilt release 2.0's final DEF to its checksum and ended
+`SIGNOFF PASS` for signoff/sync_refiner.toml, signoff/sync_refiner_130.toml
+and signoff/sync_refiner_compact.toml with 30 checks passed each, and 31
+with `--release`, with every own check passed, signoff/pending empty and
+the record unchanged (2 hours 24 minutes for `make signoff`; summary lines
+in runs/excerpts/signoff_release_2788516.txt). Both dies of release 2.1
+keep a known fault of release 2.0's RTL (section Status).
 
 At release 1.3 the weak-step rule stood in patches of the RTL, model and
 testbench, and its views in eco/views. Since release 2.0 it is in rtl/,
@@ -111,7 +120,8 @@ includes its locked limits. Its figures come from the run `signoff run
 signoff/sync_refiner_compact.toml --record` on the main build of commit
 aace9bf's layout and views (`SIGNOFF PASS`, 30 passed; not applicable:
 frozen, levels, faults, record) and from the derivative's own checks on the
-same layout. runs/compact_derivative.rst records the trial, the recovery
+same layout. The release run of commit 2788516 rebuilt the same final DEF,
+netlists and views and repeated every recorded figure. runs/compact_derivative.rst records the trial, the recovery
 and the sign-off, and runs/power_compact.rst the power by kind and unit
 against release 2.0.
 
@@ -196,19 +206,20 @@ on Metal4 and Metal5, padding of wide cells, reserved Metal5 tracks), and
 
 ## Status
 
-Release 2.1 is not yet released. The compact derivative is signed off on
-the main build (section Targets and results of the compact derivative),
-and release 2.0's layout rebuilds byte for byte with the shared flow
-(`make check-release-layout`). On the main build the release bars pass for
-all three configurations with the mended scoreboard (`signoff run ...
---release`, `SIGNOFF PASS` with 31 passed each,
-runs/excerpts/signoff_main_release_bars_aa3c902.txt), and CI of commit
-aa3c902 passed in a fresh clone in 17 minutes. The clean-checkout run of
-`make signoff SIGNOFF_FLAGS=--record` over all three configurations, and
-`--release` for each from it, have not been run.
+Release 2.1 is released at commit 2788516 (section Releases), with the
+known fault of release 2.0's RTL listed below as open. The figures of this
+README come from the runs that each section names. The commits after
+2788516 change records, documents and the overrun probe only, and no
+build input. CI of commit 3bdeaaf passed in a fresh clone with an empty
+HOME in 15 minutes 25 seconds.
 
-Closed for release 2.1 so far:
+Closed for release 2.1:
 
+- The clean-checkout release run: release 2.0's layout rebuilt to its
+  checksum, the derivative built, `SIGNOFF PASS` for all three
+  configurations with `--record` (30 passed) and `--release` (31 passed),
+  and every own check with its bad cases
+  (runs/excerpts/signoff_release_2788516.txt).
 - The scoreboard is mended in a commit of its own (b7762c9). The simulator
   that sign-off uses ran push_back and pop_front on an element of an array
   of three queues on an empty copy, so the fresh-burst check could only fail
@@ -228,7 +239,6 @@ Closed for release 2.1 so far:
 
 Open for release 2.1:
 
-- The clean-checkout release run above.
 - The derivative has one arrangement; no other was needed, so none was
   tried.
 - A known fault of release 2.0's RTL, which both dies of release 2.1 keep

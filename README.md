@@ -210,8 +210,8 @@ Release 2.1 is released at commit 2788516 (section Releases), with the
 known fault of release 2.0's RTL listed below as open. The figures of this
 README come from the runs that each section names. The commits after
 2788516 change records, documents and the overrun probe only, and no
-input of the layout or of sign-off. CI of commit 3bdeaaf passed in a fresh clone with an empty
-HOME in 15 minutes 25 seconds.
+input of the layout or of sign-off. CI of commit 3bdeaaf passed in a fresh
+clone with an empty HOME in 15 minutes 25 seconds.
 
 Closed for release 2.1:
 

@@ -173,7 +173,7 @@ in the table below.
 Requests                                Outcome
 ======================================  ==================================================================
 Element write and rewrite, one bank     The element write goes first. The rewrite waits, so no beat waits.
-Capture and a step on one bank          Capture goes ahead. The step is reported with the overrun flag.
+Capture and a step on one bank          Capture goes ahead. A step that reads is reported with the overrun flag.
 Ring write to a set during a step       The step runs on the applied set. The write clears the committed mark.
 Commit of a cell during its transfer    The transfer ends, then the set is queued and sent again.
 Commits of several cells at once        Sets are sent in cell order 0, 1, 2.
@@ -214,6 +214,36 @@ second consecutive weak step   1.3       loss of lock  0        0      0        
 search step below THRESH       1.2, 1.3  loss of lock  0        0      0         TC0, FC0 and 16
 overrun                        1.2, 1.3  \-            1        0 (1)  0 or 1    unchanged centre and counter
 =============================  ========  ============  =======  =====  ========  =====================================
+
+Releases 2.0 and 2.1 give the records of release 1.3.
+
+Overrun records
+---------------
+
+Release 2.2 reports only a step that has begun to read (specification,
+sections Overrun and Overrun timing). The overrun records of each release
+are given in the table below.
+
+=============================================  ===============  ===============
+Step that loses its banks                      1.2 to 2.1       2.2
+=============================================  ===============  ===============
+step that reads                                overrun record   overrun record
+prepared step, another step reading            no record        no record
+prepared step, another step finishing          no record        no record
+prepared step, no step running or finishing    overrun record   no record
+=============================================  ===============  ===============
+
+In releases 1.2 to 2.1 the overrun record of a prepared step with no step
+running was no turn of the round robin, because the last served cell is
+taken only at a step's start, so the same cell was prepared again and its
+records showed it twice in a row. That record also cleared the cell's
+fresh flag and set its overrun status with the lock flag that a metric of
+0 gives. Release 2.2 prepares the step again with the cell's state as it
+was. A burst whose first beat comes after a step's last read leaves that
+step's record as it would have been. In releases 1.2 to 2.1 such a burst
+could, on the cycle of the step's last take or decision, lose the step's
+record and stop the block until ``rst_n`` (section Known fault of the
+integration notes).
 
 An overrun record carries lock 1 only when THRESH is 0, and its tracking
 bit is the cell's own. In release 1.2 lock 0 with tracking 1 therefore

@@ -421,6 +421,39 @@ With steps running back to back, consecutive result records are at most
 PASSES x 1,152 + 24 cycles apart. The time from a step's last accumulate to
 the next step's first rotated element is at most 24 cycles.
 
+Overrun timing
+--------------
+
+From release 2.2 the overrun of section 5.5 has the port timing below, for
+use by tests. Cycles are rising edges of clk. A beat is counted at the edge
+at which ``fft_tvalid`` and ``fft_tready`` are both high, and a record at
+the edge at which ``res_tvalid`` and ``res_tready`` are both high, with the
+result FIFO empty. F is the edge of the first beat of a burst with a new
+burst number, and R is the edge at which a step's record leaves, or would
+leave without the burst.
+
+=====================================================  ==========================
+Event                                                  Edge
+=====================================================  ==========================
+the burst's bank becomes the write bank                F + 1
+the banks of a held or prepared step are lost          F + 2
+a step's last read                                     R - 22
+last first beat that abandons a step                   F = R - 24
+overrun record of an abandoned step                    F + 5
+start of the next step, at the latest                  F + 22
+record of a step, after its start                      PASSES x 1,152 + 24
+=====================================================  ==========================
+
+A burst whose first beat comes at R - 23 or later leaves the step's record
+as it would have been, because the step no longer reads its banks. It drops
+only the prepared step, which gives no record. The next step then starts at
+the latest at F + 22 when a cell has work and fewer than eight records are
+pending, so its record leaves at the latest at F + PASSES x 1,152 + 46
+(F + 6,958). With steps back to back, records are PASSES x 1,152 + 22
+cycles apart, so a step's last read comes 6,912 cycles after the record
+before it, and the last first beat that abandons the step 6,910 cycles after
+that record.
+
 Register ring
 =============
 

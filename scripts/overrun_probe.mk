@@ -24,6 +24,22 @@ OVERRUN_VERILATOR := verilator --binary --timing --x-initial unique --x-assign u
 
 # One run an offset, each from reset. A failed assertion in the design is
 # counted and the run goes on, so that the ports still give their verdict.
+# $(1): command of one run, with $$offset and $$log set; $(2): pattern of
+# a failed assertion in its log
+define overrun_offsets
+failed=0; \
+for offset in $(OVERRUN_OFFSETS); do \
+  log=$(OVERRUN_BUILD)/offset_$$offset.log; \
+  $(1) > $$log 2>&1; \
+  line=$$(grep '^OFFSET' $$log); \
+  assertions=$$(grep -c '$(2)' $$log); \
+  echo "$${line:-OFFSET $$offset  no verdict}  assertions $$assertions"; \
+  case "$$line" in *" PASS") ;; *) failed=1 ;; esac; \
+  test $$assertions -eq 0 || failed=1; \
+done; \
+test $$failed -eq 0 && echo "OVERRUN PROBE PASS" || { echo "OVERRUN PROBE FAIL"; exit 1; }
+endef
+
 overrun-last-take-probe: $(OVERRUN_SOURCES)
 	rm -rf $(OVERRUN_BUILD)
 	mkdir -p $(OVERRUN_BUILD)
@@ -31,14 +47,4 @@ overrun-last-take-probe: $(OVERRUN_SOURCES)
 	  $(addprefix -v ,$(KIT_MODELS)) $(OVERRUN_SOURCES) > $(OVERRUN_BUILD)/build.log 2>&1 \
 	  || { tail -n 20 $(OVERRUN_BUILD)/build.log; exit 1; }
 	@echo "Verilator: $$(verilator --version), decision unit $(OVERRUN_DECISION)"
-	@failed=0; \
-	for offset in $(OVERRUN_OFFSETS); do \
-	  log=$(OVERRUN_BUILD)/offset_$$offset.log; \
-	  $(OVERRUN_BUILD)/obj/probe +verilator+quiet +verilator+error+limit+100 +offset=$$offset +period_ns=8.695 > $$log 2>&1; \
-	  line=$$(grep '^OFFSET' $$log); \
-	  assertions=$$(grep -c 'Assertion failed' $$log); \
-	  echo "$${line:-OFFSET $$offset  no verdict}  assertions $$assertions"; \
-	  case "$$line" in *" PASS") ;; *) failed=1 ;; esac; \
-	  test $$assertions -eq 0 || failed=1; \
-	done; \
-	test $$failed -eq 0 && echo "OVERRUN PROBE PASS" || { echo "OVERRUN PROBE FAIL"; exit 1; }
+	@$(call overrun_offsets,$(OVERRUN_BUILD)/obj/probe +verilator+quiet +verilator+error+limit+100 +offset=$$offset +period_ns=8.695,Assertion failed)

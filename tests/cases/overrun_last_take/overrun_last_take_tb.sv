@@ -140,13 +140,17 @@ module overrun_last_take_tb;
 
   port_record_t records [$];
   longint       accepted_new_burst = -1;
+  longint       first_new_beat     = -1;
   bit [11:0]    stream_burst;
   bit           stream_started     = 0;
 
   // The count moves on at this edge, so the edge's own number is one more
   always @(posedge clk) begin
     if (rst_n && fft_tvalid && fft_tready === 1'b1) begin
-      if (stream_started && fft_tuser[15:4] != stream_burst) accepted_new_burst = cycle + 1;
+      if (stream_started && fft_tuser[15:4] != stream_burst) begin
+        accepted_new_burst = cycle + 1;
+        if (steps > 1) first_new_beat = cycle + 1;
+      end
       stream_burst   = fft_tuser[15:4];
       stream_started = 1;
     end
@@ -173,13 +177,17 @@ module overrun_last_take_tb;
   longint pass_start [$];
   longint last_take  [$];
   longint last_read  [$];
+  longint step_start [$];
   int     switch_latency = -1;
   longint overrun_cycle  = -1;
   string  overrun_met    = "nothing";
 
   always @(negedge clk) begin
     if (rst_n) begin
-      if (dut.u_decision_unit.start_step) steps++;
+      if (dut.u_decision_unit.start_step) begin
+        steps++;
+        step_start.push_back(cycle);
+      end
       if (last_pass_start) pass_start.push_back(cycle);
       if (dut.u_bank_array.issue_step_last) last_read.push_back(cycle);
       if (take_last_finishing) last_take.push_back(cycle);
@@ -330,6 +338,17 @@ module overrun_last_take_tb;
              overrun_cycle, switch_latency, watch_end);
     $display("at the end       steps started %0d, run_finishing %0d, prep_live %0d", steps,
              dut.u_decision_unit.run_finishing, dut.u_decision_unit.prep_live);
+
+    // Port-level timing against the target step's last read: the burst's
+    // first beat, the overrun, and each step start after the overrun
+    if (last_read.size() > 1 && first_new_beat >= 0) begin
+      string starts = "";
+      foreach (step_start[k]) begin
+        if (step_start[k] > first_new_beat) starts = {starts, $sformatf(" %0d", step_start[k] - last_read[1])};
+      end
+      $display("from last read   first beat %0d, overrun %0d, steps started at%s", first_new_beat - last_read[1],
+               overrun_cycle - last_read[1], starts);
+    end
 
     if (measured != offset) begin
       verdict = "SETUP";

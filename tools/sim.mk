@@ -132,3 +132,17 @@ sim-random-start: $(SIM_BUILD)/verilator_random/bench
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# ==========================================================================
+# Overrun probe in Poppy, four-state
+# ==========================================================================
+# The probe's sources, offsets and verdict come from scripts/overrun_probe.mk.
+# Poppy reports a failed assertion as an ERROR line and goes on.
+.PHONY: overrun-last-take-probe-sim
+
+overrun-last-take-probe-sim: $(OVERRUN_SOURCES)
+	rm -rf $(OVERRUN_BUILD)
+	mkdir -p $(OVERRUN_BUILD)
+	printf '%s\n' $(addprefix -v ,$(KIT_MODELS)) $(OVERRUN_SOURCES) > $(OVERRUN_BUILD)/probe.f
+	@echo "Poppy: $$(poppy --version | head -n 1), decision unit $(OVERRUN_DECISION)"
+	@$(call overrun_offsets,poppy sim -f $(OVERRUN_BUILD)/probe.f --top overrun_last_take_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) -notimingchecks +offset=$$offset +period_ns=8.695,^ERROR:)

@@ -289,12 +289,17 @@ signoff-early: $(PLACED_DEF)
 .PHONY: ci ci-flow signoff-ci ci-checks ci-compact
 ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-moved check-floorplan-full check-spares-bad check-constrained-bad rule-report picture signoff-early
 
-# Mutants and coverage join the bench once it passes
+# The metal fix's revised sources with mutants and coverage, and the
+# released sources' bench
 CI_THREADS ?= 8
 
-signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/ci -j $(CI_THREADS)
+signoff-ci: eco-design
+	status=0; \
+	signoff run signoff/$(DESIGN)_fix.toml --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/ci_fix -j $(CI_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench \
+	  --out build/signoff/ci -j $(CI_THREADS) || status=1; \
+	exit $$status
 
 # The four-state reset check and the scan shift run on the placed netlist
 ci-checks: $(PLACED_DEF)
@@ -355,16 +360,29 @@ SIGNOFF_FLAGS   ?=
 
 # Burst on a finishing step's last take, outside CI
 -include scripts/overrun_probe.mk
+-include scripts/watchdog.mk
 
-# Release 2.0's layout is rebuilt and held to its checksum before the
-# compact derivative is built from the same netlist; then all three
-# configurations are judged
-.PHONY: signoff signoff-build signoff-run signoff-build-compact signoff-run-compact own-checks-compact
+# Both released layouts are rebuilt and held to their checksums, release
+# 2.0's before the compact derivative is built from the same netlist. The
+# metal fix is then made on each and its three configurations are judged.
+# The released configurations keep their release record and are judged
+# again by make signoff-released.
+.PHONY: signoff signoff-build signoff-run signoff-build-compact signoff-run-compact own-checks-compact \
+        signoff-released check-release-layout-compact
 signoff:
-	rm -rf build/synth build/place build/final build/compact
+	rm -rf build/synth build/place build/final build/compact build/eco
 	$(MAKE) signoff-build
 	$(MAKE) check-release-layout
 	$(MAKE) signoff-build-compact
+	$(MAKE) check-release-layout-compact
+	$(MAKE) eco-signoff-build
+	$(MAKE) eco-signoff-build CONFIG=$(DESIGN)_compact
+	status=0; \
+	$(MAKE) eco-signoff-run || status=1; \
+	$(MAKE) eco-signoff-run CONFIG=$(DESIGN)_compact || status=1; \
+	exit $$status
+
+signoff-released:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-run-compact || status=1; \
@@ -426,10 +444,15 @@ trial-route: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 # Release 2.0's layout
 # ----------------------------------------------------------------------------
-# The shared flow must rebuild it byte for byte before a derivative is built
+# The shared flow must rebuild it byte for byte before a derivative is built,
+# and the derivative's flow its final layout of release 2.1
 .PHONY: check-release-layout
 check-release-layout: $(FINAL_DEF)
 	sha256sum --check flow/sync_refiner/release_2_0.sha256
+
+check-release-layout-compact:
+	$(MAKE) CONFIG=$(DESIGN)_compact final
+	sha256sum --check flow/sync_refiner/release_2_1_compact.sha256
 
 # ----------------------------------------------------------------------------
 # Cell area by kind

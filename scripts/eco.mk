@@ -2,15 +2,30 @@
 # eco.mk - metal-only change on a released layout
 # ==========================================================================
 
-# A change is described by its patches of the sources (eco/*.patch), its
-# gate list (ECO_CHANGE) and the checksum of the released final layout it
-# starts from (ECO_BASE_SUM)
+# A change is described by its patches of the sources (eco/*.patch), and
+# for each die by its gate list (ECO_CHANGE) and the checksum of the
+# released final layout it starts from (ECO_BASE_SUM). The revised sources,
+# netlist and bench are shared; each die's layout, views and reports go to
+# its own folder.
 ECO_BUILD    := build/eco
 ECO_SRC      := $(ECO_BUILD)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_STAMP    := $(ECO_SRC)/sources.stamp
-ECO_CHANGE   ?= eco/change.tcl
-ECO_BASE_SUM ?= eco/release.sha256
+ECO_DIE      := $(CONFIG_BUILD)/eco
+ifeq ($(CONFIG),$(DESIGN))
+ECO_CHANGE   ?= eco/overrun_2_0.tcl
+ECO_BASE_SUM ?= flow/$(DESIGN)/release_2_0.sha256
+ECO_ENDPOINT_RUNS ?= 115:full 130:full_130
+ECO_ENDPOINT_FIX  ?= 115:fix 130:fix_130
+ECO_CONFIGS  ?= $(DESIGN)_fix:fix $(DESIGN)_fix_130:fix_130
+else
+ECO_CHANGE   ?= eco/overrun_compact.tcl
+ECO_BASE_SUM ?= flow/$(DESIGN)/release_2_1_compact.sha256
+ECO_ENDPOINT_RUNS ?= 115:compact
+ECO_ENDPOINT_FIX  ?= 115:compact_fix
+ECO_CONFIGS  ?= $(DESIGN)_compact_fix:compact_fix
+endif
+ECO_REPORTS  ?= $(ECO_DIE)/reports
 export ECO_CHANGE := $(abspath $(ECO_CHANGE))
 
 # --------------------------------------------------------------------------
@@ -43,7 +58,7 @@ ECO_BENCH_FILES := $(ECO_SRC)/model/sync_refiner_model_pkg.sv \
                    $(ECO_SRC)/tb/sync_refiner_tb.sv
 
 # Directed runs that the revision adds, beside every run of the base
-ECO_EXTRA_RUNS  ?=
+ECO_EXTRA_RUNS  ?= test=overrun_sweep,seed=12
 ECO_BENCH_RUNS  := $(BENCH_RUNS) $(ECO_EXTRA_RUNS)
 
 .PHONY: eco-sources eco-design eco-synth eco-bench eco-verilator
@@ -90,17 +105,19 @@ eco-verilator: $(ECO_STAMP)
 # --------------------------------------------------------------------------
 # Slack of the endpoints the change touches
 # --------------------------------------------------------------------------
-# A sign-off run's layout and parasitics, in each grade: setup at slow and
-# hold at fast. The base release's runs give the figures before the change.
-ENDPOINTS_SIGNOFF ?= build/signoff/full
+# A sign-off run's layout and parasitics, in each grade of the die: setup
+# at slow and hold at fast. The released configurations' runs give the
+# figures before the change (ENDPOINTS_NAME=base), the fix's runs those
+# after it (ENDPOINTS_NAME=revision).
 ENDPOINTS_NAME    ?= base
-ENDPOINTS_BUILD   := build/eco/reports/endpoints_$(ENDPOINTS_NAME)
+ENDPOINTS_RUNS    ?= $(if $(filter revision,$(ENDPOINTS_NAME)),$(ECO_ENDPOINT_FIX),$(ECO_ENDPOINT_RUNS))
+ENDPOINTS_BUILD   := $(ECO_REPORTS)/endpoints_$(ENDPOINTS_NAME)
 
 .PHONY: eco-endpoints
 eco-endpoints:
 	mkdir -p $(ENDPOINTS_BUILD)
-	for grade in 115 130; do \
-	  signoff_dir=$(ENDPOINTS_SIGNOFF)$$( [ $$grade = 130 ] && echo _130 ); \
+	for run in $(ENDPOINTS_RUNS); do \
+	  grade=$${run%%:*}; signoff_dir=build/signoff/$${run#*:}; \
 	  for corner in slow fast; do \
 	    FLOW_SDC="$(abspath constraints/$(DESIGN)_grade_$$grade.sdc $(FUNC_SDC))" ENDPOINTS_CORNER=$$corner \
 	    ENDPOINTS_DEF=$$signoff_dir/layout/final.def ENDPOINTS_SPEF_DIR=$$signoff_dir/parasitics \
@@ -116,7 +133,7 @@ eco-endpoints:
 # --------------------------------------------------------------------------
 # The base layout is rebuilt by its own flow and must be byte for byte the
 # released one before the change is made on it
-ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_FINAL_DIR := $(ECO_DIE)/final
 ECO_DEF       := $(ECO_FINAL_DIR)/$(DESIGN).def
 ECO_INPUTS    := $(FINAL_DEF) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl $(FLOW_DIR)/setup.tcl \
                  $(FLOW_DIR)/eco.tcl $(ECO_CHANGE) $(PLACE_DIR)/spare_cells.txt
@@ -124,7 +141,7 @@ ECO_INPUTS    := $(FINAL_DEF) $(LAYOUT_SDC) flow/lib.tcl flow/kit_rules.tcl $(FL
 .PHONY: eco-start eco-layout
 eco-start: $(FINAL_DEF)
 	test -f $(ECO_BASE_SUM) || { echo "no checksum of the released final layout ($(ECO_BASE_SUM))"; exit 1; }
-	sha256sum --check --quiet $(ECO_BASE_SUM) || { echo "the base's final layout was not rebuilt as released"; exit 1; }
+	sha256sum --check $(ECO_BASE_SUM) || { echo "the base's final layout was not rebuilt as released"; exit 1; }
 
 $(ECO_FINAL_DIR)/eco.stamp: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
@@ -142,7 +159,7 @@ eco-layout: $(ECO_DEF)
 # GDS and hand-off views of the revision
 # --------------------------------------------------------------------------
 ECO_GDS_FILE  := $(ECO_FINAL_DIR)/$(DESIGN).gds
-ECO_VIEWS_DIR := $(ECO_BUILD)/views
+ECO_VIEWS_DIR := $(ECO_DIE)/views
 
 .PHONY: eco-gds eco-views
 eco-gds: $(ECO_GDS_FILE)
@@ -160,59 +177,68 @@ eco-views: $(ECO_GDS_FILE)
 # --------------------------------------------------------------------------
 # Sign-off of the revision
 # --------------------------------------------------------------------------
-# Each grade's configuration includes the grade's limits and
-# signoff/sync_refiner_metal.toml
-ECO_SIGNOFF_OUT ?= build/signoff/eco
-ECO_CONFIG      ?= signoff/$(DESIGN)_eco.toml
-ECO_CONFIG_130  ?= signoff/$(DESIGN)_eco_130.toml
+# Each configuration of the die includes its locked limits and
+# signoff/sync_refiner_metal.toml, and writes to build/signoff/NAME
+ECO_SIGNOFF_OUT := build/signoff/$(lastword $(subst :, ,$(firstword $(ECO_CONFIGS))))
 
 .PHONY: eco-signoff-build eco-signoff-run eco-own-checks
-eco-signoff-build: synth final gds eco-design eco-synth eco-layout eco-gds eco-views eco-rule-report eco-picture \
+eco-signoff-build: eco-start eco-design eco-synth eco-layout eco-gds eco-views eco-rule-report eco-picture \
                    eco-compare-gds eco-compare-gds-bad eco-check-spares eco-check-spares-bad
 
 eco-signoff-run:
 	status=0; \
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG_130) --out $(ECO_SIGNOFF_OUT)_130 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for run in $(ECO_CONFIGS); do \
+	  signoff run signoff/$${run%%:*}.toml --out build/signoff/$${run#*:} -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-endpoints ENDPOINTS_SIGNOFF=$(ECO_SIGNOFF_OUT) ENDPOINTS_NAME=revision || status=1; \
+	$(MAKE) eco-endpoints ENDPOINTS_NAME=revision || status=1; \
 	exit $$status
 
-# Scan shift with the revision's chain report, four-state reset with every
-# spare flip-flop of the placement stage, clocks with the new sinks, current
-# density at 130 MHz
-ECO_CHECK_VARS := CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
+# Scan shift with the revision's chain report, four-state reset on the
+# changed netlist, clocks of the changed layout, and current density from
+# the die's fastest grade
+ECO_DENSITY_OUT := build/signoff/$(lastword $(subst :, ,$(lastword $(ECO_CONFIGS))))
+ECO_CHECK_VARS := CHECKS_BUILD=$(ECO_DIE)/checks SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
                   SCAN_REPORT=$(ECO_FINAL_DIR)/scan_chains.rpt RESET_X_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
-                  CLOCK_DEF=$(ECO_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-                  DENSITY_IR_DIR=$(ECO_SIGNOFF_OUT)_130/ir DENSITY_DEF=$(ECO_SIGNOFF_OUT)_130/layout/final.def
+                  WEAK_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CLOCK_DEF=$(ECO_DEF) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+                  DENSITY_IR_DIR=$(ECO_DENSITY_OUT)/ir DENSITY_DEF=$(ECO_DENSITY_OUT)/layout/final.def \
+                  VIEWS_FINAL=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_SPARES_USED=$(ECO_FINAL_DIR)/spares_used.txt
+
+# Each check with its bad case on the changed layout. The port traces of
+# the revised RTL and the abstract against release 1.3 belong to release
+# 2.0's die alone, whose pins the derivative does not share.
+ECO_OWN_CHECKS := check-scan-shift check-scan-shift-bad check-reset-x-netlist check-reset-x-netlist-bad \
+                  check-weak-netlist check-clocks check-clocks-bad check-current-density check-current-density-bad \
+                  check-abstract check-abstract-bad \
+                  $(if $(filter $(DESIGN),$(CONFIG)),compare-abstract compare-abstract-bad check-outputs-fix check-outputs-bad)
 
 eco-own-checks:
-	$(MAKE) own-checks $(ECO_CHECK_VARS)
+	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_CHECK_VARS)
 
 # --------------------------------------------------------------------------
 # Rule report of the revised layout
 # --------------------------------------------------------------------------
 .PHONY: eco-rule-report
 eco-rule-report: $(ECO_DEF)
-	mkdir -p $(ECO_BUILD)/reports
-	RULE_DEF=$(abspath $(ECO_DEF)) RULE_REPORT=$(abspath $(ECO_BUILD))/reports/rule_report.rpt \
-	  $(call run_pnr,scripts/rule_report.tcl,$(ECO_BUILD)/reports/rule_report.log)
-	tail -3 $(ECO_BUILD)/reports/rule_report.rpt
+	mkdir -p $(ECO_REPORTS)
+	RULE_DEF=$(abspath $(ECO_DEF)) RULE_REPORT=$(abspath $(ECO_REPORTS))/rule_report.rpt \
+	  $(call run_pnr,scripts/rule_report.tcl,$(ECO_REPORTS)/rule_report.log)
+	tail -3 $(ECO_REPORTS)/rule_report.rpt
 
 # --------------------------------------------------------------------------
 # Picture of the changed nets
 # --------------------------------------------------------------------------
 # The session with the GUI exits with 0 whatever the script's exit code, so
 # its failure is read from the log and the missing picture
-ECO_PICTURE := $(ECO_BUILD)/reports/eco_change.png
+ECO_PICTURE := $(ECO_REPORTS)/eco_change.png
 
 .PHONY: eco-picture
 eco-picture: $(ECO_DEF)
-	mkdir -p $(ECO_BUILD)/reports
+	mkdir -p $(ECO_REPORTS)
 	rm -f $(ECO_PICTURE)
 	PICTURE_DEF=$(abspath $(ECO_DEF)) PICTURE_NETS=$(abspath $(ECO_FINAL_DIR))/nets_rerouted.txt \
 	  PICTURE_PNG=$(abspath $(ECO_PICTURE)) QT_QPA_PLATFORM=offscreen \
-	  timeout 600 $(REPORT_OPENROAD) -gui scripts/picture_eco.tcl > $(ECO_BUILD)/reports/picture.log 2>&1 \
-	  && test -s $(ECO_PICTURE) && ! grep -q '^picture_eco:' $(ECO_BUILD)/reports/picture.log \
-	  || { tail -20 $(ECO_BUILD)/reports/picture.log; exit 1; }
-	grep 'changed nets shown' $(ECO_BUILD)/reports/picture.log
+	  timeout 600 $(REPORT_OPENROAD) -gui scripts/picture_eco.tcl > $(ECO_REPORTS)/picture.log 2>&1 \
+	  && test -s $(ECO_PICTURE) && ! grep -q '^picture_eco:' $(ECO_REPORTS)/picture.log \
+	  || { tail -20 $(ECO_REPORTS)/picture.log; exit 1; }
+	grep 'changed nets shown' $(ECO_REPORTS)/picture.log

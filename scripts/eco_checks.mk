@@ -3,14 +3,14 @@
 # ==========================================================================
 
 ECO_REPORTS    ?= build/eco/reports
-ECO_GDS_TESTS  ?= build/tests/eco_gds
+ECO_GDS_TESTS  ?= $(CONFIG_BUILD)/tests/eco_gds
 KIT_LAYERS     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 # ==========================================================================
 # Layer-by-layer GDS comparison
 # ==========================================================================
 ECO_GDS_START  ?= $(FINAL_GDS)
-ECO_GDS        ?= build/eco/final/$(DESIGN).gds
+ECO_GDS        ?= $(ECO_FINAL_DIR)/$(DESIGN).gds
 ECO_GDS_REPORT ?= $(ECO_REPORTS)/gds_layers.rpt
 ECO_GDS_LINES  := '^(Changed masks|Same area|PASS|FAIL|compare_gds_layers)'
 
@@ -50,11 +50,11 @@ eco-compare-gds-bad: $(ECO_GDS_START)
 # ==========================================================================
 # The placement stage's list still gives every spare's place, since the
 # revision moves no cell
-ECO_SPARES_DEF    ?= build/eco/final/$(DESIGN).def
-ECO_SPARES_USED   ?= build/eco/final/spares_used.txt
+ECO_SPARES_DEF    ?= $(ECO_FINAL_DIR)/$(DESIGN).def
+ECO_SPARES_USED   ?= $(ECO_FINAL_DIR)/spares_used.txt
 ECO_SPARES_LIST   ?= $(PLACE_DIR)/spare_cells.txt
 ECO_SPARES_REPORT ?= $(ECO_REPORTS)/check_spares.rpt
-ECO_SPARES_TESTS  ?= build/tests/eco_spares
+ECO_SPARES_TESTS  ?= $(CONFIG_BUILD)/tests/eco_spares
 
 # $(1): spare use list, $(2): report
 define check_spares_used
@@ -87,9 +87,10 @@ grep '^FAIL' $(ECO_SPARES_TESTS)/$(1).rpt
 grep -E '^FAIL +($(2)) ' $(ECO_SPARES_TESTS)/$(1).rpt | grep -qF "$$(cat $(ECO_SPARES_TESTS)/$(1).name)"
 endef
 
-# A spare in use left out of the list, and an idle spare put in
+# A spare in use left out of the list, and an idle spare put in. A tie
+# cell left out is named where the spare that it feeds is still on it.
 eco-check-spares-bad: $(ECO_SPARES_DEF) $(ECO_SPARES_USED) $(ECO_SPARES_LIST)
-	$(call spare_use_fault,omitted,spare inputs tied|spare outputs open)
+	$(call spare_use_fault,omitted,spare inputs tied|spare outputs open|spares in use)
 	$(call spare_use_fault,unused,spares in use)
 
 # The same targets on a copy of the final layout in which one

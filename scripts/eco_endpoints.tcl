@@ -49,17 +49,35 @@ puts "constraints: $sdc_file"
 # --------------------------------------------------------------------------
 # Touched endpoints
 # --------------------------------------------------------------------------
-# Every endpoint behind a load that the change moves, and in the revised
-# layout also the new registers' own inputs. The same list serves both
-# layouts, so the revision's new endpoints show as absent from release 1.2.
+# Every register input that the change moves, every endpoint behind a gate
+# whose input it moves or ties, and in the revised layout also the new
+# registers' own inputs. The same list serves both layouts, so a new
+# register's endpoints show as absent from the released layout.
+foreach list_name {eco_flops eco_moves eco_ties} {
+  if {![info exists $list_name]} {
+    set $list_name {}
+  }
+}
 set block [ord::get_db_block]
 set sources {}
+set register_pins {}
+set loads {}
 foreach {inst_name pin_name role old_net} $eco_moves {
+  lappend loads $inst_name $pin_name
+}
+foreach {role level inst_name pin_name old_net} $eco_ties {
+  lappend loads $inst_name $pin_name
+}
+foreach {inst_name pin_name} $loads {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
-    flow_fail "instance $inst_name of a moved load is missing"
+    flow_fail "instance $inst_name of a changed load is missing"
   }
-  lappend sources $inst
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    lappend register_pins $inst_name/$pin_name
+  } else {
+    lappend sources $inst
+  }
 }
 
 # Through gates to the first register, clock gate or macro input
@@ -95,7 +113,7 @@ proc fanout_endpoints {instances} {
 }
 
 set endpoints {}
-foreach name [fanout_endpoints $sources] {
+foreach name [concat $register_pins [fanout_endpoints $sources]] {
   lappend endpoints [get_pins $name]
 }
 

@@ -11,6 +11,11 @@ if {$change_file eq "" || ![file exists $change_file]} {
   flow_fail "no gate list of the change (ECO_CHANGE)"
 }
 source $change_file
+foreach list_name {eco_sources eco_gates eco_flops eco_moves eco_ties} {
+  if {![info exists $list_name]} {
+    set $list_name {}
+  }
+}
 
 set start_dir [flow_env ECO_START_DIR [file join $flow_root build final]]
 set eco_dir   [flow_env ECO_DIR [file join $flow_root build eco final]]
@@ -22,7 +27,12 @@ read_db [file join $start_dir $design.odb]
 set ::clock_tree_built 1
 read_constraints $sdc_file
 source $rc_script
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The changed nets route on the change's own layers, the fewest that its
+# wires need, so that the masks above them stay as released
+if {![info exists eco_layers]} {
+  set eco_layers $signal_layers
+}
+set_routing_layers -signal $eco_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 proc inst_of {name} {
@@ -91,6 +101,12 @@ foreach {inst_name pin role old_net} $eco_moves {
     flow_fail "load $inst_name/$pin is not on $old_net"
   }
 }
+foreach {role level inst_name pin old_net} $eco_ties {
+  set net [[iterm_of $inst_name $pin] getNet]
+  if {$net eq "NULL" || [$net getName] ne $old_net} {
+    flow_fail "tied input $inst_name/$pin is not on $old_net"
+  }
+}
 
 # The global router follows every change from here on
 global_route -start_incremental
@@ -118,15 +134,16 @@ proc take_spare {cluster master role} {
 
 set mapping {}
 set role_inst [dict create]
+set role_inst_names [dict create]
 foreach {role cluster master inputs output} $eco_gates {
   dict set role_inst $role [take_spare $cluster $master $role]
   dict set role_net $role [odb::dbNet_create $block $output]
-  lappend mapping [list $role $cluster $master]
+  lappend mapping [list $role $cluster $master "" ""]
 }
 foreach {role cluster reference d_role q_net} $eco_flops {
   dict set role_inst $role [take_spare $cluster sg13g2_sdfrbpq_1 $role]
   dict set role_net $role [odb::dbNet_create $block $q_net]
-  lappend mapping [list $role $cluster sg13g2_sdfrbpq_1]
+  lappend mapping [list $role $cluster sg13g2_sdfrbpq_1 "" ""]
 }
 
 # --------------------------------------------------------------------------
@@ -403,6 +420,91 @@ foreach {role index} $best {
 # --------------------------------------------------------------------------
 foreach {inst_name pin role old_net} $eco_moves {
   connect [iterm_of $inst_name $pin] [dict get $role_net $role]
+  lappend mapping [list $role "" "" $inst_name $pin]
+}
+
+# --------------------------------------------------------------------------
+# Inputs tied to a constant
+# --------------------------------------------------------------------------
+# A low input goes onto the output net of the nearest tie cell of the
+# spares, which keeps driving its own cluster's idle inputs. A high input
+# takes the output of the nearest idle spare inverter, whose input stays
+# on its cluster's tie cell, so that tie is in use as well.
+set constant_cells [dict create low {} high {}]
+foreach entry [read_spare_list $spare_file] {
+  lassign $entry name master cluster
+  if {$master eq "sg13g2_tielo"} {
+    dict lappend constant_cells low [list $name $cluster]
+  } elseif {$master eq "sg13g2_inv_1"} {
+    dict lappend constant_cells high [list $name $cluster]
+  }
+}
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [net_driver $net]
+  return [expr {$driver eq "" ? "" : [[$driver getInst] getName]}]
+}
+
+foreach {role level inst_name pin old_net} $eco_ties {
+  if {![dict exists $constant_cells $level]} {
+    flow_fail "$role: tie level '$level' is neither low nor high"
+  }
+  set iterm [iterm_of $inst_name $pin]
+  set place [centre_of [$iterm getInst]]
+  set best ""
+  set best_distance 1e9
+  foreach candidate [dict get $constant_cells $level] {
+    lassign $candidate name cluster
+    if {[dict exists $role_inst_names $name]} {
+      continue
+    }
+    set length [distance [centre_of [inst_of $name]] $place]
+    if {$length < $best_distance} {
+      set best $candidate
+      set best_distance $length
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no spare for the $level tie of $role"
+  }
+  lassign $best name cluster
+  set cell [inst_of $name]
+  if {$level eq "low"} {
+    set constant_net [[$cell findITerm L_LO] getNet]
+    if {$constant_net eq "NULL"} {
+      flow_fail "tie cell $name drives no net"
+    }
+  } else {
+    set output [$cell findITerm Y]
+    set constant_net [$output getNet]
+    if {$constant_net eq "NULL"} {
+      set constant_net [odb::dbNet_create $block ${inst_name}_${pin}_high]
+      $cell setDoNotTouch 0
+      $output connect $constant_net
+    }
+    set tie_name [driver_of [$cell findITerm A]]
+    if {$tie_name eq "" || [[[inst_of $tie_name] getMaster] getName] ne "sg13g2_tielo"} {
+      flow_fail "$name: input is not on a tie cell"
+    }
+    dict set role_inst ${role}_tie [inst_of $tie_name]
+    dict set role_net ${role}_tie [[[inst_of $tie_name] findITerm L_LO] getNet]
+    dict set role_inst_names $tie_name 1
+    lappend mapping [list ${role}_tie $cluster sg13g2_tielo "" ""]
+  }
+  set held_net [$constant_net isDoNotTouch]
+  $constant_net setDoNotTouch 0
+  connect $iterm $constant_net
+  $constant_net setDoNotTouch $held_net
+  dict set role_inst $role $cell
+  dict set role_net $role $constant_net
+  dict set role_inst_names $name 1
+  lappend mapping [list $role $cluster [[$cell getMaster] getName] $inst_name $pin]
+  puts [format "%s: %s/%s tied %s on %s of %s, %.1f um away" $role $inst_name $pin $level [$constant_net getName] \
+          $name $best_distance]
 }
 
 # --------------------------------------------------------------------------
@@ -428,8 +530,8 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
-set signal_bottom [lindex [split $signal_layers -] 0]
-set signal_top    [lindex [split $signal_layers -] 1]
+set signal_bottom [lindex [split $eco_layers -] 0]
+set signal_top    [lindex [split $eco_layers -] 1]
 detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
   -output_drc [file join $eco_dir route_drc.rpt]
 foreach net $held {
@@ -452,25 +554,46 @@ if {$antenna_violations > 0} {
 # --------------------------------------------------------------------------
 estimate_parasitics -global_routing
 
-# Mapping: each spare, the farthest pin it drives and its worst setup slack
+# Mapping: each spare or moved load, the farthest pin it drives and the
+# worst setup slack through the moved pin or the gate that a tie feeds
+proc worst_setup_through {pin_name} {
+  set paths [find_timing_paths -path_delay max -through [get_pins $pin_name] -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return "none"
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
 set table [open [file join $eco_dir mapping.rpt] w]
-puts $table [format "%-18s %-18s %-8s %-16s %10s %10s" function spare cluster cell reach_um slack_ns]
+puts $table [format "%-22s %-20s %-8s %-14s %-44s %8s %9s" function spare cluster cell pin reach_um slack_ns]
 set used [open [file join $eco_dir spares_used.txt] w]
 puts $used "# instance cell function"
 foreach entry $mapping {
-  lassign $entry role cluster master
+  lassign $entry role cluster master load_name load_pin
+  if {$master eq ""} {
+    puts $table [format "%-22s %-20s %-8s %-14s %-44s %8s %9s" $role - - - $load_name/$load_pin - \
+      [worst_setup_through $load_name/$load_pin]]
+    continue
+  }
   set inst [dict get $role_inst $role]
   set net [dict get $role_net $role]
-  set reach 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set reach [expr {max($reach, [distance [centre_of $inst] [centre_of [$iterm getInst]]])}]
+  if {$load_name ne ""} {
+    set reach [distance [centre_of $inst] [centre_of [inst_of $load_name]]]
+    set output [lindex [get_pins -of_objects [get_cells $load_name] -filter "direction == output"] 0]
+    set slack [worst_setup_through [get_full_name $output]]
+    set pin_text $load_name/$load_pin
+  } else {
+    set reach 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set reach [expr {max($reach, [distance [centre_of $inst] [centre_of [$iterm getInst]]])}]
+      }
     }
+    set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+    set slack [worst_setup_through [get_full_name $output]]
+    set pin_text "-"
   }
-  set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
-  set paths [find_timing_paths -path_delay max -through $output -group_path_count 1]
-  set slack [expr {[llength $paths] > 0 ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
-  puts $table [format "%-18s %-18s %-8s %-16s %10.1f %10s" $role [$inst getName] $cluster $master $reach $slack]
+  puts $table [format "%-22s %-20s %-8s %-14s %-44s %8.1f %9s" $role [$inst getName] $cluster $master $pin_text $reach $slack]
   puts $used [format "%-20s %-18s %s" [$inst getName] $master $role]
 }
 close $table

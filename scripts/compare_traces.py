@@ -85,11 +85,30 @@ def compare(reference_path, trial_path):
     return None
 
 
+# A listed change names the run, the first differing cycle, the signal, the
+# values of the trial and the reference there, and the case behind it
+def read_changes(path):
+    changes = {}
+    if path is None:
+        return changes
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split(maxsplit=5)
+        if len(words) != 6:
+            raise SystemExit(f"unreadable change line: {line}")
+        run, cycle, name, now, was, case = words
+        changes[run] = (f"differs at cycle {cycle}: {name} {now}, reference {was}", case)
+    return changes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", type=pathlib.Path)
     parser.add_argument("trial", type=pathlib.Path)
+    parser.add_argument("--changes", type=pathlib.Path)
     arguments = parser.parse_args()
+    changes = read_changes(arguments.changes)
 
     reference_names = {path.name for path in arguments.reference.glob("*.trace.gz")}
     trial_names = {path.name for path in arguments.trial.glob("*.trace.gz")}
@@ -107,11 +126,20 @@ def main():
             result = "no reference trace"
         else:
             result = compare(arguments.reference / name, arguments.trial / name)
+        if run in changes:
+            expected, case = changes.pop(run)
+            if result == expected:
+                print(f"change {run:28s} {result} ({case})")
+                continue
+            result = f"{result or 'same as the reference'}, listed change: {expected}"
         if result:
             failed += 1
             print(f"FAIL  {run:30s} {result}")
         else:
             print(f"same  {run}")
+    for run, (expected, case) in sorted(changes.items()):
+        failed += 1
+        print(f"FAIL  {run:30s} listed change has no trace: {expected}")
 
     print(f"{len(reference_names)} reference traces, {failed} failed")
     print("OUTPUT TRACES " + ("FAIL" if failed else "PASS"))

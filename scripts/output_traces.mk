@@ -43,12 +43,13 @@ output-traces:
 # Head against release 1.3
 # ==========================================================================
 
-# $(2): build folder with the bench built, $(3): RTL name. The traces are
-# compared even when a run fails, so that the first difference is named.
+# $(2): build folder with the bench built, $(3): RTL name, $(4): options of
+# the comparison. The traces are compared even when a run fails, so that
+# the first difference is named.
 define check_traces
 status=0; \
 $(TRACE_RUN) $(2)/bench/bench $(2)/traces $(2) "$(3)" || status=1; \
-python3 scripts/compare_traces.py $(TRACE_REFERENCE) $(2)/traces | tee $(2)/compare.log; \
+python3 scripts/compare_traces.py $(TRACE_REFERENCE) $(2)/traces $(4) | tee $(2)/compare.log; \
 test $${PIPESTATUS[0]} -eq 0 || status=1; \
 exit $$status
 endef
@@ -75,3 +76,15 @@ check-outputs-bad:
 	fi
 	grep -E '^(FAIL|OUTPUT TRACES)|did not end' $(TRACE_BUILD)/bad/check.log
 	grep -q 'differs at cycle' $(TRACE_BUILD)/bad/compare.log
+
+# ==========================================================================
+# Revised RTL of the metal fix against release 2.0
+# ==========================================================================
+# Release 2.0's bench on the patched copy. Release 2.0's runs equal release
+# 1.3's traces, so the same reference serves, and every run that meets a
+# changed case is listed with its first difference.
+TRACE_FIX_CHANGES := tests/cases/output_traces/fix/changes.txt
+
+check-outputs-fix: $(ECO_STAMP)
+	$(call sim_bench_bound,$(TRACE_BUILD)/fix/bench,$(call trace_rtl,$(ECO_SRC)/rtl),tests/output_recorder.sv)
+	$(call check_traces,$(ECO_SRC)/rtl,$(TRACE_BUILD)/fix,rtl/ with eco/rtl.patch at commit $$(git rev-parse HEAD),--changes $(TRACE_FIX_CHANGES))

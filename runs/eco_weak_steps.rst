@@ -407,11 +407,18 @@ Not checked or still open
   checks and the gate-level cases. The hand-made mutants of the new logic
   above were run once and are not part of the project.
 * Release 1.2's scoreboard keeps a flaw that the revised bench does not
-  mend, since its patch may change only the loss-of-lock rule: in the
-  simulator that sign-off uses, a ``push_back`` on one queue of an array of
-  queues inside a class method keeps only the last element, which weakens
-  the check of a tracking step without a new burst (``fresh_time``) in those
-  runs; the four-state simulator is not affected.
+  mend, since its patch may change only the loss-of-lock rule. In
+  Verilator, which sign-off uses, a change to one queue of an array of
+  three queues (``fresh_time``) through an index that is not a constant
+  acts on an empty temporary that is copied over the element, in a class
+  method and in a module function alike. After each new burst a cell's
+  queue therefore holds only that burst's cycle, and every ``pop_front``
+  returns 0 and empties it. The check of a tracking step without a new
+  burst can then fail a legal step, when its cell had two fresh bursts
+  since its last step, but it never passes a step that the full queue
+  fails. The team's simulator keeps every element in both of its builds.
+  The measurement and the mend of release 2.0's scoreboard (commit
+  b7762c9) are recorded in runs/scoreboard.rst.
 * Carried over from release 1.2: three mutant survivors not proved equal,
   the rtl check's multiplier bits on random runs, IR with an ideal feed,
   metal density, SRAMs as black boxes in DRC and LVS, the SRAM's -55 C view

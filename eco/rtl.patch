@@ -31,20 +31,18 @@
    logic       abandon;
    logic [1:0] abandon_cell;
    logic       abandon_lock;
-@@ -660,9 +660,9 @@
+@@ -660,7 +660,9 @@
    logic        abandon_tracking;
    logic [4:0]  abandon_vote;
  
 -  assign abandon      = overrun && (run_live || (!run_finishing && prep_live));
--  assign abandon_cell = run_live ? run_cell : prep_cell;
--  assign abandon_lock = run_live ? (run_set.thresh == 16'd0) : (prep_set.thresh == 16'd0);
++  // The cell and lock selects stay as in release 2.0, whose gates the metal
++  // fix keeps. With abandon limited to a reading step they pick the run cell.
 +  assign abandon      = overrun && run_live;
-+  assign abandon_cell = run_cell;
-+  assign abandon_lock = run_set.thresh == 16'd0;
+   assign abandon_cell = run_live ? run_cell : prep_cell;
+   assign abandon_lock = run_live ? (run_set.thresh == 16'd0) : (prep_set.thresh == 16'd0);
  
-   always_comb begin
-     unique case (abandon_cell)
-@@ -768,13 +768,16 @@
+@@ -768,13 +770,16 @@
    end
  
    // Marks a next step that was prepared before the running one ended and
@@ -63,7 +61,7 @@
        step_queued <= 1'b0;
      end
    end
-@@ -878,8 +881,7 @@
+@@ -878,8 +883,7 @@
          if (fresh_pulse[c]) begin
            fresh[c] <= 1'b1;
          end else if (apply_cell[c]

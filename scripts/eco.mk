@@ -15,12 +15,14 @@ ECO_DIE      := $(CONFIG_BUILD)/eco
 ifeq ($(CONFIG),$(DESIGN))
 ECO_CHANGE   ?= eco/overrun_2_0.tcl
 ECO_BASE_SUM ?= flow/$(DESIGN)/release_2_0.sha256
+ECO_VIEWS_COMMITTED ?= views/fix
 ECO_ENDPOINT_RUNS ?= 115:full 130:full_130
 ECO_ENDPOINT_FIX  ?= 115:fix 130:fix_130
 ECO_CONFIGS  ?= $(DESIGN)_fix:fix $(DESIGN)_fix_130:fix_130
 else
 ECO_CHANGE   ?= eco/overrun_compact.tcl
 ECO_BASE_SUM ?= flow/$(DESIGN)/release_2_1_compact.sha256
+ECO_VIEWS_COMMITTED ?= views/compact_fix
 ECO_ENDPOINT_RUNS ?= 115:compact
 ECO_ENDPOINT_FIX  ?= 115:compact_fix
 ECO_CONFIGS  ?= $(DESIGN)_compact_fix:compact_fix
@@ -168,11 +170,17 @@ $(ECO_GDS_FILE): $(ECO_DEF) scripts/stream_gds.py
 	$(call stream_gds,$(ECO_DEF),$(KIT_LEFS),$@.tmp) > $(ECO_FINAL_DIR)/stream.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/stream.log; exit 1; }
 	mv $@.tmp $@
 
-# Into a folder of their own, so that the base's sign-off keeps proving
-# views/ against its own build
+# Into a folder of their own, so that the released configurations keep
+# proving their views against their own build
+ECO_VIEWS_VARS := VIEWS_FINAL=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+                  VIEWS_SPARES_USED=$(ECO_FINAL_DIR)/spares_used.txt VIEWS_COMMITTED=$(ECO_VIEWS_COMMITTED)
+
+.PHONY: eco-views-commit
 eco-views: $(ECO_GDS_FILE)
-	$(MAKE) views VIEWS_FINAL=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
-	  VIEWS_SPARES_USED=$(ECO_FINAL_DIR)/spares_used.txt
+	$(MAKE) views $(ECO_VIEWS_VARS)
+
+eco-views-commit: $(ECO_GDS_FILE)
+	$(MAKE) views-commit $(ECO_VIEWS_VARS)
 
 # --------------------------------------------------------------------------
 # Sign-off of the revision

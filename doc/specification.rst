@@ -430,7 +430,8 @@ at which ``fft_tvalid`` and ``fft_tready`` are both high, and a record at
 the edge at which ``res_tvalid`` and ``res_tready`` are both high, with the
 result FIFO empty. F is the edge of the first beat of a burst with a new
 burst number, and R is the edge at which a step's record leaves, or would
-leave without the burst.
+leave without the burst. The events of a step and of a burst are given in
+the table below.
 
 =====================================================  ==========================
 Event                                                  Edge
@@ -438,21 +439,34 @@ Event                                                  Edge
 the burst's bank becomes the write bank                F + 1
 the banks of a held or prepared step are lost          F + 2
 a step's last read                                     R - 22
+the decision unit takes the step's last pass           R - 6
 last first beat that abandons a step                   F = R - 24
 overrun record of an abandoned step                    F + 5
-start of the next step, at the latest                  F + 22
+the next step of back-to-back steps begins to read     R - 1
+start of the next step after a drop, at the latest     F + 30
 record of a step, after its start                      PASSES x 1,152 + 24
 =====================================================  ==========================
 
 A burst whose first beat comes at R - 23 or later leaves the step's record
-as it would have been, because the step no longer reads its banks. It drops
-only the prepared step, which gives no record. The next step then starts at
-the latest at F + 22 when a cell has work and fewer than eight records are
-pending, so its record leaves at the latest at F + PASSES x 1,152 + 46
-(F + 6,958). With steps back to back, records are PASSES x 1,152 + 22
-cycles apart, so a step's last read comes 6,912 cycles after the record
-before it, and the last first beat that abandons the step 6,910 cycles after
-that record.
+as it would have been, because the step no longer reads its banks. Up to
+R - 4 it drops only the prepared step, which gives no record. From R - 3 on
+it finds the next step of back-to-back steps reading, which is abandoned
+with an overrun record at F + 5. With steps back to back, records are
+PASSES x 1,152 + 22 cycles apart, so a step's last read comes 6,912 cycles
+after the record before it, and the last first beat that abandons the step
+6,910 cycles after that record.
+
+After a drop or an abandon the next step starts at the latest at F + 30,
+when a cell has work, fewer than eight records are pending and the bank
+array had answered the prepared step, which holds for every burst after
+the running step's last read. The start varies by eight cycles with the
+write bank, because the bank array turns its metadata ring by up to eight
+places, one a cycle, and a decision in the cycle of the drop holds the new
+preparation for one cycle. The next record therefore leaves at the latest
+at F + PASSES x 1,152 + 54 (F + 6,966). A burst that comes while the bank
+array is still collecting the prepared step's window, during the running
+step's last pass, abandons the running step, and the next start waits
+also for the rest of that collection.
 
 Register ring
 =============

@@ -418,7 +418,10 @@ Throughput
 ----------
 
 With steps running back to back, consecutive result records are at most
-PASSES x 1,152 + 24 cycles apart. The time from a step's last accumulate to
+PASSES x 1,152 + 24 cycles apart. Steps are not back to back where the
+decision of the running step leaves the prepared step's cell without work,
+for example because a set waits for it, since the next step is then
+prepared from idle and starts up to 27 cycles later. The time from a step's last accumulate to
 the next step's first rotated element is at most 24 cycles.
 
 Overrun timing
@@ -440,9 +443,9 @@ the burst's bank becomes the write bank                F + 1
 the banks of a held or prepared step are lost          F + 2
 a step's last read                                     R - 22
 the decision unit takes the step's last pass           R - 6
-last first beat that abandons a step                   F = R - 24
+last first beat F that abandons the step              R - 24
 overrun record of an abandoned step                    F + 5
-the next step of back-to-back steps begins to read     R - 1
+start of the next step of back-to-back steps          R - 1
 start of the next step after a drop, at the latest     F + 30
 record of a step, after its start                      PASSES x 1,152 + 24
 =====================================================  ==========================
@@ -450,23 +453,29 @@ record of a step, after its start                      PASSES x 1,152 + 24
 A burst whose first beat comes at R - 23 or later leaves the step's record
 as it would have been, because the step no longer reads its banks. Up to
 R - 4 it drops only the prepared step, which gives no record. From R - 3 on
-it finds the next step of back-to-back steps reading, which is abandoned
-with an overrun record at F + 5. With steps back to back, records are
+it finds the next step of back-to-back steps started, and a started step
+has begun to read in the sense of section 5.5 (its first read follows two
+cycles later), so that step is abandoned with an overrun record at F + 5. With steps back to back, records are
 PASSES x 1,152 + 22 cycles apart, so a step's last read comes 6,912 cycles
 after the record before it, and the last first beat that abandons the step
 6,910 cycles after that record.
 
 After a drop or an abandon the next step starts at the latest at F + 30,
 when a cell has work, fewer than eight records are pending and the bank
-array had answered the prepared step, which holds for every burst after
-the running step's last read. The start varies by eight cycles with the
-write bank, because the bank array turns its metadata ring by up to eight
-places, one a cycle, and a decision in the cycle of the drop holds the new
-preparation for one cycle. The next record therefore leaves at the latest
-at F + PASSES x 1,152 + 54 (F + 6,966). A burst that comes while the bank
-array is still collecting the prepared step's window, during the running
-step's last pass, abandons the running step, and the next start waits
-also for the rest of that collection.
+array had answered the prepared step. This holds for every burst after the
+running step's last read with steps back to back. The start varies by
+eight cycles with the write bank, because the bank array turns its
+metadata ring by up to eight places, one a cycle, and a decision in the
+cycle of the drop holds the new preparation for one cycle. The next record
+then leaves at the latest at F + PASSES x 1,152 + 54 (F + 6,966).
+
+A step whose preparation the bank array had not yet answered when its
+banks were lost is prepared again only after that answer, which comes at
+most 26 cycles after the preparation began. This happens to a burst
+during the running step's last pass, and to a step prepared from idle,
+for example after a decision has cancelled the prepared step. The next
+step then starts at the latest at F + 45, and its record leaves at the
+latest at F + PASSES x 1,152 + 69 (F + 6,981).
 
 Register ring
 =============

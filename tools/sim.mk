@@ -85,6 +85,19 @@ poppy verilate --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-sty
   || { tail -n 20 $(1)/build.log; exit 1; }
 endef
 
+# $(1): build folder, $(2): top module, $(3): all sources in order, bound
+# files last. The binary is $(1)/bench, built with the options of the
+# overrun probe's own build.
+define sim_top_bound
+rm -rf $(1)
+mkdir -p $(1)
+poppy verilate --binary --timing --x-initial unique --x-assign unique -j $(SIM_THREADS) \
+  -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
+  -Mdir $(1) --top-module $(2) -o bench \
+  $(addprefix -v ,$(KIT_MODELS)) $(3) > $(1)/build.log 2>&1 \
+  || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
 # ==========================================================================
 # Verilator, as the sign-off runs the bench
 # ==========================================================================

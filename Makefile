@@ -360,6 +360,7 @@ SIGNOFF_FLAGS   ?=
 
 # Burst on a finishing step's last take, outside CI
 -include scripts/overrun_probe.mk
+-include scripts/overrun_formal.mk
 -include scripts/watchdog.mk
 
 # Both released layouts are rebuilt and held to their checksums, release

@@ -90,11 +90,45 @@ Offset       rtl/                 Copy
 all others   pass                 pass
 ===========  ===================  ===================
 
+Release 2.2
+===========
+
+Release 2.2 fixes the three faults with the patch eco/rtl.patch
+(``runs/overrun_fix.rst``). The probe runs unchanged on both decision
+units, in Verilator (``make overrun-last-take-probe``) and in the team's
+four-state simulator (``make overrun-last-take-probe-sim``, tools/sim.mk),
+with ``OVERRUN_DECISION=build/eco/src/rtl/decision_unit.sv`` after ``make
+eco-sources`` for the revised unit. Each run now also prints the burst's
+first beat, the overrun and every later step start against the target
+step's last read. The results at offsets -8 to +8 are given in the table
+below.
+
+===========  ======================  ======================  ===========================
+Offset       rtl/, both simulators   Revised, Verilator      Revised, four-state
+===========  ======================  ======================  ===========================
+0            no record, stopped      record, 3 later         record, 3 later
++2           no record, stopped      record, 3 later         record, 3 later
++4           overrun record          no record               no record
++5 to +7     3 assertions each       pass                    pass
+all others   pass                    pass                    pass
+verdict      OVERRUN PROBE FAIL      OVERRUN PROBE PASS      OVERRUN PROBE PASS
+===========  ======================  ======================  ===========================
+
+Both simulators gave the same verdict at every offset on each unit. The
+metrics of some records differ by one between them, because the signal
+noise of the probe's model is drawn from each simulator's own random
+stream. A wider run of Verilator at offsets -24 to +12 on both units gave
+the port timing of the specification's subsection Overrun timing: the
+overrun two cycles after the burst's first beat, a step abandoned when
+the overrun is high in the cycle of its last read or before, and the next
+step after a drop 19 cycles after the overrun at this probe's write bank.
+
 Open
 ====
 
-The probe fails on rtl/ at offsets 0 and +2 and on the assertions at +5 to
-+7. It runs outside CI and takes about 80 s with the build. It was run in
-Verilator 5.046 alone, with one cell and LANES = 3. The team's simulator
-and the gate netlist were not run. Whether the prepared step at +4 should
-give a record is not settled by the specification's wording.
+The probe runs outside CI, in about 80 s with the build in Verilator and
+about 40 s in the four-state simulator. It fails on rtl/, which both
+released dies keep until release 2.2, and it was run with one cell, at
+one write bank and LANES = 3 only. The bench's sweep run of release 2.2
+covers the case at the ports at every write bank. The gate netlist was not
+run with the probe.

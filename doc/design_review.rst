@@ -15,8 +15,9 @@ five further faults, which are fixed in the specification. The plan of the
 130 MHz speed grade had four faults of its own, fixed in its plan, the
 plan of the spare cells three, the metal-only change of release 1.3 six,
 the power recovery of release 2.0 six and the compact derivative
-five. A directed probe after release 2.0 found three faults in the RTL
-that are not fixed in release 2.1 (last section).
+five. A directed probe after release 2.0 found three faults in the RTL,
+which release 2.1 keeps and the metal fix of release 2.2 removes, and the
+plan of that fix had eight faults of its own (last two sections).
 
 The last column of each table names the testbench run or flow run that
 covers the case. Section 6 maps the names of sections 2 to 5 to the
@@ -697,8 +698,8 @@ faults below in release 2.0's RTL, which the compact derivative shares. The
 probe (``make overrun-last-take-probe``) drives the block at its ports and
 places the bank array's ``overrun`` from 8 cycles before to 8 cycles after
 the second step's last take, one run from reset per offset. It is outside
-CI, because it fails on the released RTL, and it is kept as a listed miss
-(``runs/overrun_last_take.rst``).
+CI and is kept as the record of the faults (``runs/overrun_last_take.rst``).
+Release 2.2 fixes all three in metal on both dies (``runs/overrun_fix.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -716,11 +717,14 @@ CI, because it fails on the released RTL, and it is kept as a listed miss
        so the finishing step gives no record, ``run_finishing`` never
        falls and no step starts again until reset.
      - serious
-     - Not fixed in release 2.1, whose two dies keep release 2.0's RTL and
-       layout. Limiting both terms to ``overrun && run_live`` passes the
-       probe at both offsets in an uncommitted copy of the decision unit.
-       For the released layouts this is a change for the spare cells.
-     - ``make overrun-last-take-probe``: offsets 0 and +2 fail
+     - Release 2.2: ``pass_valid <= take`` and ``judge_valid <=
+       best_last``. In metal the two registers take the existing
+       ``take`` and ``best_last`` nets, which leaves the gates with the
+       overrun without a load.
+     - the bench's sweep run (``test=overrun_sweep``) on the revised RTL
+       and both changed netlists, faults ``release_2_0_pass_valid`` and
+       ``release_2_0_judge_valid``, the decision unit's proof, and the
+       probe in both simulators
    * - OR-2
      - A next step abandoned in its first cycles leaves ``step_queued``
        set, and the lanes' turnaround assertion (at most 24 cycles) fires,
@@ -728,16 +732,109 @@ CI, because it fails on the released RTL, and it is kept as a listed miss
        that run back to back. Sign-off's bench stops at the first such
        error.
      - minor
-     - Not fixed in release 2.1. The assertion or ``step_queued`` must
-       leave out an abandoned step.
-     - ``make overrun-last-take-probe``: offsets +5 to +7, three
-       assertions each
+     - Release 2.2 clears ``step_queued`` when a running or prepared step
+       loses its banks. The register feeds only the assertion, and
+       neither die's final netlist holds it, so no metal change follows.
+     - the sweep run, whose offsets after the next step's start meet the
+       assertion, and the probe at +5 to +7
    * - OR-3
      - A prepared step that has not started when ``overrun`` rises, with
        nothing running, is reported with the overrun flag. The
        specification's section Overrun can be read as saying that such a
        step gives no record.
      - minor
-     - Open: the specification's wording has to be settled against the
-       RTL, the model and the interface document.
-     - ``make overrun-last-take-probe``: offset +4
+     - The specification's wording stands. Release 2.2 reports only a
+       step that has begun to read (``abandon = overrun && run_live``),
+       and in metal the NOR3 that forms the prepared step's term of
+       ``abandon`` has its ``prep_live`` input tied high through a spare
+       inverter. The interface document lists the record that release
+       2.0 gave.
+     - the sweep run's round robin part, fault ``release_2_0_abandon``,
+       and the port traces (``weak`` runs, listed change)
+
+Findings of the metal fix review
+================================
+
+The plan of the metal fix was reviewed against the RTL, the specification,
+the probe and its record, the scoreboard and the metal-change flow of
+release 1.3, by tracing the cases cycle by cycle. The eight findings below
+are fixed in the plan, and each is covered by a test or run of release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - MF-1
+     - The next record after each swept burst was to come within
+       PASSES x 1,152 + 24 cycles. A burst from 8 before to 3 after the
+       last take drops the prepared step, which restarts at least 15
+       cycles after the overrun, so twelve of seventeen cases would fail
+       the correct fix.
+     - serious
+     - The finishing record is held to the bound against the record
+       before it, and a dropped step must start again within the
+       specification's longest restart.
+     - the sweep run on the revised RTL and on each changed netlist
+   * - MF-2
+     - A bounded proof from reset needs about 7,750 cycles to reach a
+       last take. With the marker delay's ``acc_*`` signals left free the
+       property fails on the fixed RTL too.
+     - serious
+     - The proof model holds the ramp generator's marker delay, and free
+       inputs end a slot or the Gold start early. It proves the fix by
+       k-induction and gives release 2.0's counterexample.
+     - ``make overrun-formal`` and ``make overrun-formal-bad``
+       (``runs/overrun_proof.rst``)
+   * - MF-3
+     - The directed cases were aimed at internal signals, which sign-off's
+       bench may not read, and no document gave the port latencies.
+     - serious
+     - The specification's subsection Overrun timing gives them, and the
+       sweep is aimed from the previous record at the ports.
+     - the sweep run
+   * - MF-4
+     - With three cells in round robin, a burst between a decision and the
+       prepared step's start gave that step an overrun record, but the
+       round robin had not moved, so the same cell came twice. A step
+       withdrawn in the same cycle also got a record and a lock drop.
+     - serious
+     - Only a step that has begun to read is abandoned and reported.
+     - the sweep run's round robin part, fault ``release_2_0_abandon``
+       and the port traces with each difference listed
+   * - MF-5
+     - Release 2.1's watchdog (records more than PASSES x 1,152 + 24
+       cycles apart) resets a healthy die after a burst during a search.
+     - serious
+     - The integration notes give a threshold from the longest restart
+       and say that a 2.2 die needs none.
+     - ``make watchdog-check`` on every bench run and
+       ``make watchdog-check-hang`` on the probe's hang
+       (``runs/watchdog.rst``)
+   * - MF-6
+     - Both old valid terms planted as one fault hang at the first offset,
+       so a fix that kept the old ``judge_valid`` term is not shown to be
+       caught.
+     - minor
+     - Each of release 2.0's three terms is a fault of its own.
+     - sign-off's faults check in each configuration of the fix
+   * - MF-7
+     - The probe ran only in Verilator, although the team's simulator
+       runs the testbench.
+     - minor
+     - The probe stays outside CI and runs in both simulators.
+     - ``make overrun-last-take-probe`` and
+       ``make overrun-last-take-probe-sim`` (``runs/overrun_last_take.rst``)
+   * - MF-8
+     - ``run_live`` is low whenever ``best_last`` is high, and a pass
+       taken in the cycle of an abandon is overwritten at the next step's
+       first take, so overrun terms in both valid registers would leave
+       mutants that no test can kill.
+     - minor
+     - The RTL keeps no such term once a proof confirms both facts, and in
+       metal both registers bypass the gates that add the overrun.
+     - the decision unit's proof, and mutants on the revised RTL

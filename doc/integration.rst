@@ -845,28 +845,74 @@ The items below were not checked for the block, each for the reason given.
   every TopMetal1 pin shape of the block.
 * The abstract in a chip router. It was checked by script only.
 * Capture at speed in scan mode, which is not timed and not supported.
-* A second metal-only change through the spares. The procedure in the
-  section Spare cells was carried out once, for release 1.3 (section Metal
-  revision of release 1.3).
+* Metal-only changes through the spares were made twice, for release 1.3
+  (section Metal revision of release 1.3) and for release 2.2 on both dies
+  (section Overrun fix of release 2.2).
 
-Known fault
-===========
+Overrun fix of release 2.2
+==========================
 
-Both dies of release 2.1 carry the fault below, which was found after
-release 2.0 by a directed run and is not fixed.
+Releases 2.0 and 2.1 stop until reset when a new burst, started while the
+next step is held, lands on the cycle of the finishing step's last take or
+of its decision. That step then gives no record and no further step
+starts. Release 2.2 removes the fault on both dies in the metal layers
+alone, on the base layers of release 2.0's layout and of the compact
+derivative, and is judged by its own configurations ``sync_refiner_fix``,
+``sync_refiner_fix_130`` and ``sync_refiner_compact_fix``. The pins,
+ports, outline, power grid, TopMetal1 and every layer below Metal1 stay as
+released, and so do the abstracts. The change of each die is given in the
+table below (``make eco-compare-gds``, ``runs/overrun_fix.rst``).
 
-A new burst that starts while the next step is held, after the running
-step's last read, can land on the cycle of that step's last take or of its
-decision. The step then gives no record, and the block starts no further
-step until reset. The probe of the design review (OR-1) hit it at two of
-17 burst timings around one step's end, and the workload and sign-off's
-bench runs never hit it. A chip that cannot rule it out must watch
-``res_tvalid``. With a cell searching, bursts arriving and ``res_tready``
-high, records are at most PASSES x 1,152 + 24 cycles of ``clk`` apart
-(specification, section Throughput), so a longer gap means that the block
-has stopped.
-``rst_n`` alone restarts it, and the ring side then sends every committed
-cell set again.
+=======================  ===============================  ===============================
+Item                     Release 2.0's layout             Compact derivative
+=======================  ===============================  ===============================
+masks changed            Via1, Metal2, Via2, Metal3,      Via1, Metal2, Via2, Metal3,
+                         Via3, Metal4                     Via3, Metal4
+masks kept               every base layer, Metal1,        every base layer, Metal1,
+                         Via4, Metal5, TopVia1,           Via4, Metal5, TopVia1,
+                         TopMetal1                        TopMetal1
+nets rerouted            6 in the decision unit           6 in the decision unit
+spares in use            spare_r3c06_inv1 as a constant   spare_r4c06_inv1 as a constant
+                         one, on its tie                  one, on its tie
+                         spare_r3c06_tie2                 spare_r4c06_tie2
+views                    views/fix                        views/compact_fix
+=======================  ===============================  ===============================
+
+Metal4 and Via3 change only where two rerouted nets lose a short segment,
+and the new wires use Metal2 and Metal3. Metal1 keeps its area, with the
+pin access shapes of the changed pins redrawn.
+
+Release 2.2 reports only a step that has begun to read. Releases 1.2 to
+2.1 gave an overrun record also for a prepared step with no step running
+or finishing, and release 2.2 gives none and prepares the step again
+(interface specification, section Overrun records). Every other record,
+the port timing and the step overhead of 22 cycles are those of release
+2.0, as the port traces of every bench run show.
+
+A release 2.2 die needs no watchdog. A chip that keeps a die of release
+2.0 or 2.1 must watch ``res_tvalid`` to restart the block after the stop.
+The watchdog is armed while the last record of some cell shows it
+searching above level 0 (overrun 0, lock 1 and tracking 0, or an overrun
+record of a searching cell at level 1 or above), and only cycles with
+``res_tready`` high are counted. A reset of the clk domain disarms every
+cell until its next record, and a commit of cell c leaves cell c out for
+55,488 cycles, eight times PASSES x 1,152 + 24, while a set can still wait
+behind running and prepared steps. The block has stopped when T cycles
+of ``clk`` pass without a record while armed:
+
+    T = PASSES x 1,152 + 64 = 6,976 cycles (60.7 us at 115 MHz)
+
+T follows from the longest restart of the specification (section Overrun
+timing): a step that was prepared from idle and not yet answered, dropped
+by a burst, starts again at the latest at F + 45, and release 2.0
+reported the dropped step at F + 5. The watchdog of release 2.1's notes,
+PASSES x 1,152 + 24 cycles, would reset a healthy die after a burst during
+a search. T was run on every bench run of release 2.0's RTL at both
+periods without firing, on the healthy late-start cases up to a gap of
+6,976 cycles, and it fires on the probe's stop (``make watchdog-check``,
+``watchdog-check-hang`` and ``watchdog-check-late``, ``runs/watchdog.rst``).
+``rst_n`` alone restarts the block, and the ring side then sends every
+committed cell set again.
 
 Restrictions
 ============

@@ -242,7 +242,7 @@ fresh flag and set its overrun status with the lock flag that a metric of
 was. A burst whose first beat comes after a step's last read leaves that
 step's record as it would have been. In releases 1.2 to 2.1 such a burst
 could, on the cycle of the step's last take or decision, lose the step's
-record and stop the block until ``rst_n`` (section Known fault of the
+record and stop the block until ``rst_n`` (section Overrun fix of release 2.2 of the
 integration notes).
 
 An overrun record carries lock 1 only when THRESH is 0, and its tracking

@@ -436,19 +436,19 @@ burst number, and R is the edge at which a step's record leaves, or would
 leave without the burst. The events of a step and of a burst are given in
 the table below.
 
-=====================================================  ==========================
-Event                                                  Edge
-=====================================================  ==========================
-the burst's bank becomes the write bank                F + 1
-the banks of a held or prepared step are lost          F + 2
-a step's last read                                     R - 22
-the decision unit takes the step's last pass           R - 6
-last first beat F that abandons the step              R - 24
-overrun record of an abandoned step                    F + 5
-start of the next step of back-to-back steps          R - 1
-start of the next step after a drop, at the latest     F + 30
-record of a step, after its start                      PASSES x 1,152 + 24
-=====================================================  ==========================
+======================================================  ==========================
+Event                                                   Edge
+======================================================  ==========================
+the burst's bank becomes the write bank                 F + 1
+the banks of a held or prepared step are lost           F + 2
+a step's last read                                      R - 22
+the decision unit takes the step's last pass            R - 6
+last first beat F that abandons the step                R - 24
+overrun record of an abandoned step                     F + 5
+start of the next step of back-to-back steps            R - 1
+start of the next step after a drop, at the latest      F + 30
+record of a step, after its start                       PASSES x 1,152 + 24
+======================================================  ==========================
 
 A burst whose first beat comes at R - 23 or later leaves the step's record
 as it would have been, because the step no longer reads its banks. Up to

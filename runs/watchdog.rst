@@ -9,7 +9,7 @@ Watchdog
 
 Both dies of release 2.1 run release 2.0's RTL, which can stop until
 ``rst_n`` when a burst lands on a finishing step's last take or decision
-(integration notes, section Known fault). The chip watches the result port
+(integration notes, section Overrun fix of release 2.2). The chip watches the result port
 and resets the block when T cycles of clk pass without a record while a
 cell searches. A record is a rising edge of clk with ``res_tvalid`` and
 ``res_tready`` both high, and only cycles with ``res_tready`` high are

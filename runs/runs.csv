@@ -65,3 +65,13 @@ signoff,compact_final,aace9bf,1.560,0,0.085,0,0,1111674,57363,signoff run --reco
 signoff,main_release_bars,aace9bf,,,,,,,,signoff run --release on the main build for sync_refiner sync_refiner_130 and sync_refiner_compact: SIGNOFF PASS 31 passed each (27 28 and 27 min side by side); not a clean checkout
 ci,compact,aa3c902,,,,,,,,fresh clone; bash .ci/run with empty HOME and CI_THREADS=4: SIGNOFF lock design bench mutants coverage pass; derivative placement floorplan check and its over-bound case; scoreboard cases pass; 17 min 3 s
 power,compact_final_breakdown,2788516,,,,,,,,breakdown by kind unit clock group and phase made again on the final layout from the compact_final sign-off run: kinds sum to 40.758 mW (0.0000 %); clock tree 8.278 mW (-1.515 against 2.0); activity table unchanged; sum check fails on the table cut to 100000 lines
+eco,fix_layout_2_0,88f1970,0.56,0,0.10,0,0,,,make eco-layout on release 2.0's final database checked against its checksum: pass_valid and judge_valid D moved to take and best_last; NOR3 _2946_/C tied high through spare_r3c06_inv1; 6 nets rerouted on Metal2-Metal3; 0 route DRC; 0 antenna; slack at the layout SDC (7.692 ns) from the global route estimate
+eco,fix_layout_compact,88f1970,1.52,0,0.10,0,0,,,make eco-layout CONFIG=sync_refiner_compact on the derivative's final database of release 2.1 checked against its checksum: the same mapping through spare_r4c06_inv1; 6 nets rerouted; 0 route DRC; 0 antenna; slack at 8.695 ns from the global route estimate
+signoff,fix_try,88f1970,1.559,0,0.059,0,0,,,signoff run --only on the first patch: equiv and rtl FAIL on 44 record_data bits where the patch had dropped the overrun record's cell and lock selects; the selects were kept and both pass (run fix_try again at cacb49a)
+signoff,fix,6959cd7,1.559,0,0.059,0,0,1147684,59690,signoff run --record on the main build of release 2.0's changed layout at 115 MHz: SIGNOFF PASS 32 passed with faults; power 42.607 mW; cells added removed resized moved 0; nets rerouted 6
+signoff,fix_130,6959cd7,0.556,0,0.059,0,0,1147684,59690,signoff run --record at 130 MHz on the same layout: SIGNOFF PASS 32 passed with faults; power 48.08 mW
+signoff,compact_fix,6959cd7,1.560,0,0.085,0,0,1111674,57363,signoff run --record on the main build of the derivative's changed layout: SIGNOFF PASS 32 passed with faults; power 40.758 mW; nets rerouted 6
+bench,overrun_sweep,6959cd7,,,,,,,,test=overrun_sweep in Verilator with sign-off's options: revised RTL passes at 8.695 and 7.692 ns (3.4 s); release 2.0's RTL fails by the hang at offset -8; each of release 2.0's three terms caught
+proof,overrun_formal,44c7afc,,,,,,,,make overrun-formal: four properties proved by PDR (20 13 166 s); make overrun-formal-bad: release 2.0 counterexamples at cycles 103 and 17; k-induction at depth 30 left the record property undecided
+checks,watchdog,51afe91,,,,,,,,make watchdog-check -hang -late -fix: T = 6976 cycles quiet on 22 bench runs of release 2.0's RTL and the healthy late starts; fires on the probe's hang at offsets 0 and +2 and on limits below each gap
+ci,fix,4ff8350,,,,,,,,fresh clone; bash .ci/run with empty HOME and CI_THREADS=4: fix configuration lock design bench mutants coverage and released lock design bench pass; 14 min 35 s

@@ -19,11 +19,15 @@ and 60 more clock gates, which take the workload's power 16.7% below
 release 1.3's in both grades on the same outline and pins. Release 2.1 adds
 the compact derivative `sync_refiner_compact` for the chip family's second
 die: the same RTL and netlist at 115 MHz in 79.8% of release 2.0's die
-area, beside release 2.0's unchanged layout.
+area, beside release 2.0's unchanged layout. Release 2.2 fixes a hang of
+release 2.0's RTL on both dies in the metal layers alone: a burst landing
+on a finishing step's last take or decision lost that step's record and
+stopped the block until reset. Its RTL is a patch in eco/, and each die's
+change is a scripted stage on its released final database.
 
-| Routed layout (release 2.0) | Compact derivative (release 2.1) | Placed cells by unit (release 1.2) | Nets changed by release 1.3 |
+| Routed layout (release 2.0) | Compact derivative (release 2.1) | Nets changed by release 2.2, release 2.0's layout | Nets changed by release 2.2, compact derivative |
 |---|---|---|---|
-| ![Routed layout](doc/layout.png) | ![Compact derivative](doc/layout_compact.png) | ![Placed cells by unit](doc/placed.png) | ![Changed nets](doc/eco_change.png) |
+| ![Routed layout](doc/layout.png) | ![Compact derivative](doc/layout_compact.png) | ![Changed nets](doc/fix_change.png) | ![Changed nets](doc/fix_change_compact.png) |
 
 ## Releases
 
@@ -40,6 +44,7 @@ command ran. The record of each release's run is named in the last column.
 | 1.3 | 1feb00b | weak-step rule, made in metal alone on release 1.2 | `git checkout 1feb00b && make signoff` (release 1.2's layout is rebuilt and checked against its checksum, then changed) | runs/eco_weak_steps.rst, section Release 1.3 |
 | 2.0 | b51d35b | new base layers: release 1.3's function with 139 clock gates, 16.7% less power | `git checkout b51d35b && make signoff` | runs/release_2_0.rst, section Release |
 | 2.1 | 2788516 | release 2.0 unchanged and the compact derivative `sync_refiner_compact` at 79.8% of its die | `git checkout 2788516 && make signoff` (release 2.0's layout is rebuilt and checked against its checksum, then the derivative is built; all three configurations are judged) | runs/compact_derivative.rst, section Release 2.1 |
+| 2.2 | not yet released | the overrun hang fixed in metal on both dies: release 2.0's layout in both grades and the compact derivative | `make signoff` at the release commit (both released layouts are rebuilt to their checksums, changed, and the three configurations of the fix judged) | runs/overrun_fix.rst |
 
 Release 2.0's run, in a clean checkout of commit b51d35b with an empty
 build folder, ended `SIGNOFF PASS` for signoff/sync_refiner.toml (115 MHz)
@@ -146,6 +151,33 @@ against release 2.0.
 | Scan shift, four-state reset | all chains, every spare at 0 | 11,192 bits, 0 wrong; 92 of 92 | own checks |
 | Views equal to those rebuilt | equal | abstract, five models, spare list | sign-off rebuilt |
 
+## Targets and results of the metal fix (release 2.2)
+
+Release 2.2 is judged by three configurations of its own with the locked
+limits of its dies, each against the released final layout with its base
+layers, pins, ports and outline frozen. The figures come from the sign-off
+runs build/signoff/fix, fix_130 and compact_fix (`make eco-signoff-run`
+with `SIGNOFF_FLAGS=--record` on the main build, commit 6959cd7 of the
+inputs), their own checks and the fix's run record (runs/overrun_fix.rst).
+
+| Target | Limit | Release 2.0's layout, 115 / 130 MHz | Compact derivative |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 32 passed / PASS, 32 passed (faults included) | PASS, 32 passed (faults included) |
+| Cells added, removed, resized, moved (goals) | 0 | 0, 0, 0, 0; 6 nets rerouted | 0, 0, 0, 0; 6 nets rerouted |
+| Outline (goals) | release's | 2,180.16 x 1,557.36 um, equal | 1,947.36 x 1,391.04 um, equal |
+| Power at the workload, typical (goal), workload_ns | 46.0 / 51.9 mW; 42.61 mW; release 2.0's run length | 42.61 / 48.08 mW, run length equal | 40.76 mW, run length equal |
+| Setup at slow, `func` | 8.695 / 7.692 ns | +1.559 / +0.556 ns | +1.560 ns at 8.695 ns |
+| Hold at fast, typical, slow | 0 | +0.059 / +0.129 / +0.250 ns | +0.085 / +0.184 / +0.321 ns |
+| Step overhead | 0 to 24 | 22 | 22 |
+| Bench with the sweep run, gatesim on both netlists, mutants, coverage | all; 85% / 70%; 90% | pass; 96.7% / 90%; 99.9% / 99.2% | pass; 96.7% / 90%; 99.9% / 99.2% |
+| Release 2.0's three terms as faults | each caught | 3 of 3 | 3 of 3 |
+| equiv with the revised netlist, rtl with the revised RTL | proved | pass (rtl: 203 multiplier points on random runs) | pass |
+| Masks changed (layer comparison, own check) | fewest | Via1, Metal2, Via2, Metal3, Via3, Metal4 | the same six |
+| Touched endpoints, worst hold at fast | 0 | +0.194 ns (`judge_valid`, +0.227 before) | +0.202 ns (`judge_valid`, +0.241 before) |
+| Scan shift, four-state reset, clock check, current density (own checks) | all chains; every spare 0; 2.7 / 0.6 ns; kit | 11,192 bits, 0 wrong; pass; 1.715 / 0.451 ns at slow, tree unchanged; worst ratio 0.118 | 11,192 bits, 0 wrong; pass; 1.576 / 0.448 ns at slow, tree unchanged; worst ratio 0.116 |
+| Rule report, spare check, abstract | clean | clean; 2 spares in use; 928 of 928 tracks open | clean; 2 spares in use; 829 of 829 tracks open |
+| Port traces of release 2.0's bench at both periods | equal but listed changes | 20 of 22 equal, weak run listed (prepared step of cell 2 not reported) | the same RTL |
+
 ## Size
 
 The plan's first estimate of about 31,000 cells was corrected from the first
@@ -206,12 +238,54 @@ on Metal4 and Metal5, padding of wide cells, reserved Metal5 tracks), and
 
 ## Status
 
-Release 2.1 is released at commit 2788516 (section Releases), with the
-known fault of release 2.0's RTL listed below as open. The figures of this
-README come from the runs that each section names. The commits after
-2788516 change records, documents and the overrun probe only, and no
-input of the layout or of sign-off. CI of commit 3bdeaaf passed in a fresh
-clone with an empty HOME in 15 minutes 25 seconds.
+Release 2.2 is built and signed off on the main build but not yet
+released: its release run from a clean checkout, with `--release`, has
+not been made. The three configurations of the fix ended `SIGNOFF PASS`
+with 32 passed each on the inputs of commit 6959cd7 (`make
+eco-signoff-run SIGNOFF_FLAGS=--record` for both dies), every own check
+passed with its bad case, and CI of commit 4ff8350 passed in a fresh clone
+with an empty HOME in 14 minutes 35 seconds. The later commits change
+records, documents and the watchdog's and proof's own targets, and no
+input of the layout or of sign-off. The figures of this README come from
+the runs that each section names.
+
+Closed for release 2.2 (runs/overrun_fix.rst):
+
+- The fix as a patch on rtl/ (eco/rtl.patch): only a step that has begun
+  to read is abandoned and reported, `pass_valid` and `judge_valid` no
+  longer take the overrun, and `step_queued` is cleared for an abandoned
+  step (design review OR-1 to OR-3, MF-1 to MF-8). The specification gains
+  the port timing of an overrun (section Overrun timing), and the
+  interface document the overrun record that release 2.2 no longer gives.
+- The revised testbench as a patch on tb/ (eco/tb.patch) with the
+  twelfth run `test=overrun_sweep`: it passes on the revised RTL at both
+  periods, fails on release 2.0's (excerpt committed) and catches each of
+  release 2.0's three terms, which each configuration plants as a fault.
+- Proofs on the decision unit with the bank array and ramp generator
+  (`make overrun-formal`, PDR) and release 2.0's counterexamples
+  (runs/overrun_proof.rst).
+- A metal-only change of each die through its spares: two register inputs
+  moved to existing nets and one NOR3 input tied high through a spare
+  inverter, six nets rerouted on Metal2 and Metal3, masks Via1 to Metal4,
+  no cell added, removed, moved or resized; views in views/fix and
+  views/compact_fix.
+- Port traces of the revised RTL equal release 2.0's in 20 of 22 runs, and
+  the weak run at both periods differs where a listed change says.
+- The overrun probe runs in both simulators, and the watchdog of release
+  2.1's dies is given with its check (runs/watchdog.rst).
+
+Open for release 2.2:
+
+- The release run from a clean checkout with `--release`, and the release
+  commit.
+- The proof is by PDR; k-induction at depth 30 left the record property
+  undecided. The restart time is not proved, and the sweep reaches the
+  F + 30 restart within one cycle but not the F + 45 case, which only the
+  watchdog's late-start case on the RTL shows.
+- Survivors 19, 98 and 109 remain as in release 2.0.
+- Carried from release 2.0: IR with an ideal feed at every TopMetal1 pin,
+  metal density unchecked, the SRAMs as black boxes in DRC and LVS, the
+  SRAM's -55 C view at fast, the abstract checked by script only.
 
 Closed for release 2.1:
 
@@ -241,17 +315,10 @@ Open for release 2.1:
 
 - The derivative has one arrangement; no other was needed, so none was
   tried.
-- A known fault of release 2.0's RTL, which both dies of release 2.1 keep
-  (design review OR-1, listed miss): a burst that starts while the next
-  step is held, on the cycle of the running step's last take or of its
-  decision, loses that step's record, and no step starts again until
-  reset. `make overrun-last-take-probe` fails on it at 2 of 17 burst
-  timings, outside CI; a decision unit with both terms limited to
-  `overrun && run_live` passes it (runs/overrun_last_take.rst). The same
-  probe makes the lanes' turnaround assertion fire for a step abandoned in
-  its first cycles (OR-2), and finds the specification unclear on the
-  record of a prepared step (OR-3). The integration notes give a watchdog
-  for the chip (section Known fault).
+- Both dies keep release 2.0's overrun hang (design review OR-1 to OR-3),
+  which release 2.2 fixes in metal. A chip that keeps a die of release 2.1
+  needs the watchdog of the integration notes (section Overrun fix of
+  release 2.2).
 
 Both grades of release 2.0 are signed off on one layout. Release 2.0 is a base-layer
 revision with release 1.3's function, built by the released flow from its
@@ -381,30 +448,32 @@ Closed for release 1.2:
 
 ## Metal-only change
 
-The block's next change in metal alone starts from a release commit and
-its final layout. The change is written as patches of rtl/, model/ and tb/
-in eco/ (`make eco-sources` applies them to copies in build/eco/src), a
-gate list in eco/change.tcl and the checksum of the released final DEF in
-eco/release.sha256. The gate list sets four Tcl lists: `eco_sources` (the
-role, net and driving pin of each released net that the change reads),
-`eco_gates` (role, spare cluster, cell, inputs by pin and output net of
-each gate), `eco_flops` (role, cluster, a register whose gated clock the
-new flip-flop takes, D role and Q net) and `eco_moves` (the loads moved
-onto new nets). Release 1.3's gate list, eco/weak_steps.tcl at commit
-1feb00b, is the worked example.
+A change in metal alone starts from the released final layouts. Its RTL
+and testbench changes are patches of rtl/, model/ and tb/ in eco/ (`make
+eco-sources` applies them to copies in build/eco/src), shared by both dies.
+Each die has a gate list (eco/overrun_2_0.tcl for release 2.0's layout,
+eco/overrun_compact.tcl for the compact derivative, chosen by `CONFIG`) and
+the checksum of its released final DEF (flow/sync_refiner/release_2_0.sha256
+and release_2_1_compact.sha256). A gate list sets Tcl lists: `eco_sources`
+(role, net and driving pin of each released net that the change reads),
+`eco_moves` (loads moved onto those nets or onto new ones), `eco_ties`
+(inputs tied low through the nearest idle tie cell, or high through the
+nearest idle spare inverter on its tie), `eco_gates` and `eco_flops` (spare
+gates and flip-flops, as in release 1.3's eco/weak_steps.tcl at commit
+1feb00b), and `eco_layers`, the layers that the changed nets may use.
 
-The steps are these. `make final gds eco-start` rebuilds the released
-layout and checks it against the checksum. `make eco-signoff-build
-ECO_EXTRA_RUNS=...` then writes the revision's design file, synthesizes the
-revised RTL, makes the change (`make eco-layout`, which cuts only the used
-spares' ties and routes only the changed nets), streams its GDS, builds its
-views into build/eco/views and runs the layer comparison and the spare
-checks with their bad cases. The two grades' configurations of the
-revision each include the grade's limits and
-signoff/sync_refiner_metal.toml, which freezes the base layers, pins, ports
-and outline and allows no cell to be added, removed, resized or moved, and
-`make eco-signoff-run ECO_CONFIG=... ECO_CONFIG_130=...` runs them with the
-own checks of the revised netlist and layout.
+`make eco-signoff-build` (and again with `CONFIG=sync_refiner_compact`)
+checks the rebuilt released layout against its checksum, writes the
+revision's design file with the bench's added run, synthesizes the revised
+RTL, makes the change (`make eco-layout`, which reroutes only the changed
+nets), streams its GDS, builds its views into the die's build folder
+(build/eco, build/compact/eco) and runs the rule report, the picture, the
+layer comparison and the spare checks with their bad cases. Each
+configuration of the revision includes its locked limits and
+signoff/sync_refiner_metal.toml, which freezes the base layers, pins,
+ports and outline, and `make eco-signoff-run` runs the die's
+configurations with the own checks of the changed netlist and layout and
+the slack of the endpoints that the change touches.
 
 ## Documents
 
@@ -427,7 +496,8 @@ own checks of the revised netlist and layout.
 | constraints/ | SDC of the modes `func` and `shift`, and the clk period of each speed grade |
 | flow/ | the layout flow: setup, floorplan, power grid, scan, placement, clock tree, routing, final stage, views; flow/sync_refiner_compact holds the compact derivative's settings, pins and clock settings |
 | scripts/ | own checks and reports: floorplan targets, rule report, clock reports, current density, abstract check, model comparison, worst paths, pictures |
-| views/ | committed abstract LEF, Liberty models and spare-cell list of release 2.0, built by `make views`, and of the compact derivative in views/compact |
+| views/ | committed abstract LEF, Liberty models and spare-cell list of release 2.0, built by `make views`, of the compact derivative in views/compact, and of release 2.2's fixed dies in views/fix and views/compact_fix |
+| eco/ | release 2.2's patches of rtl/ and tb/ and the gate list of each die |
 | signoff/ | sign-off configurations of both grades, the shared part of a metal-only change's configurations, the locked limits and the pending list |
 | tools/ | everything specific to the team's synthesis, place-and-route, simulation and equivalence tools, with their versions (tools/README.rst) |
 
@@ -445,16 +515,20 @@ Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `bash .ci/run` | the CI run: `make ci` |
 | `make ... CONFIG=sync_refiner_compact` | any layout stage, check or view of the compact derivative, from flow/sync_refiner_compact into build/compact |
 | `make trial-route`, `make trial-route-compact`, `make area-by-kind` | the trial global route of a placement with its density figures and congestion map, the derivative's trial with release 2.0's cell settings, and the cell area by kind against release 2.0's |
-| `make check-release-layout`, `make check-floorplan-over-bound` | release 2.0's final DEF against its checksum; the floorplan check's bad case above the configuration's own start bound |
+| `make check-release-layout`, `make check-release-layout-compact`, `make check-floorplan-over-bound` | release 2.0's final DEF and the derivative's of release 2.1 against their checksums; the floorplan check's bad case above the configuration's own start bound |
 | `make scoreboard-cases`, `make scoreboard-queue-probe` | the scoreboard's cases in the simulator that sign-off uses, and the probe of its queue methods |
 | `make mutant-formal-lane`, `make mutant-formal-lane-bad` | the proofs of survivor 98 (lemma, twin lanes, decision reads) and their bad cases |
-| `make overrun-last-take-probe` | the directed probe of a burst on a finishing step's last take, one run per burst timing; it fails on the released RTL (design review OR-1 to OR-3) and is outside CI |
-| `make ci` | bench, mutants and coverage under the sign-off command; synthesis through placement with the floorplan, spare and constraint checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift of the placed netlist; port traces against release 1.3 with their bad case |
+| `make overrun-last-take-probe`, `make overrun-last-take-probe-sim` | the directed probe of a burst on a finishing step's last take, one run per burst timing, in Verilator and in the team's four-state simulator (`OVERRUN_DECISION=` another decision unit); it fails on rtl/ (design review OR-1 to OR-3) and is outside CI |
+| `make overrun-formal`, `make overrun-formal-bad` | the proofs of the overrun fix on the decision unit with the bank array and ramp generator, and release 2.0's counterexamples |
+| `make watchdog-check`, `make watchdog-check-hang`, `make watchdog-check-late`, `make watchdog-check-fix` | the record watchdog of release 2.1's dies on every bench run, on the probe's hang (bad case), on the late-start cases and on the revised RTL |
+| `make check-outputs-fix` | port traces of the revised RTL against release 2.0's, with each listed change |
+| `make ci` | the fix configuration's lock, bench, mutants and coverage and the released configuration's lock and bench under the sign-off command; synthesis through placement with the floorplan, spare and constraint checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift of the placed netlist; port traces against release 1.3 with their bad case |
 | `make synth` | synthesis at the slow corner, cells by unit in build/synth |
 | `make floorplan place cts route final` | the layout stages, each restarting from the saved stage before it |
 | `make views` | the hand-off views from the final layout, with the abstract check and the model comparison |
-| `make signoff` | every stage from a clean checkout to GDS and views, the bad cases of the GDS, weak-step, abstract and metal-change checks, then the sign-off command for both grades and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make eco-design`, `make eco-synth`, `make eco-layout`, `make eco-gds`, `make eco-views` | a metal-only change (section Metal-only change): its design file on the patched sources, its netlist, the change on the released final database, its GDS and its views |
+| `make signoff` | both released layouts from a clean checkout, each checked against its checksum, with the bad cases of the GDS, weak-step, abstract and metal-change checks; then the metal fix on each die and the sign-off command for its three configurations with the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff-released` | the sign-off command and own checks of the three released configurations on the rebuilt layouts |
+| `make eco-design`, `make eco-synth`, `make eco-layout`, `make eco-gds`, `make eco-views`, `make eco-views-commit` | a metal-only change (section Metal-only change): its design file on the patched sources, its netlist, the change on the die's released final database, its GDS, its views and their copy into views/fix or views/compact_fix |
 | `make eco-compare-gds`, `make eco-check-spares`, `make eco-rule-report`, `make eco-endpoints` | a metal-only change's layer-by-layer comparison with the base GDS, spare check with the spares in use, rule report (each with a `-bad` case where it has one) and slack of the endpoints it touches |
 | `make own-checks` | scan shift, four-state reset of the netlist with its spares, the weak-step cases on the netlist, clock insertion delay and skew per corner, DC current density, port traces against release 1.3, abstract against release 1.3's |
 | `make check-outputs`, `make check-outputs-bad`, `make output-traces` | port traces of every bench run at both periods against release 1.3's, the bad case with one changed gate enable, and release 1.3's traces written from its release commit |

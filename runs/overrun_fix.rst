@@ -145,6 +145,10 @@ found F + 45 for a step prepared from idle and dropped before the bank
 array answered. The specification now gives F + 30 and F + 45 with their
 causes.
 
+The reference model is unchanged, because the revised bench needed no
+change of it. The scoreboard checks the content of each overrun record
+against the model, and the sweep run itself checks when one may come.
+
 The only port difference from release 2.0 is the listed change of the weak
 run: at cycle 633,778 (8.695 ns) and 634,358 (7.692 ns) release 2.0 gives
 an overrun record of a prepared step of cell 2 with no step running, and

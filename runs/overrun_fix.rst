@@ -163,7 +163,9 @@ Sign-off
 build with the inputs of commit 6959cd7 and wrote their rows of
 runs/signoff.csv. Each ended ``SIGNOFF PASS`` with 32 passed, the faults
 check included, and levels and record not applicable
-(runs/excerpts/signoff_fix_6959cd7.txt). The figures are given in the
+(runs/excerpts/signoff_fix_6959cd7.txt). ``signoff run --release`` on the
+same build then gave ``SIGNOFF PASS`` with 33 passed for each, with the
+record compared, in 37 to 38 minutes side by side. The figures are given in the
 table below, with release 2.0's and the derivative's released figures
 beside them.
 
@@ -210,5 +212,5 @@ What failed or went unchecked
   gatesim check.
 * The fault patches are written against the revised decision unit as
   eco/rtl.patch makes it, so a later change of that patch must renew them.
-* The release run of 2.2 from a clean checkout, with ``--release``, has
+* The release run of 2.2 from a clean checkout has
   not been made yet.

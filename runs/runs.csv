@@ -75,3 +75,4 @@ bench,overrun_sweep,6959cd7,,,,,,,,test=overrun_sweep in Verilator with sign-off
 proof,overrun_formal,44c7afc,,,,,,,,make overrun-formal: four properties proved by PDR (20 13 166 s); make overrun-formal-bad: release 2.0 counterexamples at cycles 103 and 17; k-induction at depth 30 left the record property undecided
 checks,watchdog,51afe91,,,,,,,,make watchdog-check -hang -late -fix: T = 6976 cycles quiet on 22 bench runs of release 2.0's RTL and the healthy late starts; fires on the probe's hang at offsets 0 and +2 and on limits below each gap
 ci,fix,4ff8350,,,,,,,,fresh clone; bash .ci/run with empty HOME and CI_THREADS=4: fix configuration lock design bench mutants coverage and released lock design bench pass; 14 min 35 s
+signoff,fix_release_bars,6959cd7,,,,,,,,signoff run --release on the main build for sync_refiner_fix sync_refiner_fix_130 and sync_refiner_compact_fix: SIGNOFF PASS 33 passed each with the record compared (37 37 and 38 min side by side at -j 5); not a clean checkout

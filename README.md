@@ -243,7 +243,9 @@ released: its release run from a clean checkout, with `--release`, has
 not been made. The three configurations of the fix ended `SIGNOFF PASS`
 with 32 passed each on the inputs of commit 6959cd7 (`make
 eco-signoff-run SIGNOFF_FLAGS=--record` for both dies), every own check
-passed with its bad case, and CI of commit 4ff8350 passed in a fresh clone
+passed with its bad case, `signoff run --release` on the same build gave
+`SIGNOFF PASS` with 33 passed each (the record compared), and CI of
+commit 4ff8350 passed in a fresh clone
 with an empty HOME in 14 minutes 35 seconds. The later commits change
 records, documents and the watchdog's and proof's own targets, and no
 input of the layout or of sign-off. The figures of this README come from

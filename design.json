@@ -66,7 +66,8 @@
       "+test=workload +seed=8",
       "+test=tracking +seed=9",
       "+test=winners +seed=10",
-      "+test=weak +seed=11"
+      "+test=weak +seed=11",
+      "+test=overrun_sweep +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

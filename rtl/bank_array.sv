@@ -7,7 +7,7 @@ module bank_array #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             elem_write,
   input  logic [3:0]       elem_bank,
   input  logic [8:0]       elem_address,
@@ -25,6 +25,9 @@ module bank_array #(
   input  logic             block_valid,
   input  logic [1:0]       block_cell,
   input  logic [3:0]       block_bank,
+  input  logic             block_clear,
+  input  logic [1:0]       clear_cell,
+  input  logic [3:0]       clear_bank,
   input  logic [2:0]       identity_change,
   input  logic             prepare,
   input  logic [1:0]       prepare_cell,
@@ -105,12 +108,12 @@ module bank_array #(
   end
 
   // One gate for all 27 flags, so each flag keeps its own hold below
-  assign flag_event = (|identity_change) | burst_switch | block_valid;
+  assign flag_event = (|identity_change) | burst_switch | block_clear | block_valid;
 
   clock_gate u_valid_flag_gate (
     .clk         (clk),
     .enable      (flag_event),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (valid_flag_clk)
   );
 
@@ -124,6 +127,8 @@ module bank_array #(
           if (identity_change[c]) begin
             valid_flag[b][c] <= 1'b0;
           end else if (burst_switch && (incoming_bank == 4'(b))) begin
+            valid_flag[b][c] <= 1'b0;
+          end else if (block_clear && (clear_bank == 4'(b)) && (clear_cell == 2'(c))) begin
             valid_flag[b][c] <= 1'b0;
           end else if (block_valid && (block_bank == 4'(b)) && (block_cell == 2'(c))) begin
             valid_flag[b][c] <= 1'b1;
@@ -176,16 +181,22 @@ module bank_array #(
   logic             reading;
   logic             last_read;
   logic             prep_clk;
+  logic [1:0]       switch_before;
 
-  // A new burst takes window slot 0, so any switch while held costs the step
-  assign lost = burst_switch & (reading | prepare_held | prepare);
+  // A new burst takes window slot 0, so any switch while held costs the
+  // step. The work decision reads the window two cycles before the
+  // snapshot, so a switch in either of those cycles costs it as well.
+  assign lost = (burst_switch & (reading | prepare_held | prepare))
+              | (prepare & (|switch_before));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prepare_held <= 1'b0;
-      overrun      <= 1'b0;
+      prepare_held  <= 1'b0;
+      overrun       <= 1'b0;
+      switch_before <= '0;
     end else begin
-      overrun <= lost;
+      overrun       <= lost;
+      switch_before <= {switch_before[0], burst_switch};
 
       if (lost) begin
         prepare_held <= 1'b0;
@@ -200,7 +211,7 @@ module bank_array #(
   clock_gate u_prep_gate (
     .clk         (clk),
     .enable      (prepare),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (prep_clk)
   );
 
@@ -293,7 +304,7 @@ module bank_array #(
     clock_gate u_meta_ring_gate (
       .clk         (clk),
       .enable      (meta_ring_load[b]),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (meta_ring_clk)
     );
 
@@ -372,7 +383,7 @@ module bank_array #(
   clock_gate u_max_exponent_gate (
     .clk         (clk),
     .enable      (turned),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (max_exponent_clk)
   );
 
@@ -387,7 +398,7 @@ module bank_array #(
   clock_gate u_prep_shift_gate (
     .clk         (clk),
     .enable      (shift_ready),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (prep_shift_clk)
   );
 
@@ -479,7 +490,7 @@ module bank_array #(
   clock_gate u_run_gate (
     .clk         (clk),
     .enable      (run_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (run_clk)
   );
 
@@ -540,7 +551,7 @@ module bank_array #(
     clock_gate u_bank_address_gate (
       .clk         (clk),
       .enable      (bank_address_load[b]),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (bank_address_clk)
     );
 
@@ -562,7 +573,7 @@ module bank_array #(
     clock_gate u_bank_data_gate (
       .clk         (clk),
       .enable      (bank_write_load[b]),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (bank_data_clk)
     );
 
@@ -581,7 +592,7 @@ module bank_array #(
     sram_bank u_bank (
       .clk        (clk),
       .rst_n      (rst_n),
-      .scan_mode  (scan_mode),
+      .scan_en  (scan_en),
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),

@@ -5,7 +5,7 @@
 module capture_writer (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic [31:0]      fft_tdata,
   input  logic             fft_tvalid,
   input  logic             fft_tlast,
@@ -13,7 +13,7 @@ module capture_writer (
   output logic             fft_tready,
   input  logic [2:0]       cell_enable,
   input  logic [2:0][1:0]  cell_offset,
-  input  logic [2:0][1:0]  cell_generation,
+  input  logic [2:0]       identity_change,
   output logic             elem_write,
   output logic [3:0]       elem_bank,
   output logic [8:0]       elem_address,
@@ -30,7 +30,10 @@ module capture_writer (
   output logic [3:0]       rewrite_busy_bank,
   output logic             block_valid,
   output logic [1:0]       block_cell,
-  output logic [3:0]       block_bank
+  output logic [3:0]       block_bank,
+  output logic             block_clear,
+  output logic [1:0]       clear_cell,
+  output logic [3:0]       clear_bank
 );
 
   import sync_refiner_pkg::*;
@@ -113,7 +116,7 @@ module capture_writer (
   logic [1:0] active_cell;
   logic [1:0] active_symbol;
   logic [1:0] active_offset;
-  logic [1:0] active_generation;
+  logic       active_stale;
   logic [8:0] active_address;
   logic [3:0] active_peak;
 
@@ -140,11 +143,11 @@ module capture_writer (
   // Cell 3 carries no PBCH, so its state reads as disabled
   logic [3:0]      enable_of_cell;
   logic [3:0][1:0] offset_of_cell;
-  logic [3:0][1:0] generation_of_cell;
+  logic [3:0]      change_of_cell;
 
-  assign enable_of_cell     = {1'b0, cell_enable};
-  assign offset_of_cell     = {2'b00, cell_offset};
-  assign generation_of_cell = {2'b00, cell_generation};
+  assign enable_of_cell = {1'b0, cell_enable};
+  assign offset_of_cell = {2'b00, cell_offset};
+  assign change_of_cell = {1'b0, identity_change};
 
   assign starts = pbch & symbol_start & ~beat_last
                 & (beat_symbol == 2'd0)
@@ -184,7 +187,6 @@ module capture_writer (
       active_cell       <= '0;
       active_symbol     <= '0;
       active_offset     <= '0;
-      active_generation <= '0;
       active_address    <= '0;
       active_peak       <= '0;
     end else if (pbch) begin
@@ -203,7 +205,6 @@ module capture_writer (
         active_cell       <= beat_cell;
         active_symbol     <= 2'd0;
         active_offset     <= offset_of_cell[beat_cell];
-        active_generation <= generation_of_cell[beat_cell];
       end else if (continues) begin
         block_active  <= ~completes;
         active_symbol <= beat_symbol;
@@ -217,6 +218,33 @@ module capture_writer (
         active_address <= cell_base;
       end
       active_peak <= block_peak;
+    end
+  end
+
+  // A change in the cycle of the first beat is already in the cell's offset,
+  // so only later changes make the block stale
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_stale <= 1'b0;
+    end else if (starts) begin
+      active_stale <= 1'b0;
+    end else if (change_of_cell[active_cell]) begin
+      active_stale <= 1'b1;
+    end
+  end
+
+  // The first beat of a block clears its cell's flag in the bank it goes to
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_clear <= 1'b0;
+      clear_cell  <= '0;
+      clear_bank  <= '0;
+    end else begin
+      block_clear <= starts;
+      if (starts) begin
+        clear_cell <= beat_cell;
+        clear_bank <= beat_bank;
+      end
     end
   end
 
@@ -282,31 +310,43 @@ module capture_writer (
   end
 
   logic        rewrite_done;
+  logic        rewrite_abort;
+  logic        rewrite_stale;
   logic [1:0]  rewrite_cell;
-  logic [1:0]  rewrite_generation;
   logic [2:0]  rewrite_exponent;
   logic [11:0] rewrite_burst;
   logic [8:0]  rewrite_base;
 
+  // A rewrite stops, and sets no flag, when its bank becomes the write bank
+  // again or a later block of its cell starts in that bank
+  assign rewrite_abort = rewrite_busy
+                       & ((new_burst & (next_bank == rewrite_bank))
+                        | (starts & (beat_cell == rewrite_cell) & (beat_bank == rewrite_bank)));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rewrite_busy       <= 1'b0;
-      rewrite_bank       <= '0;
-      rewrite_cell       <= '0;
-      rewrite_generation <= '0;
-      rewrite_exponent   <= '0;
-      rewrite_burst      <= '0;
-      rewrite_base       <= '0;
+      rewrite_busy     <= 1'b0;
+      rewrite_stale    <= 1'b0;
+      rewrite_bank     <= '0;
+      rewrite_cell     <= '0;
+      rewrite_exponent <= '0;
+      rewrite_burst    <= '0;
+      rewrite_base     <= '0;
     end else if (completes) begin
-      rewrite_busy       <= 1'b1;
-      rewrite_bank       <= bank;
-      rewrite_cell       <= active_cell;
-      rewrite_generation <= active_generation;
-      rewrite_exponent   <= exponent_now;
-      rewrite_burst      <= current_burst;
-      rewrite_base       <= cell_base;
-    end else if (rewrite_done) begin
-      rewrite_busy <= 1'b0;
+      rewrite_busy     <= 1'b1;
+      rewrite_stale    <= active_stale | change_of_cell[active_cell];
+      rewrite_bank     <= bank;
+      rewrite_cell     <= active_cell;
+      rewrite_exponent <= exponent_now;
+      rewrite_burst    <= current_burst;
+      rewrite_base     <= cell_base;
+    end else begin
+      if (change_of_cell[rewrite_cell]) begin
+        rewrite_stale <= 1'b1;
+      end
+      if (rewrite_done || rewrite_abort) begin
+        rewrite_busy <= 1'b0;
+      end
     end
   end
 
@@ -368,7 +408,7 @@ module capture_writer (
     clock_gate u_rescaled_gate (
       .clk         (clk),
       .enable      (rescaled_load),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (rescaled_clk)
     );
 
@@ -389,7 +429,7 @@ module capture_writer (
       rewrite_done     <= 1'b0;
     end else begin
       read_delay   <= {read_delay[READ_LATENCY-2:0], rewrite_enable & ~rewrite_write};
-      rewrite_done <= do_metadata;
+      rewrite_done <= do_metadata & ~rewrite_abort;
 
       if (completes) begin
         read_count       <= '0;
@@ -444,7 +484,8 @@ module capture_writer (
   // Checked in the cycle after the metadata write, against the live cell state
   assign block_valid = rewrite_done
                      & enable_of_cell[rewrite_cell]
-                     & (generation_of_cell[rewrite_cell] == rewrite_generation);
+                     & ~rewrite_stale
+                     & ~change_of_cell[rewrite_cell];
   assign block_cell  = rewrite_cell;
   assign block_bank  = rewrite_bank;
 

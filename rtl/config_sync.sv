@@ -10,7 +10,7 @@ module config_sync (
   input  logic                                  ring_clk,
   input  logic                                  ring_rst_n,
 /* verilator lint_on SYNCASYNCNET */
-  input  logic                                  scan_mode,
+  input  logic                                  scan_en,
   input  sync_refiner_pkg::cell_set_t [2:0]     ring_sets,
   input  logic [2:0]                            commit_pulse,
   input  logic [2:0]                            set_written,
@@ -127,7 +127,7 @@ module config_sync (
   clock_gate u_hold_gate (
     .clk         (ring_clk),
     .enable      (start),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
@@ -197,7 +197,7 @@ module config_sync (
   clock_gate u_cfg_gate (
     .clk         (clk),
     .enable      (copy),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (cfg_clk)
   );
 
@@ -238,7 +238,7 @@ module config_sync (
   clock_gate u_status_gate (
     .clk         (clk),
     .enable      (snapshot),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
 
@@ -285,7 +285,7 @@ module config_sync (
   clock_gate u_ring_status_gate (
     .clk         (ring_clk),
     .enable      (status_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (ring_status_clk)
   );
 

@@ -8,7 +8,7 @@ module correlator_lane #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_mode,
+  input  logic                  scan_en,
 
   input  logic                  lanes_active,
   input  logic                  step_abort,
@@ -97,7 +97,7 @@ module correlator_lane #(
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (lanes_active & ~idle_gate),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
@@ -204,7 +204,7 @@ module correlator_lane #(
   clock_gate u_slot_term_gate (
     .clk         (gated_clk),
     .enable      (phase_valid && phase_slot_first),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (slot_term_clk)
   );
 
@@ -383,7 +383,7 @@ module correlator_lane #(
   clock_gate u_snapshot_gate (
     .clk         (clk),
     .enable      (lanes_active & ~idle_gate & snapshot),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
@@ -481,7 +481,7 @@ module correlator_lane #(
   clock_gate u_lane_metric_gate (
     .clk         (gated_clk),
     .enable      (rank_first || (rank_live && (even_beats || odd_beats))),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (lane_metric_clk)
   );
 

@@ -7,7 +7,7 @@ module decision_unit #(
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
-  input  logic                                    scan_mode,
+  input  logic                                    scan_en,
 
   input  logic                                    cfg_valid,
   input  logic [1:0]                              cfg_cell,
@@ -17,7 +17,6 @@ module decision_unit #(
 
   output logic [2:0]                              cell_enable,
   output logic [2:0][1:0]                         cell_offset,
-  output logic [2:0][1:0]                         cell_generation,
 
   output logic [2:0]                              identity_change,
   output logic                                    prepare,
@@ -115,7 +114,7 @@ module decision_unit #(
     clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (apply_cell[c]),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (set_clk)
     );
 
@@ -165,7 +164,7 @@ module decision_unit #(
     clock_gate u_gold_count_gate (
       .clk         (clk),
       .enable      ((apply_cell[c] && identity_new) || state_advance[c]),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (gold_count_clk)
     );
 
@@ -198,12 +197,10 @@ module decision_unit #(
   logic [2:0]  cell_overrun;
   logic [2:0]  cell_weak;
   logic [2:0]  fresh;
-  logic [1:0]  generation    [3];
 
   for (genvar c = 0; c < 3; c++) begin : gen_outputs
     assign cell_enable[c]     = applied[c].enable;
     assign cell_offset[c]     = applied[c].nid[1:0];
-    assign cell_generation[c] = generation[c];
 
     assign status[c].enabled  = applied[c].enable;
     assign status[c].tracking = cell_tracking[c];
@@ -383,7 +380,7 @@ module decision_unit #(
   clock_gate u_step_gate (
     .clk         (clk),
     .enable      (start_step),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
 
@@ -486,7 +483,7 @@ module decision_unit #(
   clock_gate u_take_gate (
     .clk         (clk),
     .enable      (take),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (take_clk)
   );
 
@@ -524,7 +521,7 @@ module decision_unit #(
   clock_gate u_best_gate (
     .clk         (clk),
     .enable      (pass_valid && (pass_first || !best.valid || pass_best.metric > best.metric)),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (best_clk)
   );
 
@@ -803,7 +800,7 @@ module decision_unit #(
     clock_gate u_position_gate (
       .clk         (clk),
       .enable      (apply_cell[c] | judged),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (position_clk)
     );
 
@@ -863,16 +860,12 @@ module decision_unit #(
         cell_lock[c]    <= 1'b0;
         cell_overrun[c] <= 1'b0;
         fresh[c]        <= 1'b0;
-        generation[c]   <= 2'd0;
       end else begin
-        if (apply_cell[c]) begin
-          if (identity_new) begin
-            generation[c] <= generation[c] + 1'b1;
-          end
-        end else if (judged) begin
+        // An applied set leaves the lock and overrun bits of the last step
+        if (judged && !apply_cell[c]) begin
           cell_lock[c]    <= judge_lock;
           cell_overrun[c] <= 1'b0;
-        end else if (abandon && abandon_cell == 2'(c)) begin
+        end else if (abandon && abandon_cell == 2'(c) && !apply_cell[c]) begin
           cell_lock[c]    <= abandon_lock;
           cell_overrun[c] <= 1'b1;
         end
@@ -893,7 +886,7 @@ module decision_unit #(
   clock_gate u_record_gate (
     .clk         (clk),
     .enable      (judge_valid | abandon),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
 

@@ -6,7 +6,7 @@ module gold_generator #(
   parameter int HYPOTHESIS = 0
 ) (
   input  logic       clk,
-  input  logic       scan_mode,
+  input  logic       scan_en,
 
   input  logic [2:0] state_load,
   input  logic [9:0] load_nid,
@@ -52,7 +52,7 @@ module gold_generator #(
     clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (state_load[c] | state_advance[c]),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
 
@@ -86,7 +86,7 @@ module gold_generator #(
   clock_gate u_run_gate (
     .clk         (clk),
     .enable      (run_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (run_clk)
   );
 

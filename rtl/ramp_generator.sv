@@ -5,7 +5,7 @@
 module ramp_generator (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_mode,
+  input  logic             scan_en,
 
   input  logic             ramp_clear,
   input  logic             ramp_start,
@@ -182,14 +182,14 @@ module ramp_generator (
   clock_gate u_triangle_gate (
     .clk         (clk),
     .enable      (product_valid && product_kind == PRODUCT_TRIANGLE),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (triangle_clk)
   );
 
   clock_gate u_first_gate (
     .clk         (clk),
     .enable      (product_valid && product_kind == PRODUCT_FIRST),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 
@@ -210,14 +210,14 @@ module ramp_generator (
     clock_gate u_symbol_gate (
       .clk         (clk),
       .enable      (product_valid && product_kind == PRODUCT_SYMBOL && product_slot == 3'(p)),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (symbol_clk)
     );
 
     clock_gate u_burst_gate (
       .clk         (clk),
       .enable      (product_valid && product_kind == PRODUCT_BURST && product_slot == 3'(p)),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (burst_clk)
     );
 

@@ -5,7 +5,7 @@
 module result_stream (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        record_push,
   input  logic [63:0] record_data,
@@ -64,7 +64,7 @@ module result_stream (
   clock_gate u_res_tdata_gate (
     .clk         (clk),
     .enable      (load_output && ((fill != 3'd0) || record_push)),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (res_tdata_clk)
   );
 
@@ -98,7 +98,7 @@ module result_stream (
     clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (record_push && tail == 3'(k)),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 

@@ -5,7 +5,7 @@
 module ring_node (
   input  logic                                  ring_clk,
   input  logic                                  ring_rst_n,
-  input  logic                                  scan_mode,
+  input  logic                                  scan_en,
   input  logic [7:0]                            ring_in_data,
   input  logic                                  ring_in_valid,
   output logic [7:0]                            ring_out_data,
@@ -166,7 +166,7 @@ module ring_node (
     clock_gate u_gate (
       .clk         (ring_clk),
       .enable      (set_write[c]),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (set_clk)
     );
 

@@ -5,7 +5,7 @@
 module sram_bank (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -50,7 +50,7 @@ module sram_bank (
   clock_gate u_read_data_gate (
     .clk         (clk),
     .enable      (read_pending),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
 

@@ -26,9 +26,9 @@ module sync_refiner #(
   output logic        ring_out_valid,
 
   // The layout stitches the chains onto scan_en and scan_in
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic        scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
@@ -66,7 +66,6 @@ module sync_refiner #(
 
   logic [2:0]       cell_enable;
   logic [2:0][1:0]  cell_offset;
-  logic [2:0][1:0]  cell_generation;
   logic             elem_write;
   logic [3:0]       elem_bank;
   logic [8:0]       elem_address;
@@ -84,6 +83,9 @@ module sync_refiner #(
   logic             block_valid;
   logic [1:0]       block_cell;
   logic [3:0]       block_bank;
+  logic             block_clear;
+  logic [1:0]       clear_cell;
+  logic [3:0]       clear_bank;
 
   logic [2:0]       identity_change;
   logic             prepare;
@@ -112,7 +114,7 @@ module sync_refiner #(
   capture_writer u_capture_writer (
     .clk               (clk),
     .rst_n             (clk_rst_n),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .fft_tdata         (fft_tdata),
     .fft_tvalid        (fft_tvalid),
     .fft_tlast         (fft_tlast),
@@ -120,32 +122,7 @@ module sync_refiner #(
     .fft_tready        (fft_tready),
     .cell_enable       (cell_enable),
     .cell_offset       (cell_offset),
-    .cell_generation   (cell_generation),
-    .elem_write        (elem_write),
-    .elem_bank         (elem_bank),
-    .elem_address      (elem_address),
-    .elem_data         (elem_data),
-    .rewrite_enable    (rewrite_enable),
-    .rewrite_write     (rewrite_write),
-    .rewrite_bank      (rewrite_bank),
-    .rewrite_address   (rewrite_address),
-    .rewrite_data      (rewrite_data),
-    .rewrite_read_data (rewrite_read_data),
-    .write_bank        (write_bank),
-    .burst_switch      (burst_switch),
-    .rewrite_busy      (rewrite_busy),
-    .rewrite_busy_bank (rewrite_busy_bank),
-    .block_valid       (block_valid),
-    .block_cell        (block_cell),
-    .block_bank        (block_bank)
-  );
-
-  bank_array #(
-    .LANES (LANES)
-  ) u_bank_array (
-    .clk               (clk),
-    .rst_n             (clk_rst_n),
-    .scan_mode         (scan_mode),
+    .identity_change   (identity_change),
     .elem_write        (elem_write),
     .elem_bank         (elem_bank),
     .elem_address      (elem_address),
@@ -163,6 +140,37 @@ module sync_refiner #(
     .block_valid       (block_valid),
     .block_cell        (block_cell),
     .block_bank        (block_bank),
+    .block_clear       (block_clear),
+    .clear_cell        (clear_cell),
+    .clear_bank        (clear_bank)
+  );
+
+  bank_array #(
+    .LANES (LANES)
+  ) u_bank_array (
+    .clk               (clk),
+    .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
+    .elem_write        (elem_write),
+    .elem_bank         (elem_bank),
+    .elem_address      (elem_address),
+    .elem_data         (elem_data),
+    .rewrite_enable    (rewrite_enable),
+    .rewrite_write     (rewrite_write),
+    .rewrite_bank      (rewrite_bank),
+    .rewrite_address   (rewrite_address),
+    .rewrite_data      (rewrite_data),
+    .rewrite_read_data (rewrite_read_data),
+    .write_bank        (write_bank),
+    .burst_switch      (burst_switch),
+    .rewrite_busy      (rewrite_busy),
+    .rewrite_busy_bank (rewrite_busy_bank),
+    .block_valid       (block_valid),
+    .block_cell        (block_cell),
+    .block_bank        (block_bank),
+    .block_clear       (block_clear),
+    .clear_cell        (clear_cell),
+    .clear_bank        (clear_bank),
     .identity_change   (identity_change),
     .prepare           (prepare),
     .prepare_cell      (prepare_cell),
@@ -204,7 +212,7 @@ module sync_refiner #(
   ring_node u_ring_node (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_side_rst_n),
-    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .ring_in_data     (ring_in_data),
     .ring_in_valid    (ring_in_valid),
     .ring_out_data    (ring_out_data),
@@ -223,7 +231,7 @@ module sync_refiner #(
     .rst_n            (clk_rst_n),
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_side_rst_n),
-    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .ring_sets        (ring_sets),
     .commit_pulse     (commit_pulse),
     .set_written      (set_written),
@@ -279,7 +287,7 @@ module sync_refiner #(
   ) u_decision_unit (
     .clk             (clk),
     .rst_n           (clk_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .cfg_valid       (cfg_valid),
     .cfg_cell        (cfg_cell),
     .cfg_set         (cfg_set),
@@ -287,7 +295,6 @@ module sync_refiner #(
     .status          (status),
     .cell_enable     (cell_enable),
     .cell_offset     (cell_offset),
-    .cell_generation (cell_generation),
     .identity_change (identity_change),
     .prepare         (prepare),
     .prepare_cell    (prepare_cell),
@@ -354,7 +361,7 @@ module sync_refiner #(
   ramp_generator u_ramp_generator (
     .clk               (clk),
     .rst_n             (clk_rst_n),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .ramp_clear        (ramp_clear),
     .ramp_start        (ramp_start),
     .slot_burst        (slot_burst),
@@ -404,7 +411,7 @@ module sync_refiner #(
       .HYPOTHESIS (h)
     ) u_gold_generator (
       .clk           (clk),
-      .scan_mode     (scan_mode),
+      .scan_en       (scan_en),
       .state_load    (state_load),
       .load_nid      (load_nid),
       .state_advance (state_advance),
@@ -427,7 +434,7 @@ module sync_refiner #(
     ) u_correlator_lane (
       .clk               (clk),
       .rst_n             (clk_rst_n),
-      .scan_mode         (scan_mode),
+      .scan_en           (scan_en),
       .lanes_active      (lanes_active),
       .step_abort        (step_abort),
       .step_queued       (step_queued),
@@ -465,7 +472,7 @@ module sync_refiner #(
   result_stream u_result_stream (
     .clk          (clk),
     .rst_n        (clk_rst_n),
-    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .record_push  (record_push),
     .record_data  (record_data),
     .record_count (record_count),

@@ -933,11 +933,14 @@ if {$stage in {placed final}} {
   record "registers clocked" [expr {[llength $unclocked] == 0 && $scan_registers > 0}] \
     "[expr {$scan_registers - [llength $unclocked]}] of $scan_registers from $scan_clock_main or $scan_clock_ring[examples $unclocked]"
 
-  # Enable tree: every load through buffers, none over the fanout limit
+  # Enable tree: every load through buffers, none over the fanout limit.
+  # The clock gates' test enables hang on it too, so that capture keeps
+  # each gate on its own enable.
   set enable_bterm [$block findBTerm $scan_enable_port]
   set enable_net [expr {$enable_bterm eq "NULL" ? "NULL" : [$enable_bterm getNet]}]
   set pending [list $enable_net]
   set reached 0
+  set gates_reached 0
   set enabled_spares {}
   set enabled_names [dict create]
   set widest 0
@@ -953,6 +956,8 @@ if {$stage in {placed final}} {
       if {[[$iterm getMTerm] getName] eq "SCE"} {
         if {[idle_spare [$inst getName]]} {
           lappend enabled_spares [$inst getName]
+        } elseif {[$inst findITerm GCLK] ne "NULL"} {
+          incr gates_reached
         } else {
           incr reached
           dict set enabled_names [$inst getName] 1
@@ -964,6 +969,13 @@ if {$stage in {placed final}} {
     set widest [expr {max($widest, $loads)}]
   }
   record "scan enable reach" [expr {$reached == $scan_registers && $scan_registers > 0}] "$reached of $scan_registers"
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL" && ![idle_spare [$inst getName]]} {
+      incr gates
+    }
+  }
+  record "clock gates on scan enable" [expr {$gates_reached == $gates && $gates > 0}] "$gates_reached of $gates"
   record "scan enable fanout" [expr {$widest <= $target_fanout}] "widest net drives $widest"
   record "spares off chains" [expr {[dict size $spares] > 0 && [llength $chained_spares] == 0 && [llength $enabled_spares] == 0}] \
     "[llength $chained_spares] in chains, [llength $enabled_spares] on the scan enable[examples [concat $chained_spares $enabled_spares]]"

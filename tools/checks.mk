@@ -14,6 +14,15 @@ poppy sim $(addprefix -v ,$(KIT_MODELS)) -nospecify --threads $(SIM_THREADS) --s
 endef
 
 # --------------------------------------------------------------------------
+# Scan capture in Poppy
+# --------------------------------------------------------------------------
+# $(1): netlist, $(2): folder of scan_capture_cells.svh, $(3): log, $(4): seed
+define run_scan_capture
+poppy sim $(addprefix -v ,$(KIT_MODELS)) -nospecify --threads $(SIM_THREADS) --seed $(4) \
+  +incdir+$(2) $(1) tests/scan_capture_tb.sv --top scan_capture_tb +seed=$(4) > $(3) 2>&1
+endef
+
+# --------------------------------------------------------------------------
 # Four-state reset of a netlist in Poppy
 # --------------------------------------------------------------------------
 # $(1): netlist, $(2): folder of spare_flops.svh, $(3): log

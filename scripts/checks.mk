@@ -8,7 +8,7 @@ CHECKS_BUILD ?= build/checks
 SIGNOFF_OUT  ?= build/signoff/full
 
 .PHONY: own-checks
-own-checks: check-scan-shift check-reset-x-netlist check-weak-netlist check-clocks check-current-density \
+own-checks: check-scan-shift check-scan-capture check-scan-capture-bad check-reset-x-netlist check-weak-netlist check-clocks check-current-density \
             check-outputs compare-abstract
 
 # ==========================================================================

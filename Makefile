@@ -289,17 +289,11 @@ signoff-early: $(PLACED_DEF)
 .PHONY: ci ci-flow signoff-ci ci-checks ci-compact
 ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-moved check-floorplan-full check-spares-bad check-constrained-bad rule-report picture signoff-early
 
-# The metal fix's revised sources with mutants and coverage, and the
-# released sources' bench
 CI_THREADS ?= 8
 
-signoff-ci: eco-design
-	status=0; \
-	signoff run signoff/$(DESIGN)_fix.toml --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/ci_fix -j $(CI_THREADS) || status=1; \
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench \
-	  --out build/signoff/ci -j $(CI_THREADS) || status=1; \
-	exit $$status
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/ci -j $(CI_THREADS)
 
 # The four-state reset check and the scan shift run on the placed netlist
 ci-checks: $(PLACED_DEF)
@@ -307,6 +301,7 @@ ci-checks: $(PLACED_DEF)
 	$(MAKE) check-reset-x-netlist check-reset-x-netlist-bad RESET_X_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 	$(MAKE) check-scan-shift SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 	$(MAKE) check-scan-shift-bad SCAN_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
+	$(MAKE) check-scan-capture check-scan-capture-bad CAPTURE_NETLIST=$(PLACE_DIR)/$(DESIGN)_placed.v
 	$(MAKE) check-outputs check-outputs-bad
 
 # The compact derivative's placement and its floorplan check with the
@@ -343,12 +338,6 @@ SIGNOFF_FLAGS   ?=
 # Bad cases of the spare-cell checks
 -include scripts/spares.mk
 
-# Metal-only change on a released layout
--include scripts/eco.mk
-
-# Layer comparison and spare checks of a metal-only change
--include scripts/eco_checks.mk
-
 # Power breakdown and workload activity
 -include scripts/power.mk
 
@@ -358,32 +347,17 @@ SIGNOFF_FLAGS   ?=
 # Cases of the testbench's scoreboard
 -include scripts/scoreboard.mk
 
-# Burst on a finishing step's last take, outside CI
--include scripts/overrun_probe.mk
--include scripts/overrun_formal.mk
--include scripts/watchdog.mk
+# Scan capture through the clock gates
+-include scripts/scan_capture.mk
 
-# Both released layouts are rebuilt and held to their checksums, release
-# 2.0's before the compact derivative is built from the same netlist. The
-# metal fix is then made on each and its three configurations are judged.
-# The released configurations keep their release record and are judged
-# again by make signoff-released.
+# Both layouts are built from the checkout, the compact derivative from the
+# block's netlist, and all three configurations are judged
 .PHONY: signoff signoff-build signoff-run signoff-build-compact signoff-run-compact own-checks-compact \
-        signoff-released check-release-layout-compact
+        check-release-layout-compact
 signoff:
-	rm -rf build/synth build/place build/final build/compact build/eco
+	rm -rf build/synth build/place build/final build/compact
 	$(MAKE) signoff-build
-	$(MAKE) check-release-layout
 	$(MAKE) signoff-build-compact
-	$(MAKE) check-release-layout-compact
-	$(MAKE) eco-signoff-build
-	$(MAKE) eco-signoff-build CONFIG=$(DESIGN)_compact
-	status=0; \
-	$(MAKE) eco-signoff-run || status=1; \
-	$(MAKE) eco-signoff-run CONFIG=$(DESIGN)_compact || status=1; \
-	exit $$status
-
-signoff-released:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-run-compact || status=1; \
@@ -402,15 +376,12 @@ signoff-run-compact:
 	exit $$status
 
 own-checks-compact:
-	$(MAKE) check-scan-shift check-scan-shift-bad check-reset-x-netlist check-reset-x-netlist-bad check-weak-netlist \
+	$(MAKE) check-scan-shift check-scan-shift-bad check-scan-capture check-scan-capture-bad check-reset-x-netlist check-reset-x-netlist-bad check-weak-netlist \
 	  check-clocks check-clocks-bad check-current-density check-current-density-bad check-abstract check-abstract-bad \
 	  check-spares-bad path-classes check-spares-view-bad DENSITY_IR_DIR=build/signoff/compact/ir
 
-# The bad cases of the metal-change checks run on this layout, so that the
-# procedure stays proved between changes
 signoff-build: synth final gds views $(FINAL_IMAGE) rule-report-routed check-gds-bad check-weak-netlist-bad \
-               compare-abstract-bad \
-               eco-compare-gds-bad eco-check-spares-reconnected
+               compare-abstract-bad
 
 # Both grades judge the one layout, one after the other, since each run
 # renews its own rows of the record. The current density is checked at the

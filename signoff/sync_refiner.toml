@@ -19,3 +19,44 @@ max    = 46.0
 figure = "workload_ns"
 min    = 992457.088
 max    = 992457.090
+
+# --------------------------------------------------------------------------
+# Faults of the overrun and block rules, planted one at a time
+# --------------------------------------------------------------------------
+# The rules hold at both grades, so the 115 MHz configuration alone plants
+# them
+[[fault]]
+patch = "tests/faults/overrun_pass_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_judge_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_abandon.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stale_capture_change.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/start_keeps_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/start_keeps_rewrite.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/switch_keeps_rewrite.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/switch_at_decision.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/switch_before_decision.patch"
+fails = "bench"

@@ -16,8 +16,9 @@ five further faults, which are fixed in the specification. The plan of the
 plan of the spare cells three, the metal-only change of release 1.3 six,
 the power recovery of release 2.0 six and the compact derivative
 five. A directed probe after release 2.0 found three faults in the RTL,
-which release 2.1 keeps and the metal fix of release 2.2 removes, and the
-plan of that fix had eight faults of its own (last two sections).
+which release 2.1 keeps and release 3.0 removes, and the plan of their
+fix, made first in metal as release 2.2, had eight faults of its own (last
+two sections).
 
 The last column of each table names the testbench run or flow run that
 covers the case. Section 6 maps the names of sections 2 to 5 to the
@@ -212,10 +213,9 @@ specification, and the findings are listed in the table below.
        a block's last beat clears the flags first, then the old cell's block
        is marked valid and stays in the new cell's window for eight bursts.
      - serious
-     - Each cell has a 2-bit identity generation, incremented at every
-       identity change and taken with a block at its first beat. The flag is
-       set only if the cell is still enabled and the generation still
-       matches.
+     - The flag is set only if the cell is still enabled and no identity
+       change of the cell was applied between the block's first beat and
+       the end of its rewrite.
      - identity change in mid-burst
    * - R2-5
      - A commit marked a set complete, and nothing cleared the mark. The
@@ -699,7 +699,9 @@ probe (``make overrun-last-take-probe``) drives the block at its ports and
 places the bank array's ``overrun`` from 8 cycles before to 8 cycles after
 the second step's last take, one run from reset per offset. It is outside
 CI and is kept as the record of the faults (``runs/overrun_last_take.rst``).
-Release 2.2 fixes all three in metal on both dies (``runs/overrun_fix.rst``).
+Release 3.0 fixes all three in its RTL, on new base layers of both dies.
+Release 2.2 made the same fix in metal on both dies and was signed off but
+not released (run record "Metal fix of the overrun hang, release 2.2").
 
 .. list-table::
    :header-rows: 1
@@ -811,7 +813,7 @@ are fixed in the plan, and each is covered by a test or run of release 2.2.
        cycles apart) resets a healthy die after a burst during a search.
      - serious
      - The integration notes give a threshold from the longest restart
-       and say that a 2.2 die needs none.
+       and say that a die with the fix needs none.
      - ``make watchdog-check`` on every bench run and
        ``make watchdog-check-hang`` on the probe's hang
        (``runs/watchdog.rst``)

@@ -190,12 +190,12 @@ held low for at least 250 ns, which is 29 clk periods at 115 MHz, 32.5 at
 because each reset passes a two-flop synchronizer in its own domain.
 
 While the clk domain is in reset, ``fft_tready`` and ``res_tvalid`` are low,
-so beats that the FFT offers then are not taken. ``fft_tready`` rises in the
-third clk cycle after ``rst_n`` rises. While the ring domain is in reset,
-``ring_out_valid`` is low and ring input is ignored, and the node forwards
-frames from the third ring_clk cycle after ``ring_rst_n`` rises. A reset of
+so beats that the FFT offers then are not taken. While the ring domain is
+in reset, ``ring_out_valid`` is low and ring input is ignored. The clock
+edges at which the FFT stream and the ring node take their first data after
+a release are given in the specification, section 2.2 Resets. A reset of
 one domain alone leaves the other running, as the specification describes
-under Reset behaviour.
+in section 6.5 Reset behaviour.
 
 Supply
 ======
@@ -264,10 +264,17 @@ Chains    Clock     Registers
 ========  ========  =====================================
 
 In ``shift`` both clocks run at 25 MHz, and ``scan_mode`` and ``scan_en``
-are both 1. ``scan_mode`` forces every clock gate open and takes each reset
-straight from its port, past the synchronizer, so the tester controls both
-resets. In ``func`` both must be held at 0. In ``func`` each ``scan_out``
-follows the last register of its chain.
+are both 1. ``scan_mode`` takes each reset straight from its port, past the
+synchronizer, so the tester controls both resets. ``scan_en`` drives the
+test enable pin (``SCE``) of every clock gate's latch, so every gate is open
+in shift. In capture each gate follows its functional enable, so for ATPG
+the gates' enables are observed in capture. In ``func`` both must be held
+at 0. In ``func`` each ``scan_out`` follows the last register of its
+chain.
+
+On dies of releases 2.0 and 2.1 the gates' test enable is on
+``scan_mode``. There every gate is open in capture as well, and logic
+whose only load is a gate enable is not observed by scan.
 
 The tester clocks the chains of both domains at 25 MHz, rising edges
 aligned, with ``scan_en`` changing at least 10 ns before a ``clk`` or
@@ -845,51 +852,41 @@ The items below were not checked for the block, each for the reason given.
   every TopMetal1 pin shape of the block.
 * The abstract in a chip router. It was checked by script only.
 * Capture at speed in scan mode, which is not timed and not supported.
-* Metal-only changes through the spares were made twice, for release 1.3
-  (section Metal revision of release 1.3) and for release 2.2 on both dies
-  (section Overrun fix of release 2.2).
+* A metal-only change on the base layers of release 3.0. The procedure
+  of the section Spare cells was carried out on earlier base layers only,
+  for release 1.3 (section Metal revision of release 1.3) and for release
+  2.2 on both dies, which was signed off and not released.
 
-Overrun fix of release 2.2
-==========================
+Release 3.0
+===========
 
-Releases 2.0 and 2.1 stop until reset when a new burst, started while the
-next step is held, lands on the cycle of the finishing step's last take or
-of its decision. That step then gives no record and no further step
-starts. Release 2.2 removes the fault on both dies in the metal layers
-alone, on the base layers of release 2.0's layout and of the compact
-derivative, and is judged by its own configurations ``sync_refiner_fix``,
-``sync_refiner_fix_130`` and ``sync_refiner_compact_fix``. The pins,
-ports, outline, power grid, TopMetal1 and every layer below Metal1 stay as
-released, and so do the abstracts. The change of each die is given in the
-table below (``make eco-compare-gds``, ``runs/overrun_fix.rst``).
+Release 3.0 has new base layers on both dies, for ``sync_refiner`` at
+115 MHz and 130 MHz and for the compact derivative
+``sync_refiner_compact``. For the figures of its layouts, see the README.
+Its RTL holds the overrun fix and the following rules of the
+specification:
 
-=======================  ===============================  ===============================
-Item                     Release 2.0's layout             Compact derivative
-=======================  ===============================  ===============================
-masks changed            Via1, Metal2, Via2, Metal3,      Via1, Metal2, Via2, Metal3,
-                         Via3, Metal4                     Via3, Metal4
-masks kept               every base layer, Metal1,        every base layer, Metal1,
-                         Via4, Metal5, TopVia1,           Via4, Metal5, TopVia1,
-                         TopMetal1                        TopMetal1
-nets rerouted            6 in the decision unit           6 in the decision unit
-spares in use            spare_r3c06_inv1 as a constant   spare_r4c06_inv1 as a constant
-                         one, on its tie                  one, on its tie
-                         spare_r3c06_tie2                 spare_r4c06_tie2
-views                    views/fix                        views/compact_fix
-=======================  ===============================  ===============================
+* the valid flags that are cleared and the rewrites that stop when a bank
+  becomes the write bank and at a block's first beat (sections 3.2 Bursts
+  and the bank ring and 3.3 Blocks and elements)
+* the identity changes that keep a block from becoming valid (section 3.5
+  Valid flags and identity changes)
+* the burst switches between the work decision and the first read that
+  drop the prepared step (sections 5.4 Scheduling and 5.5 Overrun)
+* the clock gates in scan capture (section 2.3 Modes, and section 7 Scan
+  of these notes)
 
-Metal4 and Via3 change only where two rerouted nets lose a short segment,
-and the new wires use Metal2 and Metal3. Metal1 keeps its area, with the
-pin access shapes of the changed pins redrawn.
+The overrun fix removes a stop of releases 2.0 and 2.1. They stop until
+reset when a new burst, started while the next step is held, lands on the
+cycle of the finishing step's last take or of its decision. That step then
+gives no record and no further step starts.
 
-Release 2.2 reports only a step that has begun to read. Releases 1.2 to
-2.1 gave an overrun record also for a prepared step with no step running
-or finishing, and release 2.2 gives none and prepares the step again
-(interface specification, section Overrun records). Every other record,
-the port timing and the step overhead of 22 cycles are those of release
-2.0, as the port traces of every bench run show.
+Release 3.0 reports only a step that has begun to read. Releases 1.2 to
+2.1 give an overrun record also for a prepared step with no step running
+or finishing, and release 3.0 gives none and prepares the step again
+(interface specification, section 6.2 Overrun records).
 
-A release 2.2 die needs no watchdog. A chip that keeps a die of release
+A die of release 3.0 needs no watchdog. A chip that keeps a die of release
 2.0 or 2.1 must watch ``res_tvalid`` to restart the block after the stop.
 The watchdog is armed while the last record of some cell shows it
 searching above level 0 (overrun 0, lock 1 and tracking 0, or an overrun
@@ -902,9 +899,9 @@ of ``clk`` pass without a record while armed:
 
     T = PASSES x 1,152 + 64 = 6,976 cycles (60.7 us at 115 MHz)
 
-T follows from the longest restart of the specification (section Overrun
-timing): a step that was prepared from idle and not yet answered, dropped
-by a burst, starts again at the latest at F + 45, and release 2.0
+T follows from the longest restart of the specification (section 5.7
+Overrun timing): a step that was prepared from idle and not yet answered,
+dropped by a burst, starts again at the latest at F + 45, and release 2.0
 reported the dropped step at F + 5. The watchdog of release 2.1's notes,
 PASSES x 1,152 + 24 cycles, would reset a healthy die after a burst during
 a search. T was run on every bench run of release 2.0's RTL at both

@@ -102,9 +102,9 @@ Register map
 ------------
 
 Registers are eight bits wide. Cell c (0 to 2) has its set at base
-0x20 x c. Multi-byte values are little endian. Unused bits read 0. Writes to
-read-only or unlisted addresses are ignored. Every register of a set resets
-to 0, so a cell starts disabled.
+0x20 x c. Multi-byte values are little endian. Unused bits and unlisted
+addresses read 0. Writes to read-only or unlisted addresses are ignored.
+Every register of a set resets to 0, so a cell starts disabled.
 
 The registers of one cell's set are listed in the table below.
 
@@ -169,31 +169,33 @@ Requests that meet
 Where two requests can meet on one address or resource, the outcome is given
 in the table below.
 
-======================================  ==================================================================
-Requests                                Outcome
-======================================  ==================================================================
-Element write and rewrite, one bank     The element write goes first. The rewrite waits, so no beat waits.
-Capture and a step on one bank          Capture goes ahead. A step that reads is reported with the overrun flag.
-Ring write to a set during a step       The step runs on the applied set. The write clears the committed mark.
-Commit of a cell during its transfer    The transfer ends, then the set is queued and sent again.
-Commits of several cells at once        Sets are sent in cell order 0, 1, 2.
-Set received for a cell with a step     Applied when the step ends, before the cell's next step.
-Read and write frames to one register   Frames act in ring order. A read returns the value before any later frame.
-Full result FIFO and a finished step    No record is lost. The next step waits at its start.
-rst_n during a transfer                 Both sides clear the handshake. The clk side applies nothing partly.
-ring_rst_n during a transfer            The clk side applies the set whole or not at all and keeps its sets.
-rst_n and ring_rst_n together           Both domains start as after power-up.
-======================================  ==================================================================
+==================================================  ==================================================================
+Requests                                            Outcome
+==================================================  ==================================================================
+Element write and another cell's rewrite, one bank  The element write goes first. The rewrite waits, so no beat waits.
+Block start and its cell's rewrite, one bank        The rewrite stops and sets no flag (specification, section 3.3).
+New write bank and a rewrite in it                  The rewrite stops and sets no flag (specification, section 3.2).
+Capture and a step on one bank                      Capture goes ahead. A step that reads is reported with the overrun flag.
+Ring write to a set during a step                   The step runs on the applied set. The write clears the committed mark.
+Commit of a cell during its transfer                The transfer ends, then the set is queued and sent again.
+Commits of several cells at once                    Sets are sent in cell order 0, 1, 2.
+Set received for a cell with a step                 Applied when the step ends, before the cell's next step.
+Read and write frames to one register               Frames act in ring order. A read returns the value before any later frame.
+Full result FIFO and a finished step                No record is lost. The next step waits at its start.
+rst_n during a transfer                             Both sides clear the handshake. The clk side applies nothing partly.
+ring_rst_n during a transfer                        The clk side applies the set whole or not at all and keeps its sets.
+rst_n and ring_rst_n together                       Both domains start as after power-up.
+==================================================  ==================================================================
 
 Weak-step rule
 ==============
 
 Release 1.3 changed the tracking decision in metal alone on release 1.2's
 base layers, and every later release keeps the rule. The sections above
-hold for every release. The specification gives the rule in its section
-on the weak-step rule. The
-first tracking step below THRESH holds the cell, and only a second
-consecutive one is loss of lock.
+hold for every release, apart from the two rows of section 5 in which a
+rewrite stops, which hold from release 3.0. The specification gives the
+rule in its section on the weak-step rule. The first tracking step below
+THRESH holds the cell, and only a second consecutive one is loss of lock.
 
 Result records
 --------------
@@ -215,17 +217,17 @@ search step below THRESH       1.2, 1.3  loss of lock  0        0      0        
 overrun                        1.2, 1.3  \-            1        0 (1)  0 or 1    unchanged centre and counter
 =============================  ========  ============  =======  =====  ========  =====================================
 
-Releases 2.0 and 2.1 give the records of release 1.3.
+Releases 2.0, 2.1 and 3.0 give the records of release 1.3.
 
 Overrun records
 ---------------
 
-Release 2.2 reports only a step that has begun to read (specification,
-sections Overrun and Overrun timing). The overrun records of each release
-are given in the table below.
+Release 3.0 reports only a step that has begun to read (specification,
+sections 5.5 Overrun and 5.7 Overrun timing). The overrun records of each
+release are given in the table below.
 
 =============================================  ===============  ===============
-Step that loses its banks                      1.2 to 2.1       2.2
+Step that loses its banks                      1.2 to 2.1       3.0
 =============================================  ===============  ===============
 step that reads                                overrun record   overrun record
 prepared step, another step reading            no record        no record
@@ -238,12 +240,12 @@ running was no turn of the round robin, because the last served cell is
 taken only at a step's start, so the same cell was prepared again and its
 records showed it twice in a row. That record also cleared the cell's
 fresh flag and set its overrun status with the lock flag that a metric of
-0 gives. Release 2.2 prepares the step again with the cell's state as it
+0 gives. Release 3.0 prepares the step again with the cell's state as it
 was. A burst whose first beat comes after a step's last read leaves that
 step's record as it would have been. In releases 1.2 to 2.1 such a burst
 could, on the cycle of the step's last take or decision, lose the step's
-record and stop the block until ``rst_n`` (section Overrun fix of release 2.2 of the
-integration notes).
+record and stop the block until ``rst_n`` (integration notes, section 15
+Release 3.0).
 
 An overrun record carries lock 1 only when THRESH is 0, and its tracking
 bit is the cell's own. In release 1.2 lock 0 with tracking 1 therefore

@@ -96,9 +96,11 @@ its two-flop synchronizer and clears an open handshake on both sides.
 
 While clk is in reset, ``fft_tready`` and ``res_tvalid`` are low. While
 ring_clk is in reset, ``ring_out_valid`` is low and ring input is ignored.
-``fft_tready`` rises in the third clk cycle after ``rst_n`` rises, and the
-ring node forwards frames from the third ring_clk cycle after ``ring_rst_n``
-rises.
+``fft_tready`` is first high at the fourth rising edge of clk after
+``rst_n`` rises, and the first beat can transfer at that edge. The ring
+node takes its first byte at the third rising edge of ring_clk after
+``ring_rst_n`` rises. Each is one edge later when the release falls within
+the setup time of the reset synchronizer.
 
 A reset of one domain alone leaves the other running. Its effect on the
 configuration transfer is given in section 6.5.
@@ -108,18 +110,20 @@ Modes
 
 In the functional mode ``func`` both ``scan_en`` and ``scan_mode`` are 0. In
 the scan shift mode ``shift`` both are 1 and both clocks run at 25 MHz.
-``scan_mode`` forces every clock gate open and takes each domain's reset
-straight from its port, past the synchronizer. Full scan replaces every
-flip-flop. There are eight chains. Chains 0 to 6 hold clk-domain registers
-only and chain 7 holds ring_clk-domain registers only. No chain ends on the
-first stage of a synchronizer.
+``scan_en`` is the test enable of every clock gate, so every gate is open
+in shift. ``scan_mode`` takes each domain's reset straight from its port,
+past the synchronizer. Full scan replaces every flip-flop. There are eight
+chains. Chains 0 to 6 hold clk-domain registers only and chain 7 holds
+ring_clk-domain registers only. No chain ends on the first stage of a
+synchronizer.
 
-Capture in scan mode (``scan_mode`` 1, ``scan_en`` 0) has no mode of its
-own. The ``shift`` constraints hold only ``scan_mode`` at 1 and leave
-``scan_en`` free, so every path into a scan flip-flop is timed in ``shift``
-at 25 MHz, the functional data input as well as the scan input. This covers
-capture with every clock gate open and both resets taken from their ports,
-setup at 40 ns and hold at both corners, and the paths into the SRAMs.
+In capture (``scan_mode`` 1, ``scan_en`` 0) each clock gate follows its
+functional enable, and both resets are taken from their ports. Capture has
+no mode of its own. The ``shift`` constraints hold only ``scan_mode`` at 1
+and leave ``scan_en`` free, so every path into a scan flip-flop is timed in
+``shift`` at 25 MHz, the functional data input as well as the scan input.
+This covers capture with setup at 40 ns and hold at both corners, and the
+paths into the SRAMs.
 Capture at the functional rate in scan mode (an at-speed test) is not timed
 and is not supported.
 
@@ -135,7 +139,9 @@ carries one subcarrier, I in ``fft_tdata[31:16]`` and Q in
 ``fft_tdata[15:0]``, both signed. ``fft_tuser`` names the cell slot, the PBCH
 symbol and the burst number, as the interface specification gives.
 ``fft_tlast`` marks the last beat of a symbol. A symbol has 240 beats, for
-subcarriers k = 0 to 239 of the PBCH span in increasing order.
+subcarriers k = 0 to 239 of the PBCH span in increasing order. Symbols are
+delimited by ``fft_tlast`` alone, and a new burst number does not start a
+symbol.
 
 ``fft_tready`` is high whenever the clk domain is out of reset. Capture never
 waits for the search.
@@ -156,10 +162,11 @@ the window, ordered by age. With the write bank number w, window slot p
 slots 0 to 7 are banks 0 to 7.
 
 The first PBCH beat after reset sets the write bank's burst number. A later
-PBCH beat whose burst number differs from it starts a new burst: the write
-bank becomes the newest window bank, bank (w + 1) mod 9, which is the oldest
-window bank, becomes the write bank, its three valid flags are cleared and it
-takes the new burst number. A block in progress is abandoned.
+PBCH beat whose burst number differs from it starts a new burst. The write
+bank becomes the newest window bank, and bank (w + 1) mod 9, the oldest
+window bank, becomes the write bank and takes the new burst number. Its
+three valid flags are cleared, and a rewrite still running in it stops and
+sets no flag. A block in progress is abandoned.
 
 Blocks and elements
 -------------------
@@ -168,8 +175,7 @@ A block is one cell's three PBCH symbols of one burst, symbol fields 0, 1 and
 2 in that order. Each symbol is 240 beats ending with ``fft_tlast`` on the
 240th. A block starts at the first beat of a symbol-0 symbol of an enabled
 cell. At that beat the capture writer takes the cell's DMRS offset
-v = N_ID mod 4 and its identity generation (section 3.5), and keeps them for
-the whole block.
+v = N_ID mod 4 and keeps it for the whole block.
 
 The elements are the beats at subcarriers k = 4m' + v, as in the table below.
 
@@ -188,7 +194,15 @@ The block is abandoned, and never becomes valid, when any of these occurs
 before its last beat: a PBCH beat of another cell, another burst or an
 unexpected symbol field; ``fft_tlast`` on a beat other than the 240th of a
 symbol; a 240th beat without ``fft_tlast``; a reset. The words it wrote stay
-in the bank.
+in the bank. The beat that abandons it is not written.
+
+The first beat of a block clears its cell's valid flag in the write bank,
+which is the bank that the block goes to. A rewrite of that cell's words in
+that bank that is still running (section 3.4) stops and sets no flag. A
+valid slot therefore holds exactly one block, rescaled by its own exponent.
+A later block of the cell in the same burst replaces the earlier one, and
+if the later block is abandoned, the bank holds no valid block for the
+cell.
 
 Block exponent and rewrite
 --------------------------
@@ -209,20 +223,24 @@ the write bank take priority over it, so no beat waits. It finishes within
 432 cycles of the block's last beat. A bank whose rewrite is in progress is
 busy.
 
-Valid flags and identity generations
-------------------------------------
+Valid flags and identity changes
+--------------------------------
 
 27 flags record which bank holds a valid block for which cell. They are
 cleared by ``rst_n``. A bank's three flags are cleared when it becomes the
-write bank. A cell's flags are cleared in every bank when its identity
-changes, which is when a set is applied whose N_ID differs from the cell's
-current N_ID or whose enable bit differs from the cell's current one.
+write bank (section 3.2), and a cell's flag in the write bank at the first
+beat of the cell's block (section 3.3). A cell's flags are cleared in every
+bank when its identity changes, which is when a set is applied whose N_ID
+differs from the cell's current N_ID or whose enable bit differs from the
+cell's current one.
 
-Each cell has a 2-bit identity generation, incremented at every identity
-change. A block's flag is set when its rewrite ends, and only when the cell
-is still enabled and its generation still equals the one taken at the
-block's first beat. A block of an identity that changed during its capture or
-rewrite therefore never becomes valid.
+A block's flag is set when its rewrite ends, and only when the cell is
+still enabled and no identity change of the cell was applied between the
+block's first beat and the end of its rewrite. A change applied in the
+cycle of the block's first beat is already in the offset that the block
+takes and does not make the block stale. A block of an identity that
+changed during its capture or rewrite therefore never becomes valid,
+however many changes there were.
 
 A bank enters the window for reading when it is no longer the write bank and
 no rewrite in it is in progress. A busy bank is read as invalid for every
@@ -394,8 +412,11 @@ are ready, no set is waiting for it, and one of these holds:
 * it tracks and is fresh.
 
 The cells with work are served round-robin, starting after the cell of the
-last step. Fresh is cleared when the cell's step begins to read. A search at level 0
-needs all eight bursts, so a cell never converges on a partly filled window.
+last step. After ``rst_n``, cell 0 is served first. The choice of the next
+step's cell, the work decision, reads the window two cycles before the bank
+array takes the step's snapshot (section 4.1). Fresh is cleared when the
+cell's step begins to read. A search at level 0 needs all eight bursts, so
+a cell never converges on a partly filled window.
 A slot lost later, by an abandoned block or a missed burst, is read as zeros.
 
 A step starts only when the records in the result FIFO and the steps started
@@ -414,6 +435,12 @@ happens gives no record and is prepared again. A searching cell repeats
 the same level at its next step. A tracking cell waits until it is fresh
 again.
 
+A burst switch in the cycle of the work decision or in the cycle before it
+also drops the prepared step, as does any later switch before the step
+begins to read. The step gives no record and is prepared again if the cell
+still has work. A search at level 0 therefore never runs on fewer than
+eight valid slots.
+
 Throughput
 ----------
 
@@ -421,34 +448,39 @@ With steps running back to back, consecutive result records are at most
 PASSES x 1,152 + 24 cycles apart. Steps are not back to back where the
 decision of the running step leaves the prepared step's cell without work,
 for example because a set waits for it, since the next step is then
-prepared from idle and starts up to 27 cycles later. The time from a step's last accumulate to
-the next step's first rotated element is at most 24 cycles.
+prepared from idle and starts up to 27 cycles later. The record of such a
+step comes at most PASSES x 1,152 + 51 cycles after the one before. The
+time from a step's last accumulate to the next step's first rotated
+element is at most 24 cycles.
 
 Overrun timing
 --------------
 
-From release 2.2 the overrun of section 5.5 has the port timing below, for
+From release 3.0 the overrun of section 5.5 has the port timing below, for
 use by tests. Cycles are rising edges of clk. A beat is counted at the edge
 at which ``fft_tvalid`` and ``fft_tready`` are both high, and a record at
 the edge at which ``res_tvalid`` and ``res_tready`` are both high, with the
 result FIFO empty. F is the edge of the first beat of a burst with a new
 burst number, and R is the edge at which a step's record leaves, or would
-leave without the burst. The events of a step and of a burst are given in
-the table below.
+leave without the burst. P is the edge at which a step's preparation
+begins, where the internal prepare strobe rises. The events of a step and
+of a burst are given in the table below.
 
-======================================================  ==========================
-Event                                                   Edge
-======================================================  ==========================
-the burst's bank becomes the write bank                 F + 1
-the banks of a held or prepared step are lost           F + 2
-a step's last read                                      R - 22
-the decision unit takes the step's last pass            R - 6
-last first beat F that abandons the step                R - 24
-overrun record of an abandoned step                     F + 5
-start of the next step of back-to-back steps            R - 1
-start of the next step after a drop, at the latest      F + 30
-record of a step, after its start                       PASSES x 1,152 + 24
-======================================================  ==========================
+================================================================  ==========================
+Event                                                             Edge
+================================================================  ==========================
+the burst's bank becomes the write bank                           F + 1
+the banks of a held or prepared step are lost                     F + 2
+a step prepared at P = F + 2 or F + 3 is dropped                  P + 1
+a step's last read                                                R - 22
+the decision unit takes the step's last pass                      R - 6
+last first beat F that abandons the step                          R - 24
+overrun record of an abandoned step                               F + 5
+start of the next step of back-to-back steps                      R - 1
+start of the next step after a drop, at the latest                F + 30
+start of a step from idle that a burst gives work, at the latest  F + 31
+record of a step, after its start                                 PASSES x 1,152 + 24
+================================================================  ==========================
 
 A burst whose first beat comes at R - 23 or later leaves the step's record
 as it would have been, because the step no longer reads its banks. Up to
@@ -459,6 +491,11 @@ cycles later), so that step is abandoned with an overrun record at F + 5. With s
 PASSES x 1,152 + 22 cycles apart, so a step's last read comes 6,912 cycles
 after the record before it, and the last first beat that abandons the step
 6,910 cycles after that record.
+
+A step prepared at F + 1 or earlier loses its banks at F + 2. A step
+prepared at F + 2 or F + 3 took its work decision from the window before
+the switch, so it is dropped as well (section 5.5), one edge after its
+preparation begins.
 
 After a drop or an abandon the next step starts at the latest at F + 30,
 when a cell has work, fewer than eight records are pending and the bank
@@ -523,9 +560,9 @@ the other domain's reset is never later than the copy.
 The clk side applies a received set at once when the cell has no step
 started or prepared, and otherwise when that step ends. It acknowledges after
 applying. Applying a set returns the cell to search at level 0 from TC0, FC0
-with its vote counter at 16 and clears its fresh mark. An identity change
-(section 3.5) also clears the cell's flags, increments its generation and
-recomputes its start states.
+with its vote counter at 16 and clears its fresh mark. The lock and overrun
+bits of its ``STATE`` keep the values of its last step. An identity change
+(section 3.5) also clears the cell's flags and recomputes its start states.
 
 Status
 ------
@@ -568,9 +605,9 @@ Weak-step rule
 
 Release 1.3 changed the tracking decision in metal alone on release 1.2's
 base layers, and from release 2.0 the rule is part of the RTL, the
-reference model and the testbench. The sections above specify release 1.2
-and hold for every later release, apart from the tracking decision given in
-this section.
+reference model and the testbench. The sections above specify release 3.0,
+apart from the tracking decision given in this section. Sections 5.1 to
+5.3 give the decision of release 1.2.
 
 Weak tracking steps
 -------------------

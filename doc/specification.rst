@@ -174,8 +174,10 @@ Blocks and elements
 A block is one cell's three PBCH symbols of one burst, symbol fields 0, 1 and
 2 in that order. Each symbol is 240 beats ending with ``fft_tlast`` on the
 240th. A block starts at the first beat of a symbol-0 symbol of an enabled
-cell. At that beat the capture writer takes the cell's DMRS offset
-v = N_ID mod 4 and keeps it for the whole block.
+cell, unless that beat carries ``fft_tlast``. At that beat the capture
+writer takes the cell's DMRS offset v = N_ID mod 4 and keeps it for the
+whole block. A symbol-0 beat with ``fft_tlast`` and no block in progress
+starts nothing and writes nothing.
 
 The elements are the beats at subcarriers k = 4m' + v, as in the table below.
 

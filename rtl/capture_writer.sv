@@ -481,8 +481,11 @@ module capture_writer (
   // Block valid
   // ==========================================================================
 
-  // Checked in the cycle after the metadata write, against the live cell state
+  // Checked in the cycle after the metadata write, against the live cell
+  // state. A stop in that cycle still counts, because the bank array learns
+  // of the new write bank a cycle after this unit.
   assign block_valid = rewrite_done
+                     & ~rewrite_abort
                      & enable_of_cell[rewrite_cell]
                      & ~rewrite_stale
                      & ~change_of_cell[rewrite_cell];

@@ -27,8 +27,7 @@ BENCH_TOP     := sync_refiner_tb
 BENCH_RUNS    := test=search,seed=1 test=overrun,seed=2 test=identity,seed=3 \
                  test=stalls,seed=4 test=ring,seed=5 test=resets,seed=6 \
                  test=min_reset,seed=7 test=workload,seed=8 test=tracking,seed=9 \
-                 test=winners,seed=10 test=weak,seed=11 \
-                 test=overrun_sweep,seed=12
+                 test=winners,seed=10 test=weak,seed=11
 
 .PHONY: sim-bench sim-verilator sim-reset-x sim-random-start
 

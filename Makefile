@@ -291,7 +291,7 @@ ci-flow: synth place check-floorplan check-floorplan-bad check-floorplan-moved c
 
 CI_THREADS ?= 8
 
-signoff-ci:
+signoff-ci: bench-design
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/ci -j $(CI_THREADS)
 
@@ -350,6 +350,9 @@ SIGNOFF_FLAGS   ?=
 # Scan capture through the clock gates
 -include scripts/scan_capture.mk
 
+# The project's cases on the locked testbench and model
+-include scripts/bench.mk
+
 # Both layouts are built from the checkout, the compact derivative from the
 # block's netlist, and all three configurations are judged
 .PHONY: signoff signoff-build signoff-run signoff-build-compact signoff-run-compact own-checks-compact \
@@ -369,7 +372,7 @@ signoff-build-compact:
 
 # The derivative's own checks, and the bad cases of those that first run
 # on its layout
-signoff-run-compact:
+signoff-run-compact: bench-design
 	status=0; \
 	signoff run signoff/$(DESIGN)_compact.toml --out build/signoff/compact -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) CONFIG=$(DESIGN)_compact own-checks-compact || status=1; \
@@ -386,7 +389,7 @@ signoff-build: synth final gds views $(FINAL_IMAGE) rule-report-routed check-gds
 # Both grades judge the one layout, one after the other, since each run
 # renews its own rows of the record. The current density is checked at the
 # 130 MHz grade's currents, the larger.
-signoff-run:
+signoff-run: bench-design
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_130.toml --out $(SIGNOFF_OUT)_130 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \

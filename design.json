@@ -66,8 +66,7 @@
       "+test=workload +seed=8",
       "+test=tracking +seed=9",
       "+test=winners +seed=10",
-      "+test=weak +seed=11",
-      "+test=overrun_sweep +seed=12"
+      "+test=weak +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

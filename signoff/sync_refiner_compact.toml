@@ -7,7 +7,9 @@
 
 include = ["signoff/sync_refiner_compact.limits.toml", "signoff/sync_refiner_common.toml"]
 
-design   = "design.json"
+# Made by make bench-design: rtl/ and the locked bench with the project's
+# cases (tests/bench)
+design   = "build/bench/design.json"
 patience = 3
 
 # --------------------------------------------------------------------------

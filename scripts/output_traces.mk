@@ -54,9 +54,13 @@ test $${PIPESTATUS[0]} -eq 0 || status=1; \
 exit $$status
 endef
 
+# The locked bench's runs, on which release 3.0 changes only the overrun
+# records listed in the changes file, each from its first difference on
+TRACE_CHANGES := tests/cases/output_traces/changes.txt
+
 check-outputs:
 	$(call sim_bench_bound,$(TRACE_BUILD)/head/bench,$(call trace_rtl,rtl),tests/output_recorder.sv)
-	$(call check_traces,rtl,$(TRACE_BUILD)/head,rtl/ at commit $$(git rev-parse HEAD))
+	$(call check_traces,rtl,$(TRACE_BUILD)/head,rtl/ at commit $$(git rev-parse HEAD),--changes $(TRACE_CHANGES))
 
 # ==========================================================================
 # Bad case
@@ -76,15 +80,3 @@ check-outputs-bad:
 	fi
 	grep -E '^(FAIL|OUTPUT TRACES)|did not end' $(TRACE_BUILD)/bad/check.log
 	grep -q 'differs at cycle' $(TRACE_BUILD)/bad/compare.log
-
-# ==========================================================================
-# Revised RTL of the metal fix against release 2.0
-# ==========================================================================
-# Release 2.0's bench on the patched copy. Release 2.0's runs equal release
-# 1.3's traces, so the same reference serves, and every run that meets a
-# changed case is listed with its first difference.
-TRACE_FIX_CHANGES := tests/cases/output_traces/fix/changes.txt
-
-check-outputs-fix: $(ECO_STAMP)
-	$(call sim_bench_bound,$(TRACE_BUILD)/fix/bench,$(call trace_rtl,$(ECO_SRC)/rtl),tests/output_recorder.sv)
-	$(call check_traces,$(ECO_SRC)/rtl,$(TRACE_BUILD)/fix,rtl/ with eco/rtl.patch at commit $$(git rev-parse HEAD),--changes $(TRACE_FIX_CHANGES))

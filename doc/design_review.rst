@@ -840,3 +840,129 @@ are fixed in the plan, and each is covered by a test or run of release 2.2.
      - The RTL keeps no such term once a proof confirms both facts, and in
        metal both registers bypass the gates that add the overrun.
      - the decision unit's proof, and mutants on the revised RTL
+
+Faults of the block rules found after release 2.2
+=================================================
+
+Directed inputs at the ports, legal by the specification and the interface
+specification, found the five faults below in the RTL of release 2.2 (rtl/
+with the overrun fix), with three and with six lanes. Release 3.0 mends
+each in its RTL. Each of BR-1 to BR-4 has directed cases in the project's
+bench cases (tests/bench), and sign-off's faults check of the 115 MHz
+configuration plants the old term of each mend one at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - BR-1
+     - Four identity changes of cell 1 during one of its blocks bring its
+       2-bit generation back to the value taken at the block's first
+       beat, so the block becomes valid for the new identity and the
+       first level-0 record comes one burst early from elements taken at
+       the old subcarriers.
+     - serious
+     - A sticky stale bit for the block in capture and one for the block
+       in rewrite, set by any identity change of their cell. The
+       generation is gone.
+     - case "four identity changes in one block" (identity run), fault
+       ``stale_capture_change``
+   * - BR-2
+     - A second complete block of a cell in the same burst, with no idle
+       cycle, is rescaled in part by the first block's still running
+       rewrite, and that rewrite sets the flag. A second block cut short
+       after the first rewrite ended leaves its raw words under a valid
+       flag.
+     - serious
+     - A block's first beat clears its cell's flag in the write bank and
+       stops that cell's rewrite in the same bank.
+     - cases "later block replaces the earlier one" and "later block cut
+       short" at 500 and 0 idle cycles (identity run), faults
+       ``start_keeps_flag`` and ``start_keeps_rewrite``
+   * - BR-3
+     - Nine one-beat bursts right after a block make its bank the write
+       bank again during the rewrite, whose end then sets the flag, so
+       the old block returns as the newest slot.
+     - serious
+     - A rewrite stops and sets no flag when its bank becomes the write
+       bank again.
+     - case "bank back in the write role in its rewrite" (tracking run),
+       fault ``switch_keeps_rewrite``
+   * - BR-4
+     - A bank change one or two cycles after the one that fills a level-0
+       window is not seen between the work decision and the snapshot, and
+       the step runs on seven slots and a slot of zeros.
+     - serious
+     - A burst switch in the cycle of the work decision or the cycle
+       before it drops the prepared step as a later one does.
+     - cases "slot lost N cycles after the window filled", N = 1 to 6, 21
+       and 22 (overrun run), faults ``switch_at_decision`` and
+       ``switch_before_decision``
+   * - BR-5
+     - Every clock gate's test enable was on ``scan_mode``, so every gate
+       was open in capture and logic that drives only a gate enable (the
+       lanes' ``even_beats`` and ``odd_beats``) was never observed by
+       scan.
+     - serious
+     - The gates' test enable is ``scan_en``; ``scan_mode`` keeps the
+       reset bypass.
+     - ``make check-scan-capture`` on the placed and final netlists, and
+       its bad case with the gates back on ``scan_mode``
+
+Findings of the block rules review
+==================================
+
+The mended RTL was reviewed against the specification by working cases
+through it cycle by cycle and running directed inputs at the ports. The
+findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - RV-1
+     - The first beat of the burst that reclaims a rewrite's bank, in the
+       cycle after the rewrite's metadata write, still let the flag be set
+       at the edge at which the capture writer changed banks. The bank
+       array takes the new write bank one cycle later, so the bank was a
+       valid window bank for one cycle, a tracking cell became fresh and
+       a step ran with no new block.
+     - serious
+     - The stop of the rewrite also masks the flag in that cycle.
+     - cases "rewrite end and bank return" (tracking run), fault
+       ``rewrite_end_flag``
+   * - RV-2
+     - A symbol-0 beat with ``fft_tlast`` and no block in progress
+       neither clears its cell's flag nor stops its rewrite, where the
+       specification's words would start a block at that beat.
+     - minor
+     - The beat writes nothing, so the slot's block is whole. The
+       specification now says that such a beat starts no block.
+     - none, a change of the documents only
+   * - RV-3
+     - A rewrite that ends one or two edges before its bank becomes the
+       write bank again lets the bank enter the window and make its cell
+       fresh, and the tracking step then runs on a window without that
+       block. The specification allows it, and the bench's scoreboard
+       reports a tracking step without a new burst.
+     - minor
+     - None. The specification allows it and no bench case meets it,
+       so the behaviour is left as it is and listed.
+     - none
+   * - RV-4
+     - A step prepared at F + 3 and dropped, with the new write bank at
+       bank 7, starts again about F + 44 by a count by hand, one cycle
+       inside the bound of F + 45.
+     - minor
+     - None needed if the count holds. It was not run.
+     - none

@@ -60,3 +60,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/switch_before_decision.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rewrite_end_flag.patch"
+fails = "bench"

@@ -44,7 +44,8 @@ command ran. The record of each release's run is named in the last column.
 | 1.3 | 1feb00b | weak-step rule, made in metal alone on release 1.2 | `git checkout 1feb00b && make signoff` (release 1.2's layout is rebuilt and checked against its checksum, then changed) | runs/eco_weak_steps.rst, section Release 1.3 |
 | 2.0 | b51d35b | new base layers: release 1.3's function with 139 clock gates, 16.7% less power | `git checkout b51d35b && make signoff` | runs/release_2_0.rst, section Release |
 | 2.1 | 2788516 | release 2.0 unchanged and the compact derivative `sync_refiner_compact` at 79.8% of its die | `git checkout 2788516 && make signoff` (release 2.0's layout is rebuilt and checked against its checksum, then the derivative is built; all three configurations are judged) | runs/compact_derivative.rst, section Release 2.1 |
-| 2.2 | not yet released | the overrun hang fixed in metal on both dies: release 2.0's layout in both grades and the compact derivative | `make signoff` at the release commit (both released layouts are rebuilt to their checksums, changed, and the three configurations of the fix judged) | runs/overrun_fix.rst |
+| 2.2 | not released (6222094) | the overrun hang fixed in metal on both dies; signed off on the main build, superseded by release 3.0 before its release run | `git checkout 6222094 && make signoff` (both released layouts rebuilt to their checksums, changed, and the three configurations of the fix judged) | runs/overrun_fix.rst |
+| 3.0 | not yet released | new base layers of both dies: the overrun fix and the mended block rules in the RTL, clock gates on `scan_en` | `make signoff` at the release commit (both layouts built from the checkout, all three configurations judged) | runs/release_3_0.rst |
 
 Release 2.0's run, in a clean checkout of commit b51d35b with an empty
 build folder, ended `SIGNOFF PASS` for signoff/sync_refiner.toml (115 MHz)
@@ -450,6 +451,14 @@ Closed for release 1.2:
 
 ## Metal-only change
 
+The procedure below made release 2.2 and runs at commit 6222094. Since
+release 3.0 its patches, gate lists, make includes (scripts/eco.mk,
+scripts/eco_checks.mk, scripts/overrun_probe.mk, scripts/overrun_formal.mk,
+scripts/watchdog.mk), configurations (signoff/sync_refiner_*fix*.toml,
+signoff/sync_refiner_metal.toml) and views (views/fix, views/compact_fix)
+stay in the tree outside the build and CI, and the Makefile no longer
+includes them.
+
 A change in metal alone starts from the released final layouts. Its RTL
 and testbench changes are patches of rtl/, model/ and tb/ in eco/ (`make
 eco-sources` applies them to copies in build/eco/src), shared by both dies.
@@ -493,13 +502,13 @@ the slack of the endpoints that the change touches.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, package first |
-| model/, tb/ | bit-exact reference model and the self-checking testbench |
-| tests/ | scan shift testbench, port recorder and release 1.3's port traces, own test inputs and fault makers for the own checks, mutations for proofs |
+| model/, tb/ | bit-exact reference model and the self-checking testbench, the locked copies |
+| tests/ | the project's bench cases and model patch (tests/bench), planted faults (tests/faults), scan shift and scan capture testbenches, port recorder and release 1.3's port traces, own test inputs and fault makers for the own checks, mutations for proofs |
 | constraints/ | SDC of the modes `func` and `shift`, and the clk period of each speed grade |
 | flow/ | the layout flow: setup, floorplan, power grid, scan, placement, clock tree, routing, final stage, views; flow/sync_refiner_compact holds the compact derivative's settings, pins and clock settings |
 | scripts/ | own checks and reports: floorplan targets, rule report, clock reports, current density, abstract check, model comparison, worst paths, pictures |
 | views/ | committed abstract LEF, Liberty models and spare-cell list of release 2.0, built by `make views`, of the compact derivative in views/compact, and of release 2.2's fixed dies in views/fix and views/compact_fix |
-| eco/ | release 2.2's patches of rtl/ and tb/ and the gate list of each die |
+| eco/ | release 2.2's patches of rtl/ and tb/ and the gate list of each die, outside the build since release 3.0 |
 | signoff/ | sign-off configurations of both grades, the shared part of a metal-only change's configurations, the locked limits and the pending list |
 | tools/ | everything specific to the team's synthesis, place-and-route, simulation and equivalence tools, with their versions (tools/README.rst) |
 
@@ -520,19 +529,15 @@ Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make check-release-layout`, `make check-release-layout-compact`, `make check-floorplan-over-bound` | release 2.0's final DEF and the derivative's of release 2.1 against their checksums; the floorplan check's bad case above the configuration's own start bound |
 | `make scoreboard-cases`, `make scoreboard-queue-probe` | the scoreboard's cases in the simulator that sign-off uses, and the probe of its queue methods |
 | `make mutant-formal-lane`, `make mutant-formal-lane-bad` | the proofs of survivor 98 (lemma, twin lanes, decision reads) and their bad cases |
-| `make overrun-last-take-probe`, `make overrun-last-take-probe-sim` | the directed probe of a burst on a finishing step's last take, one run per burst timing, in Verilator and in the team's four-state simulator (`OVERRUN_DECISION=` another decision unit); it fails on rtl/ (design review OR-1 to OR-3) and is outside CI |
-| `make overrun-formal`, `make overrun-formal-bad` | the proofs of the overrun fix on the decision unit with the bank array and ramp generator, and release 2.0's counterexamples |
-| `make watchdog-check`, `make watchdog-check-hang`, `make watchdog-check-late`, `make watchdog-check-fix` | the record watchdog of release 2.1's dies on every bench run, on the probe's hang (bad case), on the late-start cases and on the revised RTL |
-| `make check-outputs-fix` | port traces of the revised RTL against release 2.0's, with each listed change |
-| `make ci` | the fix configuration's lock, bench, mutants and coverage and the released configuration's lock and bench under the sign-off command; synthesis through placement with the floorplan, spare and constraint checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift of the placed netlist; port traces against release 1.3 with their bad case |
+| `make ci` | the project design file, then the 115 MHz configuration's lock, design, bench, mutants and coverage under the sign-off command; synthesis through placement with the floorplan, spare and constraint checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift and scan capture of the placed netlist with their bad cases; port traces against release 1.3 with their bad case; the derivative's placement and floorplan check; the scoreboard's cases |
 | `make synth` | synthesis at the slow corner, cells by unit in build/synth |
 | `make floorplan place cts route final` | the layout stages, each restarting from the saved stage before it |
 | `make views` | the hand-off views from the final layout, with the abstract check and the model comparison |
-| `make signoff` | both released layouts from a clean checkout, each checked against its checksum, with the bad cases of the GDS, weak-step, abstract and metal-change checks; then the metal fix on each die and the sign-off command for its three configurations with the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make signoff-released` | the sign-off command and own checks of the three released configurations on the rebuilt layouts |
-| `make eco-design`, `make eco-synth`, `make eco-layout`, `make eco-gds`, `make eco-views`, `make eco-views-commit` | a metal-only change (section Metal-only change): its design file on the patched sources, its netlist, the change on the die's released final database, its GDS, its views and their copy into views/fix or views/compact_fix |
-| `make eco-compare-gds`, `make eco-check-spares`, `make eco-rule-report`, `make eco-endpoints` | a metal-only change's layer-by-layer comparison with the base GDS, spare check with the spares in use, rule report (each with a `-bad` case where it has one) and slack of the endpoints it touches |
-| `make own-checks` | scan shift, four-state reset of the netlist with its spares, the weak-step cases on the netlist, clock insertion delay and skew per corner, DC current density, port traces against release 1.3, abstract against release 1.3's |
+| `make signoff` | both layouts from a clean build folder (the block, then the compact derivative from the same netlist), with the bad cases of the GDS, weak-step and abstract checks; then the sign-off command for the three configurations with the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make bench-design`, `make bench-verilator`, `make bench-sim` | the project's bench: the locked testbench and model with the patches of tests/bench applied in build/bench/src, the design file that sign-off reads, and its twelve runs in Verilator and in the four-state simulator |
+| `make check-scan-capture`, `make check-scan-capture-bad` | scan capture through the clock gates on a netlist (`CAPTURE_NETLIST`, `CAPTURE_SEED`), and the bad case with every gate's test enable on `scan_mode` |
+| at commit 6222094: `make eco-signoff-build`, `make eco-signoff-run`, `make overrun-last-take-probe`, `make overrun-formal`, `make watchdog-check`, `make check-outputs-fix` | release 2.2's metal change and its checks, the overrun probe and proofs, and the watchdog of release 2.1's dies (section Metal-only change) |
+| `make own-checks` | scan shift and scan capture with its bad case, four-state reset of the netlist with its spares, the weak-step cases on the netlist, clock insertion delay and skew per corner, DC current density, port traces against release 1.3, abstract against release 1.3's |
 | `make check-outputs`, `make check-outputs-bad`, `make output-traces` | port traces of every bench run at both periods against release 1.3's, the bad case with one changed gate enable, and release 1.3's traces written from its release commit |
 | `make compare-abstract`, `make compare-abstract-bad`, `make pin-positions` | the abstract's outline, pins and open Metal5 tracks against release 1.3's, its bad cases, and the pin positions taken from release 1.3's abstract |
 | `make -f scripts/power.mk power-activity power-breakdown power-compare` | the power breakdown of a release's sign-off runs by kind, unit, clock group and phase, and the comparison of two releases (variables in runs/power_release_2_0.rst) |

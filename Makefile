@@ -354,13 +354,16 @@ SIGNOFF_FLAGS   ?=
 -include scripts/bench.mk
 
 # Both layouts are built from the checkout, the compact derivative from the
-# block's netlist, and all three configurations are judged
+# block's netlist, each held to release 3.0's checksum, and all three
+# configurations are judged
 .PHONY: signoff signoff-build signoff-run signoff-build-compact signoff-run-compact own-checks-compact \
         check-release-layout-compact
 signoff:
 	rm -rf build/synth build/place build/final build/compact
 	$(MAKE) signoff-build
+	$(MAKE) check-release-layout
 	$(MAKE) signoff-build-compact
+	$(MAKE) check-release-layout-compact
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-run-compact || status=1; \
@@ -417,17 +420,18 @@ trial-route: $(PLACED_DEF)
 	  || { tail -20 $(PLACE_DIR)/trial_congestion.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Release 2.0's layout
+# Released layouts
 # ----------------------------------------------------------------------------
-# The shared flow must rebuild it byte for byte before a derivative is built,
-# and the derivative's flow its final layout of release 2.1
+# The flow must rebuild release 3.0's final layouts byte for byte, so that a
+# later metal change starts from them. Release 2.0's and 2.1's checksums
+# hold at their own commits.
 .PHONY: check-release-layout
 check-release-layout: $(FINAL_DEF)
-	sha256sum --check flow/sync_refiner/release_2_0.sha256
+	sha256sum --check flow/sync_refiner/release_3_0.sha256
 
 check-release-layout-compact:
 	$(MAKE) CONFIG=$(DESIGN)_compact final
-	sha256sum --check flow/sync_refiner/release_2_1_compact.sha256
+	sha256sum --check flow/sync_refiner/release_3_0_compact.sha256
 
 # ----------------------------------------------------------------------------
 # Cell area by kind

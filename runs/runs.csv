@@ -76,3 +76,12 @@ proof,overrun_formal,44c7afc,,,,,,,,make overrun-formal: four properties proved 
 checks,watchdog,51afe91,,,,,,,,make watchdog-check -hang -late -fix: T = 6976 cycles quiet on 22 bench runs of release 2.0's RTL and the healthy late starts; fires on the probe's hang at offsets 0 and +2 and on limits below each gap
 ci,fix,4ff8350,,,,,,,,fresh clone; bash .ci/run with empty HOME and CI_THREADS=4: fix configuration lock design bench mutants coverage and released lock design bench pass; 14 min 35 s
 signoff,fix_release_bars,6959cd7,,,,,,,,signoff run --release on the main build for sync_refiner_fix sync_refiner_fix_130 and sync_refiner_compact_fix: SIGNOFF PASS 33 passed each with the record compared (37 37 and 38 min side by side at -j 5); not a clean checkout
+bench,block_rules,244511f,,,,,,,,project bench (locked bench with tests/bench patches) on rtl/ in Verilator: twelve runs pass at 8.695 and 7.692 ns; the cases of BR-1 to BR-4 fail on release 2.2's RTL; the offset case fails at 290 with RV-1's term taken out
+checks,scan_capture,ef4d830,,,,,,,,make check-scan-capture on the final netlist with seed 2: 92 gates closed 47 open 126 observed 10019 bits 0 wrong; bad case with every SCE on scan_mode: 3084 wrong
+place,compact_density,7cc7a5e,,,,,,,,compact placement at 0.70 on the netlist before RV-1's mend stopped at 0.860 placed density around bank7g1 (limit 0.85); 0.68 gave 0.828 but on the final netlist left bank 8's read registers 61.9 um from a gate group (limit 30 um); the final netlist at 0.70 passes both (0.829 and 27.7 um)
+layout,block_3_0,f5dd251,0.36,0,0.10,0,0,1148633,60266,flow figures at 7.692 ns: placement WNS -0.067 against -0.43; route and final +0.36 setup and +0.10 hold; 0 route DRC; final DEF 94f2eec2...; rebuilt at 4 threads in a clean clone to the same checksum
+layout,compact_3_0,f5dd251,1.50,0,0.10,0,0,1109518,57449,flow figures at 8.695 ns: placement WNS +1.174; route and final +1.50 setup and +0.10 hold; 0 route DRC; final DEF 3b9c2b51...; rebuilt in a clean clone to the same checksum
+signoff,release_3_0,b26bf5a,1.373,0,0.056,0,0,1148633,60266,signoff run --record on the main build at 115 MHz: SIGNOFF PASS 31 passed with 10 faults caught; power 42.707 mW; workload_ns 992457.089; mutants 96.7/95
+signoff,release_3_0_130,b26bf5a,0.370,0,0.056,0,0,1148633,60266,signoff run --record on the main build at 130 MHz: SIGNOFF PASS 30 passed; power 48.194 mW; workload_ns 879287.905
+signoff,release_3_0_compact,7110014,1.465,0,0.061,0,0,1109518,57449,signoff run --record on the main build of the compact derivative: SIGNOFF PASS 30 passed; power 40.832 mW; workload_ns 992457.089
+checks,own_3_0,f5dd251,,,,,,,,make own-checks and own-checks-compact pass: scan shift 11192 bits 0 wrong; scan capture 76/63 and 82/57 gates closed/open 0 wrong with bad cases failing; reset-x; clk skew at slow 0.524 and 0.454 ns; current density worst ratio 0.146 and 0.112 (Metal1); port traces 20 of 22 with the listed weak run; abstract same as release 1.3's

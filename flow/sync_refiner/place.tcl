@@ -67,9 +67,60 @@ require_constrained_but_spares
 # --------------------------------------------------------------------------
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# A bank's read registers belong in a row under the macro's output pins,
+# where the bank's gate-only spare groups stand and where the clock stage's
+# lead offsets assume them. A register that placement or repair drew more
+# than read_row_reach from its place in that row, under its own output pin,
+# goes back there; repair may have put a buffer between pin and register.
+proc read_registers_to_rows {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {gen_bank\\?\[(\d+)\\?\]\.u_bank\.read_data\\?\[\d+\\?\]} [$inst getName] -> bank]} {
+      continue
+    }
+    set pin_x ""
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 4 && $pin_x eq "" && $net ne "NULL"} {incr depth} {
+      set next "NULL"
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        if {[[[$driver getInst] getMaster] isBlock]} {
+          lassign [$driver getAvgXY] found pin_x pin_y
+        } elseif {[[$driver getInst] findITerm A] ne "NULL" && [llength [[$driver getInst] getITerms]] <= 5} {
+          set next [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+      set net $next
+    }
+    lassign [$inst getLocation] x y
+    dict lappend rows $bank [list $inst $x $y $pin_x]
+  }
+  set moved 0
+  dict for {bank registers} $rows {
+    set ys [lsort -integer [lmap register $registers {lindex $register 2}]]
+    set row_y [lindex $ys [expr {[llength $ys] / 2}]]
+    foreach register $registers {
+      lassign $register inst x y pin_x
+      if {$pin_x ne "" && abs($x - $pin_x) + abs($y - $row_y) > [dbu $::read_row_reach]} {
+        $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $row_y
+        incr moved
+      }
+    }
+  }
+  puts "read registers moved back to their bank's row: $moved"
+  return $moved
+}
+read_registers_to_rows
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
+if {[read_registers_to_rows] > 0} {
+  detailed_placement
+}
 optimize_mirroring
 global_connect
 require_legal_placement

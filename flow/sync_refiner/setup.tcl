@@ -158,6 +158,9 @@ set spare_tie_fanout     8
 set spare_row_width      30.0
 set spare_channel_inset  50.0
 set spare_bank_clearance 25.0
+# Farthest a bank read register may sit from its place in its bank's row,
+# Manhattan um after the timing-driven placement, inside the check's 30 um
+set read_row_reach       20.0
 set spare_density_window 40.0
 set spare_density_limit  0.85
 

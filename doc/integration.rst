@@ -13,12 +13,14 @@ its east edge and is configured over the register ring on its north edge.
 The block uses Metal1 to Metal5 and TopMetal1, and it leaves one Metal5
 track in four and all of TopMetal2 to the chip.
 
-The block's main figures are given in the table below for release 2.0, a
-base-layer revision with release 1.3's function. The outline was frozen
-with the RTL of commit 5acb712 and follows from its synthesis, as the
-floorplan document derives. The figures of the delivered layout come from
-the runs named in the section Hand-off views, and the section Release 2.0
-against release 1.3 sets them beside those of the previous release.
+The block's main figures are given in the table below for release 3.0,
+the delivered block, whose base layers are built anew from the mended RTL
+on release 2.1's outline, pins and flow. The outline was frozen with the
+RTL of commit 5acb712 and follows from its synthesis, as the floorplan
+document derives. The figures of the delivered layout come from the
+sign-off runs build/signoff/full (115 MHz) and build/signoff/full_130
+(130 MHz) on the main build of the inputs of commit b26bf5a, from the own
+checks of that build and from its views build (section Hand-off views).
 
 =====================  ====================================================
 Item                   Value
@@ -28,13 +30,13 @@ macros                 nine RM_IHPSG13_1P_512x32_c2_bm_bist
 die                    2,180.16 um x 1,557.36 um, 3.3953 mm2
 core                   2,159.04 um x 1,542.24 um, 3.3298 mm2, 1.4 to 1
 core offset            10.56 um east and 7.56 um north of the die origin
-cells                  47,036 after synthesis by unit (47,045 in the
-                       synthesis total), 10,114 of them registers,
-                       59,699 in the final netlist with scan, tree and
-                       repair buffers, the nine banks and 1,719 spare
-                       cells, fill cells aside
+cells                  47,153 after synthesis by unit (47,162 in the
+                       synthesis total with the nine banks), 10,115 of
+                       them registers, 60,266 in the final layout with
+                       scan, tree and repair buffers and 1,719 spare
+                       cells, the nine banks and fill cells aside
 clock gates            139 latch-based gates (sg13g2_slgcp_1), each with
-                       its test enable on ``scan_mode``
+                       its test enable on ``scan_en``
 orientation            R0 only
 layers of the block    Metal1 to Metal5 and TopMetal1
 supplies               ``VDD`` and ``VSS``, TopMetal1 straps
@@ -52,36 +54,36 @@ Speed grades
 One layout is signed off at two speed grades, which differ only in the
 ``clk`` period. Each grade has its own sign-off configuration and
 constraints, and both are judged on the same layout, netlist and views
-(release 2.0, see the section Hand-off views). The port budgets, ``ring_clk``
+(release 3.0, see the section Hand-off views). The port budgets, ``ring_clk``
 and the shift clocks are the same in both. The figures of each grade are
-given in the table below, from the runs build/signoff/p20b_115 and
-build/signoff/p20b_130, with the latencies of the clock table in the
-section Clocks.
+given in the table below, from the runs build/signoff/full and
+build/signoff/full_130, with the latencies of the clock table in the
+section Clocks. The SRAM clock pin lead comes from the own clock check.
 
 ==========================================  ==================  ==================
 Figure                                      115 MHz             130 MHz
 ==========================================  ==================  ==================
 signed-off ``clk`` period                   8.695 ns            7.692 ns
-setup in ``func``, slow / typical / fast    +1.559 / +2.767 /   +0.556 / +1.764 /
-                                            +3.257 ns           +2.254 ns
-hold in ``func``, fast / typical / slow     +0.059 / +0.129 /   +0.059 / +0.129 /
-                                            +0.250 ns           +0.250 ns
-setup in ``shift``, slow / typical / fast   +7.521 / +8.015 /   +6.518 / +7.012 /
-                                            +8.272 ns           +7.269 ns
-hold in ``shift``, fast / typical / slow    +0.059 / +0.129 /   +0.059 / +0.129 /
-                                            +0.250 ns           +0.250 ns
-removal in ``shift``, fast / typical /      +0.129 / +0.219 /   the same
-slow                                        +0.379 ns
-``clk`` latency, slow / typical / fast      1.755 / 1.137 /     the same
-(mean)                                      0.779 ns
-SRAM clock pin lead, slow                   0.24 to 0.38 ns     the same
-power at the workload, typical              42.61 mW            48.08 mW
+setup in ``func``, slow / typical / fast    +1.373 / +2.852 /   +0.370 / +1.849 /
+                                            +3.309 ns           +2.306 ns
+hold in ``func``, fast / typical / slow     +0.056 / +0.143 /   +0.056 / +0.143 /
+                                            +0.284 ns           +0.284 ns
+setup in ``shift``, slow / typical / fast   +7.594 / +8.056 /   +6.591 / +7.053 /
+                                            +8.295 ns           +7.292 ns
+hold in ``shift``, fast / typical / slow    +0.056 / +0.143 /   +0.056 / +0.143 /
+                                            +0.284 ns           +0.284 ns
+removal in ``shift``, fast / typical /      +0.112 / +0.211 /   the same
+slow                                        +0.385 ns
+``clk`` latency, slow / typical / fast      1.729 / 1.121 /     the same
+(mean)                                      0.769 ns
+SRAM clock pin lead, slow                   0.28 to 0.44 ns     the same
+power at the workload, typical              42.71 mW            48.19 mW
 step of 16 candidates, 6,934 cycles         60.3 us             53.3 us
 ==========================================  ==================  ==================
 
 The Liberty models serve both grades. Their minimum period for ``clk`` is
 the shortest period that sign-off supports with its 5% derates and 0.26 ns
-of setup uncertainty, 7.136 ns at the slow corner, and not the nominal
+of setup uncertainty, 7.323 ns at the slow corner, and not the nominal
 figure of the model writer, so a chip timed with them never accepts a
 period that sign-off does not. Only the two grades' periods are signed
 off. The shift constraints bound the crossings by one ``clk`` period too,
@@ -122,7 +124,7 @@ coordinates are given in the table below.
 Edge     Pins                              Span
 =======  ================================  ==================================
 west     62                                y = 889.56 to 1,343.16 um
-east     74                                y = 776.16 to 1,107.96 um
+east     74                                y = 763.56 to 1,048.32 um
 north    ``clk``                           x = 1,023.36 um
 north    ``ring_clk`` and 19 ring pins     x = 1,138.56 to 1,156.80 um
 =======  ================================  ==================================
@@ -139,39 +141,39 @@ the mean clock arrival at the block's registers. The port budgets count from
 that mean arrival. The block's own insertion delay is at most 2.7 ns and
 its skew at most 0.6 ns. The mean latency from each clock pin to the
 block's registers is given in the table below, from sign-off's clock check
-on release 2.0's layout with sign-off's parasitics of each corner. It is
-the same in both grades and both modes.
+on release 3.0's layout with sign-off's parasitics of each corner (runs
+build/signoff/full and full_130). It is the same in both grades and both
+modes.
 
 ==========  =======  ============
 Clock       Corner   Mean arrival
 ==========  =======  ============
-clk         slow     1.755 ns
-clk         typical  1.137 ns
-clk         fast     0.779 ns
-ring_clk    slow     1.181 ns
-ring_clk    typical  0.751 ns
-ring_clk    fast     0.502 ns
+clk         slow     1.729 ns
+clk         typical  1.121 ns
+clk         fast     0.769 ns
+ring_clk    slow     1.164 ns
+ring_clk    typical  0.737 ns
+ring_clk    fast     0.490 ns
 ==========  =======  ============
 
 The least and largest arrival and the skew over flip-flops and SRAM clock
 pins are measured by the own clock check (``make check-clocks``, nominal
-extraction) in the sign-off run of release 2.0's layout: 1.264 to 1.715 ns
-with 0.451 ns of skew at slow, 0.835 to 1.109 ns with 0.274 ns at typical
-and 0.585 to 0.762 ns with 0.177 ns at fast, over 9,241 sinks. The models' rising
-``clk`` arcs span 1.295 to 1.737 ns at the slow corner (section Hand-off
-views). Each of the nine SRAM clock pins is scheduled ahead of its own
-read registers, so that the SRAM's
-clock-to-output gets more of the cycle (floorplan document, section SRAM
-clock pins). On release 2.0's layout the leads are 0.237 to 0.376 ns at
-the slow corner and 0.108 to 0.164 ns at the fast corner, without derates.
-The chip should balance its neighbours of ``clk`` to the mean, and those of
-the ring to the ``ring_clk`` mean. The registers that face the ports lie
-close to the mean. Sign-off's port skew, the largest distance of a port
-register's clock arrival from the mean, is 0.058 ns for ``clk`` at the
-slow corner in ``func``, and 0.082 ns in ``shift``, where every chain
-register counts as a port register. The Liberty models carry each
-corner's insertion delay as the clock pins' latency, and the latency does
-not depend on the grade.
+extraction) on release 3.0's layout: 1.199 to 1.723 ns with 0.524 ns of
+skew at slow, 0.785 to 1.113 ns with 0.328 ns at typical and 0.546 to
+0.763 ns with 0.217 ns at fast, over 9,242 sinks. The models' rising ``clk`` arcs
+span 1.241 to 1.770 ns at the slow corner (section Hand-off views). Each of
+the nine SRAM clock pins is scheduled ahead of its own read registers, so
+that the SRAM's clock-to-output gets more of the cycle (floorplan document,
+section SRAM clock pins). On release 3.0's layout the own clock check gives
+leads of 0.275 to 0.439 ns at the slow corner and 0.124 to 0.189 ns at the
+fast corner, without derates. The chip should balance its neighbours of
+``clk`` to the mean, and those of the ring to the ``ring_clk`` mean. The
+registers that face the ports lie close to the mean. Sign-off's port skew,
+the largest distance of a port register's clock arrival from the mean, is
+0.132 ns for ``clk`` at the slow corner, at the register of ``res_tvalid``,
+both in ``func`` and in ``shift``, where every chain register counts as a
+port register. The Liberty models carry each corner's insertion delay as
+the clock pins' latency, and the latency does not depend on the grade.
 
 ``ring_clk`` is asynchronous to ``clk``. Every crossing between the two is
 synchronized inside the block, so the chip must declare the two clocks
@@ -206,15 +208,16 @@ and 29 of ``VSS``. The chip connects to them from its own horizontal TopMetal2 s
 with TopVia2 at the crossings. There is no other supply connection.
 
 The block's static IR drop is at most 3% per rail, 36 mV at the typical
-1.2 V, counted from its TopMetal1 straps. The runs p20b_115 and p20b_130
-measured the figures in the table below for release 2.0 on the workload
-run at the typical corner, each grade at its own clk period.
+1.2 V, counted from its TopMetal1 straps. The sign-off runs
+build/signoff/full and full_130 measured the figures in the table below
+for release 3.0 on the workload run at the typical corner, each grade at
+its own clk period.
 
 =======  ==========  ====================  ====================
 Grade    Power       Drop on ``VDD``       Drop on ``VSS``
 =======  ==========  ====================  ====================
-115 MHz  42.61 mW    0.051% (0.608 mV)     0.045% (0.540 mV)
-130 MHz  48.08 mW    0.057% (0.687 mV)     0.051% (0.610 mV)
+115 MHz  42.71 mW    0.037% (0.447 mV)     0.038% (0.455 mV)
+130 MHz  48.19 mW    0.042% (0.504 mV)     0.043% (0.514 mV)
 =======  ==========  ====================  ====================
 
 These figures assume that the chip feeds every TopMetal1 pin shape of the
@@ -226,10 +229,10 @@ the north and south edges of the block, the straps themselves would drop
 about 2.8 mV at 100 mA by estimate, and 11.3 mV if fed at one edge only.
 The chip's TopMetal2 straps should therefore cross the block over its
 height, with enough TopVia2 cuts at every crossing to stay within the kit's
-DC limits at 100 mA. At release 1.2's currents of the 130 MHz grade the
-block's own supply wires and vias lie at most at 0.120 of their DC current
-limits, on Metal1 (own check ``make check-current-density``), and at
-release 2.0's, 17% lower, at most at 0.118, on Metal1.
+DC limits at 100 mA. At release 3.0's currents of the 130 MHz grade the
+block's own supply wires and vias lie at most at 0.146 of their DC current
+limits, on Metal1 (own check ``make check-current-density`` with the
+currents of the run build/signoff/full_130).
 
 Reserved tracks and TopMetal2
 =============================
@@ -272,6 +275,13 @@ the gates' enables are observed in capture. In ``func`` both must be held
 at 0. In ``func`` each ``scan_out`` follows the last register of its
 chain.
 
+The scan capture check (``make check-scan-capture``) shifts a pattern into
+every chain of the final netlist, pulses both clocks with ``scan_en`` at 0
+and ``scan_mode`` at 1, shifts out and compares every flip-flop with its
+gate's enable. On release 3.0's netlist it closed 76 gates and left 63 open,
+and it compared 9,955 bits with none wrong. With every gate's test enable
+moved back onto ``scan_mode``, the same run finds 2,287 bits wrong.
+
 On dies of releases 2.0 and 2.1 the gates' test enable is on
 ``scan_mode``. There every gate is open in capture as well, and logic
 whose only load is a gate enable is not observed by scan.
@@ -286,23 +296,22 @@ scan input, with setup and hold at every corner. Capture at the functional
 rate (an at-speed test) is not timed.
 
 The chains are stitched in placement order after the first global
-placement. Their lengths in release 2.0's final netlist are given in the
+placement. Their lengths in release 3.0's final netlist are given in the
 table below.
 
 ===================  ========  ==========
 Chains               Clock     Registers
 ===================  ========  ==========
-0                    clk       1,318
-1 to 6               clk       1,319 each
+0 to 6               clk       1,319 each
 7                    ring_clk  882
 ===================  ========  ==========
 
-The clk chains hold 9,232 registers and the ring chain 882, which are all
-10,114 registers of the block. The longest chain and the tester's shift
+The clk chains hold 9,233 registers and the ring chain 882, which are all
+10,115 registers of the block. The longest chain and the tester's shift
 length are those of release 1.3. The scan shift simulation of the final
 netlist (``make check-scan-shift``) shifts 11,192 bits through every chain.
-It passed with none wrong on release 1.3's netlist and is run on release
-2.0's by ``make signoff``.
+It passed with none wrong on release 3.0's final netlist in the own
+checks that ``make signoff`` runs.
 
 Spare cells
 ===========
@@ -314,10 +323,10 @@ floorplan document derives their mix, grid and reach. Every spare is
 named ``spare_<cluster>_<role><n>`` and listed with its cell, lower-left
 corner, orientation and cluster in views/sync_refiner_spares.txt, which
 ``make views`` writes from the final layout and each sign-off run proves
-equal to the one just built. In release 2.0 every spare has the cell,
-place, orientation and cluster of release 1.3's list, and all of them are
-idle, the 18 that release 1.3 used among them. Where they stand is given
-in the table below.
+equal to the one just built. Release 3.0's list is the same file as
+release 2.0's, whose spares have the cell, place, orientation and cluster
+of release 1.3's list, and all of them are idle, the 18 that release 1.3
+used among them. Where they stand is given in the table below.
 
 =====================  =======  =================================================
 Group                  Count    Where
@@ -359,58 +368,58 @@ gate inputs                            a constant output that drives nothing: 1 
 =====================================  ==============================================
 
 A metal-only change takes a spare as follows. Each input that the change
-uses is cut from its tie net where the via or wire joins the input, and
-the new net is routed to it; inputs that stay unused keep their tie. A
-spare output is joined to the loads that the change gives it. A spare
-flip-flop takes as clock a leaf of the clk tree near it. In release 1.2's
-layout, of the 2,517 leaf nets that drive registers, 2,494 drove fewer
-than eight loads, and the nearest such leaf lay 45 um from a cluster on
-average (255 um at most, from channel cluster ``cn2``). The leaves of
-release 2.0's tree have not been counted. The spare flip-flop's
+uses is cut from its tie net where the via or wire joins the input, and the
+new net is routed to it; inputs that stay unused keep their tie. A spare
+output is joined to the loads that the change gives it. A spare flip-flop
+takes as clock a leaf of the clk tree near it. In release 1.2's layout, of
+the 2,517 leaf nets that drive registers, 2,494 drove fewer than eight
+loads, and the nearest such leaf lay 45 um from a cluster on average (255
+um at most, from channel cluster ``cn2``). The leaves of the later trees,
+release 3.0's among them, have not been counted. The spare flip-flop's
 ``RESET_B`` joins the reset net of a neighbouring functional register of
 the same clock, so that it is reset with the block and follows
-``scan_mode`` as they do. Its ``SCE`` and ``SCD`` stay tied, so such a register lies
-outside the chains: in ``shift`` it captures its data input and holds it,
-and the scan shift bit count stays 11,192. To test it, it must be
-stitched into a chain in metal: ``SCD`` from the ``Q`` of a chain
+``scan_mode`` as they do. Its ``SCE`` and ``SCD`` stay tied, so such a
+register lies outside the chains: in ``shift`` it captures its data input
+and holds it, and the scan shift bit count stays 11,192. To test it, it
+must be stitched into a chain in metal: ``SCD`` from the ``Q`` of a chain
 register, that register's successor's ``SCD`` from the new ``Q``, ``SCE``
-from a leaf of the scan-enable tree; the chain then grows by one bit.
-A changed path must keep its slack. The floorplan document gives the
-delay that a spare gate costs with its distance, and the spare reach of
-each path class at 7.692 ns.
+from a leaf of the scan-enable tree; the chain then grows by one bit. A
+changed path must keep its slack. The floorplan document gives the delay
+that a spare gate costs with its distance, and the spare reach of each path
+class at 7.692 ns.
 
 Hand-off views
 ==============
 
 Every view is built by ``make views`` from the final layout into
-build/views, and ``make signoff`` runs it. The abstract, the five Liberty
-models and the spare-cell list of release 2.0 are also committed under
-views/, built at commit c4a26b7 from the gated layout, and each sign-off
-run of either grade proves them equal to those just built. The release
-runs of release 2.0 write their reports to build/signoff/full (115 MHz)
-and build/signoff/full_130 (130 MHz) and rebuild the same layout byte for
-byte. The figures of these notes were first read from the runs
-build/signoff/p20b_115 and build/signoff/p20b_130 on that layout, which
-ran sign-off's power, IR, slack, clock and electrical checks only, from
-the views build of the same layout and from the path-class report of the
-130 MHz run (``make path-classes``). The run record "Release 2.0 of
-sync_refiner" describes the layout. The views serve both grades. They are
-listed in the table below, with their sizes in that build.
+build/views, and ``make signoff`` runs it. The abstract and the five
+Liberty models of release 3.0 are also committed under views/ (commit
+b26bf5a), with the spare-cell list, which is unchanged since release 2.0,
+and each sign-off run of either grade proves them equal to those just
+built. The figures of these notes come from the sign-off runs
+build/signoff/full (115 MHz) and build/signoff/full_130 (130 MHz), both
+with ``--record`` on the main build of the inputs of commit b26bf5a, from
+the own checks of that build and from its views build. Since commit
+f5dd251 ``make signoff`` holds the rebuilt final DEF to the checksum of the
+judged layout (flow/sync_refiner/release_3_0.sha256). The run record
+"Release 3.0: block rules mended on new base layers" describes the
+change. The views serve both grades. They are listed in the table below,
+with their sizes in that build.
 
 ============================  ===========  ================================================
 View                          Size         Content and how it is built
 ============================  ===========  ================================================
-sync_refiner.gds              82.1 MB      the merged stream that sign-off judges, with the
+sync_refiner.gds              82.3 MB      the merged stream that sign-off judges, with the
                                            SRAM layouts
-sync_refiner.lef              126 kB       abstract: class BLOCK, outline, 157 signal pins
+sync_refiner.lef              128 kB       abstract: class BLOCK, outline, 157 signal pins
                                            on their edges, ``VDD`` and ``VSS`` on TopMetal1,
                                            obstructions on Metal1 to TopMetal1 that leave
                                            every reserved Metal5 track open
-sync_refiner_slow.lib         510 kB       timing model in ``func`` at 1.08 V and 125 C
+sync_refiner_slow.lib         508 kB       timing model in ``func`` at 1.08 V and 125 C
 sync_refiner_typical.lib      510 kB       timing model in ``func`` at 1.20 V and 25 C
-sync_refiner_fast.lib         500 kB       timing model in ``func`` at 1.32 V and -40 C
-sync_refiner_shift_slow.lib   524 kB       timing model in ``shift`` at 1.08 V and 125 C
-sync_refiner_shift_fast.lib   514 kB       timing model in ``shift`` at 1.32 V and -40 C
+sync_refiner_fast.lib         501 kB       timing model in ``func`` at 1.32 V and -40 C
+sync_refiner_shift_slow.lib   522 kB       timing model in ``shift`` at 1.08 V and 125 C
+sync_refiner_shift_fast.lib   515 kB       timing model in ``shift`` at 1.32 V and -40 C
 sync_refiner_spares.txt       141 kB       the 1,719 spare cells, each with its cell,
                                            lower-left corner, orientation and cluster
 sync_refiner.v                17.7 MB      final netlist, with scan
@@ -439,45 +448,52 @@ of the constraints. Those checks are stricter than the block needs.
 The insertion delay is given as rising and falling arcs, and the chip must
 take the rising ones, because every register and SRAM of the block is
 clocked on the rising edge. At zero slew the rising arcs of ``clk`` run
-from 1.295 to 1.737 ns at the slow corner, 0.856 to 1.128 ns at typical and
-0.603 to 0.790 ns at fast. The arcs assume an ideal edge at the pin, so the
-chip adds the delay of its own clock driver. The arrival by sink group on
-release 2.0's layout is given in the run record "Clock insertion delay of
-the models against the clock check", section Arrival by sink group.
+from 1.241 to 1.770 ns at the slow corner, 0.829 to 1.147 ns at typical and
+0.591 to 0.796 ns at fast. The arcs assume an ideal edge at the pin, so the
+chip adds the delay of its own clock driver. The arrival by sink group is
+given for release 2.0's layout in the run record "Clock insertion delay of
+the models against the clock check", section Arrival by sink group, and
+was not measured on release 3.0's.
 
 Each model's minimum period is the one that sign-off supports at its
 corner, the grade's period less the worst setup slack of the checks that
 the clock captures, with 5% derates and 0.26 ns of setup uncertainty. The
 model writer's own figure is nominal and is replaced. The minimum periods
-of release 2.0's models are given in the table below, and each equals the
+of release 3.0's models are given in the table below, and each equals the
 flat figure of both grades, rounded up to the picosecond (views build,
 period and comparison reports).
 
 ============  ================  ====================
 Model         ``clk`` minimum   ``ring_clk`` minimum
 ============  ================  ====================
-slow          7.136 ns          22.708 ns
-typical       5.928 ns          21.731 ns
-fast          5.438 ns          21.181 ns
-shift slow    18.345 ns         15.416 ns
-shift fast    13.470 ns         12.211 ns
+slow          7.323 ns          22.725 ns
+typical       5.843 ns          21.772 ns
+fast          5.387 ns          21.212 ns
+shift slow    16.927 ns         16.049 ns
+shift fast    12.858 ns         12.446 ns
 ============  ================  ====================
 
 At the slow corner in ``func`` the ``clk`` figure is set by the read of
-bank 3 into its read register. At the typical and fast corners it is set by
-``res_tready`` into the result stream's clock gate. The shift model's
-``clk`` figure comes from the recovery of ``rst_n``, as the section
-Release 2.0 against release 1.3 derives.
+bank 6 into its read register. At the typical and fast corners it is set by
+``res_tready`` into the result stream's fill count. The shift models'
+``clk`` figure comes from the recovery of ``rst_n`` at a read register of
+bank 7, through the reset bypass of ``shift`` and the reset net's buffers,
+as the section Release 2.0 against release 1.3 derives for release 2.0.
+Their ``ring_clk`` figure comes from ``scan_en`` at the test enable of the
+configuration synchronizer's clock gate for the ring status.
 
-Against flat timing of the routed block at the same corner, setup, hold
-and clock to output agree within 1% at every port at both periods, except
-2, 4 and 14 of the 612 port checks in ``func`` at the slow, typical and
-fast corners and 1 and 7 of the 314 in ``shift`` at slow and fast. Every
-one of them lies on ``ring_in_data`` and is larger in the model, so it is
-pessimistic for the chip: setup by up to 4.1 ps (3.4% at
-``ring_in_data[5]`` at fast) and hold by up to 6.7 ps (``ring_in_data[0]``
-at slow). The shift models are up to 11.9 ps (0.8%) optimistic at the
-reset ports, at the setup of ``ring_rst_n`` at slow.
+Against flat timing of the routed block at the same corner, setup, hold and
+clock to output agree within 1% at every port at both periods, except 8, 10
+and 20 of the 612 port checks in ``func`` at the slow, typical and fast
+corners and 4 and 10 of the 314 in ``shift`` at slow and fast. Most of them
+lie on ``ring_in_data`` and are larger in the model, so they are
+pessimistic for the chip: setup by up to 5.2 ps (``ring_in_data[2]`` at
+fast) and hold by up to 6.8 ps (``ring_in_data[0]`` at slow). The others
+are the setup of ``res_tready`` at slow and typical and of ``rst_n`` at
+typical. Of these, only the setup of ``res_tready`` at slow is optimistic,
+by 0.7 ps (1.03%), in both modes. The largest optimistic figure of all is
+5.5 ps (0.45%), at the hold of ``rst_n`` against ``ring_clk`` in the shift
+model at slow.
 
 ``make check-abstract`` reads the abstract and shows that every one of the
 928 reserved tracks is open across the block, that every pin lies on its
@@ -499,19 +515,19 @@ every combinational cell of five or more signal pins by one site on each
 side, and obstructs the reserved Metal5 tracks. The compliance report of
 scripts/rule_report.tcl judges the routed layout against the three rules
 (``make rule-report-routed``, report build/place/rule_report_routed.rpt).
-For release 2.0's layout it reads as given in the table below, beside
-release 1.2's, whose base layers release 1.3 kept.
+For release 3.0's layout it reads as given in the table below, beside
+release 2.0's.
 
 ===============================================  ====================  ====================
-Rule                                             Release 1.2           Release 2.0
+Rule                                             Release 2.0           Release 3.0
 ===============================================  ====================  ====================
-padded cells with five or more signal pins       8,466 of 8,466        7,965 of 7,965
+padded cells with five or more signal pins       7,965 of 7,965        7,961 of 7,961
 spare cells placed, none of a padded master      1,719 of 1,719        1,719 of 1,719
-clock trunks                                     667                   753
-clock trunk wire on Metal4 and Metal5            76,535 um and         81,233 um and
-                                                 85,248 um             89,396 um
+clock trunks                                     753                   801
+clock trunk wire on Metal4 and Metal5            81,233 um and         83,884 um and
+                                                 89,396 um             94,784 um
 clock trunk wire below Metal4, not pin access    0 um                  0 um
-Metal5 shapes on the 928 reserved tracks         0 of 48,261           0 of 49,900
+Metal5 shapes on the 928 reserved tracks         0 of 49,900           0 of 50,357
 ===============================================  ====================  ====================
 
 Release 2.0 against release 1.3
@@ -523,9 +539,16 @@ function, cycle for cycle at the ports. It adds 60 latch-based clock gates,
 under a coarser gate, now load on their own gated clocks. The outline, the pin positions, the floorplan, the
 power grid, the rule script and the spare-cell plan are those of release
 1.3, and the layout is built anew from the gated netlist, base layers
-included. Release 2.0's figures come from the runs named in the section
-Hand-off views, and release 1.3's from its sign-off runs of both grades
-and from the views of its release commit 1feb00b.
+included. This section keeps release 2.0's figures as they were measured
+for its release. They were read from the runs build/signoff/p20b_115 and
+build/signoff/p20b_130 on release 2.0's layout, which ran sign-off's
+power, IR, slack, clock and electrical checks only, from the views build
+of the same layout and from the path-class report of the 130 MHz run
+(``make path-classes``), and the release runs of commit b51d35b rebuilt
+the same layout byte for byte. Release 1.3's figures come from its
+sign-off runs of both grades and from the views of its release commit
+1feb00b. The run record "Release 2.0 of sync_refiner" describes the
+layout.
 
 Swapping the releases
 ---------------------
@@ -718,14 +741,14 @@ Metal revision of release 1.3
 Release 1.3 changed the tracking decision of release 1.2 in the metal
 layers alone: a tracking cell returns to search only after two consecutive
 tracking steps below THRESH, as the specification gives in its section on
-the weak-step rule. Release 2.0 carries the same rule in its base layers.
-Release 1.3 kept the pins, ports, outline, power grid, TopMetal1 and every
-layer below Metal1 of release 1.2, and re-spun the eight masks Via1 to
-Metal5 (``make eco-compare-gds``). It took 18 spare cells from the clusters
-``r3c08`` and ``r3c09``, four ``sg13g2_sdfrbpq_1`` among them, each
-stitched into one of the clk chains 1, 2, 4 and 5. The run record
-"Metal-only change: two weak steps before loss of lock" gives the change,
-its mapping and its sign-off.
+the weak-step rule. Releases 2.0 and 3.0 carry the same rule in their base
+layers. Release 1.3 kept the pins, ports, outline, power grid, TopMetal1
+and every layer below Metal1 of release 1.2, and re-spun the eight masks
+Via1 to Metal5 (``make eco-compare-gds`` at commit 1feb00b). It took 18
+spare cells from the clusters ``r3c08`` and ``r3c09``, four
+``sg13g2_sdfrbpq_1`` among them, each stitched into one of the clk chains
+1, 2, 4 and 5. The run record "Metal-only change: two weak steps before
+loss of lock" gives the change, its mapping and its sign-off.
 
 Release 1.3's abstract, Liberty models and spare-cell list, with the use of
 each spare, stand under eco/views in its release commit 1feb00b. Its
@@ -736,25 +759,27 @@ Second die: compact derivative
 ==============================
 
 The chip family's second die takes the refiner as the compact derivative
-``sync_refiner_compact`` of release 2.1: release 2.0's function, ports,
-port budgets, rules and modes at 115 MHz, in an outline of 79.8% of
-release 2.0's die area. It is built from the same netlist by the same flow
-with its own outline, pins and spare lattice (floorplan document, section
-Compact derivative), and signed off by signoff/sync_refiner_compact.toml
-at 8.695 ns only. Everything in these notes holds for it except what this
-section gives. Its figures come from the sign-off run build/signoff/compact
-(``signoff run ... --record`` on the main build, ``SIGNOFF PASS`` with 30
-passed), the own checks of the same layout and the views in views/compact.
-The main figures are given in the table below beside release 2.0's.
+``sync_refiner_compact``, first delivered with release 2.1 and built anew
+for release 3.0: the block's function, ports, port budgets, rules and modes
+at 115 MHz, in an outline of 79.8% of the block's die area. It is built
+from the same netlist by the same flow with its own outline, pins and
+spare lattice (floorplan document, section Compact derivative), and signed
+off by signoff/sync_refiner_compact.toml at 8.695 ns only. Everything in
+these notes holds for it except what this section gives. Its figures come
+from the sign-off run build/signoff/compact (``signoff run ... --record``
+on the main build of the inputs of commit 7110014, ``SIGNOFF PASS`` with
+30 passed), the own checks of the same layout and the views in
+views/compact, committed at 7110014. The main figures of release 3.0 are
+given in the table below beside the block's.
 
 =======================  ====================================  ====================================
-Item                     Release 2.0                           Compact derivative
+Item                     Block                                 Compact derivative
 =======================  ====================================  ====================================
 die                      2,180.16 x 1,557.36 um, 3.3953 mm2    1,947.36 x 1,391.04 um, 2.7089 mm2
 core                     2,159.04 x 1,542.24 um                1,926.24 x 1,375.92 um
 core offset              10.56 um east, 7.56 um north          the same
 speed grades             115 MHz and 130 MHz                   115 MHz
-cells in the final       59,690, 1,719 spares                  57,363, 1,277 spares
+cells in the final       60,266, 1,719 spares                  57,449, 1,277 spares
 layout, filler aside
 reserved Metal5 tracks   928, all open                         829, all open
 supply pins              28 ``VDD``, 29 ``VSS`` on TopMetal1   25 ``VDD``, 26 ``VSS`` on TopMetal1
@@ -765,10 +790,10 @@ Pins
 
 The pins keep their edges, layers and order along each edge, at new
 positions. The spans that they take are given in the table below, in die
-coordinates, beside release 2.0's.
+coordinates, beside the block's.
 
 =======  ==================================  ===================================  ===================================
-Edge     Pins                                Release 2.0                          Compact derivative
+Edge     Pins                                Block                                Compact derivative
 =======  ==================================  ===================================  ===================================
 west     62: ``fft_*``, ``rst_n``, scan      y = 889.56 to 1,343.16 um            y = 806.40 to 1,176.84 um
          inputs
@@ -785,26 +810,26 @@ sign-off's clock check with its parasitics of each corner, is given in the
 table below. It is the same in both modes.
 
 ==========  =======  ============  ============
-Clock       Corner   Release 2.0   Derivative
+Clock       Corner   Block         Derivative
 ==========  =======  ============  ============
-clk         slow     1.755 ns      1.626 ns
-clk         typical  1.137 ns      1.044 ns
-clk         fast     0.779 ns      0.713 ns
-ring_clk    slow     1.181 ns      1.059 ns
-ring_clk    typical  0.751 ns      0.673 ns
-ring_clk    fast     0.502 ns      0.449 ns
+clk         slow     1.729 ns      1.803 ns
+clk         typical  1.121 ns      1.141 ns
+clk         fast     0.769 ns      0.766 ns
+ring_clk    slow     1.164 ns      1.054 ns
+ring_clk    typical  0.737 ns      0.669 ns
+ring_clk    fast     0.490 ns      0.448 ns
 ==========  =======  ============  ============
 
-The own clock check with nominal extraction gives 1.128 to 1.576 ns with
-0.448 ns of skew at slow, 0.726 to 1.022 ns with 0.295 ns at typical and
-0.496 to 0.700 ns with 0.203 ns at fast, over 9,241 sinks and the nine SRAM
-clock pins, whose leads over their read registers are 0.230 to 0.423 ns at
-slow and 0.102 to 0.191 ns at fast. Sign-off's register skew is 0.130 ns
-and its port skew 0.067 ns. The FFT and sync-controller neighbours are
-balanced to the ``clk`` mean as for release 2.0, and the ring neighbours
-to the ``ring_clk`` mean. The models' rising clk arcs lie 0.088 ns below
-the clock check at slow, by the driving cell of the constraints on the
-clock port (runs/clock_latency_compact.rst).
+The own clock check with nominal extraction gives 1.301 to 1.754 ns with
+0.454 ns of skew at slow, 0.835 to 1.128 ns with 0.293 ns at typical and
+0.571 to 0.765 ns with 0.194 ns at fast, over 9,242 sinks, the nine SRAM
+clock pins among them. Their leads over their read registers are 0.217 to
+0.404 ns at slow and 0.094 to 0.177 ns at fast. Sign-off's register skew
+is 0.136 ns and its port skew 0.076 ns. The FFT and sync-controller
+neighbours are balanced to the ``clk`` mean as for the block, and the ring
+neighbours to the ``ring_clk`` mean. At zero slew the models' rising clk
+arcs run from 1.314 to 1.792 ns at the slow corner, 0.842 to 1.144 ns at
+typical and 0.579 to 0.780 ns at fast.
 
 Models
 ------
@@ -813,29 +838,34 @@ The derivative's abstract, five Liberty models (``func`` slow, typical and
 fast, ``shift`` slow and fast) and spare-cell list are committed in
 views/compact and proved equal to those rebuilt in every sign-off run of
 its configuration. The netlists, SPEF and SDC are built with them into
-build/compact/views. The models' minimum clk period is 7.132 ns at slow in
-``func`` and 16.565 ns in ``shift``, the largest figure of flat timing
-with the committed constraints. The chip must take the derivative's own
-views: its pins, outline and open tracks differ from release 2.0's.
+build/compact/views. The models' minimum clk period is 7.230 ns at slow in
+``func`` and 18.010 ns in ``shift``, the largest figure of flat timing
+with the committed constraints, rounded up to the picosecond. In
+``shift`` it is set by ``scan_en`` at the test enable of a lane's clock
+gate. Against flat timing, 2, 2 and 7 of the 306 port checks in ``func``
+at slow, typical and fast and 3 and 7 of the 314 in ``shift`` differ by
+more than 1%. The chip must take the derivative's own views: its pins,
+outline and open tracks differ from the block's.
 
 Power
 -----
 
 On the workload run at the typical corner, at 8.695 ns and with release
 2.0's workload_ns of 992,457.089 ns, the derivative draws the power in the
-table below, against the ceiling of 42.61 mW. The drop assumes a feed at
-every TopMetal1 pin shape, as for release 2.0.
+table below beside the block at 115 MHz, against its ceiling of 42.61 mW,
+release 2.0's power. The drop assumes a feed at every TopMetal1 pin shape,
+as for the block.
 
 ============  ==========  ====================  ====================
 Layout        Power       Drop on ``VDD``       Drop on ``VSS``
 ============  ==========  ====================  ====================
-release 2.0   42.61 mW    0.051% (0.608 mV)     0.045% (0.540 mV)
-derivative    40.76 mW    0.052% (0.620 mV)     0.038% (0.457 mV)
+block         42.71 mW    0.037% (0.447 mV)     0.038% (0.455 mV)
+derivative    40.83 mW    0.044% (0.529 mV)     0.040% (0.479 mV)
 ============  ==========  ====================  ====================
 
-Of the 1.85 mW, 1.52 mW comes from the clock tree, which has 2,086
-buffers against 3,212 (run record "Power of the compact derivative"). The supply wires and
-vias lie at most at 0.116 of their DC current limits, on Metal1.
+Of the 1.87 mW between the two, 1.63 mW lies in sign-off's clock group.
+The supply wires and vias lie at most at 0.112 of their DC current
+limits, on Metal1.
 
 Not checked at block level
 ==========================
@@ -862,7 +892,25 @@ Release 3.0
 
 Release 3.0 has new base layers on both dies, for ``sync_refiner`` at
 115 MHz and 130 MHz and for the compact derivative
-``sync_refiner_compact``. For the figures of its layouts, see the README.
+``sync_refiner_compact``. The figures of its layouts stand in the sections
+above, and the sign-off runs that gave them are listed in the table below
+(summary lines in runs/excerpts/signoff_3_0_main.txt). Each ran with
+``--record`` on the main build. A clean clone of commit f5dd251 rebuilt
+both final DEFs byte for byte, and the release run from a clean checkout
+has not been made.
+
+================  =================================  ======================  ========  ==========================
+Die and grade     Configuration                      Run                     Inputs    Verdict
+================  =================================  ======================  ========  ==========================
+block, 115 MHz    signoff/sync_refiner.toml          build/signoff/full      b26bf5a   ``SIGNOFF PASS``, 31
+                                                                                       passed, the ten planted
+                                                                                       faults caught
+block, 130 MHz    signoff/sync_refiner_130.toml      build/signoff/full_130  b26bf5a   ``SIGNOFF PASS``, 30
+                                                                                       passed
+compact, 115 MHz  signoff/sync_refiner_compact.toml  build/signoff/compact   7110014   ``SIGNOFF PASS``, 30
+                                                                                       passed
+================  =================================  ======================  ========  ==========================
+
 Its RTL holds the overrun fix and the following rules of the
 specification:
 
@@ -907,9 +955,34 @@ PASSES x 1,152 + 24 cycles, would reset a healthy die after a burst during
 a search. T was run on every bench run of release 2.0's RTL at both
 periods without firing, on the healthy late-start cases up to a gap of
 6,976 cycles, and it fires on the probe's stop (``make watchdog-check``,
-``watchdog-check-hang`` and ``watchdog-check-late``, ``runs/watchdog.rst``).
-``rst_n`` alone restarts the block, and the ring side then sends every
-committed cell set again.
+``watchdog-check-hang`` and ``watchdog-check-late`` at commit 6222094,
+``runs/watchdog.rst``). ``rst_n`` alone restarts the block, and the ring
+side then sends every committed cell set again.
+
+Taking release 3.0
+------------------
+
+A chip can take release 3.0 in place of release 2.0 or 2.1 without a
+change to its floorplan. On both dies the outline, the pins, the open
+Metal5 tracks, the supply straps, the port budgets and the restrictions of
+these notes are the same, and so is the spare-cell list. The chip must
+take the following from release 3.0:
+
+* the new abstract of each die, whose pins carry new antenna figures, and
+  run its own antenna check again
+* the five new Liberty models of each die, and time the chip again with
+  them
+* the new netlists, GDS and SPEF
+* the power figures of the section Supply, and for the compact derivative
+  those of its section Power, for its grid and power budget
+* new scan patterns, because the clock gates now follow their enables in
+  capture, where those of releases 2.0 and 2.1 were all open
+
+The mean ``clk`` arrival of the block at the slow corner is 1.729 ns
+against release 2.0's 1.755 ns, and its ``ring_clk`` mean 1.164 ns against
+1.181 ns. Those of the compact derivative are 1.803 ns against release
+2.1's 1.626 ns and 1.054 ns against 1.059 ns. The chip's tree must be
+balanced again to the new means.
 
 Restrictions
 ============

@@ -1,33 +1,48 @@
 # Biratnagar-SYNC sync refiner
 
-Biratnagar-SYNC is the PBCH-DMRS sync refiner of a non-terrestrial small-cell
-chip. After PSS and SSS lock it sharpens the fractional timing and residual
-frequency of up to three tracked satellite cells. It keeps the DMRS elements
-of the eight latest SSB bursts in nine 512x32 SRAM banks, correlates them
-coherently under the phase ramp predicted from ephemeris Doppler and Doppler
-rate, and searches a halving 4 x 4 grid of timing and frequency candidates
-against eight SSB-index hypotheses. A converged cell is tracked with a
-saturating vote filter, and it returns to search only after two consecutive
-weak steps. Results leave on a 64-bit valid/ready stream, and configuration
-arrives on a register ring in its own clock domain.
+Biratnagar-SYNC is the PBCH-DMRS sync refiner of a non-terrestrial
+small-cell chip. After PSS and SSS lock it sharpens the fractional timing
+and residual frequency of up to three tracked satellite cells. It keeps the
+DMRS elements of the eight latest SSB bursts in nine 512x32 SRAM banks,
+correlates them coherently under the phase ramp predicted from ephemeris
+Doppler and Doppler rate, and searches a halving 4 x 4 grid of timing and
+frequency candidates against eight SSB-index hypotheses. A converged cell
+is tracked with a saturating vote filter, and it returns to search only
+after two consecutive weak steps. Results leave on a 64-bit valid/ready
+stream, and configuration arrives on a register ring in its own clock
+domain.
 
 The block is one flat level, `sync_refiner`, on IHP SG13G2, with three
 correlator lanes (`LANES = 3`). One layout is signed off in two speed
-grades, 115 MHz and 130 MHz, which differ only in the clk period. Release
-2.0 is a base-layer revision with release 1.3's function, cycle for cycle,
-and 60 more clock gates, which take the workload's power 16.7% below
-release 1.3's in both grades on the same outline and pins. Release 2.1 adds
-the compact derivative `sync_refiner_compact` for the chip family's second
-die: the same RTL and netlist at 115 MHz in 79.8% of release 2.0's die
-area, beside release 2.0's unchanged layout. Release 2.2 fixes a hang of
-release 2.0's RTL on both dies in the metal layers alone: a burst landing
-on a finishing step's last take or decision lost that step's record and
-stopped the block until reset. Its RTL is a patch in eco/, and each die's
-change is a scripted stage on its released final database.
+grades, 115 MHz and 130 MHz, which differ only in the clk period. The chip
+family's second die takes the compact derivative `sync_refiner_compact`,
+the same RTL and netlist at 115 MHz in 79.8% of the block's die area.
 
-| Routed layout (release 2.0) | Compact derivative (release 2.1) | Nets changed by release 2.2, release 2.0's layout | Nets changed by release 2.2, compact derivative |
-|---|---|---|---|
-| ![Routed layout](doc/layout.png) | ![Compact derivative](doc/layout_compact.png) | ![Changed nets](doc/fix_change.png) | ![Changed nets](doc/fix_change_compact.png) |
+The block as delivered now is release 3.0, a new layout of both dies from
+mended RTL. Its RTL holds the overrun fix, which ends a hang of releases
+2.0 and 2.1 in which a burst landing on a finishing step's last take or
+decision lost that step's record and stopped the block until reset. It also
+mends five block rules, with stale bits in place of the 2-bit generation,
+the flag clear and rewrite stop at a block's first beat, the rewrite stop
+when its bank becomes the write bank again, the drop of a prepared step on
+a burst switch in the two cycles before its snapshot, and every clock
+gate's test enable on `scan_en`. The flow, outlines, pins and settings are
+those of release 2.1. Release 2.2 made the same overrun fix in the metal
+layers of both dies of release 2.1. It was signed off on the main build and
+never released, and release 3.0 supersedes it.
+
+Release 2.0 was a base-layer revision with release 1.3's function and 60
+more clock gates, which took the workload's power 16.7% below release 1.3's
+in both grades on the same outline and pins. Release 2.1 added the compact
+derivative beside release 2.0's unchanged layout.
+
+The pictures show the routed layouts of releases 2.0 and 2.1. Release 3.0
+keeps their outlines, pins and floorplans, and its own pictures are not
+committed.
+
+| Routed layout (release 2.0) | Compact derivative (release 2.1) |
+|---|---|
+| ![Routed layout](doc/layout.png) | ![Compact derivative](doc/layout_compact.png) |
 
 ## Releases
 
@@ -45,7 +60,7 @@ command ran. The record of each release's run is named in the last column.
 | 2.0 | b51d35b | new base layers: release 1.3's function with 139 clock gates, 16.7% less power | `git checkout b51d35b && make signoff` | runs/release_2_0.rst, section Release |
 | 2.1 | 2788516 | release 2.0 unchanged and the compact derivative `sync_refiner_compact` at 79.8% of its die | `git checkout 2788516 && make signoff` (release 2.0's layout is rebuilt and checked against its checksum, then the derivative is built; all three configurations are judged) | runs/compact_derivative.rst, section Release 2.1 |
 | 2.2 | not released (6222094) | the overrun hang fixed in metal on both dies; signed off on the main build, superseded by release 3.0 before its release run | `git checkout 6222094 && make signoff` (both released layouts rebuilt to their checksums, changed, and the three configurations of the fix judged) | runs/overrun_fix.rst |
-| 3.0 | not yet released | new base layers of both dies: the overrun fix and the mended block rules in the RTL, clock gates on `scan_en` | `make signoff` at the release commit (both layouts built from the checkout, all three configurations judged) | runs/release_3_0.rst |
+| 3.0 | not yet released | new base layers of both dies: the overrun fix and the mended block rules in the RTL, clock gates on `scan_en` | `make signoff` at the release commit (both layouts built from the checkout and held to release 3.0's checksums, all three configurations judged) | runs/release_3_0.rst |
 
 Release 2.0's run, in a clean checkout of commit b51d35b with an empty
 build folder, ended `SIGNOFF PASS` for signoff/sync_refiner.toml (115 MHz)
@@ -64,149 +79,126 @@ keep a known fault of release 2.0's RTL (section Status).
 
 At release 1.3 the weak-step rule stood in patches of the RTL, model and
 testbench, and its views in eco/views. Since release 2.0 it is in rtl/,
-model/ and tb/, and views/ holds release 2.0's views.
+model/ and tb/. views/ holds release 3.0's views of the block, and
+views/compact those of the compact derivative.
 
-## Targets and results of release 2.0
+## Targets and results of release 3.0
 
-The figures below come from the sign-off runs of both configurations on the
-main build of commit 675606e's sources (`make signoff-build`, then `signoff
-run ... --record` for each grade, which wrote runs/signoff.csv): `SIGNOFF
-PASS` with 30 checks passed each (not applicable: frozen, levels, faults,
-record), and every own check passed. The release run of commit b51d35b
-rebuilt the same final DEF and views and repeated every recorded figure. The clk
-insertion delay, skew and bank leads come from the own clock check of the
-same run with nominal extraction, and the thinnest hold and removal from
-its slack items. Where one figure serves both grades it is given once.
-runs/release_2_0.rst sets release 1.3 and 2.0 side by side, grade by grade,
-mode by mode and corner by corner, and runs/power_release_2_0.rst gives the
-power by kind, unit, clock group and phase with each change's estimate
-against its measured saving.
+The block's figures come from the sign-off runs of both configurations on
+the main build of the inputs of commit b26bf5a: `make signoff-build`, then
+`signoff run signoff/sync_refiner.toml --record` into build/signoff/full
+(115 MHz) and `signoff run signoff/sync_refiner_130.toml --record` into
+build/signoff/full_130 (130 MHz), on the same layout. Both ended
+`SIGNOFF PASS`, the 115 MHz run with 31 checks passed (not applicable:
+frozen, levels, record) and the 130 MHz run with 30 (faults also not
+applicable, since the 115 MHz configuration alone plants them). The own
+checks of the same build (`make own-checks`) all passed. The runs' summary
+lines stand in runs/excerpts/signoff_3_0_main.txt. The clk insertion delay,
+skew and bank leads come from the own clock check with nominal extraction,
+the thinnest hold and removal from the slack items of the runs, and the
+models' figures from the views build. Where one figure serves both grades
+it is given once. The figures of earlier releases stand in
+runs/release_2_0.rst, runs/compact_derivative.rst and runs/overrun_fix.rst.
 
 | Target | Limit | 115 MHz | 130 MHz |
 |---|---|---|---|
-| Power at the workload, typical corner (goals) | 46.0 mW / 51.9 mW, 10% below release 1.3's 51.17 / 57.76 mW | 42.61 mW | 48.08 mW |
+| Power at the workload, typical corner (goals) | 46.0 mW / 51.9 mW, 10% below release 1.3's 51.17 / 57.76 mW | 42.71 mW | 48.19 mW |
 | Workload run length (goals) | release 1.3's 992,457.089 ns / 879,287.905 ns | equal | equal |
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | 8.695 ns / 7.692 ns | +1.559 ns (typical +2.767, fast +3.257) | +0.556 ns (typical +1.764, fast +2.254) |
-| Hold in `func`, fast, typical and slow corners, 50 ps uncertainty | 0 | +0.059 / +0.129 / +0.250 ns | the same |
-| Scan shift at 25 MHz (mode `shift`), setup at slow, hold at fast | 40 ns | +7.521 ns, hold +0.059 ns | +6.518 ns, hold +0.059 ns |
-| Thinnest hold, each mode, fast corner | 0, and release 1.0's +0.032 ns kept | +0.059 ns, `scan_in[6]` to the `SCD` of a Gold generator's `state[13]` (gen_gold[2], cell 0), in `func` and `shift` | the same |
-| Thinnest removal, each mode, fast corner | 0 | `func` +0.273 ns (`u_reset_sync_ring.stage_second` to `u_ring_node.gen_set[1].set_value[36]`), `shift` +0.129 ns (`ring_rst_n` to `u_reset_sync_ring.stage_second`) | the same |
-| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.715 ns slow, 1.109 typical, 0.762 fast (own check); sign-off mean arrival 1.755 / 1.137 / 0.779 ns | the same |
-| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.451 ns slow, 0.274 typical, 0.177 fast with 9,241 sinks (own check); sign-off register skew 0.138 ns | the same |
-| SRAM clock pins' lead over their read registers, no derates | offsets 0.26 to 0.39 ns at slow | 0.245 to 0.369 ns slow, 0.164 to 0.241 typical, 0.110 to 0.161 fast | the same |
-| Port budgets from the mean clock arrival (fft 3.9 ns, res 4.3 ns, ring 20 ns) | as set | sdc, constrained and slack pass; port skew 0.082 ns | the same |
-| Clock gate enables, setup at 7.692 ns (flow reports) | 0 | the result stream's gate, from `res_tready`, +1.960 ns placed and +0.809 ns after the tree | the same layout |
-| Frozen outline, die and core (goals of the limits), pins | 2,180.16 x 1,557.36 um, 2,159.04 x 1,542.24 um; release 1.3's pins | equal; start utilization 51.60% (at most 52.14%); pins, outline and open tracks equal to release 1.3's abstract | the same |
-| Layers Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | | routing check passes; 0 um on TopMetal2 | the same |
-| Static IR drop per rail | 3% | 0.051% VDD, 0.045% VSS | 0.057% VDD, 0.051% VSS |
-| DC current density (own check) | kit limits | checked at the 130 MHz currents | worst ratio 0.118, Metal1 |
-| Clock trunks below Metal4 beyond pin access (rule report) | 0 | 0 um; 753 trunks, 81,233 um on Metal4, 89,396 um on Metal5 | the same layout |
-| Padded cells with five or more signal pins (rule report) | all | 7,965 of 7,965; all 1,719 spares placed, none of a padded master | the same layout |
-| Block shapes on reserved Metal5 tracks (rule report, abstract check) | 0 | 0 of 49,900; all 928 tracks open in the abstract | the same layout |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | 8.695 ns / 7.692 ns | +1.373 ns (typical +2.852, fast +3.309) | +0.370 ns (typical +1.849, fast +2.306) |
+| Hold in `func`, fast, typical and slow corners, 50 ps uncertainty | 0 | +0.056 / +0.143 / +0.284 ns | the same |
+| Scan shift at 25 MHz (mode `shift`), setup at slow, hold at fast | 40 ns | +7.594 ns, hold +0.056 ns | +6.591 ns, hold +0.056 ns |
+| Thinnest hold, each mode, fast corner | 0 | +0.056 ns, `scan_in[4]` to the `SCD` of `u_capture_writer.beat_data[21]`, in `func` and `shift` | the same |
+| Thinnest removal, each mode, fast corner | 0 | `func` +0.330 ns (`u_reset_sync_ring.stage_second` to `u_ring_node.gen_set[1].set_value[68]`), `shift` +0.112 ns (`rst_n` to `u_reset_sync_clk.stage_first`) | the same |
+| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.723 ns slow, 1.113 typical, 0.763 fast (own check); sign-off mean arrival 1.729 / 1.121 / 0.769 ns | the same |
+| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.524 ns slow, 0.328 typical, 0.217 fast with 9,242 sinks (own check); sign-off register skew 0.194 ns | the same |
+| SRAM clock pins' lead over their read registers, no derates (own check) | for information; the clock stage's offsets are 0.26 to 0.39 ns at slow | 0.275 to 0.439 ns slow, 0.184 to 0.284 typical, 0.124 to 0.189 fast | the same |
+| Port budgets from the mean clock arrival (fft 3.9 ns, res 4.3 ns, ring 20 ns) | as set | sdc, constrained and slack pass; clk port skew 0.132 ns at slow | the same |
+| Clock gate enables, setup at 7.692 ns (flow reports) | 0 | lane 2's metric gate, +1.681 ns placed and +0.930 ns after the tree | the same layout |
+| Frozen outline, die and core (goals of the limits), pins | 2,180.16 x 1,557.36 um, 2,159.04 x 1,542.24 um; release 1.3's pins | equal; start utilization 51.62% (at most 52.14%); pins, outline and open tracks equal to release 1.3's abstract | the same |
+| Layers Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | | routing check passes; 0 um of trunk and no abstract shape on TopMetal2 | the same |
+| Static IR drop per rail | 3% | 0.037% VDD, 0.038% VSS | 0.042% VDD, 0.043% VSS |
+| DC current density (own check) | kit limits | checked at the 130 MHz currents | worst ratio 0.146, Metal1 |
+| Clock trunks below Metal4 beyond pin access (rule report) | 0 | 0 um; 801 trunks, 83,884 um on Metal4, 94,784 um on Metal5 | the same layout |
+| Padded cells with five or more signal pins (rule report) | all | 7,961 of 7,961; all 1,719 spares placed, none of a padded master | the same layout |
+| Block shapes on reserved Metal5 tracks (rule report, abstract check) | 0 | 0 of 50,357; all 928 tracks open in the abstract | the same layout |
 | DRC (no waiver), LVS, antennas | clean | 0 markers of 862 rules; LVS clean; 0 antenna nets | the same |
-| Equivalence | proved | sign-off equiv passes (10,114 of 10,114 registers); rtl check 9,911 of 10,114 registers proved, the rest multiplier bits on random runs | the same |
-| Function against release 1.3 (own check, port traces of every bench run at both periods) | equal in every cycle | 22 of 22 traces equal | the same |
-| Spare cells: clusters and groups complete, inputs tied, outputs open, off chains and clock nets (placed-design check) | all | 72 clusters and 99 bank groups, 1,719 cells, 144 flip-flops | the same layout |
-| Spare reach: endpoints below 1 ns with a MUX2 or NAND2 in reach of their own slack | all | 612 of 612 over all classes (lanes 319 of 319) | the same layout |
+| Equivalence | proved | sign-off equiv passes (10,115 of 10,115 registers); the rtl check proves 9,912 of 10,115 registers, and the other 203, multiplier bits, rest on 64 random runs of 20,000 cycles without a difference | the same |
+| Bench on rtl/, gate-level runs on the synthesized and final netlists | all pass | 12 of 12 runs; 24 of 24 netlist runs | the same |
+| Planted faults: release 2.0's three overrun terms and the old term of each mend of BR-1 to BR-4 and RV-1 | each caught | 10 of 10 caught by the bench | planted at 115 MHz only |
+| Function against release 1.3 (own check, port traces of every bench run at both periods on rtl/) | equal in every cycle, or a listed change | 20 of 22 traces equal; the weak run differs at both periods where the listed change says (cycles 634,358 and 633,778) | the same |
+| Spare cells (rule report, views) | all placed, list as built | 1,719 of 1,719 placed as planned, the spare-cell list equal to release 2.0's; placed density around the clusters at most 0.745 (limit 0.85, placement stage); the placed-design check and the spare reach were not run on this layout | the same layout |
 | Step overhead, step_cycles - 1152 x passes | 0 to 24 | 22 (6,934 cycles, 60.3 us) | 22 (53.3 us) |
-| Size, planned from the first synthesis by unit | about 49,000 cells | 47,036 after synthesis, 59,690 in the final layout | the same |
-| Mutants, all and control | 85%, 70% | 96.7%, 90% | the same |
+| Size, planned from the first synthesis by unit | about 49,000 cells | 47,153 after synthesis, 60,266 in the final layout | the same |
+| Mutants, all and control | 85%, 70% | 96.7% (29 of 30), 95% (19 of 20) | the same |
 | Coverage, lines and branches | 90% | 99.9%, 99.2% | the same |
 | Scan shift through every chain (own check) | all chains | 8 chains, 11,192 bits, 0 wrong | the same netlist |
+| Scan capture through the clock gates (own check) | every flip-flop as its gate's enable says | 9,955 bits, 0 wrong, with 76 gates closed and 63 open; 2,287 wrong in the bad case with every gate's test enable on `scan_mode` | the same netlist |
 | Four-state reset of the netlist with its spares (own check) | every spare flip-flop 0 | 144 of 144 | the same netlist |
+| Weak-step cases on the netlist (own check) | pass | `weak_hold` and `weak_idle` pass, and `weak_idle` fails with the step's flag held at 0 | the same netlist |
 | Hand-off views equal to those rebuilt (sign-off `rebuilt`) | equal | abstract, five models and the spare-cell list equal | the same |
-| Models' minimum clk period at slow against sign-off's | at least sign-off's | 7.136 ns against flat 7.1360 ns | the same |
-
-## Targets and results of the compact derivative (release 2.1)
+| Models' minimum clk period at slow against sign-off's | at least sign-off's | 7.323 ns against flat 7.3221 ns | the same |
 
 The compact derivative `sync_refiner_compact` is built with
 `CONFIG=sync_refiner_compact` from flow/sync_refiner_compact into
-build/compact, and judged by signoff/sync_refiner_compact.toml, which
-includes its locked limits. Its figures come from the run `signoff run
-signoff/sync_refiner_compact.toml --record` on the main build of commit
-aace9bf's layout and views (`SIGNOFF PASS`, 30 passed; not applicable:
-frozen, levels, faults, record) and from the derivative's own checks on the
-same layout. The release run of commit 2788516 rebuilt the same final DEF,
-netlists and views and repeated every recorded figure. runs/compact_derivative.rst records the trial, the recovery
-and the sign-off, and runs/power_compact.rst the power by kind and unit
-against release 2.0.
+build/compact (`make signoff-build-compact`), and judged by
+signoff/sync_refiner_compact.toml, which includes its locked limits. Its
+figures come from the run
+`signoff run signoff/sync_refiner_compact.toml --record` into
+build/signoff/compact on the main build of the inputs of commit 7110014,
+which commits its views (`SIGNOFF PASS`, 30 passed; not applicable: frozen,
+levels, faults, record), and from its own checks on the same layout
+(`make own-checks-compact`), which all passed with their bad cases. Its
+placement keeps the released target density of 0.70.
 
 | Target | Limit | Derivative | Run |
 |---|---|---|---|
-| Die area (goal of the limits) | at most 2,716,235 um2, 80% of release 2.0's | 1,947.36 x 1,391.04 um, 2,708,856 um2 (79.8%), core 1.39997:1 | sign-off goals |
-| Starting utilization (its own target, not the block's 52%) | at most 64.99% | 64.82% | floorplan stage and check |
-| Power at the workload, typical corner (goal) | 42.61 mW | 40.76 mW (release 2.0: 42.61 mW) | sign-off power |
+| Die area (goal of the limits) | at most 2,716,235 um2, 80% of the block's | 1,947.36 x 1,391.04 um, 2,708,856 um2 (79.8%), core 1.39997:1 | sign-off goals |
+| Starting utilization (its own target, not the block's 52%) | at most 64.99% | 64.85% | floorplan stage and check |
+| Power at the workload, typical corner (goal) | 42.61 mW | 40.83 mW (the block at 115 MHz: 42.71 mW) | sign-off power |
 | Workload run length (goal) | release 2.0's 992,457.089 ns | equal | sign-off goals |
-| Setup at slow with 5% OCV and 0.26 ns uncertainty, `func` | 8.695 ns | +1.560 ns (typical +2.786, fast +3.263) | sign-off slack |
-| Hold at fast, typical and slow, both modes | 0 | +0.085 / +0.184 / +0.321 ns | sign-off slack |
-| Scan shift at 25 MHz, setup at slow | 40 ns | +7.660 ns | sign-off slack |
-| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.576 ns slow, 1.022 typical, 0.700 fast (own check); sign-off mean arrival 1.626 / 1.044 / 0.713 ns | own clock check, sign-off clocks |
-| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.448 ns slow, 0.295 typical, 0.203 fast | own clock check |
-| Static IR drop per rail | 3% | 0.052% VDD, 0.038% VSS | sign-off ir |
-| DC current density | kit limits | worst ratio 0.116, Metal1 | own check |
-| Rule report: padding, trunks below Metal4, reserved tracks | all, 0, 0 | 7,975 of 7,975; 0 um on 570 trunks; 0 of 46,678 shapes | rule report |
-| DRC, LVS, antennas | clean | clean | sign-off |
-| Spares: reach and share | 200 um, 1.75% | 190.5 um, 46 clusters and 99 bank groups, 1,277 cells, 1.65% | floorplan check |
-| Pins: edges, layers, order | release 2.0's | kept; 829 of 829 reserved tracks open in the abstract | floorplan check, abstract check |
-| Mutants, coverage, bench, step overhead | 85% / 70%, 90%, all, 0 to 24 | 96.7% / 90%, 99.9% / 99.2%, all pass, 22 cycles | sign-off |
-| Scan shift, four-state reset | all chains, every spare at 0 | 11,192 bits, 0 wrong; 92 of 92 | own checks |
+| Setup at slow with 5% OCV and 0.26 ns uncertainty, `func` | 8.695 ns | +1.465 ns (typical +2.805, fast +3.285) | sign-off slack |
+| Hold at fast, typical and slow, both modes | 0 | +0.061 / +0.144 / +0.290 ns | sign-off slack |
+| Scan shift at 25 MHz, setup at slow | 40 ns | +7.718 ns | sign-off slack |
+| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.754 ns slow, 1.128 typical, 0.765 fast (own check); sign-off mean arrival 1.803 / 1.141 / 0.766 ns | own clock check, sign-off clocks |
+| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.454 ns slow, 0.293 typical, 0.194 fast | own clock check |
+| Static IR drop per rail | 3% | 0.044% VDD, 0.040% VSS | sign-off ir |
+| DC current density | kit limits | worst ratio 0.112, Metal1 | own check |
+| Rule report: padding, trunks below Metal4, reserved tracks | all, 0, 0 | 7,972 of 7,972; 0 um on 624 trunks; 0 of 48,159 shapes | rule report |
+| DRC, LVS, antennas | clean | 0 markers of 862 rules; LVS clean; 0 antenna nets | sign-off |
+| Spares: reach, bank groups, density around the clusters | 200 um, 30 um, 0.85 | 190.7 um; bank 8's read registers within 27.7 um; worst density 0.829 at `r0c08`; 46 clusters and 99 bank groups, 1,277 cells | placed-design check, spare density report |
+| Pins: edges, layers, order | the block's | kept; 829 of 829 reserved tracks open in the abstract | placed-design check, abstract check |
+| Mutants, coverage, bench, step overhead | 85% / 70%, 90%, all, 0 to 24 | 96.7% / 95%, 99.9% / 99.2%, all pass, 22 cycles | sign-off |
+| Scan shift, scan capture, four-state reset | all chains, every flip-flop as its gate says, every spare at 0 | 11,192 bits, 0 wrong; 9,987 bits, 0 wrong; 92 of 92 | own checks |
 | Views equal to those rebuilt | equal | abstract, five models, spare list | sign-off rebuilt |
-
-## Targets and results of the metal fix (release 2.2)
-
-Release 2.2 is judged by three configurations of its own with the locked
-limits of its dies, each against the released final layout with its base
-layers, pins, ports and outline frozen. The figures come from the sign-off
-runs build/signoff/fix, fix_130 and compact_fix (`make eco-signoff-run`
-with `SIGNOFF_FLAGS=--record` on the main build, commit 6959cd7 of the
-inputs), their own checks and the fix's run record (runs/overrun_fix.rst).
-
-| Target | Limit | Release 2.0's layout, 115 / 130 MHz | Compact derivative |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 32 passed / PASS, 32 passed (faults included) | PASS, 32 passed (faults included) |
-| Cells added, removed, resized, moved (goals) | 0 | 0, 0, 0, 0; 6 nets rerouted | 0, 0, 0, 0; 6 nets rerouted |
-| Outline (goals) | release's | 2,180.16 x 1,557.36 um, equal | 1,947.36 x 1,391.04 um, equal |
-| Power at the workload, typical (goal), workload_ns | 46.0 / 51.9 mW; 42.61 mW; release 2.0's run length | 42.61 / 48.08 mW, run length equal | 40.76 mW, run length equal |
-| Setup at slow, `func` | 8.695 / 7.692 ns | +1.559 / +0.556 ns | +1.560 ns at 8.695 ns |
-| Hold at fast, typical, slow | 0 | +0.059 / +0.129 / +0.250 ns | +0.085 / +0.184 / +0.321 ns |
-| Step overhead | 0 to 24 | 22 | 22 |
-| Bench with the sweep run, gatesim on both netlists, mutants, coverage | all; 85% / 70%; 90% | pass; 96.7% / 90%; 99.9% / 99.2% | pass; 96.7% / 90%; 99.9% / 99.2% |
-| Release 2.0's three terms as faults | each caught | 3 of 3 | 3 of 3 |
-| equiv with the revised netlist, rtl with the revised RTL | proved | pass (rtl: 203 multiplier points on random runs) | pass |
-| Masks changed (layer comparison, own check) | fewest | Via1, Metal2, Via2, Metal3, Via3, Metal4 | the same six |
-| Touched endpoints, worst hold at fast | 0 | +0.194 ns (`judge_valid`, +0.227 before) | +0.202 ns (`judge_valid`, +0.241 before) |
-| Scan shift, four-state reset, clock check, current density (own checks) | all chains; every spare 0; 2.7 / 0.6 ns; kit | 11,192 bits, 0 wrong; pass; 1.715 / 0.451 ns at slow, tree unchanged; worst ratio 0.118 | 11,192 bits, 0 wrong; pass; 1.576 / 0.448 ns at slow, tree unchanged; worst ratio 0.116 |
-| Rule report, spare check, abstract | clean | clean; 2 spares in use; 928 of 928 tracks open | clean; 2 spares in use; 829 of 829 tracks open |
-| Port traces of release 2.0's bench at both periods | equal but listed changes | 20 of 22 equal, weak run listed (prepared step of cell 2 not reported) | the same RTL |
 
 ## Size
 
 The plan's first estimate of about 31,000 cells was corrected from the first
 synthesis by unit and an area round on the search units (runs/rtl_area.rst),
 and the specification gives the planned size as about 49,000 cells at
-`LANES = 3`. Synthesis of release 2.0's RTL at the slow corner gives the
-cells by unit in the table below (`make synth`,
-build/synth/cells_by_unit.txt). Release 1.3's RTL gave 49,027 cells with the
-same 10,114 registers, and each new clock gate takes the place of a hold
-multiplexer on every register it clocks.
+`LANES = 3`. Synthesis of release 3.0's RTL at the slow corner gives the
+cells by unit in the table below (`make synth` in the main build of commit
+b26bf5a's inputs, build/synth/cells_by_unit.txt), beside release 2.0's
+synthesis. The block has 10,115 registers, one more than release 2.0's
+10,114, and the synthesis total with the nine banks is 47,162 cells.
 
-| Unit | Instances | Cells |
-|---|---|---|
-| correlator_lane | 3 | 26,323 |
-| bank_array | 1 | 4,006 |
-| decision_unit | 1 | 3,972 |
-| gold_generator | 8 | 3,614 |
-| ring_node | 1 | 2,845 |
-| ramp_generator | 1 | 1,962 |
-| config_sync | 1 | 1,437 |
-| capture_writer | 1 | 1,402 |
-| result_stream | 1 | 1,063 |
-| gold_common and top | 2 | 412 |
-| total, with the nine banks | | 47,036 |
+| Unit | Instances | Cells, release 3.0 | Cells, release 2.0 |
+|---|---|---|---|
+| correlator_lane | 3 | 26,399 | 26,323 |
+| bank_array | 1 | 4,114 | 4,006 |
+| decision_unit | 1 | 3,879 | 3,972 |
+| gold_generator | 8 | 3,624 | 3,614 |
+| ring_node | 1 | 2,855 | 2,845 |
+| ramp_generator | 1 | 1,964 | 1,962 |
+| config_sync | 1 | 1,433 | 1,437 |
+| capture_writer | 1 | 1,414 | 1,402 |
+| result_stream | 1 | 1,064 | 1,063 |
+| gold_common and top | 2 | 407 | 412 |
+| total, the nine banks aside | | 47,153 | 47,036 |
 
-The units with new gates shrank against release 1.3's synthesis: the bank
-array from 5,201 cells, the capture writer from 1,840, the decision unit
-from 4,061, the lanes from 26,550 and the result stream from 1,069.
+The final layout holds 60,266 cells with the scan, tree and repair buffers
+and the 1,719 spares, the nine banks and fill cells aside (sign-off's
+placement figure).
 
 ## Hand-off views
 
@@ -216,17 +208,20 @@ slow, typical and fast, `shift` at slow and fast) and the spare-cell list
 are committed in views/, and every sign-off run of either grade proves them
 equal to those just built. The views serve both grades. They are listed in
 doc/integration.rst (section Hand-off views) and runs/views.rst. views/
-holds release 2.0's views. Their abstract keeps release 1.3's outline, pins
-and 928 open Metal5 tracks (`make compare-abstract` against release 1.3's
-abstract at commit 1feb00b, with a bad case for a moved pin and a closed
-track), and only the pins' antenna figures and the obstructions below
-Metal5 differ.
+holds release 3.0's views of the block, committed at b26bf5a, and
+views/compact those of the compact derivative, committed at 7110014, which
+signoff/sync_refiner_compact.toml proves in the same way. The spare-cell
+lists of both dies are unchanged from release 2.1's. The block's abstract
+keeps release 1.3's outline, pins and 928 open Metal5 tracks
+(`make compare-abstract` against release 1.3's abstract at commit 1feb00b,
+with a bad case for a moved pin and a closed track), and the comparison
+finds new antenna figures at 144 pins.
 
 | View | Built by |
 |---|---|
 | GDS | the merged stream that sign-off judged |
 | abstract LEF | pins by edge, TopMetal1 supply pins, obstructions that leave the 928 reserved Metal5 tracks open (`make check-abstract`) |
-| Liberty, `func` slow / typical / fast, `shift` slow / fast | one session a corner, from extracted parasitics; minimum period set to the one sign-off supports (slow clk 7.136 ns, the model writer's nominal 6.779 ns replaced; shift 18.345 ns, set by `rst_n` recovery, runs/release_2_0.rst); within 1% of flat timing at both periods except checks at `ring_in_data` inputs (2, 4 and 14 of 612 in `func` at slow, typical and fast, 1 and 7 of 314 in `shift`, all pessimistic by at most 6.7 ps); clk insertion delay set against the clock check by sink group and corner (runs/clock_latency_models.rst) |
+| Liberty, `func` slow / typical / fast, `shift` slow / fast | one session a corner, from extracted parasitics; minimum period set to the one sign-off supports (slow clk 7.323 ns, the model writer's nominal 6.910 ns replaced; shift 16.927 ns, set by `rst_n` recovery); within 1% of flat timing at both periods except 8, 10 and 20 of 612 port checks in `func` at slow, typical and fast and 4 and 10 of 314 in `shift`; these lie at `ring_in_data` inputs, pessimistic by at most 6.8 ps, apart from the setup of `res_tready` at slow and typical and of `rst_n` at typical, and only the setup of `res_tready` at slow is optimistic, by 0.7 ps (1.03%) |
 | netlist | final Verilog, with and without supply ports |
 | SPEF | slow, typical and fast, as sign-off extracts them |
 | SDC | `func` and `shift` for each grade, with budgets and exceptions resolved and reasons kept |
@@ -235,60 +230,99 @@ Metal5 differ.
 The rule script flow/kit_rules.tcl tightens the installed kit (clock trunks
 on Metal4 and Metal5, padding of wide cells, reserved Metal5 tracks), and
 `make rule-report-routed` writes the compliance report of the routed layout
-(build/place/rule_report_routed.rpt), whose figures stand in the table above.
+(build/place/rule_report_routed.rpt), whose figures stand in the tables above.
 
 ## Status
 
-Release 2.2 is built and signed off on the main build but not yet
-released: its release run from a clean checkout, with `--release`, has
-not been made. The three configurations of the fix ended `SIGNOFF PASS`
-with 32 passed each on the inputs of commit 6959cd7 (`make
-eco-signoff-run SIGNOFF_FLAGS=--record` for both dies), every own check
-passed with its bad case, `signoff run --release` on the same build gave
-`SIGNOFF PASS` with 33 passed each (the record compared), and CI of
-commit 4ff8350 passed in a fresh clone
-with an empty HOME in 14 minutes 35 seconds. The later commits change
-records, documents and the watchdog's and proof's own targets, and no
-input of the layout or of sign-off. The figures of this README come from
-the runs that each section names.
+Release 3.0 is signed off on the main build but not yet released: its
+release run from a clean checkout, with `--release`, has not been made. On
+the inputs of commit b26bf5a the 115 MHz configuration ended `SIGNOFF PASS`
+with 31 passed, its ten planted faults caught, and the 130 MHz
+configuration with 30 passed (build/signoff/full and full_130). On the
+inputs of commit 7110014 the compact derivative ended `SIGNOFF PASS` with
+30 passed (build/signoff/compact). Each run was made with `--record`
+(summary lines in runs/excerpts/signoff_3_0_main.txt), and the own checks
+of both layouts passed. Since commit f5dd251 `make signoff` holds each
+rebuilt layout to the checksum of the judged final DEF, and a clean clone
+of that commit rebuilt both final DEFs byte for byte. The later commits
+(the derivative's views, the checksums, the run record and this README)
+change no input of either layout. The figures of this README come from the
+runs that each section names.
 
-Closed for release 2.2 (runs/overrun_fix.rst):
+Closed for release 3.0 (runs/release_3_0.rst, design review BR-1 to BR-5
+and RV-1 to RV-4):
 
-- The fix as a patch on rtl/ (eco/rtl.patch): only a step that has begun
-  to read is abandoned and reported, `pass_valid` and `judge_valid` no
-  longer take the overrun, and `step_queued` is cleared for an abandoned
-  step (design review OR-1 to OR-3, MF-1 to MF-8). The specification gains
-  the port timing of an overrun (section Overrun timing), and the
-  interface document the overrun record that release 2.2 no longer gives.
-- The revised testbench as a patch on tb/ (eco/tb.patch) with the
-  twelfth run `test=overrun_sweep`: it passes on the revised RTL at both
-  periods, fails on release 2.0's (excerpt committed) and catches each of
-  release 2.0's three terms, which each configuration plants as a fault.
-- Proofs on the decision unit with the bank array and ramp generator
-  (`make overrun-formal`, PDR) and release 2.0's counterexamples
-  (runs/overrun_proof.rst).
-- A metal-only change of each die through its spares: two register inputs
-  moved to existing nets and one NOR3 input tied high through a spare
-  inverter, six nets rerouted on Metal2 and Metal3, masks Via1 to Metal4,
-  no cell added, removed, moved or resized; views in views/fix and
-  views/compact_fix.
-- Port traces of the revised RTL equal release 2.0's in 20 of 22 runs, and
-  the weak run at both periods differs where a listed change says.
-- The overrun probe runs in both simulators, and the watchdog of release
-  2.1's dies is given with its check (runs/watchdog.rst).
+- The overrun fix of release 2.2 is in rtl/, with the bench's twelfth run
+  `test=overrun_sweep`. The RTL mends BR-1 to BR-5: a stale bit for the
+  block in capture and one for the block in rewrite replace the 2-bit
+  generation, `block_clear` clears a cell's flag and `rewrite_abort` stops
+  its rewrite at a block's first beat, a rewrite stops and sets no flag
+  when its bank becomes the write bank again, a burst switch in either of
+  the two cycles before `prepare` drops the step (`switch_before`), and
+  every clock gate's `SCE` is on `scan_en`. `block_valid` carries
+  `~rewrite_abort` (RV-1), and the specification says that a symbol-0 beat
+  with `fft_tlast` starts no block (RV-2).
+- The project's cases of BR-1 to BR-4 and RV-1 are patches on the locked
+  testbench and model in tests/bench (`make bench-design`), and each case
+  missed on the RTL before its mend. The twelve runs pass on rtl/ and on
+  the synthesized and final netlists in both grades' sign-off. The 115 MHz
+  configuration plants ten faults, release 2.0's three overrun terms and
+  the old term of each mend of BR-1 to BR-4 and RV-1, and the bench
+  catches each.
+- The scan capture check (`make check-scan-capture`) compares 9,955 bits
+  on the block's final netlist and 9,987 on the derivative's with none
+  wrong, and its bad case, every gate's test enable back on `scan_mode`,
+  gives 2,287 and 3,410 wrong. The derivative's placed-design check counts
+  139 of 139 clock gates on the scan enable tree.
+- The port traces of the locked bench's runs on rtl/ equal release 1.3's
+  in 20 of 22 runs, and the weak run differs at both periods where
+  tests/cases/output_traces/changes.txt says: release 1.3 reported a
+  prepared step of cell 2 with nothing running as an overrun, and release
+  3.0 prepares the step again.
+- Both layouts are built by the unchanged flow at release 2.1's outlines,
+  pins and settings, with clean rule reports. Their views are committed,
+  and their final DEF checksums stand in flow/sync_refiner/release_3_0.sha256
+  and release_3_0_compact.sha256.
+- All three configurations are signed off, and every own check of both
+  layouts passes (section Targets and results of release 3.0).
 
-Open for release 2.2:
+Open for release 3.0:
 
 - The release run from a clean checkout with `--release`, and the release
   commit.
-- The proof is by PDR; k-induction at depth 30 left the record property
-  undecided. The restart time is not proved, and the sweep reaches the
-  F + 30 restart within one cycle but not the F + 45 case, which only the
-  watchdog's late-start case on the RTL shows.
-- Survivors 19, 98 and 109 remain as in release 2.0.
-- Carried from release 2.0: IR with an ideal feed at every TopMetal1 pin,
-  metal density unchecked, the SRAMs as black boxes in DRC and LVS, the
-  SRAM's -55 C view at fast, the abstract checked by script only.
+- RV-3 and RV-4 of the design review were not run. In RV-3 a rewrite that
+  ends one or two edges before its bank becomes the write bank again lets
+  the bank enter the window and make its cell fresh, and the tracking step
+  runs on a window without that block. The specification allows it and no
+  case meets it, but the scoreboard's notion of fresh would report such a
+  step as a tracking step without a new burst. RV-4, a restart at about
+  F + 44 against the bound of F + 45, rests on a count by hand.
+- The reference model still sets a block's flag at its last beat and not
+  at the end of its rewrite, so an identity change during a rewrite and a
+  busy bank entering the window are not modelled. No case needs them.
+- An identity change applied in the cycle of a block's first beat is not
+  tested.
+- Two local placement checks of the compact derivative lie near their
+  limits: the placed density around spare cluster `r0c08` is 0.829 against
+  0.85, and bank 8's read registers lie within 27.7 um of a spare group
+  against 30 um.
+- Mutant survivors 5 (`cfg_apply` never reset, in the decision unit) and 97
+  (lane 1's `idle_wait != 4'd0` stuck at 1) remain, the same changes as
+  survivors 21 and 98 of runs/mutants_survivors.rst.
+- On the main build the block's placed-design check (spare clusters,
+  ties, bank groups, chains) and its spare reach were last run on an
+  earlier placement, not on the signed-off layout, because `make signoff`
+  runs them for the derivative only.
+- The layout pictures in doc/ are still those of releases 2.0 and 2.1.
+- Carried from earlier releases: IR with an ideal feed at every TopMetal1
+  pin, metal density unchecked, the SRAMs as black boxes in DRC and LVS,
+  the SRAM's -55 C view at fast, the abstract checked by script only.
+
+Release 2.2 was built and signed off on the main build (its three
+configurations ended `SIGNOFF PASS` with 32 passed each on the inputs of
+commit 6959cd7 with `--record`, and 33 each with `--release`, recorded at
+commit 6222094), and it was not released. Its run record is
+runs/overrun_fix.rst.
 
 Closed for release 2.1:
 
@@ -319,14 +353,14 @@ Open for release 2.1:
 - The derivative has one arrangement; no other was needed, so none was
   tried.
 - Both dies keep release 2.0's overrun hang (design review OR-1 to OR-3),
-  which release 2.2 fixes in metal. A chip that keeps a die of release 2.1
-  needs the watchdog of the integration notes (section Overrun fix of
-  release 2.2).
+  which release 3.0 fixes in its RTL (release 2.2's fix in metal was not
+  released). A chip that keeps a die of release 2.1 needs the watchdog of
+  the integration notes (section Release 3.0).
 
-Both grades of release 2.0 are signed off on one layout. Release 2.0 is a base-layer
-revision with release 1.3's function, built by the released flow from its
-own netlist at the frozen outline with release 1.3's pins; its figures come
-from the runs of section Targets and results.
+Both grades of release 2.0 were signed off on one layout. Release 2.0 was
+a base-layer revision with release 1.3's function, built by the released
+flow from its own netlist at the frozen outline with release 1.3's pins,
+and its figures stand in runs/release_2_0.rst.
 
 Closed for release 2.0:
 
@@ -366,7 +400,7 @@ Closed for release 2.0:
   HOME passed in 19 minutes 7 seconds (CI_THREADS=4, with the release run's
   build on the machine for part of it).
 
-Open:
+Open for release 2.0:
 
 - Eight root buffers of the clk tree drive nothing (0.038 mW at 115 MHz);
   release 1.3 had four.
@@ -486,6 +520,18 @@ ports and outline, and `make eco-signoff-run` runs the die's
 configurations with the own checks of the changed netlist and layout and
 the slack of the endpoints that the change touches.
 
+The nets that release 2.2 changed are shown below, on release 2.0's layout
+and on the compact derivative of release 2.1.
+
+| Nets changed by release 2.2, release 2.0's layout | Nets changed by release 2.2, compact derivative |
+|---|---|
+| ![Changed nets](doc/fix_change.png) | ![Changed nets](doc/fix_change_compact.png) |
+
+A metal-only change of release 3.0 would start from its final layouts,
+whose checksums stand in flow/sync_refiner/release_3_0.sha256 and
+release_3_0_compact.sha256 (`make check-release-layout` and
+`make check-release-layout-compact`). No such change has been made.
+
 ## Documents
 
 | Document | Contents |
@@ -507,7 +553,7 @@ the slack of the endpoints that the change touches.
 | constraints/ | SDC of the modes `func` and `shift`, and the clk period of each speed grade |
 | flow/ | the layout flow: setup, floorplan, power grid, scan, placement, clock tree, routing, final stage, views; flow/sync_refiner_compact holds the compact derivative's settings, pins and clock settings |
 | scripts/ | own checks and reports: floorplan targets, rule report, clock reports, current density, abstract check, model comparison, worst paths, pictures |
-| views/ | committed abstract LEF, Liberty models and spare-cell list of release 2.0, built by `make views`, of the compact derivative in views/compact, and of release 2.2's fixed dies in views/fix and views/compact_fix |
+| views/ | committed abstract LEF, Liberty models and spare-cell list of release 3.0, built by `make views`, of the compact derivative in views/compact, and of release 2.2's fixed dies in views/fix and views/compact_fix |
 | eco/ | release 2.2's patches of rtl/ and tb/ and the gate list of each die, outside the build since release 3.0 |
 | signoff/ | sign-off configurations of both grades, the shared part of a metal-only change's configurations, the locked limits and the pending list |
 | tools/ | everything specific to the team's synthesis, place-and-route, simulation and equivalence tools, with their versions (tools/README.rst) |
@@ -526,14 +572,14 @@ Verilator, Yosys and KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `bash .ci/run` | the CI run: `make ci` |
 | `make ... CONFIG=sync_refiner_compact` | any layout stage, check or view of the compact derivative, from flow/sync_refiner_compact into build/compact |
 | `make trial-route`, `make trial-route-compact`, `make area-by-kind` | the trial global route of a placement with its density figures and congestion map, the derivative's trial with release 2.0's cell settings, and the cell area by kind against release 2.0's |
-| `make check-release-layout`, `make check-release-layout-compact`, `make check-floorplan-over-bound` | release 2.0's final DEF and the derivative's of release 2.1 against their checksums; the floorplan check's bad case above the configuration's own start bound |
+| `make check-release-layout`, `make check-release-layout-compact`, `make check-floorplan-over-bound` | release 3.0's final DEFs of the block and the derivative against their checksums; the floorplan check's bad case above the configuration's own start bound |
 | `make scoreboard-cases`, `make scoreboard-queue-probe` | the scoreboard's cases in the simulator that sign-off uses, and the probe of its queue methods |
 | `make mutant-formal-lane`, `make mutant-formal-lane-bad` | the proofs of survivor 98 (lemma, twin lanes, decision reads) and their bad cases |
 | `make ci` | the project design file, then the 115 MHz configuration's lock, design, bench, mutants and coverage under the sign-off command; synthesis through placement with the floorplan, spare and constraint checks and their bad cases, rule and early sign-off checks; equivalence of the placed netlist; four-state reset checks of the RTL and of the placed netlist with its spares; scan shift and scan capture of the placed netlist with their bad cases; port traces against release 1.3 with their bad case; the derivative's placement and floorplan check; the scoreboard's cases |
 | `make synth` | synthesis at the slow corner, cells by unit in build/synth |
 | `make floorplan place cts route final` | the layout stages, each restarting from the saved stage before it |
 | `make views` | the hand-off views from the final layout, with the abstract check and the model comparison |
-| `make signoff` | both layouts from a clean build folder (the block, then the compact derivative from the same netlist), with the bad cases of the GDS, weak-step and abstract checks; then the sign-off command for the three configurations with the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | both layouts from a clean build folder (the block, then the compact derivative from the same netlist), each held to release 3.0's checksum, with the bad cases of the GDS, weak-step and abstract checks; then the sign-off command for the three configurations with the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make bench-design`, `make bench-verilator`, `make bench-sim` | the project's bench: the locked testbench and model with the patches of tests/bench applied in build/bench/src, the design file that sign-off reads, and its twelve runs in Verilator and in the four-state simulator |
 | `make check-scan-capture`, `make check-scan-capture-bad` | scan capture through the clock gates on a netlist (`CAPTURE_NETLIST`, `CAPTURE_SEED`), and the bad case with every gate's test enable on `scan_mode` |
 | at commit 6222094: `make eco-signoff-build`, `make eco-signoff-run`, `make overrun-last-take-probe`, `make overrun-formal`, `make watchdog-check`, `make check-outputs-fix` | release 2.2's metal change and its checks, the overrun probe and proofs, and the watchdog of release 2.1's dies (section Metal-only change) |

@@ -108,8 +108,8 @@ changes file lists both (tests/cases/output_traces/changes.txt).
 Layout
 ======
 
-Both dies were built by the flow of release 2.1, unchanged but for the
-placed-design check, which now counts the 139 clock gates on the scan
+Both dies were first built by the flow of release 2.1, unchanged but for
+the placed-design check, which now counts the 139 clock gates on the scan
 enable tree apart from the 10,115 scan registers. Synthesis gives 47,153
 cells. The figures of the flow's own reports are given in the table below
 (slack at 7.692 ns for the block, 8.695 ns for the derivative).
@@ -120,8 +120,8 @@ Figure                                Block               Compact derivative
 placement WNS                         -0.067 ns           +1.174 ns
 setup and hold after routing          +0.36 / +0.10 ns    +1.50 / +0.10 ns
 route DRC, antenna nets               0, 0                0, 0
-placed density at the spare clusters  passes              0.829 (limit 0.85)
-bank read registers to a gate group   passes              27.7 um (limit 30)
+placed density at the spare clusters  0.745               0.829 (limit 0.85)
+bank read registers to a gate group   400.9 um, failed    27.7 um (limit 30)
 cells in the final layout             60,266              57,449
 ====================================  ==================  ====================
 
@@ -182,10 +182,50 @@ on the block and 0.454 ns on the derivative, against 0.6 ns), current
 density (worst ratio 0.146 and 0.112, Metal1), the port traces and the
 abstract against release 1.3's.
 
+Read registers out of reach
+===========================
+
+The placed-design check (``make check-floorplan``), run on the block's
+signed-off placement after the runs above, failed in two banks::
+
+  FAIL  bank 6 spare groups  32 read registers within 400.9 um of one of 11 groups (at most 30 um)
+  FAIL  bank 8 spare groups  32 read registers within 61.9 um of one of 11 groups (at most 30 um)
+
+Bank 6's ``read_data[9]`` sat 300 um above its row, beside the bank's read
+gate and ``read_pending`` flip-flop, and the gate's test enable shared a
+repair-buffered leaf net with five gates of banks 5 to 7 spread over 500
+um. Two of bank 8's registers sat past the macro's corner, as on the
+derivative's 0.68 trial. The placement that passed the check at 20:07 was
+of the netlist before RV-1's mend, so nothing had run it on the signed-off
+layout, and CI would have failed on it. The signed-off layouts of
+29e4be9 are therefore superseded.
+
+The place stage now moves every bank read register that lies more than
+``read_row_reach`` (20 um, Manhattan) from its place in its bank's row,
+under the macro output pin that feeds it through any repair buffers, back
+there after the timing-driven placement and again after repair, each time
+before detailed placement (commit e5ace54). The results are given in the
+table below.
+
+================================  ==================  ====================
+Figure                            Block               Compact, 0.68
+================================  ==================  ====================
+registers moved, two passes       5, 0                5, 0
+worst bank group reach            27.7 um             27.7 um
+placed density at spare clusters  0.745               0.819 (0.857 at 0.70)
+placement WNS                     +0.252 ns           +1.243 ns
+flow slack after routing          +0.53 / +0.10 ns    +1.55 / +0.10 ns
+placed-design check               105 passed          108 passed
+================================  ==================  ====================
+
+At 0.70 the moved registers raised the derivative's density around
+bank5g9 to 0.857, and 0.69 gave 0.829, so the derivative places at 0.68.
+
 Open
 ====
 
-* The release run from a clean checkout with ``--release``.
+* Sign-off of the layouts of commit e5ace54 in all three configurations,
+  then the release run from a clean checkout with ``--release``.
 * RV-3 and RV-4 were not run, and the model sets a block's flag at its
   last beat. A change in the cycle of a block's first beat is not tested.
 * The two mutant survivors above.

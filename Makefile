@@ -386,8 +386,8 @@ own-checks-compact:
 	  check-clocks check-clocks-bad check-current-density check-current-density-bad check-abstract check-abstract-bad \
 	  check-spares-bad path-classes check-spares-view-bad DENSITY_IR_DIR=build/signoff/compact/ir
 
-signoff-build: synth final gds views $(FINAL_IMAGE) rule-report-routed check-gds-bad check-weak-netlist-bad \
-               compare-abstract-bad
+signoff-build: synth final gds views $(FINAL_IMAGE) rule-report-routed check-floorplan check-gds-bad \
+               check-weak-netlist-bad compare-abstract-bad
 
 # Both grades judge the one layout, one after the other, since each run
 # renews its own rows of the record. The current density is checked at the

@@ -85,3 +85,7 @@ signoff,release_3_0,b26bf5a,1.373,0,0.056,0,0,1148633,60266,signoff run --record
 signoff,release_3_0_130,b26bf5a,0.370,0,0.056,0,0,1148633,60266,signoff run --record on the main build at 130 MHz: SIGNOFF PASS 30 passed; power 48.194 mW; workload_ns 879287.905
 signoff,release_3_0_compact,7110014,1.465,0,0.061,0,0,1109518,57449,signoff run --record on the main build of the compact derivative: SIGNOFF PASS 30 passed; power 40.832 mW; workload_ns 992457.089
 checks,own_3_0,f5dd251,,,,,,,,make own-checks and own-checks-compact pass: scan shift 11192 bits 0 wrong; scan capture 76/63 and 82/57 gates closed/open 0 wrong with bad cases failing; reset-x; clk skew at slow 0.524 and 0.454 ns; current density worst ratio 0.146 and 0.112 (Metal1); port traces 20 of 22 with the listed weak run; abstract same as release 1.3's
+place,read_rows,e5ace54,0.252,0,,,,,,place stage with the read-row step: block 5 registers moved then 0; placement WNS +0.252 ns (from -0.067); every bank within 27.7 um of a gate group; compact at 0.68: 0.819 spare density and 27.7 um (0.857 at 0.70; 0.829 at 0.69)
+signoff,partial_3_0,9ffdb03,1.585,0,0.092,0,0,1142300,59425,signoff run --only (layout timing power ir goals; no bench mutants coverage faults gatesim rtl drc lvs) at 115 MHz on the read-row layout: 21 passed; goals failed only on step_overhead_cycles which needs the bench; power 42.39 mW
+signoff,partial_3_0_130,9ffdb03,0.582,0,0.092,0,0,1142300,59425,the same at 130 MHz: 21 passed; goals failed only on step_overhead_cycles; power 47.836 mW
+signoff,partial_3_0_compact,295f37c,1.538,0,0.097,0,0,1117300,58460,the same for the compact derivative at 0.68: 21 passed; goals failed only on step_overhead_cycles; power 40.419 mW

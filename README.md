@@ -26,8 +26,10 @@ mends five block rules, with stale bits in place of the 2-bit generation,
 the flag clear and rewrite stop at a block's first beat, the rewrite stop
 when its bank becomes the write bank again, the drop of a prepared step on
 a burst switch in the two cycles before its snapshot, and every clock
-gate's test enable on `scan_en`. The flow, outlines, pins and settings are
-those of release 2.1. Release 2.2 made the same overrun fix in the metal
+gate's test enable on `scan_en`. The outlines, pins and flow are those of
+release 2.1, with one placement step added that keeps each bank's read
+registers in their row, and the compact derivative places at a density
+target of 0.68. Release 2.2 made the same overrun fix in the metal
 layers of both dies of release 2.1. It was signed off on the main build and
 never released, and release 3.0 supersedes it.
 
@@ -36,11 +38,10 @@ more clock gates, which took the workload's power 16.7% below release 1.3's
 in both grades on the same outline and pins. Release 2.1 added the compact
 derivative beside release 2.0's unchanged layout.
 
-The pictures show the routed layouts of releases 2.0 and 2.1. Release 3.0
-keeps their outlines, pins and floorplans, and its own pictures are not
-committed.
+The pictures show the routed layouts of release 3.0 at commit 9ffdb03
+(`make final-image`).
 
-| Routed layout (release 2.0) | Compact derivative (release 2.1) |
+| Routed layout (release 3.0) | Compact derivative (release 3.0) |
 |---|---|
 | ![Routed layout](doc/layout.png) | ![Compact derivative](doc/layout_compact.png) |
 
@@ -83,6 +84,32 @@ model/ and tb/. views/ holds release 3.0's views of the block, and
 views/compact those of the compact derivative.
 
 ## Targets and results of release 3.0
+
+The tables of this section give the figures of release 3.0's first
+layouts, judged at commit 29e4be9. They passed sign-off in all three
+configurations, but the placed-design check, run afterwards, found read
+registers of banks 6 and 8 out of their spare groups' reach, so those
+layouts are superseded by the layouts of commit 9ffdb03, built with the
+placement's read-row step (runs/release_3_0.rst, section Read registers
+out of reach). The new layouts were judged only in part before this
+README was written, by `signoff run ... --only` with the layout, timing,
+power and IR checks (build/signoff/full_e5, full_130_e5, compact_e5),
+with the figures below.
+
+| Figure (partial runs of commit 9ffdb03's layouts) | Limit | 115 MHz | 130 MHz | Compact derivative |
+|---|---|---|---|---|
+| Setup at slow, `func` | 8.695 / 7.692 ns | +1.585 ns | +0.582 ns | +1.538 ns |
+| Hold at fast | 0 | +0.092 ns | +0.092 ns | +0.097 ns |
+| Shift setup at slow | 40 ns | +7.599 ns | +6.596 ns | +7.733 ns |
+| Power at the workload, typical (goal) | 46.0 / 51.9 / 42.61 mW | 42.39 mW | 47.84 mW | 40.42 mW |
+| Workload run length (goal) | release 1.3's | equal | equal | equal |
+| Static IR drop | 3% | 0.038% | 0.043% | 0.051% |
+| Cells in the final layout | | 59,425 | the same layout | 58,460 |
+| Placed-design check | all | 105 of 105 | the same layout | 108 of 108 |
+| Checks passed of those run | all | 21 of 22; goals failed only on the step overhead, which needs the bench's figures | the same | 21 of 22, the same |
+
+Their full sign-off, with the bench, mutants, coverage, faults, gate-level
+runs, rtl, DRC and LVS, and the record, is open (section Status).
 
 The block's figures come from the sign-off runs of both configurations on
 the main build of the inputs of commit b26bf5a: `make signoff-build`, then
@@ -234,9 +261,15 @@ on Metal4 and Metal5, padding of wide cells, reserved Metal5 tracks), and
 
 ## Status
 
-Release 3.0 is signed off on the main build but not yet released: its
-release run from a clean checkout, with `--release`, has not been made. On
-the inputs of commit b26bf5a the 115 MHz configuration ended `SIGNOFF PASS`
+Release 3.0 is not yet signed off. Its first layouts were signed off on
+the main build as below, and then superseded, because the placed-design
+check found bank read registers out of their spare groups' reach (bank 6
+at 400.9 um and bank 8 at 61.9 um, limit 30 um). The place stage now puts
+such registers back in their bank's row, and the layouts of commit 9ffdb03
+pass the check (105 and 108 items) and the part of sign-off that was run
+(section Targets and results). Their full sign-off and the release run
+are the next steps. CI of commit 9ffdb03 is given in the run table
+(runs/runs.csv). On the inputs of commit b26bf5a the 115 MHz configuration ended `SIGNOFF PASS`
 with 31 passed, its ten planted faults caught, and the 130 MHz
 configuration with 30 passed (build/signoff/full and full_130). On the
 inputs of commit 7110014 the compact derivative ended `SIGNOFF PASS` with
@@ -288,8 +321,10 @@ and RV-1 to RV-4):
 
 Open for release 3.0:
 
-- The release run from a clean checkout with `--release`, and the release
-  commit.
+- Sign-off of the layouts of commit 9ffdb03 in all three configurations
+  with `--record`, then the release run from a clean checkout with
+  `--release`, and the release commit. The runs.csv rows and
+  runs/signoff.csv still hold the figures of the superseded layouts.
 - RV-3 and RV-4 of the design review were not run. In RV-3 a rewrite that
   ends one or two edges before its bank becomes the write bank again lets
   the bank enter the window and make its cell fresh, and the tracking step
@@ -303,17 +338,12 @@ Open for release 3.0:
 - An identity change applied in the cycle of a block's first beat is not
   tested.
 - Two local placement checks of the compact derivative lie near their
-  limits: the placed density around spare cluster `r0c08` is 0.829 against
-  0.85, and bank 8's read registers lie within 27.7 um of a spare group
-  against 30 um.
+  limits: the placed density around the spare clusters is 0.819 against
+  0.85, and the bank read registers lie within 27.7 um of a spare group
+  against 30 um, on both dies.
 - Mutant survivors 5 (`cfg_apply` never reset, in the decision unit) and 97
   (lane 1's `idle_wait != 4'd0` stuck at 1) remain, the same changes as
   survivors 21 and 98 of runs/mutants_survivors.rst.
-- On the main build the block's placed-design check (spare clusters,
-  ties, bank groups, chains) and its spare reach were last run on an
-  earlier placement, not on the signed-off layout, because `make signoff`
-  runs them for the derivative only.
-- The layout pictures in doc/ are still those of releases 2.0 and 2.1.
 - Carried from earlier releases: IR with an ideal feed at every TopMetal1
   pin, metal density unchecked, the SRAMs as black boxes in DRC and LVS,
   the SRAM's -55 C view at fast, the abstract checked by script only.

@@ -21,6 +21,10 @@ document derives. The figures of the delivered layout come from the
 sign-off runs build/signoff/full (115 MHz) and build/signoff/full_130
 (130 MHz) on the main build of the inputs of commit b26bf5a, from the own
 checks of that build and from its views build (section Hand-off views).
+These are the figures of release 3.0's first layouts. The layouts of commit
+9ffdb03, whose placement keeps each bank's read registers in their row,
+replace them with the same outline, pins and netlist, and their figures
+follow when they are signed off. The README gives the part that was run.
 
 =====================  ====================================================
 Item                   Value

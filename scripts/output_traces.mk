@@ -74,9 +74,9 @@ check-outputs-bad:
 	cp -r rtl $(TRACE_BUILD)/bad/rtl
 	patch -s -p1 -d $(TRACE_BUILD)/bad < $(TRACE_BAD_PATCH)
 	$(call sim_bench_bound,$(TRACE_BUILD)/bad/bench,$(call trace_rtl,$(TRACE_BUILD)/bad/rtl),tests/output_recorder.sv)
-	if ( $(call check_traces,$(TRACE_BUILD)/bad/rtl,$(TRACE_BUILD)/bad,rtl/ with $(TRACE_BAD_PATCH)) ) \
+	if ( $(call check_traces,$(TRACE_BUILD)/bad/rtl,$(TRACE_BUILD)/bad,rtl/ with $(TRACE_BAD_PATCH),--changes $(TRACE_CHANGES)) ) \
 	     > $(TRACE_BUILD)/bad/check.log 2>&1; then \
 	  echo "the output comparison passed a changed gate enable"; exit 1; \
 	fi
 	grep -E '^(FAIL|OUTPUT TRACES)|did not end' $(TRACE_BUILD)/bad/check.log
-	grep -q 'differs at cycle' $(TRACE_BUILD)/bad/compare.log
+	grep -q '^FAIL .*differs at cycle' $(TRACE_BUILD)/bad/compare.log

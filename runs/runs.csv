@@ -89,3 +89,4 @@ place,read_rows,e5ace54,0.252,0,,,,,,place stage with the read-row step: block 5
 signoff,partial_3_0,9ffdb03,1.585,0,0.092,0,0,1142300,59425,signoff run --only (layout timing power ir goals; no bench mutants coverage faults gatesim rtl drc lvs) at 115 MHz on the read-row layout: 21 passed; goals failed only on step_overhead_cycles which needs the bench; power 42.39 mW
 signoff,partial_3_0_130,9ffdb03,0.582,0,0.092,0,0,1142300,59425,the same at 130 MHz: 21 passed; goals failed only on step_overhead_cycles; power 47.836 mW
 signoff,partial_3_0_compact,295f37c,1.538,0,0.097,0,0,1117300,58460,the same for the compact derivative at 0.68: 21 passed; goals failed only on step_overhead_cycles; power 40.419 mW
+ci,release_3_0,616d560,,,,,,,,fresh clone; bash .ci/run with empty HOME and CI_THREADS=6: lock design bench mutants coverage pass on the project bench; placement and placed-design checks with the read-row step; scan shift and scan capture with bad cases; port traces with the listed weak change and the bad case caught on stalls; derivative's placement; scoreboard cases; 22 min 43 s

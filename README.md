@@ -268,8 +268,8 @@ at 400.9 um and bank 8 at 61.9 um, limit 30 um). The place stage now puts
 such registers back in their bank's row, and the layouts of commit 9ffdb03
 pass the check (105 and 108 items) and the part of sign-off that was run
 (section Targets and results). Their full sign-off and the release run
-are the next steps. CI of commit 9ffdb03 is given in the run table
-(runs/runs.csv). On the inputs of commit b26bf5a the 115 MHz configuration ended `SIGNOFF PASS`
+are the next steps. `bash .ci/run` in a fresh clone of commit 616d560
+with an empty HOME passed in 22 minutes 43 seconds (CI_THREADS=6). On the inputs of commit b26bf5a the 115 MHz configuration ended `SIGNOFF PASS`
 with 31 passed, its ten planted faults caught, and the 130 MHz
 configuration with 30 passed (build/signoff/full and full_130). On the
 inputs of commit 7110014 the compact derivative ended `SIGNOFF PASS` with

@@ -17,14 +17,13 @@ The block's main figures are given in the table below for release 3.0,
 the delivered block, whose base layers are built anew from the mended RTL
 on release 2.1's outline, pins and flow. The outline was frozen with the
 RTL of commit 5acb712 and follows from its synthesis, as the floorplan
-document derives. The figures of the delivered layout come from the
-sign-off runs build/signoff/full (115 MHz) and build/signoff/full_130
-(130 MHz) on the main build of the inputs of commit b26bf5a, from the own
-checks of that build and from its views build (section Hand-off views).
-These are the figures of release 3.0's first layouts. The layouts of commit
-9ffdb03, whose placement keeps each bank's read registers in their row,
-replace them with the same outline, pins and netlist, and their figures
-follow when they are signed off. The README gives the part that was run.
+document derives. The figures of the delivered layout, the final DEF of
+commit 9ffdb03, come from the sign-off runs build/signoff/full (115 MHz)
+and build/signoff/full_130 (130 MHz) on the main build of the inputs of
+commit 0d074f3, from the own checks of that build and from its views build
+(section Hand-off views). Those of the compact derivative, the final DEF of
+commit 295f37c, come from the run build/signoff/compact on the same build
+(section Second die: compact derivative).
 
 =====================  ====================================================
 Item                   Value
@@ -36,7 +35,7 @@ core                   2,159.04 um x 1,542.24 um, 3.3298 mm2, 1.4 to 1
 core offset            10.56 um east and 7.56 um north of the die origin
 cells                  47,153 after synthesis by unit (47,162 in the
                        synthesis total with the nine banks), 10,115 of
-                       them registers, 60,266 in the final layout with
+                       them registers, 59,425 in the final layout with
                        scan, tree and repair buffers and 1,719 spare
                        cells, the nine banks and fill cells aside
 clock gates            139 latch-based gates (sg13g2_slgcp_1), each with
@@ -68,26 +67,26 @@ section Clocks. The SRAM clock pin lead comes from the own clock check.
 Figure                                      115 MHz             130 MHz
 ==========================================  ==================  ==================
 signed-off ``clk`` period                   8.695 ns            7.692 ns
-setup in ``func``, slow / typical / fast    +1.373 / +2.852 /   +0.370 / +1.849 /
-                                            +3.309 ns           +2.306 ns
-hold in ``func``, fast / typical / slow     +0.056 / +0.143 /   +0.056 / +0.143 /
-                                            +0.284 ns           +0.284 ns
-setup in ``shift``, slow / typical / fast   +7.594 / +8.056 /   +6.591 / +7.053 /
-                                            +8.295 ns           +7.292 ns
-hold in ``shift``, fast / typical / slow    +0.056 / +0.143 /   +0.056 / +0.143 /
-                                            +0.284 ns           +0.284 ns
-removal in ``shift``, fast / typical /      +0.112 / +0.211 /   the same
-slow                                        +0.385 ns
-``clk`` latency, slow / typical / fast      1.729 / 1.121 /     the same
-(mean)                                      0.769 ns
-SRAM clock pin lead, slow                   0.28 to 0.44 ns     the same
-power at the workload, typical              42.71 mW            48.19 mW
+setup in ``func``, slow / typical / fast    +1.585 / +2.787 /   +0.582 / +1.784 /
+                                            +3.269 ns           +2.266 ns
+hold in ``func``, fast / typical / slow     +0.092 / +0.185 /   +0.092 / +0.185 /
+                                            +0.303 ns           +0.303 ns
+setup in ``shift``, slow / typical / fast   +7.599 / +8.058 /   +6.596 / +7.055 /
+                                            +8.296 ns           +7.293 ns
+hold in ``shift``, fast / typical / slow    +0.092 / +0.185 /   +0.092 / +0.185 /
+                                            +0.303 ns           +0.303 ns
+removal in ``shift``, fast / typical /      +0.119 / +0.218 /   the same
+slow                                        +0.386 ns
+``clk`` latency, slow / typical / fast      1.533 / 0.992 /     the same
+(mean)                                      0.677 ns
+SRAM clock pin lead, slow                   0.259 to 0.385 ns   the same
+power at the workload, typical              42.39 mW            47.84 mW
 step of 16 candidates, 6,934 cycles         60.3 us             53.3 us
 ==========================================  ==================  ==================
 
 The Liberty models serve both grades. Their minimum period for ``clk`` is
 the shortest period that sign-off supports with its 5% derates and 0.26 ns
-of setup uncertainty, 7.323 ns at the slow corner, and not the nominal
+of setup uncertainty, 7.111 ns at the slow corner, and not the nominal
 figure of the model writer, so a chip timed with them never accepts a
 period that sign-off does not. Only the two grades' periods are signed
 off. The shift constraints bound the crossings by one ``clk`` period too,
@@ -152,9 +151,9 @@ modes.
 ==========  =======  ============
 Clock       Corner   Mean arrival
 ==========  =======  ============
-clk         slow     1.729 ns
-clk         typical  1.121 ns
-clk         fast     0.769 ns
+clk         slow     1.533 ns
+clk         typical  0.992 ns
+clk         fast     0.677 ns
 ring_clk    slow     1.164 ns
 ring_clk    typical  0.737 ns
 ring_clk    fast     0.490 ns
@@ -162,22 +161,22 @@ ring_clk    fast     0.490 ns
 
 The least and largest arrival and the skew over flip-flops and SRAM clock
 pins are measured by the own clock check (``make check-clocks``, nominal
-extraction) on release 3.0's layout: 1.199 to 1.723 ns with 0.524 ns of
-skew at slow, 0.785 to 1.113 ns with 0.328 ns at typical and 0.546 to
-0.763 ns with 0.217 ns at fast, over 9,242 sinks. The models' rising ``clk`` arcs
-span 1.241 to 1.770 ns at the slow corner (section Hand-off views). Each of
+extraction) on release 3.0's layout: 1.045 to 1.511 ns with 0.466 ns of
+skew at slow, 0.671 to 0.974 ns with 0.302 ns at typical and 0.454 to
+0.659 ns with 0.205 ns at fast, over 9,242 sinks. The models' rising ``clk`` arcs
+span 1.078 to 1.577 ns at the slow corner (section Hand-off views). Each of
 the nine SRAM clock pins is scheduled ahead of its own read registers, so
 that the SRAM's clock-to-output gets more of the cycle (floorplan document,
 section SRAM clock pins). On release 3.0's layout the own clock check gives
-leads of 0.275 to 0.439 ns at the slow corner and 0.124 to 0.189 ns at the
+leads of 0.259 to 0.385 ns at the slow corner and 0.113 to 0.166 ns at the
 fast corner, without derates. The chip should balance its neighbours of
 ``clk`` to the mean, and those of the ring to the ``ring_clk`` mean. The
 registers that face the ports lie close to the mean. Sign-off's port skew,
 the largest distance of a port register's clock arrival from the mean, is
-0.132 ns for ``clk`` at the slow corner, at the register of ``res_tvalid``,
-both in ``func`` and in ``shift``, where every chain register counts as a
-port register. The Liberty models carry each corner's insertion delay as
-the clock pins' latency, and the latency does not depend on the grade.
+0.035 ns for ``clk`` at the slow corner in ``func``, and 0.106 ns in
+``shift``, where every chain register counts as a port register. The
+Liberty models carry each corner's insertion delay as the clock pins'
+latency, and the latency does not depend on the grade.
 
 ``ring_clk`` is asynchronous to ``clk``. Every crossing between the two is
 synchronized inside the block, so the chip must declare the two clocks
@@ -220,8 +219,8 @@ its own clk period.
 =======  ==========  ====================  ====================
 Grade    Power       Drop on ``VDD``       Drop on ``VSS``
 =======  ==========  ====================  ====================
-115 MHz  42.71 mW    0.037% (0.447 mV)     0.038% (0.455 mV)
-130 MHz  48.19 mW    0.042% (0.504 mV)     0.043% (0.514 mV)
+115 MHz  42.39 mW    0.038% (0.454 mV)     0.038% (0.450 mV)
+130 MHz  47.84 mW    0.043% (0.513 mV)     0.042% (0.508 mV)
 =======  ==========  ====================  ====================
 
 These figures assume that the chip feeds every TopMetal1 pin shape of the
@@ -234,7 +233,7 @@ about 2.8 mV at 100 mA by estimate, and 11.3 mV if fed at one edge only.
 The chip's TopMetal2 straps should therefore cross the block over its
 height, with enough TopVia2 cuts at every crossing to stay within the kit's
 DC limits at 100 mA. At release 3.0's currents of the 130 MHz grade the
-block's own supply wires and vias lie at most at 0.146 of their DC current
+block's own supply wires and vias lie at most at 0.152 of their DC current
 limits, on Metal1 (own check ``make check-current-density`` with the
 currents of the run build/signoff/full_130).
 
@@ -398,14 +397,14 @@ Hand-off views
 Every view is built by ``make views`` from the final layout into
 build/views, and ``make signoff`` runs it. The abstract and the five
 Liberty models of release 3.0 are also committed under views/ (commit
-b26bf5a), with the spare-cell list, which is unchanged since release 2.0,
+9ffdb03), with the spare-cell list, which is unchanged since release 2.0,
 and each sign-off run of either grade proves them equal to those just
 built. The figures of these notes come from the sign-off runs
 build/signoff/full (115 MHz) and build/signoff/full_130 (130 MHz), both
-with ``--record`` on the main build of the inputs of commit b26bf5a, from
-the own checks of that build and from its views build. Since commit
-f5dd251 ``make signoff`` holds the rebuilt final DEF to the checksum of the
-judged layout (flow/sync_refiner/release_3_0.sha256). The run record
+with ``--record`` on the main build of the inputs of commit 0d074f3, from
+the own checks of that build and from its views build. ``make signoff``
+holds the rebuilt final DEF to the checksum of the judged layout, committed
+at 9ffdb03 (flow/sync_refiner/release_3_0.sha256). The run record
 "Release 3.0: block rules mended on new base layers" describes the
 change. The views serve both grades. They are listed in the table below,
 with their sizes in that build.
@@ -419,11 +418,11 @@ sync_refiner.lef              128 kB       abstract: class BLOCK, outline, 157 s
                                            on their edges, ``VDD`` and ``VSS`` on TopMetal1,
                                            obstructions on Metal1 to TopMetal1 that leave
                                            every reserved Metal5 track open
-sync_refiner_slow.lib         508 kB       timing model in ``func`` at 1.08 V and 125 C
-sync_refiner_typical.lib      510 kB       timing model in ``func`` at 1.20 V and 25 C
-sync_refiner_fast.lib         501 kB       timing model in ``func`` at 1.32 V and -40 C
-sync_refiner_shift_slow.lib   522 kB       timing model in ``shift`` at 1.08 V and 125 C
-sync_refiner_shift_fast.lib   515 kB       timing model in ``shift`` at 1.32 V and -40 C
+sync_refiner_slow.lib         507 kB       timing model in ``func`` at 1.08 V and 125 C
+sync_refiner_typical.lib      502 kB       timing model in ``func`` at 1.20 V and 25 C
+sync_refiner_fast.lib         499 kB       timing model in ``func`` at 1.32 V and -40 C
+sync_refiner_shift_slow.lib   521 kB       timing model in ``shift`` at 1.08 V and 125 C
+sync_refiner_shift_fast.lib   513 kB       timing model in ``shift`` at 1.32 V and -40 C
 sync_refiner_spares.txt       141 kB       the 1,719 spare cells, each with its cell,
                                            lower-left corner, orientation and cluster
 sync_refiner.v                17.7 MB      final netlist, with scan
@@ -452,8 +451,8 @@ of the constraints. Those checks are stricter than the block needs.
 The insertion delay is given as rising and falling arcs, and the chip must
 take the rising ones, because every register and SRAM of the block is
 clocked on the rising edge. At zero slew the rising arcs of ``clk`` run
-from 1.241 to 1.770 ns at the slow corner, 0.829 to 1.147 ns at typical and
-0.591 to 0.796 ns at fast. The arcs assume an ideal edge at the pin, so the
+from 1.078 to 1.577 ns at the slow corner, 0.698 to 1.010 ns at typical and
+0.481 to 0.693 ns at fast. The arcs assume an ideal edge at the pin, so the
 chip adds the delay of its own clock driver. The arrival by sink group is
 given for release 2.0's layout in the run record "Clock insertion delay of
 the models against the clock check", section Arrival by sink group, and
@@ -470,34 +469,31 @@ period and comparison reports).
 ============  ================  ====================
 Model         ``clk`` minimum   ``ring_clk`` minimum
 ============  ================  ====================
-slow          7.323 ns          22.725 ns
-typical       5.843 ns          21.772 ns
-fast          5.387 ns          21.212 ns
-shift slow    16.927 ns         16.049 ns
-shift fast    12.858 ns         12.446 ns
+slow          7.111 ns          22.869 ns
+typical       5.909 ns          21.861 ns
+fast          5.426 ns          21.267 ns
+shift slow    16.979 ns         15.075 ns
+shift fast    12.888 ns         12.084 ns
 ============  ================  ====================
 
 At the slow corner in ``func`` the ``clk`` figure is set by the read of
-bank 6 into its read register. At the typical and fast corners it is set by
+bank 4 into its read register. At the typical and fast corners it is set by
 ``res_tready`` into the result stream's fill count. The shift models'
 ``clk`` figure comes from the recovery of ``rst_n`` at a read register of
-bank 7, through the reset bypass of ``shift`` and the reset net's buffers,
+bank 5, through the reset bypass of ``shift`` and the reset net's buffers,
 as the section Release 2.0 against release 1.3 derives for release 2.0.
 Their ``ring_clk`` figure comes from ``scan_en`` at the test enable of the
-configuration synchronizer's clock gate for the ring status.
+ring node's clock gate for the configuration set of cell 0.
 
 Against flat timing of the routed block at the same corner, setup, hold and
-clock to output agree within 1% at every port at both periods, except 8, 10
+clock to output agree within 1% at every port at both periods, except 6, 6
 and 20 of the 612 port checks in ``func`` at the slow, typical and fast
-corners and 4 and 10 of the 314 in ``shift`` at slow and fast. Most of them
-lie on ``ring_in_data`` and are larger in the model, so they are
-pessimistic for the chip: setup by up to 5.2 ps (``ring_in_data[2]`` at
-fast) and hold by up to 6.8 ps (``ring_in_data[0]`` at slow). The others
-are the setup of ``res_tready`` at slow and typical and of ``rst_n`` at
-typical. Of these, only the setup of ``res_tready`` at slow is optimistic,
-by 0.7 ps (1.03%), in both modes. The largest optimistic figure of all is
-5.5 ps (0.45%), at the hold of ``rst_n`` against ``ring_clk`` in the shift
-model at slow.
+corners and 3 and 10 of the 314 in ``shift`` at slow and fast. Every one of
+them lies on ``ring_in_data`` and is larger in the model, so it is
+pessimistic for the chip: setup by up to 5.4 ps (``ring_in_data[2]`` at
+fast) and hold by up to 6.7 ps (``ring_in_data[0]`` at slow). The largest
+optimistic figure of all is 5.3 ps (0.40%), at the hold of ``rst_n``
+against ``ring_clk`` in the shift model at slow.
 
 ``make check-abstract`` reads the abstract and shows that every one of the
 928 reserved tracks is open across the block, that every pin lies on its
@@ -525,13 +521,13 @@ release 2.0's.
 ===============================================  ====================  ====================
 Rule                                             Release 2.0           Release 3.0
 ===============================================  ====================  ====================
-padded cells with five or more signal pins       7,965 of 7,965        7,961 of 7,961
+padded cells with five or more signal pins       7,965 of 7,965        7,972 of 7,972
 spare cells placed, none of a padded master      1,719 of 1,719        1,719 of 1,719
-clock trunks                                     753                   801
-clock trunk wire on Metal4 and Metal5            81,233 um and         83,884 um and
-                                                 89,396 um             94,784 um
+clock trunks                                     753                   753
+clock trunk wire on Metal4 and Metal5            81,233 um and         78,968 um and
+                                                 89,396 um             95,162 um
 clock trunk wire below Metal4, not pin access    0 um                  0 um
-Metal5 shapes on the 928 reserved tracks         0 of 49,900           0 of 50,357
+Metal5 shapes on the 928 reserved tracks         0 of 49,900           0 of 51,609
 ===============================================  ====================  ====================
 
 Release 2.0 against release 1.3
@@ -771,9 +767,9 @@ spare lattice (floorplan document, section Compact derivative), and signed
 off by signoff/sync_refiner_compact.toml at 8.695 ns only. Everything in
 these notes holds for it except what this section gives. Its figures come
 from the sign-off run build/signoff/compact (``signoff run ... --record``
-on the main build of the inputs of commit 7110014, ``SIGNOFF PASS`` with
+on the main build of the inputs of commit 0d074f3, ``SIGNOFF PASS`` with
 30 passed), the own checks of the same layout and the views in
-views/compact, committed at 7110014. The main figures of release 3.0 are
+views/compact, committed at 295f37c. The main figures of release 3.0 are
 given in the table below beside the block's.
 
 =======================  ====================================  ====================================
@@ -783,7 +779,7 @@ die                      2,180.16 x 1,557.36 um, 3.3953 mm2    1,947.36 x 1,391.
 core                     2,159.04 x 1,542.24 um                1,926.24 x 1,375.92 um
 core offset              10.56 um east, 7.56 um north          the same
 speed grades             115 MHz and 130 MHz                   115 MHz
-cells in the final       60,266, 1,719 spares                  57,449, 1,277 spares
+cells in the final       59,425, 1,719 spares                  58,460, 1,277 spares
 layout, filler aside
 reserved Metal5 tracks   928, all open                         829, all open
 supply pins              28 ``VDD``, 29 ``VSS`` on TopMetal1   25 ``VDD``, 26 ``VSS`` on TopMetal1
@@ -816,24 +812,24 @@ table below. It is the same in both modes.
 ==========  =======  ============  ============
 Clock       Corner   Block         Derivative
 ==========  =======  ============  ============
-clk         slow     1.729 ns      1.803 ns
-clk         typical  1.121 ns      1.141 ns
-clk         fast     0.769 ns      0.766 ns
-ring_clk    slow     1.164 ns      1.054 ns
-ring_clk    typical  0.737 ns      0.669 ns
-ring_clk    fast     0.490 ns      0.448 ns
+clk         slow     1.533 ns      1.638 ns
+clk         typical  0.992 ns      1.054 ns
+clk         fast     0.677 ns      0.717 ns
+ring_clk    slow     1.164 ns      0.984 ns
+ring_clk    typical  0.737 ns      0.626 ns
+ring_clk    fast     0.490 ns      0.416 ns
 ==========  =======  ============  ============
 
-The own clock check with nominal extraction gives 1.301 to 1.754 ns with
-0.454 ns of skew at slow, 0.835 to 1.128 ns with 0.293 ns at typical and
-0.571 to 0.765 ns with 0.194 ns at fast, over 9,242 sinks, the nine SRAM
-clock pins among them. Their leads over their read registers are 0.217 to
-0.404 ns at slow and 0.094 to 0.177 ns at fast. Sign-off's register skew
-is 0.136 ns and its port skew 0.076 ns. The FFT and sync-controller
+The own clock check with nominal extraction gives 1.139 to 1.598 ns with
+0.459 ns of skew at slow, 0.747 to 1.040 ns with 0.293 ns at typical and
+0.516 to 0.704 ns with 0.188 ns at fast, over 9,242 sinks, the nine SRAM
+clock pins among them. Their leads over their read registers are 0.238 to
+0.400 ns at slow and 0.104 to 0.173 ns at fast. Sign-off's register skew
+is 0.154 ns and its port skew 0.079 ns. The FFT and sync-controller
 neighbours are balanced to the ``clk`` mean as for the block, and the ring
 neighbours to the ``ring_clk`` mean. At zero slew the models' rising clk
-arcs run from 1.314 to 1.792 ns at the slow corner, 0.842 to 1.144 ns at
-typical and 0.579 to 0.780 ns at fast.
+arcs run from 1.169 to 1.630 ns at the slow corner, 0.768 to 1.057 ns at
+typical and 0.541 to 0.740 ns at fast.
 
 Models
 ------
@@ -842,14 +838,16 @@ The derivative's abstract, five Liberty models (``func`` slow, typical and
 fast, ``shift`` slow and fast) and spare-cell list are committed in
 views/compact and proved equal to those rebuilt in every sign-off run of
 its configuration. The netlists, SPEF and SDC are built with them into
-build/compact/views. The models' minimum clk period is 7.230 ns at slow in
-``func`` and 18.010 ns in ``shift``, the largest figure of flat timing
+build/compact/views. The models' minimum clk period is 7.158 ns at slow in
+``func`` and 17.398 ns in ``shift``, the largest figure of flat timing
 with the committed constraints, rounded up to the picosecond. In
-``shift`` it is set by ``scan_en`` at the test enable of a lane's clock
-gate. Against flat timing, 2, 2 and 7 of the 306 port checks in ``func``
-at slow, typical and fast and 3 and 7 of the 314 in ``shift`` differ by
-more than 1%. The chip must take the derivative's own views: its pins,
-outline and open tracks differ from the block's.
+``shift`` it is set by the recovery of ``rst_n`` at a register of the
+ramp generator. Against flat timing, 1, 4 and 8 of the 306 port checks in
+``func`` at slow, typical and fast and 1 and 8 of the 314 in ``shift``
+differ by more than 1%. All but one lie on ``ring_in_data`` and are
+pessimistic, by up to 6.4 ps. The setup of ``scan_in[7]`` at typical is
+optimistic by 0.1 ps (3.85%). The chip must take the derivative's own
+views: its pins, outline and open tracks differ from the block's.
 
 Power
 -----
@@ -863,12 +861,12 @@ as for the block.
 ============  ==========  ====================  ====================
 Layout        Power       Drop on ``VDD``       Drop on ``VSS``
 ============  ==========  ====================  ====================
-block         42.71 mW    0.037% (0.447 mV)     0.038% (0.455 mV)
-derivative    40.83 mW    0.044% (0.529 mV)     0.040% (0.479 mV)
+block         42.39 mW    0.038% (0.454 mV)     0.038% (0.450 mV)
+derivative    40.42 mW    0.051% (0.614 mV)     0.043% (0.518 mV)
 ============  ==========  ====================  ====================
 
-Of the 1.87 mW between the two, 1.63 mW lies in sign-off's clock group.
-The supply wires and vias lie at most at 0.112 of their DC current
+Of the 1.97 mW between the two, 1.85 mW lies in sign-off's clock group.
+The supply wires and vias lie at most at 0.128 of their DC current
 limits, on Metal1.
 
 Not checked at block level
@@ -898,20 +896,20 @@ Release 3.0 has new base layers on both dies, for ``sync_refiner`` at
 115 MHz and 130 MHz and for the compact derivative
 ``sync_refiner_compact``. The figures of its layouts stand in the sections
 above, and the sign-off runs that gave them are listed in the table below
-(summary lines in runs/excerpts/signoff_3_0_main.txt). Each ran with
-``--record`` on the main build. A clean clone of commit f5dd251 rebuilt
-both final DEFs byte for byte, and the release run from a clean checkout
-has not been made.
+(summary lines in runs/excerpts/signoff_3_0_record.txt). Each ran with
+``--record`` on the main build, whose final DEFs are those of commits
+9ffdb03 (block) and 295f37c (compact derivative). The release run from a
+clean checkout has not been made.
 
 ================  =================================  ======================  ========  ==========================
 Die and grade     Configuration                      Run                     Inputs    Verdict
 ================  =================================  ======================  ========  ==========================
-block, 115 MHz    signoff/sync_refiner.toml          build/signoff/full      b26bf5a   ``SIGNOFF PASS``, 31
+block, 115 MHz    signoff/sync_refiner.toml          build/signoff/full      0d074f3   ``SIGNOFF PASS``, 31
                                                                                        passed, the ten planted
                                                                                        faults caught
-block, 130 MHz    signoff/sync_refiner_130.toml      build/signoff/full_130  b26bf5a   ``SIGNOFF PASS``, 30
+block, 130 MHz    signoff/sync_refiner_130.toml      build/signoff/full_130  0d074f3   ``SIGNOFF PASS``, 30
                                                                                        passed
-compact, 115 MHz  signoff/sync_refiner_compact.toml  build/signoff/compact   7110014   ``SIGNOFF PASS``, 30
+compact, 115 MHz  signoff/sync_refiner_compact.toml  build/signoff/compact   0d074f3   ``SIGNOFF PASS``, 30
                                                                                        passed
 ================  =================================  ======================  ========  ==========================
 
@@ -982,10 +980,10 @@ take the following from release 3.0:
 * new scan patterns, because the clock gates now follow their enables in
   capture, where those of releases 2.0 and 2.1 were all open
 
-The mean ``clk`` arrival of the block at the slow corner is 1.729 ns
+The mean ``clk`` arrival of the block at the slow corner is 1.533 ns
 against release 2.0's 1.755 ns, and its ``ring_clk`` mean 1.164 ns against
-1.181 ns. Those of the compact derivative are 1.803 ns against release
-2.1's 1.626 ns and 1.054 ns against 1.059 ns. The chip's tree must be
+1.181 ns. Those of the compact derivative are 1.638 ns against release
+2.1's 1.626 ns and 0.984 ns against 1.059 ns. The chip's tree must be
 balanced again to the new means.
 
 Restrictions

@@ -221,11 +221,57 @@ placed-design check               105 passed          108 passed
 At 0.70 the moved registers raised the derivative's density around
 bank5g9 to 0.857, and 0.69 gave 0.829, so the derivative places at 0.68.
 
+Sign-off of the replacing layouts
+=================================
+
+The layouts of commit 9ffdb03 (block) and 295f37c (derivative) were judged
+by ``signoff run ... --record`` on the main build of the inputs of commit
+0d074f3, side by side at -j 5, in 86 to 103 minutes
+(runs/excerpts/signoff_3_0_record.txt), and the record was committed at
+1aa91f4.
+
+::
+
+  SIGNOFF PASS sync_refiner: 31 passed; not applicable: frozen, levels, record
+  SIGNOFF PASS sync_refiner_130: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS sync_refiner_compact: 30 passed; not applicable: frozen, levels, faults, record
+
+The main figures are set beside those of the first layouts of 29e4be9 in
+the table below.
+
+==================================  ================  ================  ================
+Figure                              115 MHz           130 MHz           compact
+==================================  ================  ================  ================
+setup at slow, ``func``             +1.585 (+1.373)   +0.582 (+0.370)   +1.538 (+1.465)
+hold at fast                        +0.092 (+0.056)   +0.092 (+0.056)   +0.097 (+0.061)
+shift setup at slow                 +7.599            +6.596            +7.733
+power at the workload, mW           42.390 (42.707)   47.836 (48.194)   40.419 (40.832)
+IR drop                             0.038%            0.043%            0.051%
+cells in the final layout           59,425 (60,266)   the same          58,460 (57,449)
+mutants all / control               96.7% / 95%       96.7% / 95%       96.7% / 95%
+coverage lines / branches           99.9% / 99.2%     99.9% / 99.2%     99.9% / 99.2%
+planted faults caught               10 of 10          not planted       not planted
+==================================  ================  ================  ================
+
+The workload's run lengths are unchanged. Setup at slow is bound by a
+bank read path in both layouts (bank 4's ``A_DOUT[25]`` to its read
+register on the block, bank 7's ``A_DOUT[22]`` on the derivative), and
+the block's thinnest hold lies at bank 5's write data (+0.092 ns at
+fast).
+
+Every own check passed on both dies (``make own-checks`` with the 130 MHz
+currents, ``make own-checks-compact``), with their bad cases failing as
+they must. The clock check gives a clk skew at slow of 0.466 ns on the
+block and 0.459 ns on the derivative (limit 0.6 ns), the current density a
+worst ratio of 0.152 and 0.128 (Metal1), and the scan capture check 9,955
+bits with none wrong on each die (2,287 and 3,008 wrong in the bad case).
+The port traces equal release 1.3's but for the listed change of the weak
+run.
+
 Open
 ====
 
-* Sign-off of the layouts of commit e5ace54 in all three configurations,
-  then the release run from a clean checkout with ``--release``.
+* The release run from a clean checkout with ``--release``.
 * RV-3 and RV-4 were not run, and the model sets a block's flag at its
   last beat. A change in the cycle of a block's first beat is not tested.
 * The two mutant survivors above.

@@ -90,3 +90,7 @@ signoff,partial_3_0,9ffdb03,1.585,0,0.092,0,0,1142300,59425,signoff run --only (
 signoff,partial_3_0_130,9ffdb03,0.582,0,0.092,0,0,1142300,59425,the same at 130 MHz: 21 passed; goals failed only on step_overhead_cycles; power 47.836 mW
 signoff,partial_3_0_compact,295f37c,1.538,0,0.097,0,0,1117300,58460,the same for the compact derivative at 0.68: 21 passed; goals failed only on step_overhead_cycles; power 40.419 mW
 ci,release_3_0,616d560,,,,,,,,fresh clone; bash .ci/run with empty HOME and CI_THREADS=6: lock design bench mutants coverage pass on the project bench; placement and placed-design checks with the read-row step; scan shift and scan capture with bad cases; port traces with the listed weak change and the bad case caught on stalls; derivative's placement; scoreboard cases; 22 min 43 s
+signoff,record_3_0,0d074f3,1.585,0,0.092,0,0,1142259,59425,signoff run --record on the main build of the read-row layout (final DEF of 9ffdb03) at 115 MHz: SIGNOFF PASS 31 passed; faults 10 of 10; power 42.390 mW; workload_ns 992457.089; record committed at 1aa91f4
+signoff,record_3_0_130,0d074f3,0.582,0,0.092,0,0,1142259,59425,the same layout at 130 MHz: SIGNOFF PASS 30 passed; power 47.836 mW; workload_ns 879287.905
+signoff,record_3_0_compact,0d074f3,1.538,0,0.097,0,0,1117255,58460,signoff run --record of the compact derivative (final DEF of 295f37c): SIGNOFF PASS 30 passed; power 40.419 mW; workload_ns 992457.089
+checks,own_3_0_record,0d074f3,,,,,,,,make own-checks and own-checks-compact pass on the read-row layouts: scan shift 11192 bits 0 wrong; scan capture 76/63 and 84/55 gates closed/open 0 wrong with bad cases failing (2287 and 3008 wrong); reset-x 144 and 92; clk skew at slow 0.466 and 0.459 ns; current density worst ratio 0.152 and 0.128 (Metal1); port traces 20 of 22 with the listed weak run; abstract same as release 1.3's

@@ -85,77 +85,54 @@ views/compact those of the compact derivative.
 
 ## Targets and results of release 3.0
 
-The tables of this section give the figures of release 3.0's first
-layouts, judged at commit 29e4be9. They passed sign-off in all three
-configurations, but the placed-design check, run afterwards, found read
-registers of banks 6 and 8 out of their spare groups' reach, so those
-layouts are superseded by the layouts of commit 9ffdb03, built with the
-placement's read-row step (runs/release_3_0.rst, section Read registers
-out of reach). The new layouts were judged only in part before this
-README was written, by `signoff run ... --only` with the layout, timing,
-power and IR checks (build/signoff/full_e5, full_130_e5, compact_e5),
-with the figures below.
-
-| Figure (partial runs of commit 9ffdb03's layouts) | Limit | 115 MHz | 130 MHz | Compact derivative |
-|---|---|---|---|---|
-| Setup at slow, `func` | 8.695 / 7.692 ns | +1.585 ns | +0.582 ns | +1.538 ns |
-| Hold at fast | 0 | +0.092 ns | +0.092 ns | +0.097 ns |
-| Shift setup at slow | 40 ns | +7.599 ns | +6.596 ns | +7.733 ns |
-| Power at the workload, typical (goal) | 46.0 / 51.9 / 42.61 mW | 42.39 mW | 47.84 mW | 40.42 mW |
-| Workload run length (goal) | release 1.3's | equal | equal | equal |
-| Static IR drop | 3% | 0.038% | 0.043% | 0.051% |
-| Cells in the final layout | | 59,425 | the same layout | 58,460 |
-| Placed-design check | all | 105 of 105 | the same layout | 108 of 108 |
-| Checks passed of those run | all | 21 of 22; goals failed only on the step overhead, which needs the bench's figures | the same | 21 of 22, the same |
-
-Their full sign-off, with the bench, mutants, coverage, faults, gate-level
-runs, rtl, DRC and LVS, and the record, is open (section Status).
-
-The block's figures come from the sign-off runs of both configurations on
-the main build of the inputs of commit b26bf5a: `make signoff-build`, then
+The block's figures come from the sign-off runs of both grades on the main
+build of the inputs of commit 0d074f3, whose final DEFs are those of commit
+9ffdb03 (flow/sync_refiner/release_3_0.sha256): `make signoff-build`, then
 `signoff run signoff/sync_refiner.toml --record` into build/signoff/full
 (115 MHz) and `signoff run signoff/sync_refiner_130.toml --record` into
 build/signoff/full_130 (130 MHz), on the same layout. Both ended
 `SIGNOFF PASS`, the 115 MHz run with 31 checks passed (not applicable:
 frozen, levels, record) and the 130 MHz run with 30 (faults also not
 applicable, since the 115 MHz configuration alone plants them). The own
-checks of the same build (`make own-checks`) all passed. The runs' summary
-lines stand in runs/excerpts/signoff_3_0_main.txt. The clk insertion delay,
-skew and bank leads come from the own clock check with nominal extraction,
-the thinnest hold and removal from the slack items of the runs, and the
+checks of the same build (`make own-checks` with the 130 MHz currents) all
+passed with their bad cases. The runs' summary lines stand in
+runs/excerpts/signoff_3_0_record.txt. The clk insertion delay, skew and
+bank leads come from the own clock check with nominal extraction, the
+thinnest hold and removal from the slack items of the runs, and the
 models' figures from the views build. Where one figure serves both grades
-it is given once. The figures of earlier releases stand in
-runs/release_2_0.rst, runs/compact_derivative.rst and runs/overrun_fix.rst.
+it is given once. The figures of earlier releases, and of release 3.0's
+first layouts, which this layout replaces, stand in runs/release_2_0.rst,
+runs/compact_derivative.rst, runs/overrun_fix.rst and runs/release_3_0.rst.
 
 | Target | Limit | 115 MHz | 130 MHz |
 |---|---|---|---|
-| Power at the workload, typical corner (goals) | 46.0 mW / 51.9 mW, 10% below release 1.3's 51.17 / 57.76 mW | 42.71 mW | 48.19 mW |
+| Power at the workload, typical corner (goals) | 46.0 mW / 51.9 mW, 10% below release 1.3's 51.17 / 57.76 mW | 42.39 mW | 47.84 mW |
 | Workload run length (goals) | release 1.3's 992,457.089 ns / 879,287.905 ns | equal | equal |
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | 8.695 ns / 7.692 ns | +1.373 ns (typical +2.852, fast +3.309) | +0.370 ns (typical +1.849, fast +2.306) |
-| Hold in `func`, fast, typical and slow corners, 50 ps uncertainty | 0 | +0.056 / +0.143 / +0.284 ns | the same |
-| Scan shift at 25 MHz (mode `shift`), setup at slow, hold at fast | 40 ns | +7.594 ns, hold +0.056 ns | +6.591 ns, hold +0.056 ns |
-| Thinnest hold, each mode, fast corner | 0 | +0.056 ns, `scan_in[4]` to the `SCD` of `u_capture_writer.beat_data[21]`, in `func` and `shift` | the same |
-| Thinnest removal, each mode, fast corner | 0 | `func` +0.330 ns (`u_reset_sync_ring.stage_second` to `u_ring_node.gen_set[1].set_value[68]`), `shift` +0.112 ns (`rst_n` to `u_reset_sync_clk.stage_first`) | the same |
-| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.723 ns slow, 1.113 typical, 0.763 fast (own check); sign-off mean arrival 1.729 / 1.121 / 0.769 ns | the same |
-| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.524 ns slow, 0.328 typical, 0.217 fast with 9,242 sinks (own check); sign-off register skew 0.194 ns | the same |
-| SRAM clock pins' lead over their read registers, no derates (own check) | for information; the clock stage's offsets are 0.26 to 0.39 ns at slow | 0.275 to 0.439 ns slow, 0.184 to 0.284 typical, 0.124 to 0.189 fast | the same |
-| Port budgets from the mean clock arrival (fft 3.9 ns, res 4.3 ns, ring 20 ns) | as set | sdc, constrained and slack pass; clk port skew 0.132 ns at slow | the same |
-| Clock gate enables, setup at 7.692 ns (flow reports) | 0 | lane 2's metric gate, +1.681 ns placed and +0.930 ns after the tree | the same layout |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | 8.695 ns / 7.692 ns | +1.585 ns (typical +2.787, fast +3.269) | +0.582 ns (typical +1.784, fast +2.266) |
+| Hold in `func`, fast, typical and slow corners, 50 ps uncertainty | 0 | +0.092 / +0.185 / +0.303 ns | the same |
+| Scan shift at 25 MHz (mode `shift`), setup at slow, hold at fast | 40 ns | +7.599 ns, hold +0.092 ns | +6.596 ns, hold +0.092 ns |
+| Thinnest hold, each mode, fast corner | 0 | +0.092 ns, `u_bank_array.gen_bank_input[5].data[17]` to bank 5's `A_DIN[17]`, in `func` and `shift` | the same |
+| Thinnest removal, each mode, fast corner | 0 | `func` +0.362 ns (`u_reset_sync_ring.stage_second` to `u_ring_node.gen_set[2].set_value[1]`), `shift` +0.119 ns (`rst_n` to `u_reset_sync_clk.stage_first`) | the same |
+| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.511 ns slow, 0.974 typical, 0.659 fast (own check); sign-off mean arrival 1.533 / 0.992 / 0.677 ns | the same |
+| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.466 ns slow, 0.302 typical, 0.205 fast with 9,242 sinks (own check); sign-off register skew 0.188 ns | the same |
+| SRAM clock pins' lead over their read registers, no derates (own check) | for information; the clock stage's offsets are 0.26 to 0.39 ns at slow | 0.259 to 0.385 ns slow, 0.171 to 0.248 typical, 0.113 to 0.166 fast | the same |
+| Port budgets from the mean clock arrival (fft 3.9 ns, res 4.3 ns, ring 20 ns) | as set | sdc, constrained and slack pass; clk port skew at slow 0.035 ns in `func`, 0.106 ns in `shift` | the same |
+| Clock gate enables, setup at 7.692 ns (flow reports) | 0 | lane 2's metric gate, +1.681 ns placed and +0.975 ns after the tree | the same layout |
 | Frozen outline, die and core (goals of the limits), pins | 2,180.16 x 1,557.36 um, 2,159.04 x 1,542.24 um; release 1.3's pins | equal; start utilization 51.62% (at most 52.14%); pins, outline and open tracks equal to release 1.3's abstract | the same |
 | Layers Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | | routing check passes; 0 um of trunk and no abstract shape on TopMetal2 | the same |
-| Static IR drop per rail | 3% | 0.037% VDD, 0.038% VSS | 0.042% VDD, 0.043% VSS |
-| DC current density (own check) | kit limits | checked at the 130 MHz currents | worst ratio 0.146, Metal1 |
-| Clock trunks below Metal4 beyond pin access (rule report) | 0 | 0 um; 801 trunks, 83,884 um on Metal4, 94,784 um on Metal5 | the same layout |
-| Padded cells with five or more signal pins (rule report) | all | 7,961 of 7,961; all 1,719 spares placed, none of a padded master | the same layout |
-| Block shapes on reserved Metal5 tracks (rule report, abstract check) | 0 | 0 of 50,357; all 928 tracks open in the abstract | the same layout |
+| Static IR drop per rail | 3% | 0.038% VDD, 0.038% VSS | 0.043% VDD, 0.042% VSS |
+| DC current density (own check) | kit limits | checked at the 130 MHz currents | worst ratio 0.152, Metal1 |
+| Clock trunks below Metal4 beyond pin access (rule report) | 0 | 0 um; 753 trunks, 78,968 um on Metal4, 95,162 um on Metal5 | the same layout |
+| Padded cells with five or more signal pins (rule report) | all | 7,972 of 7,972; all 1,719 spares placed, none of a padded master | the same layout |
+| Block shapes on reserved Metal5 tracks (rule report, abstract check) | 0 | 0 of 51,609; all 928 tracks open in the abstract | the same layout |
 | DRC (no waiver), LVS, antennas | clean | 0 markers of 862 rules; LVS clean; 0 antenna nets | the same |
 | Equivalence | proved | sign-off equiv passes (10,115 of 10,115 registers); the rtl check proves 9,912 of 10,115 registers, and the other 203, multiplier bits, rest on 64 random runs of 20,000 cycles without a difference | the same |
 | Bench on rtl/, gate-level runs on the synthesized and final netlists | all pass | 12 of 12 runs; 24 of 24 netlist runs | the same |
 | Planted faults: release 2.0's three overrun terms and the old term of each mend of BR-1 to BR-4 and RV-1 | each caught | 10 of 10 caught by the bench | planted at 115 MHz only |
 | Function against release 1.3 (own check, port traces of every bench run at both periods on rtl/) | equal in every cycle, or a listed change | 20 of 22 traces equal; the weak run differs at both periods where the listed change says (cycles 634,358 and 633,778) | the same |
-| Spare cells (rule report, views) | all placed, list as built | 1,719 of 1,719 placed as planned, the spare-cell list equal to release 2.0's; placed density around the clusters at most 0.745 (limit 0.85, placement stage); the placed-design check and the spare reach were not run on this layout | the same layout |
+| Spare cells (placed-design check, rule report, views) | all placed, list as built; reach 200 um; bank read registers within 30 um of a gate group; density around the clusters 0.85 | 1,719 of 1,719 placed as planned, the spare-cell list equal to release 2.0's; 105 of 105 items of the placed-design check, reach 193.6 um, read registers within 27.7 um (bank 1), density at most 0.745 | the same layout |
 | Step overhead, step_cycles - 1152 x passes | 0 to 24 | 22 (6,934 cycles, 60.3 us) | 22 (53.3 us) |
-| Size, planned from the first synthesis by unit | about 49,000 cells | 47,153 after synthesis, 60,266 in the final layout | the same |
+| Size, planned from the first synthesis by unit | about 49,000 cells | 47,153 after synthesis, 59,425 in the final layout | the same |
 | Mutants, all and control | 85%, 70% | 96.7% (29 of 30), 95% (19 of 20) | the same |
 | Coverage, lines and branches | 90% | 99.9%, 99.2% | the same |
 | Scan shift through every chain (own check) | all chains | 8 chains, 11,192 bits, 0 wrong | the same netlist |
@@ -163,7 +140,7 @@ runs/release_2_0.rst, runs/compact_derivative.rst and runs/overrun_fix.rst.
 | Four-state reset of the netlist with its spares (own check) | every spare flip-flop 0 | 144 of 144 | the same netlist |
 | Weak-step cases on the netlist (own check) | pass | `weak_hold` and `weak_idle` pass, and `weak_idle` fails with the step's flag held at 0 | the same netlist |
 | Hand-off views equal to those rebuilt (sign-off `rebuilt`) | equal | abstract, five models and the spare-cell list equal | the same |
-| Models' minimum clk period at slow against sign-off's | at least sign-off's | 7.323 ns against flat 7.3221 ns | the same |
+| Models' minimum clk period at slow against sign-off's | at least sign-off's | 7.111 ns against flat 7.1102 ns | the same |
 
 The compact derivative `sync_refiner_compact` is built with
 `CONFIG=sync_refiner_compact` from flow/sync_refiner_compact into
@@ -171,31 +148,32 @@ build/compact (`make signoff-build-compact`), and judged by
 signoff/sync_refiner_compact.toml, which includes its locked limits. Its
 figures come from the run
 `signoff run signoff/sync_refiner_compact.toml --record` into
-build/signoff/compact on the main build of the inputs of commit 7110014,
-which commits its views (`SIGNOFF PASS`, 30 passed; not applicable: frozen,
-levels, faults, record), and from its own checks on the same layout
-(`make own-checks-compact`), which all passed with their bad cases. Its
-placement keeps the released target density of 0.70.
+build/signoff/compact on the same main build (`SIGNOFF PASS`, 30 passed;
+not applicable: frozen, levels, faults, record), whose final DEF is that
+of commit 295f37c (flow/sync_refiner/release_3_0_compact.sha256), and from
+its own checks on the same layout (`make own-checks-compact`), which all
+passed with their bad cases. It places at a target density of 0.68.
 
 | Target | Limit | Derivative | Run |
 |---|---|---|---|
 | Die area (goal of the limits) | at most 2,716,235 um2, 80% of the block's | 1,947.36 x 1,391.04 um, 2,708,856 um2 (79.8%), core 1.39997:1 | sign-off goals |
 | Starting utilization (its own target, not the block's 52%) | at most 64.99% | 64.85% | floorplan stage and check |
-| Power at the workload, typical corner (goal) | 42.61 mW | 40.83 mW (the block at 115 MHz: 42.71 mW) | sign-off power |
+| Power at the workload, typical corner (goal) | 42.61 mW | 40.42 mW (the block at 115 MHz: 42.39 mW) | sign-off power |
 | Workload run length (goal) | release 2.0's 992,457.089 ns | equal | sign-off goals |
-| Setup at slow with 5% OCV and 0.26 ns uncertainty, `func` | 8.695 ns | +1.465 ns (typical +2.805, fast +3.285) | sign-off slack |
-| Hold at fast, typical and slow, both modes | 0 | +0.061 / +0.144 / +0.290 ns | sign-off slack |
-| Scan shift at 25 MHz, setup at slow | 40 ns | +7.718 ns | sign-off slack |
-| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.754 ns slow, 1.128 typical, 0.765 fast (own check); sign-off mean arrival 1.803 / 1.141 / 0.766 ns | own clock check, sign-off clocks |
-| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.454 ns slow, 0.293 typical, 0.194 fast | own clock check |
-| Static IR drop per rail | 3% | 0.044% VDD, 0.040% VSS | sign-off ir |
-| DC current density | kit limits | worst ratio 0.112, Metal1 | own check |
-| Rule report: padding, trunks below Metal4, reserved tracks | all, 0, 0 | 7,972 of 7,972; 0 um on 624 trunks; 0 of 48,159 shapes | rule report |
+| Setup at slow with 5% OCV and 0.26 ns uncertainty, `func` | 8.695 ns | +1.538 ns (typical +2.751, fast +3.239) | sign-off slack |
+| Hold at fast, typical and slow, both modes | 0 | +0.097 / +0.178 / +0.316 ns | sign-off slack |
+| Scan shift at 25 MHz, setup at slow | 40 ns | +7.733 ns | sign-off slack |
+| clk insertion delay, flops and SRAM clock pins | 2.7 ns | 1.598 ns slow, 1.040 typical, 0.704 fast (own check); sign-off mean arrival 1.638 / 1.054 / 0.717 ns | own clock check, sign-off clocks |
+| clk skew, flops and the nine SRAM clock pins | 0.6 ns | 0.459 ns slow, 0.293 typical, 0.188 fast | own clock check |
+| Static IR drop per rail | 3% | 0.051% VDD, 0.043% VSS | sign-off ir |
+| DC current density | kit limits | worst ratio 0.128, Metal1 | own check |
+| Rule report: padding, trunks below Metal4, reserved tracks | all, 0, 0 | 7,962 of 7,962; 0 um on 559 trunks; 0 of 49,176 shapes | rule report |
 | DRC, LVS, antennas | clean | 0 markers of 862 rules; LVS clean; 0 antenna nets | sign-off |
-| Spares: reach, bank groups, density around the clusters | 200 um, 30 um, 0.85 | 190.7 um; bank 8's read registers within 27.7 um; worst density 0.829 at `r0c08`; 46 clusters and 99 bank groups, 1,277 cells | placed-design check, spare density report |
+| Spares: reach, bank groups, density around the clusters | 200 um, 30 um, 0.85 | 190.5 um; read registers within 27.7 um of a bank group; worst density 0.819 at `bank7g0`; 46 clusters and 99 bank groups, 1,277 cells; 108 of 108 items of the placed-design check | placed-design check, spare density report |
 | Pins: edges, layers, order | the block's | kept; 829 of 829 reserved tracks open in the abstract | placed-design check, abstract check |
 | Mutants, coverage, bench, step overhead | 85% / 70%, 90%, all, 0 to 24 | 96.7% / 95%, 99.9% / 99.2%, all pass, 22 cycles | sign-off |
-| Scan shift, scan capture, four-state reset | all chains, every flip-flop as its gate says, every spare at 0 | 11,192 bits, 0 wrong; 9,987 bits, 0 wrong; 92 of 92 | own checks |
+| Cells in the final layout | | 58,460 | sign-off placement |
+| Scan shift, scan capture, four-state reset | all chains, every flip-flop as its gate says, every spare at 0 | 11,192 bits, 0 wrong; 9,955 bits, 0 wrong, with 84 gates closed and 55 open, and 3,008 wrong in the bad case; 92 of 92 | own checks |
 | Views equal to those rebuilt | equal | abstract, five models, spare list | sign-off rebuilt |
 
 ## Size
@@ -223,7 +201,7 @@ synthesis. The block has 10,115 registers, one more than release 2.0's
 | gold_common and top | 2 | 407 | 412 |
 | total, the nine banks aside | | 47,153 | 47,036 |
 
-The final layout holds 60,266 cells with the scan, tree and repair buffers
+The final layout holds 59,425 cells with the scan, tree and repair buffers
 and the 1,719 spares, the nine banks and fill cells aside (sign-off's
 placement figure).
 
@@ -235,8 +213,8 @@ slow, typical and fast, `shift` at slow and fast) and the spare-cell list
 are committed in views/, and every sign-off run of either grade proves them
 equal to those just built. The views serve both grades. They are listed in
 doc/integration.rst (section Hand-off views) and runs/views.rst. views/
-holds release 3.0's views of the block, committed at b26bf5a, and
-views/compact those of the compact derivative, committed at 7110014, which
+holds release 3.0's views of the block, committed at 9ffdb03, and
+views/compact those of the compact derivative, committed at 295f37c, which
 signoff/sync_refiner_compact.toml proves in the same way. The spare-cell
 lists of both dies are unchanged from release 2.1's. The block's abstract
 keeps release 1.3's outline, pins and 928 open Metal5 tracks
@@ -248,7 +226,7 @@ finds new antenna figures at 144 pins.
 |---|---|
 | GDS | the merged stream that sign-off judged |
 | abstract LEF | pins by edge, TopMetal1 supply pins, obstructions that leave the 928 reserved Metal5 tracks open (`make check-abstract`) |
-| Liberty, `func` slow / typical / fast, `shift` slow / fast | one session a corner, from extracted parasitics; minimum period set to the one sign-off supports (slow clk 7.323 ns, the model writer's nominal 6.910 ns replaced; shift 16.927 ns, set by `rst_n` recovery); within 1% of flat timing at both periods except 8, 10 and 20 of 612 port checks in `func` at slow, typical and fast and 4 and 10 of 314 in `shift`; these lie at `ring_in_data` inputs, pessimistic by at most 6.8 ps, apart from the setup of `res_tready` at slow and typical and of `rst_n` at typical, and only the setup of `res_tready` at slow is optimistic, by 0.7 ps (1.03%) |
+| Liberty, `func` slow / typical / fast, `shift` slow / fast | one session a corner, from extracted parasitics; minimum period set to the one sign-off supports (slow clk 7.111 ns, the model writer's nominal 6.754 ns replaced; shift 16.979 ns, set by `rst_n` recovery); within 1% of flat timing at both periods except 6, 6 and 20 of 612 port checks in `func` at slow, typical and fast and 3 and 10 of 314 in `shift`, all setup and hold checks at `ring_in_data` inputs and all pessimistic, by at most 6.7 ps. The derivative's models are within 1% except 1, 4 and 8 of 306 checks in `func` and 1 and 8 of 314 in `shift`: setup and hold at `ring_in_data` inputs, pessimistic by at most 6.4 ps, and the setup of `scan_in[7]` at typical, optimistic by 0.1 ps (3.85%) |
 | netlist | final Verilog, with and without supply ports |
 | SPEF | slow, typical and fast, as sign-off extracts them |
 | SDC | `func` and `shift` for each grade, with budgets and exceptions resolved and reasons kept |
@@ -261,26 +239,20 @@ on Metal4 and Metal5, padding of wide cells, reserved Metal5 tracks), and
 
 ## Status
 
-Release 3.0 is not yet signed off. Its first layouts were signed off on
-the main build as below, and then superseded, because the placed-design
-check found bank read registers out of their spare groups' reach (bank 6
-at 400.9 um and bank 8 at 61.9 um, limit 30 um). The place stage now puts
-such registers back in their bank's row, and the layouts of commit 9ffdb03
-pass the check (105 and 108 items) and the part of sign-off that was run
-(section Targets and results). Their full sign-off and the release run
-are the next steps. `bash .ci/run` in a fresh clone of commit 616d560
-with an empty HOME passed in 22 minutes 43 seconds (CI_THREADS=6). On the inputs of commit b26bf5a the 115 MHz configuration ended `SIGNOFF PASS`
-with 31 passed, its ten planted faults caught, and the 130 MHz
-configuration with 30 passed (build/signoff/full and full_130). On the
-inputs of commit 7110014 the compact derivative ended `SIGNOFF PASS` with
-30 passed (build/signoff/compact). Each run was made with `--record`
-(summary lines in runs/excerpts/signoff_3_0_main.txt), and the own checks
-of both layouts passed. Since commit f5dd251 `make signoff` holds each
-rebuilt layout to the checksum of the judged final DEF, and a clean clone
-of that commit rebuilt both final DEFs byte for byte. The later commits
-(the derivative's views, the checksums, the run record and this README)
-change no input of either layout. The figures of this README come from the
-runs that each section names.
+Release 3.0's layouts, the final DEFs of commits 9ffdb03 (block) and
+295f37c (compact derivative), are signed off on the main build: on the
+inputs of commit 0d074f3 all three configurations ended `SIGNOFF PASS`
+with `--record`, the 115 MHz configuration with 31 passed and its ten
+planted faults caught, the 130 MHz configuration and the derivative with
+30 each (build/signoff/full, full_130 and compact; summary lines in
+runs/excerpts/signoff_3_0_record.txt), and the own checks of both layouts
+passed. Commit 1aa91f4 records their figures in runs/signoff.csv.
+The release run from a clean checkout with `--release` has not been
+made.
+`bash .ci/run` in a fresh clone of commit 616d560 passed with an empty HOME
+in 22 minutes 43 seconds (CI_THREADS=6); the later commits change only
+records and documents. The figures of this README come from the runs that each
+section names.
 
 Closed for release 3.0 (runs/release_3_0.rst, design review BR-1 to BR-5
 and RV-1 to RV-4):
@@ -303,28 +275,33 @@ and RV-1 to RV-4):
   the old term of each mend of BR-1 to BR-4 and RV-1, and the bench
   catches each.
 - The scan capture check (`make check-scan-capture`) compares 9,955 bits
-  on the block's final netlist and 9,987 on the derivative's with none
-  wrong, and its bad case, every gate's test enable back on `scan_mode`,
-  gives 2,287 and 3,410 wrong. The derivative's placed-design check counts
+  on each die's final netlist with none wrong, and its bad case, every
+  gate's test enable back on `scan_mode`, gives 2,287 wrong on the block
+  and 3,008 on the derivative. The derivative's placed-design check counts
   139 of 139 clock gates on the scan enable tree.
 - The port traces of the locked bench's runs on rtl/ equal release 1.3's
   in 20 of 22 runs, and the weak run differs at both periods where
   tests/cases/output_traces/changes.txt says: release 1.3 reported a
   prepared step of cell 2 with nothing running as an overrun, and release
   3.0 prepares the step again.
-- Both layouts are built by the unchanged flow at release 2.1's outlines,
-  pins and settings, with clean rule reports. Their views are committed,
-  and their final DEF checksums stand in flow/sync_refiner/release_3_0.sha256
-  and release_3_0_compact.sha256.
-- All three configurations are signed off, and every own check of both
-  layouts passes (section Targets and results of release 3.0).
+- Both layouts are built by release 2.1's flow at its outlines, pins and
+  settings, with one step added to placement that puts bank read registers
+  that strayed back in their bank's row (the layouts of commit 29e4be9,
+  built without it, left read registers of banks 6 and 8 out of their
+  spare groups' reach and were replaced; runs/release_3_0.rst, section
+  Read registers out of reach). The derivative places at a target density
+  of 0.68. Both pass the placed-design check (105 and 108 items) and have
+  clean rule reports. Their views are committed, and their final DEF
+  checksums stand in flow/sync_refiner/release_3_0.sha256 and
+  release_3_0_compact.sha256.
+- All three configurations are signed off with `--record`, and every own
+  check of both layouts passes (section Targets and results of release
+  3.0).
 
 Open for release 3.0:
 
-- Sign-off of the layouts of commit 9ffdb03 in all three configurations
-  with `--record`, then the release run from a clean checkout with
-  `--release`, and the release commit. The runs.csv rows and
-  runs/signoff.csv still hold the figures of the superseded layouts.
+- The release run from a clean checkout with `--release`, and the release
+  commit.
 - RV-3 and RV-4 of the design review were not run. In RV-3 a rewrite that
   ends one or two edges before its bank becomes the write bank again lets
   the bank enter the window and make its cell fresh, and the tracking step

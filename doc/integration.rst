@@ -898,8 +898,9 @@ Release 3.0 has new base layers on both dies, for ``sync_refiner`` at
 above, and the sign-off runs that gave them are listed in the table below
 (summary lines in runs/excerpts/signoff_3_0_record.txt). Each ran with
 ``--record`` on the main build, whose final DEFs are those of commits
-9ffdb03 (block) and 295f37c (compact derivative). The release run from a
-clean checkout has not been made.
+9ffdb03 (block) and 295f37c (compact derivative). The release run of
+commit 1aa91f4 in a clean clone ended ``SIGNOFF PASS`` for all three
+configurations with ``--release``.
 
 ================  =================================  ======================  ========  ==========================
 Die and grade     Configuration                      Run                     Inputs    Verdict

@@ -268,13 +268,49 @@ bits with none wrong on each die (2,287 and 3,008 wrong in the bad case).
 The port traces equal release 1.3's but for the listed change of the weak
 run.
 
+Release run
+===========
+
+A clean clone of commit 0d074f3 with an empty build folder built both
+layouts (``make signoff-build``, ``check-release-layout``,
+``signoff-build-compact``, ``check-release-layout-compact``) in 31 and 20
+minutes, beside the record runs above, and both final DEFs equalled their
+checksums. The clone was then brought to commit 1aa91f4, which adds only
+the record, and no stage was redone. ``signoff run ... --release`` for the
+three configurations, side by side at -j 5, took 48 to 59 minutes, and
+``make own-checks`` and ``make own-checks-compact`` passed afterwards
+(runs/excerpts/signoff_release_3_0.txt).
+
+::
+
+  SIGNOFF PASS sync_refiner: 31 passed; not applicable: lock, frozen, levels
+  SIGNOFF PASS sync_refiner_130: 30 passed; not applicable: lock, frozen, levels, faults
+  SIGNOFF PASS sync_refiner_compact: 30 passed; not applicable: lock, frozen, levels, faults
+
+The record check passed in each run (18 of 18 items). The lock check has
+no locked copy to compare in a clone outside the project's folder, and it
+passed in the record runs. Release 3.0 is commit 1aa91f4.
+
+Six lanes
+=========
+
+The faults of BR-1 to BR-4 were first seen with three and with six lanes.
+A copy of rtl/ with ``LANES = 6`` in the package ran the project's twelve
+bench runs in the second simulator (``make bench-verilator`` with that
+copy as ``RTL_FILES``, not part of the build or CI). Eleven runs pass.
+The ``winners`` run gives all its 96 records as the model does, and fails
+25 of its own goals of the form "lane 3 never won under hypothesis 0
+without a tie", since its stimulus places the winning candidates for three
+lanes. The block is built with three lanes only.
+
 Open
 ====
 
-* The release run from a clean checkout with ``--release``.
 * RV-3 and RV-4 were not run, and the model sets a block's flag at its
   last beat. A change in the cycle of a block's first beat is not tested.
 * The two mutant survivors above.
+* The ``winners`` run's lane goals do not reach lanes 3 to 5 with six
+  lanes.
 * The derivative's two local placement figures are close to their limits.
 * Carried from release 2.0: IR with an ideal feed at every TopMetal1 pin
   shape, metal density unchecked, the SRAMs as black boxes in DRC and LVS,

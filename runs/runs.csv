@@ -94,3 +94,7 @@ signoff,record_3_0,0d074f3,1.585,0,0.092,0,0,1142259,59425,signoff run --record 
 signoff,record_3_0_130,0d074f3,0.582,0,0.092,0,0,1142259,59425,the same layout at 130 MHz: SIGNOFF PASS 30 passed; power 47.836 mW; workload_ns 879287.905
 signoff,record_3_0_compact,0d074f3,1.538,0,0.097,0,0,1117255,58460,signoff run --record of the compact derivative (final DEF of 295f37c): SIGNOFF PASS 30 passed; power 40.419 mW; workload_ns 992457.089
 checks,own_3_0_record,0d074f3,,,,,,,,make own-checks and own-checks-compact pass on the read-row layouts: scan shift 11192 bits 0 wrong; scan capture 76/63 and 84/55 gates closed/open 0 wrong with bad cases failing (2287 and 3008 wrong); reset-x 144 and 92; clk skew at slow 0.466 and 0.459 ns; current density worst ratio 0.152 and 0.128 (Metal1); port traces 20 of 22 with the listed weak run; abstract same as release 1.3's
+signoff,release_3_0,1aa91f4,1.585,0,0.092,0,0,1142259,59425,clean clone built from 0d074f3 (both final DEFs equal to their checksums) and brought to 1aa91f4 (record only); signoff run --release at 115 MHz: SIGNOFF PASS 31 passed (lock not applicable outside the project folder); record 18 of 18
+signoff,release_3_0_130,1aa91f4,0.582,0,0.092,0,0,1142259,59425,the same clone at 130 MHz with --release: SIGNOFF PASS 30 passed; record 18 of 18
+signoff,release_3_0_compact,1aa91f4,1.538,0,0.097,0,0,1117255,58460,the same clone for the compact derivative with --release: SIGNOFF PASS 30 passed; record 18 of 18
+checks,own_release_3_0,1aa91f4,,,,,,,,make own-checks and own-checks-compact in the release clone pass with their bad cases

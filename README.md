@@ -61,7 +61,19 @@ command ran. The record of each release's run is named in the last column.
 | 2.0 | b51d35b | new base layers: release 1.3's function with 139 clock gates, 16.7% less power | `git checkout b51d35b && make signoff` | runs/release_2_0.rst, section Release |
 | 2.1 | 2788516 | release 2.0 unchanged and the compact derivative `sync_refiner_compact` at 79.8% of its die | `git checkout 2788516 && make signoff` (release 2.0's layout is rebuilt and checked against its checksum, then the derivative is built; all three configurations are judged) | runs/compact_derivative.rst, section Release 2.1 |
 | 2.2 | not released (6222094) | the overrun hang fixed in metal on both dies; signed off on the main build, superseded by release 3.0 before its release run | `git checkout 6222094 && make signoff` (both released layouts rebuilt to their checksums, changed, and the three configurations of the fix judged) | runs/overrun_fix.rst |
-| 3.0 | not yet released | new base layers of both dies: the overrun fix and the mended block rules in the RTL, clock gates on `scan_en` | `make signoff` at the release commit (both layouts built from the checkout and held to release 3.0's checksums, all three configurations judged) | runs/release_3_0.rst |
+| 3.0 | 1aa91f4 | new base layers of both dies: the overrun fix and the mended block rules in the RTL, clock gates on `scan_en` | `git checkout 1aa91f4 && make signoff` (both layouts built from the checkout and held to release 3.0's checksums, all three configurations judged) | runs/release_3_0.rst, section Release run |
+
+Release 3.0's run, in a clean clone with an empty build folder, built both
+layouts from commit 0d074f3 to their checksums and was then brought to
+commit 1aa91f4, which adds only the record. `signoff run ... --release`
+ended `SIGNOFF PASS` for signoff/sync_refiner.toml with 31 checks passed,
+and for signoff/sync_refiner_130.toml and signoff/sync_refiner_compact.toml
+with 30 each, with the record compared, and every own check of both
+layouts passed. The lock check is not applicable in such a clone, which
+has no locked copy beside it, and it passed in the record runs. The
+builds took 31 and 20 minutes beside the record runs, and the three
+release runs 48 to 59 minutes side by side at -j 5 (summary lines in
+runs/excerpts/signoff_release_3_0.txt). Release 3.0 is delivered.
 
 Release 2.0's run, in a clean checkout of commit b51d35b with an empty
 build folder, ended `SIGNOFF PASS` for signoff/sync_refiner.toml (115 MHz)
@@ -247,8 +259,8 @@ planted faults caught, the 130 MHz configuration and the derivative with
 30 each (build/signoff/full, full_130 and compact; summary lines in
 runs/excerpts/signoff_3_0_record.txt), and the own checks of both layouts
 passed. Commit 1aa91f4 records their figures in runs/signoff.csv.
-The release run from a clean checkout with `--release` has not been
-made.
+The release run of commit 1aa91f4 in a clean clone ended `SIGNOFF PASS`
+for all three configurations with `--release` (section Releases).
 `bash .ci/run` in a fresh clone of commit 616d560 passed with an empty HOME
 in 22 minutes 43 seconds (CI_THREADS=6); the later commits change only
 records and documents. The figures of this README come from the runs that each
@@ -294,14 +306,12 @@ and RV-1 to RV-4):
   clean rule reports. Their views are committed, and their final DEF
   checksums stand in flow/sync_refiner/release_3_0.sha256 and
   release_3_0_compact.sha256.
-- All three configurations are signed off with `--record`, and every own
-  check of both layouts passes (section Targets and results of release
-  3.0).
+- All three configurations are signed off with `--record` and with
+  `--release` in a clean clone, and every own check of both layouts passes
+  (sections Releases and Targets and results of release 3.0).
 
 Open for release 3.0:
 
-- The release run from a clean checkout with `--release`, and the release
-  commit.
 - RV-3 and RV-4 of the design review were not run. In RV-3 a rewrite that
   ends one or two edges before its bank becomes the write bank again lets
   the bank enter the window and make its cell fresh, and the tracking step
@@ -314,6 +324,10 @@ Open for release 3.0:
   busy bank entering the window are not modelled. No case needs them.
 - An identity change applied in the cycle of a block's first beat is not
   tested.
+- With `LANES = 6` in a copy of the RTL, eleven of the twelve bench runs
+  pass, and the `winners` run gives every record as the model does but
+  misses 25 of its lane goals, whose stimulus is placed for three lanes
+  (runs/release_3_0.rst, section Six lanes).
 - Two local placement checks of the compact derivative lie near their
   limits: the placed density around the spare clusters is 0.819 against
   0.85, and the bank read registers lie within 27.7 um of a spare group

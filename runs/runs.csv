@@ -98,3 +98,4 @@ signoff,release_3_0,1aa91f4,1.585,0,0.092,0,0,1142259,59425,clean clone built fr
 signoff,release_3_0_130,1aa91f4,0.582,0,0.092,0,0,1142259,59425,the same clone at 130 MHz with --release: SIGNOFF PASS 30 passed; record 18 of 18
 signoff,release_3_0_compact,1aa91f4,1.538,0,0.097,0,0,1117255,58460,the same clone for the compact derivative with --release: SIGNOFF PASS 30 passed; record 18 of 18
 checks,own_release_3_0,1aa91f4,,,,,,,,make own-checks and own-checks-compact in the release clone pass with their bad cases
+ci,release_3_0_head,2b6deb4,,,,,,,,fresh clone; bash .ci/run with empty HOME and CI_THREADS=6 passed in 22 min 52 s

@@ -261,9 +261,8 @@ runs/excerpts/signoff_3_0_record.txt), and the own checks of both layouts
 passed. Commit 1aa91f4 records their figures in runs/signoff.csv.
 The release run of commit 1aa91f4 in a clean clone ended `SIGNOFF PASS`
 for all three configurations with `--release` (section Releases).
-`bash .ci/run` in a fresh clone of commit 616d560 passed with an empty HOME
-in 22 minutes 43 seconds (CI_THREADS=6); the later commits change only
-records and documents. The figures of this README come from the runs that each
+`bash .ci/run` in a fresh clone of commit 2b6deb4 passed with an empty HOME
+in 22 minutes 52 seconds (CI_THREADS=6). The figures of this README come from the runs that each
 section names.
 
 Closed for release 3.0 (runs/release_3_0.rst, design review BR-1 to BR-5
@@ -289,7 +288,7 @@ and RV-1 to RV-4):
 - The scan capture check (`make check-scan-capture`) compares 9,955 bits
   on each die's final netlist with none wrong, and its bad case, every
   gate's test enable back on `scan_mode`, gives 2,287 wrong on the block
-  and 3,008 on the derivative. The derivative's placed-design check counts
+  and 3,008 on the derivative. The placed-design check of each die counts
   139 of 139 clock gates on the scan enable tree.
 - The port traces of the locked bench's runs on rtl/ equal release 1.3's
   in 20 of 22 runs, and the weak run differs at both periods where
@@ -310,7 +309,7 @@ and RV-1 to RV-4):
   `--release` in a clean clone, and every own check of both layouts passes
   (sections Releases and Targets and results of release 3.0).
 
-Open for release 3.0:
+Open in release 3.0:
 
 - RV-3 and RV-4 of the design review were not run. In RV-3 a rewrite that
   ends one or two edges before its bank becomes the write bank again lets
